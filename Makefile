@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: test checks lint model-test pins-test unit-tests primitives-test synth pack planted-bugs \
         $(UNITS:%=%-test) \
-        model efficiency vectors skeleton release
+        model efficiency vectors skeleton pnr
 
 # run the CI suite
 test:
@@ -22,7 +22,7 @@ lint:
 
 # check the model against the specification
 model-test:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/flow
 
 # check the pin file and the clock generation
 pins-test:
@@ -43,6 +43,10 @@ synth:
 
 pack: synth
 	sh flow/full/pack.sh
+
+# place and route the whole design on four seeds, draw it and pack the bitstream
+pnr: synth
+	sh flow/full/pnr.sh
 
 # check that the suite catches each planted bug
 planted-bugs:

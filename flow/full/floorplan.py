@@ -1,0 +1,7 @@
+# Floorplan of the whole design
+# Keep the right side check and the output path beside the right pins, because the check's force reaches
+# the serializer inputs within one word clock.
+ctx.createRectangularRegion("right_edge", 104, 10, 126, 70)
+for name, cell in ctx.cells:
+    if name.startswith("right_check.") or name.startswith("outputs.framer."):
+        ctx.constrainCellToRegion(name, "right_edge")
