@@ -32,5 +32,10 @@ if [ -s "$build/safiro_top_seed$committed.config" ]; then
     echo "pnr: bitstream packed from seed $committed"
 fi
 
+# Check the committed seed's routed crossings against the crossing table
+crossings=0
+python3 "$root/flow/full/crossing_report.py" "$build/pnr_seed$committed.log" || crossings=$?
+
 # Summarize every seed against the clock targets
 python3 "$root/flow/full/timing_summary.py" "$build" $seeds
+exit "$crossings"
