@@ -21,6 +21,14 @@ module address_resolution #(
     input  wire        send_accept
 );
 
+    reg        reply_pending;
+    reg [47:0] reply_mac;
+    reg [31:0] reply_address;
+    reg        query_pending;
+    reg [31:0] looked_up;
+    reg [17:0] retry_timer;
+    reg        retry_due;
+
     // Register the address comparisons a cycle ahead of their use
     reg        arp_seen;
     reg        arp_request_seen;
@@ -39,14 +47,6 @@ module address_resolution #(
         readout_on       <= readout_address != 32'd0;
         readout_changed  <= readout_address != looked_up && !readout_changed;
     end
-
-    reg        reply_pending;
-    reg [47:0] reply_mac;
-    reg [31:0] reply_address;
-    reg        query_pending;
-    reg [31:0] looked_up;
-    reg [17:0] retry_timer;
-    reg        retry_due;
 
     // Compare the retry timer a cycle ahead
     always @(posedge clock)

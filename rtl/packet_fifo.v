@@ -89,14 +89,6 @@ module packet_fifo #(
             end
         end
 
-    level_crossing #(
-        .WIDTH (ADDRESS_WIDTH + 1)
-    ) read_pointer_crossing (
-        .target_clock (write_clock),
-        .source_level (read_gray),
-        .target_level (read_gray_sync)
-    );
-
     // Read committed bytes, one a cycle
     // A fabric register follows the memory's output, because the block RAM's own
     // clock-to-output delay leaves too little of the cycle for the header checks.
@@ -115,6 +107,14 @@ module packet_fifo #(
         .target_clock (read_clock),
         .source_level (commit_gray),
         .target_level (commit_gray_sync)
+    );
+
+    level_crossing #(
+        .WIDTH (ADDRESS_WIDTH + 1)
+    ) read_pointer_crossing (
+        .target_clock (write_clock),
+        .source_level (read_gray),
+        .target_level (read_gray_sync)
     );
 
     always @(posedge read_clock)

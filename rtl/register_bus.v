@@ -239,6 +239,16 @@ module register_bus #(
             endcase
         end
 
+    // Processing side target
+    wire [1:0]  request_tag_sync;
+    reg  [1:0]  seen_tag;
+    reg  [1:0]  target_tag;
+    reg         target_executed;
+    reg  [31:0] target_data;
+    reg         target_reject;
+    reg         busy;
+    reg  [7:0]  patience;
+
     // Take the answer once its tag has crossed
     // The data and the executed flag are stable in the processing domain from the edge that
     // changed the tag, so they are sampled here without a synchronizer.
@@ -267,15 +277,6 @@ module register_bus #(
     // While its domain is in reset the target follows the request tag and answers
     // that nothing was executed, so a request sent before or during the reset never
     // runs after it ends.
-    wire [1:0]  request_tag_sync;
-    reg  [1:0]  seen_tag;
-    reg  [1:0]  target_tag;
-    reg         target_executed;
-    reg  [31:0] target_data;
-    reg         target_reject;
-    reg         busy;
-    reg  [7:0]  patience;
-
     level_crossing #(
         .WIDTH (2)
     ) request_crossing (

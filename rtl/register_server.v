@@ -292,6 +292,8 @@ module register_server #(
     wire       lookup_take = parse_valid && !lookup_valid;
     wire       fifo_take = !fifo_empty && (!parse_valid || lookup_take);
     reg        timer_expired;
+    reg        status_ready;
+    reg        execute_status;
     wire       bus_finished = bus_response_valid || timer_expired;
     wire       advance_execute = execute_valid && (!execute_waiting || bus_finished)
                                  && (!execute_status || status_ready);
@@ -323,8 +325,6 @@ module register_server #(
 
     // Take the word in the first cycle of a status read and answer in the second
     reg [31:0] status_registered;
-    reg        status_ready;
-    reg        execute_status;
     reg        execute_read;
 
     always @(posedge clock) begin
