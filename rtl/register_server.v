@@ -64,14 +64,17 @@ module register_server #(
     integer i;
     integer j;
 
-    // A reply: session, number, opcode, status, address, data, epoch
-    localparam REPLY_BITS = 32 + 16 + 8 + 8 + 32 + 32 + 16;
-    localparam SESSION_AT = 112;
-    localparam NUMBER_AT  = 96;
-    localparam OPCODE_AT  = 88;
-    localparam STATUS_AT  = 80;
-    localparam ADDRESS_AT = 48;
-    localparam DATA_AT    = 16;
+    // A reply: session, number, opcode, status, address, data
+    // The epoch is added when the transmitter takes the reply. Every reset clears
+    // the queue and raises the epoch, so a queued reply always carries the epoch
+    // under which it was formed.
+    localparam REPLY_BITS = 32 + 16 + 8 + 8 + 32 + 32;
+    localparam SESSION_AT = 96;
+    localparam NUMBER_AT  = 80;
+    localparam OPCODE_AT  = 72;
+    localparam STATUS_AT  = 64;
+    localparam ADDRESS_AT = 32;
+    localparam DATA_AT    = 0;
 
     function [REPLY_BITS-1:0] make_reply;
         input [31:0] session;
@@ -80,8 +83,7 @@ module register_server #(
         input [7:0]  status;
         input [31:0] address;
         input [31:0] data;
-        input [15:0] epoch_value;
-        make_reply = {session, number, opcode, status, address, data, epoch_value};
+        make_reply = {session, number, opcode, status, address, data};
     endfunction
 
     // Client table
@@ -99,18 +101,29 @@ module register_server #(
     reg [31:0] stored_data    [0:ENTRIES-1];
     reg [15:0] next_serial;
 
-    // Receive FIFO of four requests
-    reg  [223:0] fifo_entry [0:3];
+    // Receive FIFO of four requests in block RAM, without the reserved byte
+    // The head is read one entry ahead, so it is ready when the parse stage takes
+    // it. The empty flag follows the write pointer a cycle late, because an entry
+    // written at the head's address reads back only from the next edge.
+    (* ram_style = "block", no_rw_check *)
+    reg  [215:0] fifo_entry [0:3];
     reg  [2:0]   fifo_write;
+    reg  [2:0]   fifo_written;
     reg  [2:0]   fifo_read;
-    wire         fifo_empty = fifo_write == fifo_read;
+    wire         fifo_empty = fifo_written == fifo_read;
     reg          fifo_full;
-    wire [223:0] fifo_head = fifo_entry[fifo_read[1:0]];
-    wire [7:0]   unused_reserved = fifo_head[71:64];
+    reg  [215:0] fifo_head;
+    wire         fifo_take;
+    wire [1:0]   fifo_read_next = fifo_read[1:0] + {1'b0, fifo_take};
+    wire [7:0]   unused_reserved = request_payload[71:64];
 
     always @(posedge clock)
         if (request_valid && !fifo_full)
-            fifo_entry[fifo_write[1:0]] <= {request_mac, request_address, request_port, request_payload};
+            fifo_entry[fifo_write[1:0]] <= {request_mac, request_address, request_port,
+                                            request_payload[127:72], request_payload[63:0]};
+
+    always @(posedge clock)
+        fifo_head <= fifo_entry[fifo_read_next];
 
     // Stage registers
     reg         parse_valid;
@@ -290,7 +303,7 @@ module register_server #(
     reg  [ENTRIES-1:0] open_mask;
     wire               table_write = |touch_mask;
     wire       lookup_take = parse_valid && !lookup_valid;
-    wire       fifo_take = !fifo_empty && (!parse_valid || lookup_take);
+    assign     fifo_take = !fifo_empty && (!parse_valid || lookup_take);
     reg        timer_expired;
     reg        status_ready;
     reg        execute_status;
@@ -306,12 +319,12 @@ module register_server #(
     wire [31:0] entry_session = {epoch, table_serial[hit_entry]};
     wire [REPLY_BITS-1:0] stored_reply = make_reply(lookup_session, lookup_number,
                                                     stored_opcode[hit_entry], stored_status[hit_entry],
-                                                    stored_address[hit_entry], stored_data[hit_entry], epoch);
+                                                    stored_address[hit_entry], stored_data[hit_entry]);
     wire [REPLY_BITS-1:0] reopened_reply = make_reply(entry_session, lookup_number, OPCODE_OPEN, STATUS_OK,
-                                                      lookup_address, lookup_data, epoch);
+                                                      lookup_address, lookup_data);
     wire [REPLY_BITS-1:0] refusal = make_reply(lookup_open ? 32'd0 : lookup_session,
                                                lookup_number, lookup_opcode, decided_status, lookup_address,
-                                               lookup_open ? lookup_data : 32'd0, epoch);
+                                               lookup_open ? lookup_data : 32'd0);
 
     // Read a status word
     reg [7:0]  out_of_order_count;
@@ -365,19 +378,30 @@ module register_server #(
     // Queue the replies for the transmitter
     // Eight replies cover every request that can wait behind a slow access (one in
     // each stage and four in the receive FIFO), so a burst after it loses none.
+    // The queue is placed in block RAM with a fabric register behind its output,
+    // and the empty flag follows the write pointer a cycle late, so the head is
+    // in that register before it is offered.
+    (* ram_style = "block", no_rw_check *)
     reg  [96+REPLY_BITS-1:0] queue [0:7];
     reg  [3:0]               queue_write;
+    reg  [3:0]               queue_written;
     reg  [3:0]               queue_read;
-    wire                     queue_empty = queue_write == queue_read;
+    wire                     queue_empty = queue_written == queue_read;
     reg                      queue_full;
-    wire [96+REPLY_BITS-1:0] queue_head = queue[queue_read[2:0]];
+    reg  [96+REPLY_BITS-1:0] queue_data;
+    reg  [96+REPLY_BITS-1:0] queue_head;
     reg                      sending;
     reg                      accepted;
-    reg  [REPLY_BITS-1:0]    transmit_reply;
+    reg  [REPLY_BITS+15:0]   transmit_reply;
 
     always @(posedge clock)
         if (send_valid && !queue_full)
             queue[queue_write[2:0]] <= {send_mac, send_key, send_reply};
+
+    always @(posedge clock) begin
+        queue_data <= queue[queue_read[2:0]];
+        queue_head <= queue_data;
+    end
 
     // Offer the head of the queue from a register
     // The transmitter takes a reply only when idle, which it never is within
@@ -408,6 +432,7 @@ module register_server #(
     always @(posedge clock)
         if (reset) begin
             fifo_write         <= 3'd0;
+            fifo_written       <= 3'd0;
             fifo_read          <= 3'd0;
             fifo_full          <= 1'b0;
             parse_valid        <= 1'b0;
@@ -419,6 +444,7 @@ module register_server #(
             back_valid         <= 1'b0;
             send_valid         <= 1'b0;
             queue_write        <= 4'd0;
+            queue_written      <= 4'd0;
             queue_read         <= 4'd0;
             queue_full         <= 1'b0;
             sending            <= 1'b0;
@@ -458,6 +484,7 @@ module register_server #(
             // The full flag is worked out for the pointers of the next cycle.
             if (request_valid && !fifo_full)
                 fifo_write <= fifo_write + 3'd1;
+            fifo_written <= fifo_write;
             fifo_full <= fifo_write + {2'd0, request_valid && !fifo_full}
                          == {!fifo_read[2], fifo_read[1:0]} + {2'd0, fifo_take};
             if ((request_valid && fifo_full) || request_dropped)
@@ -467,13 +494,14 @@ module register_server #(
             // The queue moves on a cycle after the transmitter has taken the
             // addresses, which stay at the head until then. The full flag is
             // worked out for the pointers of the next cycle.
-            accepted   <= reply_accept;
+            accepted      <= reply_accept;
+            queue_written <= queue_write;
             queue_full <= queue_write + {3'd0, send_valid && !queue_full}
                           == {!queue_read[3], queue_read[2:0]} + {3'd0, accepted};
             if (accepted) begin
                 queue_read     <= queue_read + 4'd1;
                 sending        <= 1'b1;
-                transmit_reply <= queue_head[REPLY_BITS-1:0];
+                transmit_reply <= {queue_head[REPLY_BITS-1:0], epoch};
             end
             if (reply_done)
                 sending <= 1'b0;
@@ -607,14 +635,14 @@ module register_server #(
                     default:
                         if (lookup_open)
                             execute_reply <= make_reply({epoch, next_serial}, lookup_number, OPCODE_OPEN,
-                                                        STATUS_OK, lookup_address, lookup_data, epoch);
+                                                        STATUS_OK, lookup_address, lookup_data);
                         else if (lookup_status)
                             execute_reply <= make_reply(lookup_session, lookup_number, OPCODE_STATUS,
-                                                        STATUS_OK, lookup_address, 32'd0, epoch);
+                                                        STATUS_OK, lookup_address, 32'd0);
                         else
                             execute_reply <= make_reply(lookup_session, lookup_number, lookup_opcode,
                                                         STATUS_OK, lookup_address,
-                                                        lookup_write ? lookup_data : 32'd0, epoch);
+                                                        lookup_write ? lookup_data : 32'd0);
                 endcase
             end
             if (advance_lookup) begin
@@ -650,11 +678,11 @@ module register_server #(
 
             // Parse the next request from the queue
             if (!parse_valid || lookup_take) begin
-                parse_mac     <= fifo_head[223:176];
-                parse_key     <= fifo_head[175:128];
-                parse_session <= fifo_head[127:96];
-                parse_number  <= fifo_head[95:80];
-                parse_opcode  <= fifo_head[79:72];
+                parse_mac     <= fifo_head[215:168];
+                parse_key     <= fifo_head[167:120];
+                parse_session <= fifo_head[119:88];
+                parse_number  <= fifo_head[87:72];
+                parse_opcode  <= fifo_head[71:64];
                 parse_address <= fifo_head[63:32];
                 parse_data    <= fifo_head[31:0];
                 if (fifo_take) begin
