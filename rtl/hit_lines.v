@@ -1,20 +1,24 @@
-// Half-strip lines of two decoded hit lanes
+// Half-strip lines of the decoded hit lanes
 (* keep_hierarchy *)
-module hit_lines (
-    input  wire [13:0]  first_high,
-    input  wire [15:0]  first_low,
-    input  wire [13:0]  second_high,
-    input  wire [15:0]  second_low,
-    output wire [223:0] lines
+module hit_lines #(
+    parameter integer LANES = 2,
+    parameter integer BASE_USED = 0
+) (
+    input  wire [223:0]        base,
+    input  wire [14*LANES-1:0] high,
+    input  wire [16*LANES-1:0] low,
+    output reg  [223:0]        lines
 );
 
     // Pair the two halves of each code per half-strip
-    genvar h;
-    generate
-        for (h = 0; h < 224; h = h + 1) begin : line
-            assign lines[h] = (first_high[h / 16] & first_low[h % 16]) |
-                              (second_high[h / 16] & second_low[h % 16]);
+    integer h, k;
+
+    always @* begin
+        for (h = 0; h < 224; h = h + 1) begin
+            lines[h] = BASE_USED != 0 && base[h];
+            for (k = 0; k < LANES; k = k + 1)
+                lines[h] = lines[h] | (high[14 * k + h / 16] & low[16 * k + h % 16]);
         end
-    endgenerate
+    end
 
 endmodule

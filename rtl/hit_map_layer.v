@@ -1,5 +1,7 @@
 // Hit map and calibration lookup of one layer
-module hit_map_layer (
+module hit_map_layer #(
+    parameter integer LATENCY = 3
+) (
     input  wire         clock,
     input  wire         reset,
 
@@ -46,104 +48,145 @@ module hit_map_layer (
         .used_second (used_second)
     );
 
-    wire take_first = frame_valid && frame_used;
-    wire take_second = used_second;
+    // Decode LATENCY ticks per frame, the last one straight into the outputs
+    localparam integer LANES = 6 / LATENCY;
+    wire last = LATENCY == 3 ? finish : second;
+    wire active = frame_valid || second || (LATENCY == 3 && finish);
+    wire first_used = frame_valid && frame_used;
 
-    // Give each lane slot k in the first tick and slot k+3 in the second
-    // The lanes decode every frame, and only a used frame enables the bin and
-    // marks its hits valid.
-    wire [7:0] lane [0:2];
+    // Feed slot k to lane k in the first tick and the later slots from registers
+    // The lane registers hold code 255 outside a used frame, so an unused frame
+    // decodes to no hit in every tick without a gate after the decoders.
+    wire [7:0] lane [0:LANES-1];
 
     genvar k;
     generate
-        for (k = 0; k < 3; k = k + 1) begin : lane_select
-            assign lane[k] = second ? half_strip[k + 3] : half_strip[k];
+        for (k = 0; k < LANES; k = k + 1) begin : lane_select
+            reg [7:0] later;
+
+            always @(posedge clock)
+                if (reset || last || !frame_used)
+                    later <= 8'hFF;
+                else if (frame_valid || second)
+                    later <= LATENCY == 3 && second ? half_strip[(k + 2 * LANES) % 6] : half_strip[k + LANES];
+
+            assign lane[k] = first_used ? half_strip[k] : later;
         end
     endgenerate
 
-    // Decode the lanes and pair the first two
+    // Decode the lanes and merge them into one line per half-strip
     // Both steps sit in kept submodules, because a flat netlist lets the mapper
     // fold them into a wide LUT per map bit at more than twice the area.
-    wire [13:0]  high [0:2];
-    wire [15:0]  low [0:2];
-    wire [223:0] pair_lines;
+    wire [14*LANES-1:0] high;
+    wire [16*LANES-1:0] low;
+    wire [223:0]        lines;
 
     generate
-        for (k = 0; k < 3; k = k + 1) begin : decode
+        for (k = 0; k < LANES; k = k + 1) begin : decode
             half_strip_decoder lane_decoder (
                 .code (lane[k]),
-                .high (high[k]),
-                .low  (low[k])
+                .high (high[14 * k +: 14]),
+                .low  (low[16 * k +: 16])
             );
         end
     endgenerate
 
-    hit_lines pair (
-        .first_high  (high[0]),
-        .first_low   (low[0]),
-        .second_high (high[1]),
-        .second_low  (low[1]),
-        .lines       (pair_lines)
-    );
+    // Take a third lane into a kept stage of its own, two LUTs per line
+    generate
+        if (LANES == 2) begin : two_lanes
+            hit_lines #(
+                .LANES (2)
+            ) merge (
+                .base  (224'd0),
+                .high  (high),
+                .low   (low),
+                .lines (lines)
+            );
+        end else begin : three_lanes
+            wire [223:0] pair_lines;
 
-    // Collect two ticks of hits into the newest bin, clear it in the third
-    reg [223:0] bin;
-    integer h;
+            hit_lines #(
+                .LANES (2)
+            ) merge (
+                .base  (224'd0),
+                .high  (high[27:0]),
+                .low   (low[31:0]),
+                .lines (pair_lines)
+            );
+
+            hit_lines #(
+                .LANES     (1),
+                .BASE_USED (1)
+            ) third (
+                .base  (pair_lines),
+                .high  (high[41:28]),
+                .low   (low[47:32]),
+                .lines (lines)
+            );
+        end
+    endgenerate
+
+    // Delay the lines of every tick by one and two frames
+    // A tap LATENCY ticks back holds the same slots of the previous frame, so
+    // over the frame the taps bring in bins C-1 and C-2 without a bin register.
+    reg  [2*LATENCY*224-1:0] history;
+    wire [223:0]             previous_part = history[224 * (LATENCY - 1) +: 224];
+    wire [223:0]             older_part = history[224 * (2 * LATENCY - 1) +: 224];
 
     always @(posedge clock)
-        for (h = 0; h < 224; h = h + 1)
-            if (reset || finish)
-                bin[h] <= 1'b0;
-            else if (take_first || take_second)
-                bin[h] <= bin[h] | pair_lines[h] | (high[2][h / 16] & low[2][h % 16]);
+        if (reset)
+            history <= {2*LATENCY*224{1'b0}};
+        else if (active)
+            history <= {history[(2*LATENCY-1)*224-1:0], lines};
 
-    // Keep bins C-1 to C-3 and the OR of C-3 and C-4
-    reg [223:0] previous_one;
-    reg [223:0] previous_two;
-    reg [223:0] previous_three;
-    reg [223:0] older;
+    // Collect the maps over the frame
+    // The rematch map is bin C with the look-back maps of C-1 and C-2, which
+    // stay in their registers for the whole frame.
+    reg  [223:0] lookback_partial;
+    reg  [223:0] rematch_partial;
+    reg  [223:0] lookback_before;
+    wire [223:0] lookback_sum = lookback_partial | lines | previous_part | older_part;
+    wire [223:0] rematch_sum = rematch_partial | lines | lookback | lookback_before;
+
+    always @(posedge clock)
+        if (reset || last) begin
+            lookback_partial <= 224'd0;
+            rematch_partial  <= 224'd0;
+        end else if (active) begin
+            lookback_partial <= lookback_sum;
+            rematch_partial  <= rematch_sum;
+        end
 
     always @(posedge clock)
         if (reset) begin
-            previous_one   <= 224'd0;
-            previous_two   <= 224'd0;
-            previous_three <= 224'd0;
-            older          <= 224'd0;
-            lookback       <= 224'd0;
-            rematch        <= 224'd0;
-        end else if (finish) begin
-            previous_one   <= bin;
-            previous_two   <= previous_one;
-            previous_three <= previous_two;
-            older          <= previous_two | previous_three;
-            lookback       <= bin | previous_one | previous_two;
-            rematch        <= bin | previous_one | previous_two | older;
+            lookback        <= 224'd0;
+            rematch         <= 224'd0;
+            lookback_before <= 224'd0;
+        end else if (last) begin
+            lookback        <= lookback_sum;
+            rematch         <= rematch_sum;
+            lookback_before <= lookback;
         end
 
-    // Look up three slots per tick, one table per lane, all written alike
-    wire [7:0] read_lane [0:2];
+    // Look up every slot once at the frame strobe, one table per slot
+    // The tables keep their read data until the next strobe.
+    wire [7:0] calibration [0:5];
 
     generate
-        for (k = 0; k < 3; k = k + 1) begin : table_lane
-            calibration_table lookup (
+        for (s = 0; s < 6; s = s + 1) begin : table_slot
+            calibration_table #(
+                .STAGED (LATENCY == 3)
+            ) lookup (
                 .clock         (clock),
                 .write_address ({write_copy, write_half_strip}),
                 .write_enable  (write_enable),
                 .write_data    (write_data),
-                .read_address  ({copy, lane[k]}),
-                .read_data     (read_lane[k])
+                .read_enable   (frame_valid),
+                .read_address  ({copy, half_strip[s]}),
+                .read_data     (calibration[s])
             );
         end
     endgenerate
-
-    // Hold the first tick's lookups until the second arrives
-    reg [23:0] early_calibration;
-
-    always @(posedge clock)
-        if (second)
-            early_calibration <= {read_lane[0], read_lane[1], read_lane[2]};
-
-    wire [47:0] calibration = {early_calibration, read_lane[0], read_lane[1], read_lane[2]};
 
     // Present the hits of the bin, empty slots as code 255
     // The table holds {cal_time, cal_pos} and the hit field wants them swapped.
@@ -153,21 +196,22 @@ module hit_map_layer (
     always @(posedge clock)
         side_used <= used_second;
 
+    wire last_used = LATENCY == 3 ? side_used : used_second;
+
     integer n, m, i;
 
     always @* begin
         for (n = 0; n < 6; n = n + 1)
-            valid[n] = side_used && half_strip[n] < 8'd224;
+            valid[n] = last_used && half_strip[n] < 8'd224;
     end
 
     always @(posedge clock)
-        if (reset)
-            hits <= {6{21'h0FF000}};
-        else if (finish)
-            for (m = 0; m < 6; m = m + 1)
-                hits[21 * m +: 21] <= valid[m] ?
-                    {1'b1, half_strip[m], time_code[m], calibration[43 - 8 * m -: 4],
-                     calibration[47 - 8 * m -: 4]} : 21'h0FF000;
+        for (m = 0; m < 6; m = m + 1)
+            if (reset || (last && !valid[m]))
+                hits[21 * m +: 21] <= 21'h0FF000;
+            else if (last)
+                hits[21 * m +: 21] <= {1'b1, half_strip[m], time_code[m], calibration[m][3:0],
+                                       calibration[m][7:4]};
 
     // Count invalid codes 224 to 254 of every used frame
     reg [2:0] invalid_sum;
@@ -183,14 +227,14 @@ module hit_map_layer (
     end
 
     always @(posedge clock)
-        if (take_first)
+        if (first_used)
             invalid_now <= invalid_sum;
 
     // Saturate rather than wrap
     always @(posedge clock)
         if (reset)
             invalid_count <= 32'd0;
-        else if (finish && side_used)
+        else if (last && last_used)
             invalid_count <= invalid_next[32] ? 32'hFFFFFFFF : invalid_next[31:0];
 
 endmodule

@@ -1,5 +1,7 @@
 // Hit unpacking, calibration and hit maps
-module hit_maps (
+module hit_maps #(
+    parameter integer LATENCY = 3
+) (
     input  wire              clock,
     input  wire              reset,
     input  wire [1:0]        tick,
@@ -35,9 +37,10 @@ module hit_maps (
     // The strobe fixes the phase, so the tick count is not needed here
     wire unused = &{1'b0, tick};
 
-    // Follow the three ticks after each frame strobe
-    reg second;
-    reg finish;
+    // Follow the ticks after each frame strobe
+    reg  second;
+    reg  finish;
+    wire last = LATENCY == 3 ? finish : second;
 
     always @(posedge clock)
         if (reset) begin
@@ -55,13 +58,13 @@ module hit_maps (
 
     // Switch the calibration copy at the first crossing of a training window
     reg  was_training;
-    wire window_opens = finish && frame_training && !was_training;
+    wire window_opens = last && frame_training && !was_training;
     wire copy_next = window_opens ? copy_select : copy_in_use;
 
     always @(posedge clock)
         if (reset)
             was_training <= 1'b1;
-        else if (finish)
+        else if (last)
             was_training <= frame_training;
 
     // Keep the copy through every reset but power-up
@@ -115,7 +118,9 @@ module hit_maps (
             wire [71:0] slots = l < 3 ? frame_left[223 - 72 * (l % 3) -: 72]
                                       : frame_right[223 - 72 * (l % 3) -: 72];
 
-            hit_map_layer unpack (
+            hit_map_layer #(
+                .LATENCY (LATENCY)
+            ) unpack (
                 .clock            (clock),
                 .reset            (reset),
                 .slots            (slots),
@@ -134,18 +139,25 @@ module hit_maps (
         end
     endgenerate
 
+    // Stop elaboration for an unsupported latency
+    generate
+        if (LATENCY != 2 && LATENCY != 3) begin : unsupported_latency
+            hit_map_latency_must_be_two_or_three missing ();
+        end
+    endgenerate
+
     // Leave the check fields to the link buffer
     wire unused_check = &{1'b0, frame_left[7:0], frame_right[7:0]};
 
-    // Present the crossing three ticks after its frame
+    // Present the crossing LATENCY ticks after its frame
     always @(posedge clock)
         if (reset) begin
             map_strobe   <= 1'b0;
             map_crossing <= 12'd0;
             failed       <= 1'b0;
         end else begin
-            map_strobe <= finish;
-            if (finish) begin
+            map_strobe <= last;
+            if (last) begin
                 map_crossing <= frame_crossing;
                 failed       <= frame_fault_left || frame_fault_right;
             end

@@ -1,7 +1,9 @@
 // Hit map unit testbench
 `timescale 1ps / 1ps
 
-module tb_hit_maps;
+module tb_hit_maps #(
+    parameter integer LATENCY = 3
+);
 
     localparam integer PERIOD = 8316;
     localparam integer FRAMES = 2048;
@@ -63,7 +65,9 @@ module tb_hit_maps;
     wire         map_failed;
     wire [191:0] invalid_hits;
 
-    hit_maps dut (
+    hit_maps #(
+        .LATENCY (LATENCY)
+    ) dut (
         .clock               (clock),
         .reset               (reset),
         .tick                (tick),
@@ -128,7 +132,7 @@ module tb_hit_maps;
             else begin : compare
                 integer k;
                 k = frames_checked;
-                check(cycle - strobe_cycle[k] == 3, $sformatf("crossing %0d latency %0d ticks", expect_crossing[k], cycle - strobe_cycle[k]));
+                check(cycle - strobe_cycle[k] == LATENCY, $sformatf("crossing %0d latency %0d ticks", expect_crossing[k], cycle - strobe_cycle[k]));
                 check(map_crossing == expect_crossing[k], $sformatf("crossing %0d number %0d", expect_crossing[k], map_crossing));
                 check(map_failed == expect_failed[k], $sformatf("crossing %0d failed flag", expect_crossing[k]));
                 check(copy_in_use == expect_copy[k], $sformatf("crossing %0d copy in use %0d", expect_crossing[k], copy_in_use));
@@ -234,7 +238,8 @@ module tb_hit_maps;
                     @(posedge clock);
             end else if (kind == "R") begin
                 // Reset in the tick after the last strobe, and write in the first cycle after it
-                expect_dropped[frames_sent - 1] = 1'b1;
+                // The frame in flight is lost at three ticks of latency, and at two it is already out.
+                expect_dropped[frames_sent - 1] = LATENCY == 3;
                 writer_hold <= 1'b1;
                 @(posedge clock);
                 #1;
