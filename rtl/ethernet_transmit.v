@@ -73,6 +73,7 @@ module ethernet_transmit #(
     reg  [15:0] checksum;
 
     reg  [10:0] next_index;
+    wire        short = length[10:5] == 6'd0 && (!length[4] || length[3:1] == 3'd0);
     reg  [15:0] ip_length;
     reg  [15:0] udp_length;
 
@@ -92,30 +93,95 @@ module ethernet_transmit #(
     assign readout_accept = take_readout;
 
 
-    // Lay out both headers and pick the byte at the next position
-    wire [8*42-1:0] arp_header = {target_mac, BOARD_MAC, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4,
-                                  operation, BOARD_MAC, BOARD_ADDRESS,
-                                  operation[1] ? target_mac : 48'd0, target_address};
-    wire [8*42-1:0] udp_header = {target_mac, BOARD_MAC, 16'h0800, 8'h45, 8'h00, ip_length,
-                                  identification, 16'h4000, 8'd64, 8'd17, checksum, BOARD_ADDRESS,
-                                  target_address, source_port, target_port, udp_length, 16'h0000};
-    wire [8*44-1:0] header = {arp_frame ? arp_header : udp_header, 16'd0};
+    // Lay out the constant bytes of both headers
+    function [8*64-1:0] header_constants;
+        input arp;
+        integer k;
+        reg [8*42-1:0] bytes;
+        begin
+            if (arp)
+                bytes = {48'd0, BOARD_MAC, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4, 16'd0,
+                         BOARD_MAC, BOARD_ADDRESS, 48'd0, 32'd0};
+            else
+                bytes = {48'd0, BOARD_MAC, 16'h0800, 8'h45, 8'h00, 16'd0, 16'd0, 16'h4000, 8'd64, 8'd17,
+                         16'd0, BOARD_ADDRESS, 32'd0, 16'd0, 16'd0, 16'd0, 16'h0000};
+            header_constants = {8*64{1'b0}};
+            for (k = 0; k < 42; k = k + 1)
+                header_constants[8*k +: 8] = bytes[8*(41 - k) +: 8];
+        end
+    endfunction
 
-    // Pick the header byte in two registered steps, a 32-bit word and then a byte
-    // of it, two positions ahead
-    reg  [10:0] word_index;
-    reg  [31:0] header_word;
-    reg  [1:0]  header_lane;
-    wire [3:0]  word_number = word_index[5:2];
+    function [63:0] span;
+        input integer low;
+        input integer high;
+        integer k;
+        begin
+            span = 64'd0;
+            for (k = 0; k < 64; k = k + 1)
+                if (k >= low && k < high)
+                    span[k] = 1'b1;
+        end
+    endfunction
 
-    integer word;
+    localparam [8*64-1:0] ARP_CONSTANTS = header_constants(1'b1);
+    localparam [8*64-1:0] UDP_CONSTANTS = header_constants(1'b0);
+    localparam [63:0] MAC_BYTES           = span(0, 6);
+    localparam [63:0] ARP_MAC_BYTES       = span(32, 38);
+    localparam [63:0] ARP_ADDRESS_BYTES   = span(38, 42);
+    localparam [63:0] UDP_ADDRESS_BYTES   = span(30, 34);
+    localparam [63:0] OPERATION_BYTES     = span(21, 22);
+    localparam [63:0] IP_LENGTH_BYTES     = span(16, 18);
+    localparam [63:0] IDENTIFIER_BYTES    = span(18, 20);
+    localparam [63:0] CHECKSUM_BYTES      = span(24, 26);
+    localparam [63:0] SOURCE_PORT_BYTES   = span(34, 36);
+    localparam [63:0] TARGET_PORT_BYTES   = span(36, 38);
+    localparam [63:0] UDP_LENGTH_BYTES    = span(38, 40);
+
+    // Build each header byte in three registered steps, three positions ahead
+    // A byte is the constant of its position, or'ed with one byte of a field. The
+    // position is decoded first, the field's byte picked next, and both merged last.
+    // Positions are looked up as bits of constant masks, because Yosys maps a
+    // comparison with a constant onto a carry chain.
+    reg  [10:0] header_index;
+    wire [5:0]  position = header_index[5:0];
+    wire        near = header_index[10:6] == 5'd0;
+
+    reg  [7:0]  constant_byte;
+    reg         pick_mac;
+    reg         pick_address;
+    reg         pick_operation;
+    reg  [5:0]  pick_pair;
+    reg  [2:0]  field_lane;
 
     always @(posedge clock) begin
-        header_word <= 32'd0;
-        for (word = 0; word < 11; word = word + 1)
-            if (word_number == word[3:0])
-                header_word <= header[32 * (10 - word) +: 32];
-        header_lane <= word_index[1:0];
+        constant_byte  <= !near ? 8'h00 : arp_frame ? ARP_CONSTANTS[8*position +: 8]
+                                                    : UDP_CONSTANTS[8*position +: 8];
+        pick_mac       <= near && (MAC_BYTES[position] || (arp_frame && operation[1] && ARP_MAC_BYTES[position]));
+        pick_address   <= near && (arp_frame ? ARP_ADDRESS_BYTES[position] : UDP_ADDRESS_BYTES[position]);
+        pick_operation <= near && arp_frame && OPERATION_BYTES[position];
+        pick_pair      <= {6{near && !arp_frame}} & {IP_LENGTH_BYTES[position], IDENTIFIER_BYTES[position],
+                                                     CHECKSUM_BYTES[position], SOURCE_PORT_BYTES[position],
+                                                     TARGET_PORT_BYTES[position], UDP_LENGTH_BYTES[position]};
+        field_lane     <= position[2:0];
+    end
+
+    // Pick the field bytes
+    // Both address fields start two bytes before a four-byte boundary, and every
+    // two-byte field starts on an even position.
+    wire [1:0]  address_lane = {!field_lane[1], field_lane[0]};
+    wire [15:0] pair_word = ({16{pick_pair[5]}} & ip_length) | ({16{pick_pair[4]}} & identification)
+                          | ({16{pick_pair[3]}} & checksum) | ({16{pick_pair[2]}} & source_port)
+                          | ({16{pick_pair[1]}} & target_port) | ({16{pick_pair[0]}} & udp_length);
+    reg  [7:0]  constant_delayed;
+    reg  [7:0]  mac_byte;
+    reg  [7:0]  address_byte;
+    reg  [7:0]  pair_byte;
+
+    always @(posedge clock) begin
+        constant_delayed <= constant_byte | (pick_operation ? operation[7:0] : 8'h00);
+        mac_byte         <= pick_mac ? target_mac[8 * (5 - field_lane) +: 8] : 8'h00;
+        address_byte     <= pick_address ? target_address[8 * (3 - address_lane) +: 8] : 8'h00;
+        pair_byte        <= field_lane[0] ? pair_word[7:0] : pair_word[15:8];
     end
 
     // Prepare the header byte and the byte's kind a cycle ahead
@@ -126,15 +192,14 @@ module ethernet_transmit #(
     reg         payload_next;
     reg         header_zone;
 
+    // The header covers positions 0 to 41, which is the mask of span(0, 42)
+    localparam [63:0] HEADER_BYTES = span(0, 42);
+    wire in_header = next_index[10:6] == 5'd0 && HEADER_BYTES[next_index[5:0]];
+
     always @(posedge clock) begin
-        case (header_lane)
-            2'd0:    header_next <= header_word[31:24];
-            2'd1:    header_next <= header_word[23:16];
-            2'd2:    header_next <= header_word[15:8];
-            default: header_next <= header_word[7:0];
-        endcase
-        header_zone  <= next_index < HEADER_LENGTH;
-        payload_next <= !arp_frame && next_index >= HEADER_LENGTH && next_index < payload_end;
+        header_next  <= constant_delayed | mac_byte | address_byte | pair_byte;
+        header_zone  <= in_header;
+        payload_next <= !arp_frame && !in_header && next_index < payload_end;
     end
 
     // Sequence the preamble, frame, check sequence and gap
@@ -168,7 +233,7 @@ module ethernet_transmit #(
             payload_end    <= 11'd0;
             frame_last     <= 11'd0;
             next_index     <= 11'd0;
-            word_index     <= 11'd0;
+            header_index   <= 11'd0;
             reply_done     <= 1'b0;
             readout_done   <= 1'b0;
             kind           <= KIND_NONE;
@@ -219,7 +284,7 @@ module ethernet_transmit #(
                     frame_byte <= count == 11'd7 ? 8'hD5 : 8'h55;
                     count      <= count + 11'd1;
                     next_index <= 11'd0;
-                    word_index <= count >= 11'd5 ? count - 11'd5 : 11'd0;
+                    header_index <= count[2] ? {9'd0, count[1:0]} : 11'd0;
                     if (count == 11'd7) begin
                         state      <= FRAME;
                         count      <= 11'd0;
@@ -232,7 +297,7 @@ module ethernet_transmit #(
                             ip_length    <= {5'd0, length} + 16'd28;
                             udp_length   <= {5'd0, length} + 16'd8;
                             payload_end  <= HEADER_LENGTH + length;
-                            frame_length <= arp_frame || length < 11'd18 ? 11'd60 : length + HEADER_LENGTH;
+                            frame_length <= arp_frame || short ? 11'd60 : length + HEADER_LENGTH;
                             checksum_sum <= HEADER_CONSTANT + {4'd0, identification};
                         end
                         3'd1: begin
@@ -252,7 +317,7 @@ module ethernet_transmit #(
                     frame_byte <= payload_next ? payload_byte : header_zone ? header_next : 8'h00;
                     count           <= count + 11'd1;
                     next_index      <= next_index + 11'd1;
-                    word_index      <= word_index + 11'd1;
+                    header_index    <= header_index + 11'd1;
                     payload_address <= payload_address + 11'd1;
                     if (count == frame_last) begin
                         state <= CHECK;
