@@ -78,6 +78,41 @@ module ethernet_parser #(
     reg  [7:0] expected_ip;
     reg  [7:0] ip_mask;
 
+    // Look positions up as bits of constant masks
+    // Yosys maps a comparison with a constant onto a carry chain, and a bit of a
+    // constant picked by the index takes far fewer cells.
+    function [63:0] span;
+        input integer low;
+        input integer high;
+        integer k;
+        begin
+            span = 64'd0;
+            for (k = 0; k < 64; k = k + 1)
+                if (k >= low && k < high)
+                    span[k] = 1'b1;
+        end
+    endfunction
+
+    localparam [63:0] ODD = {32{2'b10}};
+    localparam [63:0] TARGET_MAC_BYTES     = span(0, 6);
+    localparam [63:0] SOURCE_MAC_BYTES     = span(6, 12);
+    localparam [63:0] TYPE_BYTES           = span(12, 14);
+    localparam [63:0] ARP_FIXED_BYTES      = span(14, 21);
+    localparam [63:0] OPERATION_BYTES      = span(20, 22);
+    localparam [63:0] SENDER_MAC_BYTES     = span(22, 28);
+    localparam [63:0] SENDER_ADDRESS_BYTES = span(28, 32);
+    localparam [63:0] TARGET_ADDRESS_BYTES = span(38, 42);
+    localparam [63:0] IP_CHECK_BYTES       = span(14, 15) | span(20, 22) | span(23, 24);
+    localparam [63:0] TOTAL_LENGTH_BYTES   = span(16, 18);
+    localparam [63:0] IP_SOURCE_BYTES      = span(26, 30);
+    localparam [63:0] IP_TARGET_BYTES      = span(30, 34);
+    localparam [63:0] SOURCE_PORT_BYTES    = span(34, 36);
+    localparam [63:0] TARGET_PORT_BYTES    = span(36, 38);
+    localparam [63:0] UDP_LENGTH_BYTES     = span(38, 40);
+    localparam [63:0] PAYLOAD_BYTES        = span(42, 58);
+    localparam [63:0] IP_WORD_BYTES        = span(15, 34) & ODD;
+    localparam [63:0] UDP_WORD_BYTES       = span(27, 58) & ODD;
+
     function [7:0] mac_byte;
         input [47:0] value;
         input [2:0]  lane;
@@ -111,26 +146,26 @@ module ethernet_parser #(
         end
 
     always @(posedge clock) begin
-        at_target_mac     <= near && index < 6'd6;
-        at_source_mac     <= near && index >= 6'd6 && index < 6'd12;
-        at_type           <= near && (index == 6'd12 || index == 6'd13);
+        at_target_mac     <= near && TARGET_MAC_BYTES[index];
+        at_source_mac     <= near && SOURCE_MAC_BYTES[index];
+        at_type           <= near && TYPE_BYTES[index];
         at_type_low       <= near && index == 6'd13;
-        at_arp_fixed      <= near && index >= 6'd14 && index < 6'd21;
-        at_operation      <= near && (index == 6'd20 || index == 6'd21);
-        at_sender_mac     <= near && index >= 6'd22 && index < 6'd28;
-        at_sender_address <= near && index >= 6'd28 && index < 6'd32;
-        at_target_address <= near && index >= 6'd38 && index < 6'd42;
-        at_ip_check       <= near && (index == 6'd14 || index == 6'd20 || index == 6'd21 || index == 6'd23);
-        at_total_length   <= near && (index == 6'd16 || index == 6'd17);
-        at_ip_source      <= near && index >= 6'd26 && index < 6'd30;
-        at_ip_target      <= near && index >= 6'd30 && index < 6'd34;
-        at_source_port    <= near && (index == 6'd34 || index == 6'd35);
-        at_target_port    <= near && (index == 6'd36 || index == 6'd37);
-        at_udp_length     <= near && (index == 6'd38 || index == 6'd39);
+        at_arp_fixed      <= near && ARP_FIXED_BYTES[index];
+        at_operation      <= near && OPERATION_BYTES[index];
+        at_sender_mac     <= near && SENDER_MAC_BYTES[index];
+        at_sender_address <= near && SENDER_ADDRESS_BYTES[index];
+        at_target_address <= near && TARGET_ADDRESS_BYTES[index];
+        at_ip_check       <= near && IP_CHECK_BYTES[index];
+        at_total_length   <= near && TOTAL_LENGTH_BYTES[index];
+        at_ip_source      <= near && IP_SOURCE_BYTES[index];
+        at_ip_target      <= near && IP_TARGET_BYTES[index];
+        at_source_port    <= near && SOURCE_PORT_BYTES[index];
+        at_target_port    <= near && TARGET_PORT_BYTES[index];
+        at_udp_length     <= near && UDP_LENGTH_BYTES[index];
         at_udp_checksum   <= near && index == 6'd41;
-        at_payload        <= near && index >= 6'd42 && index < 6'd58;
-        at_ip_word        <= near && index >= 6'd15 && index < 6'd34 && index[0];
-        at_udp_word       <= near && index >= 6'd27 && index < 6'd58 && index[0];
+        at_payload        <= near && PAYLOAD_BYTES[index];
+        at_ip_word        <= near && IP_WORD_BYTES[index];
+        at_udp_word       <= near && UDP_WORD_BYTES[index];
         expected_mac      <= mac_byte(BOARD_MAC, index[2:0]);
         expected_address  <= address_byte(BOARD_ADDRESS, index[1:0] - 2'd2);
         case (index)
@@ -320,7 +355,8 @@ module ethernet_parser #(
                     arp_done      <= is_arp && header_good && target_match && (unicast || broadcast)
                                      && (operation == 16'd1 || operation == 16'd2);
                     addressed      <= for_board;
-                    length_minimum <= total_length >= 16'd28 && udp_length >= 16'd8;
+                    length_minimum <= (total_length[15:5] != 11'd0 || total_length[4:2] == 3'b111)
+                                      && udp_length[15:3] != 13'd0;
                     length_inside  <= udp_length <= total_length - 16'd20;
                     length_present <= frame_length >= udp_length[10:0] + 11'd34;
                     register_done  <= register_datagram;

@@ -62,7 +62,6 @@ module register_server #(
 
     integer e;
     integer i;
-    integer j;
 
     // A reply: session, number, opcode, status, address, data
     // The epoch is added when the transmitter takes the reply. Every reset clears
@@ -95,11 +94,15 @@ module register_server #(
     reg [1:0]  table_rank    [0:ENTRIES-1];
     reg [3:0]  table_idle    [0:ENTRIES-1];
     reg        table_aged    [0:ENTRIES-1];
-    reg [7:0]  stored_opcode  [0:ENTRIES-1];
-    reg [7:0]  stored_status  [0:ENTRIES-1];
-    reg [31:0] stored_address [0:ENTRIES-1];
-    reg [31:0] stored_data    [0:ENTRIES-1];
     reg [15:0] next_serial;
+
+    // Stored replies in block RAM
+    // A stored reply is that of an executed open, read or write, so the low two
+    // bits of its opcode and one bit for a timeout keep its opcode and status.
+    (* ram_style = "block", no_rw_check *)
+    reg [66:0] stored [0:ENTRIES-1];
+    reg [66:0] stored_read;
+    reg [66:0] stored_fields;
 
     // Receive FIFO of four requests in block RAM, without the reserved byte
     // The head is read one entry ahead, so it is ready when the parse stage takes
@@ -178,42 +181,31 @@ module register_server #(
     wire [7:0] back_status = back_reply[STATUS_AT +: 8];
 
     // Compare the request in look-up with the table
-    // The comparisons and the decision take three registered steps, and a
-    // decision is used only once nothing it reads has changed for three cycles, so
-    // it rests on the table as it stands. A write-back is such a change, and a
-    // decision also waits for an empty execute stage, so a request never leaves
-    // look-up while a request ahead is in execute or write-back. That holds every
-    // request that the hold on the same source or entry would hold, and more. The
-    // extra wait delays a request as a later arrival would, so outcomes are those
-    // of the protocol.
+    // The look-up finds the source's entry first and compares the request with
+    // that entry's fields next, and the decision follows in a fourth registered
+    // step. A decision is used only once nothing it reads has changed for four
+    // cycles, so it rests on the table as it stands. A write-back is such a
+    // change, and a decision also waits for an empty execute stage, so a request
+    // never leaves look-up while a request ahead is in execute or write-back. That
+    // holds every request that the hold on the same source or entry would hold,
+    // and more. The extra wait delays a request as a later arrival would, so
+    // outcomes are those of the protocol.
+    localparam [2:0] LOOKUP_STEPS = 3'd4;
+
     reg  [ENTRIES-1:0] match;
-    reg  [ENTRIES-1:0] same_token;
-    reg  [ENTRIES-1:0] older_token;
-    reg  [ENTRIES-1:0] same_session;
-    reg  [ENTRIES-1:0] repeat_number;
-    reg  [ENTRIES-1:0] next_number;
     reg  [ENTRIES-1:0] free;
     reg  [ENTRIES-1:0] victim;
     reg  [ENTRIES-1:0] unaged;
-    reg  [31:0]        token_distance [0:ENTRIES-1];
-
-    always @* begin
-        for (j = 0; j < ENTRIES; j = j + 1)
-            token_distance[j] = table_token[j] - lookup_data;
-    end
+    reg                epoch_match;
 
     always @(posedge clock) begin
         for (i = 0; i < ENTRIES; i = i + 1) begin
-            match[i]         <= table_valid[i] && table_client[i] == lookup_key;
-            same_token[i]    <= table_token[i] == lookup_data;
-            older_token[i]   <= table_token[i] != lookup_data && !token_distance[i][31];
-            same_session[i]  <= lookup_session == {epoch, table_serial[i]};
-            repeat_number[i] <= lookup_number == table_last[i];
-            next_number[i]   <= lookup_number == table_last[i] + 16'd1;
-            free[i]          <= !table_valid[i];
-            victim[i]        <= table_valid[i] && table_aged[i] && table_rank[i] == 2'd3;
-            unaged[i]        <= !table_aged[i];
+            match[i]  <= table_valid[i] && table_client[i] == lookup_key;
+            free[i]   <= !table_valid[i];
+            victim[i] <= table_valid[i] && table_aged[i] && table_rank[i] == 2'd3;
+            unaged[i] <= !table_aged[i];
         end
+        epoch_match <= lookup_session[31:16] == epoch;
     end
 
     function [1:0] first_index;
@@ -221,30 +213,50 @@ module register_server #(
         first_index = flags[0] ? 2'd0 : flags[1] ? 2'd1 : flags[2] ? 2'd2 : 2'd3;
     endfunction
 
-    // Reduce the comparisons to the flags that the decision needs
+    // Read the fields of the source's entry
+    // A source has at most one entry, so the first match is the only one.
     reg        hit;
     reg  [1:0] hit_entry;
-    reg        hit_same_token;
-    reg        hit_older_unaged;
-    reg        hit_same_session;
-    reg        hit_repeat;
-    reg        hit_next;
+    reg        hit_unaged;
+    reg [31:0] hit_token;
+    reg [15:0] hit_serial;
+    reg [15:0] hit_last;
     reg        free_found;
     reg        victim_found;
     reg  [1:0] open_entry;
 
     always @(posedge clock) begin
-        hit              <= |match;
-        hit_entry        <= first_index(match[2:0]);
-        hit_same_token   <= |(match & same_token);
-        hit_older_unaged <= |(match & older_token & unaged);
-        hit_same_session <= |(match & same_session);
-        hit_repeat       <= |(match & repeat_number);
-        hit_next         <= |(match & next_number);
-        free_found       <= |free;
-        victim_found     <= |victim;
-        open_entry       <= |match ? first_index(match[2:0]) : |free ? first_index(free[2:0])
-                                                                    : first_index(victim[2:0]);
+        hit          <= |match;
+        hit_entry    <= first_index(match[2:0]);
+        hit_unaged   <= |(match & unaged);
+        hit_token    <= table_token[first_index(match[2:0])];
+        hit_serial   <= table_serial[first_index(match[2:0])];
+        hit_last     <= table_last[first_index(match[2:0])];
+        free_found   <= |free;
+        victim_found <= |victim;
+        open_entry   <= |match ? first_index(match[2:0]) : |free ? first_index(free[2:0])
+                                                                : first_index(victim[2:0]);
+    end
+
+    always @(posedge clock) begin
+        stored_read   <= stored[hit_entry];
+        stored_fields <= stored_read;
+    end
+
+    // Compare the request with its entry
+    wire [31:0] token_distance = hit_token - lookup_data;
+    reg         hit_same_token;
+    reg         hit_older_unaged;
+    reg         hit_same_session;
+    reg         hit_repeat;
+    reg         hit_next;
+
+    always @(posedge clock) begin
+        hit_same_token   <= hit && hit_token == lookup_data;
+        hit_older_unaged <= hit && hit_unaged && hit_token != lookup_data && !token_distance[31];
+        hit_same_session <= hit && epoch_match && lookup_session[15:0] == hit_serial;
+        hit_repeat       <= hit && lookup_number == hit_last;
+        hit_next         <= hit && lookup_number == hit_last + 16'd1;
     end
 
     // Decide on the request in look-up
@@ -296,7 +308,7 @@ module register_server #(
     end
 
     // Count the cycles since anything that the decision reads last changed
-    reg  [1:0] quiet;
+    reg  [2:0] quiet;
     reg        second;
     reg  [ENTRIES-1:0] touch_mask;
     reg  [ENTRIES-1:0] store_mask;
@@ -312,19 +324,29 @@ module register_server #(
                                  && (!execute_status || status_ready);
 
     // Take a decided request only into an empty execute stage
-    wire       advance_lookup = lookup_valid && quiet == 2'd3 && !execute_valid;
+    wire       advance_lookup = lookup_valid && quiet == LOOKUP_STEPS && !execute_valid;
     wire       moved = table_write || second || lookup_take || advance_lookup || advance_execute || back_valid;
 
-    // Build the replies that the look-up can give at once
-    wire [31:0] entry_session = {epoch, table_serial[hit_entry]};
-    wire [REPLY_BITS-1:0] stored_reply = make_reply(lookup_session, lookup_number,
-                                                    stored_opcode[hit_entry], stored_status[hit_entry],
-                                                    stored_address[hit_entry], stored_data[hit_entry]);
-    wire [REPLY_BITS-1:0] reopened_reply = make_reply(entry_session, lookup_number, OPCODE_OPEN, STATUS_OK,
-                                                      lookup_address, lookup_data);
-    wire [REPLY_BITS-1:0] refusal = make_reply(lookup_open ? 32'd0 : lookup_session,
-                                               lookup_number, lookup_opcode, decided_status, lookup_address,
-                                               lookup_open ? lookup_data : 32'd0);
+    // Pick each field of the reply for the request in look-up
+    // A repeated read or write is answered from its stored reply, and a repeated
+    // open with its entry's session.
+    wire        from_store = decided_action == RESEND && !lookup_open;
+    wire [31:0] answer_session = !lookup_open ? lookup_session
+                               : decided_action == RESEND ? {epoch, hit_serial}
+                               : decided_action == EXECUTE ? {epoch, next_serial} : 32'd0;
+    wire [7:0]  answer_opcode = from_store ? {6'd0, stored_fields[66:65]} : lookup_opcode;
+    wire [7:0]  answer_status = decided_action == REJECT ? decided_status
+                              : from_store ? {6'd0, {2{stored_fields[64]}}} : STATUS_OK;
+    wire [31:0] answer_address = from_store ? stored_fields[63:32] : lookup_address;
+    wire [31:0] answer_data = from_store ? stored_fields[31:0]
+                            : lookup_open || (decided_action == EXECUTE && lookup_write) ? lookup_data : 32'd0;
+
+    // Keep the reply of an executed open, read or write
+    // The write-back enables select one entry at most.
+    always @(posedge clock)
+        if (!reset && |store_mask)
+            stored[back_entry] <= {back_opcode[1:0], back_status == STATUS_TIMEOUT,
+                                   back_reply[ADDRESS_AT +: 32], back_reply[DATA_AT +: 32]};
 
     // Read a status word
     reg [7:0]  out_of_order_count;
@@ -456,7 +478,7 @@ module register_server #(
             touch_mask         <= {ENTRIES{1'b0}};
             store_mask         <= {ENTRIES{1'b0}};
             open_mask          <= {ENTRIES{1'b0}};
-            quiet              <= 2'd0;
+            quiet              <= 3'd0;
             next_serial        <= 16'd1;
             out_of_order_count <= 8'd0;
             no_session_count   <= 8'd0;
@@ -476,9 +498,9 @@ module register_server #(
             bus_cancel <= 1'b0;
 
             if (moved)
-                quiet <= 2'd0;
-            else if (quiet != 2'd3)
-                quiet <= quiet + 2'd1;
+                quiet <= 3'd0;
+            else if (quiet != LOOKUP_STEPS)
+                quiet <= quiet + 3'd1;
 
             // Queue requests, dropping one that finds the queue full
             // The full flag is worked out for the pointers of the next cycle.
@@ -535,10 +557,6 @@ module register_server #(
                 if (store_mask[e]) begin
                     table_valid[e]    <= 1'b1;
                     table_last[e]     <= back_reply[NUMBER_AT +: 16];
-                    stored_opcode[e]  <= back_opcode;
-                    stored_status[e]  <= back_status;
-                    stored_address[e] <= back_reply[ADDRESS_AT +: 32];
-                    stored_data[e]    <= back_reply[DATA_AT +: 32];
                 end
                 if (open_mask[e]) begin
                     table_client[e] <= back_key;
@@ -627,23 +645,8 @@ module register_server #(
                 bus_write         <= lookup_write;
                 bus_address       <= lookup_address;
                 bus_data          <= lookup_data;
-                case (decided_action)
-                    RESEND:
-                        execute_reply <= lookup_open ? reopened_reply : stored_reply;
-                    REJECT:
-                        execute_reply <= refusal;
-                    default:
-                        if (lookup_open)
-                            execute_reply <= make_reply({epoch, next_serial}, lookup_number, OPCODE_OPEN,
-                                                        STATUS_OK, lookup_address, lookup_data);
-                        else if (lookup_status)
-                            execute_reply <= make_reply(lookup_session, lookup_number, OPCODE_STATUS,
-                                                        STATUS_OK, lookup_address, 32'd0);
-                        else
-                            execute_reply <= make_reply(lookup_session, lookup_number, lookup_opcode,
-                                                        STATUS_OK, lookup_address,
-                                                        lookup_write ? lookup_data : 32'd0);
-                endcase
+                execute_reply     <= make_reply(answer_session, lookup_number, answer_opcode, answer_status,
+                                                answer_address, answer_data);
             end
             if (advance_lookup) begin
                 lookup_valid    <= 1'b0;
