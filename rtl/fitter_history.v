@@ -1,6 +1,8 @@
 // Fitter history of maps, hits and failed frames
 module fitter_history #(
-    parameter integer DELAY = 4
+    parameter integer MAP_ENTRY = 2,
+    parameter integer POSITION_ENTRY = 4,
+    parameter integer DATA_ENTRY = 3
 ) (
     input  wire                 clock,
     input  wire                 reset,
@@ -8,21 +10,22 @@ module fitter_history #(
     input  wire [6*224-1:0]     rematch_map,
     input  wire [6*6*21-1:0]    hits,
     input  wire                 failed,
-    output wire [6*224-1:0]     map_entry,
-    output wire [5*36*8-1:0]    positions,
+    input  wire                 load_map,
+    input  wire                 load_positions,
+    output reg  [6*224-1:0]     window_map,
+    output reg  [5*36*8-1:0]    window_positions,
+    output reg  [5*3-1:0]       window_ring,
+    output reg                  window_failed,
     output reg                  write_enable,
     output reg  [3:0]           write_address,
-    output reg  [6*3*10-1:0]    write_data,
-    output wire [5*3-1:0]       ring,
-    output wire                 window_failed
+    output reg  [6*3*10-1:0]    write_data
 );
 
-    // The maps and hit data move on at the map strobe and the hit positions a tick later, so map
-    // entry i holds crossing M-i during the three ticks after the strobe of crossing M, and position
-    // entry i one tick later. Counting the strobe as tick 0, the hit data of crossing M-DELAY-2 land
-    // in the lanes' RAMs at the ends of ticks 0 and 1 of crossing M+1, at the next of six ring
-    // positions. The write port and the ring positions leave here a tick early, because every lane
-    // registers them once more.
+    // Every entry moves on at the map strobe, so entry i holds crossing M-i after the strobe of M.
+    // The window registers take the five bins of one crossing at a fixed tick before the lanes use
+    // them and hold them for the three pair ticks of that crossing.
+    localparam integer POSITION_DEPTH = POSITION_ENTRY + 4;
+
     integer i, j, n;
 
     // Split each hit into position and data
@@ -40,92 +43,77 @@ module fitter_history #(
         end
     end
 
-    reg [6*224-1:0]  map_history [0:DELAY];
-    reg [36*8-1:0]   position_history [0:DELAY+6];
-    reg [36*10-1:0]  data_history [0:DELAY+2];
-    reg [DELAY+4:1]  failed_history;
-    reg              strobe_late;
-    reg              strobe_last;
-    reg [2:0]        ring_write;
+    reg [6*224-1:0]  map_history [0:MAP_ENTRY];
+    reg [36*8-1:0]   position_history [0:POSITION_DEPTH];
+    reg [36*10-1:0]  data_history [0:DATA_ENTRY];
+    reg [2:0]        ring_history [0:POSITION_DEPTH];
+    reg [POSITION_DEPTH:0] failed_history;
+    reg [2:0]        ring_count;
 
-    // Shift the maps at the map strobe and the hits a tick later. Reset empties the maps and
-    // positions, so a restart sees no old hits and the data behind an empty position is never read.
+    // Shift at the map strobe. Reset empties the maps and positions, so a restart sees no old hits
+    // and the RAM data behind an empty position is never read.
+    always @(posedge clock) begin
+        if (reset) begin
+            for (j = 0; j <= MAP_ENTRY; j = j + 1)
+                map_history[j] <= {6*224{1'b0}};
+            for (j = 0; j <= POSITION_DEPTH; j = j + 1)
+                position_history[j] <= {36*8{1'b1}};
+            failed_history <= {POSITION_DEPTH+1{1'b0}};
+            ring_count <= 3'd0;
+        end else if (map_strobe) begin
+            map_history[0] <= rematch_map;
+            position_history[0] <= position_in;
+            failed_history <= {failed_history[POSITION_DEPTH-1:0], failed};
+            ring_count <= ring_count + 3'd1;
+            for (j = 1; j <= MAP_ENTRY; j = j + 1)
+                map_history[j] <= map_history[j - 1];
+            for (j = 1; j <= POSITION_DEPTH; j = j + 1)
+                position_history[j] <= position_history[j - 1];
+        end
+        if (map_strobe) begin
+            data_history[0] <= data_in;
+            ring_history[0] <= ring_count;
+            for (j = 1; j <= DATA_ENTRY; j = j + 1)
+                data_history[j] <= data_history[j - 1];
+            for (j = 1; j <= POSITION_DEPTH; j = j + 1)
+                ring_history[j] <= ring_history[j - 1];
+        end
+    end
+
+    // Load the window of one crossing, bins in the order N, N-1, N+1, N-2, N+2
+    always @(posedge clock) begin
+        if (reset) begin
+            window_map <= {6*224{1'b0}};
+            window_positions <= {5*36*8{1'b1}};
+            window_failed <= 1'b0;
+        end else begin
+            if (load_map)
+                window_map <= map_history[MAP_ENTRY];
+            if (load_positions) begin
+                window_positions <= {position_history[POSITION_ENTRY], position_history[POSITION_ENTRY + 4],
+                                     position_history[POSITION_ENTRY + 1], position_history[POSITION_ENTRY + 3],
+                                     position_history[POSITION_ENTRY + 2]};
+                window_failed <= |failed_history[POSITION_ENTRY +: 5];
+            end
+        end
+        if (load_positions)
+            window_ring <= {ring_history[POSITION_ENTRY], ring_history[POSITION_ENTRY + 4],
+                            ring_history[POSITION_ENTRY + 1], ring_history[POSITION_ENTRY + 3],
+                            ring_history[POSITION_ENTRY + 2]};
+    end
+
+    // Write the hit data two slots a tick, slots s and s+3 into RAM s, at the bin's ring place
+    reg strobe_late;
+    reg strobe_last;
+
     always @(posedge clock) begin
         strobe_late <= map_strobe;
         strobe_last <= strobe_late;
-        if (reset) begin
-            for (j = 0; j <= DELAY; j = j + 1)
-                map_history[j] <= {6*224{1'b0}};
-            for (j = 0; j <= DELAY + 6; j = j + 1)
-                position_history[j] <= {36*8{1'b1}};
-            failed_history <= {DELAY+4{1'b0}};
-        end else begin
-            if (map_strobe) begin
-                map_history[0] <= rematch_map;
-                data_history[0] <= data_in;
-                for (j = 1; j <= DELAY; j = j + 1)
-                    map_history[j] <= map_history[j - 1];
-                for (j = 1; j <= DELAY + 2; j = j + 1)
-                    data_history[j] <= data_history[j - 1];
-                failed_history <= {failed_history[DELAY+3:1], failed};
-            end
-            if (strobe_late) begin
-                position_history[0] <= position_in;
-                for (j = 1; j <= DELAY + 6; j = j + 1)
-                    position_history[j] <= position_history[j - 1];
-            end
-        end
-    end
-
-    // Write the hit data two slots a tick, slots s and s+3 into RAM s
-    function [2:0] next(input [2:0] position);
-        next = position == 3'd5 ? 3'd0 : position + 3'd1;
-    endfunction
-
-    always @(posedge clock) begin
-        if (reset)
-            ring_write <= 3'd0;
-        else if (strobe_late)
-            ring_write <= next(ring_write);
         write_enable <= strobe_late | strobe_last;
-        write_address <= strobe_late ? {next(ring_write), 1'b0} : {ring_write, 1'b1};
+        write_address <= {ring_history[DATA_ENTRY], strobe_last};
         for (n = 0; n < 18; n = n + 1)
-            write_data[10 * n +: 10] <= strobe_last ? data_history[DELAY + 2][10 * (6 * (n / 3) + n % 3 + 3) +: 10]
-                                                    : data_history[DELAY + 2][10 * (6 * (n / 3) + n % 3) +: 10];
+            write_data[10 * n +: 10] <= strobe_last ? data_history[DATA_ENTRY][10 * (6 * (n / 3) + n % 3 + 3) +: 10]
+                                                    : data_history[DATA_ENTRY][10 * (6 * (n / 3) + n % 3) +: 10];
     end
-
-    genvar r;
-
-    assign map_entry = map_history[DELAY];
-
-    generate
-        for (r = 0; r < 5; r = r + 1) begin : window_bin
-            assign positions[36 * 8 * r +: 36 * 8] = position_history[DELAY + 2 + r];
-        end
-    endgenerate
-
-    // Give the ring position of each bin in the order N, N-1, N+1, N-2, N+2 for the reads, which
-    // fall three crossings and two ticks after the candidates start. The hit choice takes them a tick
-    // before its read and the lanes register them once, so they leave here two ticks before the
-    // read. Any three ticks hold one map strobe, so the ring has then moved on by exactly one.
-    function [2:0] back(input [2:0] position, input [2:0] steps);
-        back = position >= steps ? position - steps : position + 3'd6 - steps;
-    endfunction
-
-    reg  [14:0] ring_ahead;
-    wire [2:0]  ring_soon = next(ring_write);
-
-    always @(posedge clock)
-        ring_ahead <= {back(ring_soon, 3'd1), back(ring_soon, 3'd5), back(ring_soon, 3'd2),
-                       back(ring_soon, 3'd4), back(ring_soon, 3'd3)};
-
-    assign ring = ring_ahead;
-
-    // Flag the crossing whose candidates start at this strobe
-    wire [DELAY+4:0] failed_all = {failed_history, failed};
-
-    assign window_failed = |failed_all[DELAY+4:DELAY];
-
-    wire unused_history = &{1'b0, failed_all};
 
 endmodule

@@ -16,7 +16,7 @@ module hit_choice (
 
     // Positions arrive in priority order: six slots of bin N, then N-1, N+1, N-2 and N+2. An empty
     // slot holds half-strip 255, which no window reaches. The hit data sit in small RAMs, one per
-    // slot pair (s, s+3), addressed by the ring position of the bin, so that the choice reads one
+    // slot pair (s, s+3), addressed by the ring place of the bin, so that the choice reads one
     // entry instead of multiplexing thirty.
     reg [29:0]     match;
     reg [30*2-1:0] place;
@@ -33,50 +33,46 @@ module hit_choice (
         end
     end
 
-    // Find the lowest matching slot of every bin
-    reg [4:0] bin_found;
-    reg [4:0] bin_upper;
-    reg [1:0] bin_pair [0:4];
-    reg [1:0] bin_place [0:4];
+    // Take the lowest matching slot of the first bin with a match, with its RAM address. The ring
+    // places are registered with the comparison, from the window of the same crossing.
+    reg [5*3-1:0] ring_compare;
+    reg           found_1;
+    reg  [2:0]    rank_1;
+    reg  [1:0]    place_1;
+    reg  [3:0]    address_1;
+    reg  [1:0]    pair_1;
 
-    always @(posedge clock) begin
-        for (j = 0; j < 5; j = j + 1) begin : lowest
-            reg       upper;
-            reg [1:0] pair;
-            reg [1:0] slot_place;
-            upper = 1'b1;
-            pair = 2'd2;
-            slot_place = place[2 * (6 * j + 5) +: 2];
+    always @(posedge clock)
+        ring_compare <= ring;
+
+    always @(posedge clock) begin : pick
+        reg [4:0] bin_found;
+        reg [4:0] bin_upper;
+        reg [9:0] bin_pair;
+        reg [9:0] bin_place;
+        reg [2:0] rank;
+        for (j = 0; j < 5; j = j + 1) begin
+            bin_found[j] = |match[6 * j +: 6];
+            bin_upper[j] = 1'b1;
+            bin_pair[2 * j +: 2] = 2'd2;
+            bin_place[2 * j +: 2] = place[2 * (6 * j + 5) +: 2];
             for (n = 4; n >= 0; n = n - 1)
                 if (match[6 * j + n]) begin
-                    upper = n >= 3;
-                    pair = n % 3 == 0 ? 2'd0 : n % 3 == 1 ? 2'd1 : 2'd2;
-                    slot_place = place[2 * (6 * j + n) +: 2];
+                    bin_upper[j] = n >= 3;
+                    bin_pair[2 * j +: 2] = n % 3 == 0 ? 2'd0 : n % 3 == 1 ? 2'd1 : 2'd2;
+                    bin_place[2 * j +: 2] = place[2 * (6 * j + n) +: 2];
                 end
-            bin_found[j] <= |match[6 * j +: 6];
-            bin_upper[j] <= upper;
-            bin_pair[j] <= pair;
-            bin_place[j] <= slot_place;
         end
-    end
-
-    // Take the first bin and register the choice with its RAM address. The ring positions come a
-    // tick ahead, so they already hold the values of the read tick.
-    wire [2:0] rank = bin_found[0] ? 3'd0 : bin_found[1] ? 3'd1 : bin_found[2] ? 3'd2 : bin_found[3] ? 3'd3 : 3'd4;
-    reg        found_1;
-    reg  [2:0] rank_1;
-    reg  [1:0] place_1;
-    reg  [2:0] ring_1;
-    reg        upper_1;
-    reg  [1:0] pair_1;
-
-    always @(posedge clock) begin
+        rank = bin_found[0] ? 3'd0 : bin_found[1] ? 3'd1 : bin_found[2] ? 3'd2 : bin_found[3] ? 3'd3 : 3'd4;
         found_1 <= |bin_found;
         rank_1 <= rank;
-        place_1 <= bin_place[rank];
-        ring_1 <= ring[3 * rank +: 3];
-        upper_1 <= bin_upper[rank];
-        pair_1 <= bin_pair[rank];
+        case (rank)
+            3'd0: {place_1, pair_1, address_1} <= {bin_place[1:0], bin_pair[1:0], ring_compare[2:0], bin_upper[0]};
+            3'd1: {place_1, pair_1, address_1} <= {bin_place[3:2], bin_pair[3:2], ring_compare[5:3], bin_upper[1]};
+            3'd2: {place_1, pair_1, address_1} <= {bin_place[5:4], bin_pair[5:4], ring_compare[8:6], bin_upper[2]};
+            3'd3: {place_1, pair_1, address_1} <= {bin_place[7:6], bin_pair[7:6], ring_compare[11:9], bin_upper[3]};
+            default: {place_1, pair_1, address_1} <= {bin_place[9:8], bin_pair[9:8], ring_compare[14:12], bin_upper[4]};
+        endcase
     end
 
     // Keep the hit data of six bins
@@ -92,22 +88,22 @@ module hit_choice (
         end
     end
 
-    // Read the chosen hit and convert its rank to the bin from N-2
-    wire [3:0] read_address = {ring_1, upper_1};
-    wire [9:0] read_0 = ram_0[read_address];
-    wire [9:0] read_1 = ram_1[read_address];
-    wire [9:0] read_2 = ram_2[read_address];
+    // Read the chosen hit and give its rank as the bin from N-2. The data leave unregistered,
+    // because the fit registers them inside its multipliers.
+    wire [9:0] read_0 = ram_0[address_1];
+    wire [9:0] read_1 = ram_1[address_1];
+    wire [9:0] read_2 = ram_2[address_1];
 
-    always @(posedge clock) begin
-        found <= found_1;
-        offset <= place_1;
-        chosen <= pair_1 == 2'd0 ? read_0 : pair_1 == 2'd1 ? read_1 : read_2;
+    always @* begin
+        found = found_1;
+        offset = place_1;
+        chosen = pair_1 == 2'd0 ? read_0 : pair_1 == 2'd1 ? read_1 : read_2;
         case (rank_1)
-            3'd0: bin <= 3'd2;
-            3'd1: bin <= 3'd1;
-            3'd2: bin <= 3'd3;
-            3'd3: bin <= 3'd0;
-            default: bin <= 3'd4;
+            3'd0: bin = 3'd2;
+            3'd1: bin = 3'd1;
+            3'd2: bin = 3'd3;
+            3'd3: bin = 3'd0;
+            default: bin = 3'd4;
         endcase
     end
 

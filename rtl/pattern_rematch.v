@@ -2,11 +2,13 @@
 module pattern_rematch (
     input  wire                  clock,
     input  wire [6*8-1:0]        keys,
+    input  wire [7:0]            late_key,
     input  wire [6*224-1:0]      map,
     output reg  [5:0]            pattern,
     output reg  [2:0]            layers,
     output reg  [6*5-1:0]        low,
-    output reg  [6*2-1:0]        width
+    output reg  [6*2-1:0]        width,
+    output reg  [6*9-1:0]        start
 );
 
     `include "rematch_bank.vh"
@@ -60,10 +62,11 @@ module pattern_rematch (
         end
     endgenerate
 
-    // Find the lowest pattern at each count
+    // Find the lowest pattern at each count and keep the best count's pattern
     wire [6:0] found_four, found_five, found_six;
-    reg  [6:0] lowest_four, lowest_five, lowest_six;
-    wire       unused_rematch = &{1'b0, lowest_four[6]};
+    reg  [5:0] best;
+    reg  [2:0] best_layers;
+    wire       unused_rematch = &{1'b0, found_four[6]};
 
     lowest_flag #(.WIDTH(REMATCH_PATTERNS)) find_four (
         .flags(four), .found(found_four[6]), .index(found_four[5:0]));
@@ -73,24 +76,14 @@ module pattern_rematch (
         .flags(six), .found(found_six[6]), .index(found_six[5:0]));
 
     always @(posedge clock) begin
-        lowest_four <= found_four;
-        lowest_five <= found_five;
-        lowest_six <= found_six;
-    end
-
-    // Keep the best count's pattern
-    reg [5:0] best;
-    reg [2:0] best_layers;
-
-    always @(posedge clock) begin
-        if (lowest_six[6]) begin
-            best <= lowest_six[5:0];
+        if (found_six[6]) begin
+            best <= found_six[5:0];
             best_layers <= 3'd6;
-        end else if (lowest_five[6]) begin
-            best <= lowest_five[5:0];
+        end else if (found_five[6]) begin
+            best <= found_five[5:0];
             best_layers <= 3'd5;
         end else begin
-            best <= lowest_four[5:0];
+            best <= found_four[5:0];
             best_layers <= 3'd4;
         end
     end
@@ -106,14 +99,18 @@ module pattern_rematch (
         end
     endgenerate
 
-    // Look up the windows of the best pattern
+    // Look up the windows of the best pattern and place them on the half-strips
     integer k;
 
     always @(posedge clock) begin
         pattern <= best;
         layers <= best_layers;
-        for (k = 0; k < 6; k = k + 1)
-            {low[5 * k +: 5], width[2 * k +: 2]} <= places[k][7 * best +: 7];
+        for (k = 0; k < 6; k = k + 1) begin : place
+            reg [6:0] window;
+            window = places[k][7 * best +: 7];
+            {low[5 * k +: 5], width[2 * k +: 2]} <= window;
+            start[9 * k +: 9] <= $signed({1'b0, late_key}) + $signed({{4{window[6]}}, window[6:2]});
+        end
     end
 
 endmodule

@@ -1,6 +1,6 @@
 // Fitter array and best-two selection
 module segment_fitters #(
-    parameter integer CANDIDATE_DELAY = 7
+    parameter integer ENGINE_LATENCY = 14
 ) (
     input  wire            clock,
     input  wire            reset,
@@ -12,12 +12,12 @@ module segment_fitters #(
     input  wire [6*6*21-1:0] hits,
     input  wire            failed,
 
-    input  wire            candidate_strobe,
+    input  wire [2:0]      candidate_pair,
     input  wire [11:0]     candidate_crossing,
-    input  wire [5:0]      candidate_valid,
-    input  wire [6*8-1:0]  candidate_key,
-    input  wire [6*6-1:0]  candidate_pattern,
-    input  wire [6*3-1:0]  candidate_layers,
+    input  wire [1:0]      candidate_valid,
+    input  wire [15:0]     candidate_key,
+    input  wire [11:0]     candidate_pattern,
+    input  wire [5:0]      candidate_layers,
 
     output reg             segment_strobe,
     output reg  [11:0]     segment_crossing,
@@ -26,179 +26,184 @@ module segment_fitters #(
     output reg             segment_flagged
 );
 
-    // The lanes take their own order from the rematch and time themselves from the strobes, so the
+    // Ticks of each lane step after the pair tick: map slices from 1, hit comparison at 6, best-two
+    // order out at 7, hit data read at 8 and the segment word at 12
+    localparam integer ORDER_TICK = 7;
+    localparam integer WORD_TICK = 12;
+    localparam integer MAP_LOAD = ENGINE_LATENCY;
+    localparam integer POSITION_LOAD = ENGINE_LATENCY + 5;
+    localparam integer STROBE_DEPTH = POSITION_LOAD;
+
+    // Point each window at the history entry that holds crossing N+2 in its load tick, and write the
+    // hit data late enough that bin N+2 is in the RAM at the first read and bin N-2 is still there
+    // at the last
+    localparam integer MAP_ENTRY = (ENGINE_LATENCY - 1) / 3 - 2;
+    localparam integer POSITION_ENTRY = (ENGINE_LATENCY + 4) / 3 - 2;
+    localparam integer DATA_ENTRY = (ENGINE_LATENCY - 3) / 3;
+
+    generate
+        if (ENGINE_LATENCY < 12 || ENGINE_LATENCY > 20) begin : latency_check
+            engine_latency_outside_12_to_20 unsupported ();
+        end
+    endgenerate
+
+    // The lanes take their order from the rematch and time themselves from the strobes, so the
     // engine's pattern, layer count and tick are not needed here.
     wire unused = &{1'b0, tick, map_crossing, candidate_pattern, candidate_layers};
 
-    // Keep the maps, hits and failed flags
-    wire [6*224-1:0]    map_entry;
-    wire [5*36*8-1:0]   positions;
-    wire                write_enable;
-    wire [3:0]          write_address;
-    wire [6*3*10-1:0]   write_data;
-    wire [5*3-1:0]      ring;
-    wire                window_failed;
+    // Delay the map strobe to the window loads
+    reg [STROBE_DEPTH:1] strobe_delay;
 
-    fitter_history #(.DELAY(CANDIDATE_DELAY - 2)) history (
+    always @(posedge clock)
+        if (reset)
+            strobe_delay <= {STROBE_DEPTH{1'b0}};
+        else
+            strobe_delay <= {strobe_delay[STROBE_DEPTH-1:1], map_strobe};
+
+    // Keep the maps, hits and failed flags
+    wire [6*224-1:0]  window_map;
+    wire [5*36*8-1:0] window_positions;
+    wire [5*3-1:0]    window_ring;
+    wire              window_failed;
+    wire              write_enable;
+    wire [3:0]        write_address;
+    wire [6*3*10-1:0] write_data;
+
+    fitter_history #(
+        .MAP_ENTRY(MAP_ENTRY),
+        .POSITION_ENTRY(POSITION_ENTRY),
+        .DATA_ENTRY(DATA_ENTRY)
+    ) history (
         .clock(clock),
         .reset(reset),
         .map_strobe(map_strobe),
         .rematch_map(rematch_map),
         .hits(hits),
         .failed(failed),
-        .map_entry(map_entry),
-        .positions(positions),
+        .load_map(strobe_delay[MAP_LOAD]),
+        .load_positions(strobe_delay[POSITION_LOAD]),
+        .window_map(window_map),
+        .window_positions(window_positions),
+        .window_ring(window_ring),
+        .window_failed(window_failed),
         .write_enable(write_enable),
         .write_address(write_address),
-        .write_data(write_data),
-        .ring(ring),
-        .window_failed(window_failed)
+        .write_data(write_data)
     );
 
-    // Hold the candidates until the map strobe of crossing N + CANDIDATE_DELAY
-    reg        pending;
-    reg [11:0] held_crossing;
-    reg [5:0]  held_valid;
-    reg [47:0] held_key;
-    wire       start = map_strobe & (pending | candidate_strobe);
-
-    always @(posedge clock) begin
-        if (reset)
-            pending <= 1'b0;
-        else if (candidate_strobe & ~start)
-            pending <= 1'b1;
-        else if (start)
-            pending <= 1'b0;
-        if (candidate_strobe) begin
-            held_crossing <= candidate_crossing;
-            held_valid <= candidate_valid;
-            held_key <= candidate_key;
-        end
-    end
-
-    // Latch one crossing's candidates at the start
-    wire [5:0]  source_valid = candidate_strobe ? candidate_valid : held_valid;
-    wire [47:0] source_key = candidate_strobe ? candidate_key : held_key;
-    reg  [3:0]  queue_valid;
-    reg  [31:0] queue_key;
-    reg  [2:0]  feed;
-    reg [21:1] started;
-    reg [11:0] crossing_delay [1:21];
-    reg [21:1] flagged_delay;
+    // Delay the pair flags, crossing and failed flag to the steps that use them
+    reg [2:0]  pair_delay [1:WORD_TICK];
+    reg [11:0] crossing_delay [1:WORD_TICK];
+    reg [WORD_TICK-6:1] flagged_delay;
     integer i;
 
     always @(posedge clock) begin
-        if (start) begin
-            queue_valid <= source_valid[5:2];
-            queue_key <= source_key[47:16];
-        end
-        crossing_delay[1] <= candidate_strobe ? candidate_crossing : held_crossing;
-        flagged_delay[1] <= window_failed;
-        for (i = 2; i <= 21; i = i + 1)
+        pair_delay[1] <= reset ? 3'd0 : candidate_pair;
+        for (i = 2; i <= WORD_TICK; i = i + 1)
+            pair_delay[i] <= reset ? 3'd0 : pair_delay[i - 1];
+        crossing_delay[1] <= candidate_crossing;
+        for (i = 2; i <= WORD_TICK; i = i + 1)
             crossing_delay[i] <= crossing_delay[i - 1];
-        flagged_delay[21:2] <= flagged_delay[20:1];
-        if (reset) begin
-            feed <= 3'd0;
-            started <= 21'd0;
-        end else begin
-            feed <= {feed[1:0], start};
-            started <= {started[20:1], start};
-        end
+        flagged_delay <= {flagged_delay[WORD_TICK-7:1], window_failed};
     end
 
-    // Feed candidates 0, 2, 4 to lane 0 and 1, 3, 5 to lane 1 on three ticks. Each lane's key is
-    // registered seven times over, one copy for its own pipeline and one for each layer's slice
-    // shifter, because a single copy would drive some five hundred multiplexers.
-    wire load = |feed;
-
-    wire        lane_strobe [0:1];
-    wire        lane_valid [0:1];
+    // Run places 2p and 2p+1 of pair p in lanes 0 and 1. Each lane's key is registered seven times
+    // over, one copy for its own pipeline and one for each layer's slice shifter, because a single
+    // copy would drive some five hundred multiplexers.
     wire [17:0] lane_order [0:1];
-    wire [17:0] lane_order_early [0:1];
     wire [27:0] lane_word [0:1];
 
     genvar n, m;
 
     generate
         for (n = 0; n < 2; n = n + 1) begin : lane
-            reg        lane_valid_in;
+            reg        lane_valid;
             wire [7:0] lane_key;
             wire [6*8-1:0] slice_keys;
-            wire       next_valid = start ? source_valid[n] : feed[0] ? queue_valid[n] : queue_valid[2 + n];
-            wire [7:0] next_key = start ? source_key[8 * n +: 8] : feed[0] ? queue_key[8 * n +: 8] :
-                                  queue_key[16 + 8 * n +: 8];
             always @(posedge clock)
-                lane_valid_in <= next_valid;
-            key_copy pipeline_key (.clock(clock), .next_key(next_key), .key(lane_key));
+                lane_valid <= candidate_valid[n] & |candidate_pair;
+            key_copy pipeline_key (.clock(clock), .next_key(candidate_key[8 * n +: 8]), .key(lane_key));
             for (m = 0; m < 6; m = m + 1) begin : slice_key
-                key_copy copy (.clock(clock), .next_key(next_key), .key(slice_keys[8 * m +: 8]));
+                key_copy copy (.clock(clock), .next_key(candidate_key[8 * n +: 8]), .key(slice_keys[8 * m +: 8]));
             end
             fitter_lane fit (
                 .clock(clock),
-                .load(load),
-                .candidate_valid(lane_valid_in),
+                .candidate_valid(lane_valid),
                 .candidate_key(lane_key),
                 .slice_keys(slice_keys),
-                .map(map_entry),
-                .positions(positions),
-                .ring(ring),
+                .map(window_map),
+                .positions(window_positions),
+                .ring(window_ring),
                 .write_enable(write_enable),
                 .write_address(write_address),
                 .write_data(write_data),
-                .result_strobe(lane_strobe[n]),
-                .result_valid(lane_valid[n]),
-                .result_order(lane_order[n]),
-                .result_order_early(lane_order_early[n]),
-                .result_word(lane_word[n])
+                .order(lane_order[n]),
+                .word(lane_word[n])
             );
         end
     endgenerate
 
-    // Order the two results of a tick, with empty words for missing candidates. The lanes' words
-    // arrive unregistered, so their order is compared a tick ahead on the order keys alone.
-    reg  [45:0] pair_low, pair_high;
-    reg         swap;
-    wire [45:0] new_0 = {lane_order[0], lane_valid[0] ? lane_word[0] : 28'd0};
-    wire [45:0] new_1 = {lane_order[1], lane_valid[1] ? lane_word[1] : 28'd0};
-    wire        unused_lane = &{1'b0, lane_strobe[0], lane_strobe[1]};
+    // Collect the order of all six places and the words of the first four
+    reg [17:0] order [0:5];
+    reg [27:0] held_word [0:3];
+    integer c;
+
+    always @(posedge clock)
+        for (c = 0; c < 6; c = c + 1) begin
+            if (pair_delay[ORDER_TICK][c / 2])
+                order[c] <= lane_order[c % 2];
+            if (c < 4 && pair_delay[WORD_TICK][c / 2])
+                held_word[c] <= lane_word[c % 2];
+        end
+
+    // Compare every two places once all six orders are in, then mark the best and the second. An
+    // empty place has its top order bit set, so every candidate beats it.
+    reg  [35:0] beats;
+    reg  [5:0] empty;
+    reg  [5:0] first_place, second_place;
+
+    integer x, y, losses;
 
     always @(posedge clock) begin
-        swap <= !(lane_order_early[0] < lane_order_early[1]);
-        pair_low <= swap ? new_1 : new_0;
-        pair_high <= swap ? new_0 : new_1;
+        if (pair_delay[ORDER_TICK + 1][2])
+            for (x = 0; x < 6; x = x + 1) begin
+                empty[x] <= order[x][17];
+                for (y = 0; y < 6; y = y + 1)
+                    beats[6 * x + y] <= x == y || order[x] < order[y];
+            end
+        if (pair_delay[ORDER_TICK + 2][2])
+            for (x = 0; x < 6; x = x + 1) begin
+                losses = 0;
+                for (y = 0; y < 6; y = y + 1)
+                    losses = losses + (beats[6 * x + y] ? 0 : 1);
+                first_place[x] <= !empty[x] && losses == 0;
+                second_place[x] <= !empty[x] && losses == 1;
+            end
     end
 
-    // Merge the pair into the best two so far. The best two restart empty after each crossing's last
-    // merge, which always comes before the next crossing's first.
-    reg  [45:0] best_first, best_second;
-    wire        first_leads = best_first[45:28] < pair_low[45:28];
-    wire        second_leads = best_second[45:28] < pair_low[45:28];
-    wire        first_beats_high = best_first[45:28] < pair_high[45:28];
-    wire [45:0] merged_first = first_leads ? best_first : pair_low;
-    wire [45:0] merged_second = first_leads ? (second_leads ? best_second : pair_low) :
-                                              (first_beats_high ? best_first : pair_high);
+    // Select the two words as the last pair's words come out
+    reg [27:0] word0, word1;
+    integer w;
 
-    always @(posedge clock) begin
-        if (reset || started[21]) begin
-            best_first <= {18'h3FFFF, 28'd0};
-            best_second <= {18'h3FFFF, 28'd0};
-        end else if (started[19] || started[20]) begin
-            best_first <= merged_first;
-            best_second <= merged_second;
+    always @* begin
+        word0 = 28'd0;
+        word1 = 28'd0;
+        for (w = 0; w < 6; w = w + 1) begin
+            word0 = word0 | ({28{first_place[w]}} & (w < 4 ? held_word[w < 4 ? w : 0] : lane_word[w % 2]));
+            word1 = word1 | ({28{second_place[w]}} & (w < 4 ? held_word[w < 4 ? w : 0] : lane_word[w % 2]));
         end
     end
 
-    // Send the pair after the third merge
     always @(posedge clock) begin
         if (reset)
             segment_strobe <= 1'b0;
         else
-            segment_strobe <= started[21];
-        if (started[21]) begin
-            segment_crossing <= crossing_delay[21];
-            segment_flagged <= flagged_delay[21];
-            segment0 <= merged_first[27:0];
-            segment1 <= merged_second[27:0];
+            segment_strobe <= pair_delay[WORD_TICK][2];
+        if (pair_delay[WORD_TICK][2]) begin
+            segment_crossing <= crossing_delay[WORD_TICK];
+            segment_flagged <= flagged_delay[WORD_TICK-6];
+            segment0 <= word0;
+            segment1 <= word1;
         end
     end
 

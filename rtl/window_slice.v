@@ -1,4 +1,18 @@
 // Map slice around a key
+
+// Build each four-way choice from two LUT4 and a PFUMX. The mapper otherwise treats it as a
+// six-input function and spends four LUT4 on it.
+`ifdef SYNTHESIS
+`define WINDOW_MUX(choice, select, out) \
+    wire low_pair, high_pair; \
+    LUT4 #(.INIT(16'hCACA)) low (.A(choice[0]), .B(choice[1]), .C(select[0]), .D(1'b0), .Z(low_pair)); \
+    LUT4 #(.INIT(16'hCACA)) high (.A(choice[2]), .B(choice[3]), .C(select[0]), .D(1'b0), .Z(high_pair)); \
+    PFUMX pick (.ALUT(high_pair), .BLUT(low_pair), .C0(select[1]), .Z(out));
+`else
+`define WINDOW_MUX(choice, select, out) \
+    assign out = choice[select];
+`endif
+
 module window_slice #(
     parameter integer REACH_LOW = -14,
     parameter integer WIDTH = 29
@@ -45,15 +59,15 @@ module window_slice #(
             assign choice[1] = (j + 64 < PADDED) ? padded[(j + 64 < PADDED) ? j + 64 : 0] : 1'b0;
             assign choice[2] = (j + 128 < PADDED) ? padded[(j + 128 < PADDED) ? j + 128 : 0] : 1'b0;
             assign choice[3] = (j + 192 < PADDED) ? padded[(j + 192 < PADDED) ? j + 192 : 0] : 1'b0;
-            assign coarse[j] = choice[key[7:6]];
+            if (j + 192 < PADDED) begin : full
+                `WINDOW_MUX(choice, key[7:6], coarse[j])
+            end else begin : part
+                assign coarse[j] = choice[key[7:6]];
+            end
         end
         for (j = 0; j < MIDDLE; j = j + 1) begin : by_16
-            wire [3:0] choice;
-            assign choice[0] = coarse[j];
-            assign choice[1] = coarse[j + 16];
-            assign choice[2] = coarse[j + 32];
-            assign choice[3] = coarse[j + 48];
-            assign middle[j] = choice[key[5:4]];
+            wire [3:0] choice = {coarse[j + 48], coarse[j + 32], coarse[j + 16], coarse[j]};
+            `WINDOW_MUX(choice, key[5:4], middle[j])
         end
     endgenerate
 
@@ -65,20 +79,12 @@ module window_slice #(
     // Shift by key bits 3:2 and 1:0
     generate
         for (j = 0; j < FINE; j = j + 1) begin : by_4
-            wire [3:0] choice;
-            assign choice[0] = middle_reg[j];
-            assign choice[1] = middle_reg[j + 4];
-            assign choice[2] = middle_reg[j + 8];
-            assign choice[3] = middle_reg[j + 12];
-            assign fine[j] = choice[key_low[3:2]];
+            wire [3:0] choice = {middle_reg[j + 12], middle_reg[j + 8], middle_reg[j + 4], middle_reg[j]};
+            `WINDOW_MUX(choice, key_low[3:2], fine[j])
         end
         for (j = 0; j < WIDTH; j = j + 1) begin : by_1
-            wire [3:0] choice;
-            assign choice[0] = fine[j];
-            assign choice[1] = fine[j + 1];
-            assign choice[2] = fine[j + 2];
-            assign choice[3] = fine[j + 3];
-            assign shifted[j] = choice[key_low[1:0]];
+            wire [3:0] choice = fine[j + 3 -: 4];
+            `WINDOW_MUX(choice, key_low[1:0], shifted[j])
         end
     endgenerate
 
@@ -86,3 +92,5 @@ module window_slice #(
         slice <= shifted;
 
 endmodule
+
+`undef WINDOW_MUX

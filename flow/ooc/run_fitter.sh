@@ -18,13 +18,13 @@ yosys -q -l "$out/yosys.log" -p "
 sed -n '/design hierarchy/,$p' "$out/utilization.txt" |
     grep -E "LUT4|TRELLIS_FF|CCU2C|MULT18X18D|DP16KD|PDPW16KD|TRELLIS_DPR16X4|PFUMX|L6MUX21"
 
-# Place and route the seeds side by side, at most three at a time
-seeds=${SEEDS:-"1 2 3"}
+# Place and route the seeds side by side, two by default
+seeds=${SEEDS:-"1 2"}
 frequency=${FREQUENCY:-160}
 echo "== place and route at $frequency MHz, seeds $seeds"
 pids=""
 for seed in $seeds; do
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    nice -n 5 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
         --freq "$frequency" --seed "$seed" --json "$out/segment_fitters.json" \
         --report "$out/report_$seed.json" --log "$out/nextpnr_$seed.log" -q \
         > /dev/null 2>&1 &

@@ -213,7 +213,9 @@ def write_case(directory, bank_path, seed, random_crossings, garbage, restart):
             scenes.failed[crossing] = False
         scenes.notes.append((restart - 2, "six layers before the reset, four layers on the same key after it"))
         scenes.track(restart - 2, 150, keep=True)
-        scenes.track(restart + 1, 150, layers=(0, 1, 2, 3), keep=True)
+        scenes.track(restart, 150, layers=(0, 1, 2, 3), keep=True)
+        scenes.track(restart - 2, 60, keep=True)
+        scenes.track(restart + 1, 60, layers=(0, 1, 2, 3), keep=True)
 
     for layer in range(LAYERS):
         for half_strip in range(HALF_STRIPS):

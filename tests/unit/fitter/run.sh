@@ -42,6 +42,7 @@ fi
 # Run the fit arithmetic alone on extreme and random inputs
 echo "== segment fit vectors"
 python3 "$root/tests/unit/fitter/make_fitter_cases.py" "$out/fit" --fit-vectors 3000 --seed 5 || failed=$((failed + 1))
+rm -f "$out/tb_segment_fit.vvp"
 iverilog -g2005 -Wall -I"$root/rtl/generated" -o "$out/tb_segment_fit.vvp" \
     "$root/tests/unit/fitter/tb_segment_fit.v" "$root/rtl/segment_fit.v" "$root/rtl/fit_weight_rom.v" "$root/rtl/fit_product.v" || failed=$((failed + 1))
 vvp -n "$out/tb_segment_fit.vvp" +case="$out/fit" > "$out/segment_fit.log" 2>&1
@@ -51,11 +52,10 @@ tally "segment fit" "$out/segment_fit.log"
 run_array() {
     name=$1
     bank=$2
-    delay=$3
-    lead=$4
-    plusargs=$5
-    shift 5
-    echo "== fitter array, $name"
+    latency=$3
+    plusargs=$4
+    shift 4
+    echo "== fitter array, $name, engine latency $latency"
     mkdir -p "$out/$name"
     python3 "$root/tests/unit/fitter/make_fitter_cases.py" "$out/$name" --bank "$bank" "$@" || failed=$((failed + 1))
     include="$root/rtl/generated"
@@ -63,20 +63,21 @@ run_array() {
         python3 "$root/tools/make_rematch_bank.py" "$bank" "$out/$name/rematch_bank.vh" > /dev/null || failed=$((failed + 1))
         include="$out/$name"
     fi
+    rm -f "$out/$name/tb.vvp"
     iverilog -g2005 -Wall -I"$include" -I"$root/rtl/generated" -I"$root/rtl" \
-        -P tb_segment_fitters.CANDIDATE_DELAY="$delay" -P tb_segment_fitters.CANDIDATE_LEAD="$lead" \
+        -P tb_segment_fitters.ENGINE_LATENCY="$latency" \
         -o "$out/$name/tb.vvp" "$root/tests/unit/fitter/tb_segment_fitters.v" $sources || failed=$((failed + 1))
     vvp -n "$out/$name/tb.vvp" +case="$out/$name" $plusargs > "$out/$name/run.log" 2>&1
     grep -E "^(crossing|FAIL)" "$out/$name/run.log" | head -20
     tally "fitter array, $name" "$out/$name/run.log"
 }
 
-run_array default "$root/bank/patterns.bank" 7 0 "" --seed 1 --random-crossings 400
-run_array early_candidates "$root/bank/patterns.bank" 6 2 "" --seed 2 --random-crossings 300 --garbage
-run_array delay_2 "$root/bank/patterns.bank" 2 1 "" --seed 3 --random-crossings 300
-run_array delay_3 "$root/bank/patterns.bank" 3 0 "" --seed 4 --random-crossings 300 --garbage
-run_array grown_bank "$root/bank/patterns_grown.bank" 7 0 "" --seed 5 --random-crossings 400
-run_array reset "$root/bank/patterns.bank" 6 1 "+reset_at=480" --seed 6 --random-crossings 300 --restart-at 480
+run_array default "$root/bank/patterns.bank" 14 "" --seed 1 --random-crossings 400
+run_array shortest_engine "$root/bank/patterns.bank" 12 "" --seed 2 --random-crossings 300 --garbage
+run_array longest_engine "$root/bank/patterns.bank" 20 "" --seed 3 --random-crossings 300
+run_array engine_15 "$root/bank/patterns.bank" 15 "" --seed 4 --random-crossings 300 --garbage
+run_array grown_bank "$root/bank/patterns_grown.bank" 16 "" --seed 5 --random-crossings 400
+run_array reset "$root/bank/patterns.bank" 13 "+reset_at=480" --seed 6 --random-crossings 300 --restart-at 480
 
 # Plant known bugs in copies of the RTL, each of which the array run must catch
 plant() {
@@ -97,6 +98,7 @@ plant() {
         return
     fi
     planted_sources=$(echo $sources | sed "s|$root/rtl/|$copy/|g")
+    rm -f "$copy/tb.vvp"
     iverilog -g2005 -I"$root/rtl/generated" -o "$copy/tb.vvp" \
         "$root/tests/unit/fitter/tb_segment_fitters.v" $planted_sources || { failed=$((failed + 1)); return; }
     vvp -n "$copy/tb.vvp" +case="$out/$case_name" $plusargs > "$copy/run.log" 2>&1
@@ -111,7 +113,7 @@ plant() {
     fi
 }
 
-plant quality_threshold segment_fit.v "s/if (scaled_square <= limit_best)/if (scaled_square < limit_best)/" default ""
+plant quality_threshold segment_fit.v "s/if (\$signed({margin_best\[18\], margin_best}) <= square_signed)/if (\$signed({margin_best[18], margin_best}) < square_signed)/" default ""
 plant bin_order hit_choice.v "s/rank = bin_found\[0\] ? 3'd0 : bin_found\[1\] ? 3'd1 : bin_found\[2\] ? 3'd2/rank = bin_found[0] ? 3'd0 : bin_found[2] ? 3'd2 : bin_found[1] ? 3'd1/" default ""
 plant reset_clear fitter_history.v "s/position_history\[j\] <= {36\*8{1'b1}};/position_history[j] <= position_history[j];/" reset "+reset_at=480"
 

@@ -2,7 +2,7 @@
 module tb_segment_fit;
 
     parameter integer MAX_VECTORS = 8192;
-    localparam integer LATENCY = 6;
+    localparam integer LATENCY = 4;
 
     reg clock = 1'b0;
     always #4 clock = ~clock;
@@ -90,7 +90,7 @@ module tb_segment_fit;
         $display("read %0d fit vectors from %0s", vectors, case_directory);
     end
 
-    // Apply one vector per tick and check the word five ticks later
+    // Apply one vector per tick and check the word four ticks later
     integer tick_count;
 
     initial begin

@@ -2,11 +2,10 @@
 
 module tb_segment_fitters;
 
-    parameter integer CANDIDATE_DELAY = 7;
-    parameter integer CANDIDATE_LEAD = 0;
+    parameter integer ENGINE_LATENCY = 14;
     parameter integer MAX_CROSSINGS = 4096;
-    // Ticks from the map strobe of crossing N + CANDIDATE_DELAY to the segment strobe of crossing N
-    parameter integer LATENCY = 22;
+    // Ticks from the candidate_pair[2] tick of crossing N to the segment strobe of crossing N
+    parameter integer FITTER_LATENCY = 13;
 
     reg clock = 1'b0;
     always #4 clock = ~clock;
@@ -17,21 +16,21 @@ module tb_segment_fitters;
     reg  [1343:0]  rematch_map = 1344'd0;
     reg  [755:0]   hits = 756'd0;
     reg            failed = 1'b0;
-    reg            candidate_strobe = 1'b0;
+    reg  [2:0]     candidate_pair = 3'd0;
     reg  [11:0]    candidate_crossing = 12'd0;
-    reg  [5:0]     candidate_valid = 6'd0;
-    reg  [47:0]    candidate_key = 48'd0;
+    reg  [1:0]     candidate_valid = 2'd0;
+    reg  [15:0]    candidate_key = 16'd0;
     wire           segment_strobe;
     wire [11:0]    segment_crossing;
     wire [27:0]    segment0;
     wire [27:0]    segment1;
     wire           segment_flagged;
 
-    // A synthesized netlist has its parameters fixed, at the default delay of 7
+    // A synthesized netlist has its parameters fixed, at the default engine latency of 14
 `ifdef NETLIST
     segment_fitters dut (
 `else
-    segment_fitters #(.CANDIDATE_DELAY(CANDIDATE_DELAY)) dut (
+    segment_fitters #(.ENGINE_LATENCY(ENGINE_LATENCY)) dut (
 `endif
         .clock(clock),
         .reset(reset),
@@ -41,12 +40,12 @@ module tb_segment_fitters;
         .rematch_map(rematch_map),
         .hits(hits),
         .failed(failed),
-        .candidate_strobe(candidate_strobe),
+        .candidate_pair(candidate_pair),
         .candidate_crossing(candidate_crossing),
         .candidate_valid(candidate_valid),
         .candidate_key(candidate_key),
-        .candidate_pattern(36'd0),
-        .candidate_layers(18'd0),
+        .candidate_pattern(12'd0),
+        .candidate_layers(6'd0),
         .segment_strobe(segment_strobe),
         .segment_crossing(segment_crossing),
         .segment0(segment0),
@@ -135,14 +134,16 @@ module tb_segment_fitters;
             end
         end
         $fclose(file);
-        $display("read %0d crossings from %0s, candidate delay %0d, candidate lead %0d", crossings,
-                 case_directory, CANDIDATE_DELAY, CANDIDATE_LEAD);
+        $display("read %0d crossings from %0s, engine latency %0d, fitter latency %0d", crossings,
+                 case_directory, ENGINE_LATENCY, FITTER_LATENCY);
     end
 
-    // Drive one crossing every three ticks, candidates CANDIDATE_DELAY crossings late
+    // Drive one crossing every three ticks and stream its six candidates in three pair ticks,
+    // ENGINE_LATENCY ticks after its map strobe. Between pairs the candidate lines carry junk.
     integer tick_count;
     integer strobe_crossing;
     integer candidate_for;
+    integer pair;
 
     initial begin
         passed = 0;
@@ -150,7 +151,7 @@ module tb_segment_fitters;
         #1;
         repeat (6) @(negedge clock);
         reset = 1'b0;
-        for (tick_count = 0; tick_count < 3 * (crossings + CANDIDATE_DELAY + 12); tick_count = tick_count + 1) begin
+        for (tick_count = 0; tick_count < 3 * (crossings + 12) + ENGINE_LATENCY; tick_count = tick_count + 1) begin
             strobe_crossing = tick_count / 3;
             map_strobe = tick_count % 3 == 0;
             reset = strobe_crossing == reset_at - 1;
@@ -166,15 +167,19 @@ module tb_segment_fitters;
                     failed = 1'b0;
                 end
             end
-            candidate_strobe = 1'b0;
-            if ((tick_count + CANDIDATE_LEAD) % 3 == 0) begin
-                candidate_for = (tick_count + CANDIDATE_LEAD) / 3 - CANDIDATE_DELAY;
-                if (candidate_for >= 0 && candidate_for < crossings && expected_present[candidate_for] &&
+            candidate_pair = 3'd0;
+            candidate_valid = $random;
+            candidate_key = $random;
+            if (tick_count >= ENGINE_LATENCY) begin
+                candidate_for = (tick_count - ENGINE_LATENCY) / 3;
+                pair = (tick_count - ENGINE_LATENCY) % 3;
+                if (candidate_for < crossings && expected_present[candidate_for] &&
                     expected_flagged[candidate_for] != 2'd2) begin
-                    candidate_strobe = 1'b1;
-                    candidate_crossing = candidate_for[11:0];
-                    candidate_valid = stimulus_valid[candidate_for];
-                    candidate_key = stimulus_key[candidate_for];
+                    candidate_pair = 3'd1 << pair;
+                    if (pair == 0)
+                        candidate_crossing = candidate_for[11:0];
+                    candidate_valid = stimulus_valid[candidate_for][2 * pair +: 2];
+                    candidate_key = stimulus_key[candidate_for][16 * pair +: 16];
                 end
             end
             if (strobe_crossing % 100 == 0 && map_strobe && strobe_crossing > 0)
@@ -194,16 +199,16 @@ module tb_segment_fitters;
 
     // Check the fixed latency of every output
     integer cycle = 0;
-    integer start_cycle [0:MAX_CROSSINGS+15];
+    integer pair_cycle [0:MAX_CROSSINGS-1];
 
     always @(posedge clock) begin
         cycle <= cycle + 1;
-        if (map_strobe && !reset)
-            start_cycle[map_crossing] <= cycle;
-        if (segment_strobe && cycle - start_cycle[segment_crossing + CANDIDATE_DELAY] != LATENCY) begin
+        if (candidate_pair[2])
+            pair_cycle[candidate_crossing] <= cycle;
+        if (segment_strobe && cycle - pair_cycle[segment_crossing] != FITTER_LATENCY) begin
             failures = failures + 1;
             $display("FAIL crossing %0d: latency %0d ticks, expected %0d", segment_crossing,
-                     cycle - start_cycle[segment_crossing + CANDIDATE_DELAY], LATENCY);
+                     cycle - pair_cycle[segment_crossing], FITTER_LATENCY);
         end
     end
 
