@@ -4,6 +4,9 @@ module crossing_edge_monitor #(
 ) (
     input  wire crossing_clock,
     input  wire clock,
+    output wire edge_gap,
+    output reg  gap_fall,
+    output wire held,
     output wire missing
 );
 
@@ -27,40 +30,41 @@ module crossing_edge_monitor #(
     wire level = rise_toggle ^ fall_toggle;
 
     // Sample the level on both edges of the word clock
-    // Each sample settles for half a word clock in its first flip-flop before
-    // the opposite edge takes it on, and the four settled samples span 18.7 ns.
+    // The first samples feed the decision directly and settle in the force
+    // registers, which take them half a word later.
     (* async_reg = "true" *) reg rise_first;
     (* async_reg = "true" *) reg fall_first;
-    reg rise_settled;
-    reg fall_settled;
-    reg rise_older;
-    reg fall_older;
+    reg rise_previous;
+    reg fall_previous;
 
     initial begin
-        rise_first   = 1'b0;
-        fall_first   = 1'b0;
-        rise_settled = 1'b0;
-        fall_settled = 1'b0;
-        rise_older   = 1'b0;
-        fall_older   = 1'b0;
+        rise_first    = 1'b0;
+        fall_first    = 1'b0;
+        rise_previous = 1'b0;
+        fall_previous = 1'b0;
     end
 
     always @(posedge clock) begin
-        rise_first   <= level;
-        rise_settled <= fall_first;
-        rise_older   <= rise_settled;
+        rise_first    <= level;
+        rise_previous <= rise_first;
     end
 
     always @(negedge clock) begin
-        fall_first   <= level;
-        fall_settled <= rise_first;
-        fall_older   <= fall_settled;
+        fall_first    <= level;
+        fall_previous <= fall_first;
     end
 
     // Call an edge missing when four samples in a row agree
     // A level of the running clock lasts 12.5 ns and covers at most three
-    // samples, so a duty cycle up to 75 % never trips this.
-    wire edge_gap = rise_settled == fall_settled && fall_settled == rise_older && rise_older == fall_older;
+    // samples, so a duty cycle up to 75 % never trips this. The same four
+    // registers hold the newest run at either edge of the word clock.
+    assign edge_gap = rise_first == fall_first && fall_first == rise_previous && rise_previous == fall_previous;
+
+    // Take a run that ends on a rising-edge sample at the falling edge
+    initial gap_fall = 1'b0;
+
+    always @(negedge clock)
+        gap_fall <= edge_gap;
 
     // Keep the force until the edges have run for the recovery time
     reg [7:0] recovery;
@@ -68,11 +72,12 @@ module crossing_edge_monitor #(
     initial recovery = 8'd0;
 
     always @(posedge clock)
-        if (edge_gap)
+        if (edge_gap || gap_fall)
             recovery <= RECOVERY_WORDS[7:0];
         else if (recovery != 8'd0)
             recovery <= recovery - 8'd1;
 
-    assign missing = edge_gap || recovery != 8'd0;
+    assign held = recovery != 8'd0;
+    assign missing = edge_gap || gap_fall || held;
 
 endmodule

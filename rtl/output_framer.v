@@ -7,16 +7,16 @@ module output_framer #(
     input  wire        reset,
     input  wire        word_zero,
 
-    input  wire [11:0] entry_crossing,
-    input  wire [27:0] entry_segment0,
-    input  wire [27:0] entry_segment1,
-    input  wire        entry_flagged,
-    input  wire        entry_valid,
-    input  wire        window_fault,
+    input  wire [11:0] read_crossing,
+    input  wire        read_valid,
+    input  wire [56:0] read_entry,
+    input  wire        read_match,
 
     input  wire        force_left,
     input  wire        force_right,
-    input  wire        edge_missing,
+    input  wire        edge_gap,
+    input  wire        edge_gap_fall,
+    input  wire        edge_held,
     input  wire [2:0]  locked,
     input  wire        processing_reset,
 
@@ -50,37 +50,42 @@ module output_framer #(
         end
     endfunction
 
-    // Load word 0 in word 1 of the clock and word 1 in its word 0
-    // The entry changes at the end of word 0, so both loads see the same crossing.
-    wire        training = entry_valid && entry_crossing >= WINDOW_FIRST;
-    wire [13:0] training_word = entry_crossing == LAST_CROSSING ? MARKER : PATTERN;
+    // Pick the word that the next edge loads, word 0 when word_zero is low
+    wire        training = read_valid && read_crossing >= WINDOW_FIRST;
+    wire [13:0] training_word = read_crossing == LAST_CROSSING ? MARKER : PATTERN;
+    wire [6:0]  training_half = word_zero ? training_word[6:0] : training_word[13:7];
+    wire [27:0] segment = word_zero ? read_entry[27:0] : read_entry[55:28];
+    wire        slow_force = reset || held_in_reset || !read_valid ||
+                             (!training && (!read_match || read_entry[56]));
+
+    // Register the word with its force beside the serializers
+    // The missing-edge detector has a second force register on the falling edge,
+    // which takes a run of samples that ends on a rising edge half a word sooner.
+    // Its force is the only one that passes a LUT after the registers.
     reg  [27:0] content;
     reg         content_first;
-    reg         content_training;
-    reg         slow_force;
+    reg         force_word;
 
+    // Keep a word 0 forced into its word 1, so the force is released only before word 0
+    wire        force_next = slow_force || edge_held || ((force_left || force_right) && !training) ||
+                             (force_word && content_first);
+    wire        force_set = edge_gap || (edge_gap_fall && content_first);
+
+    // Set the word from the gap through the synchronous set of its registers
+    // The gap and the falling-edge force change half a word before this edge, so
+    // they must not pass the wide data logic in front of the registers.
     always @(posedge clock) begin
-        content_first    <= !word_zero;
-        content_training <= training;
-        if (!word_zero)
-            content <= training ? {4{training_word[13:7]}} : spread(entry_segment0);
-        else
-            content <= training ? {4{training_word[6:0]}} : spread(entry_segment1);
-        slow_force <= reset || held_in_reset || !entry_valid ||
-                      (!training && (window_fault || entry_flagged));
+        if (force_set) begin
+            content    <= {28{1'b1}};
+            force_word <= 1'b1;
+        end else begin
+            content    <= (training ? {4{training_half}} : spread(segment)) | {28{force_next}};
+            force_word <= force_next;
+        end
+        content_first <= !word_zero;
+        word_flagged  <= force_word || edge_gap_fall;
     end
 
-    // Force all ones a word at a time and release only before word 0
-    // The missing edge and the side checks act on the serializer inputs without
-    // a register, so they reach the word that the next edge takes.
-    reg  hold;
-    wire forced = slow_force || hold || edge_missing || ((force_left || force_right) && !content_training);
-
-    always @(posedge clock) begin
-        hold         <= forced && content_first;
-        word_flagged <= forced;
-    end
-
-    assign serial_word = forced ? {28{1'b1}} : content;
+    assign serial_word = content | {28{edge_gap_fall}};
 
 endmodule

@@ -50,11 +50,10 @@ module output_path #(
     );
 
     // Hold each crossing's segments until its read point
-    wire [11:0] entry_crossing;
-    wire [27:0] entry_segment0;
-    wire [27:0] entry_segment1;
-    wire        entry_flagged;
-    wire        entry_valid;
+    wire [11:0] read_crossing;
+    wire        read_valid;
+    wire [56:0] read_entry;
+    wire        read_match;
 
     output_buffer #(
         .ORBIT_LENGTH (ORBIT_LENGTH),
@@ -62,6 +61,8 @@ module output_path #(
     ) buffer (
         .clock               (clock),
         .reset               (reset),
+        .tick                (tick),
+        .crossing            (crossing),
         .segment_strobe      (segment_strobe),
         .segment_crossing    (segment_crossing),
         .segment0            (segment0),
@@ -71,21 +72,26 @@ module output_path #(
         .word_zero           (word_zero),
         .word_crossing       (word_crossing),
         .word_crossing_valid (word_crossing_valid),
-        .entry_crossing      (entry_crossing),
-        .entry_segment0      (entry_segment0),
-        .entry_segment1      (entry_segment1),
-        .entry_flagged       (entry_flagged),
-        .entry_valid         (entry_valid),
+        .read_crossing       (read_crossing),
+        .read_valid          (read_valid),
+        .read_entry          (read_entry),
+        .read_match          (read_match),
         .window_fault        (window_fault)
     );
 
     // Watch the crossing clock from the word clock
+    wire edge_gap;
+    wire edge_gap_fall;
+    wire edge_held;
 
     crossing_edge_monitor #(
         .RECOVERY_WORDS (RECOVERY_WORDS)
     ) edge_monitor (
         .crossing_clock (crossing_clock),
         .clock          (word_clock),
+        .edge_gap       (edge_gap),
+        .gap_fall       (edge_gap_fall),
+        .held           (edge_held),
         .missing        (edge_missing)
     );
 
@@ -97,15 +103,15 @@ module output_path #(
         .clock            (word_clock),
         .reset            (word_reset),
         .word_zero        (word_zero),
-        .entry_crossing   (entry_crossing),
-        .entry_segment0   (entry_segment0),
-        .entry_segment1   (entry_segment1),
-        .entry_flagged    (entry_flagged),
-        .entry_valid      (entry_valid),
-        .window_fault     (window_fault),
+        .read_crossing    (read_crossing),
+        .read_valid       (read_valid),
+        .read_entry       (read_entry),
+        .read_match       (read_match),
         .force_left       (force_left),
         .force_right      (force_right),
-        .edge_missing     (edge_missing),
+        .edge_gap         (edge_gap),
+        .edge_gap_fall    (edge_gap_fall),
+        .edge_held        (edge_held),
         .locked           (locked),
         .processing_reset (reset),
         .serial_word      (serial_word),

@@ -13,11 +13,15 @@ hit_sources="rtl/hit_maps.v rtl/hit_map_layer.v rtl/frame_phase.v rtl/hit_lines.
  rtl/calibration_table.v"
 output_sources="rtl/output_path.v rtl/output_phase.v rtl/output_buffer.v rtl/output_framer.v
  rtl/crossing_edge_monitor.v rtl/level_crossing.v rtl/output_cell.v"
+structure_sources="rtl/output_path.v rtl/output_phase.v rtl/output_buffer.v rtl/output_framer.v
+ rtl/crossing_edge_monitor.v rtl/level_crossing.v"
 
 total_passed=0
 total_failed=0
 
 # Build one bench from a source tree and run it, leaving its summary in $summary
+# Set run_label to keep the log of a second run with other arguments.
+run_label=""
 bench() {
     name=$1
     tree=$2
@@ -34,15 +38,40 @@ bench() {
         summary=""
         return
     fi
-    "$work/V$name" "$@" > "$work.log" 2>&1
-    grep -v "^- " "$work.log" | grep -v "^\[.*frames checked" | tail -60
-    summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$work.log" | tail -1)
+    log=$work${run_label:+.$run_label}.log
+    "$work/V$name" "$@" > "$log" 2>&1
+    grep -v "^- " "$log" | grep -v "^\[.*frames checked" | tail -60
+    summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
+}
+
+# Synthesize the output path of a source tree and check what drives its serializer inputs
+structure() {
+    tree=$1
+    work=$build/structure.$(basename "$tree")
+    mkdir -p "$work"
+    files=""
+    for source in $structure_sources; do
+        files="$files $tree/$source"
+    done
+    if ! yosys -q -l "$work/yosys.log" -p "read_verilog $files; synth_ecp5 -top output_path -json $work/output_path.json" \
+        > /dev/null 2>&1; then
+        echo "synthesis failed, see $work/yosys.log"
+        summary=""
+        return
+    fi
+    python3 "$here/check_serializer_inputs.py" "$work/output_path.json" > "$work/check.log" 2>&1
+    grep -v "^  framer.content" "$work/check.log" | tail -40
+    summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$work/check.log" | tail -1)
 }
 
 # Count a bench that must pass
 run() {
     echo "== $1"
-    bench "$@"
+    if [ "$1" = structure ]; then
+        structure "$2"
+    else
+        bench "$@"
+    fi
     if [ -z "$summary" ]; then
         echo "$1: no summary line"
         total_failed=$((total_failed + 1))
@@ -76,7 +105,11 @@ planted() {
         tb_hit_maps) sources=$hit_sources ;;
         *) sources=$output_sources ;;
     esac
-    bench "$name" "$tree" "$sources" "$@" > "$tree.summary" 2>&1
+    if [ "$name" = structure ]; then
+        structure "$tree" > "$tree.summary" 2>&1
+    else
+        bench "$name" "$tree" "$sources" "$@" > "$tree.summary" 2>&1
+    fi
     if [ -n "$summary" ] && [ "$(echo "$summary" | cut -d' ' -f3)" -gt 0 ]; then
         echo "caught: $summary"
         total_passed=$((total_passed + 1))
@@ -92,17 +125,34 @@ python3 "$here/make_hit_stream.py" "$build/hit_stream.txt" || total_failed=$((to
 python3 "$here/make_output_frames.py" "$build/output_frames.txt" || total_failed=$((total_failed + 1))
 
 run tb_hit_maps "$root" "$hit_sources" "+stream=$build/hit_stream.txt"
-run tb_output_path "$root" "$output_sources" "+frames=$build/output_frames.txt"
+run_label=early
+run tb_output_path "$root" "$output_sources" "+frames=$build/output_frames.txt" "+proc_lead=0"
+run_label=late
+run tb_output_path "$root" "$output_sources" "+frames=$build/output_frames.txt" "+proc_lead=8000"
+run_label=""
 run tb_edge_monitor "$root" "$output_sources"
+run structure "$root"
 run tb_clock_monitor "$root" "rtl/clock_monitor.v"
 
 if [ "${DATAPATH_PLANTED:-1}" -ne 0 ]; then
-    planted tb_hit_maps rtl/hit_map_layer.v "lookback       <= bin | previous_one | previous_two;" \
-        "lookback       <= bin | previous_one;" "look-back map without bin C-2" "+stream=$build/hit_stream.txt"
-    planted tb_output_path rtl/output_framer.v "hold         <= forced && content_first;" \
-        "hold         <= 1'b0;" "force released inside a frame" "+frames=$build/output_frames.txt"
-    planted tb_edge_monitor rtl/crossing_edge_monitor.v "fall_settled == rise_older && rise_older == fall_older" \
-        "fall_settled == rise_older" "missing edge on three samples"
+    # Drop bin C-2 from the look-back map in either form of the layer
+    if grep -qF "lookback_partial | lines | previous_part | older_part;" "$rtl/hit_map_layer.v"; then
+        planted tb_hit_maps rtl/hit_map_layer.v "lookback_partial | lines | previous_part | older_part;" \
+            "lookback_partial | lines | previous_part;" "look-back map without bin C-2" "+stream=$build/hit_stream.txt"
+    else
+        planted tb_hit_maps rtl/hit_map_layer.v "lookback       <= bin | previous_one | previous_two;" \
+            "lookback       <= bin | previous_one;" "look-back map without bin C-2" "+stream=$build/hit_stream.txt"
+    fi
+    planted tb_output_path rtl/output_framer.v "(force_word && content_first);" "1'b0;" \
+        "force released inside a frame" "+frames=$build/output_frames.txt"
+    planted tb_output_path rtl/output_buffer.v "segment_strobe && on_time &&" "segment_strobe &&" \
+        "late segment accepted" "+frames=$build/output_frames.txt" "+proc_lead=8000"
+    planted tb_edge_monitor rtl/crossing_edge_monitor.v "fall_first == rise_previous && rise_previous == fall_previous" \
+        "fall_first == rise_previous" "missing edge on three samples"
+    planted tb_edge_monitor rtl/output_framer.v "serial_word = content | {28{edge_gap_fall}};" "serial_word = content;" \
+        "missing edge on the rising edge only"
+    planted structure rtl/output_framer.v "content | {28{edge_gap_fall}}" "content | {28{edge_gap_fall || edge_held}}" \
+        "serializer input through two LUTs"
 fi
 
 echo "$total_passed passed, $total_failed failed"

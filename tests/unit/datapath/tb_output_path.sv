@@ -46,15 +46,34 @@ module tb_output_path;
     reg crossing_clock = 1'b0;
 
     always #(WORD / 2) word_clock = !word_clock;
-    always #(TICK / 2) proc_clock = !proc_clock;
     always #(CROSSING / 2) crossing_clock = !crossing_clock;
 
     initial begin
         word_clock = 1'b1;
-        proc_clock = 1'b1;
         crossing_clock = 1'b1;
         #(2 * HALF_ECLK - EDGE_LEAD);
         forever #(HALF_ECLK) eclk = !eclk;
+    end
+
+    // Lead the processing clock by +proc_lead ps to move the word 0 edge within the launched crossing
+    // With no lead the word 0 edge comes 8.3 ns after the launch at tick 1, the
+    // earliest phase that the crossing transfer allows, and 8 ns of lead gives 16.3 ns.
+    integer proc_lead = 0;
+    integer phase_after_launch;
+
+    initial begin
+        if (!$value$plusargs("proc_lead=%d", proc_lead))
+            proc_lead = 0;
+        phase_after_launch = TICK + proc_lead;
+        $display("processing clock %0d ps ahead, word 0 edge %0.2f ns after the launch", proc_lead,
+                 phase_after_launch / 1000.0);
+        #(TICK - proc_lead);
+        forever begin
+            proc_clock = 1'b1;
+            #(TICK / 2);
+            proc_clock = 1'b0;
+            #(TICK - TICK / 2);
+        end
     end
 
     // Processing tick and crossing counter, crossing 0 from time 0
@@ -72,7 +91,7 @@ module tb_output_path;
         end
     end
 
-    // Segment source, frame F written at tick 0 of crossing F + lag
+    // Segment source, frame F written at tick write_tick of crossing F + lag
     reg  [27:0] file_segment0 [0:FRAMES-1];
     reg  [27:0] file_segment1 [0:FRAMES-1];
     reg         file_flagged [0:FRAMES-1];
@@ -80,6 +99,7 @@ module tb_output_path;
     reg  [27:0] file_word1 [0:FRAMES-1];
 
     integer     lag = 11;
+    integer     write_tick = 0;
     reg         writing = 1'b1;
     integer     skipped = -1;
     reg         segment_strobe = 1'b0;
@@ -88,34 +108,30 @@ module tb_output_path;
     reg  [27:0] segment1 = 28'd0;
     reg         segment_flagged = 1'b0;
 
-    // Keep the last two writes of every frame, clear and tag times
-    longint     clear_time [0:FRAMES-1][0:1];
-    longint     tag_time [0:FRAMES-1][0:1];
-    longint     swept_time = -1;
+    // Keep the time of each frame's last on-time write, and of the last processing reset
+    // A strobe is on time up to tick 0 of crossing N + DELAY + 1, and the buffer
+    // drops a later one.
+    longint     accepted_time [0:FRAMES-1];
+    longint     reset_time = -1;
 
     integer f;
     initial
-        for (f = 0; f < FRAMES; f = f + 1) begin
-            clear_time[f][0] = -1;
-            clear_time[f][1] = -1;
-            tag_time[f][0] = -1;
-            tag_time[f][1] = -1;
-        end
+        for (f = 0; f < FRAMES; f = f + 1)
+            accepted_time[f] = -1;
 
     always @(posedge proc_clock) begin : source
-        integer frame;
+        integer frame, strobe_crossing;
         segment_strobe <= 1'b0;
-        frame = absolute + 1 - lag;
-        if (tick == 2'd2 && writing && !reset && frame >= 0 && frame < FRAMES && frame != skipped) begin
+        strobe_crossing = write_tick == 0 ? absolute + 1 : absolute;
+        frame = strobe_crossing - lag;
+        if (tick == (write_tick + 2) % 3 && writing && !reset && frame >= 0 && frame < FRAMES && frame != skipped) begin
             segment_strobe   <= 1'b1;
             segment_crossing <= frame % ORBIT;
             segment0         <= file_segment0[frame];
             segment1         <= file_segment1[frame];
             segment_flagged  <= file_flagged[frame];
-            clear_time[frame][1] = clear_time[frame][0];
-            tag_time[frame][1] = tag_time[frame][0];
-            clear_time[frame][0] = $time + TICK;
-            tag_time[frame][0] = $time + 3 * TICK;
+            if (lag < DELAY + 1 || (lag == DELAY + 1 && write_tick == 0))
+                accepted_time[frame] = $time + TICK;
         end
     end
 
@@ -212,16 +228,16 @@ module tb_output_path;
         kind_count[3] = 0;
     end
 
+    // Expect a frame normal when its on-time write precedes its read with no reset between
+    // The buffer reads frame F on the word 0 edge at the start of crossing F + DELAY + 2.
     function automatic integer window_kind(input integer frame);
-        longint sample;
-        integer latest;
+        longint read_time;
         begin
-            sample = longint'(frame + DELAY + 1) * CROSSING + WORD;
-            latest = clear_time[frame][0] >= 0 && clear_time[frame][0] < sample ? 0 : 1;
+            read_time = longint'(frame + DELAY + 2) * CROSSING;
             if (frame % ORBIT >= ORBIT - TRAINING)
                 window_kind = NORMAL;
-            else if (clear_time[frame][latest] < 0 || clear_time[frame][latest] >= sample ||
-                     tag_time[frame][latest] >= sample || (swept_time > tag_time[frame][latest] && swept_time < sample))
+            else if (accepted_time[frame] < 0 || accepted_time[frame] >= read_time ||
+                     (reset_time > accepted_time[frame] && reset_time < read_time))
                 window_kind = FORCED;
             else
                 window_kind = NORMAL;
@@ -351,17 +367,19 @@ module tb_output_path;
         word_reset <= 1'b0;
 
         // Force one word between the two words of a frame and release at the boundary
+        // A side force is registered beside the serializers, so it acts on the word
+        // loaded at the next edge, one word before the serializers take it.
         wait_crossing(200);
         $display("[%0t ps] side force on word 1 of frame 190", $time);
         kind[190] = WORD_ONE;
-        #(longint'(190 + DELAY + 2) * CROSSING + WORD + 500 - $time);
+        #(longint'(190 + DELAY + 2) * CROSSING + 500 - $time);
         force_right <= 1'b1;
         #(WORD);
         force_right <= 1'b0;
 
         // Force word 0 only, the hold carries it into word 1
         kind[196] = FORCED;
-        #(longint'(196 + DELAY + 2) * CROSSING + 500 - $time);
+        #(longint'(196 + DELAY + 2) * CROSSING - WORD + 500 - $time);
         $display("[%0t ps] side force on word 0 of frame 196", $time);
         force_left <= 1'b1;
         #(WORD);
@@ -394,21 +412,27 @@ module tb_output_path;
         $display("[%0t ps] processing reset", $time);
         reset <= 1'b1;
         counter_valid <= 1'b0;
-        swept_time = $time;
+        reset_time = $time;
         wait_crossing(402);
         reset <= 1'b0;
         wait_crossing(480);
         counter_valid <= 1'b1;
 
-        // Write at the last crossing that still meets the read, then one later
+        // Write in the last ticks that still meet the read, then one tick later
         wait_crossing(600);
-        $display("[%0t ps] writes at the latest crossing", $time);
+        $display("[%0t ps] writes at tick 2 of crossing N + %0d", $time, DELAY);
         lag = DELAY;
-        wait_crossing(720);
-        $display("[%0t ps] writes one crossing too late", $time);
+        write_tick = 2;
+        wait_crossing(660);
+        $display("[%0t ps] writes at tick 0 of crossing N + %0d, the latest", $time, DELAY + 1);
         lag = DELAY + 1;
+        write_tick = 0;
+        wait_crossing(720);
+        $display("[%0t ps] writes at tick 1 of crossing N + %0d, one tick late", $time, DELAY + 1);
+        write_tick = 1;
         wait_crossing(780);
         lag = 11;
+        write_tick = 0;
 
         wait_crossing(FRAMES - 60);
         writing = 1'b0;
