@@ -72,3 +72,74 @@ output buffer's LUT RAM in `clk_proc` and its asynchronous read in the word cloc
 in nextpnr's report, so the one-tick skew bound between data and tag (clock crossing table) is unchecked.
 Both units are timed without their neighbours, so the fan-out of the hit maps to the engines and the
 serializer placement on the right side are left to the full-device runs.
+
+## Output path with registered forces
+
+The one full place and route met the word clock at only 50.4 MHz, on the path from the missing-edge
+detector's falling-edge sample through the framer's multiplexers into the ODDR71B inputs. Every force now
+enters the framer's word registers on the rising edge beside the serializers, and each ODDR71B data input
+is one LUT2 of its word register and the detector's falling-edge force register. The unit run checks this
+on the synthesized netlist (`tests/unit/datapath/check_serializer_inputs.py`).
+
+A force register on the rising edge alone costs half a word on average, and the edge monitor testbench
+then measures 39.0 to 51.3 ns from the first missing edge to the first forced bit. The detector therefore
+decides on the same four half-word samples at both word clock edges. A run that ends on a falling-edge
+sample sets the word registers at the next rising edge through their synchronous set, and a run that
+ends on a rising-edge sample sets the falling-edge force register, which takes the word half a word
+sooner. The figure stays at 32.8 to 45.0 ns. The output buffer now writes data and tag in the strobe tick,
+and the framer loads its words straight from the buffer's LUT RAM.
+
+`flow/ooc/output_path_ooc.sh` places and routes the unit out of context on seeds 1 and 2 with the clock
+targets above. It wraps the unit in rising-edge registers that stand in for the ODDR71B capture, because
+the serializer inputs would otherwise be untimed outputs. The first version took the gap through the
+framer's data logic into the word registers, a half-word path:
+
+```
+ERROR: Max frequency for clock     'word_clock': 105.09 MHz (FAIL at 107.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source unit.edge_monitor.fall_first_TRELLIS_FF_Q.Q
+Info:      setup  0.00  4.76 Source unit.framer.content_TRELLIS_FF_Q_18.M
+```
+
+The gap then went to the synchronous set, but a word 0 forced by the falling-edge register still held
+its word 1 through the data logic (4.28 ns of a 4.67 ns half word). In the final version both take the set.
+
+| Version | `clock`, seeds 1 / 2 (MHz) | `word_clock`, seeds 1 / 2 (MHz) | TRELLIS_COMB |
+|---|---|---|---|
+| unregistered forces (table above, serializer inputs untimed) | 240.62 / 244.38 | 189.75 / 162.28 | 360 |
+| gap through the data logic | 219.15 / 218.87 | 105.09 fail / 113.97 | 529 |
+| falling-edge hold through the data logic | 249.88 / 217.49 | 116.96 / 121.18 | 472 |
+| final | 231.80 / 229.78 | 155.62 / 176.71 | 475 |
+
+The final unit synthesizes to 248 LUT4, 72 PFUMX, 27 L6MUX21, 41 CCU2C, 100 flip-flops and 18
+TRELLIS_DPR16X4. Its worst paths are the half word into the set (seed 1) and the read into the word
+registers (seed 2):
+
+```
+Info:   clk-to-q  0.40  0.40 Source unit.edge_monitor.fall_first_TRELLIS_FF_Q.Q
+Info:      setup  0.29  3.21 Source unit.framer.content_TRELLIS_FF_Q_12.LSR
+Info:   clk-to-q  0.40  0.40 Source unit.buffer.read_crossing_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.66 Source unit.framer.content_TRELLIS_FF_Q_9.M
+```
+
+`flow/ooc/output_path_placed.sh` places the clock generation, the output path and the four output cells
+on the pin file at the board clocks, with each side force taken from a register held at its side's pins.
+The word registers were placed in columns 115 to 123, beside the output cells in column 126, and every
+clock passes on both seeds:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|
+| `clk_word` | 80.17 | 134.17 MHz | 132.08 MHz |
+| `clk_proc` | 120.25 | 152.35 MHz | 154.92 MHz |
+
+The worst word clock path is the left force crossing the die into the word registers:
+
+```
+Info:    routing  3.86  4.26 Net left_source (20,49) -> (116,49)
+Info:      setup  0.00  7.45 Source outputs.framer.content_TRELLIS_FF_Q_13.M
+Info: 1.38 ns logic, 6.07 ns routing
+```
+
+Some paths stay unchecked. nextpnr does not time the buffer's LUT RAM from its write in `clk_proc` to its read in the
+word clock, which rests on the crossing transfer's rule that the read comes at least 8 ns after the last
+accepted write. The placed run's side forces leave plain registers, without the side checks' logic in
+front, and it has none of the full design's congestion. Hold is not reported by these runs.
