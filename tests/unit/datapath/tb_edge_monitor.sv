@@ -10,7 +10,7 @@ module tb_edge_monitor;
     localparam integer TICK = CROSSING / 3;
     localparam integer EDGE_LEAD = 300;
     localparam integer PHASES = 25;
-    localparam integer LIMIT = 50000;
+    localparam integer LIMIT = 49900;
     localparam integer JITTER = 40;
 
     integer passed = 0;
