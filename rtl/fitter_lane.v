@@ -17,56 +17,53 @@ module fitter_lane (
     genvar l, q, s;
 
     // Delay the key and valid flag beside the rematch and the hit choice
-    reg [7:0] key_delay [1:7];
-    reg [5:1] valid_delay;
+    reg [7:0] key_delay [1:5];
+    reg [3:1] valid_delay;
     integer k;
 
     always @(posedge clock) begin
         key_delay[1] <= candidate_key;
-        for (k = 2; k <= 7; k = k + 1)
+        for (k = 2; k <= 5; k = k + 1)
             key_delay[k] <= key_delay[k - 1];
-        valid_delay <= {valid_delay[4:1], candidate_valid};
+        valid_delay <= {valid_delay[2:1], candidate_valid};
     end
 
-    // Cut the map slices, rematch every pattern and place the best windows
+    // Cut the map slices and rematch every pattern
     wire [5:0]     pattern;
     wire [2:0]     layers;
     wire [6*5-1:0] low;
     wire [6*2-1:0] width;
-    wire [6*9-1:0] start;
 
     pattern_rematch rematch (
         .clock(clock),
         .keys(slice_keys),
-        .late_key(key_delay[4]),
         .map(map),
         .pattern(pattern),
         .layers(layers),
         .low(low),
-        .width(width),
-        .start(start)
+        .width(width)
     );
 
     // Give the order of the best-two choice as soon as the rematch has its count and pattern
     reg [17:0] order_early;
 
     always @(posedge clock)
-        order_early <= {~valid_delay[5], 3'd7 - layers, pattern, key_delay[5]};
+        order_early <= {~valid_delay[3], 3'd7 - layers, pattern, key_delay[3]};
 
     assign order = order_early;
 
     // Carry the rematch results beside the hit choice
-    reg [6*5-1:0] low_6, low_7;
-    reg [5:0] pattern_6, pattern_7;
-    reg [2:0] layers_6, layers_7;
+    reg [6*5-1:0] low_5, low_6;
+    reg [5:0] pattern_5, pattern_6;
+    reg [2:0] layers_5, layers_6;
 
     always @(posedge clock) begin
-        low_6 <= low;
-        low_7 <= low_6;
-        pattern_6 <= pattern;
-        pattern_7 <= pattern_6;
-        layers_6 <= layers;
-        layers_7 <= layers_6;
+        low_5 <= low;
+        low_6 <= low_5;
+        pattern_5 <= pattern;
+        pattern_6 <= pattern_5;
+        layers_5 <= layers;
+        layers_6 <= layers_5;
     end
 
     // Register the RAM write port near the lane
@@ -96,7 +93,8 @@ module fitter_lane (
             end
             hit_choice pick (
                 .clock(clock),
-                .start(start[9 * l +: 9]),
+                .key(key_delay[2]),
+                .low(low[5 * l +: 5]),
                 .width(width[2 * l +: 2]),
                 .positions(layer_positions),
                 .ring(ring),
@@ -114,11 +112,11 @@ module fitter_lane (
     // Fit the chosen hits
     segment_fit fit (
         .clock(clock),
-        .key(key_delay[7]),
-        .pattern(pattern_7),
-        .layers(layers_7),
+        .key(key_delay[5]),
+        .pattern(pattern_6),
+        .layers(layers_6),
         .found(found),
-        .low(low_7),
+        .low(low_6),
         .offset(offset),
         .bin(bin),
         .chosen(chosen),

@@ -1,7 +1,8 @@
 // Hit choice in one layer
 module hit_choice (
     input  wire              clock,
-    input  wire signed [8:0] start,
+    input  wire [7:0]        key,
+    input  wire [4:0]        low,
     input  wire [1:0]        width,
     input  wire [30*8-1:0]   positions,
     input  wire [5*3-1:0]    ring,
@@ -18,23 +19,37 @@ module hit_choice (
     // slot holds half-strip 255, which no window reaches. The hit data sit in small RAMs, one per
     // slot pair (s, s+3), addressed by the ring place of the bin, so that the choice reads one
     // entry instead of multiplexing thirty.
+    reg [30*6-1:0] near_offset;
+    reg [29:0]     near;
     reg [29:0]     match;
     reg [30*2-1:0] place;
 
-    integer i, j, n;
+    integer i, j, k, n;
 
-    // Compare every hit with the window
+    // Take every hit's offset from the key while the rematch finds the pattern. Only offsets of
+    // -32 to 31 are kept, which covers every window with room to spare.
     always @(posedge clock) begin
-        for (i = 0; i < 30; i = i + 1) begin : compare
+        for (i = 0; i < 30; i = i + 1) begin : offset_from_key
             reg [8:0] distance;
-            distance = {1'b0, positions[8 * i +: 8]} - start;
-            match[i] <= distance[8:2] == 7'd0 && distance[1:0] < width;
-            place[2 * i +: 2] <= distance[1:0];
+            distance = {1'b0, positions[8 * i +: 8]} - {1'b0, key};
+            near[i] <= distance[8:5] == 4'b0000 || distance[8:5] == 4'b1111;
+            near_offset[6 * i +: 6] <= distance[5:0];
+        end
+    end
+
+    // Compare every offset with the window
+    always @(posedge clock) begin
+        for (k = 0; k < 30; k = k + 1) begin : compare
+            reg [5:0] inside;
+            inside = near_offset[6 * k +: 6] - {low[4], low};
+            match[k] <= near[k] && inside[5:2] == 4'd0 && inside[1:0] < width;
+            place[2 * k +: 2] <= inside[1:0];
         end
     end
 
     // Take the lowest matching slot of the first bin with a match, with its RAM address. The ring
-    // places are registered with the comparison, from the window of the same crossing.
+    // places come with the positions and follow them.
+    reg [5*3-1:0] ring_offset;
     reg [5*3-1:0] ring_compare;
     reg           found_1;
     reg  [2:0]    rank_1;
@@ -42,8 +57,10 @@ module hit_choice (
     reg  [3:0]    address_1;
     reg  [1:0]    pair_1;
 
-    always @(posedge clock)
-        ring_compare <= ring;
+    always @(posedge clock) begin
+        ring_offset <= ring;
+        ring_compare <= ring_offset;
+    end
 
     always @(posedge clock) begin : pick
         reg [4:0] bin_found;

@@ -2,13 +2,11 @@
 module pattern_rematch (
     input  wire                  clock,
     input  wire [6*8-1:0]        keys,
-    input  wire [7:0]            late_key,
     input  wire [6*224-1:0]      map,
     output reg  [5:0]            pattern,
     output reg  [2:0]            layers,
-    output reg  [6*5-1:0]        low,
-    output reg  [6*2-1:0]        width,
-    output reg  [6*9-1:0]        start
+    output wire [6*5-1:0]        low,
+    output wire [6*2-1:0]        width
 );
 
     `include "rematch_bank.vh"
@@ -64,8 +62,6 @@ module pattern_rematch (
 
     // Find the lowest pattern at each count and keep the best count's pattern
     wire [6:0] found_four, found_five, found_six;
-    reg  [5:0] best;
-    reg  [2:0] best_layers;
     wire       unused_rematch = &{1'b0, found_four[6]};
 
     lowest_flag #(.WIDTH(REMATCH_PATTERNS)) find_four (
@@ -77,40 +73,27 @@ module pattern_rematch (
 
     always @(posedge clock) begin
         if (found_six[6]) begin
-            best <= found_six[5:0];
-            best_layers <= 3'd6;
+            pattern <= found_six[5:0];
+            layers <= 3'd6;
         end else if (found_five[6]) begin
-            best <= found_five[5:0];
-            best_layers <= 3'd5;
+            pattern <= found_five[5:0];
+            layers <= 3'd5;
         end else begin
-            best <= found_four[5:0];
-            best_layers <= 3'd4;
+            pattern <= found_four[5:0];
+            layers <= 3'd4;
         end
     end
 
-    // Split the window table by layer
-    wire [64*7-1:0] places [0:5];
-
+    // Look up the windows of the best pattern. They leave unregistered, because the hit choice
+    // compares against them in the same tick.
     generate
-        for (l = 0; l < 6; l = l + 1) begin : place_layer
+        for (l = 0; l < 6; l = l + 1) begin : place
+            wire [64*7-1:0] places;
             for (p = 0; p < 64; p = p + 1) begin : place_pattern
-                assign places[l][7 * p +: 7] = REMATCH_PLACES[7 * (6 * p + l) +: 7];
+                assign places[7 * p +: 7] = REMATCH_PLACES[7 * (6 * p + l) +: 7];
             end
+            assign {low[5 * l +: 5], width[2 * l +: 2]} = places[7 * pattern +: 7];
         end
     endgenerate
-
-    // Look up the windows of the best pattern and place them on the half-strips
-    integer k;
-
-    always @(posedge clock) begin
-        pattern <= best;
-        layers <= best_layers;
-        for (k = 0; k < 6; k = k + 1) begin : place
-            reg [6:0] window;
-            window = places[k][7 * best +: 7];
-            {low[5 * k +: 5], width[2 * k +: 2]} <= window;
-            start[9 * k +: 9] <= $signed({1'b0, late_key}) + $signed({{4{window[6]}}, window[6:2]});
-        end
-    end
 
 endmodule

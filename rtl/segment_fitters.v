@@ -26,20 +26,21 @@ module segment_fitters #(
     output reg             segment_flagged
 );
 
-    // Ticks of each lane step after the pair tick: map slices from 1, hit comparison at 6, best-two
-    // order out at 7, hit data read at 8 and the segment word at 12
-    localparam integer ORDER_TICK = 7;
-    localparam integer WORD_TICK = 12;
+    // Ticks of each lane step after the pair tick: map slices from 1, hit offsets at 3, best-two
+    // order out at 5, hit data read at 6 and the segment word at 10
+    localparam integer POSITION_TICK = 3;
+    localparam integer ORDER_TICK = 5;
+    localparam integer WORD_TICK = 10;
     localparam integer MAP_LOAD = ENGINE_LATENCY;
-    localparam integer POSITION_LOAD = ENGINE_LATENCY + 5;
+    localparam integer POSITION_LOAD = ENGINE_LATENCY + POSITION_TICK - 1;
     localparam integer STROBE_DEPTH = POSITION_LOAD;
 
     // Point each window at the history entry that holds crossing N+2 in its load tick, and write the
     // hit data late enough that bin N+2 is in the RAM at the first read and bin N-2 is still there
     // at the last
     localparam integer MAP_ENTRY = (ENGINE_LATENCY - 1) / 3 - 2;
-    localparam integer POSITION_ENTRY = (ENGINE_LATENCY + 4) / 3 - 2;
-    localparam integer DATA_ENTRY = (ENGINE_LATENCY - 3) / 3;
+    localparam integer POSITION_ENTRY = (ENGINE_LATENCY + 1) / 3 - 2;
+    localparam integer DATA_ENTRY = (ENGINE_LATENCY - 5) / 3;
 
     generate
         if (ENGINE_LATENCY < 12 || ENGINE_LATENCY > 20) begin : latency_check
@@ -94,7 +95,7 @@ module segment_fitters #(
     // Delay the pair flags, crossing and failed flag to the steps that use them
     reg [2:0]  pair_delay [1:WORD_TICK];
     reg [11:0] crossing_delay [1:WORD_TICK];
-    reg [WORD_TICK-6:1] flagged_delay;
+    reg [WORD_TICK-POSITION_TICK:1] flagged_delay;
     integer i;
 
     always @(posedge clock) begin
@@ -104,7 +105,7 @@ module segment_fitters #(
         crossing_delay[1] <= candidate_crossing;
         for (i = 2; i <= WORD_TICK; i = i + 1)
             crossing_delay[i] <= crossing_delay[i - 1];
-        flagged_delay <= {flagged_delay[WORD_TICK-7:1], window_failed};
+        flagged_delay <= {flagged_delay[WORD_TICK-POSITION_TICK-1:1], window_failed};
     end
 
     // Run places 2p and 2p+1 of pair p in lanes 0 and 1. Each lane's key is registered seven times
@@ -169,7 +170,12 @@ module segment_fitters #(
             for (x = 0; x < 6; x = x + 1) begin
                 empty[x] <= order[x][17];
                 for (y = 0; y < 6; y = y + 1)
-                    beats[6 * x + y] <= x == y || order[x] < order[y];
+                    if (y == x)
+                        beats[6 * x + y] <= 1'b1;
+                    else if (y > x)
+                        beats[6 * x + y] <= order[x] < order[y];
+                    else
+                        beats[6 * x + y] <= !(order[y] < order[x]);
             end
         if (pair_delay[ORDER_TICK + 2][2])
             for (x = 0; x < 6; x = x + 1) begin
@@ -201,7 +207,7 @@ module segment_fitters #(
             segment_strobe <= pair_delay[WORD_TICK][2];
         if (pair_delay[WORD_TICK][2]) begin
             segment_crossing <= crossing_delay[WORD_TICK];
-            segment_flagged <= flagged_delay[WORD_TICK-6];
+            segment_flagged <= flagged_delay[WORD_TICK-POSITION_TICK];
             segment0 <= word0;
             segment1 <= word1;
         end

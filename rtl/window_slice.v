@@ -20,7 +20,7 @@ module window_slice #(
     input  wire             clock,
     input  wire [7:0]       key,
     input  wire [223:0]     map,
-    output reg  [WIDTH-1:0] slice
+    output wire [WIDTH-1:0] slice
 );
 
     // Bit i of the slice is map bit key + REACH_LOW + i, zero outside the chamber. The shift runs
@@ -33,10 +33,9 @@ module window_slice #(
     wire [PADDED-1:0] padded;
     wire [COARSE-1:0] coarse;
     wire [MIDDLE-1:0] middle;
-    reg  [MIDDLE-1:0] middle_reg;
-    reg  [3:0]        key_low;
     wire [FINE-1:0]   fine;
-    wire [WIDTH-1:0]  shifted;
+    reg  [FINE-1:0]   fine_reg;
+    reg  [1:0]        key_low;
 
     genvar j;
 
@@ -51,7 +50,7 @@ module window_slice #(
         end
     endgenerate
 
-    // Shift by key bits 7:6 and 5:4
+    // Shift by key bits 7:6, 5:4 and 3:2
     generate
         for (j = 0; j < COARSE; j = j + 1) begin : by_64
             wire [3:0] choice;
@@ -69,27 +68,24 @@ module window_slice #(
             wire [3:0] choice = {coarse[j + 48], coarse[j + 32], coarse[j + 16], coarse[j]};
             `WINDOW_MUX(choice, key[5:4], middle[j])
         end
+        for (j = 0; j < FINE; j = j + 1) begin : by_4
+            wire [3:0] choice = {middle[j + 12], middle[j + 8], middle[j + 4], middle[j]};
+            `WINDOW_MUX(choice, key[3:2], fine[j])
+        end
     endgenerate
 
     always @(posedge clock) begin
-        middle_reg <= middle;
-        key_low <= key[3:0];
+        fine_reg <= fine;
+        key_low <= key[1:0];
     end
 
-    // Shift by key bits 3:2 and 1:0
+    // Shift by key bits 1:0 on the way into the pattern counts
     generate
-        for (j = 0; j < FINE; j = j + 1) begin : by_4
-            wire [3:0] choice = {middle_reg[j + 12], middle_reg[j + 8], middle_reg[j + 4], middle_reg[j]};
-            `WINDOW_MUX(choice, key_low[3:2], fine[j])
-        end
         for (j = 0; j < WIDTH; j = j + 1) begin : by_1
-            wire [3:0] choice = fine[j + 3 -: 4];
-            `WINDOW_MUX(choice, key_low[1:0], shifted[j])
+            wire [3:0] choice = fine_reg[j + 3 -: 4];
+            `WINDOW_MUX(choice, key_low, slice[j])
         end
     endgenerate
-
-    always @(posedge clock)
-        slice <= shifted;
 
 endmodule
 
