@@ -12,7 +12,10 @@ module candidate_merge #(
     input  wire [RIGHT_LENGTH*8-1:0] right_score,
     input  wire [RIGHT_LENGTH*8-1:0] right_key,
     output wire [6*8-1:0]            merged_score,
-    output wire [6*8-1:0]            merged_key
+    output wire [6*8-1:0]            merged_key,
+    output wire [2:0]                current_pair,
+    output wire [2*8-1:0]            current_score,
+    output wire [2*8-1:0]            current_key
 );
 
     // The lists arrive two places per tick, places 0 and 1 when pair[0] is
@@ -139,6 +142,10 @@ module candidate_merge #(
                     key[8*place +: 8] = key[8*place +: 8] | use_key[8*source +: 8];
                 end
     end
+
+    assign current_pair = use_pair;
+    assign current_score = score;
+    assign current_key = key;
 
     // hold each pair as it is built
     localparam HELD = LAST ? 2 : 3;

@@ -1,6 +1,7 @@
 // Engine array with ghost cancellation and six-best merge
 module engine_array #(
-    parameter FANOUT_STAGES = 2
+    parameter FANOUT_STAGES = 2,
+    parameter LATENCY = 19
 ) (
     input  wire             clock,
     input  wire             reset,
@@ -11,12 +12,12 @@ module engine_array #(
     input  wire             map_strobe,
     input  wire [11:0]      map_crossing,
     input  wire [6*224-1:0] lookback_map,
-    output reg              candidate_strobe,
+    output reg  [2:0]       candidate_pair,
     output reg  [11:0]      candidate_crossing,
-    output reg  [5:0]       candidate_valid,
-    output reg  [6*8-1:0]   candidate_key,
-    output reg  [6*6-1:0]   candidate_pattern,
-    output reg  [6*3-1:0]   candidate_layers,
+    output reg  [1:0]       candidate_valid,
+    output reg  [15:0]      candidate_key,
+    output reg  [11:0]      candidate_pattern,
+    output reg  [5:0]       candidate_layers,
     output reg  [5:0]       overflow
 );
 
@@ -24,20 +25,28 @@ module engine_array #(
     localparam REACH = 14;
     localparam VIEW_WIDTH = 2*REACH + 6;
     localparam SHIFT_WIDTH = 16*(ENGINES - 1) + VIEW_WIDTH;
-    localparam LATENCY = FANOUT_STAGES + 19;
+    localparam LIST = 9;
+    localparam DEPTH = FANOUT_STAGES + LIST + 8;
+
+    // stop elaboration when LATENCY differs from the pipeline
+    generate
+        if (LATENCY != DEPTH) begin : latency_mismatch
+            engine_array_latency_mismatch stop ();
+        end
+    endgenerate
 
     // delay the strobe and crossing number to the output
-    reg [LATENCY-1:1] strobe_delay;
-    reg [12*LATENCY-1:12] crossing_delay;
+    reg [DEPTH+1:1] strobe_delay;
+    reg [12*DEPTH-1:12] crossing_delay;
 
     always @(posedge clock)
         if (reset)
-            strobe_delay <= {LATENCY-1{1'b0}};
+            strobe_delay <= {DEPTH+1{1'b0}};
         else
-            strobe_delay <= {strobe_delay[LATENCY-2:1], map_strobe};
+            strobe_delay <= {strobe_delay[DEPTH:1], map_strobe};
 
     always @(posedge clock)
-        crossing_delay <= {crossing_delay[12*(LATENCY-1)-1:12], map_crossing};
+        crossing_delay <= {crossing_delay[12*(DEPTH-1)-1:12], map_crossing};
 
     // carry the map toward the engines through the plain fan-out stages
     // The map is sampled in the strobe tick, so each stage holds it for the
@@ -47,7 +56,7 @@ module engine_array #(
     localparam SHIFT_STAGE = PLAIN_STAGES + 1;
 
     wire [6*224-1:0] stage_map [0:PLAIN_STAGES];
-    wire [LATENCY-1:0] strobe_at = {strobe_delay, map_strobe};
+    wire [DEPTH-1:0] strobe_at = {strobe_delay, map_strobe};
 
     assign stage_map[0] = lookback_map;
 
@@ -147,7 +156,6 @@ module engine_array #(
     // and their comparisons first, so the routes between levels end at
     // registers, and takes two ticks. An engine's list leaves two places at a
     // time from tick LIST after its view strobe.
-    localparam LIST = 9;
 
     wire [2:0] first_pair = strobe_delay[FANOUT_STAGES + LIST +: 3];
     wire [2:0] second_pair = strobe_delay[FANOUT_STAGES + LIST + 2 +: 3];
@@ -248,10 +256,11 @@ module engine_array #(
         end
     endgenerate
 
-    // Places 4 and 5 of the final merge hold only in the output tick.
-    wire [47:0] best_score;
-    wire [47:0] best_key;
+    wire [2:0]  output_pair;
+    wire [15:0] output_score;
+    wire [15:0] output_key;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     candidate_merge #(
         .LEFT_LENGTH(6),
         .RIGHT_LENGTH(6),
@@ -264,9 +273,13 @@ module engine_array #(
         .left_key(third_key[0 +: 48]),
         .right_score(third_score[48 +: 48]),
         .right_key(third_key[48 +: 48]),
-        .merged_score(best_score),
-        .merged_key(best_key)
+        .merged_score(),
+        .merged_key(),
+        .current_pair(output_pair),
+        .current_score(output_score),
+        .current_key(output_key)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // count the kept candidates beyond the six best
     // The sum is a registered tree of two-input adders, and the count waits
@@ -294,39 +307,37 @@ module engine_array #(
         count_late <= {count_late[0 +: 12], count_over};
     end
 
-    // hold the six best until the next crossing
-    // The overflow count is shown only in the candidate strobe tick, so a sum
-    // taken every tick counts each dropped candidate once.
-    wire output_strobe = strobe_delay[LATENCY - 1];
+    // stream the six best two places per tick
+    // The overflow count is shown only in the first pair tick, so a sum taken
+    // every tick counts each dropped candidate once.
     integer slot_index;
 
     always @(posedge clock)
         if (reset) begin
-            candidate_strobe <= 1'b0;
+            candidate_pair <= 3'd0;
             candidate_crossing <= 12'd0;
-            candidate_valid <= 6'd0;
-            candidate_key <= 48'd0;
-            candidate_pattern <= 36'd0;
-            candidate_layers <= 18'd0;
+            candidate_valid <= 2'd0;
+            candidate_key <= 16'd0;
+            candidate_pattern <= 12'd0;
+            candidate_layers <= 6'd0;
             overflow <= 6'd0;
         end else begin
-            candidate_strobe <= output_strobe;
-            overflow <= output_strobe ? count_late[12 +: 6] : 6'd0;
-            if (output_strobe) begin
-                candidate_crossing <= crossing_delay[12*(LATENCY-1) +: 12];
-                for (slot_index = 0; slot_index < 6; slot_index = slot_index + 1)
-                    if (|best_score[8*slot_index + 6 +: 2]) begin
-                        candidate_valid[slot_index] <= 1'b1;
-                        candidate_key[8*slot_index +: 8] <= best_key[8*slot_index +: 8];
-                        candidate_pattern[6*slot_index +: 6] <= ~best_score[8*slot_index +: 6];
-                        candidate_layers[3*slot_index +: 3] <= {1'b0, best_score[8*slot_index + 6 +: 2]} + 3'd3;
-                    end else begin
-                        candidate_valid[slot_index] <= 1'b0;
-                        candidate_key[8*slot_index +: 8] <= 8'd0;
-                        candidate_pattern[6*slot_index +: 6] <= 6'd0;
-                        candidate_layers[3*slot_index +: 3] <= 3'd0;
-                    end
-            end
+            candidate_pair <= output_pair;
+            overflow <= output_pair[0] ? count_late[12 +: 6] : 6'd0;
+            if (output_pair[0])
+                candidate_crossing <= crossing_delay[12*(DEPTH-1) +: 12];
+            for (slot_index = 0; slot_index < 2; slot_index = slot_index + 1)
+                if (output_pair != 3'd0 && |output_score[8*slot_index + 6 +: 2]) begin
+                    candidate_valid[slot_index] <= 1'b1;
+                    candidate_key[8*slot_index +: 8] <= output_key[8*slot_index +: 8];
+                    candidate_pattern[6*slot_index +: 6] <= ~output_score[8*slot_index +: 6];
+                    candidate_layers[3*slot_index +: 3] <= {1'b0, output_score[8*slot_index + 6 +: 2]} + 3'd3;
+                end else begin
+                    candidate_valid[slot_index] <= 1'b0;
+                    candidate_key[8*slot_index +: 8] <= 8'd0;
+                    candidate_pattern[6*slot_index +: 6] <= 6'd0;
+                    candidate_layers[3*slot_index +: 3] <= 3'd0;
+                end
         end
 
 endmodule

@@ -56,6 +56,21 @@ for bank in $banks; do
         continue
     fi
 
+    # Check that a LATENCY other than the pipeline's stops elaboration
+    if iverilog -g2005 -P tb_engine_array.LATENCY=1 -I "$out/generated" -o "$out/mismatch.vvp" \
+        "$here/tb_engine_array.v" "$rtl/engine_array.v" "$rtl/pattern_engine.v" "$rtl/pattern_pick.v" \
+        "$rtl/layer_adder.v" "$rtl/layer_threshold.v" "$rtl/level_pick.v" "$rtl/candidate_merge.v" \
+        > "$out/mismatch.log" 2>&1; then
+        echo "$bank latency: a wrong LATENCY elaborated, counted as failed"
+        failed=$((failed + 1))
+    elif grep -q "engine_array_latency_mismatch" "$out/mismatch.log"; then
+        echo "$bank latency: a wrong LATENCY stops elaboration"
+        passed=$((passed + 1))
+    else
+        echo "$bank latency: compile failed for another reason, counted as failed"
+        failed=$((failed + 1))
+    fi
+
     # Run the hit stream, the hit stream with idle ticks between crossings, the dense maps and a reset
     # in mid-traffic side by side. The reset comes after 29 dense crossings, the last ones full of kept
     # keys, and the dense maps then start again with no kept keys in their reference.

@@ -3,8 +3,8 @@
 
 module tb_engine_array;
 
-    parameter FANOUT_STAGES = 2;
-    localparam LATENCY = FANOUT_STAGES + 19;
+    parameter LATENCY = 19;
+    localparam LAST_PAIR = LATENCY + 2;
     localparam REPORT_LIMIT = 20;
 
     reg              clock = 1'b0;
@@ -13,16 +13,16 @@ module tb_engine_array;
     reg              map_strobe = 1'b0;
     reg  [11:0]      map_crossing = 12'd0;
     reg  [6*224-1:0] lookback_map = {6*224{1'b0}};
-    wire             candidate_strobe;
+    wire [2:0]       candidate_pair;
     wire [11:0]      candidate_crossing;
-    wire [5:0]       candidate_valid;
-    wire [6*8-1:0]   candidate_key;
-    wire [6*6-1:0]   candidate_pattern;
-    wire [6*3-1:0]   candidate_layers;
+    wire [1:0]       candidate_valid;
+    wire [15:0]      candidate_key;
+    wire [11:0]      candidate_pattern;
+    wire [5:0]       candidate_layers;
     wire [5:0]       overflow;
 
     engine_array #(
-        .FANOUT_STAGES(FANOUT_STAGES)
+        .LATENCY(LATENCY)
     ) dut (
         .clock(clock),
         .reset(reset),
@@ -30,7 +30,7 @@ module tb_engine_array;
         .map_strobe(map_strobe),
         .map_crossing(map_crossing),
         .lookback_map(lookback_map),
-        .candidate_strobe(candidate_strobe),
+        .candidate_pair(candidate_pair),
         .candidate_crossing(candidate_crossing),
         .candidate_valid(candidate_valid),
         .candidate_key(candidate_key),
@@ -51,87 +51,142 @@ module tb_engine_array;
             strobe_tick[map_crossing] <= now;
     end
 
-    // compare every candidate strobe with the next expected crossing
+    // read the expected places of a crossing in its first pair tick
     integer expected_file;
     integer passed = 0;
     integer failed = 0;
     integer reported = 0;
     integer expected_count = 0;
+    integer cut_count = 0;
     integer scanned;
-    integer slot;
+    integer slot, place;
     integer want_crossing, want_overflow;
-    integer want_valid, want_key, want_pattern, want_layers;
+    integer want_valid [0:5];
+    integer want_key [0:5];
+    integer want_pattern [0:5];
+    integer want_layers [0:5];
     reg [8*64-1:0] want_case;
+    reg pending = 1'b0;
     reg mismatch;
+    integer latency_seen = -1;
+
+    task report(input [8*160-1:0] text);
+        begin
+            mismatch = 1'b1;
+            if (reported < REPORT_LIMIT)
+                $display("FAIL crossing %0d (%0s): %0s", want_crossing, want_case, text);
+        end
+    endtask
+
+    // compare the two places of the current pair
+    task check_pair(input integer pair);
+        reg [8*160-1:0] text;
+        begin
+            for (slot = 0; slot < 2; slot = slot + 1) begin
+                place = 2*pair + slot;
+                if (candidate_valid[slot] != want_valid[place]
+                    || candidate_key[8*slot +: 8] != want_key[place]
+                    || candidate_pattern[6*slot +: 6] != want_pattern[place]
+                    || candidate_layers[3*slot +: 3] != want_layers[place]) begin
+                    $sformat(text, "place %0d got %0d key %0d pattern %0d layers %0d, expected %0d key %0d pattern %0d layers %0d",
+                             place, candidate_valid[slot], candidate_key[8*slot +: 8], candidate_pattern[6*slot +: 6],
+                             candidate_layers[3*slot +: 3], want_valid[place], want_key[place], want_pattern[place],
+                             want_layers[place]);
+                    report(text);
+                end
+            end
+        end
+    endtask
 
     always @(posedge clock)
-        if (candidate_strobe) begin
+        if (reset) begin
+            if (pending) begin
+                cut_count = cut_count + 1;
+                pending = 1'b0;
+            end
+        end else if (candidate_pair[0]) begin
             mismatch = 1'b0;
+            if (pending) begin
+                want_crossing = candidate_crossing;
+                want_case = "-";
+                report("the previous crossing was not finished");
+                failed = failed + 1;
+            end
             scanned = $fscanf(expected_file, "%d %s %d", want_crossing, want_case, want_overflow);
             if (scanned != 3) begin
                 $display("FAIL crossing %0d: no expected line left", candidate_crossing);
                 failed = failed + 1;
+                pending = 1'b0;
             end else begin
-                expected_count = expected_count + 1;
-                if (candidate_crossing != want_crossing[11:0]) begin
-                    mismatch = 1'b1;
-                    if (reported < REPORT_LIMIT)
-                        $display("FAIL crossing %0d: expected crossing %0d", candidate_crossing, want_crossing);
-                end
-                if (now - strobe_tick[candidate_crossing] != LATENCY) begin
-                    mismatch = 1'b1;
-                    if (reported < REPORT_LIMIT)
-                        $display("FAIL crossing %0d: latency %0d ticks, expected %0d", candidate_crossing,
-                                 now - strobe_tick[candidate_crossing], LATENCY);
-                end
-                if (overflow != want_overflow[5:0]) begin
-                    mismatch = 1'b1;
-                    if (reported < REPORT_LIMIT)
-                        $display("FAIL crossing %0d (%0s): overflow %0d, expected %0d", want_crossing, want_case,
-                                 overflow, want_overflow);
-                end
-                for (slot = 0; slot < 6; slot = slot + 1) begin
-                    scanned = $fscanf(expected_file, "%d %d %d %d", want_valid, want_key, want_pattern, want_layers);
-                    if (scanned != 4 || candidate_valid[slot] != want_valid[0]
-                        || candidate_key[8*slot +: 8] != want_key[7:0]
-                        || candidate_pattern[6*slot +: 6] != want_pattern[5:0]
-                        || candidate_layers[3*slot +: 3] != want_layers[2:0]) begin
-                        mismatch = 1'b1;
-                        if (reported < REPORT_LIMIT)
-                            $display("FAIL crossing %0d (%0s) slot %0d: got %0d key %0d pattern %0d layers %0d, expected %0d key %0d pattern %0d layers %0d",
-                                     want_crossing, want_case, slot, candidate_valid[slot], candidate_key[8*slot +: 8],
-                                     candidate_pattern[6*slot +: 6], candidate_layers[3*slot +: 3],
-                                     want_valid, want_key, want_pattern, want_layers);
+                for (place = 0; place < 6; place = place + 1) begin
+                    scanned = $fscanf(expected_file, "%d %d %d %d", want_valid[place], want_key[place],
+                                      want_pattern[place], want_layers[place]);
+                    if (scanned != 4) begin
+                        want_valid[place] = -1;
+                        report("expected line too short");
                     end
                 end
-                if (mismatch) begin
-                    failed = failed + 1;
-                    reported = reported + 1;
-                end else begin
-                    passed = passed + 1;
+                expected_count = expected_count + 1;
+                pending = 1'b1;
+                if (candidate_crossing != want_crossing[11:0])
+                    report("wrong crossing number");
+                if (now - strobe_tick[candidate_crossing] != LATENCY)
+                    report("first pair not LATENCY ticks after the map strobe");
+                if (latency_seen < 0) begin
+                    latency_seen = now - strobe_tick[candidate_crossing];
+                    $display("first pair %0d ticks and last pair %0d ticks after the map strobe",
+                             latency_seen, latency_seen + 2);
+                end
+                if (overflow != want_overflow[5:0])
+                    report("wrong overflow count");
+                check_pair(0);
+            end
+        end else if (candidate_pair[1] || candidate_pair[2]) begin
+            if (!pending) begin
+                $display("FAIL: pair %b without a first pair after crossing %0d", candidate_pair, candidate_crossing);
+                failed = failed + 1;
+            end else begin
+                check_pair(candidate_pair[1] ? 1 : 2);
+                if (candidate_pair[2]) begin
+                    if (mismatch) begin
+                        failed = failed + 1;
+                        reported = reported + 1;
+                    end else begin
+                        passed = passed + 1;
+                    end
+                    pending = 1'b0;
                 end
             end
         end
 
-    // check that the candidates hold between strobes and the overflow shows only with them
-    reg [12+6+48+36+18-1:0] shown;
-    reg                     shown_valid = 1'b0;
-    reg                     hold_reported = 1'b0;
+    // check the pair sequence, the held crossing number and the quiet ticks
+    reg [2:0]  last_pair = 3'd0;
+    reg [11:0] shown_crossing;
+    reg        shown = 1'b0;
+    integer    protocol_errors = 0;
 
     always @(posedge clock)
         if (reset) begin
-            shown_valid <= 1'b0;
-        end else if (candidate_strobe) begin
-            shown <= {candidate_crossing, candidate_valid, candidate_key, candidate_pattern, candidate_layers};
-            shown_valid <= 1'b1;
-        end else if (!hold_reported
-                     && ((shown_valid && shown != {candidate_crossing, candidate_valid, candidate_key,
-                                                   candidate_pattern, candidate_layers})
-                         || overflow != 6'd0)) begin
-            $display("FAIL: candidates changed or overflow shown between strobes after crossing %0d",
-                     candidate_crossing);
-            failed = failed + 1;
-            hold_reported <= 1'b1;
+            last_pair <= 3'd0;
+            shown <= 1'b0;
+        end else begin
+            last_pair <= candidate_pair;
+            if (candidate_pair[0]) begin
+                shown_crossing <= candidate_crossing;
+                shown <= 1'b1;
+            end
+            if (protocol_errors < REPORT_LIMIT
+                && ((candidate_pair != 3'd0 && candidate_pair != 3'd1 && candidate_pair != 3'd2
+                     && candidate_pair != 3'd4)
+                    || (candidate_pair[1] != last_pair[0]) || (candidate_pair[2] != last_pair[1])
+                    || (!candidate_pair[0] && overflow != 6'd0)
+                    || (candidate_pair == 3'd0 && (candidate_valid != 2'd0 || candidate_layers != 6'd0))
+                    || (!candidate_pair[0] && shown && candidate_crossing != shown_crossing))) begin
+                $display("FAIL: pair %b after %b, overflow %0d, valid %b, crossing %0d after %0d",
+                         candidate_pair, last_pair, overflow, candidate_valid, candidate_crossing, shown_crossing);
+                protocol_errors = protocol_errors + 1;
+                failed = failed + 1;
+            end
         end
 
     // drive one crossing every three ticks
@@ -210,9 +265,9 @@ module tb_engine_array;
             // reset in mid-traffic and switch to the second stream
             reset <= 1'b1;
             repeat (3) @(posedge clock);
-            first_compared = expected_count;
-            $display("reset after %0d crossings, %0d compared, %0d dropped in flight", first_driven,
-                     first_compared, first_driven - first_compared);
+            first_compared = expected_count - cut_count;
+            $display("reset after %0d crossings, %0d compared, %0d cut short, %0d dropped in flight", first_driven,
+                     first_compared, cut_count, first_driven - first_compared);
             $fclose(stimulus_file);
             $fclose(expected_file);
             stimulus_file = $fopen(second_stimulus_path, "r");
@@ -223,21 +278,25 @@ module tb_engine_array;
                 $finish;
             end
             drive(stimulus_file, 0, second_driven);
-            repeat (LATENCY + 3) @(posedge clock);
-            // The reset comes three ticks after the last strobe, so the crossings of the last
-            // LATENCY - 4 ticks and that strobe's own never reach the outputs.
-            if ((!gaps && first_driven - first_compared != (LATENCY - 4) / 3 + 1)
-                || expected_count - first_compared != second_driven) begin
+            repeat (LAST_PAIR + 3) @(posedge clock);
+            // The reset is sampled three ticks after the last strobe, so a crossing completes only when
+            // its last pair comes at most two ticks after the last strobe.
+            if ((!gaps && first_driven - first_compared != LAST_PAIR / 3)
+                || expected_count - cut_count - first_compared != second_driven) begin
                 $display("FAIL: %0d and %0d crossings driven around the reset, %0d and %0d compared",
-                         first_driven, second_driven, first_compared, expected_count - first_compared);
+                         first_driven, second_driven, first_compared, expected_count - cut_count - first_compared);
                 failed = failed + 1;
             end
         end else begin
-            repeat (LATENCY + 3) @(posedge clock);
-            if (expected_count != stimulus_count) begin
+            repeat (LAST_PAIR + 3) @(posedge clock);
+            if (expected_count != stimulus_count || pending) begin
                 $display("FAIL: %0d crossings driven, %0d compared", stimulus_count, expected_count);
                 failed = failed + 1;
             end
+        end
+        if (latency_seen != LATENCY) begin
+            $display("FAIL: first pair seen after %0d ticks, LATENCY is %0d", latency_seen, LATENCY);
+            failed = failed + 1;
         end
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
