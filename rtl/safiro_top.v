@@ -6,7 +6,7 @@ module safiro_top #(
     parameter LEVEL0_LATENCY   = 9'd100,
     parameter DWELL_WORDS      = 8,
     parameter SETTLE_WORDS     = 6,
-    parameter CANDIDATE_DELAY  = 7,
+    parameter ENGINE_LATENCY   = 19,
     parameter OUTPUT_DELAY     = 13,
     parameter [31:0] BUILD     = 32'd0
 ) (
@@ -347,22 +347,24 @@ module safiro_top #(
     );
 
     // Find, cancel and rank candidates
-    wire            candidate_strobe;
+    wire [2:0]      candidate_pair;
     wire [11:0]     candidate_crossing;
-    wire [5:0]      candidate_valid;
-    wire [6*8-1:0]  candidate_key;
-    wire [6*6-1:0]  candidate_pattern;
-    wire [6*3-1:0]  candidate_layers;
+    wire [1:0]      candidate_valid;
+    wire [15:0]     candidate_key;
+    wire [11:0]     candidate_pattern;
+    wire [5:0]      candidate_layers;
     wire [5:0]      candidate_overflow;
 
-    engine_array engines (
+    engine_array #(
+        .LATENCY (ENGINE_LATENCY)
+    ) engines (
         .clock              (clk_proc),
         .reset              (rst_proc),
         .tick               (tick),
         .map_strobe         (map_strobe),
         .map_crossing       (map_crossing),
         .lookback_map       (lookback_map),
-        .candidate_strobe   (candidate_strobe),
+        .candidate_pair     (candidate_pair),
         .candidate_crossing (candidate_crossing),
         .candidate_valid    (candidate_valid),
         .candidate_key      (candidate_key),
@@ -378,7 +380,7 @@ module safiro_top #(
     wire        segment_flagged;
 
     segment_fitters #(
-        .CANDIDATE_DELAY (CANDIDATE_DELAY)
+        .ENGINE_LATENCY (ENGINE_LATENCY)
     ) fitters (
         .clock              (clk_proc),
         .reset              (rst_proc),
@@ -388,7 +390,7 @@ module safiro_top #(
         .rematch_map        (rematch_map),
         .hits               (hits),
         .failed             (map_failed),
-        .candidate_strobe   (candidate_strobe),
+        .candidate_pair     (candidate_pair),
         .candidate_crossing (candidate_crossing),
         .candidate_valid    (candidate_valid),
         .candidate_key      (candidate_key),
