@@ -25,6 +25,7 @@ module ethernet_receive #(
     reg  [1:0]  state;
     reg  [31:0] crc;
     reg  [10:0] length;
+    wire        past_delay = length[10:3] != 8'd0 || length[2:0] >= 3'd5;
     reg         damaged;
     reg  [39:0] delay;
 
@@ -79,13 +80,13 @@ module ethernet_receive #(
                             length <= length + 11'd1;
                         if (rx_error || length >= MAXIMUM_LENGTH)
                             damaged <= 1'b1;
-                        if (length >= 11'd5) begin
+                        if (past_delay) begin
                             byte_valid <= 1'b1;
                             byte_data  <= delay[39:32];
                         end
                     end else begin
                         state      <= IDLE;
-                        byte_valid <= length >= 11'd5;
+                        byte_valid <= past_delay;
                         byte_data  <= delay[39:32];
                         frame_end  <= 1'b1;
                         frame_good <= !damaged && crc == RESIDUE && length >= 11'd64;

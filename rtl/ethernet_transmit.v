@@ -51,6 +51,13 @@ module ethernet_transmit #(
 
     localparam HEADER_LENGTH = 11'd42;
 
+    // The count runs from the first preamble byte to the last frame byte, eight
+    // ahead of the frame position. The header is built three cycles ahead of
+    // frame_byte and its kind decided one cycle ahead, which sets these leads.
+    localparam integer HEADER_LEAD = 5;
+    localparam integer KIND_LEAD   = 7;
+    localparam [10:0]  PAYLOAD_LEAD = HEADER_LENGTH + KIND_LEAD[10:0];
+
     // Fold the constant words of the IPv4 header once
     localparam [19:0] HEADER_CONSTANT = 20'h04500 + 20'h04000 + 20'h04011
                                       + {4'd0, BOARD_ADDRESS[31:16]} + {4'd0, BOARD_ADDRESS[15:0]};
@@ -62,7 +69,7 @@ module ethernet_transmit #(
     reg  [10:0] frame_length;
     reg  [1:0]  source;
     reg         arp_frame;
-    reg  [15:0] operation;
+    reg  [7:0]  operation;
     reg  [47:0] target_mac;
     reg  [31:0] target_address;
     reg  [15:0] source_port;
@@ -72,7 +79,6 @@ module ethernet_transmit #(
     reg  [19:0] checksum_sum;
     reg  [15:0] checksum;
 
-    reg  [10:0] next_index;
     wire        short = length[10:5] == 6'd0 && (!length[4] || length[3:1] == 3'd0);
     reg  [15:0] ip_length;
     reg  [15:0] udp_length;
@@ -107,10 +113,11 @@ module ethernet_transmit #(
                          16'd0, BOARD_ADDRESS, 32'd0, 16'd0, 16'd0, 16'd0, 16'h0000};
             header_constants = {8*64{1'b0}};
             for (k = 0; k < 42; k = k + 1)
-                header_constants[8*k +: 8] = bytes[8*(41 - k) +: 8];
+                header_constants[8*(k + HEADER_LEAD) +: 8] = bytes[8*(41 - k) +: 8];
         end
     endfunction
 
+    // Mark header positions as count values, HEADER_LEAD ahead
     function [63:0] span;
         input integer low;
         input integer high;
@@ -118,7 +125,7 @@ module ethernet_transmit #(
         begin
             span = 64'd0;
             for (k = 0; k < 64; k = k + 1)
-                if (k >= low && k < high)
+                if (k >= low + HEADER_LEAD && k < high + HEADER_LEAD)
                     span[k] = 1'b1;
         end
     endfunction
@@ -142,9 +149,8 @@ module ethernet_transmit #(
     // position is decoded first, the field's byte picked next, and both merged last.
     // Positions are looked up as bits of constant masks, because Yosys maps a
     // comparison with a constant onto a carry chain.
-    reg  [10:0] header_index;
-    wire [5:0]  position = header_index[5:0];
-    wire        near = header_index[10:6] == 5'd0;
+    wire [5:0]  position = count[5:0];
+    wire        near = count[10:6] == 5'd0;
 
     reg  [7:0]  constant_byte;
     reg         pick_mac;
@@ -154,15 +160,17 @@ module ethernet_transmit #(
     reg  [2:0]  field_lane;
 
     always @(posedge clock) begin
-        constant_byte  <= !near ? 8'h00 : arp_frame ? ARP_CONSTANTS[8*position +: 8]
-                                                    : UDP_CONSTANTS[8*position +: 8];
-        pick_mac       <= near && (MAC_BYTES[position] || (arp_frame && operation[1] && ARP_MAC_BYTES[position]));
+        constant_byte  <= !near ? 8'h00
+                        : arp_frame ? ARP_CONSTANTS[8*position +: 8] | {8{!operation[1] && MAC_BYTES[position]}}
+                        : UDP_CONSTANTS[8*position +: 8];
+        pick_mac       <= near && (arp_frame ? operation[1] && (MAC_BYTES[position] || ARP_MAC_BYTES[position])
+                                             : MAC_BYTES[position]);
         pick_address   <= near && (arp_frame ? ARP_ADDRESS_BYTES[position] : UDP_ADDRESS_BYTES[position]);
         pick_operation <= near && arp_frame && OPERATION_BYTES[position];
         pick_pair      <= {6{near && !arp_frame}} & {IP_LENGTH_BYTES[position], IDENTIFIER_BYTES[position],
                                                      CHECKSUM_BYTES[position], SOURCE_PORT_BYTES[position],
                                                      TARGET_PORT_BYTES[position], UDP_LENGTH_BYTES[position]};
-        field_lane     <= position[2:0];
+        field_lane     <= position[2:0] - HEADER_LEAD[2:0];
     end
 
     // Pick the field bytes
@@ -178,9 +186,21 @@ module ethernet_transmit #(
     reg  [7:0]  pair_byte;
 
     always @(posedge clock) begin
-        constant_delayed <= constant_byte | (pick_operation ? operation[7:0] : 8'h00);
-        mac_byte         <= pick_mac ? target_mac[8 * (5 - field_lane) +: 8] : 8'h00;
-        address_byte     <= pick_address ? target_address[8 * (3 - address_lane) +: 8] : 8'h00;
+        constant_delayed <= constant_byte | (pick_operation ? operation : 8'h00);
+        case (field_lane)
+            3'd0:    mac_byte <= pick_mac ? target_mac[47:40] : 8'h00;
+            3'd1:    mac_byte <= pick_mac ? target_mac[39:32] : 8'h00;
+            3'd2:    mac_byte <= pick_mac ? target_mac[31:24] : 8'h00;
+            3'd3:    mac_byte <= pick_mac ? target_mac[23:16] : 8'h00;
+            3'd4:    mac_byte <= pick_mac ? target_mac[15:8] : 8'h00;
+            default: mac_byte <= pick_mac ? target_mac[7:0] : 8'h00;
+        endcase
+        case (address_lane)
+            2'd0:    address_byte <= pick_address ? target_address[31:24] : 8'h00;
+            2'd1:    address_byte <= pick_address ? target_address[23:16] : 8'h00;
+            2'd2:    address_byte <= pick_address ? target_address[15:8] : 8'h00;
+            default: address_byte <= pick_address ? target_address[7:0] : 8'h00;
+        endcase
         pair_byte        <= field_lane[0] ? pair_word[7:0] : pair_word[15:8];
     end
 
@@ -192,14 +212,16 @@ module ethernet_transmit #(
     reg         payload_next;
     reg         header_zone;
 
-    // The header covers positions 0 to 41, which is the mask of span(0, 42)
-    localparam [63:0] HEADER_BYTES = span(0, 42);
-    wire in_header = next_index[10:6] == 5'd0 && HEADER_BYTES[next_index[5:0]];
+    // Decide the kind of the next frame byte from the count, KIND_LEAD ahead
+    localparam [63:0] HEADER_SLOTS = span(KIND_LEAD - HEADER_LEAD, 42 + KIND_LEAD - HEADER_LEAD);
+    localparam [63:0] PAYLOAD_SLOTS = span(42 + KIND_LEAD - HEADER_LEAD, 64 - HEADER_LEAD);
+    wire in_header = near && HEADER_SLOTS[position];
+    wire past_header = !near || PAYLOAD_SLOTS[position];
 
     always @(posedge clock) begin
         header_next  <= constant_delayed | mac_byte | address_byte | pair_byte;
         header_zone  <= in_header;
-        payload_next <= !arp_frame && !in_header && next_index < payload_end;
+        payload_next <= !arp_frame && past_header && count < payload_end;
     end
 
     // Sequence the preamble, frame, check sequence and gap
@@ -219,7 +241,7 @@ module ethernet_transmit #(
             frame_length   <= 11'd60;
             source         <= SOURCE_ARP;
             arp_frame      <= 1'b0;
-            operation      <= 16'd0;
+            operation      <= 8'd0;
             target_mac     <= 48'd0;
             target_address <= 32'd0;
             source_port    <= 16'd0;
@@ -232,8 +254,6 @@ module ethernet_transmit #(
             udp_length     <= 16'd0;
             payload_end    <= 11'd0;
             frame_last     <= 11'd0;
-            next_index     <= 11'd0;
-            header_index   <= 11'd0;
             reply_done     <= 1'b0;
             readout_done   <= 1'b0;
             kind           <= KIND_NONE;
@@ -254,14 +274,14 @@ module ethernet_transmit #(
                     if (arp_valid) begin
                         source         <= SOURCE_ARP;
                         arp_frame      <= 1'b1;
-                        operation      <= arp_is_reply ? 16'd2 : 16'd1;
-                        target_mac     <= arp_is_reply ? arp_target_mac : 48'hFFFFFFFFFFFF;
+                        operation      <= arp_is_reply ? 8'd2 : 8'd1;
+                        target_mac     <= arp_target_mac;
                         target_address <= arp_target_address;
                         length         <= 11'd0;
                     end else if (reply_request) begin
                         source         <= SOURCE_REPLY;
                         arp_frame      <= 1'b0;
-                        operation      <= 16'd2;
+                        operation      <= 8'd2;
                         target_mac     <= reply_mac;
                         target_address <= reply_address;
                         source_port    <= REGISTER_PORT;
@@ -270,7 +290,7 @@ module ethernet_transmit #(
                     end else begin
                         source         <= SOURCE_READOUT;
                         arp_frame      <= 1'b0;
-                        operation      <= 16'd2;
+                        operation      <= 8'd2;
                         target_mac     <= readout_mac;
                         target_address <= readout_address;
                         source_port    <= READOUT_PORT;
@@ -283,26 +303,21 @@ module ethernet_transmit #(
                     kind       <= KIND_PREAMBLE;
                     frame_byte <= count == 11'd7 ? 8'hD5 : 8'h55;
                     count      <= count + 11'd1;
-                    next_index <= 11'd0;
-                    header_index <= count[2] ? {9'd0, count[1:0]} : 11'd0;
-                    if (count == 11'd7) begin
-                        state      <= FRAME;
-                        count      <= 11'd0;
-                        next_index <= 11'd1;
-                    end
+                    if (count == 11'd7)
+                        state <= FRAME;
 
                     // Sum the header checksum while the preamble goes out
                     case (count[2:0])
                         3'd0: begin
                             ip_length    <= {5'd0, length} + 16'd28;
                             udp_length   <= {5'd0, length} + 16'd8;
-                            payload_end  <= HEADER_LENGTH + length;
+                            payload_end  <= PAYLOAD_LEAD + length;
                             frame_length <= arp_frame || short ? 11'd60 : length + HEADER_LENGTH;
                             checksum_sum <= HEADER_CONSTANT + {4'd0, identification};
                         end
                         3'd1: begin
                             checksum_sum <= checksum_sum + {4'd0, ip_length};
-                            frame_last   <= frame_length - 11'd1;
+                            frame_last   <= frame_length + 11'd7;
                         end
                         3'd2: checksum_sum <= checksum_sum + {4'd0, target_address[31:16]};
                         3'd3: checksum_sum <= checksum_sum + {4'd0, target_address[15:0]};
@@ -316,8 +331,6 @@ module ethernet_transmit #(
                     kind       <= KIND_DATA;
                     frame_byte <= payload_next ? payload_byte : header_zone ? header_next : 8'h00;
                     count           <= count + 11'd1;
-                    next_index      <= next_index + 11'd1;
-                    header_index    <= header_index + 11'd1;
                     payload_address <= payload_address + 11'd1;
                     if (count == frame_last) begin
                         state <= CHECK;

@@ -52,7 +52,7 @@ module packet_fifo #(
 
     always @(posedge write_clock) begin
         read_pointer_sync <= from_gray(read_gray_sync);
-        full              <= used >= DEPTH - 4;
+        full              <= used[ADDRESS_WIDTH] || &used[ADDRESS_WIDTH-1:2];
     end
 
     always @(posedge write_clock)

@@ -203,7 +203,7 @@ module readout_packetizer #(
     always @(posedge clock) begin
         stored_byte    <= store[{sender, send_byte_address}];
         header_lane    <= send_byte_address[2:0];
-        header_select  <= send_byte_address < HEADER_BYTES;
+        header_select  <= send_byte_address[10:3] == 8'd0;
         stored_delayed <= stored_byte;
         select_delayed <= header_select;
         data           <= select_delayed ? header_byte : stored_delayed;

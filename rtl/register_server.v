@@ -62,6 +62,7 @@ module register_server #(
 
     integer e;
     integer i;
+    integer j;
 
     // A reply: session, number, opcode, status, address, data
     // The epoch is added when the transmitter takes the reply. Every reset clears
@@ -87,22 +88,22 @@ module register_server #(
 
     // Client table
     reg        table_valid   [0:ENTRIES-1];
-    reg [47:0] table_client  [0:ENTRIES-1];
-    reg [15:0] table_serial  [0:ENTRIES-1];
-    reg [31:0] table_token   [0:ENTRIES-1];
-    reg [15:0] table_last    [0:ENTRIES-1];
     reg [1:0]  table_rank    [0:ENTRIES-1];
     reg [3:0]  table_idle    [0:ENTRIES-1];
     reg        table_aged    [0:ENTRIES-1];
     reg [15:0] next_serial;
 
-    // Stored replies in block RAM
+    // Client records in block RAM: source, session serial, token, last number and
+    // stored reply
     // A stored reply is that of an executed open, read or write, so the low two
     // bits of its opcode and one bit for a timeout keep its opcode and status.
+    localparam RECORD_BITS = 48 + 16 + 32 + 16 + 2 + 1 + 32 + 32;
+
     (* ram_style = "block", no_rw_check *)
-    reg [66:0] stored [0:ENTRIES-1];
-    reg [66:0] stored_read;
-    reg [66:0] stored_fields;
+    reg [RECORD_BITS-1:0] records [0:ENTRIES-1];
+    reg [RECORD_BITS-1:0] record_read;
+    reg [RECORD_BITS-1:0] scanned;
+    reg [66:0]            stored_fields;
 
     // Receive FIFO of four requests in block RAM, without the reserved byte
     // The head is read one entry ahead, so it is ready when the parse stage takes
@@ -177,86 +178,132 @@ module register_server #(
     reg  [REPLY_BITS-1:0] send_reply;
 
     wire [7:0] back_opcode = back_reply[OPCODE_AT +: 8];
+    wire [5:0] unused_opcode = back_opcode[7:2];
     wire [7:0] execute_opcode = execute_reply[OPCODE_AT +: 8];
     wire [7:0] back_status = back_reply[STATUS_AT +: 8];
 
     // Compare the request in look-up with the table
-    // The look-up finds the source's entry first and compares the request with
-    // that entry's fields next, and the decision follows in a fourth registered
-    // step. A decision is used only once nothing it reads has changed for four
-    // cycles, so it rests on the table as it stands. A write-back is such a
-    // change, and a decision also waits for an empty execute stage, so a request
-    // never leaves look-up while a request ahead is in execute or write-back. That
-    // holds every request that the hold on the same source or entry would hold,
-    // and more. The extra wait delays a request as a later arrival would, so
-    // outcomes are those of the protocol.
-    localparam [2:0] LOOKUP_STEPS = 3'd4;
+    // The look-up reads the four records one after the other, compares each with
+    // the request, keeps the fields of the source's own entry, and then decides.
+    // A decision is used only once nothing it reads has changed for as long as
+    // that takes, so it rests on the table as it stands, and the count of quiet
+    // cycles is also the record address. A write-back is such a change, and a
+    // decision also waits for an empty execute stage, so a request never leaves
+    // look-up while a request ahead is in execute or write-back. That holds every
+    // request that the hold on the same source or entry would hold, and more. The
+    // extra wait delays a request as a later arrival would, so outcomes are those
+    // of the protocol.
+    localparam [3:0] LOOKUP_STEPS = 4'd10;
 
-    reg  [ENTRIES-1:0] match;
-    reg  [ENTRIES-1:0] free;
-    reg  [ENTRIES-1:0] victim;
-    reg  [ENTRIES-1:0] unaged;
-    reg                epoch_match;
+    reg  [3:0] quiet;
+    reg        epoch_match;
+
+    // Copy each record out of the block RAM before it is used
+    // The first copy drives nothing else, so it is placed next to the block RAM,
+    // whose clock-to-output delay leaves little of the cycle for the route.
+    reg [RECORD_BITS-1:0] record_copy;
 
     always @(posedge clock) begin
-        for (i = 0; i < ENTRIES; i = i + 1) begin
-            match[i]  <= table_valid[i] && table_client[i] == lookup_key;
-            free[i]   <= !table_valid[i];
-            victim[i] <= table_valid[i] && table_aged[i] && table_rank[i] == 2'd3;
-            unaged[i] <= !table_aged[i];
-        end
+        record_read <= records[quiet[1:0]];
+        record_copy <= record_read;
+        scanned     <= record_copy;
         epoch_match <= lookup_session[31:16] == epoch;
     end
+
+    // Compare one record a cycle, with quiet at 3 to 6
+    wire [1:0]  scanned_entry = quiet[1:0] - 2'd3;
+    wire        comparing = quiet >= 4'd3 && quiet <= 4'd6;
+    wire [47:0] scanned_client = scanned[RECORD_BITS-1 -: 48];
+    wire [15:0] scanned_serial = scanned[RECORD_BITS-49 -: 16];
+    wire [31:0] scanned_token  = scanned[RECORD_BITS-65 -: 32];
+    wire [15:0] scanned_last   = scanned[RECORD_BITS-97 -: 16];
+    wire [31:0] token_distance = scanned_token - lookup_data;
+    wire [30:0] unused_distance = token_distance[30:0];
+
+    reg         compared;
+    reg  [1:0]  compared_entry;
+    reg         compared_match;
+    reg         compared_unaged;
+    reg  [31:0] compared_token;
+    reg  [15:0] compared_serial;
+    reg  [66:0] compared_stored;
+    reg         compared_same_token;
+    reg         compared_older_token;
+    reg         compared_same_serial;
+    reg         compared_repeat;
+    reg         compared_next;
+
+    always @(posedge clock) begin
+        compared             <= comparing;
+        compared_entry       <= scanned_entry;
+        compared_match       <= table_valid[scanned_entry] && scanned_client == lookup_key;
+        compared_unaged      <= !table_aged[scanned_entry];
+        compared_token       <= scanned_token;
+        compared_serial      <= scanned_serial;
+        compared_stored      <= scanned[66:0];
+        compared_same_token  <= scanned_token == lookup_data;
+        compared_older_token <= scanned_token != lookup_data && !token_distance[31];
+        compared_same_serial <= lookup_session[15:0] == scanned_serial;
+        compared_repeat      <= lookup_number == scanned_last;
+        compared_next        <= lookup_number == scanned_last + 16'd1;
+    end
+
+    // Keep the fields of the source's entry
+    reg  [ENTRIES-1:0] match;
+    reg  [1:0]         hit_entry;
+    reg                hit_unaged;
+    reg  [31:0]        hit_token;
+    reg  [15:0]        hit_serial;
+    reg                hit_same_token;
+    reg                hit_older_token;
+    reg                hit_same_serial;
+    reg                hit_repeat;
+    reg                hit_next;
+
+    always @(posedge clock)
+        if (compared) begin
+            match[compared_entry] <= compared_match;
+            if (compared_match) begin
+                hit_entry       <= compared_entry;
+                hit_unaged      <= compared_unaged;
+                hit_token       <= compared_token;
+                hit_serial      <= compared_serial;
+                stored_fields   <= compared_stored;
+                hit_same_token  <= compared_same_token;
+                hit_older_token <= compared_older_token;
+                hit_same_serial <= compared_same_serial;
+                hit_repeat      <= compared_repeat;
+                hit_next        <= compared_next;
+            end
+        end
 
     function [1:0] first_index;
         input [ENTRIES-2:0] flags;
         first_index = flags[0] ? 2'd0 : flags[1] ? 2'd1 : flags[2] ? 2'd2 : 2'd3;
     endfunction
 
-    // Read the fields of the source's entry
-    // A source has at most one entry, so the first match is the only one.
-    reg        hit;
-    reg  [1:0] hit_entry;
-    reg        hit_unaged;
-    reg [31:0] hit_token;
-    reg [15:0] hit_serial;
-    reg [15:0] hit_last;
-    reg        free_found;
-    reg        victim_found;
-    reg  [1:0] open_entry;
+    // Reduce the comparisons to the flags that the decision needs
+    // A source has at most one entry, so the flags kept at its match are its own.
+    reg  [ENTRIES-1:0] free;
+    reg  [ENTRIES-1:0] victim;
+    reg                hit;
+    reg                hit_older_unaged;
+    reg                hit_same_session;
+    reg                free_found;
+    reg                victim_found;
+    reg  [1:0]         open_entry;
 
     always @(posedge clock) begin
-        hit          <= |match;
-        hit_entry    <= first_index(match[2:0]);
-        hit_unaged   <= |(match & unaged);
-        hit_token    <= table_token[first_index(match[2:0])];
-        hit_serial   <= table_serial[first_index(match[2:0])];
-        hit_last     <= table_last[first_index(match[2:0])];
-        free_found   <= |free;
-        victim_found <= |victim;
-        open_entry   <= |match ? first_index(match[2:0]) : |free ? first_index(free[2:0])
-                                                                : first_index(victim[2:0]);
-    end
-
-    always @(posedge clock) begin
-        stored_read   <= stored[hit_entry];
-        stored_fields <= stored_read;
-    end
-
-    // Compare the request with its entry
-    wire [31:0] token_distance = hit_token - lookup_data;
-    reg         hit_same_token;
-    reg         hit_older_unaged;
-    reg         hit_same_session;
-    reg         hit_repeat;
-    reg         hit_next;
-
-    always @(posedge clock) begin
-        hit_same_token   <= hit && hit_token == lookup_data;
-        hit_older_unaged <= hit && hit_unaged && hit_token != lookup_data && !token_distance[31];
-        hit_same_session <= hit && epoch_match && lookup_session[15:0] == hit_serial;
-        hit_repeat       <= hit && lookup_number == hit_last;
-        hit_next         <= hit && lookup_number == hit_last + 16'd1;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            free[i]   <= !table_valid[i];
+            victim[i] <= table_valid[i] && table_aged[i] && table_rank[i] == 2'd3;
+        end
+        hit              <= |match;
+        hit_older_unaged <= |match && hit_older_token && hit_unaged;
+        hit_same_session <= |match && hit_same_serial && epoch_match;
+        free_found       <= |free;
+        victim_found     <= |victim;
+        open_entry       <= |match ? hit_entry : |free ? first_index(free[2:0]) : first_index(victim[2:0]);
     end
 
     // Decide on the request in look-up
@@ -308,11 +355,9 @@ module register_server #(
     end
 
     // Count the cycles since anything that the decision reads last changed
-    reg  [2:0] quiet;
     reg        second;
     reg  [ENTRIES-1:0] touch_mask;
     reg  [ENTRIES-1:0] store_mask;
-    reg  [ENTRIES-1:0] open_mask;
     wire               table_write = |touch_mask;
     wire       lookup_take = parse_valid && !lookup_valid;
     assign     fifo_take = !fifo_empty && (!parse_valid || lookup_take);
@@ -341,12 +386,15 @@ module register_server #(
     wire [31:0] answer_data = from_store ? stored_fields[31:0]
                             : lookup_open || (decided_action == EXECUTE && lookup_write) ? lookup_data : 32'd0;
 
-    // Keep the reply of an executed open, read or write
-    // The write-back enables select one entry at most.
+    // Write the record of an executed open, read or write
+    // The write-back enables select one entry at most. A read or a write keeps the
+    // entry's source, serial and token, which its request carries.
     always @(posedge clock)
         if (!reset && |store_mask)
-            stored[back_entry] <= {back_opcode[1:0], back_status == STATUS_TIMEOUT,
-                                   back_reply[ADDRESS_AT +: 32], back_reply[DATA_AT +: 32]};
+            records[back_entry] <= {back_key, back_reply[SESSION_AT +: 16], back_token,
+                                    back_reply[NUMBER_AT +: 16], back_opcode[1:0],
+                                    back_status == STATUS_TIMEOUT, back_reply[ADDRESS_AT +: 32],
+                                    back_reply[DATA_AT +: 32]};
 
     // Read a status word
     reg [7:0]  out_of_order_count;
@@ -372,8 +420,8 @@ module register_server #(
     reg [3:0] execute_select;
 
     always @(posedge clock)
-        for (i = 0; i < 4; i = i + 1)
-            lookup_select[i] <= lookup_address == i;
+        for (j = 0; j < 4; j = j + 1)
+            lookup_select[j] <= lookup_address == j;
 
     always @* begin
         status_word = 32'd0;
@@ -477,8 +525,7 @@ module register_server #(
             bus_cancel         <= 1'b0;
             touch_mask         <= {ENTRIES{1'b0}};
             store_mask         <= {ENTRIES{1'b0}};
-            open_mask          <= {ENTRIES{1'b0}};
-            quiet              <= 3'd0;
+            quiet              <= 4'd0;
             next_serial        <= 16'd1;
             out_of_order_count <= 8'd0;
             no_session_count   <= 8'd0;
@@ -498,9 +545,9 @@ module register_server #(
             bus_cancel <= 1'b0;
 
             if (moved)
-                quiet <= 3'd0;
+                quiet <= 4'd0;
             else if (quiet != LOOKUP_STEPS)
-                quiet <= quiet + 3'd1;
+                quiet <= quiet + 4'd1;
 
             // Queue requests, dropping one that finds the queue full
             // The full flag is worked out for the pointers of the next cycle.
@@ -556,12 +603,6 @@ module register_server #(
             for (e = 0; e < ENTRIES; e = e + 1) begin
                 if (store_mask[e]) begin
                     table_valid[e]    <= 1'b1;
-                    table_last[e]     <= back_reply[NUMBER_AT +: 16];
-                end
-                if (open_mask[e]) begin
-                    table_client[e] <= back_key;
-                    table_serial[e] <= back_reply[SESSION_AT +: 16];
-                    table_token[e]  <= back_token;
                 end
                 if (touch_mask[e]) begin
                     table_rank[e] <= 2'd0;
@@ -591,7 +632,6 @@ module register_server #(
                              && execute_timer == TIMEOUT_CYCLES - 1;
             touch_mask <= {ENTRIES{1'b0}};
             store_mask <= {ENTRIES{1'b0}};
-            open_mask  <= {ENTRIES{1'b0}};
             // The write-back registers follow the execute stage in every cycle and
             // count only while back_valid is set, which keeps the advance off their
             // enables.
@@ -618,8 +658,6 @@ module register_server #(
                                      && !(execute_action == EXECUTE && execute_opcode == OPCODE_STATUS);
                     store_mask[e] <= execute_has_entry && execute_entry == e[1:0] && execute_action == EXECUTE
                                      && execute_opcode != OPCODE_STATUS;
-                    open_mask[e]  <= execute_has_entry && execute_entry == e[1:0] && execute_action == EXECUTE
-                                     && execute_opcode == OPCODE_OPEN;
                 end
                 execute_valid   <= 1'b0;
                 execute_waiting <= 1'b0;
@@ -641,7 +679,7 @@ module register_server #(
                 execute_status    <= decided_action == EXECUTE && lookup_status;
                 execute_read      <= lookup_read;
                 execute_select    <= lookup_select;
-                execute_token     <= lookup_data;
+                execute_token     <= lookup_open ? lookup_data : hit_token;
                 bus_write         <= lookup_write;
                 bus_address       <= lookup_address;
                 bus_data          <= lookup_data;
