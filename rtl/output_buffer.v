@@ -28,6 +28,10 @@ module output_buffer #(
     localparam [11:0] NO_CROSSING = 12'hFFF;
     localparam signed [13:0] LATEST = READ_DELAY + 1;
     localparam signed [13:0] LATEST_WRAPPED = READ_DELAY + 1 - ORBIT_LENGTH;
+    localparam integer REUSE = ORBIT_LENGTH % 16 == 0 ? 16 : ORBIT_LENGTH % 16;
+    localparam integer EARLIEST = READ_DELAY + 3 - REUSE;
+    localparam signed [13:0] FLOOR = EARLIEST > 0 ? EARLIEST : 0;
+    localparam signed [13:0] FLOOR_WRAPPED = EARLIEST - ORBIT_LENGTH;
 
     // Sixteen entries by crossing number, tags in their own memory
     reg [56:0] entries [0:15];
@@ -37,8 +41,11 @@ module output_buffer #(
     // The word clock reads crossing N at least 8 ns after that tick ends, so data
     // and tag can be written on the same edge. A later strobe is dropped and leaves
     // the old tag, which can never match, so the frame faults whatever the phase.
+    // A strobe more than REUSE - 2 crossings early is dropped too, because its slot
+    // may still be read for an older crossing, only REUSE crossings back at the
+    // orbit wrap.
     wire signed [13:0] age = $signed({2'b00, crossing}) - $signed({2'b00, segment_crossing});
-    wire on_time = (age >= 14'sd0 && age < LATEST) || age < LATEST_WRAPPED ||
+    wire on_time = (age >= FLOOR && age < LATEST) || (age >= FLOOR_WRAPPED && age < LATEST_WRAPPED) ||
                    ((age == LATEST || age == LATEST_WRAPPED) && tick == 2'd0);
 
     // Clear every tag after a reset, so stale entries never match

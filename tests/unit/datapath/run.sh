@@ -147,6 +147,8 @@ if [ "${DATAPATH_PLANTED:-1}" -ne 0 ]; then
         "force released inside a frame" "+frames=$build/output_frames.txt"
     planted tb_output_path rtl/output_buffer.v "segment_strobe && on_time &&" "segment_strobe &&" \
         "late segment accepted" "+frames=$build/output_frames.txt" "+proc_lead=8000"
+    planted tb_output_path rtl/output_buffer.v "EARLIEST = READ_DELAY + 3 - REUSE;" "EARLIEST = READ_DELAY + 2 - REUSE;" \
+        "early segment accepted" "+frames=$build/output_frames.txt" "+proc_lead=8000"
     planted tb_edge_monitor rtl/crossing_edge_monitor.v "fall_first == rise_previous && rise_previous == fall_previous" \
         "fall_first == rise_previous" "missing edge on three samples"
     planted tb_edge_monitor rtl/output_framer.v "serial_word = content | {28{edge_gap_fall}};" "serial_word = content;" \

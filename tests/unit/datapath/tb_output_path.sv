@@ -108,9 +108,13 @@ module tb_output_path;
     reg  [27:0] segment1 = 28'd0;
     reg         segment_flagged = 1'b0;
 
-    // Keep the time of each frame's last on-time write, and of the last processing reset
-    // A strobe is on time up to tick 0 of crossing N + DELAY + 1, and the buffer
-    // drops a later one.
+    // Keep the time of each frame's last accepted write, and of the last processing reset
+    // The buffer takes a strobe from crossing N + EARLIEST to tick 0 of crossing
+    // N + DELAY + 1 and drops it outside, where EARLIEST keeps the write clear of
+    // the read of the slot's older crossing at the orbit wrap.
+    localparam integer REUSE = ORBIT % 16 == 0 ? 16 : ORBIT % 16;
+    localparam integer EARLIEST = DELAY + 3 - REUSE;
+
     longint     accepted_time [0:FRAMES-1];
     longint     reset_time = -1;
 
@@ -130,7 +134,7 @@ module tb_output_path;
             segment0         <= file_segment0[frame];
             segment1         <= file_segment1[frame];
             segment_flagged  <= file_flagged[frame];
-            if (lag < DELAY + 1 || (lag == DELAY + 1 && write_tick == 0))
+            if ((lag >= EARLIEST && lag < DELAY + 1) || (lag == DELAY + 1 && write_tick == 0))
                 accepted_time[frame] = $time + TICK;
         end
     end
@@ -433,6 +437,16 @@ module tb_output_path;
         wait_crossing(780);
         lag = 11;
         write_tick = 0;
+
+        // Write one crossing before the earliest, then at the earliest
+        wait_crossing(830);
+        $display("[%0t ps] writes at crossing N + %0d, one crossing early", $time, EARLIEST - 1);
+        lag = EARLIEST - 1;
+        wait_crossing(870);
+        $display("[%0t ps] writes at crossing N + %0d, the earliest", $time, EARLIEST);
+        lag = EARLIEST;
+        wait_crossing(910);
+        lag = 11;
 
         wait_crossing(FRAMES - 60);
         writing = 1'b0;

@@ -108,38 +108,46 @@ its word 1 through the data logic (4.28 ns of a 4.67 ns half word). In the final
 | unregistered forces (table above, serializer inputs untimed) | 240.62 / 244.38 | 189.75 / 162.28 | 360 |
 | gap through the data logic | 219.15 / 218.87 | 105.09 fail / 113.97 | 529 |
 | falling-edge hold through the data logic | 249.88 / 217.49 | 116.96 / 121.18 | 472 |
-| final | 231.80 / 229.78 | 155.62 / 176.71 | 475 |
+| both into the set | 231.80 / 229.78 | 155.62 / 176.71 | 475 |
+| both into the set, early strobes dropped (final) | 219.64 / 210.75 | 158.13 / 147.89 | 558 |
 
-The final unit synthesizes to 248 LUT4, 72 PFUMX, 27 L6MUX21, 41 CCU2C, 100 flip-flops and 18
-TRELLIS_DPR16X4. Its worst paths are the half word into the set (seed 1) and the read into the word
-registers (seed 2):
+The final unit synthesizes to 300 LUT4, 94 PFUMX, 50 L6MUX21, 54 CCU2C, 100 flip-flops and 18
+TRELLIS_DPR16X4. The buffer alone takes 48 LUT4 and 39 CCU2C, fewer LUT4 than before, so most of the
+growth is the mapping of the framer's word logic. The worst word clock path is the half word into the
+set on both seeds:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source unit.edge_monitor.fall_first_TRELLIS_FF_Q.Q
-Info:      setup  0.29  3.21 Source unit.framer.content_TRELLIS_FF_Q_12.LSR
-Info:   clk-to-q  0.40  0.40 Source unit.buffer.read_crossing_TRELLIS_FF_Q.Q
-Info:      setup  0.00  5.66 Source unit.framer.content_TRELLIS_FF_Q_9.M
+Info:   clk-to-q  0.40  0.40 Source unit.edge_monitor.fall_previous_TRELLIS_FF_Q.Q
+Info:      setup  0.29  3.38 Source unit.framer.content_TRELLIS_FF_Q_18.LSR
+Info: 1.04 ns logic, 2.34 ns routing
 ```
 
 `flow/ooc/output_path_placed.sh` places the clock generation, the output path and the four output cells
 on the pin file at the board clocks, with each side force taken from a register held at its side's pins.
-The word registers were placed in columns 115 to 123, beside the output cells in column 126, and every
-clock passes on both seeds:
+On the worst paths the word registers sat in columns 122 and 123, beside the output cells in column 126,
+and every clock passes on both seeds:
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 |
 |---|---|---|---|
-| `clk_word` | 80.17 | 134.17 MHz | 132.08 MHz |
-| `clk_proc` | 120.25 | 152.35 MHz | 154.92 MHz |
+| `clk_word` | 80.17 | 124.69 MHz | 125.17 MHz |
+| `clk_proc` | 120.25 | 146.26 MHz | 140.90 MHz |
 
-The worst word clock path is the left force crossing the die into the word registers:
+The worst word clock path is the left force crossing the die into the word registers, and the worst
+processing path is the buffer's check of the strobe's crossing into the write enable of its LUT RAM:
 
 ```
-Info:    routing  3.86  4.26 Net left_source (20,49) -> (116,49)
-Info:      setup  0.00  7.45 Source outputs.framer.content_TRELLIS_FF_Q_13.M
-Info: 1.38 ns logic, 6.07 ns routing
+Info:    routing  4.03  4.42 Net left_source (20,52) -> (119,52)
+Info:      setup  0.00  8.02 Source outputs.framer.content_TRELLIS_FF_Q_23.M
+Info: 1.31 ns logic, 6.71 ns routing
+Info:   clk-to-q  0.40  0.40 Source strobe_crossing_TRELLIS_FF_Q_1.Q
+Info:      setup  0.27  6.84 Source outputs.buffer.entries.0.1$DPRAM_COMB3.WRE
+Info: 2.97 ns logic, 3.87 ns routing
 ```
 
-Some paths stay unchecked. nextpnr does not time the buffer's LUT RAM from its write in `clk_proc` to its read in the
-word clock, which rests on the crossing transfer's rule that the read comes at least 8 ns after the last
-accepted write. The placed run's side forces leave plain registers, without the side checks' logic in
+The routed delay from the crossing clock toggles to the samplers is at most 1.75 ns on both seeds. The
+clock insertion of the crossing clock against the word clock is not reported.
+
+Some paths stay unchecked. nextpnr does not time the buffer's LUT RAM from its write in `clk_proc` to its
+read in the word clock, which rests on the crossing transfer's rule that the read comes at least 8 ns
+after the last accepted write. The placed run's side forces leave plain registers, without the side checks' logic in
 front, and it has none of the full design's congestion. Hold is not reported by these runs.
