@@ -30,8 +30,9 @@ module output_buffer #(
     localparam signed [13:0] LATEST_WRAPPED = READ_DELAY + 1 - ORBIT_LENGTH;
     localparam integer REUSE = ORBIT_LENGTH % 16 == 0 ? 16 : ORBIT_LENGTH % 16;
     localparam integer EARLIEST = READ_DELAY + 3 - REUSE;
-    localparam signed [13:0] FLOOR = EARLIEST > 0 ? EARLIEST : 0;
-    localparam signed [13:0] FLOOR_WRAPPED = EARLIEST - ORBIT_LENGTH;
+    localparam integer EARLIEST_WRAPPED = EARLIEST - ORBIT_LENGTH;
+    localparam signed [13:0] FLOOR = EARLIEST > 0 ? EARLIEST[13:0] : 14'sd0;
+    localparam signed [13:0] FLOOR_WRAPPED = EARLIEST_WRAPPED[13:0];
 
     // Sixteen entries by crossing number, tags in their own memory
     reg [56:0] entries [0:15];
