@@ -6,10 +6,11 @@ and compares every output frame with the segments that the Python model wrote fo
 runs in Verilator 5 with ``--timing`` for the scenarios and in Icarus Verilog 13 for a short four-state
 run. The sources are in ``tests/tb/``, and every product goes to ``build/tb/``.
 
-You run it with ``make tb`` after adding ``include tests/tb/tb.mk`` to the top-level ``Makefile``, or
-directly with ``tests/tb/run.sh``. The script builds the Verilator model once, runs the scenarios eight
-at a time, reports each as it ends and finishes with ``N passed, N failed``. It exits non-zero when a
-scenario fails, crashes, runs past its time limit or cannot run.
+You run it with ``make tb`` or directly with ``tests/tb/run.sh``. The script first checks the output
+word phase with a small Icarus bench, then builds the Verilator model once, runs the scenarios eight at
+a time with the two-pass scenarios first, reports each as it ends and finishes with the run time and
+``N passed, N failed``. It exits non-zero when a scenario fails, crashes, runs past its time limit or
+cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ scenario fails, crashes, runs past its time limit or cannot run.
      - the clean scenario on a Yosys netlist with the ECP5 cell models of the installed Yosys
 
 The script takes ``TB_JOBS`` (at most 8), ``TB_TIME_LIMIT`` (seconds per scenario, 3000 by default),
-``TB_WARMUP`` (orbits before the vectors), ``TB_RECOVERY`` (orbits that the board may take to rejoin
+``TB_WARMUP`` (orbits before the vectors, 56 by default), ``TB_RECOVERY`` (orbits that the board may take to rejoin
 after a fault, 8 by default), ``TB_COUNTER_LEAD``, ``TB_LINK_OFFSET``, ``TB_PLUSARGS`` and ``TB_PROBES``
 (print the board's alignment, counter and fault state) from the environment. The log of each scenario is ``build/tb/<top>/logs/<scenario>.log``.
 
@@ -59,9 +60,12 @@ the front end sends the training pattern and marker itself whenever its crossing
 training window. Before the first vector line it sends ``warmup_orbits`` orbits of training and empty
 frames, and idle stretches are always whole orbits so the crossing numbers never jump.
 
-The link receivers centre their delay tap with a scan of 128 taps inside the training windows. With the
-16-crossing window of the short cases the scan covers about one tap per orbit, and the board's 32 pairs
-were measured to align after 132 to 138 orbits of 256 crossings, so the default warm-up is 145 orbits.
+The link receivers centre their delay tap with a scan of 128 taps in steps of four inside the training
+windows. With the 16-crossing window of the short cases the board's 32 pairs align after 42 to 44
+orbits of 256 crossings, and the default warm-up of 56 orbits leaves 12 orbits of margin. The testbench
+reads the board's ``pair_aligned`` net and fails a run in which any pair is still unaligned when the
+first vector frame reaches the pins, so a slower receiver shows up as that failure. The run script
+prints the slowest alignment of its scenarios.
 
 Timing pair
 ~~~~~~~~~~~
@@ -110,14 +114,36 @@ are compared exactly too.
 Latency is measured on every exactly compared frame, from the first bit of the frame at the pin of pair 0
 to the first bit of the output frame at the output pins. It must lie between 16 and 17 crossings, and it
 may not move by more than 1 ns over the run. The run reports it for each epoch: after power-up, after
-each domain reset and after each relock. Each epoch must compare at least one frame.
+each domain reset and after each relock. Each epoch must compare at least one frame, and its latency
+must lie within 1 ns of the power-up epoch's.
 
 For each fault the run reports the time from the end of the first failing frame, or from the first
 missing crossing clock edge, to the first bit of the first all-ones word at the output pins, and it fails
 when this is longer than two crossings. For clock faults it also reports the time to the first all-zeros
 word.
 
-A change of any output pin to an unknown value after ``xcheck_after_ns`` (20 us) fails the run.
+A change of any output pin to an unknown value after ``xcheck_after_ns`` (20 us) fails the run. In the
+four-state run on the real top level the control nets listed in ``tests/tb/tb_hooks.vh`` (resets,
+locks, tick and counter, strobes, flags, handshakes) are also checked once per crossing from that time
+on, and each group seen unknown fails the run. ``make tb-icarus`` then repeats a 30 us run with
+``+plant_unknown_control``, which drives ``segment_flagged`` unknown for four crossings after 21 us and
+must fail.
+
+
+Word phase
+----------
+
+The output word clock is restarted by every link reset and every relock of the crossing clock. The
+word phase bench (``tests/tb/tb_word_phase.v``) builds the clock generation, the output word numbering
+and one output lane from the primitive models, sends ones in word 0 and zeros in word 1, and times the
+start of word 0 at the pad against the crossing clock pin. It applies a left link reset, a right link
+reset, a processing reset, a 40-crossing clock stop and a 10 ns phase jump in turn, and after each of
+them the start of word 0 must lie within 1 ns of its power-up time. The run script repeats
+the bench with ``+flip_power_up``, which sets the word numbering one word away from its reset value at
+power-up, and that run must fail.
+
+Note that the word phase moves by up to 0.3 ns at a relock, because the PLL model draws a new phase
+offset at each lock.
 
 
 Counter convention
@@ -128,8 +154,11 @@ crossing clock edge on which the first bit of frame ``N`` reaches the pin of the
 built-in link offset ``link_offset``. The link offset must put the latest link at arrival margin 1. On
 the first integrated top level a lead of -3 did so (pair 0 at margin 1, the others at 1 or 2), a lead of
 -2 left every pair at margin 0 and a lead of 0 faulted every frame in its latency buffer, so the run
-script passes ``TB_COUNTER_LEAD=-3`` and ``TB_LINK_OFFSET=0`` unless you set them. The figure moves
-with the latency buffers, so check it with ``TB_PROBES=1``, which prints the margins every orbit. An
+script passes ``TB_COUNTER_LEAD=-3`` and ``TB_LINK_OFFSET=0`` unless you set them. On the current
+link buffers a lead of -3 shows margin 2 on every pair and -2 shows margin 0 on pair 0, so no lead gives
+margin 1 exactly. The figure moves with the latency buffers, so check it with ``TB_PROBES=1``, which
+prints the margins every orbit. Each step of the lead moves the output frames by one crossing against
+the pins. An
 arrival offset is compensated by moving the counter reset, which is what writing the link offset
 register would do, because the testbench does not write registers yet. ``+no_offset_compensation``
 turns this off.
@@ -194,7 +223,8 @@ vector lines of the case from 0. All use the ``ci_short`` vectors.
      - one output bit inverted at the pins, which must fail
 
 The stand-in runs add the scenarios of ``tests/tb/standin_scenarios.txt``, in which the stand-in drops
-its flags, sends one crossing late, flags too slowly or ignores a clock loss. Each of them must fail. The
+its flags, sends one crossing late, flags too slowly, ignores a clock loss, reports its pairs aligned
+four orbits late or sends 1.2 ns later after a relock. Each of them must fail. The
 four-state run on the stand-in is repeated with an unknown output bit, which must fail too.
 
 

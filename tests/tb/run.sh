@@ -2,6 +2,7 @@
 # Top-level testbench runs
 set -u
 
+run_start=$(date +%s)
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${TB_BUILD:-$root/build/tb}
@@ -41,11 +42,15 @@ done
 
 primitives=$root/tests/primitives
 tb_sources="$here/tb_top.v $here/serial_receiver.v"
-verilator_flags="--binary --timing -j $jobs -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD
+# Compile the model at -O2, which runs a scenario about a quarter faster than the default -Os
+verilator_flags="--binary --timing -j $jobs -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD
  -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-COMBDLY --top-module tb_top
  -GORBIT_LENGTH=$orbit -GTRAINING_LENGTH=$training -I$here -I$root/rtl -I$root/rtl/generated -I$primitives"
 
 # Pick the board model and the warm-up that its links need
+# The board's pairs align after 42 to 44 orbits of the short cases, and 56 orbits
+# leave a quarter more. A run whose pairs are not all aligned when the vectors
+# begin fails, so a slower receiver shows up as that failure.
 case $mode in
     standin)
         rtl_sources=""
@@ -68,7 +73,7 @@ case $mode in
         rtl_sources=$netlist
         dut_sources="$cells $(ls "$primitives"/*.v | grep -v '/tb_') $(ls "$root"/tests/pins/models/*.v 2>/dev/null)"
         defines="-DTB_NETLIST"
-        warmup=${TB_WARMUP:-145}
+        warmup=${TB_WARMUP:-56}
         ;;
     *)
         if [ ! -f "$root/rtl/safiro_top.v" ]; then
@@ -79,11 +84,12 @@ case $mode in
         rtl_sources=$(ls "$root"/rtl/*.v)
         dut_sources="$(ls "$primitives"/*.v | grep -v '/tb_') $(ls "$root"/tests/pins/models/*.v 2>/dev/null)"
         defines=${TB_PROBES:+-DTB_PROBES}
-        warmup=${TB_WARMUP:-145}
+        warmup=${TB_WARMUP:-56}
         ;;
 esac
 recovery=${TB_RECOVERY:-8}
 if [ "$icarus" = 1 ]; then
+    [ "$mode" = verilator ] && defines="$defines -DTB_FOUR_STATE"
     [ "$mode" = verilator ] && mode=icarus || mode=icarus-$mode
 fi
 mkdir -p "$build/$mode/logs" "$build/$mode/rtl"
@@ -108,7 +114,7 @@ if [ "$icarus" = 1 ]; then
     fi
     smoke() {
         timeout "$time_limit" vvp -n "$build/$mode/tb_top.vvp" +case="$case_dir" +scenario="$1" \
-            +warmup_orbits="$warmup" $board_settings +smoke_ns="${TB_SMOKE_NS:-60000}" $2 > "$build/$mode/logs/$1.log" 2>&1
+            +warmup_orbits="$warmup" $board_settings +smoke_ns="${3:-${TB_SMOKE_NS:-60000}}" $2 > "$build/$mode/logs/$1.log" 2>&1
         grep -E "unknown|smoke|RESULT|ERROR" "$build/$mode/logs/$1.log" | head -20
         grep -q "^RESULT: PASS" "$build/$mode/logs/$1.log"
     }
@@ -126,8 +132,56 @@ if [ "$icarus" = 1 ]; then
         echo "2 passed, 0 failed"
         exit 0
     fi
+    if [ "$mode" = icarus ]; then
+        echo "== running it again for 30000 ns with a control net driven unknown"
+        if smoke four_state_planted "+plant_unknown_control" 30000; then
+            echo "1 passed, 1 failed"
+            exit 1
+        fi
+        echo "2 passed, 0 failed"
+        exit 0
+    fi
     echo "1 passed, 0 failed"
     exit 0
+fi
+
+# Check the output word phase after every restart, and that a planted power-up fault fails
+word_phase_passed=0
+word_phase_failed=0
+word_phase_lines=()
+if [ "$mode" = verilator ]; then
+    echo "== checking the output word phase after restarts"
+    models=$root/tests/pins/models
+    if ! iverilog -g2012 -s tb_word_phase -o "$build/$mode/tb_word_phase.vvp" -I"$root/rtl" -I"$primitives" \
+            "$here/tb_word_phase.v" "$root/rtl/clock_generation.v" "$root/rtl/edge_clock_sync.v" \
+            "$root/rtl/reset_synchronizer.v" "$root/rtl/output_phase.v" "$root/rtl/output_cell.v" \
+            "$primitives/EHXPLLL.v" "$primitives/ECLKSYNCB.v" "$primitives/CLKDIVF.v" "$primitives/ODDR71B.v" \
+            "$models/DCCA.v" "$models/ECLKBRIDGECS.v" > "$build/$mode/logs/word_phase.build.log" 2>&1; then
+        cat "$build/$mode/logs/word_phase.build.log"
+        word_phase_failed=1
+        word_phase_lines+=("FAIL     word_phase: build failed")
+    else
+        for variant in normal flip_power_up; do
+            log=$build/$mode/logs/word_phase_$variant.log
+            timeout 300 vvp -n "$build/$mode/tb_word_phase.vvp" "+$variant" > "$log" 2>&1
+            tally=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
+            [ "$variant" = normal ] && grep -E "leaves the pad|FAIL" "$log" | sed 's/^/           /'
+            if [ -z "$tally" ]; then
+                word_phase_failed=$((word_phase_failed + 1))
+                word_phase_lines+=("FAIL     word_phase_$variant: no tally line, see $log")
+            elif [ "$variant" = normal ] && [ "${tally#* passed, }" = "0 failed" ]; then
+                word_phase_passed=$((word_phase_passed + 1))
+                word_phase_lines+=("PASS     word_phase: $tally")
+            elif [ "$variant" = flip_power_up ] && [ "${tally#* passed, }" != "0 failed" ]; then
+                word_phase_passed=$((word_phase_passed + 1))
+                word_phase_lines+=("PASS     word_phase_flip_power_up: failed as it must ($tally)")
+            else
+                word_phase_failed=$((word_phase_failed + 1))
+                word_phase_lines+=("FAIL     word_phase_$variant: $tally")
+            fi
+        done
+    fi
+    printf '%s\n' "${word_phase_lines[@]}"
 fi
 
 # Build the Verilator model once
@@ -205,7 +259,15 @@ done_count=0
 for index in "${!names[@]}"; do
     rm -f "$build/$mode/logs/${names[$index]}.status"
 done
+# Start the scenarios with a second pass first, because they run longest
+launch_order=()
 for index in "${!names[@]}"; do
+    case ${arguments[$index]} in *+passes=*) launch_order+=("$index") ;; esac
+done
+for index in "${!names[@]}"; do
+    case ${arguments[$index]} in *+passes=*) ;; *) launch_order+=("$index") ;; esac
+done
+for index in "${launch_order[@]}"; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
         sleep 2
         report_finished
@@ -230,11 +292,11 @@ if [ -f "$here/known_misses.txt" ]; then
     done < "$here/known_misses.txt"
 fi
 
-passed=0
-failed=0
+passed=$word_phase_passed
+failed=$word_phase_failed
 listed=0
 not_run=0
-summary=()
+summary=("${word_phase_lines[@]}")
 for index in "${!names[@]}"; do
     name=${names[$index]}
     log=$build/$mode/logs/$name.log
@@ -271,14 +333,21 @@ for index in "${!names[@]}"; do
         failed=$((failed + 1))
         line="FAIL     $name: $result, expected ${expects[$index]}"
     fi
-    figures=$(grep -E "^latency:|^fault to" "$log" | sed 's/^/           /')
+    # Show the latency of each epoch only when the run has more than one
+    pattern="^latency:|^alignment:|^fault to"
+    [ "$(grep -c '^latency in epoch' "$log")" -gt 1 ] && pattern="$pattern|^latency in epoch"
+    figures=$(grep -E "$pattern" "$log" | sed 's/^/           /')
     summary+=("$line (${seconds} s)")
     [ -n "$figures" ] && summary+=("$figures")
 done
 
 echo "== results ($mode)"
 printf '%s\n' "${summary[@]}"
+slowest=$(for name in "${names[@]}"; do grep -h '^alignment: every pair after' "$build/$mode/logs/$name.log"; done |
+          awk '{print $5}' | sort -g | tail -1)
+[ -n "$slowest" ] && echo "links aligned after at most $slowest orbits of the $warmup-orbit warm-up"
 [ "$not_run" -gt 0 ] && echo "$not_run of the failed scenarios could not run"
 [ "$listed" -gt 0 ] && echo "$listed scenarios failed or could not run and are listed misses (see the README's known issues)"
+echo "== $mode run took $(( $(date +%s) - run_start )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -192,6 +192,7 @@ module standin_top #(
     integer edge_count = 0;
     reg     locked = 1'b0;
     reg     clock_lost = 1'b0;
+    reg     relocked = 1'b0;
 
     always @(posedge crossing_clk) begin : follow
         real gap;
@@ -205,6 +206,8 @@ module standin_top #(
         last_edge = $realtime;
         edge_count = edge_count + 1;
         if (stable >= LOCK_EDGES && !locked) begin
+            if (clock_lost)
+                relocked = 1'b1;
             locked = 1'b1;
             clock_lost = 1'b0;
         end else if (stable == 0 && locked) begin
@@ -228,6 +231,20 @@ module standin_top #(
     wire [447:0] pair_bits;
     wire [383:0] pair_number;
     reg  [1:0]   side_reset = 2'b11;
+
+    // Show the alignment as the link status would, four orbits late on request
+    reg        status_release = 1'b0;
+    reg [31:0] status_aligned = 32'd0;
+
+    initial begin : status_delay
+        #1;
+        if (bug == "slowalign")
+            #(4.0 * ORBIT_LENGTH * 24.9507);
+        status_release = 1'b1;
+    end
+
+    always @(pair_aligned or status_release)
+        status_aligned = status_release ? pair_aligned : 32'd0;
 
     reg [13:0] ring_bits   [0:31][0:7];
     integer    ring_number [0:31][0:7];
@@ -409,9 +426,10 @@ module standin_top #(
                 wait (!clock_lost);
             end
             if (!clock_lost || held < HOLDOVER) begin
-                start = $realtime + OUTPUT_DELAY;
+                // Send 1.2 ns later after a relock on request, which still ends the frame before the next edge
+                start = $realtime + OUTPUT_DELAY + (bug == "relockshift" && relocked ? 1.2 : 0.0);
                 bit_period = period / 14.0;
-                #(OUTPUT_DELAY);
+                #(start - $realtime);
                 for (p = 0; p < 4; p = p + 1)
                     word[p] = frame_bits[p];
                 force_word = frame_force || (clock_lost && bug != "noflag");

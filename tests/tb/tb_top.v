@@ -5,7 +5,7 @@ module tb_top;
 
     parameter ORBIT_LENGTH    = 256;
     parameter TRAINING_LENGTH = 16;
-    parameter WARMUP_ORBITS   = 145;
+    parameter WARMUP_ORBITS   = 56;
 
     localparam integer MAX_LINES  = 8192;
     localparam integer MAX_FRAMES = 262144;
@@ -624,6 +624,36 @@ module tb_top;
 `endif
 
     // ------------------------------------------------------------------
+    // Link alignment
+    // The warm-up is a fixed number of orbits, so the run fails when the board's
+    // pairs are not all aligned by the time the first vector frame reaches the pins.
+
+    real    aligned_time = -1.0;
+    real    alignment_orbits = -1.0;
+    reg     alignment_checked = 1'b0;
+
+`ifdef TB_ALIGNED
+    always @(`TB_ALIGNED)
+        if (sources_ready && aligned_time < 0.0 && &`TB_ALIGNED) begin
+            aligned_time = $realtime;
+            alignment_orbits = (aligned_time - arrival[0]) / (ORBIT_LENGTH * CROSSING);
+            $display("[%0.1f ns] every board pair aligned, %0.1f orbits into the %0d-orbit warm-up",
+                     $realtime, alignment_orbits, warmup_orbits);
+        end
+
+    initial begin : alignment_check
+        wait (sources_ready);
+        if (smoke_ns == 0 && warmup_orbits > 0) begin
+            #(arrival[warmup_orbits * ORBIT_LENGTH] - $realtime);
+            alignment_checked = 1'b1;
+            if (!(&`TB_ALIGNED))
+                fail($sformatf("board pairs %b not aligned when the vectors began, after the %0d-orbit warm-up",
+                               `TB_ALIGNED, warmup_orbits));
+        end
+    end
+`endif
+
+    // ------------------------------------------------------------------
     // Planted output fault
 
     reg [3:0] plant_mask = 4'd0;
@@ -826,6 +856,11 @@ module tb_top;
 
             q = frame_for(number, out_time);
             frames_received = frames_received + 1;
+`ifdef TB_PROBES
+            if (q >= 0 && number == ORBIT_LENGTH - 1)
+                $display("[%0.1f ns] probe: marker frame %0d latency %0.3f ns (%0.4f crossings)%0s", $realtime, q,
+                         out_time - arrival[q], (out_time - arrival[q]) / crossing_at(q), training ? "" : ", not training");
+`endif
             if (q >= check_end) begin
             end else if (q < 0) begin
                 frames_unmatched = frames_unmatched + 1;
@@ -961,6 +996,49 @@ module tb_top;
                 fail($sformatf("unknown value on the Ethernet pins: txc %b ctl %b txd %b mdc %b mdio %b reset %b",
                                rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, mdio, phy_reset_n));
         end
+
+    // Check the control nets for unknown levels in four-state runs
+    integer unknown_controls = 0;
+    reg     control_reported [0:31];
+
+    initial begin : clear_reports
+        integer index;
+        for (index = 0; index < 32; index = index + 1)
+            control_reported[index] = 1'b0;
+    end
+
+    task check_known(input integer index, input value, input string name);
+        begin
+            if (value === 1'bx && !control_reported[index]) begin
+                control_reported[index] = 1'b1;
+                unknown_controls = unknown_controls + 1;
+                fail({"unknown control net after reset: ", name});
+            end
+        end
+    endtask
+
+`ifdef TB_CONTROL_CHECKS
+    initial begin : control_check
+        wait (sources_ready);
+        #(xcheck_after_ns - $realtime);
+        forever begin
+            `TB_CONTROL_CHECKS
+            #(CROSSING);
+        end
+    end
+
+    // Drive one control net unknown for a few crossings on request
+    initial begin : control_plant
+        wait (sources_ready);
+        if ($test$plusargs("plant_unknown_control")) begin
+            #(xcheck_after_ns + 1000.0 - $realtime);
+            $display("[%0.1f ns] planted: unknown level on a control net", $realtime);
+            force `TB_CONTROL_PLANT = 1'bx;
+            #(4.0 * CROSSING);
+            release `TB_CONTROL_PLANT;
+        end
+    end
+`endif
 
     // ------------------------------------------------------------------
     // Fault windows
@@ -1313,6 +1391,11 @@ module tb_top;
         end
     end
 
+    // Close a latency epoch and hold it to the power-up latency
+    real    power_up_min = 0.0;
+    real    power_up_max = 0.0;
+    integer power_up_frames = 0;
+
     task next_epoch(input string name);
         begin
             if (epoch_frames > 0)
@@ -1320,6 +1403,15 @@ module tb_top;
                          epoch_name, epoch_min, epoch_max, epoch_frames);
             else
                 fail({"no frame compared in epoch '", epoch_name, "', so its latency is unknown"});
+            if (epoch == 0) begin
+                power_up_min = epoch_min;
+                power_up_max = epoch_max;
+                power_up_frames = epoch_frames;
+            end else if (epoch_frames > 0 && power_up_frames > 0 &&
+                         (epoch_max - power_up_min > 1.0 || power_up_max - epoch_min > 1.0)) begin
+                fail($sformatf("latency in epoch '%0s' is %0.3f to %0.3f ns against %0.3f to %0.3f ns after power-up",
+                               epoch_name, epoch_min, epoch_max, power_up_min, power_up_max));
+            end
             epoch = epoch + 1;
             epoch_name = name;
             epoch_min = 1.0e9;
@@ -1435,8 +1527,8 @@ module tb_top;
         // End a smoke run early with the unknown-value check alone
         if (smoke_ns > 0) begin
             #(smoke_ns);
-            $display("smoke run: %0d output changes after %0d ns, %0d unknown output events",
-                     output_toggles, xcheck_after_ns, unknown_events);
+            $display("smoke run: %0d output changes after %0d ns, %0d unknown output events, %0d control groups seen unknown",
+                     output_toggles, xcheck_after_ns, unknown_events, unknown_controls);
             if (output_toggles == 0)
                 fail("trig_out never changed after reset");
             if (errors == 0)
@@ -1496,6 +1588,10 @@ module tb_top;
                      rx_alignments[31:0], rx_losses[31:0], accepts_sent);
             if (latency_known)
                 $display("latency: 16 crossings and %0.3f to %0.3f ns (first frame %0.3f ns)", latency_min, latency_max, first_latency);
+            if (alignment_orbits >= 0.0)
+                $display("alignment: every pair after %0.1f orbits of the %0d-orbit warm-up", alignment_orbits, warmup_orbits);
+            else if (alignment_checked)
+                $display("alignment: not every pair aligned in the %0d-orbit warm-up", warmup_orbits);
             if (rx_unknown[31:0] + rx_unknown[63:32] + rx_unknown[95:64] + rx_unknown[127:96] > 0 && xcheck_after_ns < $realtime)
                 $display("note: unknown bits counted by the receiver include any before the check start");
             if (errors == 0)

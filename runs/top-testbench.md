@@ -1,4 +1,4 @@
-# Top-level testbench, first runs
+# Top-level testbench runs
 
 ## Stand-in top level
 
@@ -22,11 +22,25 @@ The one failure is `reset_ethernet`, which cannot run.
 
 ## Link alignment time
 
-With the 16-crossing training window of the short cases, the link receivers scan about one tap per
-orbit. A top level of the clock generation and the 32 link receivers aligned all pairs after 132 to 138
-orbits of 256 crossings (0.84 to 0.88 ms), the same in the integrated top level. The warm-up is
-therefore 145 orbits, which makes every scenario about 0.95 ms long: 215 s alone in Verilator and 330
-to 550 s with eight runs side by side.
+The first receivers scanned about one tap per orbit in the 16-crossing training window of the short
+cases, and all 32 pairs aligned after 132 to 138 orbits of 256 crossings, so the warm-up was 145 orbits.
+The receivers of commit 63ad5f7 step the tap by four (SCAN_STEP 4). The testbench now reads the board's
+`pair_aligned` net, prints the moment every pair is aligned and fails the run if that has not happened
+when the first vector frame reaches the pins.
+
+| Run (commit 63ad5f7 unless noted) | Every pair aligned |
+|---|---|
+| clean, 8 ns phase spread, 100 ppm wander | 269.1 us, 42.1 orbits |
+| 24 ns phase spread, 400 ppm over 40 us | 42.1 orbits |
+| frames 5 crossings late | 42.1 orbits |
+| seed 2, seed 3 with 24 ns spread | 42.1 orbits |
+| seed 4 with 400 ppm over 40 us | 281.9 us, 44.1 orbits |
+| all 17 scenarios that run, commit ef59c48 | 42.1 orbits each |
+
+The alignment time is set by the scan, which needs about 42 training windows whatever the phases, and a
+window more when a pair has to scan again. The warm-up is therefore 56 orbits, 12 orbits (27%) above the
+slowest run. A receiver that aligns more slowly fails every scenario with the alignment message, and
+`TB_WARMUP` then has to follow it.
 
 ## Integrated top level
 
@@ -49,10 +63,101 @@ was compared. The one-word latency step after each word clock restart means the 
 not fixed after a restart. The fault-to-flag figures of the link faults (8.8 to 9.5 ns) are not
 meaningful here, because the outputs were already flagged.
 
+## Word phase after restarts
+
+The step of one word after a link reset, relock or phase jump came from the output word numbering in
+`output_phase.v`, not from the divider or the gearboxes. Its `word_zero` register has an asynchronous
+reset from the divider reset, and that reset is already high when the simulation starts, so no reset
+edge and no word clock edge ever applied the reset value at power-up. Verilator started it at 0, the
+opposite of its reset value, and every word was numbered one word off until the first restart. The word
+after the number change then also sampled the crossing number 1.3 ns before the launch register changed,
+so the power-up frames came a crossing late and a word early, 12.5 ns late in all. Commit fe4a2bd gives
+the register its reset value as its power-up value, which also matches the device, where the reset is
+high at configuration.
+
+The word phase bench (`tests/tb/tb_word_phase.v`) shows it on the primitive models. With the fix the
+start of word 0 stays within 0.3 ns, the PLL model's lock offset, and with the power-up value planted
+one word off it moves by exactly one word.
+
+| Start | Word 0 at the pad, fixed | Planted power-up value |
+|---|---|---|
+| power-up | 21.43 ns after the crossing clock edge | 8.96 ns |
+| left, right or processing reset | 21.43 ns | 21.43 ns |
+| 40-crossing clock stop | 21.14 ns | 21.14 ns |
+| 10 ns phase jump | 21.32 ns | 21.32 ns |
+
+On the integrated top level of commit ef59c48 every epoch now lies within 0.5 ns of the power-up
+latency, and each epoch is checked against it.
+
+| Epoch (training frames) | Before, commit 1871376 | After, commit ef59c48 |
+|---|---|---|
+| power-up | 16 crossings and 83.6 ns | 16 crossings and 71.21 to 71.32 ns |
+| left or right link reset | 71.0 to 71.3 ns | 70.99 to 71.38 ns |
+| processing or output reset | not measured | 70.99 to 71.27 ns |
+| relock after a 40-crossing stop | 71.3 ns | 71.45 to 71.67 ns |
+| relock after a 10 ns phase jump | 71.3 ns | 71.11 to 71.71 ns |
+
+## Output read point
+
+The training frames were timed after power-up on commit 63ad5f7 with the output read point changed in
+a copy of `safiro_top.v`, the counter reset lead at -3 and link offset 0.
+
+| `OUTPUT_DELAY` | Latency of the training frames |
+|---|---|
+| 13 | 18.85 crossings (16 crossings and 71.1 to 71.2 ns) |
+| 11 | 16.85 crossings (16 crossings and 21.15 to 21.33 ns) |
+| 10 | 15.85 crossings (16 crossings less 3.65 to 3.80 ns) |
+
+Each step of the read point moves the frames by one crossing, and `OUTPUT_DELAY` 11 is the value that
+puts them between 16 and 17 crossings. With lead -2 and `OUTPUT_DELAY` 13 the frames come at 17.85
+crossings, so that lead would need 12. Note that neither lead gives the latest link the arrival margin
+of 1 that the specification asks for: lead -3 shows margin 2 on every pair and lead -2 shows margin 0
+on pair 0 and on most others.
+
+## Four-state run
+
+The Ethernet files of commit ef59c48 declare their names before use, and the four-state run builds and
+passes on the real top level. The run now also checks 16 groups of control nets (resets, locks, tick
+and counter, timing commands, alignment, side forces, frame and map strobes, segment strobe, output
+flags, event and register handshakes, Ethernet handshakes, clock status) once per crossing from 20 us
+on.
+
+```
+smoke run: 1078 output changes after 20000 ns, 0 unknown output events, 0 control groups seen unknown
+RESULT: PASS
+```
+
+No output pin and no control group was unknown after reset in the 60 us run, which takes 6.5 minutes in
+Icarus. A 30 us run with `+plant_unknown_control`, which drives `segment_flagged` unknown for four
+crossings, fails as it must.
+
+```
+[21000.0 ns] planted: unknown level on a control net
+[21023.0 ns] ERROR: unknown control net after reset: segment_strobe
+smoke run: 308 output changes after 20000 ns, 0 unknown output events, 1 control groups seen unknown
+RESULT: FAIL (1 errors)
+```
+
+## Suite time
+
+The `tb` target now builds the model once at -O2, runs the 17 scenarios that can run eight at a time
+with the two-pass scenarios first, and warms up for 56 orbits instead of 145. A scenario is about 60 to
+70 orbits long instead of 150 to 160. Alone on the machine the clean scenario takes 135 s at -Os, and
+-O2 runs a 12-orbit scenario in 24 to 28 s against 32 to 40 s at -Os, for 25 s more build time. Both
+targets ran side by side on commit ef59c48, as `make test` runs them, while other jobs shared the 15
+cores.
+
+| Target | Before (145 orbits, -Os) | Load about 10, -Os | Load 25 to 29, -O2 |
+|---|---|---|---|
+| `make tb` | scenarios of 330 to 550 s, most of the suite's 27 minutes | 9 min 43 s (build 90 s, scenarios 122 to 189 s) | 13 min 0 s (build 243 s, scenarios 103 to 257 s) |
+| `make tb-standin` | not timed | 1 min 30 s | 3 min 12 s |
+
+With eight jobs the 17 scenarios run in three rounds, the last holding the planted bug alone.
+
 ## Not run
 
 - `reset_ethernet`: no register requests an Ethernet reset alone, and the testbench has no RGMII host
   model for the register access after it.
-- The four-state run: Icarus stops on names used before their declaration in `packet_fifo.v`,
-  `address_resolution.v`, `register_server.v` and `register_bus.v`.
 - The gate-level run: no netlist was given, and Yosys has only a black box for `MULT18X18D`.
+- Commit e8a2a67 and later: the top level does not build, because the fitters take the streamed
+  candidates and `safiro_top.v` still connects the old interface.
