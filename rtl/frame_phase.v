@@ -12,7 +12,7 @@ module frame_phase (
 
     // Mark the second and third tick after each frame strobe
     // Each layer has its own instance, which the kept hierarchy stops synthesis
-    // from merging, so the lane selects and bin clears stay local to the layer.
+    // from merging, so the lane selects and map clears stay local to the layer.
     always @(posedge clock)
         if (reset) begin
             second      <= 1'b0;

@@ -216,14 +216,12 @@ module hit_map_layer #(
     // Count invalid codes 224 to 254 of every used frame
     reg [2:0] invalid_sum;
     reg [2:0] invalid_now;
-    reg [32:0] invalid_next;
 
     always @* begin
         invalid_sum = 3'd0;
         for (i = 0; i < 6; i = i + 1)
             if (half_strip[i] >= 8'd224 && half_strip[i] != 8'd255)
                 invalid_sum = invalid_sum + 3'd1;
-        invalid_next = {1'b0, invalid_count} + {30'd0, invalid_now};
     end
 
     always @(posedge clock)
@@ -231,10 +229,19 @@ module hit_map_layer #(
             invalid_now <= invalid_sum;
 
     // Saturate rather than wrap
+    // The upper 29 bits only ever step by one, so an incrementer serves them and
+    // its carry out marks the top of the range, where the enable holds them.
+    wire [3:0]  low_sum = {1'b0, invalid_count[2:0]} + {1'b0, invalid_now};
+    wire [29:0] high_step = {1'b0, invalid_count[31:3]} + 30'd1;
+    wire        saturate = low_sum[3] && high_step[29];
+
     always @(posedge clock)
         if (reset)
             invalid_count <= 32'd0;
-        else if (last && last_used)
-            invalid_count <= invalid_next[32] ? 32'hFFFFFFFF : invalid_next[31:0];
+        else if (last && last_used) begin
+            invalid_count[2:0] <= saturate ? 3'd7 : low_sum[2:0];
+            if (low_sum[3] && !high_step[29])
+                invalid_count[31:3] <= high_step[28:0];
+        end
 
 endmodule

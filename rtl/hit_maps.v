@@ -80,7 +80,7 @@ module hit_maps #(
                 copy_orbit <= orbit;
         end
 
-    // Take one host write at a time and write it in the next cycle
+    // Take one host write at a time and check it in the next cycle
     // Every table has a port of its own for writes, so a write never waits for
     // the lookups.
     reg        write_pending;
@@ -111,6 +111,17 @@ module hit_maps #(
             end
         end
 
+    // Strobe the write into the layer's tables a cycle after its check
+    // The 36 tables are spread over the device, so each layer's strobe leaves a
+    // register instead of the refusal logic. A write to the copy that the next
+    // window selects is refused, so the delay never lets a write reach the copy in use.
+    reg [5:0] layer_write;
+    integer   w;
+
+    always @(posedge clock)
+        for (w = 0; w < 6; w = w + 1)
+            layer_write[w] <= write_pending && !write_refused && write_layer == w;
+
     // Unpack and map each layer
     genvar l;
     generate
@@ -127,7 +138,7 @@ module hit_maps #(
                 .frame_valid      (frame_valid),
                 .frame_used       (use_frame),
                 .copy             (copy_in_use),
-                .write_enable     (write_pending && !write_refused && write_layer == l),
+                .write_enable     (layer_write[l]),
                 .write_copy       (write_copy),
                 .write_half_strip (write_half_strip),
                 .write_data       (write_data),

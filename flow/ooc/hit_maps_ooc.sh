@@ -3,26 +3,29 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/hitmaps/ooc"
+latency=${LATENCY:-3}
+out="$root/build/hitmaps/ooc_latency$latency"
 mkdir -p "$out"
 rtl="$root/rtl"
 sources="$rtl/hit_maps.v $rtl/hit_map_layer.v $rtl/frame_phase.v $rtl/hit_lines.v $rtl/half_strip_decoder.v"
 sources="$sources $rtl/calibration_table.v"
 
 # Count the cells of every module
-echo "== synthesis per module"
+echo "== synthesis per module, latency $latency"
 yosys -q -l "$out/modules_yosys.log" -p "
     read_verilog $sources
+    chparam -set LATENCY $latency hit_maps
     synth_ecp5 -noflatten -top hit_maps
     tee -q -o $out/modules_utilization.txt stat
 "
-awk '/^=== / { module = $2 } / (LUT4|CCU2C|TRELLIS_FF|DP16KD)$/ { printf "%-20s %8s %s\n", module, $1, $2 }' \
-    "$out/modules_utilization.txt"
+awk '/^=== / { module = $2; if (module ~ /^\$paramod/) { split(module, part, "\\"); module = part[2] } }
+     / (LUT4|CCU2C|TRELLIS_FF|DP16KD)$/ { printf "%-20s %8s %s\n", module, $1, $2 }' "$out/modules_utilization.txt"
 
 # Synthesize the unit flat, as the full design does
 echo "== synthesis"
 yosys -q -l "$out/yosys.log" -p "
     read_verilog $sources
+    chparam -set LATENCY $latency hit_maps
     synth_ecp5 -top hit_maps -json $out/hit_maps.json
     tee -q -o $out/utilization.txt stat
 "
