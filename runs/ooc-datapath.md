@@ -151,3 +151,102 @@ Some paths stay unchecked. nextpnr does not time the buffer's LUT RAM from its w
 read in the word clock, which rests on the crossing transfer's rule that the read comes at least 8 ns
 after the last accepted write. The placed run's side forces leave plain registers, without the side checks' logic in
 front, and it has none of the full design's congestion. Hold is not reported by these runs.
+
+## Hit maps with delayed tick lines
+
+Command, from the repository root (about eight minutes on a loaded machine, two nextpnr processes side
+by side):
+
+```
+flow/ooc/hit_maps_ooc.sh
+LATENCY=2 flow/ooc/hit_maps_ooc.sh
+```
+
+The script synthesizes `hit_maps` once with `-noflatten` to count every module and once flat, then places
+and routes seeds 1 and 2 with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
+--placer static --freq 160` under `nice -n 5`. Set `SEEDS`, `FREQUENCY` or `LATENCY` to change the
+defaults. Its products go to `build/hitmaps/ooc_latency<n>/`.
+
+### Where the LUTs went
+
+The per-module count of the unit before the change (commit `63ad5f7`) shows that the map bits took
+nearly everything:
+
+| Module | Instances | LUT4 each | CCU2C each | TRELLIS_FF each |
+|---|---|---|---|---|
+| `hit_map_layer` | 6 | 1,127 | 17 | 1,754 |
+| `hit_lines` | 6 | 224 | 0 | 0 |
+| `half_strip_decoder` | 18 | 30 | 0 | 0 |
+| `hit_maps` | 1 | 36 | 4 | 57 |
+| `frame_phase` | 6 | 1 | 0 | 3 |
+
+Each map bit of a layer cost five LUT4: the pair line, the bin, the OR of bins C-3 and C-4, the look-back
+map and the rematch map. The hit fields cost about one more LUT4 per bit, because the multiplexer that
+empties an invalid slot was not folded into the registers, and each invalid-code counter took 64 LUT4
+and 17 CCU2C.
+
+### Fix
+
+Each layer now decodes two slots per tick in all three ticks of the frame (slots 0 and 1, then 2 and 3,
+then 4 and 5), so one LUT4 per half-strip gives the tick's line. The lines of every tick go into a
+shift register of six ticks. Its taps three and six ticks back carry the same slot pair of frames C-1
+and C-2 in step with the current tick, so the look-back accumulator (its own value, the line and the two
+taps) holds bins C, C-1 and C-2 after the third tick without any bin register. The rematch accumulator
+takes the line with the look-back maps of C-1 and C-2, which do not change during the frame. The last
+tick feeds the output registers directly, so the maps and hits still leave three ticks after the frame
+strobe. A map bit now costs three LUT4 and eleven flip-flops.
+
+Every slot has a calibration table of its own (36 DP16KD), read once at the frame strobe. An empty or
+invalid slot sets its hit register through the synchronous set and reset, which leaves no LUT in the
+hit fields. The upper 29 bits of each invalid-code counter only step by one, so they use an incrementer
+whose carry out stops them at the top of the range.
+
+Two paths needed a register each. The EBR's 4.26 ns clock-to-output and a 1.67 ns route limited the
+first version to 168.46 MHz on seed 1, so the table output is now registered once in the fabric before
+the hit registers. The write strobe of the tables then limited seed 2 to 165.21 MHz, because it ran from
+the refusal logic over 2.22 ns of route to tables across the device:
+
+```
+Info:    routing  2.22  5.92 Net layer[3].unpack.write_enable (52,47) -> (6,46)
+Info:      setup  0.13  6.05 Source layer[3].unpack.table_slot[2].lookup.contents.0.0.WEA
+```
+
+Each layer's strobe now leaves a register, so a table is written one cycle after the write is checked
+and in the cycle that `calibration_done` is raised.
+
+### Results
+
+| Hit maps | LUT4 | CCU2C | TRELLIS_COMB (placed) | TRELLIS_FF | DP16KD | Seed 1 | Seed 2 | Latency |
+|---|---|---|---|---|---|---|---|---|
+| before (earlier table) | 8,685 | 106 | 8,927 | 10,599 | 18 | 175.72 MHz | 181.49 MHz | 3 ticks |
+| `LATENCY` 3, default | 5,028 | 94 | 5,246 | 16,221 | 36 | 177.18 MHz | 176.68 MHz | 3 ticks |
+| `LATENCY` 2 | 6,488 | 94 | 6,706 | 13,286 | 36 | 150.81 MHz (fail) | 151.06 MHz (fail) | 2 ticks |
+
+The default meets 160 MHz on both seeds. Its worst path runs from a lane register through the lane
+select, the decoder, the line and the rematch accumulator, and is mostly route:
+
+```
+Info:    routing  1.73  4.14 Net layer[1].unpack.high[1] (83,28) -> (91,24)
+Info: 1.12 ns logic, 4.55 ns routing
+Info: Max frequency for clock 'clock': 176.68 MHz (PASS at 160.00 MHz)
+```
+
+With `LATENCY` 2 the unit decodes three slots in each of two ticks and gives the maps and hits a tick
+earlier, with the same meaning. It needs a second line LUT per half-strip for the third lane, which
+takes it above the unit's budget of 6,000, and that LUT adds a level to the path, which misses 160 MHz:
+
+```
+Info:      logic  0.18  5.34 Source layer[4].unpack.three_lanes.third.lines_LUT4_Z_87.F
+Info: 1.29 ns logic, 5.32 ns routing
+ERROR: Max frequency for clock 'clock': 151.06 MHz (FAIL at 160.00 MHz)
+```
+
+### Not checked
+
+Hold is not reported separately. The input ports are not timed out of context, yet the frame's fault
+and training flags now select the lanes in the first tick. In the full design the path from the frame
+crossing through the top level's training comparison to the lane select has up to seven LUT levels at
+120.24 MHz. The 5,600 extra flip-flops of the default are not checked against the full design's packing.
+The datapath unit run builds its testbench at the default latency only. Built by hand with
+`-GLATENCY=2`, the testbench passes 30,362 checks, one frame more than at three ticks, because the frame
+in flight at its reset is already out.
