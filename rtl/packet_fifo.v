@@ -97,7 +97,7 @@ module packet_fifo #(
     reg  [8:0]             memory_data;
     reg                    memory_valid;
     wire [ADDRESS_WIDTH:0] commit_gray_sync;
-    wire                   empty = read_gray == commit_gray_sync;
+    wire                   empty;
     wire                   move = memory_valid && (!read_valid || read_ready);
     wire                   advance = !empty && (!memory_valid || move);
 
@@ -116,6 +116,24 @@ module packet_fifo #(
         .source_level (read_gray),
         .target_level (read_gray_sync)
     );
+
+    // Compare the read and commit pointers two bits at a time
+    // Each pair's result is kept, so that the comparison maps as a shallow tree.
+    // Without the keep, synthesis built it as a chain of six LUTs on the path into
+    // the read enables.
+    localparam PAIRS = (ADDRESS_WIDTH + 2) / 2;
+    wire [2*PAIRS-1:0] read_padded = read_gray;
+    wire [2*PAIRS-1:0] commit_padded = commit_gray_sync;
+    (* keep *) wire [PAIRS-1:0] pair_differs;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < PAIRS; pair = pair + 1) begin : pairs
+            assign pair_differs[pair] = read_padded[2*pair +: 2] != commit_padded[2*pair +: 2];
+        end
+    endgenerate
+
+    assign empty = pair_differs == {PAIRS{1'b0}};
 
     always @(posedge read_clock)
         if (advance)
