@@ -175,7 +175,7 @@ module hit_map_layer #(
     generate
         for (s = 0; s < 6; s = s + 1) begin : table_slot
             calibration_table #(
-                .STAGED (LATENCY == 3)
+                .STAGED (LATENCY == 3 ? 1 : 0)
             ) lookup (
                 .clock         (clock),
                 .write_address ({write_copy, write_half_strip}),

@@ -120,7 +120,7 @@ module hit_maps #(
 
     always @(posedge clock)
         for (w = 0; w < 6; w = w + 1)
-            layer_write[w] <= write_pending && !write_refused && write_layer == w;
+            layer_write[w] <= write_pending && !write_refused && write_layer == w[2:0];
 
     // Unpack and map each layer
     genvar l;
