@@ -11,7 +11,8 @@ passed=0
 failed=0
 
 # Testbenches and the models each one needs
-tests="tb_clkdivf tb_eclksyncb tb_delayf tb_ehxplll tb_gearbox71 tb_loopback71 tb_ddrx1 tb_unconnected"
+tests="tb_clkdivf tb_eclksyncb tb_delayf tb_ehxplll tb_gearbox71 tb_loopback71 tb_ddrx1 tb_unconnected
+       tb_mult18x18d"
 declare -A models=(
     [tb_clkdivf]="CLKDIVF"
     [tb_eclksyncb]="ECLKSYNCB"
@@ -20,6 +21,7 @@ declare -A models=(
     [tb_gearbox71]="IDDR71B ODDR71B CLKDIVF"
     [tb_loopback71]="EHXPLLL ECLKSYNCB CLKDIVF ODDR71B DELAYF IDDR71B"
     [tb_ddrx1]="IDDRX1F ODDRX1F"
+    [tb_mult18x18d]="MULT18X18D"
     [tb_unconnected]="EHXPLLL ECLKSYNCB CLKDIVF ODDR71B DELAYF IDDR71B ODDRX1F IDDRX1F"
 )
 
@@ -125,6 +127,10 @@ mutate eclksyncb_gate ECLKSYNCB tb_eclksyncb \
     "assign ECLKO = ECLKI & ~stop_second;" "assign ECLKO = ECLKI & ~stop_first;"
 mutate iddrx1f_order IDDRX1F tb_ddrx1 \
     "assign Q0 = first;" "assign Q0 = second;"
+mutate mult18x18d_sign MULT18X18D tb_mult18x18d \
+    "{{18{a_signed & a_used[17]}}, a_used}" "{18'd0, a_used}"
+mutate mult18x18d_output_register MULT18X18D tb_mult18x18d \
+    "REG_OUTPUT_CLK == \"NONE\" ? pipeline_used : output_held;" "pipeline_used;"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
