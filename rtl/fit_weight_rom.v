@@ -1,14 +1,22 @@
 // Weight table of one layer
-(* keep_hierarchy *)
 module fit_weight_rom #(
-    parameter [32*18-1:0] CONTENTS = {32*18{1'b0}}
+    parameter [64*36-1:0] CONTENTS = {64*36{1'b0}}
 ) (
-    input  wire [4:0]  index,
-    output wire [17:0] weight
+    input  wire        clock,
+    input  wire [5:0]  index,
+    output reg  [35:0] weight
 );
 
-    // The table sits in its own module, so that each weight bit maps to one five-input LUT instead of
-    // being merged with its neighbours into a deeper tree
-    assign weight = CONTENTS[18 * index +: 18];
+    // Hold the table in block RAM, read a tick after its index
+    (* rom_style = "block" *)
+    reg [35:0] weights [0:63];
+    integer entry;
+
+    initial
+        for (entry = 0; entry < 64; entry = entry + 1)
+            weights[entry] = CONTENTS[36 * entry +: 36];
+
+    always @(posedge clock)
+        weight <= weights[index];
 
 endmodule

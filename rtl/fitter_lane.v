@@ -33,6 +33,7 @@ module fitter_lane (
     wire [2:0]     layers;
     wire [6*5-1:0] low;
     wire [6*2-1:0] width;
+    wire [5:0]     mask;
 
     pattern_rematch rematch (
         .clock(clock),
@@ -41,7 +42,8 @@ module fitter_lane (
         .pattern(pattern),
         .layers(layers),
         .low(low),
-        .width(width)
+        .width(width),
+        .mask(mask)
     );
 
     // Give the order of the best-two choice as soon as the rematch has its count and pattern
@@ -52,14 +54,18 @@ module fitter_lane (
 
     assign order = order_early;
 
-    // Carry the rematch results beside the hit choice
-    reg [6*5-1:0] low_5, low_6;
+    // Carry the rematch results beside the hit choice, with each window start less one for the
+    // positions of negative calibration
+    reg [6*5-1:0] low_5, low_6, low_less_6;
     reg [5:0] pattern_5, pattern_6;
     reg [2:0] layers_5, layers_6;
+    integer w;
 
     always @(posedge clock) begin
         low_5 <= low;
         low_6 <= low_5;
+        for (w = 0; w < 6; w = w + 1)
+            low_less_6[5 * w +: 5] <= low_5[5 * w +: 5] - 5'd1;
         pattern_5 <= pattern;
         pattern_6 <= pattern_5;
         layers_5 <= layers;
@@ -115,8 +121,10 @@ module fitter_lane (
         .key(key_delay[5]),
         .pattern(pattern_6),
         .layers(layers_6),
+        .mask(mask),
         .found(found),
         .low(low_6),
+        .low_less(low_less_6),
         .offset(offset),
         .bin(bin),
         .chosen(chosen),

@@ -3,10 +3,15 @@ module pattern_rematch (
     input  wire                  clock,
     input  wire [6*8-1:0]        keys,
     input  wire [6*224-1:0]      map,
+    // Keep these registers, or synthesis folds the window tables into ROMs and moves the
+    // registers behind them, which puts the tables into the tick of the lowest-pattern search
+    (* keep *)
     output reg  [5:0]            pattern,
+    (* keep *)
     output reg  [2:0]            layers,
     output wire [6*5-1:0]        low,
-    output wire [6*2-1:0]        width
+    output wire [6*2-1:0]        width,
+    output wire [5:0]            mask
 );
 
     `include "rematch_bank.vh"
@@ -33,8 +38,9 @@ module pattern_rematch (
         end
     endgenerate
 
-    // Count the layers of every pattern
+    // Count the layers of every pattern and keep the layers present beside the counts
     reg [REMATCH_PATTERNS-1:0] four, five, six;
+    reg [6*REMATCH_PATTERNS-1:0] present_counted, present_picked;
 
     generate
         for (p = 0; p < REMATCH_PATTERNS; p = p + 1) begin : count
@@ -56,6 +62,8 @@ module pattern_rematch (
                 four[p] <= level_four;
                 five[p] <= level_five;
                 six[p] <= level_six;
+                present_counted[6 * p +: 6] <= present;
+                present_picked[6 * p +: 6] <= present_counted[6 * p +: 6];
             end
         end
     endgenerate
@@ -84,15 +92,18 @@ module pattern_rematch (
         end
     end
 
-    // Look up the windows of the best pattern. They leave unregistered, because the hit choice
-    // compares against them in the same tick.
+    // Look up the windows and layers of the best pattern. They leave unregistered, because the
+    // hit choice and the weight tables take them in the same tick.
     generate
         for (l = 0; l < 6; l = l + 1) begin : place
             wire [64*7-1:0] places;
+            wire [63:0]     layer_present;
             for (p = 0; p < 64; p = p + 1) begin : place_pattern
                 assign places[7 * p +: 7] = REMATCH_PLACES[7 * (6 * p + l) +: 7];
+                assign layer_present[p] = p < REMATCH_PATTERNS ? present_picked[6 * (p < REMATCH_PATTERNS ? p : 0) + l] : 1'b0;
             end
             assign {low[5 * l +: 5], width[2 * l +: 2]} = places[7 * pattern +: 7];
+            assign mask[l] = layer_present[pattern];
         end
     endgenerate
 

@@ -4,8 +4,10 @@ module segment_fit (
     input  wire [7:0]      key,
     input  wire [5:0]      pattern,
     input  wire [2:0]      layers,
+    input  wire [5:0]      mask,
     input  wire [5:0]      found,
     input  wire [6*5-1:0]  low,
+    input  wire [6*5-1:0]  low_less,
     input  wire [6*2-1:0]  offset,
     input  wire [6*3-1:0]  bin,
     input  wire [6*10-1:0] chosen,
@@ -14,80 +16,66 @@ module segment_fit (
 
     `include "fit_tables.vh"
 
-    genvar t, q;
+    genvar t;
 
-    // Tabulate each layer's weights by the other five mask bits. A layer without a hit has a zero
-    // position, so its own bit can be taken as set, which halves every table.
-    function [32*18-1:0] layer_table(input [64*8*18-1:0] weights, input integer layer);
-        integer entry, mask;
+    // Tabulate each layer's weights by the layer mask. The mask is the rematch's, two ticks ahead
+    // of the chosen hits, so that the block RAM read and a register fit in before the multipliers.
+    function [64*36-1:0] layer_table(input integer layer);
+        integer entry;
         begin
-            for (entry = 0; entry < 32; entry = entry + 1) begin
-                mask = ((entry >> layer) << (layer + 1)) | (1 << layer) | (entry & ((1 << layer) - 1));
-                layer_table[18 * entry +: 18] = weights[18 * (8 * mask + layer) +: 18];
-            end
+            for (entry = 0; entry < 64; entry = entry + 1)
+                layer_table[36 * entry +: 36] = {FIT_WEIGHT_A[18 * (8 * entry + layer) +: 18],
+                                                 FIT_WEIGHT_B[18 * (8 * entry + layer) +: 18]};
         end
     endfunction
 
     // Look up the weights
+    wire [35:0] weight_read [0:5];
+    reg  [35:0] weight_held [0:5];
     wire [17:0] weight_a [0:5];
     wire [17:0] weight_b [0:5];
 
     generate
         for (t = 0; t < 6; t = t + 1) begin : weight_layer
-            wire [4:0] others;
-            for (q = 0; q < 5; q = q + 1) begin : other
-                assign others[q] = q < t ? found[q] : found[q + 1];
-            end
-            fit_weight_rom #(.CONTENTS(layer_table(FIT_WEIGHT_A, t))) table_a (
-                .index(others), .weight(weight_a[t]));
-            fit_weight_rom #(.CONTENTS(layer_table(FIT_WEIGHT_B, t))) table_b (
-                .index(others), .weight(weight_b[t]));
+            fit_weight_rom #(.CONTENTS(layer_table(t))) weights (
+                .clock(clock), .index(mask), .weight(weight_read[t]));
+            always @(posedge clock)
+                weight_held[t] <= weight_read[t];
+            assign weight_a[t] = weight_held[t][35:18];
+            assign weight_b[t] = weight_held[t][17:0];
         end
     endgenerate
 
-    // Calibrate positions and times on their way into the multipliers. A time can only fall below
-    // zero in bin N-2, whose start is 0, so the clamp tests the sign of the calibrated time alone,
-    // and the time times the layer count is formed from its parts without waiting for the clamp.
-    wire [1:0] extra = layers == 3'd6 ? 2'd2 : layers == 3'd5 ? 2'd1 : 2'd0;
+    // Calibrate positions and times on their way into the multipliers and the square table. The
+    // position 8*(low + offset) + cal_pos is built as {low + offset or low - 1 + offset,
+    // cal_pos[2:0]}, both sums formed while the RAM is read, because an adder after the read
+    // would not reach the multipliers in the same tick. A layer outside the mask has zero weights, so its position
+    // needs no clamp. A time can only fall below zero in bin N-2, whose start is 0, so the clamp
+    // tests the sign of the calibrated time alone.
+    wire [1:0] count_code = layers == 3'd6 ? 2'd3 : layers == 3'd5 ? 2'd2 : 2'd1;
     reg  [8:0] position [0:5];
     reg  [5:0] time_bin [0:5];
-    reg  [8:0] time_scaled_bin [0:5];
     integer l, r;
 
     always @* begin
         for (l = 0; l < 6; l = l + 1) begin : prepare
-            reg signed [5:0] place;
             reg signed [5:0] late;
-            reg        [5:0] time_raw;
-            reg        [8:0] scaled_base;
-            reg        [8:0] scaled_raw;
-            reg              early;
-            place = $signed({low[5 * l + 4], low[5 * l +: 5]}) + $signed({4'b0000, offset[2 * l +: 2]});
+            reg signed [5:0] place;
+            reg signed [5:0] place_less;
             late = $signed(chosen[10 * l + 4 +: 6]);
-            time_raw = {bin[3 * l +: 3], 3'b000} + late;
-            scaled_base = {1'b0, bin[3 * l +: 3], 5'b00000} + (extra == 2'd2 ? {2'b00, bin[3 * l +: 3], 4'b0000} :
-                                                              extra == 2'd1 ? {3'b000, bin[3 * l +: 3], 3'b000} : 9'd0);
-            scaled_raw = scaled_base + {{1{late[5]}}, late, 2'b00} +
-                         (extra == 2'd2 ? {{2{late[5]}}, late, 1'b0} : extra == 2'd1 ? {{3{late[5]}}, late} : 9'd0);
-            early = bin[3 * l +: 3] == 3'd0 && late < 0;
-            if (found[l] && !early) begin
-                time_bin[l] = time_raw;
-                time_scaled_bin[l] = scaled_raw;
-            end else begin
-                time_bin[l] = 6'd0;
-                time_scaled_bin[l] = 9'd0;
-            end
-            if (found[l])
-                position[l] = $signed({place, 3'b000}) + $signed({{5{chosen[10 * l + 3]}}, chosen[10 * l +: 4]});
+            place = $signed({low[5 * l + 4], low[5 * l +: 5]}) + $signed({4'b0000, offset[2 * l +: 2]});
+            place_less = $signed({low_less[5 * l + 4], low_less[5 * l +: 5]}) + $signed({4'b0000, offset[2 * l +: 2]});
+            position[l] = {chosen[10 * l + 3] ? place_less : place, chosen[10 * l +: 3]};
+            if (found[l] && !(bin[3 * l +: 3] == 3'd0 && late < 0))
+                time_bin[l] = {bin[3 * l +: 3], 3'b000} + late;
             else
-                position[l] = 9'd0;
+                time_bin[l] = 6'd0;
         end
     end
 
-    // Multiply weights and positions, and square the times times the layer count
+    // Multiply weights and positions
     wire [26:0] product_a [0:5];
     wire [26:0] product_b [0:5];
-    wire [14:0] square [0:5];
 
     generate
         for (t = 0; t < 6; t = t + 1) begin : multiply
@@ -95,8 +83,27 @@ module segment_fit (
                 .clock(clock), .a(weight_a[t]), .b(position[t]), .product(product_a[t]));
             fit_product #(.A_WIDTH(18), .B_WIDTH(9), .SIGNED(1)) times_b (
                 .clock(clock), .a(weight_b[t]), .b(position[t]), .product(product_b[t]));
-            fit_product #(.A_WIDTH(6), .B_WIDTH(9), .SIGNED(0)) squared (
-                .clock(clock), .a(time_bin[t]), .b(time_scaled_bin[t]), .product(square[t]));
+        end
+    endgenerate
+
+    // Look up each time's square times the layer count in block RAM, two ticks like a multiplier
+    wire [14:0] square [0:5];
+
+    generate
+        for (t = 0; t < 6; t = t + 1) begin : squares
+            (* rom_style = "block" *)
+            reg [14:0] scaled_squares [0:255];
+            reg [14:0] square_read;
+            reg [14:0] square_held;
+            integer entry;
+            initial
+                for (entry = 0; entry < 256; entry = entry + 1)
+                    scaled_squares[entry] = ((entry >> 6) == 3 ? 6 : (entry >> 6) == 2 ? 5 : 4) * (entry % 64) * (entry % 64);
+            always @(posedge clock) begin
+                square_read <= scaled_squares[{count_code, time_bin[t]}];
+                square_held <= square_read;
+            end
+            assign square[t] = square_held;
         end
     endgenerate
 
@@ -135,16 +142,13 @@ module segment_fit (
         .clock(clock), .a(time_sum), .b(time_sum), .product(time_sum_square));
 
     // Add the products in pairs, with the rounding constants and the key folded into the first pair
-    // and each spread limit taken off a copy of the first square pair
     function signed [29:0] widen(input [26:0] value);
         widen = {{3{value[26]}}, value};
     endfunction
 
-    wire [9:0] limit = layers_2 == 3'd6 ? 10'd36 : layers_2 == 3'd5 ? 10'd25 : 10'd16;
     reg signed [29:0] pair_a [0:2];
     reg signed [29:0] pair_b [0:2];
-    reg signed [18:0] pair_square [0:2];
-    reg signed [18:0] pair_limit [0:2];
+    reg        [16:0] pair_square [0:2];
     integer h;
 
     always @(posedge clock) begin
@@ -153,37 +157,34 @@ module segment_fit (
         for (h = 1; h < 3; h = h + 1) begin
             pair_a[h] <= widen(product_a[2 * h]) + widen(product_a[2 * h + 1]);
             pair_b[h] <= widen(product_b[2 * h]) + widen(product_b[2 * h + 1]);
-            pair_square[h] <= {4'd0, square[2 * h]} + {4'd0, square[2 * h + 1]};
         end
-        pair_limit[0] <= {4'd0, square[0]} + {4'd0, square[1]} - {9'd0, limit};
-        pair_limit[1] <= {4'd0, square[0]} + {4'd0, square[1]} - {7'd0, limit, 2'b00};
-        pair_limit[2] <= {4'd0, square[0]} + {4'd0, square[1]} - {5'd0, limit, 4'b0000};
+        for (h = 0; h < 3; h = h + 1)
+            pair_square[h] <= {2'd0, square[2 * h]} + {2'd0, square[2 * h + 1]};
     end
 
-    // Complete the sums. Each spread margin is n*S2 - limit, to be set against S1*S1.
+    // Complete the sums and put the spread limits on the square of the time sum, so that grading
+    // n*S2 - S1*S1 against n*n, 4*n*n and 16*n*n needs one comparison each
+    wire [9:0] limit = layers_3 == 3'd6 ? 10'd36 : layers_3 == 3'd5 ? 10'd25 : 10'd16;
     reg signed [29:0] sum_a;
     reg signed [29:0] sum_b;
-    reg signed [18:0] margin_best, margin_good, margin_fair;
-    reg        [17:0] square_sum;
+    reg        [18:0] scaled_square;
+    reg        [18:0] limit_best, limit_good, limit_fair;
     reg signed [22:0] mean;
 
     always @(posedge clock) begin
         sum_a <= pair_a[0] + pair_a[1] + pair_a[2];
         sum_b <= pair_b[0] + pair_b[1] + pair_b[2];
-        margin_best <= pair_limit[0] + pair_square[1] + pair_square[2];
-        margin_good <= pair_limit[1] + pair_square[1] + pair_square[2];
-        margin_fair <= pair_limit[2] + pair_square[1] + pair_square[2];
-        square_sum <= time_sum_square;
+        scaled_square <= {2'd0, pair_square[0]} + {2'd0, pair_square[1]} + {2'd0, pair_square[2]};
+        limit_best <= {1'b0, time_sum_square} + {9'd0, limit};
+        limit_good <= {1'b0, time_sum_square} + {7'd0, limit, 2'b00};
+        limit_fair <= {1'b0, time_sum_square} + {5'd0, limit, 4'b0000};
         mean <= $signed({1'b0, time_scaled}) - 23'sd131072;
     end
-
-    wire unused_pair = &{1'b0, pair_square[0]};
 
     // Clamp the key, bend and time offset and grade the spread
     wire signed [12:0] key_raw = sum_a[29:17];
     wire signed [14:0] bend_raw = sum_b[29:15];
     wire signed [7:0]  offset_raw = mean[22:15];
-    wire signed [19:0] square_signed = $signed({2'b00, square_sum});
     reg [7:0] key_field;
     reg [5:0] bend_field;
     reg [3:0] time_offset;
@@ -208,11 +209,11 @@ module segment_fit (
             time_offset = 4'd15;
         else
             time_offset = offset_raw[3:0];
-        if ($signed({margin_best[18], margin_best}) <= square_signed)
+        if (scaled_square <= limit_best)
             quality = 2'd3;
-        else if ($signed({margin_good[18], margin_good}) <= square_signed)
+        else if (scaled_square <= limit_good)
             quality = 2'd2;
-        else if ($signed({margin_fair[18], margin_fair}) <= square_signed)
+        else if (scaled_square <= limit_fair)
             quality = 2'd1;
         else
             quality = 2'd0;

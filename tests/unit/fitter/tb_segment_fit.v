@@ -10,8 +10,10 @@ module tb_segment_fit;
     reg  [7:0]     key = 8'd0;
     reg  [5:0]     pattern = 6'd0;
     reg  [2:0]     layers = 3'd4;
+    reg  [5:0]     mask = 6'd0;
     reg  [5:0]     found = 6'd0;
     reg  [6*5-1:0] low = 30'd0;
+    reg  [6*5-1:0] low_less = 30'd0;
     reg  [6*2-1:0] offset = 12'd0;
     reg  [6*3-1:0] bin = 18'd0;
     reg  [6*10-1:0] chosen = 60'd0;
@@ -22,8 +24,10 @@ module tb_segment_fit;
         .key(key),
         .pattern(pattern),
         .layers(layers),
+        .mask(mask),
         .found(found),
         .low(low),
+        .low_less(low_less),
         .offset(offset),
         .bin(bin),
         .chosen(chosen),
@@ -35,6 +39,7 @@ module tb_segment_fit;
     reg [2:0]     vector_layers [0:MAX_VECTORS-1];
     reg [5:0]     vector_found [0:MAX_VECTORS-1];
     reg [6*5-1:0] vector_low [0:MAX_VECTORS-1];
+    reg [6*5-1:0] vector_low_less [0:MAX_VECTORS-1];
     reg [6*2-1:0] vector_offset [0:MAX_VECTORS-1];
     reg [6*3-1:0] vector_bin [0:MAX_VECTORS-1];
     reg [6*10-1:0] vector_chosen [0:MAX_VECTORS-1];
@@ -72,6 +77,7 @@ module tb_segment_fit;
                                      read_late, read_position);
                     vector_found[vectors][layer] = read_found[0];
                     vector_low[vectors][5 * layer +: 5] = read_low[4:0];
+                    vector_low_less[vectors][5 * layer +: 5] = read_low - 1;
                     vector_offset[vectors][2 * layer +: 2] = read_offset[1:0];
                     vector_bin[vectors][3 * layer +: 3] = read_bin[2:0];
                     vector_chosen[vectors][10 * layer +: 10] = {read_late[5:0], read_position[3:0]};
@@ -90,7 +96,7 @@ module tb_segment_fit;
         $display("read %0d fit vectors from %0s", vectors, case_directory);
     end
 
-    // Apply one vector per tick and check the word four ticks later
+    // Apply one vector per tick, its layer mask two ticks ahead, and check the word four ticks later
     integer tick_count;
 
     initial begin
@@ -98,13 +104,16 @@ module tb_segment_fit;
         failures = 0;
         #1;
         @(negedge clock);
-        for (tick_count = 0; tick_count < vectors + LATENCY - 1; tick_count = tick_count + 1) begin
-            if (tick_count < vectors) begin
+        for (tick_count = -2; tick_count < vectors + LATENCY - 1; tick_count = tick_count + 1) begin
+            if (tick_count + 2 < vectors)
+                mask = vector_found[tick_count + 2];
+            if (tick_count >= 0 && tick_count < vectors) begin
                 key = vector_key[tick_count];
                 pattern = vector_pattern[tick_count];
                 layers = vector_layers[tick_count];
                 found = vector_found[tick_count];
                 low = vector_low[tick_count];
+                low_less = vector_low_less[tick_count];
                 offset = vector_offset[tick_count];
                 bin = vector_bin[tick_count];
                 chosen = vector_chosen[tick_count];
