@@ -69,9 +69,9 @@ The step of one word after a link reset, relock or phase jump came from the outp
 `output_phase.v`, not from the divider or the gearboxes. Its `word_zero` register has an asynchronous
 reset from the divider reset, and that reset is already high when the simulation starts, so no reset
 edge and no word clock edge ever applied the reset value at power-up. Verilator started it at 0, the
-opposite of its reset value, and every word was numbered one word off until the first restart. The word
-after the number change then also sampled the crossing number 1.3 ns before the launch register changed,
-so the power-up frames came a crossing late and a word early, 12.5 ns late in all. Commit fe4a2bd gives
+opposite of its reset value, and every word was numbered one word off until the first restart. The
+crossing number was then also sampled in the other word, 1.3 ns before the launch register changed, so
+the power-up frames came a crossing late and a word early, 12.5 ns late in all. Commit fe4a2bd gives
 the register its reset value as its power-up value, which also matches the device, where the reset is
 high at configuration.
 
@@ -93,7 +93,7 @@ latency, and each epoch is checked against it.
 |---|---|---|
 | power-up | 16 crossings and 83.6 ns | 16 crossings and 71.21 to 71.32 ns |
 | left or right link reset | 71.0 to 71.3 ns | 70.99 to 71.38 ns |
-| processing or output reset | not measured | 70.99 to 71.27 ns |
+| processing or output reset, no word clock restart | 83.5 to 83.8 ns | 70.99 to 71.27 ns |
 | relock after a 40-crossing stop | 71.3 ns | 71.45 to 71.67 ns |
 | relock after a 10 ns phase jump | 71.3 ns | 71.11 to 71.71 ns |
 
@@ -114,7 +114,36 @@ crossings, so that lead would need 12. Note that neither lead gives the latest l
 of 1 that the specification asks for: lead -3 shows margin 2 on every pair and lead -2 shows margin 0
 on pair 0 and on most others.
 
-## Four-state run
+## Integrated top level with streamed candidates
+
+Commit f5d1ff3 wires the streamed candidates into the fitters, and its segments now reach the output
+buffer before the read point of `OUTPUT_DELAY` 13. The data frames are compared for the first time.
+
+| `OUTPUT_DELAY` (copy of commit f5d1ff3) | Training frames | Data frames of the clean scenario |
+|---|---|---|
+| 13 | 18.86 crossings | every frame exact, 2.86 crossings late |
+| 12 | 17.86 crossings (16 crossings and 46.25 to 46.36 ns) | all 592 compared frames exact, 1.86 crossings late |
+| 11 | 16.86 crossings (16 crossings and 21.28 to 21.45 ns) | every data frame flagged, window fault |
+
+The pipeline therefore needs one to three ticks less before `OUTPUT_DELAY` 11 carries data. With the
+outputs no longer flagged throughout, the fault-to-flag figures of the full run mean something.
+
+| Fault (commit f5d1ff3, `OUTPUT_DELAY` 13) | First flagged bit | Other result |
+|---|---|---|
+| bit error or stuck pair on the left side (pairs 3 and 7) | 58.73 ns, beyond 49.9 ns | |
+| bit error, slip or stuck pair on the right side | 46.86 ns | |
+| 40-crossing clock stop | 9902.9 ns | all-zero words after 8.83 ns |
+| 10 ns phase jump | 9912.9 ns | all-zero words after 8.83 ns |
+
+Three other failures came up. In the drift scenario (24 ns of phase spread, 400 ppm of wander) the idle
+frame of crossing 239 carries 0204081 in segment 1 in three orbits of the warm-up. After a slip or a
+stuck pair the training frames of crossings 240 and 241, within two crossings of the last corrupted
+frame, are sent as training, while the testbench requires them flagged. In the link and output reset
+scenarios the frames sent during the reset arrived 19 crossings earlier, which the fault windows for 16
+crossings do not cover, so 34 of them are compared and carry wrong or empty segments. That last failure
+should go away with the latency. The `tb` target, built with the probes, ran in 986 s under a load of 23
+to 42.
+
 
 The Ethernet files of commit ef59c48 declare their names before use, and the four-state run builds and
 passes on the real top level. The run now also checks 16 groups of control nets (resets, locks, tick
@@ -159,5 +188,6 @@ With eight jobs the 17 scenarios run in three rounds, the last holding the plant
 - `reset_ethernet`: no register requests an Ethernet reset alone, and the testbench has no RGMII host
   model for the register access after it.
 - The gate-level run: no netlist was given, and Yosys has only a black box for `MULT18X18D`.
-- Commit e8a2a67 and later: the top level does not build, because the fitters take the streamed
-  candidates and `safiro_top.v` still connects the old interface.
+- Commits df8306e to 646ed6f: the top level did not build between the fitter interface change and its
+  wiring in the top level.
+- The four-state run on commit f5d1ff3, which was run on ef59c48 only.
