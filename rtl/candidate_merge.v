@@ -1,174 +1,167 @@
-// Merge of two sorted candidate lists
-module candidate_merge #(
-    parameter LEFT_LENGTH = 4,
-    parameter RIGHT_LENGTH = 4,
-    parameter STAGES = 1,
-    parameter LAST = 0
-) (
-    input  wire                      clock,
-    input  wire [2:0]                pair,
-    input  wire [LEFT_LENGTH*8-1:0]  left_score,
-    input  wire [LEFT_LENGTH*8-1:0]  left_key,
-    input  wire [RIGHT_LENGTH*8-1:0] right_score,
-    input  wire [RIGHT_LENGTH*8-1:0] right_key,
-    output wire [6*8-1:0]            merged_score,
-    output wire [6*8-1:0]            merged_key,
-    output wire [2:0]                current_pair,
-    output wire [2*8-1:0]            current_score,
-    output wire [2*8-1:0]            current_key
+// Merge of four sorted candidate lists
+module candidate_merge (
+    input  wire          clock,
+    input  wire [2:0]    pair,
+    input  wire [4*48-1:0] list_score,
+    input  wire [4*48-1:0] list_key,
+    output wire [2:0]    merged_pair,
+    output reg  [15:0]   merged_score,
+    output reg  [15:0]   merged_key
 );
 
-    // The lists arrive two places per tick, places 0 and 1 when pair[0] is
-    // set, and the merged places 2p and 2p + 1 are built from the input places
-    // 0 to 2p + 1, which have all arrived by the tick of pair[p]. With STAGES
-    // at 2 the choice of entries and a copy of both lists are registered
-    // first, so long routes between levels end at registers, and every place
-    // leaves one tick later. Every left key is below every right key, so the
-    // left entry wins a tie of scores. An entry's place is its own index plus
-    // the number of entries on the other side that beat it. With LAST set,
-    // places 4 and 5 are left unregistered and hold only in their own tick.
+    // The lists arrive two places per tick, places 2p and 2p + 1 in the tick
+    // of pair[p], and hold for three ticks. Every key of a list is below every
+    // key of the next one, so the left entry of a merge wins a tie. Lists 0
+    // and 1 are merged, and lists 2 and 3, with their choices registered in
+    // the arrival tick and the entries selected in the next. That tick also
+    // compares the places just selected, and the last merge chooses and
+    // selects in the third tick, so merged places 2p and 2p + 1 come two ticks
+    // after pair[p]. An entry takes place q when exactly q minus its own index
+    // entries of the other list beat it.
 
-    // compare the entries that can meet within the first six places
-    wire [LEFT_LENGTH*RIGHT_LENGTH-1:0] wins;
+    localparam PLACES = 6;
 
-    genvar left, right;
-    generate
-        for (left = 0; left < LEFT_LENGTH; left = left + 1) begin : lefts
-            for (right = 0; right < RIGHT_LENGTH; right = right + 1) begin : rights
-                if (left + right < 6) begin : compared
-                    assign wins[left*RIGHT_LENGTH + right] = left_score[8*left +: 8] >= right_score[8*right +: 8];
-                end else begin : unused
-                    assign wins[left*RIGHT_LENGTH + right] = 1'b0;
-                end
-            end
+    function integer win_bit(input integer left, input integer right);
+        begin
+            win_bit = PLACES*left + right;
         end
-    endgenerate
+    endfunction
 
     // decide whether a left or right entry takes a place
-    function left_takes(input [LEFT_LENGTH*RIGHT_LENGTH-1:0] won, input integer index, input integer place);
+    function left_takes(input [PLACES*PLACES-1:0] won, input integer index, input integer place);
         begin
             left_takes = 1'b0;
-            if (index <= place && place - index <= RIGHT_LENGTH) begin
+            if (index <= place) begin
                 left_takes = 1'b1;
-                if (place > index)
-                    if (won[index*RIGHT_LENGTH + place - index - 1])
-                        left_takes = 1'b0;
-                if (place - index < RIGHT_LENGTH)
-                    if (!won[index*RIGHT_LENGTH + place - index])
-                        left_takes = 1'b0;
+                if (place > index && won[win_bit(index, place - index - 1)])
+                    left_takes = 1'b0;
+                if (place - index < PLACES && !won[win_bit(index, place - index)])
+                    left_takes = 1'b0;
             end
         end
     endfunction
 
-    function right_takes(input [LEFT_LENGTH*RIGHT_LENGTH-1:0] won, input integer index, input integer place);
+    function right_takes(input [PLACES*PLACES-1:0] won, input integer index, input integer place);
         begin
             right_takes = 1'b0;
-            if (index <= place && place - index <= LEFT_LENGTH) begin
+            if (index <= place) begin
                 right_takes = 1'b1;
-                if (place > index)
-                    if (!won[(place - index - 1)*RIGHT_LENGTH + index])
-                        right_takes = 1'b0;
-                if (place - index < LEFT_LENGTH)
-                    if (won[(place - index)*RIGHT_LENGTH + index])
-                        right_takes = 1'b0;
+                if (place > index && !won[win_bit(place - index - 1, index)])
+                    right_takes = 1'b0;
+                if (place - index < PLACES && won[win_bit(place - index, index)])
+                    right_takes = 1'b0;
             end
         end
     endfunction
 
-    // choose the entries of the even and the odd place of the current pair
-    // Bit i of a side's choice is left entry i, and bit LEFT_LENGTH + j is right entry j.
-    localparam SOURCES = LEFT_LENGTH + RIGHT_LENGTH;
+    // choose the sources of the two places of the current pair
+    // Bit i of a place's choice is left entry i, and bit 6 + j is right entry j.
+    function [2*2*PLACES-1:0] choose(input [PLACES*PLACES-1:0] won, input [2:0] phase);
+        integer step, side, index;
+        begin
+            choose = {2*2*PLACES{1'b0}};
+            for (step = 0; step < 3; step = step + 1)
+                for (side = 0; side < 2; side = side + 1)
+                    for (index = 0; index < PLACES; index = index + 1) begin
+                        if (phase[step] && left_takes(won, index, 2*step + side))
+                            choose[2*PLACES*side + index] = 1'b1;
+                        if (phase[step] && right_takes(won, index, 2*step + side))
+                            choose[2*PLACES*side + PLACES + index] = 1'b1;
+                    end
+        end
+    endfunction
 
-    reg [2*SOURCES-1:0] choice;
-    integer index, step, side;
+    // compare the entries of two lists that can meet within six places
+    function [PLACES*PLACES-1:0] compare(input [47:0] left_score, input [47:0] right_score);
+        integer left, right;
+        begin
+            compare = {PLACES*PLACES{1'b0}};
+            for (left = 0; left < PLACES; left = left + 1)
+                for (right = 0; left + right < PLACES; right = right + 1)
+                    compare[win_bit(left, right)] = left_score[8*left +: 8] >= right_score[8*right +: 8];
+        end
+    endfunction
 
-    always @* begin
-        choice = {2*SOURCES{1'b0}};
-        for (side = 0; side < 2; side = side + 1)
-            for (step = 0; step < 3; step = step + 1) begin
-                for (index = 0; index < LEFT_LENGTH; index = index + 1)
-                    if (pair[step] && left_takes(wins, index, 2*step + side))
-                        choice[SOURCES*side + index] = 1'b1;
-                for (index = 0; index < RIGHT_LENGTH; index = index + 1)
-                    if (pair[step] && right_takes(wins, index, 2*step + side))
-                        choice[SOURCES*side + LEFT_LENGTH + index] = 1'b1;
-            end
+    // merge lists 0 and 1, and lists 2 and 3
+    reg  [2:0]           first_pair;
+    reg  [2*2*2*PLACES-1:0] first_choice;
+    reg  [4*48-1:0]      copy_score;
+    reg  [4*48-1:0]      copy_key;
+
+    always @(posedge clock) begin
+        first_pair <= pair;
+        first_choice[0 +: 4*PLACES] <= choose(compare(list_score[0 +: 48], list_score[48 +: 48]), pair);
+        first_choice[4*PLACES +: 4*PLACES] <= choose(compare(list_score[96 +: 48], list_score[144 +: 48]), pair);
+        copy_score <= list_score;
+        copy_key <= list_key;
     end
 
-    // register the choice and the lists for the second stage
-    wire [2*SOURCES-1:0]      use_choice;
-    wire [2:0]                use_pair;
-    wire [SOURCES*8-1:0]      use_score;
-    wire [SOURCES*8-1:0]      use_key;
-
-    generate
-        if (STAGES == 2) begin : staged
-            reg [2*SOURCES-1:0] held_choice;
-            reg [2:0]           held_pair;
-            reg [SOURCES*8-1:0] copy_score;
-            reg [SOURCES*8-1:0] copy_key;
-
-            always @(posedge clock) begin
-                held_choice <= choice;
-                held_pair <= pair;
-                copy_score <= {right_score, left_score};
-                copy_key <= {right_key, left_key};
-            end
-
-            assign use_choice = held_choice;
-            assign use_pair = held_pair;
-            assign use_score = copy_score;
-            assign use_key = copy_key;
-        end else begin : direct
-            assign use_choice = choice;
-            assign use_pair = pair;
-            assign use_score = {right_score, left_score};
-            assign use_key = {right_key, left_key};
-        end
-    endgenerate
-
-    // select the chosen entries
-    reg [8*2-1:0] score;
-    reg [8*2-1:0] key;
-    integer source, place;
+    reg [2*32-1:0] current_score;
+    reg [2*32-1:0] current_key;
+    integer half, slot, source;
 
     always @* begin
-        score = 16'd0;
-        key = 16'd0;
-        for (place = 0; place < 2; place = place + 1)
-            for (source = 0; source < SOURCES; source = source + 1)
-                if (use_choice[SOURCES*place + source]) begin
-                    score[8*place +: 8] = score[8*place +: 8] | use_score[8*source +: 8];
-                    key[8*place +: 8] = key[8*place +: 8] | use_key[8*source +: 8];
+        current_score = 64'd0;
+        current_key = 64'd0;
+        for (half = 0; half < 2; half = half + 1)
+            for (slot = 0; slot < 2; slot = slot + 1)
+                for (source = 0; source < 2*PLACES; source = source + 1)
+                    if (first_choice[4*PLACES*half + 2*PLACES*slot + source]) begin
+                        current_score[32*half + 8*slot +: 8] = current_score[32*half + 8*slot +: 8]
+                                                               | copy_score[96*half + 8*source +: 8];
+                        current_key[32*half + 8*slot +: 8] = current_key[32*half + 8*slot +: 8]
+                                                             | copy_key[96*half + 8*source +: 8];
+                    end
+    end
+
+    // hold the merged halves and compare their new places
+    // A place selected in this tick is compared before it is held.
+    reg [2*48-1:0]        held_score;
+    reg [2*48-1:0]        held_key;
+    reg [PLACES*PLACES-1:0] second_wins;
+    reg [7:0]             left_place, right_place;
+    integer step, left, right, held_half;
+
+    always @(posedge clock)
+        for (step = 0; step < 3; step = step + 1)
+            if (first_pair[step]) begin
+                for (held_half = 0; held_half < 2; held_half = held_half + 1) begin
+                    held_score[48*held_half + 16*step +: 16] <= current_score[32*held_half +: 16];
+                    held_key[48*held_half + 16*step +: 16] <= current_key[32*held_half +: 16];
+                end
+                for (left = 0; left < PLACES; left = left + 1)
+                    for (right = 0; left + right < PLACES; right = right + 1)
+                        if ((left/2 > right/2 ? left/2 : right/2) == step) begin
+                            left_place = (left/2 == step) ? current_score[8*(left%2) +: 8]
+                                                           : held_score[8*left +: 8];
+                            right_place = (right/2 == step) ? current_score[32 + 8*(right%2) +: 8]
+                                                             : held_score[48 + 8*right +: 8];
+                            second_wins[win_bit(left, right)] <= left_place >= right_place;
+                        end
+            end
+
+    // merge the halves
+    reg [2:0]             second_pair;
+    reg [2*2*PLACES-1:0]  second_choice;
+    integer merged_slot, merged_source;
+
+    always @(posedge clock)
+        second_pair <= first_pair;
+
+    always @* begin
+        second_choice = choose(second_wins, second_pair);
+        merged_score = 16'd0;
+        merged_key = 16'd0;
+        for (merged_slot = 0; merged_slot < 2; merged_slot = merged_slot + 1)
+            for (merged_source = 0; merged_source < 2*PLACES; merged_source = merged_source + 1)
+                if (second_choice[2*PLACES*merged_slot + merged_source]) begin
+                    merged_score[8*merged_slot +: 8] = merged_score[8*merged_slot +: 8]
+                                                       | held_score[8*merged_source +: 8];
+                    merged_key[8*merged_slot +: 8] = merged_key[8*merged_slot +: 8]
+                                                     | held_key[8*merged_source +: 8];
                 end
     end
 
-    assign current_pair = use_pair;
-    assign current_score = score;
-    assign current_key = key;
-
-    // hold each pair as it is built
-    localparam HELD = LAST ? 2 : 3;
-
-    reg [HELD*16-1:0] held_score;
-    reg [HELD*16-1:0] held_key;
-
-    integer held;
-    always @(posedge clock)
-        for (held = 0; held < HELD; held = held + 1)
-            if (use_pair[held]) begin
-                held_score[16*held +: 16] <= score;
-                held_key[16*held +: 16] <= key;
-            end
-
-    generate
-        if (LAST) begin : open_last
-            assign merged_score = {score, held_score};
-            assign merged_key = {key, held_key};
-        end else begin : registered
-            assign merged_score = held_score;
-            assign merged_key = held_key;
-        end
-    endgenerate
+    assign merged_pair = second_pair;
 
 endmodule

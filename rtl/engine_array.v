@@ -1,7 +1,7 @@
-// Engine array with ghost cancellation and six-best merge
+// Engine array with ghost cancellation and six-best ranking
 module engine_array #(
-    parameter FANOUT_STAGES = 2,
-    parameter LATENCY = 19
+    parameter FANOUT_STAGES = 1,
+    parameter LATENCY = 14
 ) (
     input  wire             clock,
     input  wire             reset,
@@ -23,40 +23,42 @@ module engine_array #(
 
     localparam ENGINES = 14;
     localparam REACH = 14;
-    localparam VIEW_WIDTH = 2*REACH + 6;
-    localparam SHIFT_WIDTH = 16*(ENGINES - 1) + VIEW_WIDTH;
-    localparam LIST = 9;
-    localparam DEPTH = FANOUT_STAGES + LIST + 8;
+    localparam SIDE = REACH - 5;
+    localparam PLAIN_STAGES = FANOUT_STAGES - 1;
+
+    // Ticks after the load: zones leave the engines at 8, group lists at 11,
+    // and the final ranking shows its first pair at 14.
+    localparam ZONES = 8;
+    localparam GROUP_LISTS = ZONES + 3;
+    localparam FIRST_PAIR = GROUP_LISTS + 3;
+    localparam DEPTH = PLAIN_STAGES + FIRST_PAIR;
 
     // stop elaboration when LATENCY differs from the pipeline
     generate
-        if (LATENCY != DEPTH) begin : latency_mismatch
+        if (LATENCY != DEPTH || FANOUT_STAGES < 1) begin : latency_mismatch
             engine_array_latency_mismatch stop ();
         end
     endgenerate
 
-    // delay the strobe and crossing number to the output
-    reg [DEPTH+1:1] strobe_delay;
+    // delay the strobe and crossing number
+    reg [DEPTH+2:1] strobe_delay;
     reg [12*DEPTH-1:12] crossing_delay;
 
     always @(posedge clock)
         if (reset)
-            strobe_delay <= {DEPTH+1{1'b0}};
+            strobe_delay <= {DEPTH+2{1'b0}};
         else
-            strobe_delay <= {strobe_delay[DEPTH:1], map_strobe};
+            strobe_delay <= {strobe_delay[DEPTH+1:1], map_strobe};
 
     always @(posedge clock)
         crossing_delay <= {crossing_delay[12*(DEPTH-1)-1:12], map_crossing};
 
+    wire [DEPTH+2:0] strobe_at = {strobe_delay, map_strobe};
+
     // carry the map toward the engines through the plain fan-out stages
     // The map is sampled in the strobe tick, so each stage holds it for the
-    // whole crossing. The shifting stage comes next, and with two or more
-    // stages the last one is the copy of its view that each engine keeps.
-    localparam PLAIN_STAGES = FANOUT_STAGES > 2 ? FANOUT_STAGES - 2 : 0;
-    localparam SHIFT_STAGE = PLAIN_STAGES + 1;
-
+    // whole crossing. The engines load their own parts of the view next.
     wire [6*224-1:0] stage_map [0:PLAIN_STAGES];
-    wire [DEPTH-1:0] strobe_at = {strobe_delay, map_strobe};
 
     assign stage_map[0] = lookback_map;
 
@@ -72,25 +74,49 @@ module engine_array #(
     endgenerate
 
     wire [6*224-1:0] near_map = stage_map[PLAIN_STAGES];
-    wire load = strobe_at[SHIFT_STAGE - 1];
+    wire load = strobe_at[PLAIN_STAGES];
 
-    // shift the map by six keys per tick
-    // Index i of a layer holds half-strip i - REACH + 6t at tick t of the
-    // view. Half-strips outside 0 to 223 read zero.
-    reg [6*SHIFT_WIDTH-1:0] shifted;
+    // pick the part of the map that a view segment loads
+    // Segment s holds half-strips 16s - 5 to 16s + 10 at the load, and
+    // half-strips outside 0 to 223 read zero.
+    function [16*6-1:0] segment(input [6*224-1:0] map, input integer first);
+        integer layer, bit_index, half_strip;
+        begin
+            for (layer = 0; layer < 6; layer = layer + 1)
+                for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+                    half_strip = first + bit_index;
+                    segment[16*layer + bit_index] = (half_strip >= 0 && half_strip < 224)
+                                                    ? map[224*layer + half_strip] : 1'b0;
+                end
+        end
+    endfunction
 
-    integer layer, position;
+    // shift the view bits beyond both chamber ends
+    // The left tail holds the view below engine 0 and starts empty. The right
+    // tail holds the view above engine 13, and zeros come in behind it.
+    wire [6*16-1:0]   beyond_right = segment(near_map, 16*ENGINES - 5);
+    reg  [6*SIDE-1:0] left_tail;
+    reg  [6*SIDE-1:0] right_tail;
+    wire [(ENGINES+1)*6*SIDE-1:0] view_to_left;
+    wire [(ENGINES+1)*6*SIDE-1:0] view_to_right;
+
+    integer tail_layer, tail_bit;
     always @(posedge clock)
-        for (layer = 0; layer < 6; layer = layer + 1)
-            for (position = 0; position < SHIFT_WIDTH; position = position + 1)
-                if (load)
-                    shifted[layer*SHIFT_WIDTH + position] <=
-                        (position >= REACH && position < REACH + 224) ? near_map[224*layer + position - REACH] : 1'b0;
-                else
-                    shifted[layer*SHIFT_WIDTH + position] <=
-                        (position + 6 < SHIFT_WIDTH) ? shifted[layer*SHIFT_WIDTH + position + 6] : 1'b0;
+        for (tail_layer = 0; tail_layer < 6; tail_layer = tail_layer + 1)
+            for (tail_bit = 0; tail_bit < SIDE; tail_bit = tail_bit + 1)
+                if (load) begin
+                    left_tail[SIDE*tail_layer + tail_bit] <= 1'b0;
+                    right_tail[SIDE*tail_layer + tail_bit] <= beyond_right[16*tail_layer + tail_bit];
+                end else begin
+                    left_tail[SIDE*tail_layer + tail_bit] <= (tail_bit + 6 < SIDE)
+                        ? left_tail[SIDE*tail_layer + tail_bit + 6]
+                        : view_to_left[SIDE*tail_layer + tail_bit + 6 - SIDE];
+                    right_tail[SIDE*tail_layer + tail_bit] <= (tail_bit + 6 < SIDE)
+                        ? right_tail[SIDE*tail_layer + tail_bit + 6] : 1'b0;
+                end
 
-    wire view_strobe = strobe_at[FANOUT_STAGES];
+    assign view_to_right[0 +: 6*SIDE] = left_tail;
+    assign view_to_left[6*SIDE*ENGINES +: 6*SIDE] = right_tail;
 
     // connect the engines and their edges
     // Each edge bus carries one unused engine's worth of bits at the chamber
@@ -110,28 +136,25 @@ module engine_array #(
     assign recent_to_right[0 +: 4] = 4'd0;
     assign remaining_to_left[4*ENGINES +: 4] = 4'd0;
     assign remaining_to_right[0 +: 4] = 4'd0;
-    wire [ENGINES*4*8-1:0] list_score;
-    wire [ENGINES*4*4-1:0] list_key;
-    wire [ENGINES*3-1:0]  kept_count;
 
-    genvar engine, layer_index;
+    wire [ENGINES*4*8-1:0] zone_score;
+    wire [ENGINES*4*2-1:0] zone_member;
+    wire [ENGINES*4-1:0]   zone_valid;
+
+    genvar engine;
     generate
         for (engine = 0; engine < ENGINES; engine = engine + 1) begin : engines
-            wire [6*VIEW_WIDTH-1:0] shifted_view;
-
-            for (layer_index = 0; layer_index < 6; layer_index = layer_index + 1) begin : layers
-                assign shifted_view[layer_index*VIEW_WIDTH +: VIEW_WIDTH] =
-                    shifted[layer_index*SHIFT_WIDTH + 16*engine +: VIEW_WIDTH];
-            end
-
             pattern_engine #(
-                .REACH(REACH),
-                .COPY_VIEW(FANOUT_STAGES > 1)
+                .REACH(REACH)
             ) matcher (
                 .clock(clock),
                 .reset(reset),
-                .view_strobe(view_strobe),
-                .shifted_view(shifted_view),
+                .load(load),
+                .load_map(segment(near_map, 16*engine - 5)),
+                .view_from_left(view_to_right[6*SIDE*engine +: 6*SIDE]),
+                .view_from_right(view_to_left[6*SIDE*(engine + 1) +: 6*SIDE]),
+                .view_to_left(view_to_left[6*SIDE*engine +: 6*SIDE]),
+                .view_to_right(view_to_right[6*SIDE*(engine + 1) +: 6*SIDE]),
                 .raw_from_right(raw_to_left[16*(engine + 1) +: 16]),
                 .raw_to_left(raw_to_left[16*engine +: 16]),
                 .holds_from_left(holds_to_right[10*engine +: 10]),
@@ -144,158 +167,76 @@ module engine_array #(
                 .remaining_from_right(remaining_to_left[4*(engine + 1) +: 4]),
                 .remaining_to_left(remaining_to_left[4*engine +: 4]),
                 .remaining_to_right(remaining_to_right[4*(engine + 1) +: 4]),
-                .list_score(list_score[32*engine +: 32]),
-                .list_key(list_key[16*engine +: 16]),
-                .kept_count(kept_count[3*engine +: 3])
+                .zone_score(zone_score[32*engine +: 32]),
+                .zone_member(zone_member[8*engine +: 8]),
+                .zone_valid(zone_valid[4*engine +: 4])
             );
         end
     endgenerate
 
-    // merge pairs of engine lists
-    // Lists move two places per tick. Each merge level registers its inputs
-    // and their comparisons first, so the routes between levels end at
-    // registers, and takes two ticks. An engine's list leaves two places at a
-    // time from tick LIST after its view strobe.
+    // rank the zones of four neighbouring engines
+    // Groups 0 to 2 take four engines each and group 3 the last two.
+    localparam GROUPS = 4;
 
-    wire [2:0] first_pair = strobe_delay[FANOUT_STAGES + LIST +: 3];
-    wire [2:0] second_pair = strobe_delay[FANOUT_STAGES + LIST + 2 +: 3];
-    wire [2:0] third_pair = strobe_delay[FANOUT_STAGES + LIST + 4 +: 3];
-    wire [2:0] final_pair = strobe_delay[FANOUT_STAGES + LIST + 6 +: 3];
+    wire [GROUPS*6*8-1:0] group_score;
+    wire [GROUPS*6*8-1:0] group_key;
 
-    wire [7*6*8-1:0] first_score;
-    wire [7*6*8-1:0] first_key;
-
-    genvar pair, slot;
+    genvar group;
     generate
-        for (pair = 0; pair < 7; pair = pair + 1) begin : first_level
-            localparam [3:0] LEFT_ENGINE = 2*pair;
-            localparam [3:0] RIGHT_ENGINE = 2*pair + 1;
-            wire [4*8-1:0] left_key;
-            wire [4*8-1:0] right_key;
+        for (group = 0; group < GROUPS; group = group + 1) begin : groups
+            localparam FIRST = 4*group;
+            localparam COUNT = (ENGINES - FIRST < 4) ? ENGINES - FIRST : 4;
 
-            for (slot = 0; slot < 4; slot = slot + 1) begin : keys
-                assign left_key[8*slot +: 8] = {LEFT_ENGINE, list_key[16*LEFT_ENGINE + 4*slot +: 4]};
-                assign right_key[8*slot +: 8] = {RIGHT_ENGINE, list_key[16*RIGHT_ENGINE + 4*slot +: 4]};
-            end
-
-            candidate_merge #(
-                .LEFT_LENGTH(4),
-                .RIGHT_LENGTH(4),
-                .STAGES(2)
-            ) merge (
+            candidate_rank #(
+                .ZONES(4*COUNT),
+                .FIRST_ENGINE(FIRST)
+            ) ranking (
                 .clock(clock),
-                .pair(first_pair),
-                .left_score(list_score[32*(2*pair) +: 32]),
-                .left_key(left_key),
-                .right_score(list_score[32*(2*pair + 1) +: 32]),
-                .right_key(right_key),
-                .merged_score(first_score[48*pair +: 48]),
-                .merged_key(first_key[48*pair +: 48])
+                .compare(strobe_at[PLAIN_STAGES + ZONES]),
+                .zone_score(zone_score[32*FIRST +: 32*COUNT]),
+                .zone_member(zone_member[8*FIRST +: 8*COUNT]),
+                .zone_valid(zone_valid[4*FIRST +: 4*COUNT]),
+                .list_score(group_score[48*group +: 48]),
+                .list_key(group_key[48*group +: 48])
             );
         end
     endgenerate
 
-    // merge the pairs down to one list
-    wire [4*48-1:0] second_score;
-    wire [4*48-1:0] second_key;
-    reg  [47:0]     last_score;
-    reg  [47:0]     last_key;
+    // merge the four group lists
+    wire [2:0]  best_pair;
+    wire [15:0] best_score;
+    wire [15:0] best_key;
 
-    generate
-        for (pair = 0; pair < 3; pair = pair + 1) begin : second_level
-            candidate_merge #(
-                .LEFT_LENGTH(6),
-                .RIGHT_LENGTH(6),
-                .STAGES(2)
-            ) merge (
-                .clock(clock),
-                .pair(second_pair),
-                .left_score(first_score[48*(2*pair) +: 48]),
-                .left_key(first_key[48*(2*pair) +: 48]),
-                .right_score(first_score[48*(2*pair + 1) +: 48]),
-                .right_key(first_key[48*(2*pair + 1) +: 48]),
-                .merged_score(second_score[48*pair +: 48]),
-                .merged_key(second_key[48*pair +: 48])
-            );
-        end
-    endgenerate
-
-    // delay the unpaired list by one level
-    reg [47:0] last_score_early;
-    reg [47:0] last_key_early;
-
-    always @(posedge clock) begin
-        last_score_early <= first_score[48*6 +: 48];
-        last_key_early <= first_key[48*6 +: 48];
-        last_score <= last_score_early;
-        last_key <= last_key_early;
-    end
-
-    assign second_score[48*3 +: 48] = last_score;
-    assign second_key[48*3 +: 48] = last_key;
-
-    wire [2*48-1:0] third_score;
-    wire [2*48-1:0] third_key;
-
-    generate
-        for (pair = 0; pair < 2; pair = pair + 1) begin : third_level
-            candidate_merge #(
-                .LEFT_LENGTH(6),
-                .RIGHT_LENGTH(6),
-                .STAGES(2)
-            ) merge (
-                .clock(clock),
-                .pair(third_pair),
-                .left_score(second_score[48*(2*pair) +: 48]),
-                .left_key(second_key[48*(2*pair) +: 48]),
-                .right_score(second_score[48*(2*pair + 1) +: 48]),
-                .right_key(second_key[48*(2*pair + 1) +: 48]),
-                .merged_score(third_score[48*pair +: 48]),
-                .merged_key(third_key[48*pair +: 48])
-            );
-        end
-    endgenerate
-
-    wire [2:0]  output_pair;
-    wire [15:0] output_score;
-    wire [15:0] output_key;
-
-    /* verilator lint_off PINCONNECTEMPTY */
-    candidate_merge #(
-        .LEFT_LENGTH(6),
-        .RIGHT_LENGTH(6),
-        .STAGES(2),
-        .LAST(1)
-    ) final_merge (
+    candidate_merge final_merge (
         .clock(clock),
-        .pair(final_pair),
-        .left_score(third_score[0 +: 48]),
-        .left_key(third_key[0 +: 48]),
-        .right_score(third_score[48 +: 48]),
-        .right_key(third_key[48 +: 48]),
-        .merged_score(),
-        .merged_key(),
-        .current_pair(output_pair),
-        .current_score(output_score),
-        .current_key(output_key)
+        .pair(strobe_at[PLAIN_STAGES + GROUP_LISTS +: 3]),
+        .list_score(group_score),
+        .list_key(group_key),
+        .merged_pair(best_pair),
+        .merged_score(best_score),
+        .merged_key(best_key)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // count the kept candidates beyond the six best
-    // The sum is a registered tree of two-input adders, and the count waits
-    // in a short delay line for the merged list.
+    // The zone flags hold for three ticks, and the registered sum tree is
+    // ready in the tick before the first pair.
     reg [7*4-1:0] count_pairs;
     reg [4*5-1:0] count_quads;
     reg [2*6-1:0] count_halves;
     reg [6:0]     count_total;
     reg [5:0]     count_over;
-    reg [3*6-1:0] count_late;
+
+    function [2:0] kept_in(input [3:0] flags);
+        begin
+            kept_in = {2'b0, flags[0]} + {2'b0, flags[1]} + {2'b0, flags[2]} + {2'b0, flags[3]};
+        end
+    endfunction
 
     integer pair_index, quad_index;
     always @(posedge clock) begin
         for (pair_index = 0; pair_index < 7; pair_index = pair_index + 1)
-            count_pairs[4*pair_index +: 4] <= {1'b0, kept_count[3*(2*pair_index) +: 3]}
-                                              + {1'b0, kept_count[3*(2*pair_index + 1) +: 3]};
+            count_pairs[4*pair_index +: 4] <= {1'b0, kept_in(zone_valid[4*(2*pair_index) +: 4])}
+                                              + {1'b0, kept_in(zone_valid[4*(2*pair_index + 1) +: 4])};
         for (quad_index = 0; quad_index < 3; quad_index = quad_index + 1)
             count_quads[5*quad_index +: 5] <= {1'b0, count_pairs[4*(2*quad_index) +: 4]}
                                               + {1'b0, count_pairs[4*(2*quad_index + 1) +: 4]};
@@ -304,13 +245,12 @@ module engine_array #(
         count_halves[6 +: 6] <= {1'b0, count_quads[10 +: 5]} + {1'b0, count_quads[15 +: 5]};
         count_total <= {1'b0, count_halves[0 +: 6]} + {1'b0, count_halves[6 +: 6]};
         count_over <= (count_total >= 7'd7) ? count_total[5:0] - 6'd6 : 6'd0;
-        count_late <= {count_late[0 +: 12], count_over};
     end
 
     // stream the six best two places per tick
     // The overflow count is shown only in the first pair tick, so a sum taken
     // every tick counts each dropped candidate once.
-    integer slot_index;
+    integer slot;
 
     always @(posedge clock)
         if (reset) begin
@@ -322,21 +262,21 @@ module engine_array #(
             candidate_layers <= 6'd0;
             overflow <= 6'd0;
         end else begin
-            candidate_pair <= output_pair;
-            overflow <= output_pair[0] ? count_late[12 +: 6] : 6'd0;
-            if (output_pair[0])
+            candidate_pair <= best_pair;
+            overflow <= best_pair[0] ? count_over : 6'd0;
+            if (best_pair[0])
                 candidate_crossing <= crossing_delay[12*(DEPTH-1) +: 12];
-            for (slot_index = 0; slot_index < 2; slot_index = slot_index + 1)
-                if (output_pair != 3'd0 && |output_score[8*slot_index + 6 +: 2]) begin
-                    candidate_valid[slot_index] <= 1'b1;
-                    candidate_key[8*slot_index +: 8] <= output_key[8*slot_index +: 8];
-                    candidate_pattern[6*slot_index +: 6] <= ~output_score[8*slot_index +: 6];
-                    candidate_layers[3*slot_index +: 3] <= {1'b0, output_score[8*slot_index + 6 +: 2]} + 3'd3;
+            for (slot = 0; slot < 2; slot = slot + 1)
+                if (best_pair != 3'd0 && |best_score[8*slot + 6 +: 2]) begin
+                    candidate_valid[slot] <= 1'b1;
+                    candidate_key[8*slot +: 8] <= best_key[8*slot +: 8];
+                    candidate_pattern[6*slot +: 6] <= ~best_score[8*slot +: 6];
+                    candidate_layers[3*slot +: 3] <= {1'b0, best_score[8*slot + 6 +: 2]} + 3'd3;
                 end else begin
-                    candidate_valid[slot_index] <= 1'b0;
-                    candidate_key[8*slot_index +: 8] <= 8'd0;
-                    candidate_pattern[6*slot_index +: 6] <= 6'd0;
-                    candidate_layers[3*slot_index +: 3] <= 3'd0;
+                    candidate_valid[slot] <= 1'b0;
+                    candidate_key[8*slot +: 8] <= 8'd0;
+                    candidate_pattern[6*slot +: 6] <= 6'd0;
+                    candidate_layers[3*slot +: 3] <= 3'd0;
                 end
         end
 

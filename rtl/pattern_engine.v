@@ -1,32 +1,35 @@
 // Pattern engine of sixteen keys
 
-// Each engine is kept whole, so that synthesis neither merges the view copies
-// and crossing phases of neighbouring engines nor shares their window ORs,
-// which would tie logic to engines placed far apart.
+// Each engine is kept whole, so that synthesis neither merges the crossing
+// phases of neighbouring engines nor shares their window ORs, which would tie
+// logic to engines placed far apart.
 (* keep_hierarchy *)
 module pattern_engine #(
-    parameter REACH = 14,
-    parameter COPY_VIEW = 1
+    parameter REACH = 14
 ) (
-    input  wire                     clock,
-    input  wire                     reset,
-    input  wire                     view_strobe,
-    input  wire [6*(2*REACH+6)-1:0] shifted_view,
-    input  wire [15:0]              raw_from_right,
-    output reg  [15:0]              raw_to_left,
-    input  wire [9:0]               holds_from_left,
-    output wire [9:0]               holds_to_right,
-    input  wire [3:0]               recent_from_left,
-    input  wire [3:0]               recent_from_right,
-    output wire [3:0]               recent_to_left,
-    output wire [3:0]               recent_to_right,
-    input  wire [3:0]               remaining_from_left,
-    input  wire [3:0]               remaining_from_right,
-    output wire [3:0]               remaining_to_left,
-    output wire [3:0]               remaining_to_right,
-    output reg  [4*8-1:0]           list_score,
-    output reg  [4*4-1:0]           list_key,
-    output reg  [2:0]               kept_count
+    input  wire                 clock,
+    input  wire                 reset,
+    input  wire                 load,
+    input  wire [6*16-1:0]      load_map,
+    input  wire [6*(REACH-5)-1:0] view_from_left,
+    input  wire [6*(REACH-5)-1:0] view_from_right,
+    output wire [6*(REACH-5)-1:0] view_to_left,
+    output wire [6*(REACH-5)-1:0] view_to_right,
+    input  wire [15:0]          raw_from_right,
+    output reg  [15:0]          raw_to_left,
+    input  wire [9:0]           holds_from_left,
+    output wire [9:0]           holds_to_right,
+    input  wire [3:0]           recent_from_left,
+    input  wire [3:0]           recent_from_right,
+    output wire [3:0]           recent_to_left,
+    output wire [3:0]           recent_to_right,
+    input  wire [3:0]           remaining_from_left,
+    input  wire [3:0]           remaining_from_right,
+    output wire [3:0]           remaining_to_left,
+    output wire [3:0]           remaining_to_right,
+    output reg  [4*8-1:0]       zone_score,
+    output reg  [4*2-1:0]       zone_member,
+    output wire [3:0]           zone_valid
 );
 
 `include "pattern_bank.vh"
@@ -53,32 +56,41 @@ module pattern_engine #(
 
     localparam DEPTH = tree_depth(PATTERN_COUNT);
 
-    // Register the tree after depths 1 and 3, so a raw candidate leaves its
-    // unit three ticks after its view.
-    localparam FIRST_SPLIT = 1;
+    // Register the tree after the levels and after depth 3, so a raw
+    // candidate leaves its unit three ticks after its view.
+    localparam FIRST_SPLIT = 0;
     localparam SECOND_SPLIT = 3;
-    localparam RAW = 3;
+    localparam RAW = 4;
 
-    // count crossing phases from the first view tick
-    reg [RAW+6:1] phase;
+    // count crossing phases from the load
+    reg [RAW+3:1] phase;
 
     always @(posedge clock)
         if (reset)
-            phase <= {RAW+6{1'b0}};
+            phase <= {RAW+3{1'b0}};
         else
-            phase <= {phase[RAW+5:1], view_strobe};
+            phase <= {phase[RAW+2:1], load};
 
-    // copy the view in the last fan-out stage
+    // shift this engine's part of the map view by six keys per tick
+    // Own bit j of a layer is view bit j + SIDE. The neighbours hold the
+    // SIDE bits on either side, and the top six come in from the right one.
+    localparam SIDE = REACH - 5;
+
+    reg  [6*16-1:0]         own;
     wire [6*VIEW_WIDTH-1:0] view;
 
+    genvar view_layer;
     generate
-        if (COPY_VIEW) begin : copied
-            reg [6*VIEW_WIDTH-1:0] view_copy;
+        for (view_layer = 0; view_layer < 6; view_layer = view_layer + 1) begin : view_layers
+            wire [16+SIDE-1:0] next = {view_from_right[SIDE*view_layer +: SIDE], own[16*view_layer +: 16]};
+
             always @(posedge clock)
-                view_copy <= shifted_view;
-            assign view = view_copy;
-        end else begin : direct
-            assign view = shifted_view;
+                own[16*view_layer +: 16] <= load ? load_map[16*view_layer +: 16] : next[6 +: 16];
+
+            assign view[VIEW_WIDTH*view_layer +: VIEW_WIDTH] =
+                {view_from_right[SIDE*view_layer +: SIDE], own[16*view_layer +: 16], view_from_left[SIDE*view_layer +: SIDE]};
+            assign view_to_left[SIDE*view_layer +: SIDE] = own[16*view_layer +: SIDE];
+            assign view_to_right[SIDE*view_layer +: SIDE] = own[16*view_layer + 16 - SIDE +: SIDE];
         end
     endgenerate
 
@@ -117,7 +129,14 @@ module pattern_engine #(
                 wire [entries(depth)*(depth + 2)-1:0] tree;
 
                 if (depth == 0) begin : leaves
-                    assign tree = levels;
+                    if (FIRST_SPLIT == 0) begin : registered
+                        reg [2*PATTERN_COUNT-1:0] held;
+                        always @(posedge clock)
+                            held <= levels;
+                        assign tree = held;
+                    end else begin : direct
+                        assign tree = levels;
+                    end
                 end else begin : nodes
                     wire [entries(depth)*(depth + 2)-1:0] picked;
 
@@ -297,9 +316,7 @@ module pattern_engine #(
         end
     endgenerate
 
-    // hold the kept keys and their scores past the next crossing's stores
-    reg [KEYS*8-1:0] held_score;
-
+    // hold the kept keys for the repeat rule
     always @(posedge clock)
         if (reset) begin
             kept_last <= {KEYS{1'b0}};
@@ -309,93 +326,54 @@ module pattern_engine #(
             kept_before <= kept_last;
         end
 
-    always @(posedge clock)
-        if (phase[RAW + 3])
-            held_score <= score;
-
-    // gather one candidate per zone of four keys
-    // Kept keys are at least five apart, so a zone holds at most one.
-    reg [4*8-1:0] next_score;
-    reg [4*2-1:0] next_offset;
-    integer zone, member;
-
-    always @* begin
-        next_score = 32'd0;
-        next_offset = 8'd0;
-        for (zone = 0; zone < 4; zone = zone + 1)
-            for (member = 0; member < 4; member = member + 1)
-                if (kept_last[4*zone + member]) begin
-                    next_score[8*zone +: 8] = next_score[8*zone +: 8] | held_score[8*(4*zone + member) +: 8];
-                    next_offset[2*zone +: 2] = next_offset[2*zone +: 2] | member[1:0];
-                end
-    end
-
-    // compare the zones as they are gathered
-    // Bit of pair (i, j), i < j, is set when zone i holds against zone j.
-    function integer pair_bit(input integer first, input integer second);
+    // gather the best remaining candidate of each zone of four keys
+    // Keys of a zone are at most three apart, so a kept key is always the
+    // best remaining one of its zone, and the zone holds no other. This
+    // choice needs no neighbour, so it runs beside the ghost cancellation
+    // and the kept flags only qualify it.
+    function beats(input [KEYS*4-1:0] hold, input integer first, input integer second);
         begin
-            pair_bit = first*(7 - first)/2 + second - first - 1;
+            if (first < second)
+                beats = hold[4*first + second - first - 1];
+            else if (first > second)
+                beats = ~hold[4*second + first - second - 1];
+            else
+                beats = 1'b1;
         end
     endfunction
 
-    reg [4*8-1:0] zone_score;
-    reg [4*2-1:0] zone_offset;
-    reg [5:0]     zone_holds;
-    integer lower, upper;
+    reg [4*4-1:0] best_member;
+    reg [4*8-1:0] gathered_score;
+    reg [4*2-1:0] gathered_member;
+    integer zone, member, rival;
+
+    always @* begin
+        gathered_score = 32'd0;
+        gathered_member = 8'd0;
+        for (zone = 0; zone < 4; zone = zone + 1)
+            for (member = 0; member < 4; member = member + 1) begin
+                best_member[4*zone + member] = remaining[4*zone + member];
+                for (rival = 0; rival < 4; rival = rival + 1)
+                    if (rival != member && remaining[4*zone + rival]
+                        && !beats(holds, 4*zone + member, 4*zone + rival))
+                        best_member[4*zone + member] = 1'b0;
+                if (best_member[4*zone + member]) begin
+                    gathered_score[8*zone +: 8] = gathered_score[8*zone +: 8] | score[8*(4*zone + member) +: 8];
+                    gathered_member[2*zone +: 2] = gathered_member[2*zone +: 2] | member[1:0];
+                end
+            end
+    end
 
     always @(posedge clock)
-        if (phase[RAW + 4]) begin
-            zone_score <= next_score;
-            zone_offset <= next_offset;
-            for (lower = 0; lower < 4; lower = lower + 1)
-                for (upper = lower + 1; upper < 4; upper = upper + 1)
-                    zone_holds[pair_bit(lower, upper)] <= next_score[8*lower +: 8] >= next_score[8*upper +: 8];
-            kept_count <= {2'b0, |kept_last[3:0]} + {2'b0, |kept_last[7:4]}
-                          + {2'b0, |kept_last[11:8]} + {2'b0, |kept_last[15:12]};
+        if (phase[RAW + 3]) begin
+            zone_score <= gathered_score;
+            zone_member <= gathered_member;
         end
 
-    // rank the zones
-    // A zone is beaten by a lower zone that holds against it and by a higher
-    // zone it does not hold against, so the ranks are a permutation.
-
-    reg [4*2-1:0] rank;
-    integer ranked, other;
-
-    always @* begin
-        rank = 8'd0;
-        for (ranked = 0; ranked < 4; ranked = ranked + 1)
-            for (other = 0; other < 4; other = other + 1)
-                if (other < ranked && zone_holds[pair_bit(other, ranked)])
-                    rank[2*ranked +: 2] = rank[2*ranked +: 2] + 2'd1;
-                else if (other > ranked && !zone_holds[pair_bit(ranked, other)])
-                    rank[2*ranked +: 2] = rank[2*ranked +: 2] + 2'd1;
-    end
-
-    // send the sorted list two places per tick
-    reg [2*8-1:0] pair_score;
-    reg [2*4-1:0] pair_key;
-    integer side, source;
-
-    always @* begin
-        pair_score = 16'd0;
-        pair_key = 8'd0;
-        for (side = 0; side < 2; side = side + 1)
-            for (source = 0; source < 4; source = source + 1)
-                if (rank[2*source +: 2] == {phase[RAW + 6], side[0]}) begin
-                    pair_score[8*side +: 8] = pair_score[8*side +: 8] | zone_score[8*source +: 8];
-                    pair_key[4*side +: 4] = pair_key[4*side +: 4] | {source[1:0], zone_offset[2*source +: 2]};
-                end
-    end
-
-    always @(posedge clock) begin
-        if (phase[RAW + 5]) begin
-            list_score[0 +: 16] <= pair_score;
-            list_key[0 +: 8] <= pair_key;
+    generate
+        for (key = 0; key < 4; key = key + 1) begin : zones
+            assign zone_valid[key] = |kept_last[4*key +: 4];
         end
-        if (phase[RAW + 6]) begin
-            list_score[16 +: 16] <= pair_score;
-            list_key[8 +: 8] <= pair_key;
-        end
-    end
+    endgenerate
 
 endmodule

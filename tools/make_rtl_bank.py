@@ -7,8 +7,8 @@ import sys
 LAYERS = 6
 FANOUT_REACH = 14
 MAX_PATTERNS = 64
-# The engine registers its pick tree after depths 1 and 3, so the tree needs a
-# fourth depth.
+# The engine registers its pick tree after the levels and after depth 3, so the
+# tree needs a fourth depth.
 MIN_PATTERNS = 9
 
 

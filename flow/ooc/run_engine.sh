@@ -4,6 +4,7 @@ set -eu
 
 # Take the top module and the target in MHz, and SEEDS, SYNTH_OPTIONS, BANK and RUN from the environment
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${ENGINE_RTL:-$root/rtl}
 top=${1:-engine_array}
 frequency=${2:-160}
 run=${RUN:-$top}
@@ -16,9 +17,9 @@ python3 "$root/tools/make_rtl_bank.py" "${BANK:-$root/bank/patterns.bank}" "$out
 # Synthesize
 options=${SYNTH_OPTIONS:-}
 echo "== synthesis of $top ($options)"
-sources="$root/rtl/layer_adder.v $root/rtl/layer_threshold.v $root/rtl/level_pick.v $root/rtl/pattern_pick.v"
-sources="$sources $root/rtl/pattern_engine.v"
-sources="$sources $root/rtl/candidate_merge.v $root/rtl/engine_array.v"
+sources="$rtl/layer_adder.v $rtl/layer_threshold.v $rtl/level_pick.v $rtl/pattern_pick.v"
+sources="$sources $rtl/pattern_engine.v"
+sources="$sources $rtl/candidate_rank.v $rtl/candidate_merge.v $rtl/engine_array.v"
 yosys -q -l "$out/yosys.log" -p "
     read_verilog -I$out/generated $sources;
     synth_ecp5 $options -top $top -json $out/$top.json;
@@ -31,7 +32,7 @@ seeds=${SEEDS:-"1 2 3"}
 echo "== place and route at $frequency MHz, seeds $seeds"
 running=0
 for seed in $seeds; do
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    nice -n 5 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
         --freq "$frequency" --seed "$seed" --json "$out/$top.json" \
         --report "$out/report_$seed.json" --log "$out/nextpnr_$seed.log" -q \
         > /dev/null 2>&1 &

@@ -3,7 +3,7 @@
 
 module tb_engine_array;
 
-    parameter LATENCY = 19;
+    parameter LATENCY = 14;
     localparam LAST_PAIR = LATENCY + 2;
     localparam REPORT_LIMIT = 20;
 
