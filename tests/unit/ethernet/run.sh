@@ -132,6 +132,8 @@ if [ "${ETHERNET_PLANTED:-1}" -ne 0 ]; then
         "target runs requests sent during its reset"
     planted tb_replay rtl/register_server.v "end else if (hit_older_unaged) begin" \
         "end else if (1'b0) begin" "open with an older token not refused"
+    planted tb_replay rtl/register_server.v "comparing = quiet >= 4'd3 && quiet <= 4'd6;" \
+        "comparing = quiet >= 4'd3 && quiet <= 4'd5;" "last client record never compared"
 fi
 
 echo "$total_passed passed, $total_failed failed"
