@@ -165,7 +165,8 @@ LATENCY=2 flow/ooc/hit_maps_ooc.sh
 The script synthesizes `hit_maps` once with `-noflatten` to count every module and once flat, then places
 and routes seeds 1 and 2 with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
 --placer static --freq 160` under `nice -n 5`. Set `SEEDS`, `FREQUENCY` or `LATENCY` to change the
-defaults. Its products go to `build/hitmaps/ooc_latency<n>/`.
+defaults. Its products go to `build/hitmaps/ooc_latency<n>/`. The figures after the change come from
+the RTL of commit `e2f5ea6`.
 
 ### Where the LUTs went
 
