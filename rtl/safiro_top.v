@@ -6,8 +6,8 @@ module safiro_top #(
     parameter LEVEL0_LATENCY   = 9'd100,
     parameter DWELL_WORDS      = 8,
     parameter SETTLE_WORDS     = 6,
-    parameter ENGINE_LATENCY   = 19,
-    parameter OUTPUT_DELAY     = 13,
+    parameter ENGINE_LATENCY   = 14,
+    parameter OUTPUT_DELAY     = 11,
     parameter [31:0] BUILD     = 32'd0
 ) (
     input  wire [31:0] link_in,
