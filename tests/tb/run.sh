@@ -343,8 +343,9 @@ done
 
 echo "== results ($mode)"
 printf '%s\n' "${summary[@]}"
-slowest=$(for name in "${names[@]}"; do grep -h '^alignment: every pair after' "$build/$mode/logs/$name.log"; done |
-          awk '{print $5}' | sort -g | tail -1)
+slowest=$(for index in "${!names[@]}"; do
+              [ "${expects[$index]}" = pass ] && grep -h '^alignment: every pair after' "$build/$mode/logs/${names[$index]}.log"
+          done | awk '{print $5}' | sort -g | tail -1)
 [ -n "$slowest" ] && echo "links aligned after at most $slowest orbits of the $warmup-orbit warm-up"
 [ "$not_run" -gt 0 ] && echo "$not_run of the failed scenarios could not run"
 [ "$listed" -gt 0 ] && echo "$listed scenarios failed or could not run and are listed misses (see the README's known issues)"

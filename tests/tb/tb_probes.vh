@@ -22,6 +22,3 @@ initial forever begin
              dut.frame_fault_left, dut.frame_fault_right);
 end
 
-always @(dut.link[0].receiver.state)
-    $display("[%0.1f ns] probe: pair 0 receiver state %0d, tap %0d, centred %b", $realtime,
-             dut.link[0].receiver.state, dut.link[0].receiver.tap, dut.link[0].receiver.centred);

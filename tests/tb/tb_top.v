@@ -633,13 +633,19 @@ module tb_top;
     reg     alignment_checked = 1'b0;
 
 `ifdef TB_ALIGNED
-    always @(`TB_ALIGNED)
-        if (sources_ready && aligned_time < 0.0 && &`TB_ALIGNED) begin
-            aligned_time = $realtime;
-            alignment_orbits = (aligned_time - arrival[0]) / (ORBIT_LENGTH * CROSSING);
-            $display("[%0.1f ns] every board pair aligned, %0.1f orbits into the %0d-orbit warm-up",
-                     $realtime, alignment_orbits, warmup_orbits);
+    // Poll once a crossing, because Verilator need not wake a process on a net deep in the design
+    initial begin : alignment_watch
+        wait (sources_ready);
+        while (aligned_time < 0.0) begin
+            #(CROSSING);
+            if (&`TB_ALIGNED) begin
+                aligned_time = $realtime;
+                alignment_orbits = (aligned_time - arrival[0]) / (ORBIT_LENGTH * CROSSING);
+                $display("[%0.1f ns] every board pair aligned, %0.1f orbits into the %0d-orbit warm-up",
+                         $realtime, alignment_orbits, warmup_orbits);
+            end
         end
+    end
 
     initial begin : alignment_check
         wait (sources_ready);

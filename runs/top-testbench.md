@@ -35,11 +35,13 @@ when the first vector frame reaches the pins.
 | frames 5 crossings late | 42.1 orbits |
 | seed 2, seed 3 with 24 ns spread | 42.1 orbits |
 | seed 4 with 400 ppm over 40 us | 281.9 us, 44.1 orbits |
-| all 17 scenarios that run, commit ef59c48 | 42.1 orbits each |
+| all 17 scenarios that run, commits ef59c48 and f5d1ff3 | 42.1 orbits each |
+| clean and drift, shared-scanner receiver of the working tree on a2c1151 | 40.1 and 44.1 orbits |
 
 The alignment time is set by the scan, which needs about 42 training windows whatever the phases, and a
 window more when a pair has to scan again. The warm-up is therefore 56 orbits, 12 orbits (27%) above the
-slowest run. A receiver that aligns more slowly fails every scenario with the alignment message, and
+slowest run. The testbench polls the alignment once a crossing, because with the shared-scanner receiver
+Verilator never woke a process waiting on a change of `pair_aligned`. A receiver that aligns more slowly fails every scenario with the alignment message, and
 `TB_WARMUP` then has to follow it.
 
 ## Integrated top level
@@ -146,7 +148,7 @@ to 42.
 
 
 The Ethernet files of commit ef59c48 declare their names before use, and the four-state run builds and
-passes on the real top level. The run now also checks 16 groups of control nets (resets, locks, tick
+passes on the real top level of commits ef59c48 and f5d1ff3. The run now also checks 16 groups of control nets (resets, locks, tick
 and counter, timing commands, alignment, side forces, frame and map strobes, segment strobe, output
 flags, event and register handshakes, Ethernet handshakes, clock status) once per crossing from 20 us
 on.
@@ -156,8 +158,8 @@ smoke run: 1078 output changes after 20000 ns, 0 unknown output events, 0 contro
 RESULT: PASS
 ```
 
-No output pin and no control group was unknown after reset in the 60 us run, which takes 6.5 minutes in
-Icarus. A 30 us run with `+plant_unknown_control`, which drives `segment_flagged` unknown for four
+No output pin and no control group was unknown after reset in the 60 us run on either commit. The two
+runs of `make tb-icarus` take 7 min 24 s. A 30 us run with `+plant_unknown_control`, which drives `segment_flagged` unknown for four
 crossings, fails as it must.
 
 ```
@@ -190,4 +192,3 @@ With eight jobs the 17 scenarios run in three rounds, the last holding the plant
 - The gate-level run: no netlist was given, and Yosys has only a black box for `MULT18X18D`.
 - Commits df8306e to 646ed6f: the top level did not build between the fitter interface change and its
   wiring in the top level.
-- The four-state run on commit f5d1ff3, which was run on ef59c48 only.
