@@ -5,7 +5,7 @@ module fitter_lane (
     input  wire [7:0]         candidate_key,
     input  wire [6*8-1:0]     slice_keys,
     input  wire [1343:0]      map,
-    input  wire [5*36*8-1:0]  positions,
+    input  wire [5*36*9-1:0]  positions,
     input  wire [5*3-1:0]     ring,
     input  wire               write_enable,
     input  wire [3:0]         write_address,
@@ -91,10 +91,10 @@ module fitter_lane (
 
     generate
         for (l = 0; l < 6; l = l + 1) begin : choice
-            wire [30*8-1:0] layer_positions;
+            wire [30*9-1:0] layer_positions;
             for (q = 0; q < 5; q = q + 1) begin : rank
                 for (s = 0; s < 6; s = s + 1) begin : slot
-                    assign layer_positions[8 * (6 * q + s) +: 8] = positions[8 * (36 * q + 6 * l + s) +: 8];
+                    assign layer_positions[9 * (6 * q + s) +: 9] = positions[9 * (36 * q + 6 * l + s) +: 9];
                 end
             end
             hit_choice pick (

@@ -4,7 +4,7 @@ module hit_choice (
     input  wire [7:0]        key,
     input  wire [4:0]        low,
     input  wire [1:0]        width,
-    input  wire [30*8-1:0]   positions,
+    input  wire [30*9-1:0]   positions,
     input  wire [5*3-1:0]    ring,
     input  wire              write_enable,
     input  wire [3:0]        write_address,
@@ -15,8 +15,8 @@ module hit_choice (
     output reg  [9:0]        chosen
 );
 
-    // Positions arrive in priority order: six slots of bin N, then N-1, N+1, N-2 and N+2. An empty
-    // slot holds half-strip 255, which no window reaches. The hit data sit in small RAMs, one per
+    // Positions arrive in priority order: six slots of bin N, then N-1, N+1, N-2 and N+2, each
+    // with an empty flag above its half-strip. The hit data sit in small RAMs, one per
     // slot pair (s, s+3), addressed by the ring place of the bin, so that the choice reads one
     // entry instead of multiplexing thirty.
     reg [30*6-1:0] near_offset;
@@ -27,12 +27,13 @@ module hit_choice (
     integer i, j, k, n;
 
     // Take every hit's offset from the key while the rematch finds the pattern. Only offsets of
-    // -32 to 31 are kept, which covers every window with room to spare.
+    // -32 to 31 are kept, which covers every window with room to spare. Eight bits of difference
+    // are enough, because a half-strip and a key differ by less than 224.
     always @(posedge clock) begin
         for (i = 0; i < 30; i = i + 1) begin : offset_from_key
-            reg [8:0] distance;
-            distance = {1'b0, positions[8 * i +: 8]} - {1'b0, key};
-            near[i] <= distance[8:5] == 4'b0000 || distance[8:5] == 4'b1111;
+            reg [7:0] distance;
+            distance = positions[9 * i +: 8] - key;
+            near[i] <= !positions[9 * i + 8] && (distance[7:5] == 3'b000 || distance[7:5] == 3'b111);
             near_offset[6 * i +: 6] <= distance[5:0];
         end
     end

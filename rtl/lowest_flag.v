@@ -3,15 +3,17 @@
 module lowest_flag #(
     parameter integer WIDTH = 36
 ) (
+    input  wire             clock,
     input  wire [WIDTH-1:0] flags,
     output wire             found,
     output wire [5:0]       index
 );
 
-    // Find the lowest flag in three levels of four, so that no path runs through a chain of 64
+    // Find the lowest flag in three levels of four, so that no path runs through a chain of 64.
+    // The first level is registered, and the index follows its flags by one tick.
     wire [63:0] padded = {{64-WIDTH{1'b0}}, flags};
-    wire [15:0] group_found;
-    wire [31:0] group_low;
+    reg  [15:0] group_found;
+    reg  [31:0] group_low;
     wire [3:0]  block_found;
     wire [7:0]  block_low;
 
@@ -24,8 +26,10 @@ module lowest_flag #(
 
     generate
         for (g = 0; g < 16; g = g + 1) begin : group
-            assign group_found[g] = |padded[4 * g +: 4];
-            assign group_low[2 * g +: 2] = first(padded[4 * g +: 3]);
+            always @(posedge clock) begin
+                group_found[g] <= |padded[4 * g +: 4];
+                group_low[2 * g +: 2] <= first(padded[4 * g +: 3]);
+            end
         end
         for (g = 0; g < 4; g = g + 1) begin : block
             assign block_found[g] = |group_found[4 * g +: 4];

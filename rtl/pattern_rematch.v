@@ -3,11 +3,7 @@ module pattern_rematch (
     input  wire                  clock,
     input  wire [6*8-1:0]        keys,
     input  wire [6*224-1:0]      map,
-    // Keep these registers, or synthesis folds the window tables into ROMs and moves the
-    // registers behind them, which puts the tables into the tick of the lowest-pattern search
-    (* keep *)
     output reg  [5:0]            pattern,
-    (* keep *)
     output reg  [2:0]            layers,
     output wire [6*5-1:0]        low,
     output wire [6*2-1:0]        width,
@@ -39,8 +35,8 @@ module pattern_rematch (
     endgenerate
 
     // Count the layers of every pattern and keep the layers present beside the counts
-    reg [REMATCH_PATTERNS-1:0] four, five, six;
-    reg [6*REMATCH_PATTERNS-1:0] present_counted, present_picked;
+    wire [REMATCH_PATTERNS-1:0] four, five, six;
+    reg  [6*REMATCH_PATTERNS-1:0] present_counted, present_picked;
 
     generate
         for (p = 0; p < REMATCH_PATTERNS; p = p + 1) begin : count
@@ -51,33 +47,30 @@ module pattern_rematch (
                 localparam integer BASE = {24'd0, REMATCH_SLICE_BASE[8 * l +: 8]};
                 assign present[l] = |covered[BASE +: WIDTH];
             end
-            wire level_four, level_five, level_six;
             pattern_levels levels (
                 .present(present),
-                .four(level_four),
-                .five(level_five),
-                .six(level_six)
+                .four(four[p]),
+                .five(five[p]),
+                .six(six[p])
             );
             always @(posedge clock) begin
-                four[p] <= level_four;
-                five[p] <= level_five;
-                six[p] <= level_six;
                 present_counted[6 * p +: 6] <= present;
                 present_picked[6 * p +: 6] <= present_counted[6 * p +: 6];
             end
         end
     endgenerate
 
-    // Find the lowest pattern at each count and keep the best count's pattern
+    // Find the lowest pattern at each count, with the first search level registered beside the
+    // counts, and keep the best count's pattern
     wire [6:0] found_four, found_five, found_six;
     wire       unused_rematch = &{1'b0, found_four[6]};
 
     lowest_flag #(.WIDTH(REMATCH_PATTERNS)) find_four (
-        .flags(four), .found(found_four[6]), .index(found_four[5:0]));
+        .clock(clock), .flags(four), .found(found_four[6]), .index(found_four[5:0]));
     lowest_flag #(.WIDTH(REMATCH_PATTERNS)) find_five (
-        .flags(five), .found(found_five[6]), .index(found_five[5:0]));
+        .clock(clock), .flags(five), .found(found_five[6]), .index(found_five[5:0]));
     lowest_flag #(.WIDTH(REMATCH_PATTERNS)) find_six (
-        .flags(six), .found(found_six[6]), .index(found_six[5:0]));
+        .clock(clock), .flags(six), .found(found_six[6]), .index(found_six[5:0]));
 
     always @(posedge clock) begin
         if (found_six[6]) begin
@@ -92,6 +85,21 @@ module pattern_rematch (
         end
     end
 
+    // Pass the pattern through LUT4 buffers into the tables. Synthesis otherwise folds each table
+    // into a ROM, merges the pattern register into its read port and moves the register behind the
+    // table, which puts the table into the tick of the lowest-pattern search.
+    wire [5:0] table_pattern;
+
+`ifdef SYNTHESIS
+    generate
+        for (l = 0; l < 6; l = l + 1) begin : buffer
+            LUT4 #(.INIT(16'hAAAA)) pass (.A(pattern[l]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(table_pattern[l]));
+        end
+    endgenerate
+`else
+    assign table_pattern = pattern;
+`endif
+
     // Look up the windows and layers of the best pattern. They leave unregistered, because the
     // hit choice and the weight tables take them in the same tick.
     generate
@@ -102,8 +110,8 @@ module pattern_rematch (
                 assign places[7 * p +: 7] = REMATCH_PLACES[7 * (6 * p + l) +: 7];
                 assign layer_present[p] = p < REMATCH_PATTERNS ? present_picked[6 * (p < REMATCH_PATTERNS ? p : 0) + l] : 1'b0;
             end
-            assign {low[5 * l +: 5], width[2 * l +: 2]} = places[7 * pattern +: 7];
-            assign mask[l] = layer_present[pattern];
+            assign {low[5 * l +: 5], width[2 * l +: 2]} = places[7 * table_pattern +: 7];
+            assign mask[l] = layer_present[table_pattern];
         end
     endgenerate
 

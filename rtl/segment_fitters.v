@@ -63,7 +63,7 @@ module segment_fitters #(
 
     // Keep the maps, hits and failed flags
     wire [6*224-1:0]  window_map;
-    wire [5*36*8-1:0] window_positions;
+    wire [5*36*9-1:0] window_positions;
     wire [5*3-1:0]    window_ring;
     wire              window_failed;
     wire              write_enable;
