@@ -147,6 +147,16 @@ Info: 2.97 ns logic, 3.87 ns routing
 The routed delay from the crossing clock toggles to the samplers is at most 1.75 ns on both seeds. The
 clock insertion of the crossing clock against the word clock is not reported.
 
+Taking the side forces into the synchronous set as well was tried and dropped. The mapper merged the gap
+with the left force into one LUT beside the left pins, which pulled the samplers across the die, and
+the half word from them missed on both seeds:
+
+```
+ERROR: Max frequency for clock                '$glbnet$clk_word': 64.92 MHz (FAIL at 80.17 MHz)
+Info:    routing  3.32  5.40 Net left_source_LUT4_B_Z[2] (20,51) -> (94,52)
+Info:      setup  0.29  7.70 Source outputs.framer.content_TRELLIS_FF_Q_9.LSR
+```
+
 Some paths stay unchecked. nextpnr does not time the buffer's LUT RAM from its write in `clk_proc` to its
 read in the word clock, which rests on the crossing transfer's rule that the read comes at least 8 ns
 after the last accepted write. The placed run's side forces leave plain registers, without the side checks' logic in
