@@ -11,6 +11,9 @@ module link_frame_buffer #(
     input  wire [95:0]   left_slot,
     input  wire [15:0]   left_valid,
     input  wire [15:0]   left_aligned,
+    input  wire          left_verdict_write,
+    input  wire [11:0]   left_verdict_crossing,
+    input  wire          left_verdict_pass,
 
     input  wire          right_clock,
     input  wire          right_reset,
@@ -19,6 +22,9 @@ module link_frame_buffer #(
     input  wire [95:0]   right_slot,
     input  wire [15:0]   right_valid,
     input  wire [15:0]   right_aligned,
+    input  wire          right_verdict_write,
+    input  wire [11:0]   right_verdict_crossing,
+    input  wire          right_verdict_pass,
 
     input  wire          clock,
     input  wire          reset,
@@ -40,11 +46,6 @@ module link_frame_buffer #(
     output reg  [15:0]   window_failures_right
 );
 
-    `include "side_check_terms.vh"
-
-    localparam [7:0]   INITIAL_TERM = crc_initial_term(0);
-    localparam [95:0]  CROSSING_COLUMNS = crossing_columns(0);
-    localparam [1791:0] SIDE_COLUMNS = side_columns(0);
     localparam [11:0]  WINDOW_FIRST = ORBIT_LENGTH - TRAINING_LENGTH;
     localparam [223:0] EMPTY_SIDE = {{18{12'hFF0}}, 8'h00};
 
@@ -89,8 +90,19 @@ module link_frame_buffer #(
     always @(posedge clock)
         read_crossing <= tick == 2'd1 ? frame_after_next : frame_after;
 
-    wire [511:0] read_entry;
-    reg  [447:0] entry;
+    // Follow each read address to its data
+    // The block RAM takes the address at the end of the tick that shows it, which
+    // is the moment the frame is read, and gives its data in the next tick. The tag
+    // is compared there and registered, because the 32 RAMs lie far apart, and the
+    // frame's data wait in a flip-flop for tick 2. The probes of ticks 1 and 2 are
+    // compared in tick 2 and in tick 0 of the next crossing.
+    reg  [1:0]   asked_tag;
+
+    always @(posedge clock)
+        asked_tag <= read_crossing[5:4];
+
+    wire [447:0] entry;
+    wire [31:0]  tag_match;
     reg  [31:0]  present;
     reg  [31:0]  early_one;
     reg  [31:0]  early_two;
@@ -112,7 +124,9 @@ module link_frame_buffer #(
             wire [6:0]  word_in = all_word[7*p +: 7];
             wire [5:0]  crossing_in = all_slot[6*p +: 6];
             reg  [6:0]  first_word;
-            reg  [15:0] entries [0:15];
+            reg  [15:0] read_data;
+            reg  [15:0] read_out;
+            (* ram_style = "block" *) reg [15:0] entries [0:15];
 
             always @(posedge write_clock)
                 if (!write_reset && all_valid[p] && !all_index[p])
@@ -122,18 +136,22 @@ module link_frame_buffer #(
                 if (!write_reset && all_valid[p] && all_index[p])
                     entries[crossing_in[3:0]] <= {crossing_in[5:4], first_word, word_in};
 
-            assign read_entry[16*p +: 16] = entries[read_crossing[3:0]];
+            always @(posedge clock) begin
+                read_data <= entries[read_crossing[3:0]];
+                read_out  <= read_data;
+            end
 
             // Compare the stored tag with the crossing that was asked for
+            assign entry[14*p +: 14] = read_out[13:0];
+            assign tag_match[p] = read_data[15:14] == asked_tag;
+
             always @(posedge clock) begin
-                if (tick == 2'd0) begin
-                    entry[14*p +: 14] <= read_entry[16*p +: 14];
-                    present[p]        <= read_entry[16*p+14 +: 2] == read_crossing[5:4];
-                end
                 if (tick == 2'd1)
-                    early_one[p] <= read_entry[16*p+14 +: 2] == read_crossing[5:4];
+                    present[p] <= tag_match[p];
                 if (tick == 2'd2)
-                    early_two[p] <= read_entry[16*p+14 +: 2] == read_crossing[5:4];
+                    early_one[p] <= tag_match[p];
+                if (tick == 2'd0)
+                    early_two[p] <= tag_match[p];
             end
         end
     endgenerate
@@ -147,70 +165,75 @@ module link_frame_buffer #(
         aligned_sync <= aligned_meta;
     end
 
-    // Sum the check terms of groups of four pairs
-    reg [31:0]  group_left;
-    reg [31:0]  group_right;
-    reg [7:0]   crossing_sum;
-    reg [11:0]  checked_crossing;
+    // Keep each side's check result at its crossing
+    // The side check writes a result for every frame that all 16 pairs completed,
+    // with the upper bits of the crossing as its tag. The tag read back must equal
+    // the crossing asked for, so a frame without a passing result, or one numbered
+    // otherwise than the counter, faults its side.
+    reg  [1:0]  verdict_good;
+    reg  [11:0] checked_crossing;
+    wire [1:0]  verdict_write = {right_verdict_write, left_verdict_write};
+    wire [23:0] verdict_crossing = {right_verdict_crossing, left_verdict_crossing};
+    wire [1:0]  verdict_pass = {right_verdict_pass, left_verdict_pass};
 
-    function [7:0] group_term;
-        input [55:0]  words;
-        input [447:0] columns;
-        integer k;
-        reg [7:0] sum;
-        begin
-            sum = 8'd0;
-            for (k = 0; k < 4; k = k + 1)
-                sum = sum ^ word_term(words[14*(3-k)+7 +: 7], columns[112*k +: 56])
-                          ^ word_term(words[14*(3-k) +: 7], columns[112*k+56 +: 56]);
-            group_term = sum;
+    genvar v;
+    generate
+        for (v = 0; v < 2; v = v + 1) begin : side
+            wire        write_clock = v == 0 ? left_clock : right_clock;
+            wire        write_reset = v == 0 ? left_reset : right_reset;
+            wire [11:0] number = verdict_crossing[12*v +: 12];
+            reg  [8:0]  results [0:15];
+
+            always @(posedge write_clock)
+                if (!write_reset && verdict_write[v])
+                    results[number[3:0]] <= {verdict_pass[v], number[11:4]};
+
+            wire [8:0] result = results[read_crossing[3:0]];
+
+            always @(posedge clock)
+                if (tick == 2'd0)
+                    verdict_good[v] <= result == {1'b1, frame_to_read[11:4]};
         end
-    endfunction
+    endgenerate
 
+    // Place pair p of a side at S[223-14p -: 14]
     wire [447:0] entry_sides;
     genvar q;
     generate
         for (q = 0; q < 32; q = q + 1) begin : place
-            // Pair p of a side fills S[223-14p -: 14]
             assign entry_sides[224*(q/16) + 223 - 14*(q%16) -: 14] = entry[14*q +: 14];
         end
     endgenerate
 
-    genvar g;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : group
-            always @(posedge clock)
-                if (tick == 2'd1) begin
-                    group_left[8*g +: 8]  <= group_term(entry_sides[223 - 56*g -: 56], SIDE_COLUMNS[448*g +: 448]);
-                    group_right[8*g +: 8] <= group_term(entry_sides[447 - 56*g -: 56], SIDE_COLUMNS[448*g +: 448]);
-                end
-        end
-    endgenerate
-
-    // Keep the entries from tick 0 until the frame is taken at tick 2
+    // Keep the crossing from tick 1 until the frame is taken at tick 2
     always @(posedge clock)
-        if (tick == 2'd1) begin
+        if (tick == 2'd1)
             checked_crossing <= frame_to_read;
-            crossing_sum     <= crossing_term(frame_to_read, CROSSING_COLUMNS, INITIAL_TERM);
-        end
 
-    // Decide each side's fault and present the frame at tick 0
-    wire [7:0] syndrome_left = crossing_sum ^ group_left[7:0] ^ group_left[15:8] ^
-                               group_left[23:16] ^ group_left[31:24];
-    wire [7:0] syndrome_right = crossing_sum ^ group_right[7:0] ^ group_right[15:8] ^
-                                group_right[23:16] ^ group_right[31:24];
     wire training = checked_crossing >= WINDOW_FIRST;
     wire aligned_left = &aligned_sync[15:0];
     wire aligned_right = &aligned_sync[31:16];
     wire window_left = &present[15:0];
     wire window_right = &present[31:16];
 
+    // Blank the frames with the register's own set and reset
+    // The blanking condition is kept apart from the tick enable, so it maps to the
+    // flip-flops' set and reset inputs instead of a multiplexer per bit.
+    wire blank = reset || (tick == 2'd2 && (!counter_valid || training));
+
+    always @(posedge clock)
+        if (blank) begin
+            frame_left  <= EMPTY_SIDE;
+            frame_right <= EMPTY_SIDE;
+        end else if (tick == 2'd2) begin
+            frame_left  <= entry_sides[223:0];
+            frame_right <= entry_sides[447:224];
+        end
+
     always @(posedge clock) begin
         if (reset) begin
             frame_valid           <= 1'b0;
             frame_crossing        <= 12'd0;
-            frame_left            <= EMPTY_SIDE;
-            frame_right           <= EMPTY_SIDE;
             frame_fault_left      <= 1'b1;
             frame_fault_right     <= 1'b1;
             arrival_margin        <= 64'd0;
@@ -223,23 +246,17 @@ module link_frame_buffer #(
             if (tick == 2'd2) begin
                 frame_crossing <= checked_crossing;
                 if (!counter_valid) begin
-                    frame_left        <= EMPTY_SIDE;
-                    frame_right       <= EMPTY_SIDE;
                     frame_fault_left  <= 1'b1;
                     frame_fault_right <= 1'b1;
                 end else if (training) begin
-                    frame_left        <= EMPTY_SIDE;
-                    frame_right       <= EMPTY_SIDE;
                     frame_fault_left  <= !aligned_left;
                     frame_fault_right <= !aligned_right;
                 end else begin
-                    frame_left        <= entry_sides[223:0];
-                    frame_right       <= entry_sides[447:224];
-                    frame_fault_left  <= !aligned_left || !window_left || syndrome_left != 8'd0;
-                    frame_fault_right <= !aligned_right || !window_right || syndrome_right != 8'd0;
-                    if (aligned_left && window_left && syndrome_left != 8'd0 && check_failures_left != 16'hFFFF)
+                    frame_fault_left  <= !aligned_left || !window_left || !verdict_good[0];
+                    frame_fault_right <= !aligned_right || !window_right || !verdict_good[1];
+                    if (aligned_left && window_left && !verdict_good[0] && check_failures_left != 16'hFFFF)
                         check_failures_left <= check_failures_left + 16'd1;
-                    if (aligned_right && window_right && syndrome_right != 8'd0 && check_failures_right != 16'hFFFF)
+                    if (aligned_right && window_right && !verdict_good[1] && check_failures_right != 16'hFFFF)
                         check_failures_right <= check_failures_right + 16'd1;
                     if (aligned_left && !window_left && window_failures_left != 16'hFFFF)
                         window_failures_left <= window_failures_left + 16'd1;
@@ -247,7 +264,7 @@ module link_frame_buffer #(
                         window_failures_right <= window_failures_right + 16'd1;
                 end
             end
-            if (tick == 2'd0) begin : margins
+            if (tick == 2'd1) begin : margins
                 integer k;
                 for (k = 0; k < 32; k = k + 1)
                     arrival_margin[2*k +: 2] <= early_two[k] ? 2'd2 : early_one[k] ? 2'd1 : 2'd0;

@@ -1,37 +1,37 @@
-// Link receiver
+// Link receivers of one side
 module link_receiver #(
+    parameter PAIRS           = 16,
     parameter ORBIT_LENGTH    = 3564,
     parameter TRAINING_LENGTH = 64,
     parameter DELAY_START     = 0,
     parameter SCAN_STEP       = 4,
     parameter DWELL_WORDS     = 8,
     parameter SETTLE_WORDS    = 6,
-    parameter HUNT_RUN        = 24,
     parameter HUNT_STEP       = 32,
     parameter MINIMUM_EYE     = 8,
     parameter LOSS_CROSSINGS  = 4
 ) (
-    input  wire        clock,
-    input  wire        reset,
+    input  wire                clock,
+    input  wire                reset,
 
-    input  wire [6:0]  word,
-    input  wire        restart,
+    input  wire [7*PAIRS-1:0]  word,
+    input  wire                restart,
 
-    output reg         slip,
-    output reg         delay_load_n,
-    output reg         delay_move,
-    output reg         delay_direction,
+    output wire [PAIRS-1:0]    slip,
+    output wire [PAIRS-1:0]    delay_load_n,
+    output wire [PAIRS-1:0]    delay_move,
+    output wire [PAIRS-1:0]    delay_direction,
 
-    output wire [6:0]  data_word,
-    output reg         data_index,
-    output reg  [11:0] data_crossing,
-    output wire        data_valid,
-    output wire        in_training,
+    output wire [7*PAIRS-1:0]  data_word,
+    output wire [PAIRS-1:0]    data_index,
+    output wire [12*PAIRS-1:0] data_crossing,
+    output wire [PAIRS-1:0]    data_valid,
+    output wire [PAIRS-1:0]    in_training,
 
-    output wire        aligned,
-    output reg  [6:0]  tap,
-    output reg  [3:0]  slips,
-    output reg  [15:0] errors
+    output wire [PAIRS-1:0]    aligned,
+    output wire [7*PAIRS-1:0]  tap,
+    output wire [4*PAIRS-1:0]  slips,
+    output wire [16*PAIRS-1:0] errors
 );
 
     localparam [13:0] PATTERN = 14'b11101010100100;
@@ -43,414 +43,591 @@ module link_receiver #(
 
     localparam [11:0] WINDOW_FIRST  = ORBIT_LENGTH - TRAINING_LENGTH;
     localparam [11:0] LAST_CROSSING = ORBIT_LENGTH - 1;
-    localparam [11:0] SCAN_LAST     = ORBIT_LENGTH - 3;
-    localparam integer LAST_SCANNED = 128 - SCAN_STEP;
-    localparam integer EYE_POINTS   = (MINIMUM_EYE + SCAN_STEP - 1) / SCAN_STEP;
-    localparam [6:0]  STEP          = SCAN_STEP;
-    localparam [6:0]  LAST_TAP      = LAST_SCANNED[6:0];
-    localparam [6:0]  EYE_LIMIT     = EYE_POINTS[6:0];
-    localparam [2:0]  SETTLE_COUNT  = SETTLE_WORDS;
-    localparam integer DWELL_END    = DWELL_WORDS - 1;
-    localparam integer RUN_END      = HUNT_RUN - 1;
-    localparam integer LOSS_END     = LOSS_CROSSINGS - 1;
-    localparam [2:0]  DWELL_LAST    = DWELL_END[2:0];
-    localparam [4:0]  RUN_LAST      = RUN_END[4:0];
-    localparam [2:0]  LOSS_LAST     = LOSS_END[2:0];
+    localparam [11:0] DWELL_FIRST   = WINDOW_FIRST + 2;
+    localparam [11:0] DWELL_LAST    = ORBIT_LENGTH - 4;
+    localparam [11:0] ACCEPT_FIRST  = ORBIT_LENGTH - 3;
+    localparam [11:0] ACCEPT_LAST   = 12'd1;
 
-    localparam [2:0] HUNT   = 3'd0;
-    localparam [2:0] ALIGN  = 3'd1;
-    localparam [2:0] MARK   = 3'd2;
-    localparam [2:0] SCAN   = 3'd3;
-    localparam [2:0] CENTRE = 3'd4;
-    localparam [2:0] WAIT   = 3'd5;
-    localparam [2:0] LOCKED = 3'd6;
+    localparam integer POINTS      = (127 - DELAY_START) / SCAN_STEP + 1;
+    localparam integer POINT_BITS  = POINTS > 32 ? 7 : POINTS > 16 ? 5 : POINTS > 8 ? 4 : 3;
+    localparam integer EYE_POINTS  = (MINIMUM_EYE + SCAN_STEP - 1) / SCAN_STEP;
+    localparam integer DWELL_END   = DWELL_WORDS - 1;
+    localparam integer LOSS_END    = LOSS_CROSSINGS - 1;
+    localparam integer LAST_INDEX  = POINTS - 1;
+    localparam [POINT_BITS-1:0] LAST_POINT = LAST_INDEX[POINT_BITS-1:0];
+    localparam [6:0]  START_TAP    = DELAY_START;
+    localparam [6:0]  STEP         = SCAN_STEP;
+    localparam [2:0]  SETTLE_COUNT = SETTLE_WORDS;
+    localparam [2:0]  DWELL_COUNT  = DWELL_END[2:0];
+    localparam [2:0]  LOSS_LAST    = LOSS_END[2:0];
+    localparam [POINT_BITS:0] EYE_LIMIT = EYE_POINTS[POINT_BITS:0];
 
-    // Mark the pattern's seven-bit windows
-    // All 14 windows of the repeating pattern differ, so a word that is one of them
-    // and equals the word two before it is clean training at any word alignment.
-    function [127:0] window_set;
-        input integer unused;
-        integer phase;
+    // Tell training from a dead line or quiet data by its short runs
+    // No window of the pattern holds four equal bits in a row, while a stuck pair
+    // and every word of an empty frame do. A word without such a run that equals
+    // the word two before it is clean training at any word alignment.
+    function short_runs;
+        input [6:0] value;
         integer k;
-        reg [6:0] window;
-        reg [127:0] marks;
+        reg found;
         begin
-            marks = 128'd0;
-            for (phase = 0; phase < 14; phase = phase + 1) begin
-                for (k = 0; k < 7; k = k + 1)
-                    window[6-k] = PATTERN[13 - (phase + k + unused) % 14];
-                marks[window] = 1'b1;
-            end
-            window_set = marks;
+            found = 1'b0;
+            for (k = 0; k < 4; k = k + 1)
+                if (value[k +: 4] == 4'b0000 || value[k +: 4] == 4'b1111)
+                    found = 1'b1;
+            short_runs = !found;
         end
     endfunction
 
-    localparam [127:0] WINDOWS = window_set(0);
+    // Scanner state seen by every pair
+    localparam [2:0] IDLE    = 3'd0;
+    localparam [2:0] SETTLE  = 3'd1;
+    localparam [2:0] DWELL   = 3'd2;
+    localparam [2:0] STEP_UP = 3'd3;
+    localparam [2:0] ANALYSE = 3'd4;
+    localparam [2:0] SWEEP   = 3'd5;
+    localparam [2:0] HOP     = 3'd6;
 
-    // Register the word with its comparisons
-    reg [6:0] word_now;
-    reg [6:0] word_before;
-    reg [6:0] word_earlier;
-    reg       now_window;
-    reg       now_pattern_0;
-    reg       now_pattern_1;
-    reg       now_marker_0;
-    reg       now_marker_1;
-    reg       before_pattern_0;
-    reg       before_pattern_1;
-    reg       before_marker_0;
+    reg  [2:0]       scan_state;
+    reg  [PAIRS-1:0] member;
+    reg  [6:0]       position;
+    reg              load_request;
+    reg              move_request;
+    reg              dwell_zone;
+    reg              scan_wrap;
+    reg              result_strobe;
+    reg              result_ok;
+    reg  [6:0]       result_tap;
+    reg  [PAIRS-1:0] cursor;
+    reg              hop_done;
 
-    always @(posedge clock) begin
-        word_now         <= word;
-        word_before      <= word_now;
-        word_earlier     <= word_before;
-        now_window       <= WINDOWS[word];
-        now_pattern_0    <= word == PATTERN_0;
-        now_pattern_1    <= word == PATTERN_1;
-        now_marker_0     <= word == MARKER_0;
-        now_marker_1     <= word == MARKER_1;
-        before_pattern_0 <= now_pattern_0;
-        before_pattern_1 <= now_pattern_1;
-        before_marker_0  <= now_marker_0;
-    end
+    wire dwelling    = scan_state == DWELL && dwell_zone;
+    wire dwell_clear = scan_state != DWELL || !dwell_zone;
+    reg  [2:0] count;
+    wire point_end   = dwelling && count == DWELL_COUNT;
+    wire shifting;
+    reg  sweep_end;
 
-    wire clean = now_window && word_now == word_earlier;
-    wire pattern_pair = (before_pattern_0 && now_pattern_1) || (before_pattern_1 && now_pattern_0);
-    wire marker_end = before_marker_0 && now_marker_1;
-    wire marker_start = before_pattern_1 && now_marker_0;
+    wire [PAIRS-1:0] locked_pair;
+    wire [PAIRS-1:0] marked_pair;
+    wire [PAIRS-1:0] centred_pair;
+    wire [PAIRS-1:0] chain_out;
 
-    // Follow the crossing zones with the count
-    // The flags describe the input word. Their copies one word later describe the
-    // registered word that the checks see.
-    reg training;
-    reg scan_zone;
-    reg last_zone;
-    reg first_zone;
-    reg index_now;
-    reg window_now;
-    reg scan_now;
-    reg last_now;
-    reg first_now;
+    localparam [1:0] ALIGN  = 2'd0;
+    localparam [1:0] MARK   = 2'd1;
+    localparam [1:0] LOCKED = 2'd2;
 
-    reg window_before;
+    genvar p;
+    generate
+        for (p = 0; p < PAIRS; p = p + 1) begin : pair
+            wire [6:0] line = word[7*p +: 7];
 
-    always @(posedge clock) begin
-        index_now     <= data_index;
-        window_now    <= training;
-        window_before <= window_now;
-        scan_now   <= scan_zone;
-        last_now   <= last_zone;
-        first_now  <= first_zone;
-    end
+            // Register the word with its comparisons
+            reg [6:0] word_now;
+            reg [6:0] word_before;
+            reg [6:0] word_earlier;
+            reg       now_window;
+            reg       now_pattern_0;
+            reg       now_pattern_1;
+            reg       now_marker_0;
+            reg       now_marker_1;
+            reg       before_pattern_0;
+            reg       before_pattern_1;
+            reg       before_marker_0;
 
-    wire window_ended = window_before && !window_now;
-    wire expected_word = index_now ? (last_now ? now_marker_1 : now_pattern_1)
-                                   : (last_now ? now_marker_0 : now_pattern_0);
-    wire word_wrong = !expected_word;
+            always @(posedge clock) begin
+                word_now         <= line;
+                word_before      <= word_now;
+                word_earlier     <= word_before;
+                now_window       <= short_runs(line);
+                now_pattern_0    <= line == PATTERN_0;
+                now_pattern_1    <= line == PATTERN_1;
+                now_marker_0     <= line == MARKER_0;
+                now_marker_1     <= line == MARKER_1;
+                before_pattern_0 <= now_pattern_0;
+                before_pattern_1 <= now_pattern_1;
+                before_marker_0  <= now_marker_0;
+            end
 
-    reg [2:0]  state;
-    reg        locked;
-    reg        locking;
-    reg        troubled;
-    reg [1:0]  hunt_wraps;
-    reg [4:0]  run;
-    reg [2:0]  settle;
-    reg [1:0]  confirm;
-    reg [3:0]  slip_tries;
-    reg [2:0]  dwell;
-    reg        dwell_error;
-    reg [6:0]  eye_length;
-    reg [6:0]  best_length;
-    reg [6:0]  best_end;
-    reg [1:0]  move_phase;
-    reg        crossing_bad;
-    reg [2:0]  bad_crossings;
+            wire clean = now_window && word_now == word_earlier;
+            wire pattern_pair = (before_pattern_0 && now_pattern_1) || (before_pattern_1 && now_pattern_0);
+            wire marker_end = before_marker_0 && now_marker_1;
+            wire marker_start = before_pattern_1 && now_marker_0;
 
-    // Keep the tap and the centring through a link reset
-    // The DELAYF holds its tap through the reset, so the side realigns at the next
-    // window instead of scanning again. Configuration gives the power-up values.
-    /* verilator lint_off PROCASSINIT */
-    reg        centred = 1'b0;
-    reg [6:0]  target = DELAY_START[6:0];
-    initial tap = DELAY_START[6:0];
-    /* verilator lint_on PROCASSINIT */
+            // Follow the crossing zones with the count
+            // The flags describe the input word. Their copies one word later describe the
+            // registered word that the checks see.
+            reg        index;
+            reg [11:0] crossing;
+            reg        training;
+            reg        last_zone;
+            reg        index_now;
+            reg        window_now;
+            reg        window_before;
+            reg        last_now;
 
-    wire moving = tap != target || move_phase != 2'd0;
+            always @(posedge clock) begin
+                index_now     <= index;
+                window_now    <= training;
+                window_before <= window_now;
+                last_now      <= last_zone;
+            end
 
-    // Turn the eye's length in scan points into half its width in taps
-    // SCAN_STEP is a power of two, so this is a shift.
-    localparam integer HALF_SHIFT = SCAN_STEP >= 8 ? 2 : SCAN_STEP >= 4 ? 1 : 0;
-    wire [6:0] half_eye = SCAN_STEP == 1 ? {1'b0, best_length[6:1]} : best_length << HALF_SHIFT;
+            wire window_ended = window_before && !window_now;
+            wire expected_word = index_now ? (last_now ? now_marker_1 : now_pattern_1)
+                                           : (last_now ? now_marker_0 : now_pattern_0);
+            wire word_wrong = !expected_word;
+
+            wire scanned = member[p] && scan_state != IDLE;
+
+            reg [1:0]  state;
+            reg        locked;
+            reg        locking;
+            reg        troubled;
+            reg        forget;
+            reg [2:0]  settle;
+            reg [1:0]  confirm;
+            reg [3:0]  slip_tries;
+            reg [3:0]  slip_count;
+            reg        slip_pulse;
+            reg        crossing_bad;
+            reg [2:0]  bad_crossings;
+            reg [15:0] error_count;
+
+            // Decode the alignment steps
+            // The word after the marker's second half opens crossing 0, so the next
+            // input word is word 1 of crossing 0. A pair that is not yet centred leaves
+            // the lock to the scanner. Words that are not clean training leave the slip
+            // search where it is, so it goes on in the next window, and a pair under the
+            // scanner does not slip, because a slip would break the words of its dwell.
+            wire aligning  = state == ALIGN;
+            wire settled   = settle == 3'd0;
+            wire confirmed = aligning && settled && pattern_pair && confirm == 2'd3;
+            wire slip_now  = aligning && settled && !pattern_pair && clean && !scanned;
+            wire mark_load = state == MARK && marker_end;
+            wire mark_fail = state == MARK && !marker_end && !pattern_pair && !marker_start;
+            wire lock_now  = mark_load && centred_pair[p];
+
+            // Decode the checks of a locked pair
+            // A window with bad crossings after another one, or a loss after a loss,
+            // means that the eye has moved, so the scanner takes the pair again. The
+            // checks start once the data is valid, after the window of the lock.
+            wire checking    = locked && window_now;
+            wire failing     = checking && index_now && (crossing_bad || word_wrong);
+            wire loss_count  = failing && bad_crossings == LOSS_LAST;
+            wire window_done = locked && window_ended;
+            wire loss_window = window_done && bad_crossings != 3'd0 && troubled;
+            wire loss        = loss_count || loss_window;
+
+            // Step the alignment, the lock and the word count
+            always @(posedge clock) begin
+                if (reset || restart || loss || mark_fail || (mark_load && !centred_pair[p]))
+                    state <= ALIGN;
+                else if (confirmed)
+                    state <= MARK;
+                else if (lock_now)
+                    state <= LOCKED;
+
+                if (reset || restart || loss)
+                    locked <= 1'b0;
+                else if (locking && index)
+                    locked <= 1'b1;
+
+                if (reset || restart || loss || (locking && index))
+                    locking <= 1'b0;
+                else if (lock_now)
+                    locking <= 1'b1;
+
+                if (reset)
+                    index <= 1'b0;
+                else
+                    index <= mark_load || !index;
+
+                if (reset || mark_load || (index && last_zone))
+                    crossing <= 12'd0;
+                else if (index)
+                    crossing <= crossing + 12'd1;
+
+                if (reset || mark_load) begin
+                    training  <= 1'b0;
+                    last_zone <= 1'b0;
+                end else if (index) begin
+                    training  <= crossing == WINDOW_FIRST - 12'd1 || (training && !last_zone);
+                    last_zone <= crossing == LAST_CROSSING - 12'd1;
+                end
+            end
+
+            // Slip the gearbox until the words are the pattern's halves
+            always @(posedge clock) begin
+                slip_pulse <= !reset && slip_now;
+
+                if (reset || slip_now)
+                    settle <= SETTLE_COUNT;
+                else if (aligning && !settled)
+                    settle <= settle - 3'd1;
+
+                if (reset || !aligning || !settled || !pattern_pair)
+                    confirm <= 2'd0;
+                else
+                    confirm <= confirm + 2'd1;
+
+                if (reset || mark_load)
+                    slip_tries <= 4'd0;
+                else if (slip_now && slip_tries != 4'd15)
+                    slip_tries <= slip_tries + 4'd1;
+
+                if (reset)
+                    slip_count <= 4'd0;
+                else if (confirmed)
+                    slip_count <= slip_tries;
+            end
+
+            // Count bad training words and crossings while locked
+            always @(posedge clock) begin
+                crossing_bad <= checking && !index_now && word_wrong;
+
+                if (reset || !checking)
+                    bad_crossings <= 3'd0;
+                else if (failing)
+                    bad_crossings <= bad_crossings + 3'd1;
+
+                if (reset)
+                    troubled <= 1'b0;
+                else if (loss_count)
+                    troubled <= 1'b1;
+                else if (window_done)
+                    troubled <= bad_crossings != 3'd0;
+
+                forget <= !reset && ((loss_count && troubled) || loss_window);
+
+                if (reset)
+                    error_count <= 16'd0;
+                else if (checking && word_wrong && error_count != 16'hFFFF)
+                    error_count <= error_count + 16'd1;
+            end
+
+            // Keep the tap, the target and the centring through a link reset
+            // The DELAYF holds its tap through the reset, so the side realigns at the next
+            // window instead of scanning again. Configuration gives the power-up values.
+            /* verilator lint_off PROCASSINIT */
+            reg              centred = 1'b0;
+            reg [6:0]        target = START_TAP;
+            reg [POINTS-1:0] eye_map = {POINTS{1'b0}};
+            reg              load_n = 1'b1;
+            reg              move = 1'b0;
+            /* verilator lint_on PROCASSINIT */
+            reg              fault;
+            reg              seen;
+            reg              stale;
+            wire             chain_in;
+
+            wire selected = member[p] && (scan_state != SWEEP || cursor[p]);
+
+            // Record each scan point and pass the records along the chain for the analysis
+            if (p == 0) begin : chain_start
+                assign chain_in = chain_out[PAIRS-1];
+            end else begin : chain_link
+                assign chain_in = chain_out[p - 1];
+            end
+
+            always @(posedge clock) begin
+                if (point_end)
+                    eye_map <= {eye_map[POINTS-2:0], !(fault || !clean)};
+                else if (shifting)
+                    eye_map <= {eye_map[POINTS-2:0], chain_in};
+                fault <= !dwell_clear && (fault || !clean);
+            end
+
+            // Take the analysis result and finish the centring
+            always @(posedge clock) begin
+                if ((result_strobe && result_ok && cursor[p] && member[p]) || (hop_done && member[p]))
+                    target <= result_tap;
+                if ((hop_done && member[p]) || forget || (scan_wrap && stale))
+                    centred <= 1'b0;
+                else if (sweep_end && cursor[p])
+                    centred <= 1'b1;
+            end
+
+            // Watch for a centred pair that goes without a lock for a whole orbit
+            // A pair that is not centred, or is under the scanner, counts as seen, so
+            // a scan that ends just before a wrap leaves the pair a full orbit to lock.
+            always @(posedge clock) begin
+                if (reset) begin
+                    seen  <= 1'b0;
+                    stale <= 1'b0;
+                end else if (scan_wrap) begin
+                    seen  <= 1'b0;
+                    stale <= !seen;
+                end else if (locked || (state == MARK && marker_end) || !centred || member[p]) begin
+                    seen  <= 1'b1;
+                    stale <= 1'b0;
+                end
+            end
+
+            // Drive the delay from the scanner's requests
+            always @(posedge clock) begin
+                load_n <= !(load_request && selected);
+                move   <= move_request && selected;
+            end
+
+            assign locked_pair[p]  = locked;
+            assign marked_pair[p]  = marker_end && (state == MARK || (locked && last_now));
+            assign centred_pair[p] = centred;
+            assign chain_out[p]    = eye_map[POINTS-1];
+
+            assign slip[p]                = slip_pulse;
+            assign delay_load_n[p]        = load_n;
+            assign delay_move[p]          = move;
+            assign delay_direction[p]     = 1'b0;
+            assign data_word[7*p +: 7]    = line;
+            assign data_index[p]          = index;
+            assign data_crossing[12*p +: 12] = crossing;
+            assign data_valid[p]          = locked && !training;
+            assign in_training[p]         = training;
+            assign aligned[p]             = locked;
+            assign tap[7*p +: 7]          = target;
+            assign slips[4*p +: 4]        = slip_count;
+            assign errors[16*p +: 16]     = error_count;
+        end
+    endgenerate
+
+    // Keep the side's own crossing count from the first marker
+    // Later markers only keep the count alive, and only near its own wrap, so a
+    // marker-like word in the data cannot move it. Without one for three idle orbits
+    // the count is dropped and taken again from the next marker. A scan keeps it,
+    // because its members do not slip and so send no markers.
+    reg        scan_index;
+    reg [11:0] scan_crossing;
+    reg        scan_last;
+    reg        accept_zone;
+    reg        timed;
+    reg [1:0]  untimed_wraps;
+    reg [1:0]  hop_count;
+
+    wire marker_seen = |marked_pair;
 
     always @(posedge clock) begin
         if (reset) begin
-            state           <= HUNT;
-            locked          <= 1'b0;
-            locking         <= 1'b0;
-            troubled        <= 1'b0;
-            data_index      <= 1'b0;
-            data_crossing   <= 12'd0;
-            training        <= 1'b0;
-            scan_zone       <= 1'b0;
-            last_zone       <= 1'b0;
-            first_zone      <= 1'b0;
-            slip            <= 1'b0;
-            delay_load_n    <= 1'b1;
-            delay_move      <= 1'b0;
-            delay_direction <= 1'b0;
-            target          <= tap;
-            move_phase      <= 2'd0;
-            if (move_phase == 2'd2)
-                tap <= delay_direction ? tap - 7'd1 : tap + 7'd1;
-            slips           <= 4'd0;
-            errors          <= 16'd0;
-            hunt_wraps      <= 2'd0;
-            run             <= 5'd0;
-            settle          <= SETTLE_COUNT;
-            confirm         <= 2'd0;
-            slip_tries      <= 4'd0;
-            dwell           <= 3'd0;
-            dwell_error     <= 1'b0;
-            eye_length      <= 7'd0;
-            best_length     <= 7'd0;
-            best_end        <= 7'd0;
-            crossing_bad    <= 1'b0;
-            bad_crossings   <= 3'd0;
+            scan_index    <= 1'b0;
+            scan_crossing <= 12'd0;
+            scan_last     <= 1'b0;
+            dwell_zone    <= 1'b0;
+            accept_zone   <= 1'b0;
+            scan_wrap     <= 1'b0;
+            timed         <= 1'b0;
+            untimed_wraps <= 2'd0;
         end else begin
-            slip         <= 1'b0;
-            delay_load_n <= 1'b1;
-
-            // Count words and crossings from the last marker
-            // Data turns valid with the first crossing that starts after the lock, so
-            // every valid word 1 has its word 0 before it.
-            data_index <= !data_index;
-            if (data_index && locking) begin
-                locked  <= 1'b1;
-                locking <= 1'b0;
+            scan_index <= !scan_index;
+            scan_wrap  <= scan_index && scan_last;
+            if (scan_index) begin
+                scan_crossing <= scan_last ? 12'd0 : scan_crossing + 12'd1;
+                scan_last     <= scan_crossing == LAST_CROSSING - 12'd1;
+                dwell_zone    <= scan_crossing == DWELL_FIRST - 12'd1 || (dwell_zone && scan_crossing != DWELL_LAST);
+                accept_zone   <= scan_crossing == ACCEPT_FIRST - 12'd1 || (accept_zone && scan_crossing != ACCEPT_LAST);
             end
-            if (data_index) begin
-                data_crossing <= last_zone ? 12'd0 : data_crossing + 12'd1;
-                training      <= data_crossing == WINDOW_FIRST - 12'd1 || (training && !last_zone);
-                scan_zone     <= data_crossing == WINDOW_FIRST || (scan_zone && data_crossing != SCAN_LAST);
-                last_zone     <= data_crossing == LAST_CROSSING - 12'd1;
-                first_zone    <= data_crossing == WINDOW_FIRST - 12'd1;
+            if (marker_seen && !timed) begin
+                scan_index    <= 1'b1;
+                scan_crossing <= 12'd0;
+                scan_last     <= 1'b0;
+                dwell_zone    <= 1'b0;
+                accept_zone   <= 1'b1;
+                timed         <= 1'b1;
+                untimed_wraps <= 2'd0;
+            end else if (marker_seen && accept_zone) begin
+                untimed_wraps <= 2'd0;
+            end else if (scan_wrap && scan_state == IDLE) begin
+                if (untimed_wraps != 2'd2)
+                    untimed_wraps <= untimed_wraps + 2'd1;
+                else
+                    timed <= 1'b0;
             end
-
-            // Step the delay towards the target tap
-            // DIRECTION is set a word before MOVE rises, and the tap changes as MOVE falls.
-            case (move_phase)
-                2'd0:
-                    if (tap != target) begin
-                        delay_direction <= target < tap;
-                        move_phase      <= 2'd1;
-                    end
-                2'd1: begin
-                    delay_move <= 1'b1;
-                    move_phase <= 2'd2;
-                end
-                default: begin
-                    delay_move <= 1'b0;
-                    move_phase <= 2'd0;
-                    tap        <= delay_direction ? tap - 7'd1 : tap + 7'd1;
-                end
-            endcase
-
-            // Give up on a tap that has shown no training for more than an orbit
-            // The free-running crossing count wraps once per orbit, so two wraps in the
-            // hunt cover at least one whole orbit and its window.
-            if (state == HUNT && !moving && data_index && last_zone) begin
-                hunt_wraps <= hunt_wraps + 2'd1;
-                if (hunt_wraps == 2'd2) begin
-                    hunt_wraps <= 2'd0;
-                    centred    <= 1'b0;
-                    target     <= tap + HUNT_STEP[6:0];
-                end
-            end
-
-            case (state)
-                // Wait for a clean run of training words at this tap
-                HUNT: begin
-                    if (moving || !clean) begin
-                        run <= 5'd0;
-                    end else if (run == RUN_LAST) begin
-                        state      <= ALIGN;
-                        settle     <= 3'd0;
-                        slip_tries <= 4'd0;
-                        confirm    <= 2'd0;
-                    end else begin
-                        run <= run + 5'd1;
-                    end
-                end
-
-                // Slip the gearbox until the words are the pattern's two halves
-                ALIGN: begin
-                    if (settle != 3'd0) begin
-                        settle  <= settle - 3'd1;
-                        confirm <= 2'd0;
-                    end else if (pattern_pair) begin
-                        confirm <= confirm + 2'd1;
-                        if (confirm == 2'd3) begin
-                            state <= MARK;
-                            slips <= slip_tries;
-                        end
-                    end else if (!clean || slip_tries == 4'd14) begin
-                        state <= HUNT;
-                        run   <= 5'd0;
-                    end else begin
-                        slip       <= 1'b1;
-                        slip_tries <= slip_tries + 4'd1;
-                        settle     <= SETTLE_COUNT;
-                    end
-                end
-
-                // Take the crossing number from the marker
-                // The word after the marker's second half opens crossing 0, so the
-                // next input word is word 1 of crossing 0.
-                MARK: begin
-                    if (marker_end) begin
-                        data_index    <= 1'b1;
-                        data_crossing <= 12'd0;
-                        training      <= 1'b0;
-                        scan_zone     <= 1'b0;
-                        last_zone     <= 1'b0;
-                        first_zone    <= 1'b0;
-                        crossing_bad  <= 1'b0;
-                        bad_crossings <= 3'd0;
-                        if (centred) begin
-                            state   <= LOCKED;
-                            locking <= 1'b1;
-                        end else begin
-                            state        <= SCAN;
-                            delay_load_n <= 1'b0;
-                            tap          <= DELAY_START[6:0];
-                            target       <= DELAY_START[6:0];
-                            move_phase   <= 2'd0;
-                            delay_move   <= 1'b0;
-                            settle       <= SETTLE_COUNT;
-                            dwell        <= 3'd0;
-                            dwell_error  <= 1'b0;
-                            eye_length   <= 7'd0;
-                            best_length  <= 7'd0;
-                        end
-                    end else if (!pattern_pair && !marker_start) begin
-                        state <= HUNT;
-                        run   <= 5'd0;
-                    end
-                end
-
-                // Count mismatches at every tap inside the training windows
-                SCAN: begin
-                    if (!scan_now || moving) begin
-                        settle      <= SETTLE_COUNT;
-                        dwell       <= 3'd0;
-                        dwell_error <= 1'b0;
-                    end else if (settle != 3'd0) begin
-                        settle <= settle - 3'd1;
-                    end else if (dwell != DWELL_LAST) begin
-                        dwell       <= dwell + 3'd1;
-                        dwell_error <= dwell_error || !clean;
-                    end else begin
-                        dwell       <= 3'd0;
-                        dwell_error <= 1'b0;
-                        settle      <= SETTLE_COUNT;
-                        if (dwell_error || !clean) begin
-                            eye_length <= 7'd0;
-                        end else begin
-                            eye_length <= eye_length + 7'd1;
-                            if (eye_length >= best_length) begin
-                                best_length <= eye_length + 7'd1;
-                                best_end    <= tap;
-                            end
-                        end
-                        if (tap == LAST_TAP)
-                            state <= CENTRE;
-                        else
-                            target <= tap + STEP;
-                    end
-                end
-
-                // Settle in the middle of the widest eye
-                CENTRE: begin
-                    if (best_length < EYE_LIMIT) begin
-                        state <= HUNT;
-                        run   <= 5'd0;
-                    end else begin
-                        target  <= best_end - half_eye;
-                        centred <= 1'b1;
-                        state   <= WAIT;
-                    end
-                end
-
-                // Realign from the start of the next window
-                WAIT: begin
-                    if (!moving && first_now) begin
-                        state      <= ALIGN;
-                        settle     <= SETTLE_COUNT;
-                        slip_tries <= 4'd0;
-                        confirm    <= 2'd0;
-                    end
-                end
-
-                // Check every training word and leave after too many bad crossings
-                // A loss after a loss, or a window with bad crossings after another one,
-                // means that the eye has moved, so the tap is scanned again. The checks
-                // start once the data is valid, after the window of the lock.
-                default: begin
-                    if (!locked) begin
-                        bad_crossings <= 3'd0;
-                        crossing_bad  <= 1'b0;
-                    end else if (window_now) begin
-                        if (word_wrong && errors != 16'hFFFF)
-                            errors <= errors + 16'd1;
-                        if (index_now) begin
-                            crossing_bad <= 1'b0;
-                            if (crossing_bad || word_wrong) begin
-                                bad_crossings <= bad_crossings + 3'd1;
-                                if (bad_crossings == LOSS_LAST) begin
-                                    state    <= HUNT;
-                                    locked   <= 1'b0;
-                                    locking  <= 1'b0;
-                                    run      <= 5'd0;
-                                    troubled <= 1'b1;
-                                    if (troubled)
-                                        centred <= 1'b0;
-                                end
-                            end
-                        end else begin
-                            crossing_bad <= word_wrong;
-                        end
-                    end else begin
-                        bad_crossings <= 3'd0;
-                        crossing_bad  <= 1'b0;
-                        if (window_ended) begin
-                            troubled <= bad_crossings != 3'd0;
-                            if (bad_crossings != 3'd0 && troubled) begin
-                                state   <= HUNT;
-                                locked  <= 1'b0;
-                                run     <= 5'd0;
-                                centred <= 1'b0;
-                            end
-                        end
-                    end
-                end
-            endcase
-
-            // Leave for a fresh alignment on a resync
-            if (restart) begin
-                state   <= HUNT;
-                locked  <= 1'b0;
-                locking <= 1'b0;
-                run     <= 5'd0;
-            end
-            if (state != HUNT)
-                hunt_wraps <= 2'd0;
         end
     end
 
-    // Keep the lock in its own register, so data_valid is one gate from flip-flops
-    assign aligned = locked;
-    assign data_word = word;
-    assign in_training = training;
-    assign data_valid = aligned && !training;
+    // Scan the pairs that need it together, one common tap at a time
+    reg [POINT_BITS-1:0] point;
+    reg [POINT_BITS-1:0] bit_index;
+    reg [6:0]            goal;
+    reg                  move_phase;
+    reg                  analyse_gap;
+    reg [POINT_BITS:0]   run;
+    reg [POINT_BITS:0]   best_length;
+    reg [POINT_BITS-1:0] best_end;
+
+    wire [PAIRS-1:0] need = ~centred_pair & ~locked_pair;
+    wire chain_bit = chain_out[PAIRS-1];
+    wire [POINT_BITS:0] run_next = run + 1'b1;
+    wire [POINT_BITS:0] centre_half = {best_end, 1'b1} - best_length;
+    wire [31:0] centre_offset = ({{(31-POINT_BITS){1'b0}}, centre_half} * SCAN_STEP) >> 1;
+    wire [6:0]  centre_tap = START_TAP + centre_offset[6:0];
+
+    assign shifting = scan_state == ANALYSE && !analyse_gap && !result_strobe;
+    wire   cursor_member = |(cursor & member);
+
+    always @(posedge clock) begin
+        if (reset) begin
+            scan_state    <= IDLE;
+            member        <= {PAIRS{1'b0}};
+            position      <= START_TAP;
+            load_request  <= 1'b0;
+            move_request  <= 1'b0;
+            move_phase    <= 1'b0;
+            count         <= 3'd0;
+            point         <= {POINT_BITS{1'b0}};
+            result_strobe <= 1'b0;
+            hop_done      <= 1'b0;
+            hop_count     <= 2'd0;
+        end else begin
+            load_request  <= 1'b0;
+            result_strobe <= 1'b0;
+            hop_done      <= 1'b0;
+            sweep_end     <= 1'b0;
+
+            case (scan_state)
+                // Start a scan when a pair needs one, or hop the unlocked pairs without timing
+                IDLE: begin
+                    if (timed && |need) begin
+                        member       <= need;
+                        load_request <= 1'b1;
+                        position     <= START_TAP;
+                        point        <= {POINT_BITS{1'b0}};
+                        count        <= SETTLE_COUNT;
+                        scan_state   <= SETTLE;
+                    end else if (!timed && untimed_wraps == 2'd2 && scan_wrap && |(~locked_pair)) begin
+                        member       <= ~locked_pair;
+                        load_request <= 1'b1;
+                        position     <= START_TAP;
+                        goal         <= START_TAP + HUNT_STEP[6:0] * {5'd0, hop_count + 2'd1};
+                        hop_count    <= hop_count + 2'd1;
+                        scan_state   <= HOP;
+                    end
+                end
+
+                // Let the delay settle after a load or a move
+                SETTLE: begin
+                    if (count != 3'd0) begin
+                        count <= count - 3'd1;
+                    end else begin
+                        scan_state <= DWELL;
+                    end
+                end
+
+                // Dwell inside the training window, starting again if the window ends
+                DWELL: begin
+                    if (!dwell_zone) begin
+                        count <= 3'd0;
+                    end else if (count != DWELL_COUNT) begin
+                        count <= count + 3'd1;
+                    end else if (point == LAST_POINT) begin
+                        bit_index   <= {POINT_BITS{1'b0}};
+                        analyse_gap <= 1'b0;
+                        run         <= {(POINT_BITS+1){1'b0}};
+                        best_length <= {(POINT_BITS+1){1'b0}};
+                        best_end    <= {POINT_BITS{1'b0}};
+                        cursor      <= {1'b1, {(PAIRS-1){1'b0}}};
+                        scan_state  <= ANALYSE;
+                    end else begin
+                        point      <= point + 1'b1;
+                        goal       <= position + STEP;
+                        scan_state <= STEP_UP;
+                    end
+                end
+
+                // Step the delay of every member up to the next point
+                // MOVE is high for one clock and low for one, and the DELAYF steps as it falls.
+                STEP_UP: begin
+                    move_phase   <= !move_phase;
+                    move_request <= !move_phase;
+                    if (move_phase) begin
+                        position <= position + 7'd1;
+                        if (position + 7'd1 == goal) begin
+                            count      <= SETTLE_COUNT;
+                            scan_state <= SETTLE;
+                        end
+                    end
+                end
+
+                // Find the widest run of clean points of each member in turn
+                // The records leave the chain end pair by pair, the oldest point first. A
+                // gap of one clock after each pair forms the result, and the next clock
+                // sends a member with a wide enough eye to its centre before the chain
+                // moves on.
+                ANALYSE: begin
+                    if (result_strobe) begin
+                        if (cursor_member && result_ok) begin
+                            load_request <= 1'b1;
+                            position     <= START_TAP;
+                            scan_state   <= SWEEP;
+                        end else begin
+                            cursor <= cursor >> 1;
+                            if (cursor[0]) begin
+                                member     <= {PAIRS{1'b0}};
+                                scan_state <= IDLE;
+                            end
+                        end
+                    end else if (analyse_gap) begin
+                        analyse_gap   <= 1'b0;
+                        result_strobe <= 1'b1;
+                        result_ok     <= best_length >= EYE_LIMIT;
+                        result_tap    <= centre_tap;
+                        run           <= {(POINT_BITS+1){1'b0}};
+                        best_length   <= {(POINT_BITS+1){1'b0}};
+                        best_end      <= {POINT_BITS{1'b0}};
+                    end else begin
+                        if (chain_bit) begin
+                            run <= run_next;
+                            if (run_next > best_length) begin
+                                best_length <= run_next;
+                                best_end    <= bit_index;
+                            end
+                        end else begin
+                            run <= {(POINT_BITS+1){1'b0}};
+                        end
+                        bit_index <= bit_index == LAST_POINT ? {POINT_BITS{1'b0}} : bit_index + 1'b1;
+                        if (bit_index == LAST_POINT)
+                            analyse_gap <= 1'b1;
+                    end
+                end
+
+                // Step the member from the start tap to its centre
+                SWEEP: begin
+                    if (position == result_tap && !move_request && !load_request) begin
+                        move_phase <= 1'b0;
+                        sweep_end  <= 1'b1;
+                        if (cursor[0]) begin
+                            member     <= {PAIRS{1'b0}};
+                            scan_state <= IDLE;
+                        end else begin
+                            scan_state <= ANALYSE;
+                        end
+                    end else if (!load_request) begin
+                        move_phase   <= !move_phase;
+                        move_request <= !move_phase;
+                        if (move_phase)
+                            position <= position + 7'd1;
+                    end
+                end
+
+                // Move the unlocked pairs to the next hunting tap
+                default: begin
+                    if (position == goal && !move_request) begin
+                        move_phase <= 1'b0;
+                        result_tap <= goal;
+                        hop_done   <= 1'b1;
+                        scan_state <= IDLE;
+                    end else if (!load_request) begin
+                        move_phase   <= !move_phase;
+                        move_request <= !move_phase;
+                        if (move_phase)
+                            position <= position + 7'd1;
+                    end
+                end
+            endcase
+
+            // Move to the next pair once the centred one has taken its flag
+            if (sweep_end)
+                cursor <= cursor >> 1;
+        end
+    end
 
 endmodule

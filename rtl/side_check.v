@@ -9,6 +9,7 @@ module side_check #(
     input  wire [111:0]  pair_word,
     input  wire [15:0]   pair_index,
     input  wire [15:0]   pair_parity,
+    input  wire [15:0]   pair_phase,
     input  wire [11:0]   lead_crossing,
     input  wire [15:0]   pair_valid,
     input  wire [15:0]   pair_aligned,
@@ -18,7 +19,11 @@ module side_check #(
     output reg           force_idle_held,
     output reg           frame_done,
     output reg           frame_fail,
-    output reg  [15:0]   failures
+    output reg  [15:0]   failures,
+
+    output wire          verdict_write,
+    output wire [11:0]   verdict_crossing,
+    output wire          verdict_pass
 );
 
     `include "side_check_terms.vh"
@@ -30,8 +35,9 @@ module side_check #(
 
     reg  [127:0] first_term;
     wire [127:0] pair_term;
-    wire [15:0]  live_even;
-    wire [15:0]  live_odd;
+    reg  [15:0]  live_even;
+    reg  [15:0]  live_odd;
+    reg  [15:0]  live_phase;
 
     // Take each pair's word 0 term ahead and add its word 1 term as it arrives
     // Pair 0 also carries the initial value and the crossing number, so that the
@@ -48,8 +54,16 @@ module side_check #(
                                 : 8'd0);
 
             assign pair_term[8*p +: 8] = first_term[8*p +: 8] ^ word_term(pair_word[7*p +: 7], COLUMNS[111:56]);
-            assign live_even[p] = pair_valid[p] && pair_index[p] && !pair_parity[p];
-            assign live_odd[p]  = pair_valid[p] && pair_index[p] && pair_parity[p];
+
+            // Mark the word 1 that follows each valid word 0 a clock ahead
+            // The lock, the window flag and the parity change only with word 1, so
+            // the word 0 state tells which slot the next word joins, and the masks
+            // leave the fault path as flip-flops.
+            always @(posedge clock) begin
+                live_even[p]  <= !reset && pair_valid[p] && !pair_index[p] && !pair_parity[p];
+                live_odd[p]   <= !reset && pair_valid[p] && !pair_index[p] && pair_parity[p];
+                live_phase[p] <= pair_phase[p];
+            end
         end
     endgenerate
 
@@ -74,6 +88,8 @@ module side_check #(
     reg [15:0] seen_odd;
     reg [2:0]  age_even;
     reg [2:0]  age_odd;
+    reg        phase_even;
+    reg        phase_odd;
     reg        all_aligned;
     reg        failed_even;
     reg        failed_odd;
@@ -81,14 +97,42 @@ module side_check #(
 
     wire [7:0]  sum_even = syndrome_even ^ live_sum(pair_term, live_even);
     wire [7:0]  sum_odd  = syndrome_odd ^ live_sum(pair_term, live_odd);
-    wire        broken_even = |(seen_even & live_even) || (seen_even != 16'd0 && age_even == SKEW_LIMIT);
-    wire        broken_odd  = |(seen_odd & live_odd) || (seen_odd != 16'd0 && age_odd == SKEW_LIMIT);
+    // Break a slot that a term of the next crossing of its parity joins
+    // Bit 1 of the crossing tells crossing c from c + 2. Without it, a side whose
+    // late pairs rejoin before its early ones would pair each late term with the
+    // early terms of two crossings later and fail every frame of that parity.
+    wire        foreign_even = seen_even != 16'd0 && |(live_even & (live_phase ^ {16{phase_even}}));
+    wire        foreign_odd  = seen_odd != 16'd0 && |(live_odd & (live_phase ^ {16{phase_odd}}));
+    wire        broken_even = |(seen_even & live_even) || (seen_even != 16'd0 && age_even == SKEW_LIMIT) ||
+                              foreign_even;
+    wire        broken_odd  = |(seen_odd & live_odd) || (seen_odd != 16'd0 && age_odd == SKEW_LIMIT) ||
+                              foreign_odd;
     wire        complete_even = &(seen_even | live_even) && !broken_even;
     wire        complete_odd  = &(seen_odd | live_odd) && !broken_odd;
     wire        fail_even = (complete_even && sum_even != 8'd0) || broken_even;
     wire        fail_odd  = (complete_odd && sum_odd != 8'd0) || broken_odd;
 
     assign fail_now = fail_even || fail_odd;
+
+    // Keep the crossing of each slot from pair 0, which carries it
+    reg [11:0] crossing_even;
+    reg [11:0] crossing_odd;
+
+    always @(posedge clock) begin
+        if (live_even[0])
+            crossing_even <= lead_crossing;
+        if (live_odd[0])
+            crossing_odd <= lead_crossing;
+    end
+
+    // Hand each complete slot's result to the latency buffer with its crossing
+    // The result is written in the clock of the last pair's word 1, beside that
+    // pair's own buffer entry. A broken slot writes nothing, so its crossing reads
+    // as a window fault. Two slots that close together give the even one.
+    assign verdict_write = complete_even || complete_odd;
+    assign verdict_crossing = complete_even ? (live_even[0] ? lead_crossing : crossing_even)
+                                            : (live_odd[0] ? lead_crossing : crossing_odd);
+    assign verdict_pass = complete_even ? sum_even == 8'd0 : sum_odd == 8'd0;
     assign force_idle = fail_now || hold != 7'd0 || !all_aligned;
 
     always @(posedge clock) begin
@@ -109,6 +153,12 @@ module side_check #(
             failures        <= 16'd0;
         end else begin
             all_aligned <= &pair_aligned;
+
+            // Take each slot's phase from its first terms
+            if (seen_even == 16'd0 || broken_even)
+                phase_even <= |(live_even & live_phase);
+            if (seen_odd == 16'd0 || broken_odd)
+                phase_odd <= |(live_odd & live_phase);
 
             // Close a slot when every pair has delivered
             // A slot that went wrong starts again from the terms arriving now, which

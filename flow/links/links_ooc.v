@@ -1,20 +1,12 @@
-// Link side out-of-context top
+// Link path out-of-context top
 module links_ooc (
     input  wire          word_clock,
     input  wire          word_reset,
-    input  wire [111:0]  line_word,
-    input  wire [15:0]   restart,
-    output wire [111:0]  delay_control,
-    output wire [15:0]   slip,
+    input  wire [223:0]  line_word,
+    input  wire          restart,
+    output wire [223:0]  delay_control,
+    output wire [31:0]   slip,
     output reg           output_force,
-
-    input  wire          right_clock,
-    input  wire          right_reset,
-    input  wire [111:0]  right_word,
-    input  wire [15:0]   right_index,
-    input  wire [95:0]   right_slot,
-    input  wire [15:0]   right_valid,
-    input  wire [15:0]   right_aligned,
 
     input  wire          clock,
     input  wire          reset,
@@ -30,33 +22,43 @@ module links_ooc (
 );
 
     // Stand in for the deserializer output registers
-    reg [111:0] word;
+    reg [223:0] word;
 
     always @(posedge word_clock)
         word <= line_word;
 
-    wire [111:0] pair_word;
-    wire [15:0]  pair_index;
-    wire [191:0] pair_crossing;
-    wire [15:0]  pair_valid;
-    wire [15:0]  pair_aligned;
-    wire [111:0] pair_tap;
-    wire [63:0]  pair_slips;
-    wire [255:0] pair_errors;
+    wire [223:0] pair_word;
+    wire [31:0]  pair_index;
+    wire [383:0] pair_crossing;
+    wire [31:0]  pair_valid;
+    wire [31:0]  pair_aligned;
+    wire [223:0] pair_tap;
+    wire [127:0] pair_slips;
+    wire [511:0] pair_errors;
+    wire [31:0]  load_n, move, direction;
 
+    // Receive both sides in the one word clock
+    link_receiver left_receivers (
+        .clock(word_clock), .reset(word_reset), .word(word[111:0]), .restart(restart),
+        .slip(slip[15:0]), .delay_load_n(load_n[15:0]), .delay_move(move[15:0]),
+        .delay_direction(direction[15:0]), .data_word(pair_word[111:0]), .data_index(pair_index[15:0]),
+        .data_crossing(pair_crossing[191:0]), .data_valid(pair_valid[15:0]), .in_training(),
+        .aligned(pair_aligned[15:0]), .tap(pair_tap[111:0]), .slips(pair_slips[63:0]),
+        .errors(pair_errors[255:0]));
+
+    link_receiver right_receivers (
+        .clock(word_clock), .reset(word_reset), .word(word[223:112]), .restart(restart),
+        .slip(slip[31:16]), .delay_load_n(load_n[31:16]), .delay_move(move[31:16]),
+        .delay_direction(direction[31:16]), .data_word(pair_word[223:112]), .data_index(pair_index[31:16]),
+        .data_crossing(pair_crossing[383:192]), .data_valid(pair_valid[31:16]), .in_training(),
+        .aligned(pair_aligned[31:16]), .tap(pair_tap[223:112]), .slips(pair_slips[127:64]),
+        .errors(pair_errors[511:256]));
+
+    // Fold the status into the unused control bits
     genvar p;
     generate
-        for (p = 0; p < 16; p = p + 1) begin : pair
-            link_receiver receiver (
-                .clock(word_clock), .reset(word_reset), .word(word[7*p +: 7]), .restart(restart[p]),
-                .slip(slip[p]), .delay_load_n(delay_control[7*p]), .delay_move(delay_control[7*p+1]),
-                .delay_direction(delay_control[7*p+2]),
-                .data_word(pair_word[7*p +: 7]), .data_index(pair_index[p]),
-                .data_crossing(pair_crossing[12*p +: 12]), .data_valid(pair_valid[p]), .in_training(),
-                .aligned(pair_aligned[p]), .tap(pair_tap[7*p +: 7]), .slips(pair_slips[4*p +: 4]),
-                .errors(pair_errors[16*p +: 16]));
-
-            // Fold the status into the unused control bits
+        for (p = 0; p < 32; p = p + 1) begin : pair
+            assign delay_control[7*p +: 3] = {direction[p], move[p], load_n[p]};
             assign delay_control[7*p+3 +: 4] = pair_tap[7*p +: 4] ^ pair_slips[4*p +: 4] ^ pair_errors[16*p +: 4] ^
                                               pair_errors[16*p+4 +: 4] ^ pair_errors[16*p+8 +: 4] ^
                                               pair_errors[16*p+12 +: 4] ^ {1'b0, pair_tap[7*p+4 +: 3]};
@@ -72,6 +74,15 @@ module links_ooc (
         end
     endfunction
 
+    function [15:0] phases;
+        input [191:0] numbers;
+        integer k;
+        begin
+            for (k = 0; k < 16; k = k + 1)
+                phases[k] = numbers[12 * k + 1];
+        end
+    endfunction
+
     function [95:0] slots;
         input [191:0] numbers;
         integer k;
@@ -81,31 +92,51 @@ module links_ooc (
         end
     endfunction
 
-    // Check the side and capture the force where the serializer would
-    wire force_idle;
-    wire force_idle_held;
-    wire [15:0] failures;
+    // Check both sides and capture the force where the serializer would
+    // Both forces reach the serializer inputs without a register, so this register
+    // times the whole fault path as one word clock.
+    wire left_force, right_force;
+    wire [15:0] left_failures, right_failures;
 
-    side_check check (
-        .clock(word_clock), .reset(word_reset), .pair_word(pair_word), .pair_index(pair_index),
-        .pair_parity(parities(pair_crossing)), .lead_crossing(pair_crossing[11:0]),
-        .pair_valid(pair_valid), .pair_aligned(pair_aligned), .fail_now(), .force_idle(force_idle),
-        .force_idle_held(force_idle_held), .frame_done(), .frame_fail(), .failures(failures));
+    wire left_verdict_write, left_verdict_pass;
+    wire [11:0] left_verdict_crossing;
+
+    side_check left_check (
+        .clock(word_clock), .reset(word_reset), .pair_word(pair_word[111:0]), .pair_index(pair_index[15:0]),
+        .pair_parity(parities(pair_crossing[191:0])), .pair_phase(phases(pair_crossing[191:0])), .lead_crossing(pair_crossing[11:0]),
+        .pair_valid(pair_valid[15:0]), .pair_aligned(pair_aligned[15:0]), .fail_now(),
+        .force_idle(left_force), .force_idle_held(), .frame_done(), .frame_fail(), .failures(left_failures),
+        .verdict_write(left_verdict_write), .verdict_crossing(left_verdict_crossing),
+        .verdict_pass(left_verdict_pass));
+
+    wire right_verdict_write, right_verdict_pass;
+    wire [11:0] right_verdict_crossing;
+
+    side_check right_check (
+        .clock(word_clock), .reset(word_reset), .pair_word(pair_word[223:112]), .pair_index(pair_index[31:16]),
+        .pair_parity(parities(pair_crossing[383:192])), .pair_phase(phases(pair_crossing[383:192])), .lead_crossing(pair_crossing[203:192]),
+        .pair_valid(pair_valid[31:16]), .pair_aligned(pair_aligned[31:16]), .fail_now(),
+        .force_idle(right_force), .force_idle_held(), .frame_done(), .frame_fail(), .failures(right_failures),
+        .verdict_write(right_verdict_write), .verdict_crossing(right_verdict_crossing),
+        .verdict_pass(right_verdict_pass));
 
     always @(posedge word_clock)
-        output_force <= force_idle || force_idle_held;
+        output_force <= left_force || right_force;
 
-    wire [15:0] check_left;
-    wire [15:0] check_right;
-    wire [15:0] window_left;
-    wire [15:0] window_right;
+    // Read both sides in the processing clock
+    wire [15:0] check_left, check_right, window_left, window_right;
 
     link_frame_buffer buffer (
-        .left_clock(word_clock), .left_reset(word_reset), .left_word(pair_word), .left_index(pair_index),
-        .left_slot(slots(pair_crossing)), .left_valid(pair_valid), .left_aligned(pair_aligned),
-        .right_clock(right_clock), .right_reset(right_reset), .right_word(right_word),
-        .right_index(right_index), .right_slot(right_slot), .right_valid(right_valid),
-        .right_aligned(right_aligned),
+        .left_clock(word_clock), .left_reset(word_reset), .left_word(pair_word[111:0]),
+        .left_index(pair_index[15:0]), .left_slot(slots(pair_crossing[191:0])), .left_valid(pair_valid[15:0]),
+        .left_aligned(pair_aligned[15:0]),
+        .left_verdict_write(left_verdict_write), .left_verdict_crossing(left_verdict_crossing),
+        .left_verdict_pass(left_verdict_pass),
+        .right_clock(word_clock), .right_reset(word_reset), .right_word(pair_word[223:112]),
+        .right_index(pair_index[31:16]), .right_slot(slots(pair_crossing[383:192])),
+        .right_valid(pair_valid[31:16]), .right_aligned(pair_aligned[31:16]),
+        .right_verdict_write(right_verdict_write), .right_verdict_crossing(right_verdict_crossing),
+        .right_verdict_pass(right_verdict_pass),
         .clock(clock), .reset(reset), .tick(tick), .crossing(crossing), .counter_valid(counter_valid),
         .frame_valid(frame_valid), .frame_crossing(frame_crossing),
         .frame_left(frame[223:0]), .frame_right(frame[447:224]),
@@ -114,6 +145,6 @@ module links_ooc (
         .check_failures_right(check_right), .window_failures_left(window_left),
         .window_failures_right(window_right));
 
-    assign status = failures ^ check_left ^ check_right ^ window_left ^ window_right;
+    assign status = left_failures ^ right_failures ^ check_left ^ check_right ^ window_left ^ window_right;
 
 endmodule

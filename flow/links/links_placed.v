@@ -9,21 +9,21 @@ module links_placed (
     output reg         phy_reset_n
 );
 
-    wire eclk_left, clk_word_left, eclk_right, clk_word_right;
-    wire clk_proc, clk_crossing_pll;
-    wire gearbox_reset_left, gearbox_reset_right;
-    wire rst_word_left, rst_word_right, rst_proc, rst_crossing;
+    wire eclk, clk_word, clk_proc, clk_crossing_pll;
+    wire gearbox_reset, rst_word, rst_proc, rst_crossing;
 
-    // Generate the clocks and resets
-    clock_generation clocks (
+    // Generate the clocks and resets, one edge and word clock for both sides
+    clock_generation #(
+        .SHARED_EDGE_CLOCK (1)
+    ) clocks (
         .crossing_clk(crossing_clk), .osc_125(osc_125), .clk_eth_rx(rgmii_rxc),
         .left_reset_request(1'b0), .right_reset_request(1'b0), .processing_reset_request(1'b0),
-        .ethernet_reset_request(1'b0),
-        .eclk_left(eclk_left), .clk_word_left(clk_word_left), .eclk_right(eclk_right),
-        .clk_word_right(clk_word_right), .clk_proc(clk_proc), .clk_crossing_pll(clk_crossing_pll),
+        .ethernet_reset_request(1'b0), .clk_crossing(),
+        .eclk_left(eclk), .clk_word_left(clk_word), .eclk_right(),
+        .clk_word_right(), .clk_proc(clk_proc), .clk_crossing_pll(clk_crossing_pll),
         .clk_eth(), .clk_eth_90(), .locked_left(), .locked_right(), .locked_proc(), .locked_eth(),
-        .gearbox_reset_left(gearbox_reset_left), .gearbox_reset_right(gearbox_reset_right),
-        .rst_word_left(rst_word_left), .rst_word_right(rst_word_right), .rst_proc(rst_proc),
+        .gearbox_reset_left(gearbox_reset), .gearbox_reset_right(),
+        .rst_word_left(rst_word), .rst_word_right(), .rst_proc(rst_proc),
         .rst_crossing(rst_crossing), .rst_eth(), .rst_eth_rx());
 
     // Decode the timing pair
@@ -46,17 +46,15 @@ module links_placed (
         .accept(accept), .accept_crossing(accept_crossing), .counter_reset(), .event_counter_reset(),
         .resync(resync), .rejected_words(rejected_words), .reserved_commands(reserved_commands));
 
-    wire restart_left, restart_right;
+    wire restart;
 
-    pulse_crossing resync_left (
+    pulse_crossing resync_crossing (
         .source_clock(clk_proc), .source_reset(rst_proc), .source_pulse(resync),
-        .target_clock(clk_word_left), .target_pulse(restart_left));
-    pulse_crossing resync_right (
-        .source_clock(clk_proc), .source_reset(rst_proc), .source_pulse(resync),
-        .target_clock(clk_word_right), .target_pulse(restart_right));
+        .target_clock(clk_word), .target_pulse(restart));
 
     // Receive every pair
-    wire [223:0] pair_word;
+    wire [223:0] line_word, pair_word;
+    wire [31:0]  load_n, move, direction, slip;
     wire [31:0]  pair_index, pair_valid, pair_aligned;
     wire [383:0] pair_crossing;
     wire [223:0] pair_tap;
@@ -66,27 +64,28 @@ module links_placed (
     genvar p;
     generate
         for (p = 0; p < 32; p = p + 1) begin : link
-            wire       word_clock = p < 16 ? clk_word_left : clk_word_right;
-            wire       word_reset = p < 16 ? rst_word_left : rst_word_right;
-            wire       load_n, move, direction, slip;
-            wire [6:0] word;
-
             link_input_cell input_cell (
-                .pad(link_in[p]), .eclk(p < 16 ? eclk_left : eclk_right), .sclk(word_clock),
-                .gearbox_reset(p < 16 ? gearbox_reset_left : gearbox_reset_right),
-                .delay_load_n(load_n), .delay_move(move), .delay_direction(direction), .delay_limit(),
-                .word_align(slip), .word(word));
-
-            link_receiver receiver (
-                .clock(word_clock), .reset(word_reset), .word(word),
-                .restart(p < 16 ? restart_left : restart_right),
-                .slip(slip), .delay_load_n(load_n), .delay_move(move), .delay_direction(direction),
-                .data_word(pair_word[7*p +: 7]), .data_index(pair_index[p]),
-                .data_crossing(pair_crossing[12*p +: 12]), .data_valid(pair_valid[p]), .in_training(),
-                .aligned(pair_aligned[p]), .tap(pair_tap[7*p +: 7]), .slips(pair_slips[4*p +: 4]),
-                .errors(pair_errors[16*p +: 16]));
+                .pad(link_in[p]), .eclk(eclk), .sclk(clk_word), .gearbox_reset(gearbox_reset),
+                .delay_load_n(load_n[p]), .delay_move(move[p]), .delay_direction(direction[p]), .delay_limit(),
+                .word_align(slip[p]), .word(line_word[7*p +: 7]));
         end
     endgenerate
+
+    link_receiver left_receivers (
+        .clock(clk_word), .reset(rst_word), .word(line_word[111:0]), .restart(restart),
+        .slip(slip[15:0]), .delay_load_n(load_n[15:0]), .delay_move(move[15:0]),
+        .delay_direction(direction[15:0]), .data_word(pair_word[111:0]), .data_index(pair_index[15:0]),
+        .data_crossing(pair_crossing[191:0]), .data_valid(pair_valid[15:0]), .in_training(),
+        .aligned(pair_aligned[15:0]), .tap(pair_tap[111:0]), .slips(pair_slips[63:0]),
+        .errors(pair_errors[255:0]));
+
+    link_receiver right_receivers (
+        .clock(clk_word), .reset(rst_word), .word(line_word[223:112]), .restart(restart),
+        .slip(slip[31:16]), .delay_load_n(load_n[31:16]), .delay_move(move[31:16]),
+        .delay_direction(direction[31:16]), .data_word(pair_word[223:112]), .data_index(pair_index[31:16]),
+        .data_crossing(pair_crossing[383:192]), .data_valid(pair_valid[31:16]), .in_training(),
+        .aligned(pair_aligned[31:16]), .tap(pair_tap[223:112]), .slips(pair_slips[127:64]),
+        .errors(pair_errors[511:256]));
 
     function [15:0] parities;
         input [191:0] numbers;
@@ -94,6 +93,15 @@ module links_placed (
         begin
             for (k = 0; k < 16; k = k + 1)
                 parities[k] = numbers[12 * k];
+        end
+    endfunction
+
+    function [15:0] phases;
+        input [191:0] numbers;
+        integer k;
+        begin
+            for (k = 0; k < 16; k = k + 1)
+                phases[k] = numbers[12 * k + 1];
         end
     endfunction
 
@@ -106,48 +114,52 @@ module links_placed (
         end
     endfunction
 
-    // Check each side in its word clock
-    wire left_force_held, right_force;
+    // Check each side and force the serializers from both checks without a register
+    wire left_force, right_force;
     wire [15:0] left_failures, right_failures;
 
+    wire left_verdict_write, left_verdict_pass;
+    wire [11:0] left_verdict_crossing;
+
     side_check left_check (
-        .clock(clk_word_left), .reset(rst_word_left), .pair_word(pair_word[111:0]),
-        .pair_index(pair_index[15:0]), .pair_parity(parities(pair_crossing[191:0])),
+        .clock(clk_word), .reset(rst_word), .pair_word(pair_word[111:0]),
+        .pair_index(pair_index[15:0]), .pair_parity(parities(pair_crossing[191:0])), .pair_phase(phases(pair_crossing[191:0])),
         .lead_crossing(pair_crossing[11:0]), .pair_valid(pair_valid[15:0]),
-        .pair_aligned(pair_aligned[15:0]), .fail_now(), .force_idle(),
-        .force_idle_held(left_force_held), .frame_done(), .frame_fail(), .failures(left_failures));
+        .pair_aligned(pair_aligned[15:0]), .fail_now(), .force_idle(left_force),
+        .force_idle_held(), .frame_done(), .frame_fail(), .failures(left_failures),
+        .verdict_write(left_verdict_write), .verdict_crossing(left_verdict_crossing),
+        .verdict_pass(left_verdict_pass));
+
+    wire right_verdict_write, right_verdict_pass;
+    wire [11:0] right_verdict_crossing;
 
     side_check right_check (
-        .clock(clk_word_right), .reset(rst_word_right), .pair_word(pair_word[223:112]),
-        .pair_index(pair_index[31:16]), .pair_parity(parities(pair_crossing[383:192])),
+        .clock(clk_word), .reset(rst_word), .pair_word(pair_word[223:112]),
+        .pair_index(pair_index[31:16]), .pair_parity(parities(pair_crossing[383:192])), .pair_phase(phases(pair_crossing[383:192])),
         .lead_crossing(pair_crossing[203:192]), .pair_valid(pair_valid[31:16]),
         .pair_aligned(pair_aligned[31:16]), .fail_now(), .force_idle(right_force),
-        .force_idle_held(), .frame_done(), .frame_fail(), .failures(right_failures));
-
-    // Force the serializers straight from the checks
-    wire left_force;
-
-    level_crossing left_force_crossing (
-        .target_clock(clk_word_right), .source_level(left_force_held), .target_level(left_force));
+        .force_idle_held(), .frame_done(), .frame_fail(), .failures(right_failures),
+        .verdict_write(right_verdict_write), .verdict_crossing(right_verdict_crossing),
+        .verdict_pass(right_verdict_pass));
 
     wire        word_zero;
     wire [11:0] word_crossing;
 
     output_phase phase (
         .clock(clk_proc), .reset(rst_proc), .tick(tick), .crossing(crossing),
-        .counter_valid(counter_valid), .word_clock(clk_word_right), .divider_reset(gearbox_reset_right),
+        .counter_valid(counter_valid), .word_clock(clk_word), .divider_reset(gearbox_reset),
         .word_zero(word_zero), .word_crossing(word_crossing), .word_crossing_valid());
 
     reg [6:0] output_word;
 
-    always @(posedge clk_word_right)
+    always @(posedge clk_word)
         output_word <= word_zero ? word_crossing[6:0] : word_crossing[11:5];
 
     genvar q;
     generate
         for (q = 0; q < 4; q = q + 1) begin : trigger
             output_cell serializer (
-                .eclk(eclk_right), .sclk(clk_word_right), .gearbox_reset(gearbox_reset_right),
+                .eclk(eclk), .sclk(clk_word), .gearbox_reset(gearbox_reset),
                 .word(right_force || left_force ? 7'h7F : output_word ^ q[6:0]), .pad(trig_out[q]));
         end
     endgenerate
@@ -161,12 +173,16 @@ module links_placed (
     wire [15:0]  check_left, check_right, window_left, window_right;
 
     link_frame_buffer buffer (
-        .left_clock(clk_word_left), .left_reset(rst_word_left), .left_word(pair_word[111:0]),
+        .left_clock(clk_word), .left_reset(rst_word), .left_word(pair_word[111:0]),
         .left_index(pair_index[15:0]), .left_slot(slots(pair_crossing[191:0])),
         .left_valid(pair_valid[15:0]), .left_aligned(pair_aligned[15:0]),
-        .right_clock(clk_word_right), .right_reset(rst_word_right), .right_word(pair_word[223:112]),
+        .left_verdict_write(left_verdict_write), .left_verdict_crossing(left_verdict_crossing),
+        .left_verdict_pass(left_verdict_pass),
+        .right_clock(clk_word), .right_reset(rst_word), .right_word(pair_word[223:112]),
         .right_index(pair_index[31:16]), .right_slot(slots(pair_crossing[383:192])),
         .right_valid(pair_valid[31:16]), .right_aligned(pair_aligned[31:16]),
+        .right_verdict_write(right_verdict_write), .right_verdict_crossing(right_verdict_crossing),
+        .right_verdict_pass(right_verdict_pass),
         .clock(clk_proc), .reset(rst_proc), .tick(tick), .crossing(crossing), .counter_valid(counter_valid),
         .frame_valid(frame_valid), .frame_crossing(frame_crossing), .frame_left(frame_left),
         .frame_right(frame_right), .frame_fault_left(frame_fault_left), .frame_fault_right(frame_fault_right),
@@ -176,7 +192,8 @@ module links_placed (
     // Fold in two registered steps so the fold stays off the critical paths
     wire [639:0] everything = {frame_left, frame_right, frame_crossing, frame_fault_left, frame_fault_right,
                                arrival_margin, check_left, check_right, window_left, window_right,
-                               accept, accept_crossing, rejected_words, reserved_commands, 34'd0};
+                               accept, accept_crossing, rejected_words, reserved_commands, left_failures,
+                               right_failures, 2'd0};
     reg  [39:0]  partial;
     integer k;
 

@@ -1,4 +1,3 @@
-# Link side out-of-context clock targets, a third above the word and processing clocks
+# Link path out-of-context clock targets, a third above the word and processing clocks
 ctx.addClock("word_clock", 107)
-ctx.addClock("right_clock", 107)
 ctx.addClock("clock", 160)

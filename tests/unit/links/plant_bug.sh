@@ -22,7 +22,8 @@ plant() {
         missed=$((missed + 1))
         return
     fi
-    if LINKS_RTL="$work/$name" LINKS_BUILD="$work/$name/build" LINKS_ARGS="+short" sh "$here/run.sh" \
+    if LINKS_RTL="$work/$name" LINKS_BUILD="$work/$name/build" LINKS_ARGS="+short" \
+        LINKS_BENCHES="tb_side_check tb_links" sh "$here/run.sh" \
         > "$work/$name.log" 2>&1; then
         echo "$name: not caught"
         missed=$((missed + 1))
@@ -35,6 +36,7 @@ plant() {
 
 plant polynomial side_check_terms.vh 's/8'"'"'h2F : 8'"'"'h00/8'"'"'h2E : 8'"'"'h00/'
 plant slot_and side_check.v 's/assign fail_now = fail_even || fail_odd;/assign fail_now = fail_even \&\& fail_odd;/'
+plant eye_end link_receiver.v 's/{best_end, 1'"'"'b1} - best_length;/{best_end, 1'"'"'b1};/'
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

@@ -76,9 +76,8 @@ module tb_links;
 
     reg crossing_clock = 1'b0;
     reg proc_clock = 1'b0;
-    reg eclk_left = 1'b0;
-    reg eclk_right = 1'b0;
-    real eclk_phase [0:1];
+    reg eclk = 1'b0;
+    real eclk_phase;
 
     always #(CROSSING / 2.0) crossing_clock = !crossing_clock;
     always #(PROC_PERIOD / 2.0) proc_clock = !proc_clock;
@@ -88,20 +87,14 @@ module tb_links;
             seed = 1;
         if ($test$plusargs("short"))
             short_run = 1'b1;
-        eclk_phase[0] = (mix(11, 0, 0) % 3564) / 1000.0;
-        eclk_phase[1] = (mix(12, 0, 0) % 3564) / 1000.0;
+        eclk_phase = (mix(11, 0, 0) % 3564) / 1000.0;
     end
 
+    // Run both sides and the output on one edge clock and one word clock
     initial begin
         #0.001;
-        #(eclk_phase[0]);
-        forever #(ECLK_PERIOD / 2.0) eclk_left = !eclk_left;
-    end
-
-    initial begin
-        #0.001;
-        #(eclk_phase[1]);
-        forever #(ECLK_PERIOD / 2.0) eclk_right = !eclk_right;
+        #(eclk_phase);
+        forever #(ECLK_PERIOD / 2.0) eclk = !eclk;
     end
 
     reg gearbox_reset_left = 1'b1;
@@ -110,17 +103,16 @@ module tb_links;
     reg rst_word_right = 1'b1;
     reg rst_proc = 1'b1;
     reg rst_crossing = 1'b1;
-    wire clk_word_left;
-    wire clk_word_right;
+    reg divider_reset = 1'b1;
+    wire clk_word;
 
-    CLKDIVF #(.DIV("3.5")) left_divider (
-        .CLKI(eclk_left), .RST(gearbox_reset_left), .ALIGNWD(1'b0), .CDIVX(clk_word_left));
-    CLKDIVF #(.DIV("3.5")) right_divider (
-        .CLKI(eclk_right), .RST(gearbox_reset_right), .ALIGNWD(1'b0), .CDIVX(clk_word_right));
+    CLKDIVF #(.DIV("3.5")) divider (
+        .CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_word));
 
     initial begin
-        #(100.0 + (mix(13, 0, 0) % 20000) / 1000.0) gearbox_reset_left = 1'b0;
-        #(1.0 + (mix(14, 0, 0) % 20000) / 1000.0) gearbox_reset_right = 1'b0;
+        #(100.0 + (mix(13, 0, 0) % 20000) / 1000.0) divider_reset = 1'b0;
+        gearbox_reset_left = 1'b0;
+        gearbox_reset_right = 1'b0;
         #200 rst_word_left = 1'b0;
         rst_word_right = 1'b0;
         rst_crossing = 1'b0;
@@ -345,40 +337,40 @@ module tb_links;
     wire [31:0]  pair_valid;
     wire [31:0]  pair_aligned;
     wire [223:0] pair_tap;
-    wire [31:0]  restart_word;
+    wire [223:0] line_word;
+    wire [31:0]  slip;
+    wire [31:0]  load_n;
+    wire [31:0]  move;
+    wire [31:0]  direction;
+    wire         restart_word;
 
-    pulse_crossing resync_left (
+    pulse_crossing resync_crossing (
         .source_clock(proc_clock), .source_reset(rst_proc), .source_pulse(resync),
-        .target_clock(clk_word_left), .target_pulse(restart_word[0]));
-    pulse_crossing resync_right (
-        .source_clock(proc_clock), .source_reset(rst_proc), .source_pulse(resync),
-        .target_clock(clk_word_right), .target_pulse(restart_word[1]));
+        .target_clock(clk_word), .target_pulse(restart_word));
 
     generate
         for (gp = 0; gp < 32; gp = gp + 1) begin : link
-            wire       word_clock = gp < 16 ? clk_word_left : clk_word_right;
-            wire       word_reset = gp < 16 ? rst_word_left : rst_word_right;
-            wire       eclk = gp < 16 ? eclk_left : eclk_right;
-            wire       gearbox_reset = gp < 16 ? gearbox_reset_left : gearbox_reset_right;
-            wire       load_n;
-            wire       move;
-            wire       direction;
-            wire       slip;
-            wire [6:0] word;
-
             link_input_cell input_cell (
-                .pad(link_pad[gp]), .eclk(eclk), .sclk(word_clock), .gearbox_reset(gearbox_reset),
-                .delay_load_n(load_n), .delay_move(move), .delay_direction(direction), .delay_limit(),
-                .word_align(slip), .word(word));
-
-            link_receiver #(.ORBIT_LENGTH(ORBIT), .TRAINING_LENGTH(TRAINING)) receiver (
-                .clock(word_clock), .reset(word_reset), .word(word), .restart(restart_word[gp / 16]),
-                .slip(slip), .delay_load_n(load_n), .delay_move(move), .delay_direction(direction),
-                .data_word(pair_word[7*gp +: 7]), .data_index(pair_index[gp]),
-                .data_crossing(pair_crossing[12*gp +: 12]), .data_valid(pair_valid[gp]), .in_training(),
-                .aligned(pair_aligned[gp]), .tap(pair_tap[7*gp +: 7]), .slips(), .errors());
+                .pad(link_pad[gp]), .eclk(eclk), .sclk(clk_word),
+                .gearbox_reset(gp < 16 ? gearbox_reset_left : gearbox_reset_right),
+                .delay_load_n(load_n[gp]), .delay_move(move[gp]), .delay_direction(direction[gp]),
+                .delay_limit(), .word_align(slip[gp]), .word(line_word[7*gp +: 7]));
         end
     endgenerate
+
+    link_receiver #(.ORBIT_LENGTH(ORBIT), .TRAINING_LENGTH(TRAINING)) left_receivers (
+        .clock(clk_word), .reset(rst_word_left), .word(line_word[111:0]), .restart(restart_word),
+        .slip(slip[15:0]), .delay_load_n(load_n[15:0]), .delay_move(move[15:0]),
+        .delay_direction(direction[15:0]), .data_word(pair_word[111:0]), .data_index(pair_index[15:0]),
+        .data_crossing(pair_crossing[191:0]), .data_valid(pair_valid[15:0]), .in_training(),
+        .aligned(pair_aligned[15:0]), .tap(pair_tap[111:0]), .slips(), .errors());
+
+    link_receiver #(.ORBIT_LENGTH(ORBIT), .TRAINING_LENGTH(TRAINING)) right_receivers (
+        .clock(clk_word), .reset(rst_word_right), .word(line_word[223:112]), .restart(restart_word),
+        .slip(slip[31:16]), .delay_load_n(load_n[31:16]), .delay_move(move[31:16]),
+        .delay_direction(direction[31:16]), .data_word(pair_word[223:112]), .data_index(pair_index[31:16]),
+        .data_crossing(pair_crossing[383:192]), .data_valid(pair_valid[31:16]), .in_training(),
+        .aligned(pair_aligned[31:16]), .tap(pair_tap[223:112]), .slips(), .errors());
 
     function [15:0] parities;
         input [191:0] numbers;
@@ -386,6 +378,15 @@ module tb_links;
         begin
             for (k = 0; k < 16; k = k + 1)
                 parities[k] = numbers[12 * k];
+        end
+    endfunction
+
+    function [15:0] phases;
+        input [191:0] numbers;
+        integer k;
+        begin
+            for (k = 0; k < 16; k = k + 1)
+                phases[k] = numbers[12 * k + 1];
         end
     endfunction
 
@@ -407,35 +408,38 @@ module tb_links;
     wire [15:0] left_failures;
     wire [15:0] right_failures;
 
+    wire left_verdict_write, left_verdict_pass;
+    wire [11:0] left_verdict_crossing;
+
     side_check left_check (
-        .clock(clk_word_left), .reset(rst_word_left),
+        .clock(clk_word), .reset(rst_word_left),
         .pair_word(pair_word[111:0]), .pair_index(pair_index[15:0]),
-        .pair_parity(parities(pair_crossing[191:0])), .lead_crossing(pair_crossing[11:0]),
+        .pair_parity(parities(pair_crossing[191:0])), .pair_phase(phases(pair_crossing[191:0])), .lead_crossing(pair_crossing[11:0]),
         .pair_valid(pair_valid[15:0]), .pair_aligned(pair_aligned[15:0]),
         .fail_now(left_fail_now), .force_idle(left_force), .force_idle_held(left_force_held),
-        .frame_done(), .frame_fail(), .failures(left_failures));
+        .frame_done(), .frame_fail(), .failures(left_failures),
+        .verdict_write(left_verdict_write), .verdict_crossing(left_verdict_crossing),
+        .verdict_pass(left_verdict_pass));
+
+    wire right_verdict_write, right_verdict_pass;
+    wire [11:0] right_verdict_crossing;
 
     side_check right_check (
-        .clock(clk_word_right), .reset(rst_word_right),
+        .clock(clk_word), .reset(rst_word_right),
         .pair_word(pair_word[223:112]), .pair_index(pair_index[31:16]),
-        .pair_parity(parities(pair_crossing[383:192])), .lead_crossing(pair_crossing[203:192]),
+        .pair_parity(parities(pair_crossing[383:192])), .pair_phase(phases(pair_crossing[383:192])), .lead_crossing(pair_crossing[203:192]),
         .pair_valid(pair_valid[31:16]), .pair_aligned(pair_aligned[31:16]),
         .fail_now(right_fail_now), .force_idle(right_force), .force_idle_held(right_force_held),
-        .frame_done(), .frame_fail(), .failures(right_failures));
+        .frame_done(), .frame_fail(), .failures(right_failures),
+        .verdict_write(right_verdict_write), .verdict_crossing(right_verdict_crossing),
+        .verdict_pass(right_verdict_pass));
 
-    // Force the output serializer the way the framer does
-    reg left_force_meta = 1'b1;
-    reg left_force_sync = 1'b1;
-    always @(posedge clk_word_right) begin
-        left_force_meta <= left_force_held;
-        left_force_sync <= left_force_meta;
-    end
-
-    wire output_force = right_force || left_force_sync;
+    // Force the output serializer from both checks without a register, as the framer does
+    wire output_force = right_force || left_force;
     wire trig_pad;
 
     output_cell trigger_out (
-        .eclk(eclk_right), .sclk(clk_word_right), .gearbox_reset(gearbox_reset_right),
+        .eclk(eclk), .sclk(clk_word), .gearbox_reset(divider_reset),
         .word(output_force ? 7'h7F : 7'h00), .pad(trig_pad));
 
     wire         frame_valid;
@@ -451,12 +455,16 @@ module tb_links;
     wire [15:0]  window_failures_right;
 
     link_frame_buffer #(.ORBIT_LENGTH(ORBIT), .TRAINING_LENGTH(TRAINING)) buffer (
-        .left_clock(clk_word_left), .left_reset(rst_word_left),
+        .left_clock(clk_word), .left_reset(rst_word_left),
         .left_word(pair_word[111:0]), .left_index(pair_index[15:0]), .left_slot(slots(pair_crossing[191:0])),
         .left_valid(pair_valid[15:0]), .left_aligned(pair_aligned[15:0]),
-        .right_clock(clk_word_right), .right_reset(rst_word_right),
+        .left_verdict_write(left_verdict_write), .left_verdict_crossing(left_verdict_crossing),
+        .left_verdict_pass(left_verdict_pass),
+        .right_clock(clk_word), .right_reset(rst_word_right),
         .right_word(pair_word[223:112]), .right_index(pair_index[31:16]), .right_slot(slots(pair_crossing[383:192])),
         .right_valid(pair_valid[31:16]), .right_aligned(pair_aligned[31:16]),
+        .right_verdict_write(right_verdict_write), .right_verdict_crossing(right_verdict_crossing),
+        .right_verdict_pass(right_verdict_pass),
         .clock(proc_clock), .reset(rst_proc), .tick(tick), .crossing(crossing),
         .counter_valid(counter_valid), .frame_valid(frame_valid), .frame_crossing(frame_crossing),
         .frame_left(frame_left), .frame_right(frame_right),
@@ -574,7 +582,7 @@ module tb_links;
     integer force_words = 0;
     reg     counting_force = 1'b0;
 
-    always @(posedge clk_word_right)
+    always @(posedge clk_word)
         if (counting_force && output_force)
             force_words = force_words + 1;
 
@@ -615,12 +623,17 @@ module tb_links;
 
     task dump_receivers;
         begin
-            $display("[%0.1f ns] receivers: pair state tap hunt_wraps centred", $realtime);
-            `define DUMP(n) $display("    %0d %0d %0d %0d %0d", n, link[n].receiver.state, link[n].receiver.tap, link[n].receiver.hunt_wraps, link[n].receiver.centred);
-            `DUMP(0) `DUMP(1) `DUMP(2) `DUMP(3) `DUMP(4) `DUMP(5) `DUMP(6) `DUMP(7)
-            `DUMP(8) `DUMP(9) `DUMP(10) `DUMP(11) `DUMP(12) `DUMP(13) `DUMP(14) `DUMP(15)
-            `DUMP(16) `DUMP(17) `DUMP(18) `DUMP(19) `DUMP(20) `DUMP(21) `DUMP(22) `DUMP(23)
-            `DUMP(24) `DUMP(25) `DUMP(26) `DUMP(27) `DUMP(28) `DUMP(29) `DUMP(30) `DUMP(31)
+            $display("[%0.1f ns] receivers: pair state tap centred; left scanner %0d timed %b, right scanner %0d timed %b",
+                     $realtime, left_receivers.scan_state, left_receivers.timed, right_receivers.scan_state,
+                     right_receivers.timed);
+            `define DUMP(side, n) $display("    %0d %0d %0d %0d", n + (side == 1 ? 16 : 0), \
+                side == 0 ? left_receivers.pair[n].state : right_receivers.pair[n].state, \
+                side == 0 ? left_receivers.pair[n].target : right_receivers.pair[n].target, \
+                side == 0 ? left_receivers.pair[n].centred : right_receivers.pair[n].centred);
+            `DUMP(0, 0) `DUMP(0, 1) `DUMP(0, 2) `DUMP(0, 3) `DUMP(0, 4) `DUMP(0, 5) `DUMP(0, 6) `DUMP(0, 7)
+            `DUMP(0, 8) `DUMP(0, 9) `DUMP(0, 10) `DUMP(0, 11) `DUMP(0, 12) `DUMP(0, 13) `DUMP(0, 14) `DUMP(0, 15)
+            `DUMP(1, 0) `DUMP(1, 1) `DUMP(1, 2) `DUMP(1, 3) `DUMP(1, 4) `DUMP(1, 5) `DUMP(1, 6) `DUMP(1, 7)
+            `DUMP(1, 8) `DUMP(1, 9) `DUMP(1, 10) `DUMP(1, 11) `DUMP(1, 12) `DUMP(1, 13) `DUMP(1, 14) `DUMP(1, 15)
             `undef DUMP
         end
     endtask
@@ -632,7 +645,7 @@ module tb_links;
         real data_phase;
         begin
             data_phase = fe_start + skew[p] + slip_delay[p] + drift_now($realtime) + tap_value * TAP;
-            position = eclk_phase[p / 16] - data_phase;
+            position = eclk_phase - data_phase;
             position = position - UI * $floor(position / UI);
             eye_error = position - UI / 2.0;
         end
@@ -703,13 +716,15 @@ module tb_links;
         integer number;
         reg ok;
         begin
+            // Wait out the training window, so the frame is sent within the measurement
             quiet_output(ok);
+            number = (fe_first + fe_cc_now + 3) % ORBIT;
+            while (number >= ORBIT - TRAINING - 2 || number < 4) begin
+                wait_crossings(1);
+                number = (fe_first + fe_cc_now + 3) % ORBIT;
+            end
             cc = fe_cc_now + 3;
             number = (fe_first + cc) % ORBIT;
-            while (number >= ORBIT - TRAINING - 2 || number < 4) begin
-                cc = cc + 1;
-                number = (fe_first + cc) % ORBIT;
-            end
             error_bit[p] = mix(19, p, cc) % 14;
             expect_fault[p / 16][number] = 1'b1;
             error_cc[p] = cc;
@@ -730,6 +745,8 @@ module tb_links;
     integer reject_before;
     integer reserved_before;
     real    delay;
+    real    fault_least [0:1];
+    real    fault_most [0:1];
     real    worst_error;
     reg     ok;
     reg     all_good;
@@ -794,15 +811,26 @@ module tb_links;
                 all_good = 1'b0;
         check(all_good, "every link arrives at least two ticks early at this offset");
 
-        // Single bit errors on each side
-        bit_error_test(20, delay);
-        check(delay <= 2.0 * CROSSING, "right bit error flagged at the output within two crossings");
-        bit_error_test(3, delay);
-        check(delay <= 2.0 * CROSSING, "left bit error flagged at the output within two crossings");
-        bit_error_test(31, delay);
-        check(delay <= 2.0 * CROSSING, "right check bits error flagged within two crossings");
+        // Single bit errors on every pair
+        fault_least[0] = 1.0e9;
+        fault_least[1] = 1.0e9;
+        fault_most[0] = 0.0;
+        fault_most[1] = 0.0;
+        for (k = 0; k < 32; k = k + 1) begin
+            bit_error_test(k, delay);
+            if (delay < fault_least[k / 16])
+                fault_least[k / 16] = delay;
+            if (delay > fault_most[k / 16])
+                fault_most[k / 16] = delay;
+            if (k == 31)
+                check(delay <= 2.0 * CROSSING, "right check bits error flagged within two crossings");
+        end
+        $display("[%0.1f ns] bit error to first flagged bit: left %0.2f to %0.2f ns, right %0.2f to %0.2f ns",
+                 $realtime, fault_least[0], fault_most[0], fault_least[1], fault_most[1]);
+        check(fault_most[1] <= 2.0 * CROSSING, "right bit error flagged at the output within two crossings");
+        check(fault_most[0] <= 2.0 * CROSSING, "left bit error flagged at the output within two crossings");
         wait_crossings(10);
-        check(faults_missed[0] == 0 && faults_missed[1] == 0 && faults_expected[0] == 1 && faults_expected[1] == 2,
+        check(faults_missed[0] == 0 && faults_missed[1] == 0 && faults_expected[0] == 16 && faults_expected[1] == 16,
               "each bit error fails exactly its own frame");
         check(faults_unexpected[0] == 0 && faults_unexpected[1] == 0, "no other frame fails after a bit error");
 
@@ -891,13 +919,13 @@ module tb_links;
             // Reset the right link side alone in mid-traffic
             checking[1] = 1'b0;
             failures_before = faults_unexpected[0];
-            @(posedge clk_word_right);
+            @(posedge clk_word);
             gearbox_reset_right <= 1'b1;
             rst_word_right <= 1'b1;
             wait_crossings(4);
             gearbox_reset_right <= 1'b0;
             wait_crossings(2);
-            @(posedge clk_word_right);
+            @(posedge clk_word);
             rst_word_right <= 1'b0;
             check(pair_aligned[31:16] === 16'h0000 && pair_aligned[15:0] === 16'hFFFF,
                   "right link reset drops the right receivers only");

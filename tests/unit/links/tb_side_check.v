@@ -88,6 +88,7 @@ module tb_side_check;
     reg  [111:0] pair_word = 112'd0;
     reg  [15:0]  pair_index = 16'd0;
     reg  [15:0]  pair_parity = 16'd0;
+    reg  [15:0]  pair_phase = 16'd0;
     reg  [11:0]  lead_crossing = 12'd0;
     reg  [15:0]  pair_valid = 16'd0;
     reg  [15:0]  pair_aligned = 16'hFFFF;
@@ -100,7 +101,7 @@ module tb_side_check;
 
     side_check #(.SKEW_WORDS(4), .FORCE_HOLD(2)) dut (
         .clock(clock), .reset(reset), .pair_word(pair_word), .pair_index(pair_index),
-        .pair_parity(pair_parity), .lead_crossing(lead_crossing), .pair_valid(pair_valid),
+        .pair_parity(pair_parity), .pair_phase(pair_phase), .lead_crossing(lead_crossing), .pair_valid(pair_valid),
         .pair_aligned(pair_aligned), .fail_now(fail_now), .force_idle(force_idle),
         .force_idle_held(force_idle_held), .frame_done(frame_done), .frame_fail(frame_fail),
         .failures(failures));
@@ -142,13 +143,15 @@ module tb_side_check;
                 for (p = 0; p < 16; p = p + 1) begin
                     local_step = step - skew[p];
                     v = first + local_step / 2;
-                    if (local_step >= 0 && local_step < 2 * count && !(v == silent_vector && p == 3)) begin
+                    if (local_step >= 0 && local_step < 2 * count && !(v == silent_vector && p == 3) &&
+                        !(v == first && p < late_start)) begin
                         frame = vector_frame[v];
                         if (v == bad_vector)
                             frame[223 - 14 * bad_pair - bad_bit] = !frame[223 - 14 * bad_pair - bad_bit];
                         pair_valid[p] = 1'b1;
                         pair_index[p] = local_step % 2;
                         pair_parity[p] = v[0] ^ (p == wrong_pair);
+                        pair_phase[p] = v[1];
                         if (p == 0)
                             lead_crossing = vector_crossing[v];
                         pair_word[7*p +: 7] = local_step % 2 ? frame[216 - 14 * p -: 7] : frame[223 - 14 * p -: 7];
@@ -163,6 +166,9 @@ module tb_side_check;
             fails_seen = failures - failures_start;
         end
     endtask
+
+    // Keep the early pairs out of the first frame, as when they rejoin last
+    integer late_start = 0;
 
     task set_skew(input integer spread);
         integer p;
@@ -221,6 +227,15 @@ module tb_side_check;
         run_frames(4, 12, -1, 0, 0, -1, 8);
         $display("    skipped frame: %0d failures", fails_seen);
         check(fails_seen == 1, "a pair that skips one frame fails that frame");
+
+        // Let the late pairs start a frame before the early ones rejoin
+        for (k = 0; k < 16; k = k + 1)
+            skew[k] = k < 8 ? 0 : 1;
+        late_start = 8;
+        run_frames(4, 12, -1, 0, 0, -1, -1);
+        late_start = 0;
+        $display("    late pairs first: %0d failures", fails_seen);
+        check(fails_seen == 1, "late pairs rejoining first fail one frame, then pair up");
 
         pair_aligned = 16'hFFFE;
         repeat (3) @(posedge clock);
