@@ -36,8 +36,17 @@ plant() {
 # Cancel only against right neighbours
 plant left_ghosts pattern_engine.v 's/assign kept\[key\] = remaining\[key\] \& ~|beaten_by_right \& ~|beaten_by_left;/assign kept[key] = remaining[key] \& ~|beaten_by_right;/'
 
-# Let the right list win ties in the merge
-plant merge_tie candidate_merge.v 's/left_score\[8\*left +: 8\] >= right_score\[8\*right +: 8\];/left_score[8*left +: 8] > right_score[8*right +: 8];/'
+# Let the right list win ties in the final merge
+plant merge_tie candidate_merge.v 's/compare\[win_bit(left, right)\] = left_score\[8\*left +: 8\] >= right_score\[8\*right +: 8\];/compare[win_bit(left, right)] = left_score[8*left +: 8] > right_score[8*right +: 8];/'
+
+# Let the higher zone win ties in the group ranking
+plant rank_tie candidate_rank.v 's/^\( *\)>= {zone_valid\[upper\]/\1> {zone_valid[upper]/'
+
+# Rank the zones that were not kept as if they were
+plant rank_valid candidate_rank.v 's/{zone_valid\[lower\], zone_score/{1\x27b1, zone_score/; s/{zone_valid\[upper\], zone_score/{1\x27b1, zone_score/'
+
+# Gather blocked keys into the zones
+plant zone_blocked pattern_engine.v 's/best_member\[4\*zone + member\] = remaining\[4\*zone + member\];/best_member[4*zone + member] = valid[4*zone + member];/'
 
 # Block only three keys on each side after a kept key
 plant repeat_reach pattern_engine.v 's/blocked\[block_key\] <= |recent_wide\[block_key +: 9\];/blocked[block_key] <= |recent_wide[block_key + 1 +: 7];/'
