@@ -81,7 +81,9 @@ Trigger receiver
 ~~~~~~~~~~~~~~~~
 
 Each output pair is sampled at the centre of its eye by a clock recovery loop that pulls the bit boundary
-an eighth of the way towards every transition and takes the bit period from the receiver's own clock. The
+an eighth of the way towards every transition and takes the bit period from the receiver's own clock.
+The boundary steps by the current bit period once a bit, so a long run of zeros under a 400 ppm wander
+does not move the samples off their bits. The
 receiver frames the bits on the training pattern, needs two patterns and the marker to lock, numbers the
 frames from the marker and loses the lock after two wrong training words. The four pairs' frames are
 collected on the receiver clock, and a frame whose word 1 is all ones on every pair is read as flagged

@@ -78,19 +78,16 @@ module serial_receiver #(
         last_reference = $realtime;
     end
 
-    // Pull the bit boundary towards every transition
+    // Pull the start of the current bit towards every transition
+    // The boundary advances by the current bit period once per bit. Extrapolating
+    // an old boundary with today's period instead drifts by more than a bit over a
+    // long run of zeros when the clock wanders by 400 ppm.
     always @(line) begin : track
-        real offset;
-        real error;
-        integer steps;
         if (!have_boundary) begin
             boundary = $realtime;
             have_boundary = 1'b1;
         end else begin
-            offset = ($realtime - boundary) / ui;
-            steps = $rtoi($floor(offset + 0.5));
-            error = $realtime - (boundary + steps * ui);
-            boundary = boundary + steps * ui + GAIN * error;
+            boundary = boundary + GAIN * ($realtime - boundary);
         end
     end
 
@@ -103,20 +100,17 @@ module serial_receiver #(
         aligned = 1'b0;
     end
 
-    // Sample every bit at the centre of its eye
+    // Sample every bit at the centre of its eye, then step to the next bit
     initial begin : sample
         real next;
-        integer steps;
         wait (have_boundary);
-        last_sample = $realtime;
         forever begin
-            steps = $rtoi($floor((last_sample - boundary) / ui));
-            next = boundary + (steps + 1.5) * ui;
-            if (next - last_sample < 0.5 * ui)
-                next = next + ui;
-            #(next - $realtime);
+            next = boundary + 0.5 * ui;
+            if (next > $realtime)
+                #(next - $realtime);
             last_sample = $realtime;
-            take_bit(line, last_sample - 0.5 * ui);
+            take_bit(line, boundary);
+            boundary = boundary + ui;
         end
     end
 

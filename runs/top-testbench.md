@@ -138,8 +138,13 @@ outputs no longer flagged throughout, the fault-to-flag figures of the full run 
 | 10 ns phase jump | 9912.9 ns | all-zero words after 8.83 ns |
 
 Three other failures came up. In the drift scenario (24 ns of phase spread, 400 ppm of wander) the idle
-frame of crossing 239 carries 0204081 in segment 1 in three orbits of the warm-up. After a slip or a
-stuck pair the training frames of crossings 240 and 241, within two crossings of the last corrupted
+frame of crossing 239 read 0204081 in segment 1 in three orbits of the warm-up, a single one in the last
+bit of every pair. That was the testbench's trigger receiver, which placed each sample by extrapolating
+an old bit boundary with the current bit period, and over the 3,360 zero bits of an idle orbit that
+drifted by more than a bit at 400 ppm. The receiver now steps its boundary by the current period once a
+bit, and the drift scenario compares every frame exactly (0 mismatches, latency 71.17 to 71.22 ns),
+while the stand-in runs still pass and the spread of their latency shrinks from 0.470 to 0.549 ns to
+0.499 to 0.509 ns. After a slip or a stuck pair the training frames of crossings 240 and 241, within two crossings of the last corrupted
 frame, are sent as training, while the testbench requires them flagged. In the link and output reset
 scenarios the frames sent during the reset arrived 19 crossings earlier, which the fault windows for 16
 crossings do not cover, so 34 of them are compared and carry wrong or empty segments. That last failure
