@@ -32,7 +32,7 @@ def _swap_and_or(text):
 
 def _invert_assignment(text):
     match = re.match(r"^(.*?<=\s*)(.+?);(.*)$", text)
-    if not match or "for" in match.group(1):
+    if not match or re.search(r"\bfor\b", match.group(1)):
         return None
     return "%s~(%s);%s" % match.groups()
 
