@@ -140,7 +140,9 @@ module safiro_top #(
         .target_pulse (restart)
     );
 
-    // Receive the 32 links in the word clock
+    // Receive the 32 links in the word clock, one receiver with its eye scanner per side
+    wire [32*7-1:0]  line_word;
+    wire [31:0]      slip, load_n, move, direction;
     wire [32*7-1:0]  pair_word;
     wire [31:0]      pair_index;
     wire [32*12-1:0] pair_crossing;
@@ -153,56 +155,87 @@ module safiro_top #(
     genvar pair;
     generate
         for (pair = 0; pair < 32; pair = pair + 1) begin : link
-            wire [6:0] word;
-            wire       slip, load_n, move, direction;
-
             link_input_cell input_cell (
                 .pad             (link_in[pair]),
                 .eclk            (eclk),
                 .sclk            (clk_word),
                 .gearbox_reset   (gearbox_reset),
-                .delay_load_n    (load_n),
-                .delay_move      (move),
-                .delay_direction (direction),
+                .delay_load_n    (load_n[pair]),
+                .delay_move      (move[pair]),
+                .delay_direction (direction[pair]),
                 .delay_limit     (),
-                .word_align      (slip),
-                .word            (word)
-            );
-
-            link_receiver #(
-                .ORBIT_LENGTH    (ORBIT_LENGTH),
-                .TRAINING_LENGTH (TRAINING_LENGTH),
-                .DWELL_WORDS     (DWELL_WORDS),
-                .SETTLE_WORDS    (SETTLE_WORDS)
-            ) receiver (
-                .clock           (clk_word),
-                .reset           (rst_word),
-                .word            (word),
-                .restart         (restart),
-                .slip            (slip),
-                .delay_load_n    (load_n),
-                .delay_move      (move),
-                .delay_direction (direction),
-                .data_word       (pair_word[7*pair +: 7]),
-                .data_index      (pair_index[pair]),
-                .data_crossing   (pair_crossing[12*pair +: 12]),
-                .data_valid      (pair_valid[pair]),
-                .in_training     (),
-                .aligned         (pair_aligned[pair]),
-                .tap             (pair_tap[7*pair +: 7]),
-                .slips           (pair_slips[4*pair +: 4]),
-                .errors          (pair_errors[16*pair +: 16])
+                .word_align      (slip[pair]),
+                .word            (line_word[7*pair +: 7])
             );
         end
     endgenerate
 
-    // Pick the parity and buffer slot of each pair's crossing number
+    link_receiver #(
+        .ORBIT_LENGTH    (ORBIT_LENGTH),
+        .TRAINING_LENGTH (TRAINING_LENGTH),
+        .DWELL_WORDS     (DWELL_WORDS),
+        .SETTLE_WORDS    (SETTLE_WORDS)
+    ) left_receivers (
+        .clock           (clk_word),
+        .reset           (rst_word),
+        .word            (line_word[111:0]),
+        .restart         (restart),
+        .slip            (slip[15:0]),
+        .delay_load_n    (load_n[15:0]),
+        .delay_move      (move[15:0]),
+        .delay_direction (direction[15:0]),
+        .data_word       (pair_word[111:0]),
+        .data_index      (pair_index[15:0]),
+        .data_crossing   (pair_crossing[191:0]),
+        .data_valid      (pair_valid[15:0]),
+        .in_training     (),
+        .aligned         (pair_aligned[15:0]),
+        .tap             (pair_tap[111:0]),
+        .slips           (pair_slips[63:0]),
+        .errors          (pair_errors[255:0])
+    );
+
+    link_receiver #(
+        .ORBIT_LENGTH    (ORBIT_LENGTH),
+        .TRAINING_LENGTH (TRAINING_LENGTH),
+        .DWELL_WORDS     (DWELL_WORDS),
+        .SETTLE_WORDS    (SETTLE_WORDS)
+    ) right_receivers (
+        .clock           (clk_word),
+        .reset           (rst_word),
+        .word            (line_word[223:112]),
+        .restart         (restart),
+        .slip            (slip[31:16]),
+        .delay_load_n    (load_n[31:16]),
+        .delay_move      (move[31:16]),
+        .delay_direction (direction[31:16]),
+        .data_word       (pair_word[223:112]),
+        .data_index      (pair_index[31:16]),
+        .data_crossing   (pair_crossing[383:192]),
+        .data_valid      (pair_valid[31:16]),
+        .in_training     (),
+        .aligned         (pair_aligned[31:16]),
+        .tap             (pair_tap[223:112]),
+        .slips           (pair_slips[127:64]),
+        .errors          (pair_errors[511:256])
+    );
+
+    // Pick the parity, word phase and buffer slot of each pair's crossing number
     function [15:0] parities;
         input [191:0] numbers;
         integer k;
         begin
             for (k = 0; k < 16; k = k + 1)
                 parities[k] = numbers[12*k];
+        end
+    endfunction
+
+    function [15:0] phases;
+        input [191:0] numbers;
+        integer k;
+        begin
+            for (k = 0; k < 16; k = k + 1)
+                phases[k] = numbers[12*k + 1];
         end
     endfunction
 
@@ -216,44 +249,55 @@ module safiro_top #(
     endfunction
 
     // Check each side as its words arrive
-    // The left side's force is taken from its register, because its unregistered
-    // path would have to cross the die to the right-side serializers in one word
-    // clock. The right side's stays unregistered, which keeps it within two crossings.
+    // Both forces leave their checks unregistered, because the output framer
+    // registers every force beside the serializers.
     wire        force_left, force_right;
     wire [15:0] fast_failures_left, fast_failures_right;
+    wire        left_verdict_write, left_verdict_pass;
+    wire [11:0] left_verdict_crossing;
+    wire        right_verdict_write, right_verdict_pass;
+    wire [11:0] right_verdict_crossing;
 
     side_check left_check (
-        .clock           (clk_word),
-        .reset           (rst_word),
-        .pair_word       (pair_word[111:0]),
-        .pair_index      (pair_index[15:0]),
-        .pair_parity     (parities(pair_crossing[191:0])),
-        .lead_crossing   (pair_crossing[11:0]),
-        .pair_valid      (pair_valid[15:0]),
-        .pair_aligned    (pair_aligned[15:0]),
-        .fail_now        (),
-        .force_idle      (),
-        .force_idle_held (force_left),
-        .frame_done      (),
-        .frame_fail      (),
-        .failures        (fast_failures_left)
+        .clock            (clk_word),
+        .reset            (rst_word),
+        .pair_word        (pair_word[111:0]),
+        .pair_index       (pair_index[15:0]),
+        .pair_parity      (parities(pair_crossing[191:0])),
+        .pair_phase       (phases(pair_crossing[191:0])),
+        .lead_crossing    (pair_crossing[11:0]),
+        .pair_valid       (pair_valid[15:0]),
+        .pair_aligned     (pair_aligned[15:0]),
+        .fail_now         (),
+        .force_idle       (force_left),
+        .force_idle_held  (),
+        .frame_done       (),
+        .frame_fail       (),
+        .failures         (fast_failures_left),
+        .verdict_write    (left_verdict_write),
+        .verdict_crossing (left_verdict_crossing),
+        .verdict_pass     (left_verdict_pass)
     );
 
     side_check right_check (
-        .clock           (clk_word),
-        .reset           (rst_word),
-        .pair_word       (pair_word[223:112]),
-        .pair_index      (pair_index[31:16]),
-        .pair_parity     (parities(pair_crossing[383:192])),
-        .lead_crossing   (pair_crossing[203:192]),
-        .pair_valid      (pair_valid[31:16]),
-        .pair_aligned    (pair_aligned[31:16]),
-        .fail_now        (),
-        .force_idle      (force_right),
-        .force_idle_held (),
-        .frame_done      (),
-        .frame_fail      (),
-        .failures        (fast_failures_right)
+        .clock            (clk_word),
+        .reset            (rst_word),
+        .pair_word        (pair_word[223:112]),
+        .pair_index       (pair_index[31:16]),
+        .pair_parity      (parities(pair_crossing[383:192])),
+        .pair_phase       (phases(pair_crossing[383:192])),
+        .lead_crossing    (pair_crossing[203:192]),
+        .pair_valid       (pair_valid[31:16]),
+        .pair_aligned     (pair_aligned[31:16]),
+        .fail_now         (),
+        .force_idle       (force_right),
+        .force_idle_held  (),
+        .frame_done       (),
+        .frame_fail       (),
+        .failures         (fast_failures_right),
+        .verdict_write    (right_verdict_write),
+        .verdict_crossing (right_verdict_crossing),
+        .verdict_pass     (right_verdict_pass)
     );
 
     // Read both sides' latency buffers in the processing clock
@@ -269,36 +313,42 @@ module safiro_top #(
         .ORBIT_LENGTH    (ORBIT_LENGTH),
         .TRAINING_LENGTH (TRAINING_LENGTH)
     ) frame_buffer (
-        .left_clock            (clk_word),
-        .left_reset            (rst_word),
-        .left_word             (pair_word[111:0]),
-        .left_index            (pair_index[15:0]),
-        .left_slot             (slots(pair_crossing[191:0])),
-        .left_valid            (pair_valid[15:0]),
-        .left_aligned          (pair_aligned[15:0]),
-        .right_clock           (clk_word),
-        .right_reset           (rst_word),
-        .right_word            (pair_word[223:112]),
-        .right_index           (pair_index[31:16]),
-        .right_slot            (slots(pair_crossing[383:192])),
-        .right_valid           (pair_valid[31:16]),
-        .right_aligned         (pair_aligned[31:16]),
-        .clock                 (clk_proc),
-        .reset                 (rst_proc),
-        .tick                  (tick),
-        .crossing              (crossing),
-        .counter_valid         (counter_valid),
-        .frame_valid           (frame_valid),
-        .frame_crossing        (frame_crossing),
-        .frame_left            (frame_left),
-        .frame_right           (frame_right),
-        .frame_fault_left      (frame_fault_left),
-        .frame_fault_right     (frame_fault_right),
-        .arrival_margin        (arrival_margin),
-        .check_failures_left   (check_failures_left),
-        .check_failures_right  (check_failures_right),
-        .window_failures_left  (window_failures_left),
-        .window_failures_right (window_failures_right)
+        .left_clock             (clk_word),
+        .left_reset             (rst_word),
+        .left_word              (pair_word[111:0]),
+        .left_index             (pair_index[15:0]),
+        .left_slot              (slots(pair_crossing[191:0])),
+        .left_valid             (pair_valid[15:0]),
+        .left_aligned           (pair_aligned[15:0]),
+        .left_verdict_write     (left_verdict_write),
+        .left_verdict_crossing  (left_verdict_crossing),
+        .left_verdict_pass      (left_verdict_pass),
+        .right_clock            (clk_word),
+        .right_reset            (rst_word),
+        .right_word             (pair_word[223:112]),
+        .right_index            (pair_index[31:16]),
+        .right_slot             (slots(pair_crossing[383:192])),
+        .right_valid            (pair_valid[31:16]),
+        .right_aligned          (pair_aligned[31:16]),
+        .right_verdict_write    (right_verdict_write),
+        .right_verdict_crossing (right_verdict_crossing),
+        .right_verdict_pass     (right_verdict_pass),
+        .clock                  (clk_proc),
+        .reset                  (rst_proc),
+        .tick                   (tick),
+        .crossing               (crossing),
+        .counter_valid          (counter_valid),
+        .frame_valid            (frame_valid),
+        .frame_crossing         (frame_crossing),
+        .frame_left             (frame_left),
+        .frame_right            (frame_right),
+        .frame_fault_left       (frame_fault_left),
+        .frame_fault_right      (frame_fault_right),
+        .arrival_margin         (arrival_margin),
+        .check_failures_left    (check_failures_left),
+        .check_failures_right   (check_failures_right),
+        .window_failures_left   (window_failures_left),
+        .window_failures_right  (window_failures_right)
     );
 
     // Unpack hits, calibrate them and build the maps
