@@ -15,14 +15,20 @@ fail() {
 }
 
 # Take the fitter RTL and its testbench from one commit
-# A commit is used rather than the working tree, so that the netlist and the
-# testbench always belong together.
-echo "== sources of commit $commit"
+# A commit is used by default rather than the working tree, so that the netlist
+# and the testbench always belong together. GATE_COMMIT=tree takes the working tree.
 rm -rf "$out/src"
 mkdir -p "$out/src"
-git -C "$root" archive "$commit" rtl tests/unit/fitter model bank tools | tar -x -C "$out/src" \
-    || fail "cannot export commit $commit"
-echo "commit $(git -C "$root" rev-parse --short "$commit")"
+if [ "$commit" = tree ]; then
+    echo "== sources of the working tree"
+    (cd "$root" && tar -c rtl tests/unit/fitter model bank tools) | tar -x -C "$out/src" \
+        || fail "cannot copy the working tree"
+else
+    echo "== sources of commit $commit"
+    git -C "$root" archive "$commit" rtl tests/unit/fitter model bank tools | tar -x -C "$out/src" \
+        || fail "cannot export commit $commit"
+    echo "commit $(git -C "$root" rev-parse --short "$commit")"
+fi
 src=$out/src
 
 # Synthesize the fitter array as the whole-design flow does
@@ -46,10 +52,12 @@ python3 "$src/tests/unit/fitter/make_fitter_cases.py" "$out/case" --seed 11 --ra
     || fail "cannot write the case"
 
 # Simulate the netlist with the Yosys cell models and the project's multiplier model
-# The Yosys cell library includes its flip-flop and I/O models twice, so only its
-# two leading includes are read.
+# The Yosys cell library includes its flip-flop and I/O models twice, which Icarus
+# rejects, so only its two leading includes and its block RAM model are read.
 echo "== netlist simulation"
 printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > "$out/cells.v"
+sed -n '/^module DP16KD/,/^endmodule/p' "$share/ecp5/cells_sim.v" >> "$out/cells.v"
+grep -q "^module DP16KD" "$out/cells.v" || fail "no DP16KD model in $share/ecp5/cells_sim.v"
 iverilog -g2012 -DNETLIST -I"$share/ecp5" -o "$out/tb.vvp" "$src/tests/unit/fitter/tb_segment_fitters.v" \
     "$out/segment_fitters_netlist.v" "$root/tests/primitives/MULT18X18D.v" "$out/cells.v" \
     > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "netlist simulation does not build"; }
