@@ -1,4 +1,4 @@
-// Registered copy of a candidate key
+// Kept register copy
 (* keep_hierarchy *)
 module key_copy (
     input  wire       clock,

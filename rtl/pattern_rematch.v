@@ -72,47 +72,34 @@ module pattern_rematch (
     lowest_flag #(.WIDTH(REMATCH_PATTERNS)) find_six (
         .clock(clock), .flags(six), .found(found_six[6]), .index(found_six[5:0]));
 
+    wire [5:0] best = found_six[6] ? found_six[5:0] : found_five[6] ? found_five[5:0] : found_four[5:0];
+
     always @(posedge clock) begin
-        if (found_six[6]) begin
-            pattern <= found_six[5:0];
-            layers <= 3'd6;
-        end else if (found_five[6]) begin
-            pattern <= found_five[5:0];
-            layers <= 3'd5;
-        end else begin
-            pattern <= found_four[5:0];
-            layers <= 3'd4;
-        end
+        pattern <= best;
+        layers <= found_six[6] ? 3'd6 : found_five[6] ? 3'd5 : 3'd4;
     end
 
-    // Pass the pattern through LUT4 buffers into the tables. Synthesis otherwise folds each table
-    // into a ROM, merges the pattern register into its read port and moves the register behind the
-    // table, which puts the table into the tick of the lowest-pattern search.
-    wire [5:0] table_pattern;
-
-`ifdef SYNTHESIS
-    generate
-        for (l = 0; l < 6; l = l + 1) begin : buffer
-            LUT4 #(.INIT(16'hAAAA)) pass (.A(pattern[l]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(table_pattern[l]));
-        end
-    endgenerate
-`else
-    assign table_pattern = pattern;
-`endif
-
     // Look up the windows and layers of the best pattern. They leave unregistered, because the
-    // hit choice and the weight tables take them in the same tick.
+    // hit choice and the weight tables take them in the same tick. Each layer's table reads its
+    // own kept copy of the pattern register, placed near that layer's hit choice, because one
+    // register would drive all six tables across the lane. The kept copy also stops synthesis
+    // from folding a table into a ROM behind the register.
     generate
         for (l = 0; l < 6; l = l + 1) begin : place
             wire [64*7-1:0] places;
             wire [63:0]     layer_present;
+            wire [7:0]      table_pattern;
+            key_copy pattern_copy (.clock(clock), .next_key({2'b00, best}), .key(table_pattern));
             for (p = 0; p < 64; p = p + 1) begin : place_pattern
                 assign places[7 * p +: 7] = REMATCH_PLACES[7 * (6 * p + l) +: 7];
                 assign layer_present[p] = p < REMATCH_PATTERNS ? present_picked[6 * (p < REMATCH_PATTERNS ? p : 0) + l] : 1'b0;
             end
-            assign {low[5 * l +: 5], width[2 * l +: 2]} = places[7 * table_pattern +: 7];
-            assign mask[l] = layer_present[table_pattern];
+            assign {low[5 * l +: 5], width[2 * l +: 2]} = places[7 * table_pattern[5:0] +: 7];
+            assign mask[l] = layer_present[table_pattern[5:0]];
         end
     endgenerate
+
+    wire unused_copies = &{1'b0, place[0].table_pattern[7:6], place[1].table_pattern[7:6], place[2].table_pattern[7:6],
+                           place[3].table_pattern[7:6], place[4].table_pattern[7:6], place[5].table_pattern[7:6]};
 
 endmodule

@@ -3,14 +3,14 @@
 // Build each four-way choice from two LUT4 and a PFUMX. The mapper otherwise treats it as a
 // six-input function and spends four LUT4 on it.
 `ifdef SYNTHESIS
-`define WINDOW_MUX(choice, select, out) \
+`define WINDOW_MUX(choice, select_high, select_low, out) \
     wire low_pair, high_pair; \
-    LUT4 #(.INIT(16'hCACA)) low (.A(choice[0]), .B(choice[1]), .C(select[0]), .D(1'b0), .Z(low_pair)); \
-    LUT4 #(.INIT(16'hCACA)) high (.A(choice[2]), .B(choice[3]), .C(select[0]), .D(1'b0), .Z(high_pair)); \
-    PFUMX pick (.ALUT(high_pair), .BLUT(low_pair), .C0(select[1]), .Z(out));
+    LUT4 #(.INIT(16'hCACA)) low (.A(choice[0]), .B(choice[1]), .C(select_low), .D(1'b0), .Z(low_pair)); \
+    LUT4 #(.INIT(16'hCACA)) high (.A(choice[2]), .B(choice[3]), .C(select_low), .D(1'b0), .Z(high_pair)); \
+    PFUMX pick (.ALUT(high_pair), .BLUT(low_pair), .C0(select_high), .Z(out));
 `else
-`define WINDOW_MUX(choice, select, out) \
-    assign out = choice[select];
+`define WINDOW_MUX(choice, select_high, select_low, out) \
+    assign out = choice[{select_high, select_low}];
 `endif
 
 module window_slice #(
@@ -59,18 +59,18 @@ module window_slice #(
             assign choice[2] = (j + 128 < PADDED) ? padded[(j + 128 < PADDED) ? j + 128 : 0] : 1'b0;
             assign choice[3] = (j + 192 < PADDED) ? padded[(j + 192 < PADDED) ? j + 192 : 0] : 1'b0;
             if (j + 192 < PADDED) begin : full
-                `WINDOW_MUX(choice, key[7:6], coarse[j])
+                `WINDOW_MUX(choice, key[7], key[6], coarse[j])
             end else begin : part
                 assign coarse[j] = choice[key[7:6]];
             end
         end
         for (j = 0; j < MIDDLE; j = j + 1) begin : by_16
             wire [3:0] choice = {coarse[j + 48], coarse[j + 32], coarse[j + 16], coarse[j]};
-            `WINDOW_MUX(choice, key[5:4], middle[j])
+            `WINDOW_MUX(choice, key[5], key[4], middle[j])
         end
         for (j = 0; j < FINE; j = j + 1) begin : by_4
             wire [3:0] choice = {middle[j + 12], middle[j + 8], middle[j + 4], middle[j]};
-            `WINDOW_MUX(choice, key[3:2], fine[j])
+            `WINDOW_MUX(choice, key[3], key[2], fine[j])
         end
     endgenerate
 
@@ -83,7 +83,7 @@ module window_slice #(
     generate
         for (j = 0; j < WIDTH; j = j + 1) begin : by_1
             wire [3:0] choice = fine_reg[j + 3 -: 4];
-            `WINDOW_MUX(choice, key_low, slice[j])
+            `WINDOW_MUX(choice, key_low[1], key_low[0], slice[j])
         end
     endgenerate
 
