@@ -101,7 +101,8 @@ Each output frame is matched to the input frame with the same crossing number wh
 
    * - Frame
      - Must be
-   * - flagged by the model, or within two crossings of a frame that a link fault corrupts
+   * - flagged by the model, or within two crossings of a frame that a link fault corrupts, outside the
+       training window
      - flagged idle (or a dead line during a clock fault)
    * - not near a fault
      - bit for bit the expected segments, or the training pattern and marker in the training window

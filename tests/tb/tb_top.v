@@ -1065,7 +1065,8 @@ module tb_top;
                     may_flag[q] = 1'b1;
                     if (dead)
                         may_dead[q] = 1'b1;
-                    if (must)
+                    // Never require a flag in the training window, where the outputs send training
+                    if (must && !frame_is_training(q))
                         must_flag[q] = 1'b1;
                 end
         end
