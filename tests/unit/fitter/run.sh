@@ -39,6 +39,43 @@ else
     failed=$((failed + 1))
 fi
 
+# Check a synthesized slice shifter, built from LUT4 and PFUMX pairs, against its behavioural model
+echo "== slice shifter netlist"
+share=$(yosys-config --datdir)
+rm -f "$out/window_slice_netlist.v" "$out/tb_window_slice.vvp"
+yosys -q -p "read_verilog $root/rtl/window_slice.v; chparam -set WIDTH 25 window_slice
+    synth_ecp5 -top window_slice; rename window_slice window_slice_netlist
+    write_verilog -noattr $out/window_slice_netlist.v" > "$out/window_slice_yosys.log" 2>&1 || failed=$((failed + 1))
+printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > "$out/window_slice_cells.v"
+iverilog -g2005 -I"$share/ecp5" -o "$out/tb_window_slice.vvp" "$root/tests/unit/fitter/tb_window_slice.v" \
+    "$root/rtl/window_slice.v" "$out/window_slice_netlist.v" "$out/window_slice_cells.v" || failed=$((failed + 1))
+vvp -n "$out/tb_window_slice.vvp" > "$out/window_slice.log" 2>&1
+tally "slice shifter netlist" "$out/window_slice.log"
+
+# Plant a wrong LUT4 function into the synthesized branch only, which the slice check must catch
+echo "== planted bug, slice netlist"
+mkdir -p "$out/planted/slice"
+sed -e "s/LUT4 #(.INIT(16'hCACA)) low/LUT4 #(.INIT(16'hACAC)) low/" "$root/rtl/window_slice.v" > "$out/planted/slice/window_slice.v"
+rm -f "$out/planted/slice/netlist.v" "$out/planted/slice/tb.vvp"
+if cmp -s "$root/rtl/window_slice.v" "$out/planted/slice/window_slice.v"; then
+    echo "planted bug, slice netlist: the edit did not apply, counted as failed"
+    failed=$((failed + 1))
+else
+    yosys -q -p "read_verilog $out/planted/slice/window_slice.v; chparam -set WIDTH 25 window_slice
+        synth_ecp5 -top window_slice; rename window_slice window_slice_netlist
+        write_verilog -noattr $out/planted/slice/netlist.v" > /dev/null 2>&1
+    iverilog -g2005 -I"$share/ecp5" -o "$out/planted/slice/tb.vvp" "$root/tests/unit/fitter/tb_window_slice.v" \
+        "$root/rtl/window_slice.v" "$out/planted/slice/netlist.v" "$out/window_slice_cells.v"
+    line=$(vvp -n "$out/planted/slice/tb.vvp" 2>&1 | grep -E "^[0-9]+ passed, [0-9]+ failed$" | tail -1)
+    if [ -n "$line" ] && [ "$(echo "$line" | cut -d' ' -f3)" -gt 0 ]; then
+        echo "planted bug, slice netlist: caught ($line)"
+        passed=$((passed + 1))
+    else
+        echo "planted bug, slice netlist: not caught (${line:-no result line})"
+        failed=$((failed + 1))
+    fi
+fi
+
 # Run the fit arithmetic alone on extreme and random inputs
 echo "== segment fit vectors"
 python3 "$root/tests/unit/fitter/make_fitter_cases.py" "$out/fit" --fit-vectors 3000 --seed 5 || failed=$((failed + 1))
