@@ -13,16 +13,20 @@ module candidate_rank #(
 );
 
     // The zones arrive in key order and hold for three ticks from the compare
-    // tick. Every pair is compared in that tick, the ranks are counted in the
-    // next, and the six places leave two per tick in the three after it. A
-    // zone's rank is the number of valid zones that beat it, so the ranks of
-    // the valid zones are their places.
+    // tick. Every pair is compared in that tick and the ranks are counted in
+    // the next two. A zone's rank is the number of valid zones that beat it,
+    // so the ranks of the valid zones are their places. Ranks 0 and 1 are
+    // found in the first counting tick, so places 0 and 1 leave in the second
+    // while the full count is added up, and the other pairs follow one per
+    // tick.
 
     // compare every pair of zones
     // Bit (i, j), i < j, is set when zone i holds against zone j, which
     // includes a tie because zone i has the lower key. The valid flag leads
     // the score, so a zone that was not kept never beats a kept one.
     localparam PAIRS = ZONES*(ZONES - 1)/2;
+    localparam OTHERS = ZONES - 1;
+    localparam TRIPLES = (OTHERS + 2)/3;
 
     function integer pair_bit(input integer first, input integer second);
         begin
@@ -31,6 +35,7 @@ module candidate_rank #(
     endfunction
 
     reg [PAIRS-1:0] holds;
+    reg [ZONES-1:0] compared_valid;
     reg [4:1]       phase;
     integer lower, upper;
 
@@ -39,67 +44,113 @@ module candidate_rank #(
             for (upper = lower + 1; upper < ZONES; upper = upper + 1)
                 holds[pair_bit(lower, upper)] <= {zone_valid[lower], zone_score[8*lower +: 8]}
                                                  >= {zone_valid[upper], zone_score[8*upper +: 8]};
+        compared_valid <= zone_valid;
         phase <= {phase[3:1], compare};
     end
 
-    // count the set bits in a tree of small sums
-    function [3:0] ones(input [ZONES-2:0] bits);
-        integer index;
-        reg [1:0] pair_sum [0:7];
-        reg [2:0] quad_sum [0:3];
-        begin
-            for (index = 0; index < 8; index = index + 1)
-                pair_sum[index] = (2*index < ZONES - 1 ? {1'b0, bits[2*index]} : 2'd0)
-                                  + (2*index + 1 < ZONES - 1 ? {1'b0, bits[2*index + 1]} : 2'd0);
-            for (index = 0; index < 4; index = index + 1)
-                quad_sum[index] = {1'b0, pair_sum[2*index]} + {1'b0, pair_sum[2*index + 1]};
-            ones = ({1'b0, quad_sum[0]} + {1'b0, quad_sum[1]}) + ({1'b0, quad_sum[2]} + {1'b0, quad_sum[3]});
-        end
-    endfunction
+    // find the zones that nothing or one zone beats, and sum the rest in threes
+    // Each sum of three is kept as a sum and a carry bit. A zone that was not
+    // kept gets full sums, so its count is never a place.
+    reg [ZONES*3*TRIPLES-1:0] beaten;
+    reg [ZONES*TRIPLES-1:0]   sum_bit;
+    reg [ZONES*TRIPLES-1:0]   carry_bit;
+    reg [2*ZONES-1:0]         next_first;
+    reg [2:0]                 touched;
+    integer zone, other, triple;
 
-    // count the zones that beat each zone, up to six
-    reg [3*ZONES-1:0] rank;
-    reg [ZONES-1:0]   ranked_valid;
-    reg [ZONES*8-1:0] ranked_score;
-    reg [ZONES*8-1:0] ranked_key;
-    reg [ZONES-2:0]   beaten;
-    reg [3:0]         count;
-    reg [3:0]         engine;
-    integer zone, other;
+    always @* begin
+        beaten = {ZONES*3*TRIPLES{1'b0}};
+        for (zone = 0; zone < ZONES; zone = zone + 1)
+            for (other = 0; other < ZONES; other = other + 1)
+                if (other < zone)
+                    beaten[3*TRIPLES*zone + other] = holds[pair_bit(other, zone)];
+                else if (other > zone)
+                    beaten[3*TRIPLES*zone + other - 1] = !holds[pair_bit(zone, other)];
 
-    always @(posedge clock)
-        if (phase[1])
-            for (zone = 0; zone < ZONES; zone = zone + 1) begin
-                for (other = 0; other < ZONES; other = other + 1)
-                    if (other < zone)
-                        beaten[other] = holds[pair_bit(other, zone)];
-                    else if (other > zone)
-                        beaten[other - 1] = !holds[pair_bit(zone, other)];
-                count = ones(beaten);
-                rank[3*zone +: 3] <= (count > 4'd6) ? 3'd6 : count[2:0];
-                ranked_valid[zone] <= zone_valid[zone];
-                ranked_score[8*zone +: 8] <= zone_score[8*zone +: 8];
-                engine = FIRST_ENGINE + zone/4;
-                ranked_key[8*zone +: 8] <= {engine, zone[1:0], zone_member[2*zone +: 2]};
+        for (zone = 0; zone < ZONES; zone = zone + 1) begin
+            touched = 3'd0;
+            for (triple = 0; triple < TRIPLES; triple = triple + 1) begin
+                sum_bit[TRIPLES*zone + triple] = ^beaten[3*TRIPLES*zone + 3*triple +: 3];
+                carry_bit[TRIPLES*zone + triple] =
+                    (beaten[3*TRIPLES*zone + 3*triple] & beaten[3*TRIPLES*zone + 3*triple + 1])
+                    | (beaten[3*TRIPLES*zone + 3*triple] & beaten[3*TRIPLES*zone + 3*triple + 2])
+                    | (beaten[3*TRIPLES*zone + 3*triple + 1] & beaten[3*TRIPLES*zone + 3*triple + 2]);
+                if (|beaten[3*TRIPLES*zone + 3*triple +: 3])
+                    touched = touched + 3'd1;
             end
+            next_first[2*zone] = phase[1] && compared_valid[zone] && !(|beaten[3*TRIPLES*zone +: 3*TRIPLES]);
+            next_first[2*zone + 1] = phase[1] && compared_valid[zone] && touched == 3'd1
+                                     && !(|carry_bit[TRIPLES*zone +: TRIPLES]);
+        end
+    end
+
+    reg [2*ZONES-1:0]       first_flags;
+    reg [ZONES*TRIPLES-1:0] sums;
+    reg [ZONES*TRIPLES-1:0] carries;
+    reg [ZONES*8-1:0]       ranked_score;
+    reg [ZONES*8-1:0]       ranked_key;
+    reg [3:0]               engine;
+    integer copied;
+
+    always @(posedge clock) begin
+        first_flags <= next_first;
+        if (phase[1])
+            for (copied = 0; copied < ZONES; copied = copied + 1) begin
+                sums[TRIPLES*copied +: TRIPLES] <= sum_bit[TRIPLES*copied +: TRIPLES]
+                                                   | {TRIPLES{!compared_valid[copied]}};
+                carries[TRIPLES*copied +: TRIPLES] <= carry_bit[TRIPLES*copied +: TRIPLES]
+                                                      | {TRIPLES{!compared_valid[copied]}};
+                ranked_score[8*copied +: 8] <= zone_score[8*copied +: 8];
+                engine = FIRST_ENGINE + copied/4;
+                ranked_key[8*copied +: 8] <= {engine, copied[1:0], zone_member[2*copied +: 2]};
+            end
+    end
+
+    // add up the full counts for places 2 to 5
+    // The flags of each pair are set only in that pair's tick.
+    reg [2*ZONES-1:0] next_second;
+    reg [2*ZONES-1:0] next_later;
+    reg [5:0]         count;
+    integer counted, bit_index;
+
+    always @* begin
+        for (counted = 0; counted < ZONES; counted = counted + 1) begin
+            count = 6'd0;
+            for (bit_index = 0; bit_index < TRIPLES; bit_index = bit_index + 1)
+                count = count + {5'd0, sums[TRIPLES*counted + bit_index]}
+                        + {4'd0, carries[TRIPLES*counted + bit_index], 1'b0};
+            next_second[2*counted] = phase[2] && count == 6'd2;
+            next_second[2*counted + 1] = phase[2] && count == 6'd3;
+            next_later[2*counted] = count == 6'd4;
+            next_later[2*counted + 1] = count == 6'd5;
+        end
+    end
+
+    reg [2*ZONES-1:0] second_flags;
+    reg [2*ZONES-1:0] later_flags;
+    reg [2*ZONES-1:0] third_flags;
+
+    always @(posedge clock) begin
+        second_flags <= next_second;
+        if (phase[2])
+            later_flags <= next_later;
+        third_flags <= phase[3] ? later_flags : {2*ZONES{1'b0}};
+    end
 
     // send the places two per tick
     reg [2*8-1:0] pair_score;
     reg [2*8-1:0] pair_key;
-    reg [2:0]     target;
     integer side, source;
 
     always @* begin
         pair_score = 16'd0;
         pair_key = 16'd0;
-        for (side = 0; side < 2; side = side + 1) begin
-            target = {phase[4], phase[3], side[0]};
+        for (side = 0; side < 2; side = side + 1)
             for (source = 0; source < ZONES; source = source + 1)
-                if (ranked_valid[source] && rank[3*source +: 3] == target) begin
+                if (first_flags[2*source + side] || second_flags[2*source + side] || third_flags[2*source + side]) begin
                     pair_score[8*side +: 8] = pair_score[8*side +: 8] | ranked_score[8*source +: 8];
                     pair_key[8*side +: 8] = pair_key[8*side +: 8] | ranked_key[8*source +: 8];
                 end
-        end
     end
 
     integer held;

@@ -56,6 +56,16 @@ for bank in $banks; do
         continue
     fi
 
+    # Compile with a second fan-out stage, which adds one tick
+    if ! iverilog -g2005 -P tb_engine_array.FANOUT_STAGES=2 -I "$out/generated" -o "$out/fanout.vvp" \
+        "$here/tb_engine_array.v" "$rtl/engine_array.v" "$rtl/pattern_engine.v" "$rtl/pattern_pick.v" \
+        "$rtl/layer_adder.v" "$rtl/layer_threshold.v" "$rtl/level_pick.v" "$rtl/candidate_merge.v" \
+        "$rtl/candidate_rank.v"; then
+        echo "$bank: compile with two fan-out stages failed"
+        failed=$((failed + 1))
+        continue
+    fi
+
     # Check that a LATENCY other than the pipeline's stops elaboration
     if iverilog -g2005 -P tb_engine_array.LATENCY=1 -I "$out/generated" -o "$out/mismatch.vvp" \
         "$here/tb_engine_array.v" "$rtl/engine_array.v" "$rtl/pattern_engine.v" "$rtl/pattern_pick.v" \
@@ -71,18 +81,21 @@ for bank in $banks; do
         failed=$((failed + 1))
     fi
 
-    # Run the hit stream, the hit stream with idle ticks between crossings, the dense maps and a reset
-    # in mid-traffic side by side. The reset comes after 29 dense crossings, the last ones full of kept
-    # keys, and the dense maps then start again with no kept keys in their reference.
-    streams="hits gaps dense reset"
+    # Run the hit stream, the hit stream with idle ticks between crossings, the dense maps, a reset
+    # in mid-traffic and the dense maps through two fan-out stages side by side. The reset comes after
+    # 29 dense crossings, the last ones full of kept keys, and the dense maps then start again with no
+    # kept keys in their reference.
+    streams="hits gaps dense reset fanout"
     for stream in $streams; do
+        image=$out/tb.vvp
         case $stream in
             gaps) vectors=hits; extra=+gaps ;;
+            fanout) vectors=dense; extra=; image=$out/fanout.vvp ;;
             reset) vectors=dense; extra="+reset_after=29
                 +second_stimulus=$out/dense_stimulus.txt +second_expected=$out/dense_expected.txt" ;;
             *) vectors=$stream; extra= ;;
         esac
-        vvp -n "$out/tb.vvp" +stimulus="$out/${vectors}_stimulus.txt" +expected="$out/${vectors}_expected.txt" \
+        vvp -n "$image" +stimulus="$out/${vectors}_stimulus.txt" +expected="$out/${vectors}_expected.txt" \
             $extra > "$out/$stream.log" 2>&1 &
     done
     wait

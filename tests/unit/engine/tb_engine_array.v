@@ -3,7 +3,8 @@
 
 module tb_engine_array;
 
-    parameter LATENCY = 14;
+    parameter FANOUT_STAGES = 1;
+    parameter LATENCY = FANOUT_STAGES + 13;
     localparam LAST_PAIR = LATENCY + 2;
     localparam REPORT_LIMIT = 20;
 
@@ -22,6 +23,7 @@ module tb_engine_array;
     wire [5:0]       overflow;
 
     engine_array #(
+        .FANOUT_STAGES(FANOUT_STAGES),
         .LATENCY(LATENCY)
     ) dut (
         .clock(clock),
