@@ -1,115 +1,160 @@
 # Fitter array out-of-context runs
 
-Command, from the repository root (about fifteen minutes, three nextpnr processes side by side):
+The fitter array (`segment_fitters`) takes the engine array's candidates as they stream in, two places
+a tick on `candidate_pair[2:0]`, and runs places 2p and 2p+1 in lanes 0 and 1. Each lane rematches
+every pattern on the OR of bins N-2 to N+2, chooses one hit per layer, fits it and hands its word to
+the best-two selection. The segment strobe of crossing N follows its `candidate_pair[2]` tick by
+exactly 11 ticks for every `ENGINE_LATENCY` from 12 to 20. The history keeps the maps, hit positions
+and failed flags in flip-flops and loads one crossing's window into registers at a fixed tick before
+the lanes use it, so the lanes never wait for a map strobe.
+
+| Tick after the pair tick | Step in the lane |
+|---|---|
+| 0 | key registered, one copy per layer and one for the pipeline |
+| 1 | map slice shifted by key bits 7:2 |
+| 2 | last slice shift, layers counted per pattern, first level of the lowest-pattern search |
+| 3 | best pattern and layer count, hit offsets from the key |
+| 4 | window tables, every offset compared with its window, weight tables addressed by the layer mask |
+| 5 | lowest slot of the first bin, in the order N, N-1, N+1, N-2, N+2 |
+| 6 | hit data read from the lane RAM, positions and times formed into the multipliers and square tables |
+| 7 | products, time sum into its multipliers |
+| 8 | products added in pairs |
+| 9 | sums complete, spread limits formed |
+| 10 | fields clamped, best two selected from the six words |
+| 11 | `segment_strobe` |
+
+## Running the flow
+
+From the repository root:
 
 ```
 flow/ooc/run_fitter.sh
 ```
 
-It synthesizes `segment_fitters` with `synth_ecp5`, places and routes it on seeds 1, 2 and 3 with
-`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 160`, and
-prints the maximum frequency of every seed and the placed utilisation. The target is 160 MHz, a third
-above the 120.237 MHz processing clock. No allow-fail or allow-unconstrained option is used. Set `SEEDS`
-or `FREQUENCY` to change the defaults. The unit is built with `CANDIDATE_DELAY` at its default of 7.
+The script synthesizes `segment_fitters` with `synth_ecp5` at the default `ENGINE_LATENCY` of 14,
+places and routes it on seeds 1 and 2 side by side with `nice -n 5 nextpnr-ecp5 --85k --package
+CABGA381 --speed 8 --out-of-context --placer static --freq 160`, and prints the maximum frequency of
+every seed and the placed utilisation. Set `SEEDS` or `FREQUENCY` to change the defaults. The products
+land in `build/fitter/ooc/`. The target is 160 MHz, a third above the 120.237 MHz processing clock.
 
 ## Results
 
-Every seed meets 160 MHz after routing:
+The unit does not meet 160 MHz, and at 112.6 MHz it does not meet the 120.237 MHz processing clock
+either. Both seeds are limited by the window comparison in tick 4, where the pattern register copy and
+the window table sit with the rematch while the thirty comparators of the layer sit across the lane:
 
-| Seed | Maximum frequency | Limiting path (5.94 ns) |
+| Seed | Maximum frequency | Limiting path |
 |---|---|---|
-| 1 | 168.44 MHz | the six calibrated times into the time sum register |
-| 2 | 168.55 MHz | the scaled time sum out of its MULT18X18D, 2.08 ns of route, into the time offset clamp |
-| 3 | 168.41 MHz | the scaled square sum against the three spread limits into the quality register |
+| 1 | 116.35 MHz | layer 3 pattern copy, window table, 3.06 ns of route, offset comparison, match register |
+| 2 | 112.60 MHz | the same path in lane 1, 3.51 ns of route |
 
 ```
-Info:   clk-to-q  0.58  0.58 Source lane[0].fit.fit.scale.multiplier.P18
-Info:    routing  2.08  2.66 Net lane[0].fit.fit.mean[4] (87,34) -> (71,44)
-Info: 2.14 ns logic, 3.79 ns routing
-Info: Max frequency for clock 'clock': 168.55 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source lane[0].fit.rematch.place[3].pattern_copy.key_TRELLIS_FF_Q_1.Q
+Info:    routing  3.06  4.74 Net lane[0].fit.low[15] (21,36) -> (87,36)
+Info:    routing  1.41  6.46 Net lane[0].fit.low[18] (87,36) -> (77,40)
+Info:      setup  0.00  8.60 Source lane[0].fit.choice[3].pick.match_TRELLIS_FF_Q_14.M
+Info: 2.20 ns logic, 6.40 ns routing
+ERROR: Max frequency for clock 'clock': 116.35 MHz (FAIL at 160.00 MHz)
 ```
 
-| Resource | Synthesis | Placed | Device |
+Two ways out are open. A register on the window tables costs one tick (F = 12). Keeping the lane
+within a smaller region, so that the tables and the comparators of a layer sit together, keeps F at
+11 but has not been tried.
+
+| Resource | Before (six-wide bus) | After | Device |
 |---|---|---|---|
-| LUT4 | 11,096 | | |
-| CCU2C | 2,605 | | |
-| PFUMX, L6MUX21 | 2,539, 363 | | |
-| TRELLIS_COMB (LUTs, carry halves, RAM) | | 18,950 | 83,640 (22%) |
-| TRELLIS_FF | 20,402 | 20,402 | 83,640 (24%) |
-| TRELLIS_DPR16X4 (TRELLIS_RAMW placed) | 108 | 108 | 10,455 (1%) |
-| MULT18X18D | 40 | 40 | 156 (25%) |
-| DP16KD | 0 | 0 | 208 |
+| Latency F, `candidate_pair[2]` tick to `segment_strobe` | about 24 | 11 | |
+| LUT4, CCU2C in synthesis | 11,096, 2,605 | 9,844, 3,339 | |
+| TRELLIS_COMB placed (LUT4 sites, two per CCU2C, RAM) | 18,950 | 20,608 | 83,640 |
+| TRELLIS_FF | 20,402 | 18,396 | 83,640 |
+| TRELLIS_DPR16X4 | 108 | 108 | |
+| MULT18X18D | 40 | 28 | 156 |
+| DP16KD | 0 | 24 | 208 |
 
-The customer's estimate for the six fitters was 9,000 LUTs, 16 RAMs and 96 multipliers. The unit uses
-about twice the LUTs, no block RAM and 40 multipliers. Two lanes run one candidate a tick each, so each
-lane has one set of slice shifters and one multiplier set (20 MULT18X18D) for three candidates. The LUTs
-go mostly to the slice shifters (about 2,900 LUT4 a lane) and to the thirty window comparisons of every
-layer (150 CCU2C and about 100 LUT4 per layer and lane). The registers are mostly the map and hit
-history in flip-flops: CANDIDATE_DELAY - 1 crossings of maps (1,344 bits each), CANDIDATE_DELAY + 5
-of hit positions (288 bits each) and CANDIDATE_DELAY + 1 of hit data (360 bits each), about 14,400 bits
-at the default delay.
+The area target of 10,000 TRELLIS_COMB is not met. The table gives each module's share in a
+hierarchical synthesis (`synth_ecp5 -noflatten`, LUT4 plus two per CCU2C, 17,335 in all), so you can
+see where the LUT sites go.
 
-## How the unit came down to size
+| Module | Instances | LUT4 + 2 CCU2C |
+|---|---|---|
+| `hit_choice` | 12 | 9,432 |
+| `window_slice` | 12 | 3,288 |
+| `segment_fit` | 2 | 2,126 |
+| `pattern_rematch`, `pattern_levels`, `lowest_flag` | 2, 64, 6 | 1,388 |
+| `segment_fitters`, `fitter_lane`, `fitter_history` | 1, 2, 1 | 1,101 |
 
-The first synthesis gave 34,807 LUT4, 2,464 CCU2C and 58 MULT18X18D, against a plan of 40 multipliers.
-Two kinds of index arithmetic had turned into shifters. The fit weights were read as a variable
-part-select of the 9,216-bit weight constants of the generated table, which Yosys maps to a log shifter
-over the whole constant for each of the 24 lookups, and the history picked its RAM write data with an
-index that multiplied a variable, which became 17 multipliers and their shifters. Each layer's weights
-are now a 32-entry table indexed by the other five mask bits (a layer without a hit has a zero position,
-so its own bit can be taken as set), and the write data are two fixed part-selects and a multiplexer.
-That gave 10,636 LUT4, 2,465 CCU2C and 40 MULT18X18D.
+The hit choice holds more than half. Every lane compares each of the thirty stored hits of a layer
+with its window, in two carry chains: the offset from the key while the rematch runs, then the
+offset against the window. The first chain is what lets the comparison follow the pattern in one
+tick, and it costs about 2,500 sites over the single subtraction from the window start that the
+design used before. A design near 10,000 sites needs the hit choice in block RAM, indexed by
+half-strip, and not a comparison per stored hit.
 
-Before that, the hit choice had used 620 LUT4 and 150 CCU2C a layer, because a priority multiplexer over
-thirty hits picked twelve bits of data. The data now sit in three small RAMs per layer and lane, written
-two slots a tick at the bin's ring position, and the choice reads one entry (318 LUT4 and 9
-TRELLIS_DPR16X4 a layer). Elaborating the rematch from the engines' bank include took minutes in Yosys,
-because constant functions scanned the whole window table for every generated bit, so the fitter reads
-its own generated include (`tools/make_rematch_bank.py`) with the reach and window tables spelt out.
+## How the latency came down
 
-The first place-and-route attempt did not run at all: the flow script waited with `jobs -p`, which lists
-nothing in a non-interactive `sh`, so it read three empty logs and stopped while nextpnr went on in the
-background. The script now waits on the process numbers it started.
+The lanes start on each pair as it arrives. The history keeps the maps, positions and failed flags in
+flip-flops shifted at the map strobe and copies the window of one crossing into registers at a fixed
+tick after the strobe, so the lanes read them without waiting for a strobe. The hit data sit in
+small RAMs in each lane, written a fixed number of crossings late so that bin N+2 is in place at the
+first read and bin N-2 is still there at the last, for every `ENGINE_LATENCY` from 12 to 20.
 
-## Timing fixes
+The slice shift was cut from two registered stages of two shifts to three shifts and one, and the
+layer counts moved into the second tick with seven LUT4 per pattern. The lowest-pattern search keeps
+its first level beside the counts. Each hit's offset from the key is formed while the rematch runs,
+so the window comparison follows the pattern directly. The weights are read from block RAM by the
+rematch's layer mask two ticks before the chosen hits arrive, and n times each squared time comes from
+a block RAM table addressed by the layer count and the time, in place of its multiplier. The position
+8(h - k) + cal_pos is assembled from the window start, the window start less one and the place, so no
+adder sits between the RAM read and the multipliers. The best-two order is decided from the layer
+count, pattern and key as soon as the rematch has them, and the last tick only selects two of the six
+words.
 
-Each row is one synthesis placed and routed on seeds 1, 2 and 3 (maximum frequency after routing, MHz).
+## Run history
 
-| Version | Seed 1 | Seed 2 | Seed 3 | Limiting path |
+Each row is one synthesis placed and routed on seeds 1 and 2 (maximum frequency after routing).
+
+| Version | TRELLIS_COMB | Seed 1 | Seed 2 | Limiting path |
 |---|---|---|---|---|
-| first timed version | 113.51 | 107.12 | 112.78 | best-two merge, three 18-bit compares in series (seed 1); n*S2 - S1*S1 and three compares (seeds 2, 3) |
-| merge and grading pipelined, key copies | 133.98 | 140.59 | 144.47 | position register into a combinational MULT18X18D (seed 1); ring position broadcast to the RAM addresses (seed 2); pattern pick into the window table (seed 3) |
-| multiplier registers in the DSP, ring and write port registered per lane | 132.07 | 125.90 | 145.31 | hit mask through the weight table into the DSP input register (seeds 1, 2); time sum adder into the DSP (seed 3) |
-| weights a tick early, time sum registered | 142.39 | 145.35 | 141.84 | pattern level count, seven LUT levels (seed 1); lowest-pattern chain (seed 2); weight table (seed 3) |
-| kept modules for level count, lowest-flag tree and weight tables | 149.32 | 143.53 | 151.56 | lowest-flag tree into the best pattern (seeds 1, 3); position adders into a DSP at the top edge (seed 2) |
-| hits a tick after the maps, calibration inside the hit choice | 128.70 | not read | 119.88 | RAM read, calibration adder and clamp in one tick (seed 1); priority, multiplexer and adder (seed 3) |
-| calibration back in the fit behind a register, pair order folded into the last tick | 148.15 | 153.16 | 159.82 | quality compares, word and pair multiplexer (seeds 1, 2); hit-choice priority tick (seed 3) |
-| spread graded a tick earlier | 167.84 | 151.38 | 156.52 | square sum and its scaling by the layer count, two adders (seed 2); best-two merge behind the restart multiplexer (seed 3) |
-| layer count folded into the squared times, best two restarted from registers | 155.18 | 165.26 | 164.91 | bin start, calibrated time, clamp and the scaling adder in the prepare tick (seed 1) |
-| scaled time in one sum | 163.40 | 156.96 | 165.32 | DSP output at the right edge, 3.11 ns of route, into a three-input adder (seed 2) |
-| products added in pairs | 162.73 | 157.28 | 170.01 | hit-choice priority tick: bin found, first bin and the multiplexers behind it, 4.74 ns of routing (seed 2) |
-| each bin's lowest match registered before the first-bin choice | 170.94 | 165.98 | 180.96 | passes; worst paths: time sum adder (seed 1), merged key register fanning out to the slice shifters (seed 2) |
-| each lane's key registers kept apart | 168.44 | 168.55 | 168.41 | passes; see below |
+| streamed pairs, 11 ticks | 22,229 | 102.76 | 106.24 | lowest-pattern search, best pattern and the window tables in one tick |
+| block RAM weights and squares | 21,575 | 107.90 | 107.79 | the same |
+| LUT4 buffers on the pattern, eight-bit offsets | 20,607 | 99.88 | not read | pattern register through the buffers, 3.79 ns of route to one layer's window table |
+| kept pattern copy per layer, slice selects fixed | 20,608 | 116.35 | 112.60 | pattern copy, window table and a long route into the layer's offset comparison |
 
-The two paths that set the early figures were long serial compares, and each was split by a register
-or by precomputing one side. The later ones were dominated by routing rather than logic: nets from
-registers in the middle of the lane to MULT18X18D sites at the device edge, and from the history to
-twelve hit choices. The multiplier operands and product are now registered inside the DSP, every input
-of a multiplier comes straight from a register, and the ring positions and RAM writes are registered
-once more in each lane, computed a tick ahead so that the extra register costs no latency. Where the
-mapper merged small functions across many patterns or layers into deep shared trees (the layer count,
-the lowest-pattern search, the weight tables), the functions sit in kept modules of their own.
+In the first two rows Yosys had folded each window table into a ROM, merged the pattern register
+into its read port and put the register behind the table (`lane[0].fit.choice[3].pick.width` in the
+path below), which moved the table into the tick of the lowest-pattern search:
 
-Seed 2 of the version with the calibration inside the hit choice was not read before the next run
-overwrote its log. That version was dropped because seeds 1 and 3 had already shown the cause.
+```
+Info:      logic  0.13  5.70 Source lane[0].fit.rematch.pattern_TRELLIS_FF_Q_2_DI_PFUMX_Z_BLUT_LUT4_Z.OFX
+Info:    routing  2.55  8.25 Net lane[0].fit.rematch.found_four_LUT4_C_Z_PFUMX_BLUT_Z[4] (17,65) -> (52,52)
+Info:      setup  0.00  9.73 Source lane[0].fit.choice[3].pick.width_TRELLIS_FF_Q_1.DI
+Info: Max frequency for clock 'clock': 102.76 MHz (FAIL at 160.00 MHz)
+```
 
+A keep attribute on the register did not stop it. LUT4 buffers between the register and the tables
+did, but then the single register drove the tables of all six layers, which sit far apart. Each layer
+now reads its own kept copy of the pattern register.
+
+Those first three versions also had a wiring fault in the slice shifters: the LUT4 and PFUMX
+instances took their selects as bits of a part-select (`key[7:6][0]`), which Yosys did not resolve to
+the intended key bits. The RTL simulation takes the behavioural branch and passed, so the fault showed
+only when a synthesized slice was simulated against the RTL. Their area and timing figures are
+therefore of slightly wrong netlists. The selects are now passed as single bits.
 
 ## Not checked
 
-Hold is not reported separately by these runs. The unit is timed without its neighbours, so the fan-out
-of the maps and hits from the hit map unit and of the candidates from the engine array is left to the
-full-device runs. The MULT18X18D registers are placed by instantiating the primitive under `SYNTHESIS`,
-so the RTL simulation uses a behavioural multiplier with the same two ticks. The netlist simulation
-(`tests/unit/fitter/run_netlist.sh`) runs the synthesized netlist against the model with a MULT18X18D
-model written for it, and passed all 477 crossings on the final version. That model covers only the
-settings the fitter uses and has not been compared with the device.
+Only the default bank at `ENGINE_LATENCY` 14 was placed and routed. The unit testbench covers engine
+latencies 12, 13, 14, 15, 16 and 20 and the grown bank at 16; latencies 17 to 19 were not simulated.
+Hold is not reported separately. The unit is timed without its neighbours, so the paths from the
+engine array's candidate registers into the fourteen key copies and from the hit map unit into the
+history are left to the full-device runs.
+
+The weights are read by the layer mask of the rematch, while the positions come from the hit choice.
+The two agree whenever the rematch map and the stored hits come from the same frames, which the hit
+map unit guarantees and the testbench models, but no check in the fitter enforces it.
+
+The netlist simulation (`tests/unit/fitter/run_netlist.sh`) runs the synthesized netlist of the final
+version against the model and passed all 477 crossings. It uses a block RAM and a multiplier model
+written for the settings the fitter uses, and neither model has been compared with the device. The
+unit run also checks one synthesized slice shifter against its behavioural model, which is the check
+that exposed the select fault.
