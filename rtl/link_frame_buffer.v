@@ -92,17 +92,16 @@ module link_frame_buffer #(
 
     // Follow each read address to its data
     // The block RAM takes the address at the end of the tick that shows it, which
-    // is the moment the frame is read, and gives its data in the next tick. The tag
-    // is compared there and registered, because the 32 RAMs lie far apart, and the
-    // frame's data wait in a flip-flop for tick 2. The probes of ticks 1 and 2 are
-    // compared in tick 2 and in tick 0 of the next crossing.
+    // is the moment the frame is read, and gives its data late in the next tick.
+    // The tag is compared there into a flip-flop of its own beside the RAM, so the
+    // frame's tags and data are both at hand in tick 2, and the probes of ticks 1
+    // and 2 in ticks 0 and 1 of the next crossing.
     reg  [1:0]   asked_tag;
 
     always @(posedge clock)
         asked_tag <= read_crossing[5:4];
 
     wire [447:0] entry;
-    wire [31:0]  tag_match;
     reg  [31:0]  present;
     reg  [31:0]  early_one;
     reg  [31:0]  early_two;
@@ -143,15 +142,13 @@ module link_frame_buffer #(
 
             // Compare the stored tag with the crossing that was asked for
             assign entry[14*p +: 14] = read_out[13:0];
-            assign tag_match[p] = read_data[15:14] == asked_tag;
 
             always @(posedge clock) begin
-                if (tick == 2'd1)
-                    present[p] <= tag_match[p];
-                if (tick == 2'd2)
-                    early_one[p] <= tag_match[p];
+                present[p] <= read_data[15:14] == asked_tag;
                 if (tick == 2'd0)
-                    early_two[p] <= tag_match[p];
+                    early_one[p] <= present[p];
+                if (tick == 2'd1)
+                    early_two[p] <= present[p];
             end
         end
     endgenerate
@@ -216,6 +213,12 @@ module link_frame_buffer #(
     wire window_left = &present[15:0];
     wire window_right = &present[31:16];
 
+    // Saturate the failure counts on the carries of their adders
+    wire [16:0] check_left_next = {1'b0, check_failures_left} + 17'd1;
+    wire [16:0] check_right_next = {1'b0, check_failures_right} + 17'd1;
+    wire [16:0] window_left_next = {1'b0, window_failures_left} + 17'd1;
+    wire [16:0] window_right_next = {1'b0, window_failures_right} + 17'd1;
+
     // Blank the frames with the register's own set and reset
     // The blanking condition is kept apart from the tick enable, so it maps to the
     // flip-flops' set and reset inputs instead of a multiplexer per bit.
@@ -254,17 +257,17 @@ module link_frame_buffer #(
                 end else begin
                     frame_fault_left  <= !aligned_left || !window_left || !verdict_good[0];
                     frame_fault_right <= !aligned_right || !window_right || !verdict_good[1];
-                    if (aligned_left && window_left && !verdict_good[0] && check_failures_left != 16'hFFFF)
-                        check_failures_left <= check_failures_left + 16'd1;
-                    if (aligned_right && window_right && !verdict_good[1] && check_failures_right != 16'hFFFF)
-                        check_failures_right <= check_failures_right + 16'd1;
-                    if (aligned_left && !window_left && window_failures_left != 16'hFFFF)
-                        window_failures_left <= window_failures_left + 16'd1;
-                    if (aligned_right && !window_right && window_failures_right != 16'hFFFF)
-                        window_failures_right <= window_failures_right + 16'd1;
+                    if (aligned_left && window_left && !verdict_good[0] && !check_left_next[16])
+                        check_failures_left <= check_left_next[15:0];
+                    if (aligned_right && window_right && !verdict_good[1] && !check_right_next[16])
+                        check_failures_right <= check_right_next[15:0];
+                    if (aligned_left && !window_left && !window_left_next[16])
+                        window_failures_left <= window_left_next[15:0];
+                    if (aligned_right && !window_right && !window_right_next[16])
+                        window_failures_right <= window_right_next[15:0];
                 end
             end
-            if (tick == 2'd1) begin : margins
+            if (tick == 2'd2) begin : margins
                 integer k;
                 for (k = 0; k < 32; k = k + 1)
                     arrival_margin[2*k +: 2] <= early_two[k] ? 2'd2 : early_one[k] ? 2'd1 : 2'd0;

@@ -56,10 +56,15 @@ module link_receiver #(
     localparam integer LAST_INDEX  = POINTS - 1;
     localparam [POINT_BITS-1:0] LAST_POINT = LAST_INDEX[POINT_BITS-1:0];
     localparam [6:0]  START_TAP    = DELAY_START;
+    localparam integer END_VALUE   = DELAY_START + (POINTS - 1) * SCAN_STEP;
+    localparam integer HALF_VALUE  = (DELAY_START + END_VALUE) / 2;
+    localparam [6:0]  END_TAP      = END_VALUE[6:0];
+    localparam [6:0]  HALF_TAP     = HALF_VALUE[6:0];
     localparam [6:0]  STEP         = SCAN_STEP;
     localparam [2:0]  SETTLE_COUNT = SETTLE_WORDS;
     localparam [2:0]  DWELL_COUNT  = DWELL_END[2:0];
-    localparam [2:0]  LOSS_LAST    = LOSS_END[2:0];
+    localparam integer LOSS_BITS   = LOSS_CROSSINGS > 4 ? 3 : 2;
+    localparam [LOSS_BITS-1:0] LOSS_LAST = LOSS_END[LOSS_BITS-1:0];
     localparam [POINT_BITS:0] EYE_LIMIT = EYE_POINTS[POINT_BITS:0];
 
     // Tell training from a dead line or quiet data by its short runs
@@ -89,6 +94,7 @@ module link_receiver #(
     localparam [2:0] HOP     = 3'd6;
 
     reg  [2:0]       scan_state;
+    reg              move_down;
     reg  [PAIRS-1:0] member;
     reg  [6:0]       position;
     reg              load_request;
@@ -106,7 +112,10 @@ module link_receiver #(
     reg  [2:0] count;
     wire point_end   = dwelling && count == DWELL_COUNT;
     wire shifting;
-    reg  sweep_end;
+    wire sweep_finish;
+    reg  sweeping;
+    reg  [PAIRS-1:0] sweep_cursor;
+    reg  [6:0] sweep_tap;
 
     wire [PAIRS-1:0] locked_pair;
     wire [PAIRS-1:0] marked_pair;
@@ -191,8 +200,11 @@ module link_receiver #(
             reg [3:0]  slip_count;
             reg        slip_pulse;
             reg        crossing_bad;
-            reg [2:0]  bad_crossings;
+            reg [LOSS_BITS-1:0] bad_crossings;
             reg [15:0] error_count;
+
+            // Saturate the error count on the carry of its adder
+            wire [16:0] error_next = {1'b0, error_count} + 17'd1;
 
             // Decode the alignment steps
             // The word after the marker's second half opens crossing 0, so the next
@@ -216,7 +228,7 @@ module link_receiver #(
             wire failing     = checking && index_now && (crossing_bad || word_wrong);
             wire loss_count  = failing && bad_crossings == LOSS_LAST;
             wire window_done = locked && window_ended;
-            wire loss_window = window_done && bad_crossings != 3'd0 && troubled;
+            wire loss_window = window_done && bad_crossings != {LOSS_BITS{1'b0}} && troubled;
             wire loss        = loss_count || loss_window;
 
             // Step the alignment, the lock and the word count
@@ -287,23 +299,23 @@ module link_receiver #(
                 crossing_bad <= checking && !index_now && word_wrong;
 
                 if (reset || !checking)
-                    bad_crossings <= 3'd0;
+                    bad_crossings <= {LOSS_BITS{1'b0}};
                 else if (failing)
-                    bad_crossings <= bad_crossings + 3'd1;
+                    bad_crossings <= bad_crossings + 1'b1;
 
                 if (reset)
                     troubled <= 1'b0;
                 else if (loss_count)
                     troubled <= 1'b1;
                 else if (window_done)
-                    troubled <= bad_crossings != 3'd0;
+                    troubled <= bad_crossings != {LOSS_BITS{1'b0}};
 
                 forget <= !reset && ((loss_count && troubled) || loss_window);
 
                 if (reset)
                     error_count <= 16'd0;
-                else if (checking && word_wrong && error_count != 16'hFFFF)
-                    error_count <= error_count + 16'd1;
+                else if (checking && word_wrong && !error_next[16])
+                    error_count <= error_next[15:0];
             end
 
             // Keep the tap, the target and the centring through a link reset
@@ -321,7 +333,7 @@ module link_receiver #(
             reg              stale;
             wire             chain_in;
 
-            wire selected = member[p] && (scan_state != SWEEP || cursor[p]);
+            wire selected = member[p] && ((scan_state != ANALYSE && scan_state != SWEEP) || sweep_cursor[p]);
 
             // Record each scan point and pass the records along the chain for the analysis
             if (p == 0) begin : chain_start
@@ -344,7 +356,7 @@ module link_receiver #(
                     target <= result_tap;
                 if ((hop_done && member[p]) || forget || (scan_wrap && stale))
                     centred <= 1'b0;
-                else if (sweep_end && cursor[p])
+                else if (sweep_finish && sweep_cursor[p])
                     centred <= 1'b1;
             end
 
@@ -378,7 +390,7 @@ module link_receiver #(
             assign slip[p]                = slip_pulse;
             assign delay_load_n[p]        = load_n;
             assign delay_move[p]          = move;
-            assign delay_direction[p]     = 1'b0;
+            assign delay_direction[p]     = move_down;
             assign data_word[7*p +: 7]    = line;
             assign data_index[p]          = index;
             assign data_crossing[12*p +: 12] = crossing;
@@ -464,9 +476,14 @@ module link_receiver #(
     assign shifting = scan_state == ANALYSE && !analyse_gap && !result_strobe;
     wire   cursor_member = |(cursor & member);
 
+    // Centre the member in the clock that ends its sweep, so the scanner, back in
+    // its idle state, never takes a member that is about to be centred
+    assign sweep_finish = sweeping && position == sweep_tap && !move_request && !load_request;
+
     always @(posedge clock) begin
         if (reset) begin
             scan_state    <= IDLE;
+            move_down     <= 1'b0;
             member        <= {PAIRS{1'b0}};
             position      <= START_TAP;
             load_request  <= 1'b0;
@@ -477,15 +494,16 @@ module link_receiver #(
             result_strobe <= 1'b0;
             hop_done      <= 1'b0;
             hop_count     <= 2'd0;
+            sweeping      <= 1'b0;
         end else begin
             load_request  <= 1'b0;
             result_strobe <= 1'b0;
             hop_done      <= 1'b0;
-            sweep_end     <= 1'b0;
 
             case (scan_state)
                 // Start a scan when a pair needs one, or hop the unlocked pairs without timing
                 IDLE: begin
+                    move_down <= 1'b0;
                     if (timed && |need) begin
                         member       <= need;
                         load_request <= 1'b1;
@@ -553,18 +571,20 @@ module link_receiver #(
                 // sends a member with a wide enough eye to its centre before the chain
                 // moves on.
                 ANALYSE: begin
-                    if (result_strobe) begin
+                    if (result_strobe && cursor_member && result_ok && sweeping) begin
+                        result_strobe <= 1'b1;
+                    end else if (result_strobe) begin
                         if (cursor_member && result_ok) begin
-                            load_request <= 1'b1;
-                            position     <= START_TAP;
-                            scan_state   <= SWEEP;
-                        end else begin
-                            cursor <= cursor >> 1;
-                            if (cursor[0]) begin
-                                member     <= {PAIRS{1'b0}};
-                                scan_state <= IDLE;
-                            end
+                            sweeping     <= 1'b1;
+                            sweep_cursor <= cursor;
+                            sweep_tap    <= result_tap;
+                            load_request <= result_tap < HALF_TAP;
+                            move_down    <= result_tap >= HALF_TAP;
+                            position     <= result_tap < HALF_TAP ? START_TAP : END_TAP;
                         end
+                        cursor <= cursor >> 1;
+                        if (cursor[0])
+                            scan_state <= SWEEP;
                     end else if (analyse_gap) begin
                         analyse_gap   <= 1'b0;
                         result_strobe <= 1'b1;
@@ -589,22 +609,11 @@ module link_receiver #(
                     end
                 end
 
-                // Step the member from the start tap to its centre
+                // Wait for the last member's sweep
                 SWEEP: begin
-                    if (position == result_tap && !move_request && !load_request) begin
-                        move_phase <= 1'b0;
-                        sweep_end  <= 1'b1;
-                        if (cursor[0]) begin
-                            member     <= {PAIRS{1'b0}};
-                            scan_state <= IDLE;
-                        end else begin
-                            scan_state <= ANALYSE;
-                        end
-                    end else if (!load_request) begin
-                        move_phase   <= !move_phase;
-                        move_request <= !move_phase;
-                        if (move_phase)
-                            position <= position + 7'd1;
+                    if (!sweeping) begin
+                        member     <= {PAIRS{1'b0}};
+                        scan_state <= IDLE;
                     end
                 end
 
@@ -624,9 +633,22 @@ module link_receiver #(
                 end
             endcase
 
-            // Move to the next pair once the centred one has taken its flag
-            if (sweep_end)
-                cursor <= cursor >> 1;
+            // Step the swept member to its centre from the nearer end of the scan
+            // Every member waits at the last scan point, so a centre in the upper half
+            // is reached by stepping down from there, and one in the lower half by
+            // stepping up from a load. The next member is analysed meanwhile.
+            // DIRECTION is common to the side, because only the swept member moves.
+            if (sweeping) begin
+                if (sweep_finish) begin
+                    sweeping   <= 1'b0;
+                    move_phase <= 1'b0;
+                end else if (!load_request) begin
+                    move_phase   <= !move_phase;
+                    move_request <= !move_phase;
+                    if (move_phase)
+                        position <= move_down ? position - 7'd1 : position + 7'd1;
+                end
+            end
         end
     end
 

@@ -21,9 +21,9 @@ module side_check #(
     output reg           frame_fail,
     output reg  [15:0]   failures,
 
-    output wire          verdict_write,
-    output wire [11:0]   verdict_crossing,
-    output wire          verdict_pass
+    output reg           verdict_write,
+    output reg  [11:0]   verdict_crossing,
+    output reg           verdict_pass
 );
 
     `include "side_check_terms.vh"
@@ -126,13 +126,16 @@ module side_check #(
     end
 
     // Hand each complete slot's result to the latency buffer with its crossing
-    // The result is written in the clock of the last pair's word 1, beside that
-    // pair's own buffer entry. A broken slot writes nothing, so its crossing reads
-    // as a window fault. Two slots that close together give the even one.
-    assign verdict_write = complete_even || complete_odd;
-    assign verdict_crossing = complete_even ? (live_even[0] ? lead_crossing : crossing_even)
-                                            : (live_odd[0] ? lead_crossing : crossing_odd);
-    assign verdict_pass = complete_even ? sum_even == 8'd0 : sum_odd == 8'd0;
+    // The result leaves a register one word clock after the last pair's word 1,
+    // so it reaches the buffer a word clock after that pair's own entry and stays
+    // off the fault path. A broken slot writes nothing, so its crossing reads as a
+    // window fault. Two slots that close together give the even one.
+    always @(posedge clock) begin
+        verdict_write    <= !reset && (complete_even || complete_odd);
+        verdict_crossing <= complete_even ? (live_even[0] ? lead_crossing : crossing_even)
+                                          : (live_odd[0] ? lead_crossing : crossing_odd);
+        verdict_pass     <= complete_even ? sum_even == 8'd0 : sum_odd == 8'd0;
+    end
     assign force_idle = fail_now || hold != 7'd0 || !all_aligned;
 
     always @(posedge clock) begin

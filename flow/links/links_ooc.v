@@ -6,7 +6,7 @@ module links_ooc (
     input  wire          restart,
     output wire [223:0]  delay_control,
     output wire [31:0]   slip,
-    output reg           output_force,
+    output reg  [1:0]    output_force,
 
     input  wire          clock,
     input  wire          reset,
@@ -92,9 +92,10 @@ module links_ooc (
         end
     endfunction
 
-    // Check both sides and capture the force where the serializer would
-    // Both forces reach the serializer inputs without a register, so this register
-    // times the whole fault path as one word clock.
+    // Check both sides and capture each force where the serializers would
+    // Both forces reach the serializer inputs without a register, so these registers
+    // time each side's fault path as one word clock. The route across the die from
+    // the left side to the serializers is timed in the placed run.
     wire left_force, right_force;
     wire [15:0] left_failures, right_failures;
 
@@ -121,7 +122,7 @@ module links_ooc (
         .verdict_pass(right_verdict_pass));
 
     always @(posedge word_clock)
-        output_force <= left_force || right_force;
+        output_force <= {right_force, left_force};
 
     // Read both sides in the processing clock
     wire [15:0] check_left, check_right, window_left, window_right;

@@ -3,8 +3,8 @@
 
 module tb_links;
 
-    localparam integer ORBIT = 192;
-    localparam integer TRAINING = 64;
+    parameter integer ORBIT = 192;
+    parameter integer TRAINING = 64;
     localparam real    UI = 1.782;
     localparam real    ECLK_PERIOD = 3.564;
     localparam real    CROSSING = 24.948;

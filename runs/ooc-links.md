@@ -1,13 +1,136 @@
-# Link side out of context
+# Link path out of context
 
-`flow/links/run_ooc.sh SEED` synthesizes one side of the link path (16 `link_receiver`, one `side_check`
-and the whole `link_frame_buffer`, whose other side is fed from ports) with `synth_ecp5`, and places and
-routes it with `nextpnr-ecp5 --out-of-context --placer static` on the LFE5U-85F, speed grade 8. The word
-clock is constrained to 107 MHz (a third above 80.158 MHz) and the processing clock to 160 MHz. A register
-in front of the receivers stands for the IDDR71B outputs, and a register behind `force_idle` stands for
-the ODDR71B inputs, so the unregistered fault path to the serializers is timed as one word clock.
+`flow/links/run_ooc.sh SEED` synthesizes the whole link path (both `link_receiver` sides of 16 pairs, both
+`side_check`s and the `link_frame_buffer`) with `synth_ecp5`, and places and routes it with
+`nextpnr-ecp5 --out-of-context --placer static` on the LFE5U-85F, speed grade 8, under `nice -n 5`. The
+one word clock is constrained to 107 MHz (a third above 80.158 MHz) and the processing clock to 160 MHz.
+A register in front of the receivers stands for the IDDR71B outputs, and one register per side behind
+`force_idle` stands for the ODDR71B inputs, so each side's unregistered fault path is timed as one word
+clock. The status outputs are folded into spare ports, so nothing that the top level reads is removed.
 
-## Runs
+## Shared scanner, one word clock
+
+The receivers used about 15,200 of the 17,000 logic cells, most of it in a DELAYF eye scan per pair. Each
+side now has one scanner. It scans every pair that needs it in lock step on one common tap, keeps one
+clean-or-not bit per scan point and pair in a shift register, then passes those records along a chain
+through one run-length tracker and steps each pair in turn to the middle of its widest eye, while the
+next pair is analysed. Slip search, marker and lock stay in each pair, so a side realigns at the next
+window after a reset or resync. The latency buffer keeps each side check's result beside the frames,
+tagged with the upper bits of the crossing, instead of checking every frame a second time, and its
+16-entry buffers moved from LUT RAM to 32 block RAMs.
+
+Three timing failures followed. Both checks' forces first met in one output register, which pulled both
+checks together (98.0 and 100.9 MHz); each side now has its own. The block RAM's data leave it
+4.26 ns after the clock, so a tag compare behind it missed 160 MHz:
+
+```
+Info:   clk-to-q  4.26  4.26 Source buffer.pair[24].entries.0.0.DOB15
+ERROR: Max frequency for clock      'clock': 145.86 MHz (FAIL at 160.00 MHz)
+```
+
+The compare now goes straight into a flip-flop beside each RAM. The slot masks of the side checks are
+registered a word ahead, which took the lock flags off the fault path.
+
+The unit testbench found a fault of the slot scheme itself. After the half-bit phase jump the right side's
+late pairs rejoined before its early ones, each late term of crossing c was added to the early terms of
+crossing c + 2 in the same parity slot, and every even frame failed from then on. Each slot now keeps
+bit 1 of its crossing and breaks when a term of the other value joins it, so a side pairs up again after
+one failed frame (`tb_side_check`, new case "late pairs rejoining first").
+
+| Version | Seed | Logic cells | FF | Block RAM | Word clock (MHz, 107) | Processing (MHz, 160) |
+|---|---|---|---|---|---|---|
+| one scanner per pair, placed link path | 1 | 16,363 | 5,962 | 0 | | |
+| shared scanner, LUT RAM buffer, one force register for both sides | 1 / 2 | 8,726 | 6,744 | 0 | 116.4 / 95.9 fail | 152.1 fail / 178.9 |
+| block RAM buffer, tag compare behind the RAM | 1 / 2 | 7,969 | 6,710 | 32 | 117.9 / 115.7 | 150.9 / 148.9 fail |
+| slot phase bit added | 1 / 2 | 8,187 | 6,782 | 32 | 98.0 fail / 100.9 fail | 149.9 fail / 145.9 fail |
+| compare beside the RAM, a force register per side, serial centring | 1 | 8,098 | | 32 | 119.5 | 166.9 |
+| final | 1 / 2 | 7,937 | 6,765 | 32 | 121.2 / 115.1 | 176.1 / 164.0 |
+
+Logic cells are nextpnr's TRELLIS_COMB after packing (LUT4s, two per CCU2C, and LUT RAM). The final
+version takes 6,165 LUT4s, 663 CCU2Cs and 6 TRELLIS_DPR16X4 in synthesis.
+
+The link unit testbench (orbit 192, 64-crossing window, all 32 pairs on one word clock, seed 1) gives
+these figures. The orbits count from power-up to the last pair's lock; the fault path runs from the end
+of a frame with one wrong bit, on each of the 32 pairs in turn, to the first flagged bit at an output
+pin, without pad delays.
+
+| Figure | One scanner per pair | Shared scanner |
+|---|---|---|
+| orbits until all 32 pairs align | 11 | 10 |
+| worst sampling point error after centring | | 0.249 ns |
+| left side, bit error to flagged output | 65.3 ns (fail) | 39.65 to 39.78 ns |
+| right side, bit error to flagged output | 28.1 ns | 39.98 to 40.07 ns |
+| rejoin after a half-bit phase jump | 21 orbits | 21 orbits |
+| pins to frame strobe | 101.5 to 102.8 ns | 101.6 to 102.9 ns |
+| checks | 84 passed, 1 failed | 86 passed, 0 failed |
+
+The right side's figure grew because this edge clock phase puts every pair at a later word position; the
+derived range of the unregistered path is 27.6 to 41.5 ns for every word position and tap, on both
+sides now.
+
+## On the board's pins
+
+`flow/links/run_placed.sh SEED` places the whole link path on the pins of the pin file at the real clocks:
+clock generation with the shared edge clock, all 32 pairs with their DELAYF and IDDR71B cells, both
+side checks, the latency buffers, the timing receiver, `output_phase` and four ODDR71B outputs gated by
+both forces. `flow/links/right_region.py` keeps the right side check and the serializer input gates in
+columns 104 to 126.
+
+With one word clock, the left side's unregistered force has to cross the die within a word clock, and it
+does not:
+
+```
+Info:   clk-to-q  0.50  0.50 Source link_in[0]$tr_io$IOL.RXDATA2
+Info:    routing  2.77  3.27 Net line_word[4] (0,11) -> (32,27)
+Info:    routing  4.29 13.27 Net left_check.all_aligned_LUT4_D_Z[4] (44,32) -> (124,51)
+Info:      setup  0.10 14.53 Source trig_out[3]$tr_io$IOL.TXDATA6
+ERROR: Max frequency for clock         '$glbnet$clk_word': 68.82 MHz (FAIL at 80.17 MHz)
+```
+
+The path takes 14.5 ns against 12.47 ns, 12.2 ns of it in routing. A first try that wrote the checks'
+results into the buffer in the same clock missed at 64.0 MHz, because the placer pulled the left check
+towards the serializers; the result is now registered. PLACED_MORE
+
+### Separate word clocks, earlier runs
+
+`flow/links/run_placed.sh SEED` places the whole link path (clock generation, all 32 pairs with their
+DELAYF and IDDR71B cells, both side checks, the latency buffers, the timing receiver, `output_phase`
+and four ODDR71B outputs gated by the force) on the pins of the pin file, at the real clocks. A
+registered fold of the frames onto one pin keeps the read side from being removed. The right word clock
+carries the unregistered fault path from the right IDDR71B outputs through the side check to the
+ODDR71B inputs.
+
+Without placement constraints the static placer pulled the side check some 25 columns in from the right
+pins, towards the latency buffers, and the path spent about 10.6 ns of its 13 ns in routing (seed 2; a
+second synthesis of the same source gave 79.8 MHz on that seed, the figure in the table):
+
+```
+Info: 2.43 ns logic, 10.64 ns routing
+ERROR: Max frequency for clock   '$glbnet$clk_word_right': 76.55 MHz (FAIL at 80.17 MHz)
+```
+
+Registering the words in front of the buffer RAM did not release the pull (76.5 to 77.1 MHz on three
+seeds) and cost a word clock of latency, so it was taken out. Constraining the right side check and the
+serializer input gates to columns 104 to 126 (`flow/links/right_region.py`) closed every seed. The
+processing clock first missed through a chain of two orbit-wrapping adders in the buffer's read address,
+which now uses one adder per address.
+
+| Run | Seed | Right word (MHz, 80.17) | Left word | Processing (MHz, 120.25) |
+|---|---|---|---|---|
+| no region, two adders | 1 / 2 / 3 | 89.1 / 84.0 / 89.0 | 107.9 / 108.8 / 108.1 | 119.7 fail / 122.8 / 119.3 fail |
+| no region, one adder | 1 / 2 / 3 | 83.3 / 79.8 fail / 80.4 | 108.9 / 112.4 / 113.1 | 143.0 / 155.5 / 143.1 |
+| buffer input registered | 1 / 2 / 3 | 76.5 / 77.1 / 77.0 fail | 105.9 / 105.0 / 105.1 | 162.2 / 172.2 / 167.2 |
+| right region, one adder | 1 / 2 / 3 | 87.3 / 87.0 / 87.3 | 106.6 / 108.4 / 110.2 | 146.5 / 147.6 / 143.9 |
+| scan step 4, right region | 1 / 2 / 3 | 90.3 / 92.7 / 89.5 | 108.6 / 108.3 / 111.7 | 138.7 / 146.8 / 136.5 |
+| final, right region | 1 / 2 / 3 | 84.8 / 90.2 / 88.1 | 108.8 / 108.9 / 104.6 | 136.1 / 130.0 / 147.5 |
+
+The routed cross-domain delays of the run before the final one (seed 1) stay inside the bounds of the clock crossing
+table: `clk_crossing_pll` to `clk_proc` 1.06 ns (bound 8.3 ns), to the falling edge of `clk_proc` 0.76 ns
+(bound 4.2 ns), word clocks to `clk_proc` 1.60 and 1.45 ns, `clk_proc` to the word clocks 0.92 and
+1.17 ns, left to right word clock 0.91 ns. The design uses 16,363 logic cells (LUTs, carries and RAM),
+5,962 flip-flops, 37 IOLOGIC cells, three PLLs and two CLKDIVF.
+
+## Earlier runs, one scanner per pair
 
 The first version closed the processing clock but missed the word clock on seed 1. Its critical path ran
 from a receiver's crossing count through the carry chain of the training-window comparison into
@@ -61,48 +184,9 @@ The final version misses the processing target on seed 2 by 1.9 MHz, at the buff
 keeps its word clock above 107 MHz by only 0.8 MHz on that seed. Seeds 1 and 3 meet both targets. The
 version before it uses 9,083 LUT4s before packing (1,584 of them carry LUTs) and 4,106 flip-flops.
 
-## On the board's pins
-
-`flow/links/run_placed.sh SEED` places the whole link path (clock generation, all 32 pairs with their
-DELAYF and IDDR71B cells, both side checks, the latency buffers, the timing receiver, `output_phase`
-and four ODDR71B outputs gated by the force) on the pins of the pin file, at the real clocks. A
-registered fold of the frames onto one pin keeps the read side from being removed. The right word clock
-carries the unregistered fault path from the right IDDR71B outputs through the side check to the
-ODDR71B inputs.
-
-Without placement constraints the static placer pulled the side check some 25 columns in from the right
-pins, towards the latency buffers, and the path spent about 10.6 ns of its 13 ns in routing (seed 2; a
-second synthesis of the same source gave 79.8 MHz on that seed, the figure in the table):
-
-```
-Info: 2.43 ns logic, 10.64 ns routing
-ERROR: Max frequency for clock   '$glbnet$clk_word_right': 76.55 MHz (FAIL at 80.17 MHz)
-```
-
-Registering the words in front of the buffer RAM did not release the pull (76.5 to 77.1 MHz on three
-seeds) and cost a word clock of latency, so it was taken out. Constraining the right side check and the
-serializer input gates to columns 104 to 126 (`flow/links/right_region.py`) closed every seed. The
-processing clock first missed through a chain of two orbit-wrapping adders in the buffer's read address,
-which now uses one adder per address.
-
-| Run | Seed | Right word (MHz, 80.17) | Left word | Processing (MHz, 120.25) |
-|---|---|---|---|---|
-| no region, two adders | 1 / 2 / 3 | 89.1 / 84.0 / 89.0 | 107.9 / 108.8 / 108.1 | 119.7 fail / 122.8 / 119.3 fail |
-| no region, one adder | 1 / 2 / 3 | 83.3 / 79.8 fail / 80.4 | 108.9 / 112.4 / 113.1 | 143.0 / 155.5 / 143.1 |
-| buffer input registered | 1 / 2 / 3 | 76.5 / 77.1 / 77.0 fail | 105.9 / 105.0 / 105.1 | 162.2 / 172.2 / 167.2 |
-| right region, one adder | 1 / 2 / 3 | 87.3 / 87.0 / 87.3 | 106.6 / 108.4 / 110.2 | 146.5 / 147.6 / 143.9 |
-| scan step 4, right region | 1 / 2 / 3 | 90.3 / 92.7 / 89.5 | 108.6 / 108.3 / 111.7 | 138.7 / 146.8 / 136.5 |
-| final, right region | 1 / 2 / 3 | 84.8 / 90.2 / 88.1 | 108.8 / 108.9 / 104.6 | 136.1 / 130.0 / 147.5 |
-
-The routed cross-domain delays of the run before the final one (seed 1) stay inside the bounds of the clock crossing
-table: `clk_crossing_pll` to `clk_proc` 1.06 ns (bound 8.3 ns), to the falling edge of `clk_proc` 0.76 ns
-(bound 4.2 ns), word clocks to `clk_proc` 1.60 and 1.45 ns, `clk_proc` to the word clocks 0.92 and
-1.17 ns, left to right word clock 0.91 ns. The design uses 16,363 logic cells (LUTs, carries and RAM),
-5,962 flip-flops, 37 IOLOGIC cells, three PLLs and two CLKDIVF.
-
 ## Not checked here
 
-Out of context there are no I/O cells, so the IDDR71B-to-fabric and fabric-to-ODDR71B delays, the edge
-clock insertion and the right side's route from the side check to the output cells are not in these
-figures. nextpnr does not check hold on these paths, and the cross-domain paths (word clock to processing
-clock) are reported but not constrained. They belong to the full-design run.
+Out of context there are no I/O cells, so the IDDR71B-to-fabric and fabric-to-ODDR71B delays and the
+left side's route across the die are only in the placed run. nextpnr does not check hold on these
+paths, and the cross-domain paths (word clock to processing clock, and the block RAMs' two clocks) are
+reported but not constrained. The placed run was made on seed 1 only.
