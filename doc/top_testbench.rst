@@ -61,8 +61,10 @@ training window. Before the first vector line it sends ``warmup_orbits`` orbits 
 frames, and idle stretches are always whole orbits so the crossing numbers never jump.
 
 The link receivers centre their delay tap with a scan of 128 taps in steps of four inside the training
-windows. With the 16-crossing window of the short cases the board's 32 pairs align after 42 to 44
-orbits of 256 crossings, and the default warm-up of 56 orbits leaves 12 orbits of margin. The testbench
+windows. With the 16-crossing window of the short cases and one scanner per pair, the board's 32 pairs
+aligned after 42 to 44 orbits of 256 crossings, and the default warm-up of 56 orbits leaves 12 orbits
+of margin. The receivers that share one scanner per side need longer, and ``TB_WARMUP`` must then
+follow them. The testbench
 reads the board's ``pair_aligned`` net and fails a run in which any pair is still unaligned when the
 first vector frame reaches the pins, so a slower receiver shows up as that failure. The run script
 prints the slowest alignment of its scenarios.

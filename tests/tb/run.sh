@@ -48,8 +48,8 @@ verilator_flags="--binary --timing -j $jobs -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS O
  -GORBIT_LENGTH=$orbit -GTRAINING_LENGTH=$training -I$here -I$root/rtl -I$root/rtl/generated -I$primitives"
 
 # Pick the board model and the warm-up that its links need
-# The board's pairs align after 42 to 44 orbits of the short cases, and 56 orbits
-# leave a quarter more. A run whose pairs are not all aligned when the vectors
+# The board's pairs aligned after 42 to 44 orbits of the short cases with one eye
+# scanner per pair, and 56 orbits leave a quarter more. A run whose pairs are not all aligned when the vectors
 # begin fails, so a slower receiver shows up as that failure.
 case $mode in
     standin)

@@ -142,19 +142,56 @@ frame of crossing 239 read 0204081 in segment 1 in three orbits of the warm-up, 
 bit of every pair. That was the testbench's trigger receiver, which placed each sample by extrapolating
 an old bit boundary with the current bit period, and over the 3,360 zero bits of an idle orbit that
 drifted by more than a bit at 400 ppm. The receiver now steps its boundary by the current period once a
-bit, and the drift scenario compares every frame exactly (0 mismatches, latency 71.17 to 71.22 ns),
-while the stand-in runs still pass and the spread of their latency shrinks from 0.470 to 0.549 ns to
-0.499 to 0.509 ns. After a slip or a stuck pair the training frames of crossings 240 and 241, within two crossings of the last corrupted
-frame, are sent as training, while the testbench requires them flagged. In the link and output reset
-scenarios the frames sent during the reset arrived 19 crossings earlier, which the fault windows for 16
-crossings do not cover, so 34 of them are compared and carry wrong or empty segments. That last failure
-should go away with the latency. The `tb` target, built with the probes, ran in 986 s under a load of 23
-to 42.
+bit, and the drift scenario compares every frame exactly (0 mismatches, latency 71.17 to 71.22 ns).
+The stand-in runs still pass, and the spread of their latency shrinks from 0.470 to 0.549 ns to 0.499
+to 0.509 ns. After a slip or a stuck pair the training frames of crossings 240 and 241, within two
+crossings of the last corrupted frame, were sent as training while the testbench required them
+flagged. The specification's output frame section has the outputs send training in the window, so the
+testbench now requires no flag there, and both scenarios then show no mismatch but the latency. In the
+link reset scenarios 34 frames around the reset read all zeros, which the next section explains. The
+`tb` target, built with the probes, ran in 986 s under a load of 23 to 42.
 
+## Output read point 11 with the 14-tick engine array
+
+Commit bd59d4c sets `ENGINE_LATENCY` 14 and `OUTPUT_DELAY` 11, and the full run on commit 201f312 puts
+every frame at 16 crossings and 21.07 to 21.78 ns. Eight scenarios pass: clean, idle_gaps, stuck_high,
+arrival_offset, arrival_offset_5, reset_processing, reset_output and commands, and the planted bit is
+caught. The latency of every epoch lies within 0.5 ns of power-up.
+
+| Scenario | Result on commit 201f312 | Cause |
+|---|---|---|
+| bit_errors, stuck_low | left pairs 3 and 7 flagged after 58.73 ns | the left side's failing-frame path |
+| slipped_pair, stuck_low | training frames of crossings 240 and 241 not flagged | testbench rule, changed in commit 8f26ec9 |
+| drift | idle frame of crossing 239 misread | testbench receiver, fixed in commit bd00656 |
+| reset_left, reset_right | 16 frames due flagged and 17 near them read all zeros | the link reset restarts the shared edge clock |
+| relock, phase_jump | flagged after 9853 and 9863 ns, all zeros after 8.83 ns | the output path's clock-fault force |
+
+A left or right link reset holds the edge clock sequencer in `clock_generation.v`, so with the shared
+edge clock it stops the output serializers as well. From the frame sent at the reset to about 68
+crossings later the outputs are dead (all zeros), where the specification asks for flagged idle. A
+link reset only has to reset the word logic, and the sequencer needs to restart the edge clock only on
+a loss of lock. That change was tried in a copy but not committed, because the pin test
+(`tests/pins/tb_clock_generation.v`) expects a link reset to raise the gearbox reset.
+
+The suite ran in 23 min 12 s, of which 840 s went to building the model while the load stood at 30
+and another -O2 build of the same model ran beside it.
+
+## Shared-scanner receivers
+
+Commits d795ab2 and 26c0897 share one eye scanner per link side. On commit 8f26ec9 every scenario fails
+the alignment check: two to nine pairs are still unaligned when the vectors begin after the 56-orbit
+warm-up (for example `11011111111111101111111111111110` in the reset scenarios), and the outputs stay
+flagged. With a 200-orbit warm-up the clean and drift runs still had unaligned pairs after 104 orbits,
+when the runs were stopped, and seed 3 aligned every pair after 72.1 orbits. A version of the same
+receiver in the working tree on commit a2c1151 had aligned after 40.1 and 44.1 orbits. The warm-up stays
+at 56 orbits until the receivers align reliably, because a longer one would triple the suite time and
+still fail the clean run.
+
+## Four-state run
 
 The Ethernet files of commit ef59c48 declare their names before use, and the four-state run builds and
-passes on the real top level of commits ef59c48 and f5d1ff3. The run now also checks 16 groups of control nets (resets, locks, tick
-and counter, timing commands, alignment, side forces, frame and map strobes, segment strobe, output
+passes on the real top level of commits ef59c48 and f5d1ff3. The run now also checks 16 groups of
+control nets (resets, locks, tick and counter, timing commands, alignment, side forces, frame and map strobes, segment strobe, output
 flags, event and register handshakes, Ethernet handshakes, clock status) once per crossing from 20 us
 on.
 
@@ -164,8 +201,8 @@ RESULT: PASS
 ```
 
 No output pin and no control group was unknown after reset in the 60 us run on either commit. The two
-runs of `make tb-icarus` take 7 min 24 s. A 30 us run with `+plant_unknown_control`, which drives `segment_flagged` unknown for four
-crossings, fails as it must.
+runs of `make tb-icarus` take 7 min 24 s. A 30 us run with `+plant_unknown_control`, which drives
+`segment_flagged` unknown for four crossings, fails as it must.
 
 ```
 [21000.0 ns] planted: unknown level on a control net
