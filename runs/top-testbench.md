@@ -181,7 +181,7 @@ and another -O2 build of the same model ran beside it.
 Commits d795ab2 and 26c0897 share one eye scanner per link side. On commit 8f26ec9 every scenario fails
 the alignment check: two to nine pairs are still unaligned when the vectors begin after the 56-orbit
 warm-up (for example `11011111111111101111111111111110` in the reset scenarios), and the outputs stay
-flagged. With a 200-orbit warm-up the clean and drift runs still had unaligned pairs after 104 orbits,
+flagged. With a 200-orbit warm-up the clean and drift runs still had unaligned pairs after 160 orbits,
 when the runs were stopped, and seed 3 aligned every pair after 72.1 orbits. A version of the same
 receiver in the working tree on commit a2c1151 had aligned after 40.1 and 44.1 orbits. The warm-up stays
 at 56 orbits until the receivers align reliably, because a longer one would triple the suite time and
