@@ -216,7 +216,8 @@ RESULT: FAIL (1 errors)
 The `tb` target now builds the model once at -O2, runs the 17 scenarios that can run eight at a time
 with the two-pass scenarios first, and warms up for 56 orbits instead of 145. A scenario is about 60 to
 70 orbits long instead of 150 to 160. Alone on the machine the clean scenario takes 135 s at -Os, and
--O2 runs a 12-orbit scenario in 24 to 28 s against 32 to 40 s at -Os, for 25 s more build time. Both
+-O2 runs a 12-orbit scenario in 24 to 28 s against 32 to 40 s at -Os. Built side by side under a
+load of about 25, the model took 784 s at -O2 and 711 s at -Os. Both
 targets ran side by side on commit ef59c48, as `make test` runs them, while other jobs shared the 15
 cores.
 
@@ -234,3 +235,7 @@ With eight jobs the 17 scenarios run in three rounds, the last holding the plant
 - The gate-level run: no netlist was given, and Yosys has only a black box for `MULT18X18D`.
 - Commits df8306e to 646ed6f: the top level did not build between the fitter interface change and its
   wiring in the top level.
+- A full suite on the shared-scanner receivers with a warm-up they complete, since the clean and drift
+  runs did not align within 160 orbits.
+- The full suite with the link reset no longer restarting the shared edge clock, which was tried on six
+  scenarios only, all of them failing on the alignment first.
