@@ -28,7 +28,7 @@ module fitter_history #(
 
     integer i, j, n;
 
-    // Split each hit into position, with an empty flag on top, and data
+    // Split each hit into position, with a valid flag on top, and data
     reg [36*9-1:0]  position_in;
     reg [36*10-1:0] data_in;
 
@@ -38,7 +38,7 @@ module fitter_history #(
             reg signed [5:0] late;
             hit = hits[21 * i +: 21];
             late = $signed({2'b00, hit[11:8]}) - $signed({{2{hit[3]}}, hit[3:0]});
-            position_in[9 * i +: 9] = {~hit[20], hit[19:12]};
+            position_in[9 * i +: 9] = {hit[20], hit[19:12]};
             data_in[10 * i +: 10] = {late, hit[7:4]};
         end
     end
@@ -57,7 +57,7 @@ module fitter_history #(
             for (j = 0; j <= MAP_ENTRY; j = j + 1)
                 map_history[j] <= {6*224{1'b0}};
             for (j = 0; j <= POSITION_DEPTH; j = j + 1)
-                position_history[j] <= {36*9{1'b1}};
+                position_history[j] <= {36*9{1'b0}};
             failed_history <= {POSITION_DEPTH+1{1'b0}};
             ring_count <= 3'd0;
         end else if (map_strobe) begin
@@ -84,7 +84,7 @@ module fitter_history #(
     always @(posedge clock) begin
         if (reset) begin
             window_map <= {6*224{1'b0}};
-            window_positions <= {5*36*9{1'b1}};
+            window_positions <= {5*36*9{1'b0}};
             window_failed <= 1'b0;
         end else begin
             if (load_map)

@@ -17,13 +17,13 @@ module fitter_lane (
     genvar l, q, s;
 
     // Delay the key and valid flag beside the rematch and the hit choice
-    reg [7:0] key_delay [1:5];
+    reg [7:0] key_delay [1:6];
     reg [3:1] valid_delay;
     integer k;
 
     always @(posedge clock) begin
         key_delay[1] <= candidate_key;
-        for (k = 2; k <= 5; k = k + 1)
+        for (k = 2; k <= 6; k = k + 1)
             key_delay[k] <= key_delay[k - 1];
         valid_delay <= {valid_delay[2:1], candidate_valid};
     end
@@ -32,18 +32,23 @@ module fitter_lane (
     wire [5:0]     pattern;
     wire [2:0]     layers;
     wire [6*5-1:0] low;
-    wire [6*2-1:0] width;
     wire [5:0]     mask;
+    wire [6*7-1:0] pair_start_inverse;
+    wire [6*4-1:0] place_mask;
+    wire [6*2-1:0] start_phase;
 
     pattern_rematch rematch (
         .clock(clock),
         .keys(slice_keys),
+        .key(key_delay[3]),
         .map(map),
         .pattern(pattern),
         .layers(layers),
         .low(low),
-        .width(width),
-        .mask(mask)
+        .mask(mask),
+        .pair_start_inverse(pair_start_inverse),
+        .place_mask(place_mask),
+        .start_phase(start_phase)
     );
 
     // Give the order of the best-two choice as soon as the rematch has its count and pattern
@@ -56,20 +61,22 @@ module fitter_lane (
 
     // Carry the rematch results beside the hit choice, with each window start less one for the
     // positions of negative calibration
-    reg [6*5-1:0] low_5, low_6, low_less_6;
-    reg [5:0] pattern_5, pattern_6;
-    reg [2:0] layers_5, layers_6;
+    reg [6*5-1:0] low_6, low_7, low_less_7;
+    reg [5:0] pattern_5, pattern_6, pattern_7;
+    reg [2:0] layers_5, layers_6, layers_7;
     integer w;
 
     always @(posedge clock) begin
-        low_5 <= low;
-        low_6 <= low_5;
+        low_6 <= low;
+        low_7 <= low_6;
         for (w = 0; w < 6; w = w + 1)
-            low_less_6[5 * w +: 5] <= low_5[5 * w +: 5] - 5'd1;
+            low_less_7[5 * w +: 5] <= low_6[5 * w +: 5] - 5'd1;
         pattern_5 <= pattern;
         pattern_6 <= pattern_5;
+        pattern_7 <= pattern_6;
         layers_5 <= layers;
         layers_6 <= layers_5;
+        layers_7 <= layers_6;
     end
 
     // Register the RAM write port near the lane
@@ -99,9 +106,9 @@ module fitter_lane (
             end
             hit_choice pick (
                 .clock(clock),
-                .key(key_delay[2]),
-                .low(low[5 * l +: 5]),
-                .width(width[2 * l +: 2]),
+                .pair_start_inverse(pair_start_inverse[7 * l +: 7]),
+                .place_mask(place_mask[4 * l +: 4]),
+                .start_phase(start_phase[2 * l +: 2]),
                 .positions(layer_positions),
                 .ring(ring),
                 .write_enable(lane_write_enable),
@@ -118,13 +125,13 @@ module fitter_lane (
     // Fit the chosen hits
     segment_fit fit (
         .clock(clock),
-        .key(key_delay[5]),
-        .pattern(pattern_6),
-        .layers(layers_6),
+        .key(key_delay[6]),
+        .pattern(pattern_7),
+        .layers(layers_7),
         .mask(mask),
         .found(found),
-        .low(low_6),
-        .low_less(low_less_6),
+        .low(low_7),
+        .low_less(low_less_7),
         .offset(offset),
         .bin(bin),
         .chosen(chosen),

@@ -2,12 +2,15 @@
 module pattern_rematch (
     input  wire                  clock,
     input  wire [6*8-1:0]        keys,
+    input  wire [7:0]            key,
     input  wire [6*224-1:0]      map,
     output reg  [5:0]            pattern,
     output reg  [2:0]            layers,
-    output wire [6*5-1:0]        low,
-    output wire [6*2-1:0]        width,
-    output wire [5:0]            mask
+    output reg  [6*5-1:0]        low,
+    output reg  [5:0]            mask,
+    output reg  [6*7-1:0]        pair_start_inverse,
+    output reg  [6*4-1:0]        place_mask,
+    output reg  [6*2-1:0]        start_phase
 );
 
     `include "rematch_bank.vh"
@@ -79,23 +82,43 @@ module pattern_rematch (
         layers <= found_six[6] ? 3'd6 : found_five[6] ? 3'd5 : 3'd4;
     end
 
-    // Look up the windows and layers of the best pattern. They leave unregistered, because the
-    // hit choice and the weight tables take them in the same tick. Each layer's table reads its
-    // own kept copy of the pattern register, placed near that layer's hit choice, because one
-    // register would drive all six tables across the lane. The kept copy also stops synthesis
-    // from folding a table into a ROM behind the register.
+    // Look up the window of the best pattern in each layer and register it with its absolute
+    // start, in the form the hit comparison takes. Each layer's table reads its own kept copy of
+    // the pattern register, placed near that layer's table, because one register would drive all
+    // six tables across the lane. The kept copy also stops synthesis from folding a table into a
+    // ROM behind the register.
     generate
         for (l = 0; l < 6; l = l + 1) begin : place
             wire [64*7-1:0] places;
             wire [63:0]     layer_present;
             wire [7:0]      table_pattern;
+            wire [4:0]      table_low;
+            wire [1:0]      table_width;
+            wire [7:0]      start;
+            reg  [3:0]      inside;
+            integer o;
             key_copy pattern_copy (.clock(clock), .next_key({2'b00, best}), .key(table_pattern));
             for (p = 0; p < 64; p = p + 1) begin : place_pattern
                 assign places[7 * p +: 7] = REMATCH_PLACES[7 * (6 * p + l) +: 7];
                 assign layer_present[p] = p < REMATCH_PATTERNS ? present_picked[6 * (p < REMATCH_PATTERNS ? p : 0) + l] : 1'b0;
             end
-            assign {low[5 * l +: 5], width[2 * l +: 2]} = places[7 * table_pattern[5:0] +: 7];
-            assign mask[l] = layer_present[table_pattern[5:0]];
+            assign {table_low, table_width} = places[7 * table_pattern[5:0] +: 7];
+            assign start = key + {{3{table_low[4]}}, table_low};
+
+            // Mark the places 0 to 3 from the even half-strip at or below the start that lie in
+            // the window, indexed by the low two bits of a hit
+            always @* begin
+                for (o = 0; o < 4; o = o + 1)
+                    inside[o] = (o ^ {start[1], 1'b0}) >= start[0] && (o ^ {start[1], 1'b0}) < start[0] + table_width;
+            end
+
+            always @(posedge clock) begin
+                low[5 * l +: 5] <= table_low;
+                mask[l] <= layer_present[table_pattern[5:0]];
+                pair_start_inverse[7 * l +: 7] <= ~start[7:1];
+                place_mask[4 * l +: 4] <= inside;
+                start_phase[2 * l +: 2] <= start[1:0];
+            end
         end
     endgenerate
 

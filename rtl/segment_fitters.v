@@ -26,11 +26,11 @@ module segment_fitters #(
     output reg             segment_flagged
 );
 
-    // Ticks of each lane step after the pair tick: map slices from 1, hit offsets at 3, best-two
-    // order out at 5, hit data read at 6 and the segment word at 10
-    localparam integer POSITION_TICK = 3;
+    // Ticks of each lane step after the pair tick: map slices from 1, best-two order out and hit
+    // comparison at 5, hit data read at 7 and the segment word at 11
+    localparam integer POSITION_TICK = 5;
     localparam integer ORDER_TICK = 5;
-    localparam integer WORD_TICK = 10;
+    localparam integer WORD_TICK = 11;
     localparam integer MAP_LOAD = ENGINE_LATENCY;
     localparam integer POSITION_LOAD = ENGINE_LATENCY + POSITION_TICK - 1;
     localparam integer STROBE_DEPTH = POSITION_LOAD;
@@ -39,8 +39,8 @@ module segment_fitters #(
     // hit data late enough that bin N+2 is in the RAM at the first read and bin N-2 is still there
     // at the last
     localparam integer MAP_ENTRY = (ENGINE_LATENCY - 1) / 3 - 2;
-    localparam integer POSITION_ENTRY = (ENGINE_LATENCY + 1) / 3 - 2;
-    localparam integer DATA_ENTRY = (ENGINE_LATENCY - 5) / 3;
+    localparam integer POSITION_ENTRY = (ENGINE_LATENCY + 3) / 3 - 2;
+    localparam integer DATA_ENTRY = (ENGINE_LATENCY - 4) / 3;
 
     generate
         if (ENGINE_LATENCY < 12 || ENGINE_LATENCY > 20) begin : latency_check
@@ -157,8 +157,9 @@ module segment_fitters #(
                 held_word[c] <= lane_word[c % 2];
         end
 
-    // Compare every two places once all six orders are in, then mark the best and the second. An
-    // empty place has its top order bit set, so every candidate beats it.
+    // Compare every two places once all six orders are in, then mark the best and the second a
+    // tick later, so the marks hold until the last words of the crossing come out. An empty place
+    // has its top order bit set, so every candidate beats it.
     reg  [35:0] beats;
     reg  [5:0] empty;
     reg  [5:0] first_place, second_place;
@@ -177,7 +178,7 @@ module segment_fitters #(
                     else
                         beats[6 * x + y] <= !(order[y] < order[x]);
             end
-        if (pair_delay[ORDER_TICK + 2][2])
+        if (pair_delay[ORDER_TICK + 3][2])
             for (x = 0; x < 6; x = x + 1) begin
                 losses = 0;
                 for (y = 0; y < 6; y = y + 1)

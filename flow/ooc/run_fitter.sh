@@ -3,7 +3,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/fitter/ooc"
+out="$root/build/fitter2/ooc"
 mkdir -p "$out"
 
 # Synthesize

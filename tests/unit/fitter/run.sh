@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/fitter/unit"
+out="$root/build/fitter2/unit"
 mkdir -p "$out"
 sources=""
 for module in segment_fitters fitter_history fitter_lane window_slice pattern_rematch pattern_levels \
@@ -72,6 +72,40 @@ else
         passed=$((passed + 1))
     else
         echo "planted bug, slice netlist: not caught (${line:-no result line})"
+        failed=$((failed + 1))
+    fi
+fi
+
+# Check a synthesized hit choice, whose comparisons are hand-built carry chains, against its
+# behavioural model
+echo "== hit choice netlist"
+rm -f "$out/hit_choice_netlist.v" "$out/tb_hit_choice.vvp"
+yosys -q -p "read_verilog $root/rtl/hit_choice.v; synth_ecp5 -top hit_choice; rename hit_choice hit_choice_netlist
+    write_verilog -noattr $out/hit_choice_netlist.v" > "$out/hit_choice_yosys.log" 2>&1 || failed=$((failed + 1))
+iverilog -g2005 -I"$share/ecp5" -o "$out/tb_hit_choice.vvp" "$root/tests/unit/fitter/tb_hit_choice.v" \
+    "$root/rtl/hit_choice.v" "$out/hit_choice_netlist.v" "$out/window_slice_cells.v" || failed=$((failed + 1))
+vvp -n "$out/tb_hit_choice.vvp" > "$out/hit_choice.log" 2>&1
+tally "hit choice netlist" "$out/hit_choice.log"
+
+# Plant a wrong place term into the carry chains, which the hit choice check must catch
+echo "== planted bug, hit choice netlist"
+mkdir -p "$out/planted/choice"
+sed -e "s/.INIT1(16'hFB73)/.INIT1(16'hFB33)/" "$root/rtl/hit_choice.v" > "$out/planted/choice/hit_choice.v"
+rm -f "$out/planted/choice/netlist.v" "$out/planted/choice/tb.vvp"
+if cmp -s "$root/rtl/hit_choice.v" "$out/planted/choice/hit_choice.v"; then
+    echo "planted bug, hit choice netlist: the edit did not apply, counted as failed"
+    failed=$((failed + 1))
+else
+    yosys -q -p "read_verilog $out/planted/choice/hit_choice.v; synth_ecp5 -top hit_choice
+        rename hit_choice hit_choice_netlist; write_verilog -noattr $out/planted/choice/netlist.v" > /dev/null 2>&1
+    iverilog -g2005 -I"$share/ecp5" -o "$out/planted/choice/tb.vvp" "$root/tests/unit/fitter/tb_hit_choice.v" \
+        "$root/rtl/hit_choice.v" "$out/planted/choice/netlist.v" "$out/window_slice_cells.v"
+    line=$(vvp -n "$out/planted/choice/tb.vvp" 2>&1 | grep -E "^[0-9]+ passed, [0-9]+ failed$" | tail -1)
+    if [ -n "$line" ] && [ "$(echo "$line" | cut -d' ' -f3)" -gt 0 ]; then
+        echo "planted bug, hit choice netlist: caught ($line)"
+        passed=$((passed + 1))
+    else
+        echo "planted bug, hit choice netlist: not caught (${line:-no result line})"
         failed=$((failed + 1))
     fi
 fi
@@ -152,7 +186,7 @@ plant() {
 
 plant quality_threshold segment_fit.v "s/if (scaled_square <= limit_best)/if (scaled_square < limit_best)/" default ""
 plant bin_order hit_choice.v "s/rank = bin_found\[0\] ? 3'd0 : bin_found\[1\] ? 3'd1 : bin_found\[2\] ? 3'd2/rank = bin_found[0] ? 3'd0 : bin_found[2] ? 3'd2 : bin_found[1] ? 3'd1/" default ""
-plant reset_clear fitter_history.v "s/position_history\[j\] <= {36\*9{1'b1}};/position_history[j] <= position_history[j];/" reset "+reset_at=480"
+plant reset_clear fitter_history.v "s/position_history\[j\] <= {36\*9{1'b0}};/position_history[j] <= position_history[j];/" reset "+reset_at=480"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

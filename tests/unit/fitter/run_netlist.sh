@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/fitter/netlist"
+out="$root/build/fitter2/netlist"
 mkdir -p "$out"
 share=$(yosys-config --datdir)
 
