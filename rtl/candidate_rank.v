@@ -84,7 +84,6 @@ module candidate_rank #(
         end
     end
 
-    reg [2*ZONES-1:0]       first_flags;
     reg [ZONES*TRIPLES-1:0] sums;
     reg [ZONES*TRIPLES-1:0] carries;
     reg [ZONES*8-1:0]       ranked_score;
@@ -93,7 +92,6 @@ module candidate_rank #(
     integer copied;
 
     always @(posedge clock) begin
-        first_flags <= next_first;
         if (phase[1])
             for (copied = 0; copied < ZONES; copied = copied + 1) begin
                 sums[TRIPLES*copied +: TRIPLES] <= sum_bit[TRIPLES*copied +: TRIPLES]
@@ -126,15 +124,15 @@ module candidate_rank #(
         end
     end
 
-    reg [2*ZONES-1:0] second_flags;
+    // Keep one flag register per place of the pair, loaded for every pair
+    // tick, so the selection below starts from a single flag.
     reg [2*ZONES-1:0] later_flags;
-    reg [2*ZONES-1:0] third_flags;
+    reg [2*ZONES-1:0] flags;
 
     always @(posedge clock) begin
-        second_flags <= next_second;
         if (phase[2])
             later_flags <= next_later;
-        third_flags <= phase[3] ? later_flags : {2*ZONES{1'b0}};
+        flags <= next_first | next_second | (phase[3] ? later_flags : {2*ZONES{1'b0}});
     end
 
     // send the places two per tick
@@ -147,7 +145,7 @@ module candidate_rank #(
         pair_key = 16'd0;
         for (side = 0; side < 2; side = side + 1)
             for (source = 0; source < ZONES; source = source + 1)
-                if (first_flags[2*source + side] || second_flags[2*source + side] || third_flags[2*source + side]) begin
+                if (flags[2*source + side]) begin
                     pair_score[8*side +: 8] = pair_score[8*side +: 8] | ranked_score[8*source +: 8];
                     pair_key[8*side +: 8] = pair_key[8*side +: 8] | ranked_key[8*source +: 8];
                 end
