@@ -285,7 +285,7 @@ module link_receiver #(
 
                 if (reset || mark_load)
                     slip_tries <= 4'd0;
-                else if (slip_now && slip_tries != 4'd15)
+                else if (slip_now)
                     slip_tries <= slip_tries + 4'd1;
 
                 if (reset)
@@ -360,9 +360,12 @@ module link_receiver #(
                     centred <= 1'b1;
             end
 
-            // Watch for a centred pair that goes without a lock for a whole orbit
-            // A pair that is not centred, or is under the scanner, counts as seen, so
-            // a scan that ends just before a wrap leaves the pair a full orbit to lock.
+            // Watch for a centred pair that goes without training for a whole orbit
+            // Clean words inside the side's window count until the pair has lost its
+            // lock once, so a pair that needs more than one short window to slip into
+            // place is not scanned again, while one whose eye has moved is. A pair that
+            // is not centred, or is under the scanner, counts as seen, so a scan that
+            // ends just before a wrap leaves the pair a full orbit.
             always @(posedge clock) begin
                 if (reset) begin
                     seen  <= 1'b0;
@@ -370,7 +373,8 @@ module link_receiver #(
                 end else if (scan_wrap) begin
                     seen  <= 1'b0;
                     stale <= !seen;
-                end else if (locked || (state == MARK && marker_end) || !centred || member[p]) begin
+                end else if (locked || (state == MARK && marker_end) || !centred || member[p] ||
+                             (clean && dwell_zone && !troubled)) begin
                     seen  <= 1'b1;
                     stale <= 1'b0;
                 end

@@ -114,6 +114,9 @@ module side_check #(
 
     assign fail_now = fail_even || fail_odd;
 
+    // Saturate the failure count on the carry of its adder
+    wire [16:0] failures_next = {1'b0, failures} + {16'd0, failed_even} + {16'd0, failed_odd};
+
     // Keep the crossing of each slot from pair 0, which carries it
     reg [11:0] crossing_even;
     reg [11:0] crossing_odd;
@@ -205,8 +208,8 @@ module side_check #(
             frame_fail <= fail_now;
             failed_even <= fail_even;
             failed_odd  <= fail_odd;
-            if (failures < 16'hFFFE)
-                failures <= failures + {15'd0, failed_even} + {15'd0, failed_odd};
+            if (!failures_next[16])
+                failures <= failures_next[15:0];
         end
     end
 

@@ -44,10 +44,12 @@ one failed frame (`tb_side_check`, new case "late pairs rejoining first").
 | block RAM buffer, tag compare behind the RAM | 1 / 2 | 7,969 | 6,710 | 32 | 117.9 / 115.7 | 150.9 / 148.9 fail |
 | slot phase bit added | 1 / 2 | 8,187 | 6,782 | 32 | 98.0 fail / 100.9 fail | 149.9 fail / 145.9 fail |
 | compare beside the RAM, a force register per side, serial centring | 1 | 8,098 | | 32 | 119.5 | 166.9 |
-| final | 1 / 2 | 7,937 | 6,765 | 32 | 121.2 / 115.1 | 176.1 / 164.0 |
+| centring in turn, at the time of the previous commit | 1 / 2 | 7,937 | 6,765 | 32 | 121.2 / 115.1 | 176.1 / 164.0 |
+| final, window words count as progress, counts saturate on carries | 1 / 2 | 7,935 | 6,765 | 32 | 119.5 / 117.4 | 171.2 / 166.4 |
 
 Logic cells are nextpnr's TRELLIS_COMB after packing (LUT4s, two per CCU2C, and LUT RAM). The final
-version takes 6,165 LUT4s, 663 CCU2Cs and 6 TRELLIS_DPR16X4 in synthesis.
+version takes 6,195 LUT4s, 651 CCU2Cs and 6 TRELLIS_DPR16X4 in synthesis. The side checks' own failure
+counters, which the top level leaves unconnected, are kept in these figures.
 
 The link unit testbench (orbit 192, 64-crossing window, all 32 pairs on one word clock, seed 1) gives
 these figures. The orbits count from power-up to the last pair's lock; the fault path runs from the end
@@ -64,6 +66,14 @@ pin, without pad delays.
 | pins to frame strobe | 101.5 to 102.8 ns | 101.6 to 102.9 ns |
 | checks | 84 passed, 1 failed | 86 passed, 0 failed |
 
+With the orbit and window of the top-level short cases (256 and 16 crossings, `-Ptb_links.ORBIT=256
+-Ptb_links.TRAINING=16`, short form) every pair aligned after 38 orbits with a worst sampling error of
+0.176 ns, and all 17 checks of the short form passed. In a 16-crossing window a point of the scan takes
+one window, so the 32 points take 32 orbits. A first version scanned a pair again when it had not locked
+for two orbits, and in these short windows some pairs needed longer to slip into place, so not every pair
+had aligned after 60 orbits. Clean words inside the window now count as progress until a pair has lost
+its lock once.
+
 The right side's figure grew because this edge clock phase puts every pair at a later word position; the
 derived range of the unregistered path is 27.6 to 41.5 ns for every word position and tap, on both
 sides now.
@@ -77,19 +87,29 @@ both forces. `flow/links/right_region.py` keeps the right side check and the ser
 columns 104 to 126.
 
 With one word clock, the left side's unregistered force has to cross the die within a word clock, and it
-does not:
+does not. On the final netlist (seed 1) the path runs from a left IDDR71B through the left check, whose
+last gates the placer puts at column 100, to the serializer input gates at column 121:
 
 ```
-Info:   clk-to-q  0.50  0.50 Source link_in[0]$tr_io$IOL.RXDATA2
-Info:    routing  2.77  3.27 Net line_word[4] (0,11) -> (32,27)
-Info:    routing  4.29 13.27 Net left_check.all_aligned_LUT4_D_Z[4] (44,32) -> (124,51)
-Info:      setup  0.10 14.53 Source trig_out[3]$tr_io$IOL.TXDATA6
-ERROR: Max frequency for clock         '$glbnet$clk_word': 68.82 MHz (FAIL at 80.17 MHz)
+Info:   clk-to-q  0.50  0.50 Source link_in[14]$tr_io$IOL.RXDATA2
+Info:    routing  2.45  2.95 Net line_word[102] (0,44) -> (32,43)
+Info:    routing  3.65 11.02 Net left_check.first_term_..._LUT4_C_Z_LUT4_
+Info:    routing  1.38 12.96 Net left_check.fail_even (100,47) -> (121,48)
+Info:      setup  0.10 14.81 Source trig_out[3]$tr_io$IOL.TXDATA5
+Info: 2.45 ns logic, 12.36 ns routing
+ERROR: Max frequency for clock         '$glbnet$clk_word': 67.53 MHz (FAIL at 80.17 MHz)
 ```
 
-The path takes 14.5 ns against 12.47 ns, 12.2 ns of it in routing. A first try that wrote the checks'
-results into the buffer in the same clock missed at 64.0 MHz, because the placer pulled the left check
-towards the serializers; the result is now registered. PLACED_MORE
+The path takes 14.8 ns against 12.47 ns. Keeping the left check in columns 1 to 36 made it worse
+(59.99 MHz), because the force then crosses the whole die alone. An earlier version that wrote the
+checks' results into the buffer in the same clock missed at 64.0 MHz, because the placer pulled the left
+check towards the serializers; the result is now registered.
+
+| Run (seed 1) | Word clock (MHz, 80.17) | Processing (MHz, 120.25) |
+|---|---|---|
+| results written in the check's clock | 64.0 fail | 132.1 |
+| final | 67.5 fail | 127.4 |
+| final, left check held in columns 1 to 36 | 60.0 fail | 130.7 |
 
 ### Separate word clocks, earlier runs
 
@@ -189,4 +209,6 @@ version before it uses 9,083 LUT4s before packing (1,584 of them carry LUTs) and
 Out of context there are no I/O cells, so the IDDR71B-to-fabric and fabric-to-ODDR71B delays and the
 left side's route across the die are only in the placed run. nextpnr does not check hold on these
 paths, and the cross-domain paths (word clock to processing clock, and the block RAMs' two clocks) are
-reported but not constrained. The placed run was made on seed 1 only.
+reported but not constrained. The placed run was made on seed 1 only, and on the netlist before the
+last change to the receivers' progress rule. `tests/unit/links/plant_bug.sh` caught all three planted
+bugs (check polynomial, slot failures joined by AND, eye centre taken at the end of the eye).
