@@ -1,12 +1,16 @@
 # Engine array out of context
 
 The engine array (`engine_array` with its 14 `pattern_engine` instances, the edge ghost cancellation,
-the repeat loop, the zone sort and the merge to six) was synthesized alone with Yosys `synth_ecp5` and
-placed and routed alone with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
-static --freq 160`, a third above the 120 MHz processing clock. Single engines were run the same way for
-quick iterations. You repeat a run with `flow/ooc/run_engine.sh <top> <MHz>` and the variables `SEEDS`,
-`SYNTH_OPTIONS`, `BANK` and `RUN`. Its products land in `build/engine/ooc/<run>/`. Unless a row says
-otherwise, the bank is the default one (32 patterns), `FANOUT_STAGES` is 2 and at most three seeds ran at a time.
+the repeat loop, the group ranking in `candidate_rank` and the final merge in `candidate_merge`) was
+synthesized alone with Yosys `synth_ecp5` and placed and routed alone with `nextpnr-ecp5 --85k --package
+CABGA381 --speed 8 --out-of-context --placer static --freq 160`, a third above the 120 MHz processing
+clock. Single engines were run the same way for quick iterations. You repeat a run with
+`flow/ooc/run_engine.sh <top> <MHz>` and the variables `SEEDS`, `SYNTH_OPTIONS`, `BANK`, `RUN` and
+`ENGINE_RTL` (another RTL directory). Its products land in `build/engine/ooc/<run>/`, and nextpnr runs
+under `nice -n 5`. Unless a row says otherwise, the bank is the default one (32 patterns) and at most
+three seeds ran at a time. The rows down to array_release_widelut had `FANOUT_STAGES` at 2 and the
+21-tick pipeline, and the rows from array_group on have `FANOUT_STAGES` at 1 and the streamed interface
+with its first pair 14 ticks after `map_strobe`.
 
 ## Results
 
@@ -37,6 +41,12 @@ Yosys. No block RAM or multiplier is used. The limiting path is the one nextpnr 
 | array_release | array | -nowidelut | 32,543 | 2,797 | 40,943 | 19,601 | 177.2, 188.6, 185.9 | remaining keys of engine 11 to kept keys of engine 12 (seed 1), merge level 1 to level 2 choice (seed 2), view copy to leaf picks (seed 3) |
 | array_release_grown | array, grown bank | -nowidelut | 35,749 | 2,797 | 44,149 | 21,141 | 182.6, 185.3, 177.9 | view copy through two window ORs to leaf picks, inside one engine |
 | array_release_widelut | array | default | 31,766 | 2,797 | 40,166 | 19,601 | 182.2, 177.7 | view copy to leaf picks (seed 1), merge level 2 to level 3 choice (seed 2) |
+| array_group | array | -nowidelut | 34,241 | | | 16,012 | stopped | stopped in placement for the smaller merge below |
+| array_group2 | array | -nowidelut | 32,832 | 3,305 | 42,756 | 15,685 | 140.3, 141.7, 137.5 | rank count of a group, nine LUT levels (seeds 1, 3), group selection (seed 2) |
+| array_rank | array | -nowidelut | 33,772 | 3,417 | 44,144 | 16,493 | 158.5, 153.3 | group selection from the pair flags to the list registers |
+| array_rank_grown | array, grown bank | -nowidelut | 36,978 | 3,417 | 47,350 | 17,865 | 152.7 | group selection from the pair flags to the list registers |
+| array_flags | array | -nowidelut | 33,723 | 3,417 | 44,095 | 16,269 | 148.1, 154.3 | kept flags of engine 10 to the first adders of the overflow count, six LUT levels (seed 1), final merge choice to the candidate outputs (seed 2) |
+| array_flags_grown | array, grown bank | -nowidelut | 36,929 | 3,417 | 47,301 | 17,641 | 159.5 | final merge choice to the candidate outputs |
 
 The synthesis options were compared on the RTL of array_copies. The default mapping and `-abc9` gave the
 same netlist, 31,636 LUT4, 818 PFUMX and 36 L6MUX21, and `-nowidelut` with or without `-abc9` gave 31,675
@@ -70,6 +80,86 @@ Info: routing 0.98 1.37 Net best_key_LUT4_Z_D_LUT4_Z_2_D_LUT4_Z_D[0] (69,57) -> 
 Info: setup 0.00 6.75 Source candidate_layers_TRELLIS_FF_Q_14.M
 Info: 1.48 ns logic, 5.28 ns routing
 ```
+
+## The streamed array
+
+The array hands the six best candidates to the fitters two places per tick. The first pair comes 14
+ticks after `map_strobe` (the parameter `LATENCY`) and the last one 16 ticks after it, where the old
+array showed all six places 21 ticks after the strobe. The table gives the tick, counted from the
+strobe, in which each step's result is first registered.
+
+| Step | Before | After |
+|---|---|---|
+| View of keys 0 to 5 in the engines | 2 | 1 |
+| Scores of all 16 keys stored | 8 | 7 |
+| Zone candidates registered | 10 | 8 |
+| Sorted lists of two places leave the engines or groups | 11 | 11 |
+| First pair of the six best | 19 | 14 |
+| Last pair of the six best | 21 | 16 |
+
+Each engine now holds its own 16 bits per layer of the shifting view and reads nine bits on each side
+from its neighbours, so the shared shift register and the view copy of each engine became one
+register. The pick tree is registered after the pattern levels instead of after its first depth, so it
+still takes three ticks from the view, and the first stage ends on a route from the neighbour's view
+bits. The candidate of a zone is the best remaining key of the zone, which needs no neighbour, so it
+is gathered in the tick of the ghost cancellation and the kept flags only qualify it.
+
+The four binary merge levels took two ticks each, and no choice of tick split brought them under 16.
+They gave way to a ranking of the 16 zone candidates of four engines (`candidate_rank`), in which
+every pair is compared in one tick and the number of valid zones that beat each zone is counted in the
+next two, and to one merge of the four group lists in three ticks (`candidate_merge`). The merge
+combines the lists of groups 0 and 1 and of groups 2 and 3 with registered choices, compares their new
+places as they are selected, and chooses and selects the last merge in the third tick. The ranking
+compares 120 pairs per group where a merge node compared 15 or 21, so the array grew by about 3,200
+COMB and moved further from the area target.
+
+The first placement of the new array (array_group2) failed on the rank count, which Yosys mapped to
+nine LUT levels:
+
+```
+Info: clk-to-q  0.40  0.40 Source groups[1].ranking.holds_TRELLIS_FF_Q_13.Q
+...
+Info: setup  0.29  7.28 Source groups[1].ranking.rank_TRELLIS_FF_Q_5.LSR
+Info: 1.94 ns logic, 5.33 ns routing
+```
+
+The count now sums the beaten flags in threes in the first tick and adds the sums in the second, and
+ranks 0 and 1 are found directly in the first tick, so the first pair leaves on time. The next run
+(array_rank) failed by 0.06 ns on seed 1 on the selection of a group's pair, which started from three
+flag registers and ended at list registers placed near the final merge:
+
+```
+Info: clk-to-q  0.40  0.40 Source groups[0].ranking.third_flags_TRELLIS_FF_Q_20.Q
+Info: routing  1.72  2.12 Net groups[0].ranking.third_flags[11] (112,23) -> (101,33)
+...
+Info: routing  1.52  6.31 Net groups[0].ranking.pair_score[10] (100,38) -> (100,59)
+Info: 1.12 ns logic, 5.20 ns routing
+```
+
+The flags of the three pairs now share one register per place, loaded for every pair tick, which takes
+one LUT level off the selection. In array_flags, the committed RTL, no group path limits any more, and
+the array misses 160 MHz on two other paths. The first is the overflow count, whose first adders sum
+the zone flags of two engines straight from their kept registers across the array. The second is the
+last tick of the final merge, where the choice, the selection of twelve places and the output fields
+take five LUT levels:
+
+```
+Info: clk-to-q  0.40  0.40 Source final_merge.second_wins_TRELLIS_FF_Q_17.Q
+...
+Info: Sink candidate_pattern_TRELLIS_FF_Q_1.LSR
+Info: 1.58 ns logic, 4.90 ns routing
+Info: Max frequency for clock 'clock': 154.27 MHz (FAIL at 160.00 MHz)
+```
+
+| Figure | array_release | array_flags |
+|---|---|---|
+| Ticks from `map_strobe` to the first places | 21 (all six) | 14 (first pair) |
+| Ticks from `map_strobe` to the last places | 21 | 16 |
+| COMB, default bank | 40,943 | 44,095 |
+| COMB, grown bank | 44,149 | 47,301 |
+| FF, default bank | 19,601 | 16,269 |
+| Fmax per seed, default bank (MHz) | 177.2, 188.6, 185.9 | 148.1, 154.3 |
+| Fmax, grown bank (MHz) | 182.6, 185.3, 177.9 | 159.5 |
 
 ## What changed between runs
 
@@ -116,9 +206,18 @@ ticks in the first array to FANOUT_STAGES + 19 = 21 ticks now.
 ## What failed or was not checked
 
 Every array run before array_choice missed 160 MHz, and the table keeps them. The first single-engine run
-was stopped before routing to fix a loop variable shared between always blocks, so it has no figures. The
-grown bank was placed as a whole array with the committed RTL (array_release_grown), and its weakest seed
-keeps 11% of margin at 160 MHz. The nextpnr logs of these runs report no hold figures, so hold was not
-checked. The array was placed without a floorplan and without the units around it, so the routes between
-engines and merge levels depend on where the placer put them, and the trip of the hit maps from both sides
-of the device is modelled only by its register stages.
+was stopped before routing to fix a loop variable shared between always blocks, so it has no figures.
+array_group was stopped in placement when its merge was replaced.
+
+The committed 16-tick array misses 160 MHz on both default-bank seeds (148.1 and 154.3 MHz) and on the
+grown bank (159.5 MHz), and no seed of it has met the target. The overflow count and the final merge's
+last tick were not reworked or placed again. The array also misses the area target of 36,000 COMB by
+about 8,100 on the default bank. The 14 engines alone take about 33,800 COMB, of which the window ORs,
+layer counts and pick trees of the 84 units take about 27,000, so the target cannot be met without a
+cheaper unit.
+
+The nextpnr logs of these runs report no hold figures, so hold was not checked. The array was placed
+without a floorplan and without the units around it, so the routes between engines, groups and the
+final merge depend on where the placer put them, and the trip of the hit maps from both sides of the
+device is modelled only by its register stages. The machine carried other place and route jobs during
+the last runs, which changes only their run time.
