@@ -213,8 +213,8 @@ The committed 16-tick array misses 160 MHz on both default-bank seeds (148.1 and
 grown bank (159.5 MHz), and no seed of it has met the target. The overflow count and the final merge's
 last tick were not reworked or placed again. The array also misses the area target of 36,000 COMB by
 about 8,100 on the default bank. The 14 engines alone take about 33,800 COMB, of which the window ORs,
-layer counts and pick trees of the 84 units take about 27,000, so the target cannot be met without a
-cheaper unit.
+layer counts and pick trees of the 84 units take about 23,000 and the neighbour comparisons about 4,500,
+so the target cannot be met without a cheaper unit.
 
 The nextpnr logs of these runs report no hold figures, so hold was not checked. The array was placed
 without a floorplan and without the units around it, so the routes between engines, groups and the
