@@ -58,16 +58,26 @@ module output_framer #(
     wire        slow_force = reset || held_in_reset || !read_valid ||
                              (!training && (!read_match || read_entry[56]));
 
+    // Take the left side's force into a register of its own
+    // The left check sits at the far side of the die, so this register is placed
+    // midway and drives the serializer inputs through their one LUT, which splits
+    // the route into two halves without adding a word. The word registers take
+    // the force a word later and hold it to the frame boundary.
+    reg left_force_word;
+
+    always @(posedge clock)
+        left_force_word <= force_left && !training;
+
     // Register the word with its force beside the serializers
     // The missing-edge detector has a second force register on the falling edge,
     // which takes a run of samples that ends on a rising edge half a word sooner.
-    // Its force is the only one that passes a LUT after the registers.
+    // Its force and the left side's are the only ones that pass a LUT after the registers.
     reg  [27:0] content;
     reg         content_first;
     reg         force_word;
 
     // Keep a word 0 forced into its word 1, so the force is released only before word 0
-    wire        force_next = slow_force || edge_held || ((force_left || force_right) && !training) ||
+    wire        force_next = slow_force || edge_held || left_force_word || (force_right && !training) ||
                              (force_word && content_first);
     wire        force_set = edge_gap || (edge_gap_fall && content_first);
 
@@ -83,9 +93,9 @@ module output_framer #(
             force_word <= force_next;
         end
         content_first <= !word_zero;
-        word_flagged  <= force_word || edge_gap_fall;
+        word_flagged  <= force_word || edge_gap_fall || left_force_word;
     end
 
-    assign serial_word = content | {28{edge_gap_fall}};
+    assign serial_word = content | {28{edge_gap_fall || left_force_word}};
 
 endmodule

@@ -151,9 +151,11 @@ if [ "${DATAPATH_PLANTED:-1}" -ne 0 ]; then
         "early segment accepted" "+frames=$build/output_frames.txt" "+proc_lead=8000"
     planted tb_edge_monitor rtl/crossing_edge_monitor.v "fall_first == rise_previous && rise_previous == fall_previous" \
         "fall_first == rise_previous" "missing edge on three samples"
-    planted tb_edge_monitor rtl/output_framer.v "serial_word = content | {28{edge_gap_fall}};" "serial_word = content;" \
+    planted tb_edge_monitor rtl/output_framer.v "serial_word = content | {28{edge_gap_fall || left_force_word}};" \
+        "serial_word = content | {28{left_force_word}};" \
         "missing edge on the rising edge only"
-    planted structure rtl/output_framer.v "content | {28{edge_gap_fall}}" "content | {28{edge_gap_fall || edge_held}}" \
+    planted structure rtl/output_framer.v "content | {28{edge_gap_fall || left_force_word}}" \
+        "content | {28{edge_gap_fall || left_force_word || edge_held}}" \
         "serializer input through two LUTs"
 fi
 
