@@ -211,15 +211,16 @@ module clock_generation #(
         .reset (rst_eth_rx)
     );
 
-    // Start the left edge clock and word clock
+    // Start the left edge clock and word clock after every lock
+    // A link reset never restarts an edge clock. The shared one also drives the
+    // output serializers, which must keep sending flagged idle through it.
     wire stop_left;
     wire ready_left;
     wire left_edge_source;
 
     edge_clock_sync left_sync (
         .clk           (clk_crossing_pll),
-        .hold          (!locked_left || !locked_proc || left_reset_request ||
-                        (SHARED_EDGE_CLOCK != 0 && right_reset_request)),
+        .locked        (locked_left && locked_proc),
         .stop          (stop_left),
         .gearbox_reset (gearbox_reset_left),
         .ready         (ready_left)
@@ -255,25 +256,21 @@ module clock_generation #(
         .CDIVX   (clk_word_left)
     );
 
+    // Reset the left word logic, on a request of either side when the clock is shared
     reset_synchronizer left_word_reset (
         .clk   (clk_word_left),
-        .hold  (!ready_left || left_reset_request),
+        .hold  (!ready_left || left_reset_request || (SHARED_EDGE_CLOCK != 0 && right_reset_request)),
         .reset (rst_word_left)
     );
 
     generate
         if (SHARED_EDGE_CLOCK != 0) begin : shared_right
-            // Share the left clocks and sequence on the right side
+            // Share the left clocks, sequence and word reset on the right side
             assign eclk_right          = eclk_left;
             assign clk_word_right      = clk_word_left;
             assign locked_right        = locked_left;
             assign gearbox_reset_right = gearbox_reset_left;
-
-            reset_synchronizer right_word_reset (
-                .clk   (clk_word_left),
-                .hold  (!ready_left || right_reset_request),
-                .reset (rst_word_right)
-            );
+            assign rst_word_right      = rst_word_left;
         end else begin : own_right
             // Multiply the crossing clock for the right side as on the left
             wire right_pll_clkop;
@@ -322,7 +319,7 @@ module clock_generation #(
 
             edge_clock_sync right_sync (
                 .clk           (clk_crossing_pll),
-                .hold          (!locked_right || !locked_proc || right_reset_request),
+                .locked        (locked_right && locked_proc),
                 .stop          (stop_right),
                 .gearbox_reset (gearbox_reset_right),
                 .ready         (ready_right)

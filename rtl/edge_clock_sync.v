@@ -1,38 +1,45 @@
 // Edge clock start-up sequencer
 module edge_clock_sync (
     input  wire clk,
-    input  wire hold,
+    input  wire locked,
     output reg  stop = 1'b0,
     output reg  gearbox_reset = 1'b1,
     output reg  ready = 1'b0
 );
 
-    wire restart;
+    wire waiting;
     reg [5:0] step = 6'd0;
 
-    // Release the sequence on this clock
-    reset_synchronizer hold_release (
+    // Wait on this clock until every PLL has locked
+    reset_synchronizer lock_release (
         .clk   (clk),
-        .hold  (hold),
-        .reset (restart)
+        .hold  (!locked),
+        .reset (waiting)
     );
 
-    // Stop the edge clock, release the dividers, restart the edge clock
-    // The dividers and gearboxes leave reset while the edge clock is stopped, so
-    // they all start on the same edge. The restart edge is taken from this clock,
-    // which fixes the word phase against the crossing.
-    always @(posedge clk or posedge restart)
-        if (restart) begin
-            step          <= 6'd0;
-            stop          <= 1'b0;
-            gearbox_reset <= 1'b1;
-            ready         <= 1'b0;
+    // Count the steps and drive the stop and ready flags
+    // A loss of lock clears the count and ready at once but leaves the edge and
+    // word clocks running on the PLL outputs, so the output framer can still send
+    // flagged idle. The sequence runs again only after the relock.
+    always @(posedge clk or posedge waiting)
+        if (waiting) begin
+            step  <= 6'd0;
+            stop  <= 1'b0;
+            ready <= 1'b0;
         end else begin
             if (step != 6'd63)
                 step <= step + 6'd1;
-            stop          <= step >= 6'd32 && step < 6'd48;
-            gearbox_reset <= step < 6'd40;
-            ready         <= step == 6'd63;
+            stop  <= step >= 6'd32 && step < 6'd48;
+            ready <= step == 6'd63;
         end
+
+    // Reset the dividers and gearboxes from step 30 and release them while stopped
+    // The reset holds its level while waiting, so it stays high from configuration
+    // to the first release and stays low through a loss of lock. The restart edge
+    // at step 48 is taken from this clock, which fixes the word phase against the
+    // crossing after power-up and after every relock alike.
+    always @(posedge clk)
+        if (!waiting)
+            gearbox_reset <= (gearbox_reset || step >= 6'd30) && step < 6'd40;
 
 endmodule

@@ -61,14 +61,31 @@ module tb_clock_generation;
         .rst_eth_rx               (rst_eth_rx)
     );
 
-    // Drive the board clocks
+    // Drive the board clocks, with an optional delay of one rising edge
+    real pending_jump = 0.0;
+
     always begin
         #(CROSSING_PERIOD / 2.0);
+        if (!crossing_clk && pending_jump > 0.0) begin
+            #(pending_jump);
+            pending_jump = 0.0;
+        end
         if (crossing_running)
             crossing_clk = !crossing_clk;
         else
             crossing_clk = 1'b0;
     end
+
+    // Count word clock edges and gearbox reset pulses
+    integer word_edges_left = 0;
+    integer word_edges_right = 0;
+    integer gearbox_pulses_left = 0;
+    integer gearbox_pulses_right = 0;
+
+    always @(posedge clk_word_left) word_edges_left = word_edges_left + 1;
+    always @(posedge clk_word_right) word_edges_right = word_edges_right + 1;
+    always @(posedge gearbox_reset_left) gearbox_pulses_left = gearbox_pulses_left + 1;
+    always @(posedge gearbox_reset_right) gearbox_pulses_right = gearbox_pulses_right + 1;
 
     always #(ETHERNET_PERIOD / 2.0) osc_125 = !osc_125;
     always #(ETHERNET_PERIOD / 2.0 * 1.0001) clk_eth_rx = !clk_eth_rx;
@@ -128,8 +145,14 @@ module tb_clock_generation;
     endtask
 
     // Check that a reset asserts and releases after a request
+    // A link request resets the word logic only, with both sides together when
+    // the edge clock is shared, and the word clocks and gearboxes run through it.
     task check_request(input integer which);
+        integer left_before, right_before, pulses_before;
         begin
+            left_before = word_edges_left;
+            right_before = word_edges_right;
+            pulses_before = gearbox_pulses_left + gearbox_pulses_right;
             case (which)
                 0: left_reset_request = 1'b1;
                 1: right_reset_request = 1'b1;
@@ -139,16 +162,20 @@ module tb_clock_generation;
             #100;
             case (which)
                 0: begin
-                    if (rst_word_left !== 1'b1 || gearbox_reset_left !== 1'b1)
+                    if (rst_word_left !== 1'b1)
                         fail("left request did not reset the left side");
                     if (SHARED_EDGE_CLOCK == 0 && rst_word_right !== 1'b0)
                         fail("left request reset the right side");
+                    if (SHARED_EDGE_CLOCK != 0 && rst_word_right !== 1'b1)
+                        fail("left request did not reset the right side of the shared clock");
                 end
                 1: begin
-                    if (rst_word_right !== 1'b1 || gearbox_reset_right !== 1'b1)
+                    if (rst_word_right !== 1'b1)
                         fail("right request did not reset the right side");
                     if (SHARED_EDGE_CLOCK == 0 && rst_word_left !== 1'b0)
                         fail("right request reset the left side");
+                    if (SHARED_EDGE_CLOCK != 0 && rst_word_left !== 1'b1)
+                        fail("right request did not reset the left side of the shared clock");
                 end
                 2: begin
                     if (rst_proc !== 1'b1 || rst_crossing !== 1'b1)
@@ -163,11 +190,47 @@ module tb_clock_generation;
                         fail("Ethernet request reset another domain");
                 end
             endcase
+            if (which < 2 && (word_edges_left - left_before < 7 || word_edges_right - right_before < 7))
+                fail("a word clock stopped on a link request");
             left_reset_request = 1'b0;
             right_reset_request = 1'b0;
             processing_reset_request = 1'b0;
             ethernet_reset_request = 1'b0;
             wait_running(5000.0);
+            if (gearbox_pulses_left + gearbox_pulses_right != pulses_before)
+                fail("a reset request restarted a divider or gearbox");
+        end
+    endtask
+
+    // Check the clocks through a loss of lock that the PLL holdover covers
+    // The word clocks and gearboxes must run on while unlocked, with the word
+    // logic in reset, and each divider must be restarted exactly once after the relock.
+    task check_lock_loss(input [8*24-1:0] event_name);
+        integer left_before, right_before, left_pulses, right_pulses;
+        begin
+            wait (locked_left === 1'b0 || locked_proc === 1'b0);
+            #100;
+            left_before = word_edges_left;
+            right_before = word_edges_right;
+            left_pulses = gearbox_pulses_left;
+            right_pulses = gearbox_pulses_right;
+            if (rst_word_left !== 1'b1 || rst_word_right !== 1'b1)
+                fail("the word logic left reset while unlocked");
+            #500;
+            $display("%0d and %0d word clock edges in 500 ns while unlocked after %0s",
+                     word_edges_left - left_before, word_edges_right - right_before, event_name);
+            if (word_edges_left - left_before < 38 || word_edges_right - right_before < 38)
+                fail({"a word clock stopped while unlocked after ", event_name});
+            if (gearbox_pulses_left != left_pulses || gearbox_pulses_right != right_pulses ||
+                gearbox_reset_left !== 1'b0 || gearbox_reset_right !== 1'b0)
+                fail({"a gearbox was reset before the relock after ", event_name});
+            wait (locked_left === 1'b1 && locked_right === 1'b1 && locked_proc === 1'b1);
+            if (gearbox_pulses_left != left_pulses || gearbox_pulses_right != right_pulses)
+                fail({"a gearbox was reset before the relock after ", event_name});
+            wait_running(5000.0);
+            if (gearbox_pulses_left != left_pulses + 1 || gearbox_pulses_right != right_pulses + 1)
+                fail({"the dividers were not restarted once after the relock after ", event_name});
+            check_phases(event_name);
         end
     endtask
 
@@ -284,6 +347,17 @@ module tb_clock_generation;
         check_request(2);
         $display("Ethernet reset request");
         check_request(3);
+
+        // Stop the crossing clock within the PLL holdover, then move its phase
+        $display("crossing clock stopped for 40 crossings");
+        crossing_running = 1'b0;
+        fork
+            #(40.0 * CROSSING_PERIOD) crossing_running = 1'b1;
+            check_lock_loss("short stop");
+        join
+        $display("crossing clock phase jump of 10 ns");
+        pending_jump = 10.0;
+        check_lock_loss("phase jump");
 
         // Stop the crossing clock past the PLL holdover, then restart it
         $display("crossing clock stopped");
