@@ -1,107 +1,200 @@
 Link Receive Path
 =================
 
-Each of the 32 input pairs has its own receiver in the word clock of its side. The receiver centres its
-DELAYF tap in the eye, slips its IDDR71B to the word boundary, finds the word that opens a crossing and
-learns the link's crossing number, all from the training window and without the host. Behind the 16
-receivers of a side, a side check computes the frame check in the word clock as the words arrive, so
-that a failing frame can force the output serializers to flagged idle without waiting for the
-processing pipeline. Every pair also writes its words into a small latency buffer at the crossing number
-that it carries, and the processing clock reads all 32 buffers at its own crossing counter, checks the
-frame again and presents it to hit unpacking. The timing receiver turns the timing pair into accepts,
-commands, the tick phase and the crossing counter, and ``output_phase`` carries the crossing counter to
-the output word clock.
+All 32 input pairs are received in the one word clock ``clk_word``. Each side has one ``link_receiver``
+with 16 pairs. Every pair slips its IDDR71B to the word boundary, finds the marker and learns its crossing
+number by itself, while one eye scanner per side centres the DELAYF taps of the pairs that need it. Behind
+the receivers, one ``side_check`` per side computes the frame check as the words arrive. A failing frame
+forces the output serializers to flagged idle without waiting for the processing pipeline, and the result
+of every complete frame is handed to the latency buffer as its verdict. ``link_frame_buffer`` keeps the
+words of each pair in a block RAM at the crossing number that the pair carries, and the processing clock
+reads all 32 block RAMs and both sides' verdicts at its own crossing counter. The timing receiver turns
+the timing pair into accepts, commands, the tick phase and the crossing counter, and ``output_phase``
+carries the crossing counter into the word clock for the outputs.
 
 .. list-table::
    :header-rows: 1
 
    * - Module
      - Clock
-     - Job
+     - Contents
    * - ``link_receiver``
-     - word clock of its side
-     - eye centring, word alignment, crossing number, loss of alignment
+     - ``clk_word``
+     - 16 pairs of one side with their slip search, marker and lock, and the side's eye scanner
    * - ``side_check``
-     - word clock of its side
-     - frame check of a side as the words arrive, idle force
+     - ``clk_word``
+     - frame check of one side as the words arrive, idle force, verdicts
    * - ``link_frame_buffer``
-     - both word clocks (write), ``clk_proc`` (read)
-     - latency buffers, second frame check, window check, frame interface
+     - ``clk_word`` (write), ``clk_proc`` (read)
+     - latency buffers, verdict memories, window check, frame interface
    * - ``timing_receiver``
      - ``clk_crossing_pll``, ``clk_proc``
      - tick phase, crossing counter, accepts, commands
    * - ``output_phase``
-     - ``clk_proc``, right word clock
-     - crossing counter in the output word clock
-   * - ``pulse_crossing``, ``level_crossing``
-     - any two
-     - synchronizers listed in the clock crossing table
+     - ``clk_proc``, ``clk_word``
+     - crossing counter in the word clock
 
-Figures below use the crossing period T = 24.951 ns, the word clock period W = T/2 = 12.475 ns, the bit
-time UI = T/14 = 1.782 ns (half an edge clock period) and the tick T/3 = 8.317 ns.
+The figures below use the crossing period T = 24.951 ns, the word clock period W = T/2 = 12.475 ns, the
+bit time UI = T/14 = 1.782 ns and the tick T/3 = 8.317 ns.
 
 
 Receiver
 --------
 
-The receiver sees the IDDR71B word as ``word[6:0]``, with bit 6 the earliest bit on the line, as
-``link_input_cell`` delivers it. Before it trusts a word it registers it, and every check runs on the
-registered copy. The training pattern has 14 distinct seven-bit windows and repeats every two words, so
-a word is clean training when it is one of the windows and equals the word two before it, at any word
-alignment. A wrong bit in either word breaks that equality, which makes the same test the error count of
-the eye scan.
+Each pair sees the IDDR71B word as ``word[6:0]``, with bit 6 the earliest bit on the line. The word is
+registered together with its comparisons, and every check runs on the registered copy. No seven-bit window
+of the training pattern holds four equal bits in a row, while a stuck pair and every word of an empty frame
+do. A word is therefore clean training when it has no such run and equals the word two before it, at any
+word alignment. A wrong bit in either word breaks the equality, which makes the same test the error count
+of the eye scan.
+
+The slip search, the marker and the lock belong to each pair.
 
 .. list-table::
    :header-rows: 1
 
    * - State
-     - What it does
+     - What the pair does
      - Leaves for
-   * - hunt
-     - waits for 24 clean words in a row at the current tap. After the crossing count has wrapped twice
-       without them (between one and two orbits) it steps the tap by 32 and forgets the centring.
-     - align
    * - align
-     - pulses ALIGNWD, waits 6 words and tests again, until the two words are the pattern's halves in
-       either order for 4 words. Gives up after 14 slips or when training stops.
-     - mark, or hunt
+     - Sends one ALIGNWD pulse when a clean training word and the word before it are not the pattern's
+       two halves, then waits ``SETTLE_WORDS`` words. It moves on when the last two words have been the pattern's halves, in
+       either order, for 4 words. A pair that the scanner holds does not slip.
+     - mark
    * - mark
-     - waits for the marker's two halves. The next word opens crossing 0, so the crossing counter and
-       the word index are set here. ``aligned`` rises at the start of crossing 1, so the first valid
-       word 1 always follows its word 0.
-     - scan when not yet centred, locked when centred
-   * - scan
-     - inside the training windows, from the window's second crossing to its third last, loads tap 0
-       and then tests every ``SCAN_STEP``-th tap (4 by default, about 100 ps) for ``DWELL_WORDS`` words
-       after ``SETTLE_WORDS`` words of settling, keeping the end and length of the widest run of clean
-       taps
-     - centre after the last tap
-   * - centre
-     - moves to the middle of the widest eye (at least ``MINIMUM_EYE`` taps wide, else back to hunt)
-     - wait
-   * - wait
-     - waits for the next window's first crossing
-     - align
+     - Waits for the marker's two halves. The word after them opens crossing 0, so the crossing count and
+       the word index are set here. A centred pair locks. A pair that is not centred returns to align and
+       waits for the scanner, but its marker still gives the side its crossing count. Any word that is
+       neither the pattern nor the marker returns the pair to align.
+     - locked, or align
    * - locked
-     - checks every training word against the pattern or the marker, counts wrong words in ``errors``,
-       and returns to hunt after ``LOSS_CROSSINGS`` bad training crossings in one window or on
-       ``restart``. ``aligned`` is a register of its own, set and cleared with this state. A second
-       loss before a clean window, or a window with bad crossings after another such window, also
-       forgets the centring.
-     - hunt
+     - Checks every training word against the pattern or the marker and counts wrong words in ``errors``.
+       ``LOSS_CROSSINGS`` bad training crossings in one window lose the lock, and so does a window with bad
+       crossings after another such window. ``restart`` and the link reset leave too.
+     - align
 
-The tap is moved one step at a time, with DIRECTION set a word before MOVE rises and the tap counted as
-MOVE falls, so one step takes three word clocks. ``DELAY_START`` must equal the DELAYF's ``DEL_VALUE``,
-because LOADN returns the delay to that value at the start of a scan.
+``aligned`` is a register of its own. It rises at the start of crossing 1 after the marker, so the first
+valid word 1 always follows its word 0. ``data_valid`` is ``aligned`` outside the training window.
 
-With the default parameters a scan tests about five taps per 64-crossing window, so the first alignment
-after power-up takes about 9 orbits (0.8 ms). A shorter training window in a test lengthens the scan in
-proportion, and a larger ``SCAN_STEP`` shortens it. A receiver that loses alignment keeps its tap
-and rejoins in the next window. If it loses alignment again before a clean window, or sees bad
-crossings in two windows in a row, the eye has moved and it scans again, which takes about 10 orbits.
-A pair that stays without training for a whole orbit is scanned again from the start. The link reset clears the state but keeps the tap, the target and the centring, because the
-DELAYF keeps its tap too, so a reset side realigns in the next window. Their power-up values come from
-the configuration.
+A pair that loses its lock keeps its tap and slips back into place at the next window. The pair forgets
+its centring, and the scanner takes it again, when it loses the lock a second time before a clean window,
+when two windows in a row have bad crossings, or when a centred pair goes a whole orbit without a lock, a
+marker or clean training. Clean window words count as progress until the pair first loses its lock, so a pair that needs
+several short windows to slip into place is not scanned again in between.
+
+The link reset and ``restart`` clear the pair states and the scanner but keep every pair's tap, target and
+centring, because the DELAYF keeps its tap too. A reset side therefore realigns at the next window
+without a scan. Their power-up values come from the configuration. Note that the two sides share one word
+clock reset, so a link reset requested for either side resets the word logic of both, and the output
+framer sends flagged idle meanwhile.
+
+
+Eye scanner
+~~~~~~~~~~~
+
+The scanner of a side runs on the side's own crossing count. It takes the count from the first marker
+that any pair sees, and later markers keep it alive only near its wrap, so a marker-like word in the data
+cannot move it. When some pairs are neither centred nor locked, the scanner takes all of them as members
+and scans them in lock step on one common tap. It loads the delay to ``DELAY_START`` and tests 32 points
+from there in steps of ``SCAN_STEP`` taps (taps 0 to 124 with the defaults, about 100 ps apart). Each point settles for ``SETTLE_WORDS`` words and
+then dwells for ``DWELL_WORDS`` words inside the training window, from its third crossing to its fourth
+last. A dwell that the window ends is started again in the next window. Each member keeps one
+clean-or-not bit per point.
+
+After the last point the members' records pass along a chain through one run-length tracker, one member
+after the other. A member whose widest run of clean points holds at least ``MINIMUM_EYE`` / ``SCAN_STEP``
+points (2 with the defaults) is walked to the middle of that run while the next member is analysed. The walk steps up from a load when the centre
+lies in the lower half of the scan, and down from the last point otherwise. Only the walked member receives
+MOVE pulses, so DIRECTION can be shared by the side. MOVE is high for one word clock and low for one, and
+the DELAYF steps as it falls. A member whose eye is narrower than ``MINIMUM_EYE`` stays uncentred and is
+scanned again. ``DELAY_START`` must equal the DELAYF's ``DEL_VALUE``, because LOADN returns the delay to
+that value.
+
+A side that sees no marker near its count's wrap for three orbits drops the count. From then on, every
+orbit moves all unlocked pairs on by ``HUNT_STEP`` taps (to 32, 64, 96 and 0 in turn), so a side whose
+pairs all sample on an eye edge still finds a marker.
+
+A point takes ``SETTLE_WORDS`` + ``DWELL_WORDS`` words plus two word clocks per tap of the step, 22 word
+clocks (11 crossings) with the defaults. Five or six points fit into a 64-crossing window, so a scan takes
+six or seven orbits. A 16-crossing window holds one point, and the scan then takes 32 orbits. The walks to
+the centres do not wait for a window. At the full orbit they fit into the orbit of the scan's end, so the
+first alignment there should take no more orbits than in the unit testbench below. It has not been
+measured at the full orbit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit testbench, seed 1 (runs/ooc-links.md)
+     - Orbit 192, window 64
+     - Orbit 256, window 16
+   * - Orbits until all 32 pairs align from power-up
+     - 10
+     - 38
+   * - Worst sampling point error after centring
+     - 0.249 ns
+     - 0.176 ns
+   * - Orbits to rejoin after a half-bit phase jump
+     - 21
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``PAIRS``
+     - 16
+     - pairs of the side
+   * - ``DELAY_START``
+     - 0
+     - tap after LOADN, equal to the DELAYF's ``DEL_VALUE``
+   * - ``SCAN_STEP``
+     - 4
+     - taps between scan points
+   * - ``SETTLE_WORDS``, ``DWELL_WORDS``
+     - 6, 8
+     - words of settling after a load, move or slip, and of testing per point
+   * - ``MINIMUM_EYE``
+     - 8
+     - narrowest eye, in taps, that is centred
+   * - ``HUNT_STEP``
+     - 32
+     - taps per hop while the side has no crossing count
+   * - ``LOSS_CROSSINGS``
+     - 4
+     - bad training crossings in one window that lose the lock
+
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width per pair
+     - Meaning
+   * - ``aligned``
+     - 1
+     - the pair is locked
+   * - ``tap``
+     - 7
+     - the tap chosen for the pair, which is the centre from its last scan, or the hunting tap after a
+       hop. It does not follow the DELAYF while the pair is being scanned.
+   * - ``slips``
+     - 4
+     - ALIGNWD pulses used by the last alignment
+   * - ``errors``
+     - 16
+     - wrong training words while locked, saturating
+
+The top level brings these fields into ``clk_proc`` through two-flop synchronizers, where the link status
+registers read them.
+
+
+Ports
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -113,59 +206,43 @@ the configuration.
    * - ``clock``, ``reset``
      - in
      - 1
-     - word clock of the side, synchronous reset
+     - ``clk_word`` and the link reset, synchronous
    * - ``word``
      - in
-     - 7
-     - IDDR71B word, bit 6 first on the line
+     - 112
+     - IDDR71B words, pair p at ``[7p +: 7]``, bit 6 first on the line
    * - ``restart``
      - in
      - 1
      - one-clock pulse, realign from the next window (resync command)
    * - ``slip``
      - out
-     - 1
-     - to IDDR71B ALIGNWD, one word clock per slip
+     - 16
+     - to each IDDR71B ALIGNWD, one word clock per slip
    * - ``delay_load_n``, ``delay_move``, ``delay_direction``
      - out
-     - 1 each
-     - to DELAYF LOADN, MOVE and DIRECTION
+     - 16 each
+     - to each DELAYF LOADN, MOVE and DIRECTION
    * - ``data_word``
      - out
-     - 7
-     - the input word unregistered, for the shortest path to the side check
+     - 112
+     - the input words unregistered, for the shortest path to the side check
    * - ``data_index``
      - out
-     - 1
-     - 0 when ``data_word`` is word 0 of its crossing
+     - 16
+     - 0 when a pair's ``data_word`` is word 0 of its crossing
    * - ``data_crossing``
      - out
-     - 12
-     - crossing number of ``data_word``
-   * - ``data_valid``
+     - 192
+     - crossing number of each pair's ``data_word``, pair p at ``[12p +: 12]``
+   * - ``data_valid``, ``in_training``
      - out
-     - 1
-     - aligned and outside the training window
-   * - ``in_training``
+     - 16 each
+     - aligned and outside the training window, and inside it
+   * - ``aligned``, ``tap``, ``slips``, ``errors``
      - out
-     - 1
-     - ``data_crossing`` lies in the training window
-   * - ``aligned``
-     - out
-     - 1
-     - the receiver is locked
-   * - ``tap``
-     - out
-     - 7
-     - current DELAYF tap
-   * - ``slips``
-     - out
-     - 4
-     - ALIGNWD pulses used by the last alignment
-   * - ``errors``
-     - out
-     - 16
-     - wrong training words while locked, saturating
+     - 16, 112, 64, 256
+     - status fields, pair p at ``[wp +: w]`` for a field of width w
 
 
 Side check
@@ -174,27 +251,33 @@ Side check
 The check of a side is linear in its bits, so the syndrome (computed check XOR received check) is the
 XOR of one 8-bit term per pair plus one term for the initial value and the crossing number. Each pair's
 term is its 14 bits times a fixed 14 by 8 matrix, taken from the columns of the CRC for the bit positions
-that the pair carries. The columns are computed by constant functions in ``side_check_terms.vh``. Pair 0
-of the side adds the crossing term with its word 0, so no separate crossing input is needed.
+that the pair carries. The constant functions in ``side_check_terms.vh`` compute the columns. Pair 0 of
+the side adds the crossing term with its word 0, so no separate crossing input is needed.
 
 Each pair's word 0 term is registered when word 0 arrives. When word 1 arrives, the pair's complete term
 is formed without a register and added to one of two slots chosen by the parity of the pair's crossing,
 which absorbs a skew of up to one crossing between the pairs of a side. A slot is complete when all 16
-pairs have added their term, and it fails when the syndrome is not zero, when a pair adds twice, or when
-it stays incomplete for ``SKEW_WORDS`` word clocks. A slot that fails for one of the last two reasons
-starts again from the terms arriving in that clock, which belong to the next crossing of its parity.
-The two slots accept a skew of up to three word clocks between the pairs of a side. ``fail_now`` is
-valid in the same word clock as the last pair's word 1.
+pairs have added their term, and it fails when the syndrome is not zero. ``fail_now`` is valid in the
+same word clock as the last pair's word 1.
+
+A slot also breaks when a pair adds twice, when it stays incomplete for ``SKEW_WORDS`` word clocks, or
+when a term of the next crossing of its parity joins it. Each slot keeps bit 1 of its crossing, taken from
+the ``pair_phase`` input, to tell crossing c from c + 2. Without it, a side whose late pairs rejoin before
+its early ones would pair each late term with the early terms of two crossings later and fail every frame
+of that parity. A broken slot counts as a failure and starts again from the terms arriving in that clock,
+which belong to the next crossing of its parity. The two slots accept a skew of up to three word clocks
+between the pairs of a side.
 
 A pair that carries another crossing's data is seen only where that data differs from its own crossing's
-in a way the check can see. The second check in the processing clock, with the processing crossing
-number and the buffer tags, catches a pair that is numbered wrongly.
+in a way the check can see. The buffer's tags catch a pair that is numbered wrongly.
 
-``force_idle`` is ``fail_now``, or a failure in the last ``FORCE_HOLD`` crossings, or any pair of the
-side not aligned. ``force_idle_held`` is the registered version for a synchronizer. The output framer
-ORs the right side's ``force_idle`` into the serializer inputs without a register, and the left side's
-``force_idle_held`` after a ``level_crossing`` into the right word clock. Both must reach the ODDR71B
-inputs within one word clock, which is the path that the out-of-context run times.
+``force_idle`` is ``fail_now``, or a failure in the last ``FORCE_HOLD`` crossings, or any pair of the side
+not aligned. It leaves the check without a register (see Failing-frame path).
+
+Every complete slot writes a verdict, registered one word clock after the last pair's word 1. It carries
+the slot's crossing number, taken from pair 0, and whether the syndrome was zero. A broken slot writes no
+verdict. When both slots complete in the same clock, only the even one is written. The failure counter
+and the frame pulses are updated a clock later, off the fault path.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +289,7 @@ inputs within one word clock, which is the path that the out-of-context run time
    * - ``clock``, ``reset``
      - in
      - 1
-     - word clock of the side, synchronous reset
+     - ``clk_word`` and the link reset
    * - ``pair_word``
      - in
      - 112
@@ -214,11 +297,11 @@ inputs within one word clock, which is the path that the out-of-context run time
    * - ``pair_index``, ``pair_valid``, ``pair_aligned``
      - in
      - 16
-     - ``data_index``, ``data_valid``, ``aligned`` of each pair
-   * - ``pair_parity``
+     - ``data_index``, ``data_valid`` and ``aligned`` of each pair
+   * - ``pair_parity``, ``pair_phase``
      - in
      - 16
-     - bit 0 of each pair's ``data_crossing``
+     - bits 0 and 1 of each pair's ``data_crossing``
    * - ``lead_crossing``
      - in
      - 12
@@ -230,11 +313,11 @@ inputs within one word clock, which is the path that the out-of-context run time
    * - ``force_idle``
      - out
      - 1
-     - idle force for the serializers of the same clock
+     - idle force for the output framer, without a register
    * - ``force_idle_held``
      - out
      - 1
-     - registered force, for the other side's synchronizer
+     - registered force, not used by the top level
    * - ``frame_done``, ``frame_fail``
      - out
      - 1
@@ -242,87 +325,57 @@ inputs within one word clock, which is the path that the out-of-context run time
    * - ``failures``
      - out
      - 16
-     - failed frames of both slots, saturating
+     - failed and broken slots, saturating
+   * - ``verdict_write``, ``verdict_crossing``, ``verdict_pass``
+     - out
+     - 1, 12, 1
+     - a complete slot's verdict for the latency buffer
 
-
-Fault to output time
---------------------
-
-The requirement is flagged idle at the output pins within two crossings (49.90 ns) of the end of the
-first failing frame. The path starts at the end of the last bit of the frame on the latest pair of the
-side and ends at the first forced bit at an output pin.
-
-The receiver samples the last bit in the middle of the delayed eye, at ``t_in + d - 0.5 UI`` after the
-bit ends at the pin, where ``t_in`` is the input buffer and routing delay and ``d`` the DELAYF delay
-(0 to 3.2 ns over the 128 taps). The IDDR71B presents the word at the
-SCLK edge ``P`` that is ``(w + 1) UI`` after that sample, where ``w`` (0 to 6) is the word position that
-alignment chose. The ODDR71B takes its word at an SCLK edge and drives the first bit 8 UI later (one word
-clock and one edge clock half).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Registers in the fabric
-     - Pin to pin
-     - Range (ns, before ``t_in`` and ``t_out``)
-     - Two crossings
-   * - right side, ``fail_now`` gating the serializer inputs, taken at ``P + W``
-     - 0
-     - ``(w + 15.5) UI + d``
-     - 27.6 to 41.5
-     - met, at least 8.4 ns left for ``t_in`` and ``t_out``
-   * - right side, with ``force_idle_held``
-     - 1
-     - ``(w + 22.5) UI + d``
-     - 40.1 to 54.0
-     - met only for small ``w + d``
-   * - left side, own PLL, ``force_idle_held`` through ``level_crossing``
-     - 3
-     - ``(w + 29.5) UI + theta + d``, with ``theta`` the phase between the word clocks (0 to W)
-     - 52.6 to 79.0
-     - not met
-   * - left side, edge clock shared through the bridge, ``force_idle_held``
-     - 1
-     - ``(w + 22.5) UI + d``
-     - 40.1 to 54.0
-     - met only for small ``w + d``
-
-Only the right side meets the requirement, and only with the unregistered ``fail_now`` reaching the
-serializer inputs in one word clock. That path runs from the IDDR71B outputs through about eight logic
-levels to the ODDR71B inputs, all on the right side. In the placement of the link path on the board's
-pins it closes at 85 to 90 MHz on three seeds when the right side check and the serializer input gates
-are kept in the columns next to the right pins (``flow/links/right_region.py``). Without that region one
-seed in three misses 80.17 MHz, because the placer pulls the check towards the latency buffers. The left
-side cannot meet the requirement with the synchronizer, because the synchronizer alone costs two word
-clocks. Its best figure is 52.6 ns with separate PLLs, and
-40.1 to 54.0 ns if one PLL drives both sides through the edge clock bridge. The testbench measures 40.8
-ns or 28.1 ns on the right (depending on the eye that the scan picks) and 65.3 to 66.5 ns on the left
-with the primitive models, which have no buffer delays.
+``SKEW_WORDS`` is 4 and ``FORCE_HOLD`` is 20 crossings.
 
 
 Latency buffers
 ---------------
 
 Every pair writes its two words, with bits 5 and 4 of its crossing number as a tag, into entry
-``crossing mod 16`` of a 16-entry LUT RAM, one word clock after its word 1 arrives. The processing clock
-reads all 32 entries at tick 0 of crossing ``n`` for the frame that is strobed at tick 0 of crossing
-``n + 1`` with ``frame_crossing = n + 1 - READ_DELAY``. Tick 1 sums the check terms of groups of four
-pairs, tick 2 adds the crossing term and decides the faults, and the frame is presented at tick 0 with
-``frame_valid``. A pair whose entry carries the wrong tag is outside its written window, which faults the
-frame of its side. Training crossings are presented as empty frames (every slot ``0xFF0``, check 0)
-whose fault is only the alignment.
+``crossing mod 16`` of its own block RAM, at the word clock edge that ends its word 1. The verdicts of
+each side go into a 16-entry LUT RAM at their crossing number, tagged with bits 11 to 4, one word clock
+after the last pair's entry.
 
-``frame_fault_left`` and ``frame_fault_right`` are each the OR of a failed check, a window fault on any
-pair of the side, and any pair of the side not aligned. Ticks 1 and 2 probe the entries of the two
-following crossings, and ``arrival_margin`` reports, per pair, 2 when frame ``r + 2`` was already
-written at tick 2 (more than a crossing early), 1 when frame ``r + 1`` was written at tick 1 (at least
-two ticks early), and 0 otherwise. A link at margin 0 is read within two ticks of its write. Set the link
-offset so that the latest link shows margin 1. A link that arrives up to 14 crossings early still reads
-correctly.
+The processing clock presents frame ``n`` at tick 0 of crossing ``n + READ_DELAY`` with ``frame_valid``
+and ``frame_crossing = n``. ``READ_DELAY`` is 1. The read of frame ``n`` happens at the end of tick 0 of
+crossing ``n + READ_DELAY - 1``. At that edge the block RAMs take the read address and the side's verdict
+is compared. The data arrive in tick 1, each pair's tag is compared into a flip-flop beside its RAM, and
+the frame and its faults are registered at the end of tick 2. Ticks 1 and 2 probe the entries of the
+two following crossings for the arrival margin.
 
-From the first bit of frame ``N`` at the pins, word 1 is presented after ``(14.5 + w) UI + d + t_in``,
-written one word clock later, read when the next tick 0 begins, and strobed one crossing after that.
+``frame_fault_left`` and ``frame_fault_right`` are each the OR of a missing or failing verdict, a tag
+fault on any pair of the side, and any pair of the side not aligned. Training crossings are presented as
+empty frames (every slot ``0xFF0``, check 0) whose only fault is the alignment. Frames fault while the
+crossing counter is not valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``arrival_margin``
+     - Meaning
+   * - 2
+     - the pair wrote frame ``n + 2`` before the end of tick 2 of the crossing that reads frame ``n``, at
+       least four ticks early
+   * - 1
+     - the pair wrote frame ``n + 1`` before the end of tick 1, at least two ticks early
+   * - 0
+     - the pair's entry is written less than two ticks before it is read
+
+You must set the link offset so that the latest link shows margin 1. The verdict follows the latest
+pair's entry by one word clock (1.5 ticks), so at margin 0 the side's verdict can be read before it is
+written, and every frame of the side then faults as a failed check. At margin 1 the verdict is still at
+least half a tick early. A link that arrives up to 14 crossings early still reads correctly.
+
+From the first bit of frame ``N`` at the pins, word 1 is presented after ``(14.5 + w) UI + d + t_in``, where
+``w`` (0 to 6) is the word position that alignment chose, ``d`` the DELAYF delay and ``t_in`` the input
+buffer and routing delay. With the latest link at margin 1, its entry is written between two and four
+ticks before the read.
 
 .. list-table::
    :header-rows: 1
@@ -331,18 +384,17 @@ written one word clock later, read when the next tick 0 begins, and strobed one 
      - Time
    * - frame on the line and IDDR71B
      - ``(14.5 + w) UI + d + t_in``, 25.8 to 36.5 ns plus ``d + t_in``
-   * - write into the buffer
+   * - write into the block RAM
      - one word clock, 12.5 ns
-   * - wait for tick 0 of the read crossing
-     - 0 to T, fixed by the link offset and the board's phases
-   * - read, two check ticks, strobe
-     - one crossing, 24.95 ns
+   * - wait for the read at the end of tick 0, at margin 1
+     - two to four ticks, 16.6 to 33.3 ns
+   * - read, tag compare, strobe
+     - two ticks, 16.6 ns
    * - pins to ``frame_valid``
-     - 63.3 to 98.9 ns plus ``d + t_in`` (7.6 to 11.9 ticks, 5.1 to 7.9 word clocks, 2.5 to 4.0 crossings)
+     - 71.6 to 98.9 ns plus ``d + t_in`` (8.6 to 11.9 ticks)
 
-The range comes from the word position ``w`` and the wait for tick 0. Both are fixed once the board is
-built and the link offset is set, so the latency is the same after every relock. The budget of three
-crossings for this stage holds only when the wait is below half a crossing.
+The word position and the phase of the write against the ticks are fixed once the board is built and the
+link offset is set, so the latency is the same after every relock.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +406,7 @@ crossings for this stage holds only when the wait is below half a crossing.
    * - ``left_clock``, ``left_reset``, ``right_clock``, ``right_reset``
      - in
      - 1
-     - word clocks and their resets
+     - ``clk_word`` and the link reset on both sides
    * - ``left_word``, ``right_word``
      - in
      - 112
@@ -367,11 +419,14 @@ crossings for this stage holds only when the wait is below half a crossing.
      - in
      - 96
      - bits 5 to 0 of each pair's ``data_crossing`` at ``[6p +: 6]``
+   * - ``left_verdict_write``, ``left_verdict_crossing``, ``left_verdict_pass`` (and right)
+     - in
+     - 1, 12, 1
+     - the side check's verdicts
    * - ``clock``, ``reset``, ``tick``, ``crossing``, ``counter_valid``
      - in
      - 1, 1, 2, 12, 1
-     - processing clock, reset and the timing receiver's counter. Frames fault while the counter is not
-       valid.
+     - ``clk_proc``, its reset and the timing receiver's counter
    * - ``frame_valid``
      - out
      - 1
@@ -392,11 +447,65 @@ crossings for this stage holds only when the wait is below half a crossing.
      - out
      - 64
      - 2 bits per pair, pair p at ``[2p +: 2]``
-   * - ``check_failures_left``, ``check_failures_right``, ``window_failures_left``,
-       ``window_failures_right``
+   * - ``check_failures_left``, ``check_failures_right``
      - out
      - 16
-     - saturating counts of aligned frames that failed the check or the window
+     - saturating counts of aligned frames with all tags right whose verdict is missing or failing
+   * - ``window_failures_left``, ``window_failures_right``
+     - out
+     - 16
+     - saturating counts of aligned frames with a tag fault
+
+
+Failing-frame path
+------------------
+
+A frame that fails its check takes two paths. The fast one forces the outputs to flagged idle in the word
+clock. ``force_idle`` of each side goes unregistered into ``output_framer``. The right side's force enters
+the word registers beside the serializers, which hold it to the next frame boundary. The left side's
+check sits at the far side of the die, so its force first enters a register of its own, which the
+floorplan (``flow/full/floorplan.py``) places midway. That register drives the serializer inputs through
+their one LUT and splits the route across the die into two halves, without adding a word clock over the
+right side. The slow path runs through the pipeline. The side's verdict is missing or failing, so
+``frame_fault`` is raised, hit unpacking treats the frame as empty, and the fitters flag the outputs of
+crossings ``C - 2`` to ``C + 2`` around the failing frame ``C``.
+
+The requirement is flagged idle at the output pins within two crossings (49.90 ns) of the end of the
+first failing frame. The path starts at the end of the last bit of the frame on the latest pair of the
+side and ends at the first forced bit at an output pin. The receiver samples the last bit in the middle of
+the delayed eye, ``t_in + d - 0.5 UI`` after the bit ends at the pin, with ``d`` from 0 to 3.2 ns. The
+IDDR71B presents the word at the SCLK edge ``P``, ``(w + 1) UI`` after that sample. ``fail_now`` is
+taken into the framer's registers at ``P + W``, the ODDR71B takes the forced word at ``P + 2W``, and it
+drives the first bit 8 UI later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers in the fabric
+     - Pin to pin
+     - Range (ns, before ``t_in`` and ``t_out``)
+   * - either side, force through the framer's register
+     - 1
+     - ``(w + 22.5) UI + d``
+     - 40.1 to 54.0
+   * - for comparison, a force into the serializer inputs without a register
+     - 0
+     - ``(w + 15.5) UI + d``
+     - 27.6 to 41.5
+
+The path meets two crossings only for small ``w + d + t_in + t_out``, on both sides. The forces must be
+registered because the word clock has to close on the pins. In the placement of the link path on the
+board's pins (runs/ooc-links.md, seed 1, before the midway register) the left force crossed the die
+unregistered in 14.8 ns against 12.47 ns:
+
+.. code-block:: text
+
+   Info: 2.45 ns logic, 12.36 ns routing
+   ERROR: Max frequency for clock         '$glbnet$clk_word': 67.53 MHz (FAIL at 80.17 MHz)
+
+The midway register has not yet been placed and routed. The unit testbench takes both forces to its
+serializer without a register, so its fault figures are those of the second row.
 
 
 Timing receiver
@@ -408,8 +517,7 @@ the processing crossing that starts one crossing clock later. The receiver marks
 edge with a toggle, samples it on the falling edge of ``clk_proc`` (the rising edges of the two clocks
 coincide) and numbers the ticks from it, so tick 0 starts at every crossing clock edge. From reset until
 the first edge is seen (at most a crossing and two ticks) ``tick`` reads 3, which is no tick, so no unit
-acts on a guessed phase. Both IDDRX1F
-samples are taken at the end of tick 0 and decoded at tick 1.
+acts on a guessed phase. Both IDDRX1F samples are taken at the end of tick 0 and decoded at tick 1.
 
 An accept gives a one-tick pulse at tick 2 with ``accept_crossing`` set to the counter. A command word
 whose parity fails is counted in ``rejected_words``, and codes other than 1 to 3 in
@@ -471,12 +579,12 @@ pulses at tick 2 of the decoding crossing.
 Output word phase
 -----------------
 
-The edge clock sequencer restarts the right edge clock at a crossing clock edge after it has released
+The edge clock sequencer restarts the shared edge clock at a crossing clock edge after it has released
 the CLKDIVF, so the first word clock edge after every restart has the same phase against the crossing.
-``output_phase`` numbers the words from that edge: with ``FIRST_WORD`` = 1 the second edge is word 0.
-It launches the processing crossing counter into a register at tick ``LAUNCH_TICK`` (1 or 2), which
-holds it for one crossing, and the output word clock samples it only on word 0 edges into
-``word_crossing``.
+It restarts only after every crossing-fed PLL has locked again, and a link reset does not restart it.
+``output_phase`` numbers the words from that edge. With ``FIRST_WORD`` = 1 the second edge is word 0. It
+launches the processing crossing counter into a register at tick ``LAUNCH_TICK`` (1 or 2), which holds it
+for one crossing, and the word clock samples it only on word 0 edges into ``word_crossing``.
 
 The launch register changes ``LAUNCH_TICK`` ticks after a crossing clock edge, so a word 0 edge at
 ``phi`` after the crossing clock edge sees a hold margin of ``phi - LAUNCH_TICK * 8.317 ns`` (modulo T)
@@ -484,8 +592,7 @@ and a setup margin of T minus that. The two word choices are a word clock apart 
 a tick apart, which gives four sampling margins spread over the crossing, so at least one choice keeps
 more than 8 ns on both sides for any phase. The testbench sweeps the edge clock over a whole period with
 the CLKDIVF and ECLKSYNCB models and finds the default (tick 1, second word) between 9.6 and 12.6 ns on
-both sides. Choose the parameters from the routed phase of the right word clock against
-``clk_crossing_pll``.
+both sides. Choose the parameters from the routed phase of ``clk_word`` against ``clk_crossing_pll``.
 
 .. list-table::
    :header-rows: 1
@@ -501,11 +608,11 @@ both sides. Choose the parameters from the routed phase of the right word clock 
    * - ``word_clock``
      - in
      - 1
-     - right word clock
+     - ``clk_word``
    * - ``divider_reset``
      - in
      - 1
-     - the right CLKDIVF reset from the edge clock sequencer (asynchronous here)
+     - the CLKDIVF reset from the edge clock sequencer (asynchronous here)
    * - ``word_zero``
      - out
      - 1
@@ -516,55 +623,39 @@ both sides. Choose the parameters from the routed phase of the right word clock 
      - crossing counter sampled at the last word 0 edge
 
 
-Resources
----------
+Resources and timing
+--------------------
 
-The figures are from ``synth_ecp5`` for each module alone.
+The out-of-context run synthesizes both receivers, both side checks and the latency buffers, and places
+and routes them with the word clock at 107 MHz and the processing clock at 160 MHz. A register in front
+of the receivers stands for the IDDR71B outputs, and one register per side behind ``force_idle`` stands
+for the ODDR71B inputs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Module
-     - Count
-     - LUT4
-     - CCU2C
+   * - Version (runs/ooc-links.md)
+     - Logic cells
      - Flip-flops
-     - Other
-   * - ``link_receiver``
+     - Block RAM
+     - Word clock (MHz)
+     - Processing clock (MHz)
+   * - one scanner per pair, placed link path
+     - 16,363
+     - 5,962
+     - 0
+     -
+     -
+   * - shared scanner, seeds 1 and 2
+     - 7,935
+     - 6,765
      - 32
-     - 388
-     - 44
-     - 144
-     -
-   * - ``side_check``
-     - 2
-     - 960
-     - 19
-     - 210
-     -
-   * - ``link_frame_buffer``
-     - 1
-     - 1,283
-     - 68
-     - 1,513
-     - 128 ``TRELLIS_DPR16X4``
-   * - ``timing_receiver``
-     - 1
-     - 89
-     - 27
-     - 80
-     -
-   * - ``output_phase``
-     - 1
-     - 2
-     -
-     - 27
-     -
+     - 119.5, 117.4
+     - 171.2, 166.4
 
-The whole link path placed on the pins takes 16,751 logic cells (LUTs, carries and RAM) and 6,026
-flip-flops. That is more than twice the 7,000 LUTs estimated for link receive, mostly because every
-receiver carries its own eye scan and alignment state machine. One scanner shared by the 16 receivers of
-a side would save most of it, at the cost of aligning the pairs of a side one after the other.
+Logic cells are nextpnr's TRELLIS_COMB after packing. Synthesis gives 6,195 LUT4, 651 CCU2C and 6
+TRELLIS_DPR16X4 (the verdict memories). The side checks' own failure counters, which the top level leaves
+unconnected, are counted too.
 
 
 Verification
@@ -573,21 +664,36 @@ Verification
 ``tests/unit/links/run.sh`` runs three testbenches and prints ``N passed, N failed``. ``tb_side_check``
 is built with Verilator. It reads the model's frames from ``tests/cases/links/check_vectors.txt``
 (written by ``tools/make_link_check_vectors.py``), checks a bit-serial check against them and drives the
-side check with skews of 0 to 3 words, bit errors, a pair one crossing off and a pair that skips a frame.
-The other two are built with Icarus Verilog against the primitive models in ``tests/primitives``, because
-Verilator does not delay every edge through the DELAYF model's intra-assignment delay when the bits are
-shorter than the delay. ``tb_links`` drives all 32 pairs at 561 Mb/s from
-a front end with a random phase per pair, up to 5 ns of skew, 60 ps of jitter and a drift of 0.2 ns over
-150 us, with an orbit of 192 crossings and a 64-crossing window. Its frames follow the check rule of the
-specification, computed bit by bit. It checks alignment from power-up, the centring error, the crossing
-counter reset, accepts, ticks, every frame against the sent one, single bit errors on both sides with the
-fault-to-output time, a slipped pair, pairs stuck at 0 and at 1 with quiet and with busy data, a jump of
-half a bit in the front end's phase, a resync,
-a reset of the right link side and of the processing domain in mid-traffic with a counter reset right
-after it, and command errors. ``tests/unit/links/plant_bug.sh`` runs the short form of ``tb_links`` on
-two copies of the RTL with a planted bug each (a wrong check polynomial, and the two slot failures
-joined by AND) and fails unless both are caught.
+side check with skews of 0 to 3 words, bit errors, a pair one crossing off, a pair that skips a frame and
+late pairs that rejoin before the early ones. The other two are built with Icarus Verilog against the
+primitive models in ``tests/primitives``, because Verilator does not delay every edge through the DELAYF
+model's intra-assignment delay when the bits are shorter than the delay.
 
-The testbench measures the fault-to-output time against the requirement on both sides. The left side
-misses it by design, so that check fails and stays in the list of known issues. ``tb_output_phase`` checks the output word phase after restarts at six edge clock
-phases. The run takes several minutes, mostly in the bit-level front end.
+``tb_links`` drives all 32 pairs at 561 Mb/s on one word clock from a front end with a random phase per
+pair, up to 5 ns of skew, 60 ps of jitter and a drift of 0.2 ns over 150 us, with an orbit of 192
+crossings and a 64-crossing window. Its frames follow the check rule of the specification, computed bit
+by bit. It checks alignment from power-up, the centring error, the crossing counter reset, accepts, ticks,
+every frame against the sent one, single bit errors on both sides with the fault-to-output time, a
+slipped pair, pairs stuck at 0 and at 1 with quiet and with busy data, a jump of half a bit in the front
+end's phase, a resync, a reset of the right link side and of the processing domain in mid-traffic with a
+counter reset right after it, and command errors. ``tb_output_phase`` checks the output word phase after
+restarts at six edge clock phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tb_links``, seed 1 (runs/ooc-links.md)
+     - Result
+   * - left side, bit error to flagged output, without the framer's register
+     - 39.65 to 39.78 ns
+   * - right side, bit error to flagged output, without the framer's register
+     - 39.98 to 40.07 ns
+   * - pins to frame strobe
+     - 101.6 to 102.9 ns
+   * - checks
+     - 86 passed, 0 failed
+
+``tests/unit/links/plant_bug.sh`` runs the short form of the testbenches on copies of the RTL with one
+planted bug each (a wrong check polynomial, the two slot failures joined by AND, and the eye centre taken
+at the end of the eye) and fails unless every one is caught. The run takes several minutes, mostly in the
+bit-level front end.
