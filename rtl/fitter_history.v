@@ -18,7 +18,7 @@ module fitter_history #(
     output reg                  window_failed,
     output reg                  write_enable,
     output reg  [3:0]           write_address,
-    output reg  [6*3*10-1:0]    write_data
+    output reg  [6*3*12-1:0]    write_data
 );
 
     // Every entry moves on at the map strobe, so entry i holds crossing M-i after the strobe of M.
@@ -28,9 +28,10 @@ module fitter_history #(
 
     integer i, j, n;
 
-    // Split each hit into position, with a valid flag on top, and data
+    // Split each hit into position, with a valid flag on top, and data with the low two bits of the
+    // position on top
     reg [36*9-1:0]  position_in;
-    reg [36*10-1:0] data_in;
+    reg [36*12-1:0] data_in;
 
     always @* begin
         for (i = 0; i < 36; i = i + 1) begin : convert
@@ -39,13 +40,13 @@ module fitter_history #(
             hit = hits[21 * i +: 21];
             late = $signed({2'b00, hit[11:8]}) - $signed({{2{hit[3]}}, hit[3:0]});
             position_in[9 * i +: 9] = {hit[20], hit[19:12]};
-            data_in[10 * i +: 10] = {late, hit[7:4]};
+            data_in[12 * i +: 12] = {hit[13:12], late, hit[7:4]};
         end
     end
 
     reg [6*224-1:0]  map_history [0:MAP_ENTRY];
     reg [36*9-1:0]   position_history [0:POSITION_DEPTH];
-    reg [36*10-1:0]  data_history [0:DATA_ENTRY];
+    reg [36*12-1:0]  data_history [0:DATA_ENTRY];
     reg [2:0]        ring_history [0:POSITION_DEPTH];
     reg [POSITION_DEPTH:0] failed_history;
     reg [2:0]        ring_count;
@@ -112,8 +113,8 @@ module fitter_history #(
         write_enable <= strobe_late | strobe_last;
         write_address <= {ring_history[DATA_ENTRY], strobe_last};
         for (n = 0; n < 18; n = n + 1)
-            write_data[10 * n +: 10] <= strobe_last ? data_history[DATA_ENTRY][10 * (6 * (n / 3) + n % 3 + 3) +: 10]
-                                                    : data_history[DATA_ENTRY][10 * (6 * (n / 3) + n % 3) +: 10];
+            write_data[12 * n +: 12] <= strobe_last ? data_history[DATA_ENTRY][12 * (6 * (n / 3) + n % 3 + 3) +: 12]
+                                                    : data_history[DATA_ENTRY][12 * (6 * (n / 3) + n % 3) +: 12];
     end
 
 endmodule

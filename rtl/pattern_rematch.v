@@ -37,9 +37,11 @@ module pattern_rematch (
         end
     endgenerate
 
-    // Count the layers of every pattern and keep the layers present beside the counts
+    // Count the layers of every pattern and keep the layers present beside the counts. The layers
+    // present are registered before the counts, because the slices of the six layers lie far
+    // apart and their route to every pattern takes most of a tick.
     wire [REMATCH_PATTERNS-1:0] four, five, six;
-    reg  [6*REMATCH_PATTERNS-1:0] present_counted, present_picked;
+    reg  [6*REMATCH_PATTERNS-1:0] present_held, present_counted, present_picked;
 
     generate
         for (p = 0; p < REMATCH_PATTERNS; p = p + 1) begin : count
@@ -50,14 +52,16 @@ module pattern_rematch (
                 localparam integer BASE = {24'd0, REMATCH_SLICE_BASE[8 * l +: 8]};
                 assign present[l] = |covered[BASE +: WIDTH];
             end
+            always @(posedge clock)
+                present_held[6 * p +: 6] <= present;
             pattern_levels levels (
-                .present(present),
+                .present(present_held[6 * p +: 6]),
                 .four(four[p]),
                 .five(five[p]),
                 .six(six[p])
             );
             always @(posedge clock) begin
-                present_counted[6 * p +: 6] <= present;
+                present_counted[6 * p +: 6] <= present_held[6 * p +: 6];
                 present_picked[6 * p +: 6] <= present_counted[6 * p +: 6];
             end
         end
@@ -81,6 +85,20 @@ module pattern_rematch (
         pattern <= best;
         layers <= found_six[6] ? 3'd6 : found_five[6] ? 3'd5 : 3'd4;
     end
+
+    // Tabulate the place marks by start bits 1:0 and window width
+    function [63:0] place_marks(input integer unused);
+        integer o, code, relative;
+        begin
+            for (o = 0; o < 4; o = o + 1)
+                for (code = 0; code < 16; code = code + 1) begin
+                    relative = o ^ ((code >> 2) & 2);
+                    place_marks[16 * o + code] = relative >= ((code >> 2) & 1) && relative < ((code >> 2) & 1) + (code & 3);
+                end
+        end
+    endfunction
+
+    localparam [63:0] PLACE_TABLE = place_marks(0);
 
     // Look up the window of the best pattern in each layer and register it with its absolute
     // start, in the form the hit comparison takes. Each layer's table reads its own kept copy of
@@ -106,10 +124,11 @@ module pattern_rematch (
             assign start = key + {{3{table_low[4]}}, table_low};
 
             // Mark the places 0 to 3 from the even half-strip at or below the start that lie in
-            // the window, indexed by the low two bits of a hit
+            // the window, indexed by the low two bits of a hit. A constant table keeps each mark
+            // in one LUT4 instead of a comparison chain.
             always @* begin
                 for (o = 0; o < 4; o = o + 1)
-                    inside[o] = (o ^ {start[1], 1'b0}) >= start[0] && (o ^ {start[1], 1'b0}) < start[0] + table_width;
+                    inside[o] = PLACE_TABLE[16 * o + {start[1:0], table_width}];
             end
 
             always @(posedge clock) begin

@@ -6,11 +6,10 @@ module segment_fit (
     input  wire [2:0]      layers,
     input  wire [5:0]      mask,
     input  wire [5:0]      found,
-    input  wire [6*5-1:0]  low,
-    input  wire [6*5-1:0]  low_less,
-    input  wire [6*2-1:0]  offset,
+    input  wire [6*24-1:0] starts,
+    input  wire [6*2-1:0]  phase,
     input  wire [6*3-1:0]  bin,
-    input  wire [6*10-1:0] chosen,
+    input  wire [6*12-1:0] chosen,
     output reg  [27:0]     word
 );
 
@@ -47,11 +46,12 @@ module segment_fit (
     endgenerate
 
     // Calibrate positions and times on their way into the multipliers and the square table. The
-    // position 8*(low + offset) + cal_pos is built as {low + offset or low - 1 + offset,
-    // cal_pos[2:0]}, both sums formed while the RAM is read, because an adder after the read
-    // would not reach the multipliers in the same tick. A layer outside the mask has zero weights, so its position
-    // needs no clamp. A time can only fall below zero in bin N-2, whose start is 0, so the clamp
-    // tests the sign of the calibrated time alone.
+    // position 8*(h - k) + cal_pos is built as {h - k or h - k - 1, cal_pos[2:0]}. The window start
+    // comes widened to the four values low - 1 to low + 2, and the hit's low two bits, the start's
+    // own low two bits and the sign of cal_pos select one of them, so that no adder follows the
+    // RAM read. A layer outside the mask has zero weights, so its position needs no clamp. A
+    // time can only fall below zero in bin N-2, whose start is 0, so the clamp tests the sign of
+    // the calibrated time alone.
     wire [1:0] count_code = layers == 3'd6 ? 2'd3 : layers == 3'd5 ? 2'd2 : 2'd1;
     reg  [8:0] position [0:5];
     reg  [5:0] time_bin [0:5];
@@ -60,14 +60,20 @@ module segment_fit (
     always @* begin
         for (l = 0; l < 6; l = l + 1) begin : prepare
             reg signed [5:0] late;
-            reg signed [5:0] place;
-            reg signed [5:0] place_less;
-            late = $signed(chosen[10 * l + 4 +: 6]);
-            place = $signed({low[5 * l + 4], low[5 * l +: 5]}) + $signed({4'b0000, offset[2 * l +: 2]});
-            place_less = $signed({low_less[5 * l + 4], low_less[5 * l +: 5]}) + $signed({4'b0000, offset[2 * l +: 2]});
-            position[l] = {chosen[10 * l + 3] ? place_less : place, chosen[10 * l +: 3]};
-            if (found[l] && !(bin[3 * l +: 3] == 3'd0 && late < 0))
-                time_bin[l] = {bin[3 * l +: 3], 3'b000} + late;
+            reg [1:0] select;
+            reg [2:0] upper;
+            reg       negative, hit_high, hit_low, start_pair, start_odd;
+            late = $signed(chosen[12 * l + 4 +: 6]);
+            negative = chosen[12 * l + 3];
+            {hit_high, hit_low} = chosen[12 * l + 10 +: 2];
+            {start_pair, start_odd} = phase[2 * l +: 2];
+            select = {hit_high ^ start_pair ^ (start_odd & negative) ^ (hit_low & !(start_odd ^ negative)),
+                      hit_low ^ !(start_odd ^ negative)};
+            position[l] = {starts[24 * l + 6 * select +: 6], chosen[12 * l +: 3]};
+            upper = {bin[3 * l + 2] ^ late[5] ^ ((bin[3 * l + 1] & late[4]) | ((bin[3 * l + 1] ^ late[4]) & bin[3 * l] & late[3])),
+                     bin[3 * l + 1] ^ late[4] ^ (bin[3 * l] & late[3]), bin[3 * l] ^ late[3]};
+            if (found[l] && !(bin[3 * l +: 3] == 3'd0 && late[5]))
+                time_bin[l] = {upper, late[2:0]};
             else
                 time_bin[l] = 6'd0;
         end
@@ -181,7 +187,8 @@ module segment_fit (
         mean <= $signed({1'b0, time_scaled}) - 23'sd131072;
     end
 
-    // Clamp the key, bend and time offset and grade the spread
+    // Clamp the key, bend and time offset by their top bits, which takes LUT4 logic where
+    // comparisons would take carry chains, and grade the spread
     wire signed [12:0] key_raw = sum_a[29:17];
     wire signed [14:0] bend_raw = sum_b[29:15];
     wire signed [7:0]  offset_raw = mean[22:15];
@@ -191,21 +198,21 @@ module segment_fit (
     reg [1:0] quality;
 
     always @* begin
-        if (key_raw < 0)
+        if (key_raw[12])
             key_field = 8'd0;
-        else if (key_raw > 223)
+        else if (|key_raw[11:8] || &key_raw[7:5])
             key_field = 8'd223;
         else
             key_field = key_raw[7:0];
-        if (bend_raw < -32)
+        if (bend_raw[14] && !(&bend_raw[13:5]))
             bend_field = 6'b100000;
-        else if (bend_raw > 31)
+        else if (!bend_raw[14] && |bend_raw[13:5])
             bend_field = 6'b011111;
         else
             bend_field = bend_raw[5:0];
-        if (offset_raw < 0)
+        if (offset_raw[7])
             time_offset = 4'd0;
-        else if (offset_raw > 15)
+        else if (|offset_raw[6:4])
             time_offset = 4'd15;
         else
             time_offset = offset_raw[3:0];

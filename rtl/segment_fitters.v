@@ -27,10 +27,10 @@ module segment_fitters #(
 );
 
     // Ticks of each lane step after the pair tick: map slices from 1, best-two order out and hit
-    // comparison at 5, hit data read at 7 and the segment word at 11
-    localparam integer POSITION_TICK = 5;
-    localparam integer ORDER_TICK = 5;
-    localparam integer WORD_TICK = 11;
+    // comparison at 6, hit data read at 8 and the segment word at 12
+    localparam integer POSITION_TICK = 6;
+    localparam integer ORDER_TICK = 6;
+    localparam integer WORD_TICK = 12;
     localparam integer MAP_LOAD = ENGINE_LATENCY;
     localparam integer POSITION_LOAD = ENGINE_LATENCY + POSITION_TICK - 1;
     localparam integer STROBE_DEPTH = POSITION_LOAD;
@@ -39,8 +39,8 @@ module segment_fitters #(
     // hit data late enough that bin N+2 is in the RAM at the first read and bin N-2 is still there
     // at the last
     localparam integer MAP_ENTRY = (ENGINE_LATENCY - 1) / 3 - 2;
-    localparam integer POSITION_ENTRY = (ENGINE_LATENCY + 3) / 3 - 2;
-    localparam integer DATA_ENTRY = (ENGINE_LATENCY - 4) / 3;
+    localparam integer POSITION_ENTRY = (ENGINE_LATENCY + 4) / 3 - 2;
+    localparam integer DATA_ENTRY = (ENGINE_LATENCY - 3) / 3;
 
     generate
         if (ENGINE_LATENCY < 12 || ENGINE_LATENCY > 20) begin : latency_check
@@ -68,7 +68,7 @@ module segment_fitters #(
     wire              window_failed;
     wire              write_enable;
     wire [3:0]        write_address;
-    wire [6*3*10-1:0] write_data;
+    wire [6*3*12-1:0] write_data;
 
     fitter_history #(
         .MAP_ENTRY(MAP_ENTRY),

@@ -90,7 +90,7 @@ tally "hit choice netlist" "$out/hit_choice.log"
 # Plant a wrong place term into the carry chains, which the hit choice check must catch
 echo "== planted bug, hit choice netlist"
 mkdir -p "$out/planted/choice"
-sed -e "s/.INIT1(16'hFB73)/.INIT1(16'hFB33)/" "$root/rtl/hit_choice.v" > "$out/planted/choice/hit_choice.v"
+sed -e "s/\(HIGH_INIT = .*\)16'hFB73/\116'hFB33/" "$root/rtl/hit_choice.v" > "$out/planted/choice/hit_choice.v"
 rm -f "$out/planted/choice/netlist.v" "$out/planted/choice/tb.vvp"
 if cmp -s "$root/rtl/hit_choice.v" "$out/planted/choice/hit_choice.v"; then
     echo "planted bug, hit choice netlist: the edit did not apply, counted as failed"

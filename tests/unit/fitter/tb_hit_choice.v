@@ -7,28 +7,24 @@ module tb_hit_choice;
 
     reg  [6:0]      pair_start_inverse = 7'd0;
     reg  [3:0]      place_mask = 4'd0;
-    reg  [1:0]      start_phase = 2'd0;
     reg  [30*9-1:0] positions = 270'd0;
     reg  [5*3-1:0]  ring = 15'd0;
     reg             write_enable = 1'b0;
     reg  [3:0]      write_address = 4'd0;
-    reg  [29:0]     write_data = 30'd0;
+    reg  [35:0]     write_data = 36'd0;
     wire            expected_found, found;
-    wire [1:0]      expected_offset, offset;
     wire [2:0]      expected_bin, bin;
-    wire [9:0]      expected_chosen, chosen;
+    wire [11:0]     expected_chosen, chosen;
 
     // Compare the behavioural choice with the synthesized one, whose comparisons are carry chains
     hit_choice reference (
         .clock(clock), .pair_start_inverse(pair_start_inverse), .place_mask(place_mask),
-        .start_phase(start_phase), .positions(positions), .ring(ring), .write_enable(write_enable),
-        .write_address(write_address), .write_data(write_data), .found(expected_found),
-        .offset(expected_offset), .bin(expected_bin), .chosen(expected_chosen));
+        .positions(positions), .ring(ring), .write_enable(write_enable), .write_address(write_address),
+        .write_data(write_data), .found(expected_found), .bin(expected_bin), .chosen(expected_chosen));
     hit_choice_netlist synthesized (
         .clock(clock), .pair_start_inverse(pair_start_inverse), .place_mask(place_mask),
-        .start_phase(start_phase), .positions(positions), .ring(ring), .write_enable(write_enable),
-        .write_address(write_address), .write_data(write_data), .found(found),
-        .offset(offset), .bin(bin), .chosen(chosen));
+        .positions(positions), .ring(ring), .write_enable(write_enable), .write_address(write_address),
+        .write_data(write_data), .found(found), .bin(bin), .chosen(chosen));
 
     integer trial, k, o, start, width;
     integer passed = 0;
@@ -52,7 +48,6 @@ module tb_hit_choice;
             start = $unsigned($random) % 255 - 16;
             width = 1 + $unsigned($random) % 3;
             pair_start_inverse = ~start[7:1];
-            start_phase = start[1:0];
             for (o = 0; o < 4; o = o + 1)
                 place_mask[o ^ {start[1], 1'b0}] = o >= start[0] && o < start[0] + width;
             for (k = 0; k < 30; k = k + 1) begin
@@ -61,14 +56,13 @@ module tb_hit_choice;
             end
             ring = $random;
             if (trial >= 2) begin
-                if ({found, offset, bin, chosen} === {expected_found, expected_offset, expected_bin, expected_chosen}) begin
+                if ({found, bin, chosen} === {expected_found, expected_bin, expected_chosen}) begin
                     passed = passed + 1;
                 end else begin
                     failures = failures + 1;
                     if (failures <= 10)
-                        $display("FAIL trial %0d: found %b offset %0d bin %0d data %h, expected %b %0d %0d %h", trial,
-                                 found, offset, bin, chosen, expected_found, expected_offset, expected_bin,
-                                 expected_chosen);
+                        $display("FAIL trial %0d: found %b bin %0d data %h, expected %b %0d %h", trial,
+                                 found, bin, chosen, expected_found, expected_bin, expected_chosen);
                 end
             end
             if (trial % 1000 == 999)

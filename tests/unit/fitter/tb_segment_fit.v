@@ -12,11 +12,10 @@ module tb_segment_fit;
     reg  [2:0]     layers = 3'd4;
     reg  [5:0]     mask = 6'd0;
     reg  [5:0]     found = 6'd0;
-    reg  [6*5-1:0] low = 30'd0;
-    reg  [6*5-1:0] low_less = 30'd0;
-    reg  [6*2-1:0] offset = 12'd0;
+    reg  [6*24-1:0] starts = 144'd0;
+    reg  [6*2-1:0] phase = 12'd0;
     reg  [6*3-1:0] bin = 18'd0;
-    reg  [6*10-1:0] chosen = 60'd0;
+    reg  [6*12-1:0] chosen = 72'd0;
     wire [27:0]    word;
 
     segment_fit dut (
@@ -26,9 +25,8 @@ module tb_segment_fit;
         .layers(layers),
         .mask(mask),
         .found(found),
-        .low(low),
-        .low_less(low_less),
-        .offset(offset),
+        .starts(starts),
+        .phase(phase),
         .bin(bin),
         .chosen(chosen),
         .word(word)
@@ -38,17 +36,18 @@ module tb_segment_fit;
     reg [5:0]     vector_pattern [0:MAX_VECTORS-1];
     reg [2:0]     vector_layers [0:MAX_VECTORS-1];
     reg [5:0]     vector_found [0:MAX_VECTORS-1];
-    reg [6*5-1:0] vector_low [0:MAX_VECTORS-1];
-    reg [6*5-1:0] vector_low_less [0:MAX_VECTORS-1];
-    reg [6*2-1:0] vector_offset [0:MAX_VECTORS-1];
+    reg [6*24-1:0] vector_starts [0:MAX_VECTORS-1];
+    reg [6*2-1:0] vector_phase [0:MAX_VECTORS-1];
     reg [6*3-1:0] vector_bin [0:MAX_VECTORS-1];
-    reg [6*10-1:0] vector_chosen [0:MAX_VECTORS-1];
+    reg [6*12-1:0] vector_chosen [0:MAX_VECTORS-1];
     reg [27:0]    expected [0:MAX_VECTORS-1];
 
     integer vectors, passed, failures, file, fields, index, layer;
     integer read_key, read_pattern, read_layers;
     integer read_found, read_low, read_offset, read_bin, read_late, read_position;
     reg [27:0] read_word;
+    reg [1:0]  start_phase, place;
+    reg [5:0]  wide;
     reg [1023:0] case_directory;
 
     // Read the vectors and the model's words
@@ -76,11 +75,16 @@ module tb_segment_fit;
                     fields = $fscanf(file, "%d %d %d %d %d %d", read_found, read_low, read_offset, read_bin,
                                      read_late, read_position);
                     vector_found[vectors][layer] = read_found[0];
-                    vector_low[vectors][5 * layer +: 5] = read_low[4:0];
-                    vector_low_less[vectors][5 * layer +: 5] = read_low - 1;
-                    vector_offset[vectors][2 * layer +: 2] = read_offset[1:0];
+                    // Draw the window start's low two bits and give the hit the low bits that
+                    // put it at the vector's offset from that start
+                    wide = read_low;
+                    start_phase = $random;
+                    place = read_offset + start_phase[0];
+                    vector_starts[vectors][24 * layer +: 24] = {wide + 6'd2, wide + 6'd1, wide, wide - 6'd1};
+                    vector_phase[vectors][2 * layer +: 2] = start_phase;
                     vector_bin[vectors][3 * layer +: 3] = read_bin[2:0];
-                    vector_chosen[vectors][10 * layer +: 10] = {read_late[5:0], read_position[3:0]};
+                    vector_chosen[vectors][12 * layer +: 12] = {place[1] ^ start_phase[1], place[0], read_late[5:0],
+                                                                read_position[3:0]};
                 end
                 fields = 3;
                 vectors = vectors + 1;
@@ -112,9 +116,8 @@ module tb_segment_fit;
                 pattern = vector_pattern[tick_count];
                 layers = vector_layers[tick_count];
                 found = vector_found[tick_count];
-                low = vector_low[tick_count];
-                low_less = vector_low_less[tick_count];
-                offset = vector_offset[tick_count];
+                starts = vector_starts[tick_count];
+                phase = vector_phase[tick_count];
                 bin = vector_bin[tick_count];
                 chosen = vector_chosen[tick_count];
             end

@@ -5,7 +5,7 @@ module tb_segment_fitters;
     parameter integer ENGINE_LATENCY = 14;
     parameter integer MAX_CROSSINGS = 4096;
     // Ticks from the candidate_pair[2] tick of crossing N to the segment strobe of crossing N
-    parameter integer FITTER_LATENCY = 12;
+    parameter integer FITTER_LATENCY = 13;
 
     reg clock = 1'b0;
     always #4 clock = ~clock;
