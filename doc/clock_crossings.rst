@@ -1,190 +1,272 @@
-Clock Crossings of the Link and Timing Paths
-============================================
+Clock Crossings
+===============
 
-The link receivers run in the word clock of their side, the latency buffers are read in the processing
-clock, and the output serializers run in the right word clock. Every signal that changes clock on these
-paths is listed below, so that you can check the full design's crossing report against it. A crossing
-that is not in this table is an error.
+The design runs on six clock domains. One word clock, ``clk_word``, serves the link receivers and side
+checks of both sides and the output framer and serializers. It comes from the link PLL, which drives the
+edge clocks of both sides through the edge-clock bridge, and from one CLKDIVF. The processing PLL gives
+``clk_proc`` and the crossing copy ``clk_crossing_pll`` in phase. ``clk_crossing`` is the crossing clock
+pin on a global buffer, ``clk_eth`` comes from the local oscillator's PLL and ``clk_eth_rx`` is the PHY's
+receive clock (``rgmii_rxc``).
 
-The two word clocks and the processing clock are all locked to the crossing clock, but they come from
-different PLLs, so their phases are fixed only after place and route and are not known to the timer.
-Every crossing between them is therefore either synchronized or protected by a window that logic
-checks. The crossing clock copy (``clk_crossing_pll``) and the processing clock leave the same PLL in
-phase, and the transfers between them are ordinary synchronous paths.
+``clk_word`` and ``clk_proc`` are both locked to the crossing clock, but they leave different PLLs, so
+their phase is fixed only after place and route and is not known to the timer. Every crossing between them
+is therefore synchronized or protected by a tag that logic checks. The transfers between
+``clk_crossing_pll`` and ``clk_proc`` are ordinary timed paths. The Ethernet clocks are unrelated to
+every other clock and to each other.
+
+Every signal that changes clock is listed below, so that you can check the full design's crossing report
+against it. A crossing that is not listed here is an error. ``flow/full/crossing_report.py`` compares the
+routed cross-domain delays of the committed seed with the bounds in ``flow/full/crossings.tsv``, one bound
+per pair of clock edges, and fails on a pair that is not in that table or is over its bound. The last
+column gives that routed bound. It reads none where the pair has no row, because the path lies inside a
+block RAM or a distributed RAM, or because its source is not a clock.
 
 
-Crossings
----------
+Links and timing pair
+---------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 26 22 24
+   :widths: 12 12 24 22 20 10
 
    * - Source clock
      - Destination clock
      - Signals
      - Synchronizer
      - Bound on delay
-   * - ``clk_word_left``, ``clk_word_right``
+     - Routed bound (ns)
+   * - ``clk_word``
      - ``clk_proc``
-     - latency buffer entries (``link_frame_buffer``, ``pair[p].entries``, 16 bits per crossing and pair)
-     - none, quasi-static. The entry is written at least one tick before it is read, and a stored
-       crossing tag that does not match the read crossing faults the frame.
-     - written one word clock after the pair's word 1, read at tick 0 of the crossing ``READ_DELAY`` - 1
-       before its strobe. The arrival margin status reports the slack per pair.
-   * - ``clk_word_left``, ``clk_word_right``
+     - latency buffer entries (``link_frame_buffer``, ``pair[p].entries``, one DP16KD per pair, 16 bits
+       per crossing)
+     - none. Written and read through the two ports of the block RAM, with bits 5 and 4 of the crossing
+       stored as a tag that every read compares.
+     - written at least two ticks before the read while the latest link shows an arrival margin of 1
+     - none, inside the block RAM
+   * - ``clk_word``
      - ``clk_proc``
-     - ``pair_aligned[31:0]`` into ``aligned_crossing``
-     - two flip-flops per bit (``level_crossing``)
+     - side check verdicts (``link_frame_buffer``, ``side[v].results``, 16 by 9 bits of LUT RAM per side,
+       read asynchronously into ``verdict_good`` at tick 0)
+     - none. The stored bits 11 to 4 of the crossing and the pass bit are compared with the crossing read.
+     - written one word clock after the latest pair's entry, so at least half a tick before the read at
+       margin 1
+     - none, distributed RAM
+   * - ``clk_word``
+     - ``clk_proc``
+     - ``pair_aligned[31:0]`` into ``aligned_meta`` and ``aligned_sync`` of ``link_frame_buffer``
+     - two flip-flops per bit
      - 3 ``clk_proc`` cycles (25 ns) after the change
-   * - ``clk_word_left``
-     - ``clk_word_right``
-     - ``force_idle_held`` of the left ``side_check``
-     - two flip-flops (``level_crossing``), placed in front of the output serializers
-     - 3 right word clocks (37.4 ns). The level is held for ``FORCE_HOLD`` crossings, far longer.
+     - 8.3
+   * - ``clk_word``
+     - ``clk_proc``
+     - link status (``aligned``, ``tap``, ``slips``, ``errors`` of 32 pairs, 896 bits) into
+       ``link_status_crossing`` of the top level
+     - two flip-flops per bit (``level_crossing``). A count that changes during a read can be wrong in
+       several bits.
+     - 3 ``clk_proc`` cycles (25 ns)
+     - 8.3
    * - ``clk_proc``
-     - ``clk_word_left``, ``clk_word_right``
-     - ``resync`` from ``timing_receiver`` to every receiver's ``restart``
+     - ``clk_word``
+     - ``resync`` from ``timing_receiver`` to ``restart`` of both receivers (``resync_crossing``)
      - toggle and two flip-flops with edge detection (``pulse_crossing``)
      - 1 ``clk_proc`` cycle and 4 word clocks (58 ns)
+     - 8.3
    * - ``clk_crossing_pll``
      - ``clk_proc``
      - ``accept_sample``, ``command_sample`` from the IDDRX1F
      - none, related clocks. Captured at the end of tick 0.
      - one tick (8.317 ns), timed as a synchronous path
+     - 7.0
    * - ``clk_crossing_pll``
      - ``clk_proc`` (falling edge)
      - ``crossing_toggle`` in ``timing_receiver``
      - none, related clocks. Sampled on the falling edge to stay clear of the shared rising edge.
      - half a tick (4.158 ns), timed as a synchronous path
+     - 3.5
    * - ``clk_proc``
-     - right word clock (output word domain)
+     - ``clk_word``
      - ``launched_crossing[11:0]``, ``launched_valid`` in ``output_phase``
      - none, quasi-static. Launched at tick ``LAUNCH_TICK`` and sampled only on word 0 edges.
-     - stable for one crossing (24.95 ns). At least 8 ns on each side of the sampling edge for the
-       chosen ``LAUNCH_TICK`` and ``FIRST_WORD``.
+     - stable for one crossing, with 9.6 to 12.6 ns on each side of the sampling edge at the default
+       ``LAUNCH_TICK`` and ``FIRST_WORD`` in simulation
+     - 8.3
    * - ``clk_crossing_pll``
-     - right word clock
+     - ``clk_word``
      - ``gearbox_reset`` from the edge clock sequencer into ``output_phase`` (asynchronous reset)
-     - none. The word clock is stopped while the reset changes.
+     - none. Released while the edge clock is stopped.
      - released eight crossings before the edge clock restarts
+     - 12.4
 
 
-Status read by the register bus
--------------------------------
+Outputs and clock monitors
+--------------------------
 
-The receivers' ``tap``, ``slips`` and ``errors``, the side checks' ``failures``, and the buffer's
-``arrival_margin`` and failure counters change in their own clocks. The register bus must take them
-through its own handshake crossing and treat each value as a snapshot. They are not listed above
-because that crossing belongs to the register bus.
+The side checks' forces are not crossings. Both leave their checks unregistered and stay in
+``clk_word``. The right force enters the word registers of ``output_framer``, and the left force enters
+a register of its own that the floorplan places midway across the die, which then drives the serializer
+inputs through their one LUT. Each is a single-cycle path that the word clock constraint times.
 
-
-Output Buffer, Idle Force and Clock Monitors
---------------------------------------------
-
-The output buffer is written in ``clk_proc`` at each segment's crossing and read in the right word clock
-at the crossing counter minus ``READ_DELAY``. The idle force, the missing-edge detector and the Ethernet
-clock monitor take their inputs from clocks that may be stopped or out of lock, so every one of these
-crossings is either synchronized or checked by logic.
+The output buffer is written in ``clk_proc`` at each segment's crossing and read in ``clk_word`` at the
+crossing counter minus ``READ_DELAY``. The missing-edge detector and the Ethernet clock monitor take
+their inputs from clocks that may be stopped or out of lock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 26 22 24
+   :widths: 12 12 24 22 20 10
 
    * - Source clock
      - Destination clock
      - Signals
      - Synchronizer
      - Bound on delay
+     - Routed bound (ns)
    * - ``clk_proc``
-     - right word clock
-     - output buffer entries and tags (``output_buffer``, ``entries``, ``tags``, LUT RAM with an
-       asynchronous read)
-     - none, quasi-static. The tag is cleared a tick before the entry is written and set a tick after,
-       and a read whose tag differs from its crossing raises the window fault.
-     - the segment strobe of crossing ``N`` must come by tick 0 of processing crossing
-       ``N + READ_DELAY``, which leaves one word clock (12.5 ns) before the read. The data path may be
-       at most one tick (8.3 ns) slower than the tag path. The routed report does not time this path.
+     - ``clk_word``
+     - output buffer entries and tags (``output_buffer``, ``entries`` and ``tags``, LUT RAM read
+       asynchronously)
+     - none, quasi-static. Data and tag are written on one edge, at the end of the strobe tick. A read whose
+       tag differs from its crossing raises the window fault.
+     - a strobe of crossing ``N`` is accepted up to tick 0 of crossing ``N + READ_DELAY + 1``, and the word
+       clock reads it at least 8 ns after that tick ends. A later strobe, and one more than ten crossings
+       before that tick, is dropped.
+     - none, distributed RAM
    * - ``clk_proc``
-     - right word clock
-     - processing reset into ``output_framer``
+     - ``clk_word``
+     - processing reset into ``output_framer`` (``status_crossing``)
      - two flip-flops (``level_crossing``)
      - 3 word clocks (37.4 ns), then the next frame boundary
+     - 8.3
    * - PLL ``LOCK`` outputs (no clock)
-     - right word clock
-     - ``locked[2:0]`` of the left link, right link and processing PLLs into ``output_framer``
+     - ``clk_word``
+     - ``locked[2:0]`` of the link PLL, the processing PLL and the link PLL again (the right side's lock
+       is the left's with the shared edge clock) into ``output_framer``
      - two flip-flops per bit (``level_crossing``)
      - 3 word clocks (37.4 ns), then the next frame boundary
-   * - ``crossing_clk`` (both edges)
-     - right word clock (both edges)
+     - none, no source clock
+   * - ``clk_crossing`` (both edges)
+     - ``clk_word`` (both edges)
      - ``rise_toggle ^ fall_toggle`` in ``crossing_edge_monitor``
-     - one flip-flop per word clock edge, settled until the opposite edge (6.2 ns), then a run of four
-       equal samples
-     - first idle bit at the pins 32.8 to 45.0 ns after the first missing edge in simulation, plus the
-       routed delay from the crossing clock pin through the toggles to the samplers and the output buffer
-       delay
-   * - ``crossing_clk`` (both edges)
+     - one flip-flop per word clock edge, each settled until the opposite edge (6.2 ns). The detector
+       decides at both word clock edges on four equal half-word samples.
+     - first idle bit at the pins 32.8 to 45.0 ns after the first missing edge in the edge monitor
+       testbench (runs/ooc-datapath.md), plus the routed delay from the pin through the toggles to the
+       samplers
+     - 6.2, on each of the four pairs of edges
+   * - ``clk_crossing`` (both edges)
      - ``clk_eth`` (both edges)
      - ``rise_toggle ^ fall_toggle`` in ``clock_monitor``
      - one flip-flop per Ethernet clock edge, settled until the opposite edge (4 ns), then a run of six
        equal samples (20 ns)
      - loss declared 32.1 to 35.8 ns after the last level change in simulation
+     - none, no row for these pairs
 
-The monitors' ``present`` and ``lost`` bits, the hit map unit's ``invalid_hits``, ``copy_in_use`` and
-``copy_orbit``, and the buffer's ``window_fault`` are status for the register bus, which takes them
-through its own crossing.
+The detector's rising-edge decision sets the word registers through their synchronous set. Its
+falling-edge decision sets a force register of its own, which reaches the serializer inputs through their
+one LUT half a word sooner. The gap therefore never passes the framer's data logic.
 
 
-Level-0 Event FIFO
-------------------
+Resets and PLL locks
+--------------------
 
-The event builder writes events in ``clk_proc`` and the readout takes them in ``clk_eth``. The two
-clocks come from unrelated sources, so every crossing below is synchronized or protected by the FIFO
-pointers. The event memories are dual-clock block RAMs, written through one port in ``clk_proc`` and read
-through the other in ``clk_eth``. Their contents cross without a synchronizer, because an entry is read
-only after the pointer that covers it has crossed, and it is written again only after the read pointer
-that frees it has crossed back.
+Every reset is asserted at once and released by a ``reset_synchronizer`` on the third edge of its own
+clock. The hold inputs of the synchronizers are driven from other clocks or from PLL lock outputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 26 22 24
+   :widths: 12 12 24 22 20 10
 
    * - Source clock
      - Destination clock
      - Signals
      - Synchronizer
      - Bound on delay
+     - Routed bound (ns)
+   * - ``clk_eth``
+     - asynchronous
+     - ``domain_reset[3:0]`` of the register bus into the holds of the word clock, processing and output
+       resets. A request for either link side resets the word logic of both sides.
+     - ``reset_synchronizer``
+     - released on the third destination edge after the request falls
+     - 8.0
+   * - ``clk_crossing_pll``
+     - asynchronous
+     - ``ready`` of the edge clock sequencer into the word clock reset, and ``stop`` and ``gearbox_reset``
+       to the ECLKSYNCB, CLKDIVF and gearboxes
+     - ``reset_synchronizer`` for ``ready``. The others act while the edge clock is stopped.
+     - ``gearbox_reset`` is released eight crossings before the edge clock restarts
+     - 24.9
+   * - PLL ``LOCK`` outputs (no clock)
+     - every domain
+     - ``locked_proc`` into the processing and crossing resets, ``locked_eth`` into both Ethernet resets,
+       link and processing locks into the edge clock sequencer
+     - ``reset_synchronizer``
+     - released on the third destination edge after lock
+     - none, no source clock
+
+
+Status read by the register bus
+-------------------------------
+
+The link status reaches ``clk_proc`` through the synchronizers listed above, and the processing registers
+answer the register bus from there. The arrival margin and the buffer's failure counters are already in
+``clk_proc``. The clock monitor's ``present`` and ``lost`` bits are in ``clk_eth``. The side checks' own
+failure counters, the output buffer's ``window_fault`` and the detector's ``missing`` flag stay in
+``clk_word`` and are not connected to any register.
+
+
+Level-0 Event FIFO
+------------------
+
+The event builder writes events in ``clk_proc`` and the readout takes them in ``clk_eth``. The event
+memories are dual-clock block RAMs, written through one port in ``clk_proc`` and read through the other in
+``clk_eth``. Their contents cross without a synchronizer, because an entry is read only after the pointer
+that covers it has crossed, and it is written again only after the read pointer that frees it has
+crossed back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 22 20 10
+
+   * - Source clock
+     - Destination clock
+     - Signals
+     - Synchronizer
+     - Bound on delay
+     - Routed bound (ns)
    * - ``clk_proc``
      - ``clk_eth``
      - ``header_write_gray[9:0]`` in ``level0_readout``, the committed header pointer
      - Gray code, two flip-flops per bit (``level_crossing``). The pointer steps at most once per
        crossing and after the event's last memory write.
-     - 2 to 3 ``clk_eth`` cycles plus one to convert. Routed 0.8 to 1.2 ns into the first stage, bound
-       8 ns.
+     - 2 to 3 ``clk_eth`` cycles plus one to convert
+     - 8.0
    * - ``clk_eth``
      - ``clk_proc``
      - ``header_read_gray[9:0]``, ``record_read_gray[9:0]``, the freed header and record pointers
      - Gray code, two flip-flops per bit (``level_crossing``). A pointer steps at most once per 16
        ``clk_eth`` cycles.
-     - 2 to 3 ``clk_proc`` cycles plus one to convert. Routed 0.8 to 1.1 ns into the first stage, bound
-       8 ns.
+     - 2 to 3 ``clk_proc`` cycles plus one to convert
+     - 8.3
    * - ``clk_proc``
      - ``clk_eth``
      - ``clear_request``, raised by the processing reset or by a request from the read side
      - two flip-flops (``level_crossing``), four-phase handshake
      - 2 to 3 ``clk_eth`` cycles. The level is held until the acknowledge returns.
+     - 8.0
    * - ``clk_eth``
      - ``clk_proc``
      - ``read_request`` (raised by the Ethernet reset) and ``clear_acknowledge``
      - two flip-flops each (``level_crossing``), four-phase handshake
      - 2 to 3 ``clk_proc`` cycles. Both levels are held until the other side has answered.
+     - 8.3
    * - ``clk_proc``
      - ``clk_eth``
      - event memory contents (``records``, 508 bits, and ``headers``, 99 bits)
      - none, protected by the pointers
      - the last write of an event precedes the header pointer step by two ``clk_proc`` cycles, and the
-       pointer reaches the read side at least two ``clk_eth`` cycles later. The memories are read every
-       cycle, and a read of an entry still being written is discarded.
+       pointer reaches the read side at least two ``clk_eth`` cycles later. A read of an entry still
+       being written is discarded.
+     - none, inside the block RAM
 
 A reset of either side clears the pointers of both. The side that was reset raises its request, the
 processing side holds ``clear_request`` until the read side has cleared its pointers and acknowledged,
@@ -193,80 +275,91 @@ that it has started before it acknowledges, so the readout never sees an event c
 reset.
 
 
-Ethernet and register bus crossings
------------------------------------
+Ethernet and register bus
+-------------------------
 
-The Ethernet clock (``clk_eth``) comes from the local oscillator and the receive clock (``clk_eth_rx``)
-from the PHY, so the two are unrelated, and neither is related to the processing clock. Every signal
-between them passes one of the crossings below. Multi-bit values either cross in Gray code, one bit
-changing at a time, or are held still while a Gray-coded tag that announces them crosses, so that they
-are sampled at least two destination cycles after their last change.
+Multi-bit values either cross in Gray code, one bit changing at a time, or are held still while a
+Gray-coded tag that announces them crosses, so that they are sampled at least two destination cycles after
+their last change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 26 22 24
+   :widths: 12 12 24 22 20 10
 
    * - Source clock
      - Destination clock
      - Signals
      - Synchronizer
      - Bound on delay
+     - Routed bound (ns)
    * - ``clk_eth_rx``
      - ``clk_eth``
      - ``commit_gray`` of ``packet_fifo`` (12 bits)
      - Gray code, two flip-flops per bit (``level_crossing``)
      - 3 ``clk_eth`` cycles (24 ns). A frame becomes visible only after its commit.
+     - 8.0
    * - ``clk_eth``
      - ``clk_eth_rx``
      - ``read_gray`` of ``packet_fifo`` (12 bits)
      - Gray code, two flip-flops per bit, converted and registered once more
      - 4 receive cycles (32 ns). The full flag is raised four bytes early to cover the lag.
+     - none, no row for this pair
    * - ``clk_eth_rx``
      - ``clk_eth``
-     - ``packet_fifo`` memory (2048 x 9 bits, one DP16KD)
+     - ``packet_fifo`` memory (2048 by 9 bits, one DP16KD)
      - none. A byte is read only after the commit pointer that covers it has crossed.
      - written at least 3 ``clk_eth`` cycles before it can be read
+     - none, inside the block RAM
    * - ``clk_eth_rx``
      - ``clk_eth``
-     - bad and dropped frame counters of ``ethernet_mac`` (2 x 16 bits)
+     - bad and dropped frame counters of ``ethernet_mac`` (2 by 16 bits)
      - Gray code, two flip-flops per bit
-     - 3 ``clk_eth`` cycles. The counters step at most once per frame, two receive cycles apart at least.
+     - 3 ``clk_eth`` cycles. The counters step at most once per frame.
+     - 8.0
    * - ``clk_eth``, ``clk_eth_rx``
-     - the other one
+     - the other one (asynchronous)
      - ``rst_eth``, ``rst_eth_rx`` into the receive FIFO
      - ``reset_synchronizer``, asserted at once, released on the third destination edge
      - both sides of the FIFO are held while either domain is in reset
+     - 8.0 from ``clk_eth``, none from ``clk_eth_rx``
    * - ``clk_eth``
      - ``clk_proc``
      - ``request_tag`` of ``register_bus`` (2 bits)
      - Gray code, two flip-flops per bit
      - 3 ``clk_proc`` cycles (25 ns)
+     - 8.3
    * - ``clk_eth``
      - ``clk_proc``
      - ``address``, ``data``, ``write`` of ``register_bus`` (65 bits)
      - none, quasi-static. Held from before the tag changes until the answer or the timeout.
      - sampled at least 2 ``clk_proc`` cycles (16.6 ns) after the last change
+     - 8.3
    * - ``clk_proc``
      - ``clk_eth``
      - ``target_tag`` of ``register_bus`` (2 bits)
      - Gray code, two flip-flops per bit
      - 3 ``clk_eth`` cycles (24 ns)
+     - 8.0
    * - ``clk_proc``
      - ``clk_eth``
      - ``target_data``, ``target_reject``, ``target_executed`` of ``register_bus`` (34 bits)
      - none, quasi-static. Set on the edge that changes the tag and held until the next request.
      - sampled at least 2 ``clk_eth`` cycles (16 ns) after the last change
-   * - PLL lock outputs
-     - ``clk_eth``
-     - ``locked_left``, ``locked_right``, ``locked_proc``, ``locked_eth`` into ``clock_status``
-     - two flip-flops per bit
-     - 3 ``clk_eth`` cycles. Each bit is read as a level on its own.
+     - 8.0
    * - ``clk_proc``
      - ``clk_eth``
      - ``rst_proc`` into ``register_bus`` (``proc_reset_sync``)
      - two flip-flops
      - 3 ``clk_eth`` cycles. While it is high, or the processing PLL is unlocked, an access is answered
        timeout without being issued.
+     - 8.0
+   * - PLL ``LOCK`` outputs (no clock)
+     - ``clk_eth``
+     - ``locked_eth``, ``locked_proc``, ``locked_right``, ``locked_left`` into ``lock_crossing`` of
+       ``register_bus``
+     - two flip-flops per bit
+     - 3 ``clk_eth`` cycles. Each bit is read as a level on its own.
+     - none, no source clock
 
 The register bus target follows the request tag without acting while the processing domain is in reset,
 and answers that nothing was executed. A request that was sent before or during a reset therefore never
