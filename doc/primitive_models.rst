@@ -1,11 +1,15 @@
 Primitive Simulation Models
 ===========================
 
-Yosys declares the ECP5 clock and I/O primitives only as black boxes, so the top-level testbench
-simulates them through behavioural models under ``tests/primitives/``. Each model has the module name,
-port names, port order, parameter names and parameter defaults of the Yosys ECP5 black-box cell library,
-so the top-level RTL simulates unchanged. The models run in Verilator 5 with ``--timing`` and in Icarus
-Verilog 13, and they are never synthesized.
+Yosys declares the ECP5 clock and I/O primitives and the MULT18X18D multiplier only as black boxes, so
+the testbenches simulate them through behavioural models under ``tests/primitives/``. Each model has the
+module name, port names, port order, parameter names and parameter defaults of the Yosys ECP5 black-box
+cell library, so the RTL and the synthesized netlists simulate unchanged. The models run in Verilator 5
+with ``--timing`` and in Icarus Verilog 13, and they are never synthesized.
+
+The DP16KD of the Yosys simulation library declares the block RAM's ports and parameters but has no
+behaviour. The fitter's netlist test therefore has a read-only block RAM model of its own,
+``tests/unit/fitter/dp16kd_model.v``, described at the end of the next section.
 
 All figures below use these symbols. ``h`` is half an ECLK period, which is one bit at the link rate
 (1.7822 ns at 280.553 MHz). ``P`` is an SCLK rising edge, and "edges" counts both edges of ECLK.
@@ -97,6 +101,19 @@ other figures come from these documents:
      - not applicable
      - LOCK about 5.25 µs after the first reference edge with the default lock time.
      - limits [DS], lock behaviour (A)
+   * - MULT18X18D
+     - Each stage that a ``REG_*_CLK`` parameter names is a register on that clock, and the others pass
+       through. With the operand and output registers on CLK0, as Yosys writes the fitter's multipliers,
+       the operands taken at rising edge ``n`` give the product on P from edge ``n+1``.
+     - P35 is the product's MSB.
+     - one ``clk_proc`` cycle (8.317 ns) in the fitter's form.
+     - ports and parameters [CELLS], the rest (A)
+   * - DP16KD (fitter model)
+     - The word at the address taken at a rising edge of the read port's clock appears on DO from that
+       edge (``REGMODE`` "NOREG").
+     - 18-bit words, or two words on DOA (even) and DOB (odd) in the 36-bit mode.
+     - one ``clk_proc`` cycle.
+     - (A)
 
 The latency from a link pin to the receiver word is the IDDR71B figure plus the DELAYF tap. Note that
 ``j`` after RST, and therefore the number of ALIGNWD pulses the receiver needs, is an assumption. The
@@ -166,6 +183,37 @@ is ignored while LOADN is low. DIRECTION is taken as MOVE rises, and the tap mov
 falls, up for DIRECTION low. CFLAG is high at tap 127 moving up and at tap 0 moving down, and the tap
 never wraps.
 
+MULT18X18D
+~~~~~~~~~~
+
+The model multiplies two 18-bit operands into a 36-bit product. Each operand is extended by its own sign
+control (SIGNEDA, SIGNEDB), so a signed operand times an unsigned one gives the two's complement product.
+SIGNEDP is high when either operand is signed (A). SOURCEA and SOURCEB take the operand from the shift
+inputs SRIA and SRIB instead of A and B.
+
+Five registers can be enabled: the A, B and C inputs, the pipeline stage behind the multiplier and the
+output. ``REG_x_CLK`` picks CLK0 to CLK3 or "NONE", ``REG_x_CE`` one of CE0 to CE3 and ``REG_x_RST`` one
+of RST0 to RST3. The operand registers also hold their sign controls. A reset clears its register whether
+the enable is high or not (A), synchronously, or at once with RESETMODE "ASYNC". Every register starts at
+0. ROA, ROB and ROC carry the operands as the multiplier sees them, after their input registers, and
+SROA and SROB repeat ROA and ROB for the next block's shift inputs (A). The C input reaches only ROC.
+
+An open or unknown input reads as low. Settings that the model does not cover print an ``ERROR`` line at
+elaboration, so a netlist that needs one cannot pass unnoticed. They are HIGHSPEED_CLK other than "NONE",
+MULT_BYPASS "ENABLED", SOURCEB_MODE other than "B_SHIFT", CAS_MATCH_REG "TRUE", a CLKn_DIV other than
+"ENABLED", and register clocks, enables or resets outside the names above. GSR is ignored.
+
+DP16KD of the fitter
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/fitter/dp16kd_model.v`` covers only the read-only block RAMs of the fitter netlist. It holds
+1024 words of 18 bits and fills them from ``INITVAL_00`` to ``INITVAL_3F``, sixteen words per line, with
+each 18-bit word in the low bits of a 20-bit field (A). In the 18-bit mode either port reads the word at
+``AD[13:4]``. In the 36-bit mode port B reads the pair of words at ``ADB[13:5]``, the even word on DOA and
+the odd one on DOB. A port reads only while its CE is high. A write on port B, or on port A in the 18-bit
+mode, and any width other than 18 on both ports or 36 on both ports, print ``FAIL`` and stop the
+simulation. The outputs are unknown until the first read.
+
 
 Using the models
 ----------------
@@ -189,8 +237,12 @@ both as inactive.
      - 7:1 gearboxes
    * - ``tests/primitives/IDDRX1F.v``, ``ODDRX1F.v``
      - DDR registers
+   * - ``tests/primitives/MULT18X18D.v``
+     - 18 by 18 multiplier
    * - ``tests/primitives/primitive_random.vh``
      - random streams, included by EHXPLLL and IDDR71B
+   * - ``tests/unit/fitter/dp16kd_model.v``
+     - read-only block RAM for the fitter netlist (Icarus only)
 
 For Icarus, compile with ``iverilog -g2012 -I tests/primitives``. For Verilator, add ``--timing`` and
 ``-I tests/primitives``. Every model file sets ``timescale 1ns / 1ps``, so you must also pass
@@ -234,14 +286,23 @@ simulators.
 The define ``IDDR71B_SLIP_BITS`` (default 2) sets the bits moved per ALIGNWD pulse.
 
 ``tests/primitives/run.sh`` builds every model testbench in both simulators under
-``build/primitives/``, then plants one fault in a copy of each model and expects its testbench to fail.
+``build/primitives/``, then plants faults in copies of the models and expects their testbenches to fail.
 It prints one line per check and ends with ``N passed, N failed``, and it exits non-zero on any failure.
+
+``tb_mult18x18d`` checks the multiplier against a 64-bit reference product on random operands, with the
+extreme values in every eighth draw. It covers the form that Yosys writes (operand and output registers
+on CLK0), no registers, every register on CLK1 with CE2 and an asynchronous RST3, the shift inputs, a
+held enable with the other clocks and enables toggling, the asynchronous clear and open pins. Its two
+planted faults drop the sign extension and bypass the output register. The fitter's block RAM model has
+no testbench of its own. The fitter netlist test exercises it through the fitter's weight and time-square
+tables.
 
 
 What is not modelled
 --------------------
 
-The models carry no I/O buffer, insertion or clock-network delay, and no jitter. The GSR parameter,
+The models carry no I/O buffer, insertion or clock-network delay, no jitter and no setup or hold
+checks. The GSR parameter,
 the TRIM parameters, PLL_LOCK_MODE, PLL_LOCK_DELAY, INT_LOCK_STICKY, PHASELOADREG, PLLWAKESYNC and
 ENCLKOP to ENCLKOS3 have no effect, and outputs with an odd divider keep a 50 % duty cycle. DEL_MODE
 values other than "USER_DEFINED" start at tap 0, because their characterised start value is unknown,
@@ -249,3 +310,9 @@ and a DEL_VALUE given as a string is not accepted. IDDR71B and ODDR71B do not re
 that the hardware shows when ECLK, CLKDIVF and the gearboxes leave reset out of step, so a missing
 STOP and RST sequence is not caught. The hardware may also present the words after RST with its lanes
 rotated rather than with Q0 earliest, which ``+iddr_random_start`` only approximates.
+
+The multiplier has no cascade through ALU54B and no C-port arithmetic, and the shift outputs are an
+assumption. The fitter's block RAM model has no write, no ``REGMODE`` "OUTREG", no chip selects, no
+output enable and no reset. It does not check ``REGMODE`` or ``CSDECODE``, and a write on port A in the
+36-bit mode goes unreported, so a netlist that relies on any of these reads wrong data without a
+``FAIL`` line.
