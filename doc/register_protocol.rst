@@ -241,6 +241,52 @@ or write it again under a new number.
 A timeout reply is stored like an ok reply, and a retry receives it again
 without a new access.
 
+Implementation notes
+--------------------
+
+``register_server`` runs the stages above in ``clk_eth``. The receive FIFO of
+four requests, the reply queue of eight replies and the four client records
+sit in block RAM. A FIFO entry leaves out the reserved byte. A record holds the
+source address and port, the session serial, the token, the last number and
+the stored reply. Only an executed open, read or write is stored, so the stored
+reply keeps the low two bits of its opcode, one bit for a timeout, the address
+and the data. The valid flag, recency and idle time of each entry stay in
+flip-flops.
+
+Look-up reads the four records from the block RAM one a cycle and compares each
+with the request through one comparator, keeping the fields of the source's own
+entry. It then reduces the comparisons to the flags that the rules need and
+decides. A decision is used only once nothing that it reads has changed for 10
+cycles, so every request waits at least 10 cycles in look-up. A table write,
+the once-a-second idle count and any move of a stage restart the count. Look-up
+also passes a request only into an empty execute stage, so no request decides
+while another is in execute or write-back. That wait holds every request that
+the hold on the same source or entry would hold, and more. The extra wait
+delays a request as a later arrival would, so the outcomes are those of the
+rules above. The 10 cycles lie far inside the 84 cycles between requests on
+the wire. Note that the pipeline model checks the hold as stated above, not
+this stronger wait.
+
+The queued replies carry no epoch. The epoch is added when the transmitter
+takes a reply. Every reset of the server clears the queue and raises the epoch
+as it ends, so a queued reply still carries the epoch under which it was
+formed. Eight queued replies cover every request that can wait behind a slow
+access, one in each stage and four in the receive FIFO.
+
+=====================================  ======  =====
+Host interface out of context          Before  After
+(runs/ooc-ethernet.md)
+=====================================  ======  =====
+``register_server``, TRELLIS_COMB      2,711   1,191
+``host_interface``, TRELLIS_COMB       5,536   3,827
+``host_interface``, TRELLIS_RAMW       114     0
+``host_interface``, DP16KD             3       21
+=====================================  ======  =====
+
+The 18 added block RAMs are 6 for the FIFO, 7 for the queue and 5 for the
+records. The final version meets 167 MHz, a third above ``clk_eth``, on four
+seeds (171.5 to 183.1 MHz).
+
 Status words
 ------------
 
