@@ -58,8 +58,8 @@ The slip search, the marker and the lock belong to each pair.
      - Leaves for
    * - align
      - Sends one ALIGNWD pulse when a clean training word and the word before it are not the pattern's
-       two halves, then waits ``SETTLE_WORDS`` words. It moves on when the last two words have been the pattern's halves, in
-       either order, for 4 words. A pair that the scanner holds does not slip.
+       two halves, then waits ``SETTLE_WORDS`` words. It moves on when the last two words have been the
+       pattern's halves, in either order, for 4 words. A pair that the scanner holds does not slip.
      - mark
    * - mark
      - Waits for the marker's two halves. The word after them opens crossing 0, so the crossing count and
@@ -79,14 +79,14 @@ valid word 1 always follows its word 0. ``data_valid`` is ``aligned`` outside th
 A pair that loses its lock keeps its tap and slips back into place at the next window. The pair forgets
 its centring, and the scanner takes it again, when it loses the lock a second time before a clean window,
 when two windows in a row have bad crossings, or when a centred pair goes a whole orbit without a lock, a
-marker or clean training. Clean window words count as progress until the pair first loses its lock, so a pair that needs
-several short windows to slip into place is not scanned again in between.
+marker or clean training. Clean window words count as progress until the pair first loses its lock, so a
+pair that needs several short windows to slip into place is not scanned again in between.
 
-The link reset and ``restart`` clear the pair states and the scanner but keep every pair's tap, target and
-centring, because the DELAYF keeps its tap too. A reset side therefore realigns at the next window
-without a scan. Their power-up values come from the configuration. Note that the two sides share one word
-clock reset, so a link reset requested for either side resets the word logic of both, and the output
-framer sends flagged idle meanwhile.
+The link reset clears the pair states and the scanner, and ``restart`` clears the pair states. Both keep
+every pair's tap, target and centring, because the DELAYF keeps its tap too. A reset side therefore
+realigns at the next window without a scan. Their power-up values come from the configuration. Note that
+the two sides share one word clock reset, so a link reset requested for either side resets the word logic
+of both, and the output framer sends flagged idle meanwhile.
 
 
 Eye scanner
@@ -96,15 +96,16 @@ The scanner of a side runs on the side's own crossing count. It takes the count 
 that any pair sees, and later markers keep it alive only near its wrap, so a marker-like word in the data
 cannot move it. When some pairs are neither centred nor locked, the scanner takes all of them as members
 and scans them in lock step on one common tap. It loads the delay to ``DELAY_START`` and tests 32 points
-from there in steps of ``SCAN_STEP`` taps (taps 0 to 124 with the defaults, about 100 ps apart). Each point settles for ``SETTLE_WORDS`` words and
-then dwells for ``DWELL_WORDS`` words inside the training window, from its third crossing to its fourth
-last. A dwell that the window ends is started again in the next window. Each member keeps one
-clean-or-not bit per point.
+from there in steps of ``SCAN_STEP`` taps (taps 0 to 124 with the defaults, about 100 ps apart). Each
+point settles for ``SETTLE_WORDS`` words and then dwells for ``DWELL_WORDS`` words inside the training
+window, from its third crossing to its fourth last. A dwell that the window ends is started again in the
+next window. Each member keeps one clean-or-not bit per point.
 
 After the last point the members' records pass along a chain through one run-length tracker, one member
 after the other. A member whose widest run of clean points holds at least ``MINIMUM_EYE`` / ``SCAN_STEP``
-points (2 with the defaults) is walked to the middle of that run while the next member is analysed. The walk steps up from a load when the centre
-lies in the lower half of the scan, and down from the last point otherwise. Only the walked member receives
+points (2 with the defaults) is walked to the middle of that run while the next member is analysed. The
+walk steps up from a load when the centre lies in the lower half of the scan, and down from the last
+point otherwise. Only the walked member receives
 MOVE pulses, so DIRECTION can be shared by the side. MOVE is high for one word clock and low for one, and
 the DELAYF steps as it falls. A member whose eye is narrower than ``MINIMUM_EYE`` stays uncentred and is
 scanned again. ``DELAY_START`` must equal the DELAYF's ``DEL_VALUE``, because LOADN returns the delay to
@@ -238,7 +239,7 @@ Ports
    * - ``data_valid``, ``in_training``
      - out
      - 16 each
-     - aligned and outside the training window, and inside it
+     - the pair is aligned and its word lies outside the training window, and the word lies inside it
    * - ``aligned``, ``tap``, ``slips``, ``errors``
      - out
      - 16, 112, 64, 256
@@ -269,7 +270,8 @@ which belong to the next crossing of its parity. The two slots accept a skew of 
 between the pairs of a side.
 
 A pair that carries another crossing's data is seen only where that data differs from its own crossing's
-in a way the check can see. The buffer's tags catch a pair that is numbered wrongly.
+in a way the check can see. A pair that writes no entry for a crossing is caught by its tag in the
+buffer.
 
 ``force_idle`` is ``fail_now``, or a failure in the last ``FORCE_HOLD`` crossings, or any pair of the side
 not aligned. It leaves the check without a register (see Failing-frame path).
@@ -370,12 +372,14 @@ crossing counter is not valid.
 You must set the link offset so that the latest link shows margin 1. The verdict follows the latest
 pair's entry by one word clock (1.5 ticks), so at margin 0 the side's verdict can be read before it is
 written, and every frame of the side then faults as a failed check. At margin 1 the verdict is still at
-least half a tick early. A link that arrives up to 14 crossings early still reads correctly.
+least half a tick early. The offset moves the read by whole crossings (three ticks) while margin 1 spans
+two ticks, so at some phases no offset gives margin 1. Margin 2 then reads correctly, with the entry
+written four to five ticks before the read. A link that arrives up to 14 crossings early still reads
+correctly.
 
-From the first bit of frame ``N`` at the pins, word 1 is presented after ``(14.5 + w) UI + d + t_in``, where
-``w`` (0 to 6) is the word position that alignment chose, ``d`` the DELAYF delay and ``t_in`` the input
-buffer and routing delay. With the latest link at margin 1, its entry is written between two and four
-ticks before the read.
+The table below follows frame ``N`` from its first bit at the pins, where ``w`` (0 to 6) is the word
+position that alignment chose, ``d`` the DELAYF delay and ``t_in`` the input buffer and routing delay.
+With the latest link at margin 1, its entry is written between two and four ticks before the read.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +498,7 @@ drives the first bit 8 UI later.
      - ``(w + 15.5) UI + d``
      - 27.6 to 41.5
 
-The path meets two crossings only for small ``w + d + t_in + t_out``, on both sides. The forces must be
+On both sides the path meets two crossings only while ``w UI + d + t_in + t_out`` stays below 9.8 ns. The forces must be
 registered because the word clock has to close on the pins. In the placement of the link path on the
 board's pins (runs/ooc-links.md, seed 1, before the midway register) the left force crossed the die
 unregistered in 14.8 ns against 12.47 ns:
