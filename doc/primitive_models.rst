@@ -285,6 +285,11 @@ simulators.
 
 The define ``IDDR71B_SLIP_BITS`` (default 2) sets the bits moved per ALIGNWD pulse.
 
+The netlist smoke test (``tests/gate/run.sh``) simulates the fitter's multipliers with
+``tests/primitives/MULT18X18D.v``. The fitter's own netlist test (``tests/unit/fitter/run_netlist.sh``)
+still uses an older model, ``tests/unit/fitter/mult18x18d_model.v``, which covers registers on CLK0 only,
+drives SIGNEDP as the XOR of the sign controls and ties the operand outputs to 0.
+
 ``tests/primitives/run.sh`` builds every model testbench in both simulators under
 ``build/primitives/``, then plants faults in copies of the models and expects their testbenches to fail.
 It prints one line per check and ends with ``N passed, N failed``, and it exits non-zero on any failure.
@@ -301,15 +306,14 @@ tables.
 What is not modelled
 --------------------
 
-The models carry no I/O buffer, insertion or clock-network delay, no jitter and no setup or hold
-checks. The GSR parameter,
-the TRIM parameters, PLL_LOCK_MODE, PLL_LOCK_DELAY, INT_LOCK_STICKY, PHASELOADREG, PLLWAKESYNC and
-ENCLKOP to ENCLKOS3 have no effect, and outputs with an odd divider keep a 50 % duty cycle. DEL_MODE
-values other than "USER_DEFINED" start at tap 0, because their characterised start value is unknown,
-and a DEL_VALUE given as a string is not accepted. IDDR71B and ODDR71B do not reproduce the word errors
-that the hardware shows when ECLK, CLKDIVF and the gearboxes leave reset out of step, so a missing
-STOP and RST sequence is not caught. The hardware may also present the words after RST with its lanes
-rotated rather than with Q0 earliest, which ``+iddr_random_start`` only approximates.
+The models carry no I/O buffer, insertion or clock-network delay, no jitter and no setup or hold checks.
+The GSR parameter, the TRIM parameters, PLL_LOCK_MODE, PLL_LOCK_DELAY, INT_LOCK_STICKY, PHASELOADREG,
+PLLWAKESYNC and ENCLKOP to ENCLKOS3 have no effect, and outputs with an odd divider keep a 50 % duty
+cycle. DEL_MODE values other than "USER_DEFINED" start at tap 0, because their characterised start value
+is unknown, and a DEL_VALUE given as a string is not accepted. IDDR71B and ODDR71B do not reproduce the
+word errors that the hardware shows when ECLK, CLKDIVF and the gearboxes leave reset out of step, so a
+missing STOP and RST sequence is not caught. The hardware may also present the words after RST with its
+lanes rotated rather than with Q0 earliest, which ``+iddr_random_start`` only approximates.
 
 The multiplier has no cascade through ALU54B and no C-port arithmetic, and the shift outputs are an
 assumption. The fitter's block RAM model has no write, no ``REGMODE`` "OUTREG", no chip selects, no
