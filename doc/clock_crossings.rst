@@ -12,14 +12,17 @@ receive clock (``rgmii_rxc``).
 their phase is fixed only after place and route and is not known to the timer. Every crossing between them
 is therefore synchronized or protected by a tag that logic checks. The transfers between
 ``clk_crossing_pll`` and ``clk_proc`` are ordinary timed paths. The Ethernet clocks are unrelated to
-every other clock and to each other.
+every other clock and to each other. The edge clock meets ``clk_word`` only inside the gearboxes, and
+nextpnr does not check their skew across the edge-clock bridge.
 
 Every signal that changes clock is listed below, so that you can check the full design's crossing report
 against it. A crossing that is not listed here is an error. ``flow/full/crossing_report.py`` compares the
 routed cross-domain delays of the committed seed with the bounds in ``flow/full/crossings.tsv``, one bound
 per pair of clock edges, and fails on a pair that is not in that table or is over its bound. The last
 column gives that routed bound. It reads none where the pair has no row, because the path lies inside a
-block RAM or a distributed RAM, or because its source is not a clock.
+block RAM or a distributed RAM, or because its source is not a clock. Where it reads "no row" for an
+ordinary synchronizer input, the pair is missing from that table, and the crossing report will fail on it
+once the router reports the path.
 
 
 Links and timing pair
@@ -321,7 +324,7 @@ their last change.
      - ``rst_eth``, ``rst_eth_rx`` into the receive FIFO
      - ``reset_synchronizer``, asserted at once, released on the third destination edge
      - both sides of the FIFO are held while either domain is in reset
-     - 8.0 from ``clk_eth``, none from ``clk_eth_rx``
+     - 8.0 from ``clk_eth``, no row from ``clk_eth_rx``
    * - ``clk_eth``
      - ``clk_proc``
      - ``request_tag`` of ``register_bus`` (2 bits)
