@@ -389,13 +389,17 @@ link at the programmed offset to the first bit of output frame ``N`` at the outp
 construction. Each pair writes its words into a latency buffer at the crossing number that it carries,
 and the processing clock reads every buffer at its own crossing counter. The link offset register sets
 the value that the crossing counter takes at the crossing counter reset, so you set it once for the
-installation, and the latest link then shows an arrival margin of 1 in its status. The output buffer is
+installation, at the smallest value for which the latest link shows an arrival margin of at least 1 in
+its status. The offset moves the read point by a crossing (three ticks) while margin 1 spans two ticks, so
+at some phases the latest link shows margin 2. The output buffer is
 written at the segment's crossing number and read by the word clock at its crossing counter minus a
 constant, which pads the pipeline to exactly 16 crossings. No unit between the two buffers can stall.
 
 The table gives the budget in ticks (8.317 ns) and what the units take now. The input figure follows
-from the line time, the IDDR71B latency in the primitive models and the read at tick 0, and the output
-figure from the output buffer's window margin, the framer and the ODDR71B latency.
+from the line time, the IDDR71B latency in the primitive models and the read at tick 0. The engine figure
+runs from the map strobe of crossing ``N`` to the third of the three ticks that carry its six candidates,
+two per tick, and the fitter figure from that tick to the segment strobe. The output figure runs from the
+start of the latest tick at which the output buffer accepts a segment to its first bit at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -405,26 +409,31 @@ figure from the output buffer's window margin, the framer and the ODDR71B latenc
      - Design (ticks)
    * - Frame on the line, IDDR71B, buffer write, read at tick 0 and frame check
      - 9
-     - 9, with the link offset set for a margin of 1 (7.6 to 11.9 over all offsets)
+     - 9, with the link offset set for a margin of 1
    * - Unpacking, calibration and hit maps
      - 3
      - 3
-   * - Fan-out to the engines, pattern engines, ghost cancellation and merge to six
+   * - Fan-out to the engines, pattern engines, ghost cancellation, ranking and merge to six
      - 18
-     - 21
+     - 16
    * - Rematch, hit choice, fit and best two
      - 9
-     - 22
+     - 12
    * - Output buffer, framer and ODDR71B
      - 9
-     - 9
+     - 6
    * - Total
      - 48
-     - 64
+     - 46
 
-The design does not meet the 16 crossings yet. The output buffer raises a window fault when a segment
-arrives after its read point, and the outputs then send flagged idle, so a late pipeline is seen and never
-shifts the latency. The known issues in the README carry the current figure.
+The output buffer accepts the segments of crossing ``N`` up to tick 0 of crossing ``N + READ_DELAY + 1``
+of the processing counter, and the word clock reads them at least 8 ns after that tick ends. A segment
+that comes later, or more than ten crossings earlier, is dropped, and the frame then faults and is sent
+as flagged idle, so a late pipeline is seen and never shifts the latency. ``READ_DELAY`` is 11, which
+leaves the pipeline two ticks of slack. The output word clock opens word 0 at a fixed phase of the
+crossing clock (21.4 ns after its edge at the pad in the primitive models), so the pins see 16 crossings
+plus a fixed fraction that depends on the front end's phase. The top-level testbench measures 16
+crossings and 21.1 to 21.8 ns, and the same figure after every reset and relock.
 
 
 Flagged idle
@@ -443,23 +452,24 @@ they take a word.
    * - Path
      - Word-clock registers
      - Pin to pin (ns, before pad delays)
-   * - Right side check, unregistered force
-     - 0
-     - 27.6 to 41.5
-   * - Left side check, registered force
+   * - Right side check, force into the word registers beside the serializers
      - 1
      - 40.1 to 54.0
-   * - Missing crossing-clock edge, four equal half-word samples
+   * - Left side check, force into its own register placed midway
      - 1
-     - 32.8 to 45.5
+     - 40.1 to 54.0
+   * - Missing crossing-clock edge, four equal half-word samples, falling-edge force register
+     - 1
+     - 33.0 to 45.5
    * - Loss of lock of a crossing-fed PLL, two-flop synchronizer
      - 2
      - up to 3 W after LOCK falls, plus the serializer
 
-The ranges come from the word position chosen by alignment and from the DELAYF tap. The left side meets
-two crossings only for small word positions and taps. Its best figure and the limit are in the known
-issues. The 125 MHz clock monitor and the PLL lock are backstops for a clock that stops while the edge
-detector's own clock stops too.
+Every force leaves a register and passes at most one LUT before the ODDR71B, because the word clock must
+close on the pins. The ranges come from the word position chosen by alignment and from the DELAYF tap, so
+the side checks meet two crossings only for small word positions and taps. Their best figure and the
+limit are in the known issues. The 125 MHz clock monitor and the PLL lock are backstops for a clock that
+stops while the edge detector's own clock stops too.
 
 
 Clock crossings

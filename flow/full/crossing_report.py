@@ -50,7 +50,7 @@ for pair, delay in sorted(delays.items()):
 for pair in sorted(set(allowed) - set(delays)):
     print("| %s | %s | not reported | %.1f | no path |" % (pair[0], pair[1], allowed[pair][0]))
 print("Not timed by the router: writes into distributed RAM read asynchronously in another clock "
-      "(latency buffers, output buffer); their bounds rest on the tag checks.")
+      "(the side checks' verdict memories and the output buffer); their bounds rest on the tag checks.")
 if failures:
     print("crossing report: FAIL, %d crossings unlisted or over their bound" % failures)
     sys.exit(1)

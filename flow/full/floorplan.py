@@ -3,6 +3,8 @@
 # the serializer inputs within one word clock.
 ctx.createRectangularRegion("right_edge", 104, 10, 126, 70)
 for name, cell in ctx.cells:
+    if name.startswith("outputs.framer.left_force_word"):
+        continue
     if name.startswith(("right_check.", "outputs.framer.", "outputs.edge_monitor.")):
         ctx.constrainCellToRegion(name, "right_edge")
 
