@@ -138,9 +138,12 @@ every rotation of the marker differs from every rotation of the pattern in at le
 after the marker is crossing 0 of the link.
 
 Every receiver uses the window to centre its DELAYF tap in the eye, to slip its IDDR71B to the word
-boundary, to choose the word that opens a crossing and to learn the link's crossing number. A receiver
-that loses alignment rejoins at the next window without host action. The processing path sees the
-training crossings as empty frames.
+boundary, to choose the word that opens a crossing and to learn the link's crossing number. The 16 pairs
+of a side share one eye scanner, which steps a common tap through 32 scan points, about five per window,
+so a scan takes 7 orbits (0.62 ms). A pair that loses its word or crossing but keeps its eye rejoins at
+the next window. A pair that needs a new scan rejoins after the scan, and a second pair of the same side
+that needs one waits for the scan in progress, about 13 orbits in all. No step needs the host. The
+processing path sees the training crossings as empty frames.
 
 A frame fails when its side's check fails, when its latency buffer reads outside the written window, or
 when any pair of its side is not aligned. There is no link mask. A single dead pair would leave 14 unknown
