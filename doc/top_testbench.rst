@@ -32,7 +32,7 @@ cannot run.
      - the clean scenario on a Yosys netlist with the ECP5 cell models of the installed Yosys
 
 The script takes ``TB_JOBS`` (at most 8), ``TB_TIME_LIMIT`` (seconds per scenario, 3000 by default),
-``TB_WARMUP`` (orbits before the vectors, 56 by default), ``TB_RECOVERY`` (orbits that the board may take to rejoin
+``TB_WARMUP`` (orbits before the vectors, 48 by default), ``TB_RECOVERY`` (orbits that the board may take to rejoin
 after a fault, 8 by default), ``TB_COUNTER_LEAD``, ``TB_LINK_OFFSET``, ``TB_PLUSARGS`` and ``TB_PROBES``
 (print the board's alignment, counter and fault state) from the environment. The log of each scenario is ``build/tb/<top>/logs/<scenario>.log``.
 
@@ -60,14 +60,13 @@ the front end sends the training pattern and marker itself whenever its crossing
 training window. Before the first vector line it sends ``warmup_orbits`` orbits of training and empty
 frames, and idle stretches are always whole orbits so the crossing numbers never jump.
 
-The link receivers centre their delay tap with a scan of 128 taps in steps of four inside the training
-windows. With the 16-crossing window of the short cases and one scanner per pair, the board's 32 pairs
-aligned after 42 to 44 orbits of 256 crossings, and the default warm-up of 56 orbits leaves 12 orbits
-of margin. The receivers that share one scanner per side need longer, and ``TB_WARMUP`` must then
-follow them. The testbench
-reads the board's ``pair_aligned`` net and fails a run in which any pair is still unaligned when the
-first vector frame reaches the pins, so a slower receiver shows up as that failure. The run script
-prints the slowest alignment of its scenarios.
+The link receivers centre their delay tap with a scan of 128 taps inside the training windows, with
+one eye scanner shared by the 16 pairs of a side. With the 16-crossing window of the short cases the
+board's 32 pairs aligned after 38.1 orbits of 256 crossings, and the default warm-up of 48 orbits
+leaves 9.9 orbits (26 %) of margin. The testbench reads the board's ``pair_aligned`` net and fails a
+run in which any pair is still unaligned when the first vector frame reaches the pins, so a slower
+receiver shows up as that failure. ``TB_WARMUP`` must follow the receivers when they change. The run
+script prints the slowest alignment of its scenarios.
 
 Timing pair
 ~~~~~~~~~~~
@@ -138,17 +137,28 @@ must fail.
 Word phase
 ----------
 
-The output word clock is restarted by every link reset and every relock of the crossing clock. The
-word phase bench (``tests/tb/tb_word_phase.v``) builds the clock generation, the output word numbering
-and one output lane from the primitive models, sends ones in word 0 and zeros in word 1, and times the
-start of word 0 at the pad against the crossing clock pin. It applies a left link reset, a right link
-reset, a processing reset, a 40-crossing clock stop and a 10 ns phase jump in turn, and after each of
-them the start of word 0 must lie within 1 ns of its power-up time. The run script repeats
-the bench with ``+flip_power_up``, which sets the word numbering one word away from its reset value at
-power-up, and that run must fail.
+The edge clock and the output word clock are started at power-up and restarted after every relock of
+the crossing-fed PLLs, each time by the same stop, divider reset and restart sequence. A link reset
+only resets the word logic of both sides and leaves the clocks and gearboxes running, so the outputs
+send flagged idle through it. While a PLL is unlocked the clocks run on the PLL outputs, and the output
+framer sends flagged idle because the word logic is held in reset and the missing-edge detector fires.
+The restart after the relock stops the serializers for about 19 crossings, which the checks accept as
+a dead line of a clock fault.
+
+The word phase bench (``tests/tb/tb_word_phase.v``) builds the clock generation, the output word
+numbering and one output lane from the primitive models, sends ones in word 0 and zeros in word 1, and
+times the start of word 0 at the pad against the crossing clock pin. It applies a left link reset, a
+right link reset, a processing reset, a 40-crossing clock stop and a 10 ns phase jump in turn, and
+after each of them the start of word 0 must lie within 1 ns of its power-up time. The run script
+repeats the bench with ``+flip_power_up``, which sets the word numbering one word away from its reset
+value at power-up. Only the relocks restart the numbering, so that run fails after the clock stop and
+the phase jump, and it must fail.
 
 Note that the word phase moves by up to 0.3 ns at a relock, because the PLL model draws a new phase
-offset at each lock.
+offset at each lock. The behaviour while unlocked rests on the PLL model's holdover, in which the
+outputs keep their last frequency for 10 µs after the reference stops and keep running through a
+phase jump of the reference. That is a model assumption, and a clock stop longer than the holdover
+stops the word clock and leaves the outputs dead until the relock.
 
 
 Counter convention

@@ -48,9 +48,9 @@ verilator_flags="--binary --timing -j $jobs -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS O
  -GORBIT_LENGTH=$orbit -GTRAINING_LENGTH=$training -I$here -I$root/rtl -I$root/rtl/generated -I$primitives"
 
 # Pick the board model and the warm-up that its links need
-# The board's pairs aligned after 42 to 44 orbits of the short cases with one eye
-# scanner per pair, and 56 orbits leave a quarter more. A run whose pairs are not all aligned when the vectors
-# begin fails, so a slower receiver shows up as that failure.
+# The shared-scanner receivers aligned every pair after 38.1 orbits of the short
+# cases, and 48 orbits leave a quarter more. A run whose pairs are not all aligned
+# when the vectors begin fails, so a slower receiver shows up as that failure.
 case $mode in
     standin)
         rtl_sources=""
@@ -73,7 +73,7 @@ case $mode in
         rtl_sources=$netlist
         dut_sources="$cells $(ls "$primitives"/*.v | grep -v '/tb_') $(ls "$root"/tests/pins/models/*.v 2>/dev/null)"
         defines="-DTB_NETLIST"
-        warmup=${TB_WARMUP:-56}
+        warmup=${TB_WARMUP:-48}
         ;;
     *)
         if [ ! -f "$root/rtl/safiro_top.v" ]; then
@@ -84,7 +84,7 @@ case $mode in
         rtl_sources=$(ls "$root"/rtl/*.v)
         dut_sources="$(ls "$primitives"/*.v | grep -v '/tb_') $(ls "$root"/tests/pins/models/*.v 2>/dev/null)"
         defines=${TB_PROBES:+-DTB_PROBES}
-        warmup=${TB_WARMUP:-56}
+        warmup=${TB_WARMUP:-48}
         ;;
 esac
 recovery=${TB_RECOVERY:-8}

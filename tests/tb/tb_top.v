@@ -5,7 +5,7 @@ module tb_top;
 
     parameter ORBIT_LENGTH    = 256;
     parameter TRAINING_LENGTH = 16;
-    parameter WARMUP_ORBITS   = 56;
+    parameter WARMUP_ORBITS   = 48;
 
     localparam integer MAX_LINES  = 8192;
     localparam integer MAX_FRAMES = 262144;
