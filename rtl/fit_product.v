@@ -2,7 +2,9 @@
 module fit_product #(
     parameter integer A_WIDTH = 18,
     parameter integer B_WIDTH = 18,
-    parameter integer SIGNED = 1
+    parameter integer SIGNED = 1,
+    parameter integer REGISTER_A = 1,
+    parameter integer REGISTER_B = 1
 ) (
     input  wire                       clock,
     input  wire [A_WIDTH-1:0]         a,
@@ -10,9 +12,10 @@ module fit_product #(
     output wire [A_WIDTH+B_WIDTH-1:0] product
 );
 
-    // Both operands and the product are registered, so the product follows its operands by two
-    // ticks. Synthesis places the registers inside the MULT18X18D, because the route into a DSP
-    // column and the multiplier itself do not fit one tick together.
+    // The product follows its operands by two ticks. An operand is registered inside the
+    // MULT18X18D, or, with REGISTER_A or REGISTER_B at 0, arrives from a fabric register a tick
+    // late, because the logic in front of it and the route into the DSP column do not fit one
+    // tick together. An unregistered input leaves the route and the multiplier for its own tick.
     wire [17:0] wide_a;
     wire [17:0] wide_b;
     wire [35:0] wide_product;
@@ -37,8 +40,8 @@ module fit_product #(
 
 `ifdef SYNTHESIS
     MULT18X18D #(
-        .REG_INPUTA_CLK("CLK0"),
-        .REG_INPUTB_CLK("CLK0"),
+        .REG_INPUTA_CLK(REGISTER_A != 0 ? "CLK0" : "NONE"),
+        .REG_INPUTB_CLK(REGISTER_B != 0 ? "CLK0" : "NONE"),
         .REG_OUTPUT_CLK("CLK0"),
         .GSR("DISABLED"),
         .RESETMODE("SYNC")
@@ -68,8 +71,10 @@ module fit_product #(
 `else
     reg  [17:0] held_a, held_b;
     reg  [35:0] result;
-    wire signed [35:0] signed_result = $signed(held_a) * $signed(held_b);
-    wire        [35:0] unsigned_result = held_a * held_b;
+    wire [17:0] used_a = REGISTER_A != 0 ? held_a : wide_a;
+    wire [17:0] used_b = REGISTER_B != 0 ? held_b : wide_b;
+    wire signed [35:0] signed_result = $signed(used_a) * $signed(used_b);
+    wire        [35:0] unsigned_result = used_a * used_b;
 
     always @(posedge clock) begin
         held_a <= wide_a;

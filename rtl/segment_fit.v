@@ -53,23 +53,21 @@ module segment_fit (
     // time can only fall below zero in bin N-2, whose start is 0, so the clamp tests the sign of
     // the calibrated time alone.
     wire [1:0] count_code = layers == 3'd6 ? 2'd3 : layers == 3'd5 ? 2'd2 : 2'd1;
-    reg  [8:0] position [0:5];
+    reg  [1:0] select [0:5];
     reg  [5:0] time_bin [0:5];
     integer l, r;
 
     always @* begin
         for (l = 0; l < 6; l = l + 1) begin : prepare
             reg signed [5:0] late;
-            reg [1:0] select;
             reg [2:0] upper;
             reg       negative, hit_high, hit_low, start_pair, start_odd;
             late = $signed(chosen[12 * l + 4 +: 6]);
             negative = chosen[12 * l + 3];
             {hit_high, hit_low} = chosen[12 * l + 10 +: 2];
             {start_pair, start_odd} = phase[2 * l +: 2];
-            select = {hit_high ^ start_pair ^ (start_odd & negative) ^ (hit_low & !(start_odd ^ negative)),
-                      hit_low ^ !(start_odd ^ negative)};
-            position[l] = {starts[24 * l + 6 * select +: 6], chosen[12 * l +: 3]};
+            select[l] = {hit_high ^ start_pair ^ (start_odd & negative) ^ (hit_low & !(start_odd ^ negative)),
+                         hit_low ^ !(start_odd ^ negative)};
             upper = {bin[3 * l + 2] ^ late[5] ^ ((bin[3 * l + 1] & late[4]) | ((bin[3 * l + 1] ^ late[4]) & bin[3 * l] & late[3])),
                      bin[3 * l + 1] ^ late[4] ^ (bin[3 * l] & late[3]), bin[3 * l] ^ late[3]};
             if (found[l] && !(bin[3 * l +: 3] == 3'd0 && late[5]))
@@ -79,16 +77,28 @@ module segment_fit (
         end
     end
 
-    // Multiply weights and positions
+    // Multiply weights and positions. The start selection and the low position bits are
+    // registered in the fabric next to the RAM read and the position is completed on its way
+    // into the multipliers, because the read, the selection and the route into the DSP column
+    // do not fit one tick together.
     wire [26:0] product_a [0:5];
     wire [26:0] product_b [0:5];
 
     generate
         for (t = 0; t < 6; t = t + 1) begin : multiply
-            fit_product #(.A_WIDTH(18), .B_WIDTH(9), .SIGNED(1)) times_a (
-                .clock(clock), .a(weight_a[t]), .b(position[t]), .product(product_a[t]));
-            fit_product #(.A_WIDTH(18), .B_WIDTH(9), .SIGNED(1)) times_b (
-                .clock(clock), .a(weight_b[t]), .b(position[t]), .product(product_b[t]));
+            reg  [1:0]  select_held;
+            reg  [2:0]  fraction_held;
+            reg  [23:0] starts_held;
+            wire [8:0]  position = {starts_held[6 * select_held +: 6], fraction_held};
+            always @(posedge clock) begin
+                select_held <= select[t];
+                fraction_held <= chosen[12 * t +: 3];
+                starts_held <= starts[24 * t +: 24];
+            end
+            fit_product #(.A_WIDTH(18), .B_WIDTH(9), .SIGNED(1), .REGISTER_B(0)) times_a (
+                .clock(clock), .a(weight_a[t]), .b(position), .product(product_a[t]));
+            fit_product #(.A_WIDTH(18), .B_WIDTH(9), .SIGNED(1), .REGISTER_B(0)) times_b (
+                .clock(clock), .a(weight_b[t]), .b(position), .product(product_b[t]));
         end
     endgenerate
 
@@ -138,14 +148,19 @@ module segment_fit (
         layers_4 <= layers_3;
     end
 
-    // Scale and square the time sum
+    // Scale and square the time sum, registered in the fabric for the same reason as the positions
     wire [21:0] time_scaled;
     wire [17:0] time_sum_square;
 
-    fit_product #(.A_WIDTH(9), .B_WIDTH(13), .SIGNED(0)) scale (
-        .clock(clock), .a(time_sum), .b(fit_mean_scale(layers_1)), .product(time_scaled));
-    fit_product #(.A_WIDTH(9), .B_WIDTH(9), .SIGNED(0)) time_squared (
-        .clock(clock), .a(time_sum), .b(time_sum), .product(time_sum_square));
+    reg [8:0] time_sum_held;
+
+    always @(posedge clock)
+        time_sum_held <= time_sum;
+
+    fit_product #(.A_WIDTH(9), .B_WIDTH(13), .SIGNED(0), .REGISTER_A(0)) scale (
+        .clock(clock), .a(time_sum_held), .b(fit_mean_scale(layers_1)), .product(time_scaled));
+    fit_product #(.A_WIDTH(9), .B_WIDTH(9), .SIGNED(0), .REGISTER_A(0), .REGISTER_B(0)) time_squared (
+        .clock(clock), .a(time_sum_held), .b(time_sum_held), .product(time_sum_square));
 
     // Add the products in pairs, with the rounding constants and the key folded into the first pair
     function signed [29:0] widen(input [26:0] value);
@@ -168,30 +183,47 @@ module segment_fit (
             pair_square[h] <= {2'd0, square[2 * h]} + {2'd0, square[2 * h + 1]};
     end
 
-    // Complete the sums and put the spread limits on the square of the time sum, so that grading
-    // n*S2 - S1*S1 against n*n, 4*n*n and 16*n*n needs one comparison each
-    wire [9:0] limit = layers_3 == 3'd6 ? 10'd36 : layers_3 == 3'd5 ? 10'd25 : 10'd16;
+    // Complete the sums and the spread n*S2 - S1*S1, which is never negative. Only bits 22:15 of
+    // the mean are used, so its offset of 131072 is taken off there as a decrement.
     reg signed [29:0] sum_a;
     reg signed [29:0] sum_b;
-    reg        [18:0] scaled_square;
-    reg        [18:0] limit_best, limit_good, limit_fair;
-    reg signed [22:0] mean;
+    reg        [18:0] spread;
+    reg        [7:0]  mean_high;
 
     always @(posedge clock) begin
         sum_a <= pair_a[0] + pair_a[1] + pair_a[2];
         sum_b <= pair_b[0] + pair_b[1] + pair_b[2];
-        scaled_square <= {2'd0, pair_square[0]} + {2'd0, pair_square[1]} + {2'd0, pair_square[2]};
-        limit_best <= {1'b0, time_sum_square} + {9'd0, limit};
-        limit_good <= {1'b0, time_sum_square} + {7'd0, limit, 2'b00};
-        limit_fair <= {1'b0, time_sum_square} + {5'd0, limit, 4'b0000};
-        mean <= $signed({1'b0, time_scaled}) - 23'sd131072;
+        spread <= {2'd0, pair_square[0]} + {2'd0, pair_square[1]} + {2'd0, pair_square[2]} - {1'b0, time_sum_square};
+        mean_high <= {{1'b0, time_scaled[21:17]} ^ {~|time_scaled[21:17], ~|time_scaled[20:17], ~|time_scaled[19:17],
+                                                    ~|time_scaled[18:17], ~time_scaled[17], 1'b1},
+                      time_scaled[16:15]};
     end
 
+    // Test value <= limit bit by bit, which a constant limit folds into LUT4 logic
+    function at_most(input [18:0] value, input [18:0] limit);
+        integer i;
+        reg less, equal;
+        begin
+            less = 1'b0;
+            equal = 1'b1;
+            for (i = 18; i >= 0; i = i - 1) begin
+                less = less | (equal & !value[i] & limit[i]);
+                equal = equal & (value[i] == limit[i]);
+            end
+            at_most = less | equal;
+        end
+    endfunction
+
+    // Grade the spread against n*n, 4*n*n and 16*n*n
+    wire best = layers_4 == 3'd6 ? at_most(spread, 19'd36) : layers_4 == 3'd5 ? at_most(spread, 19'd25) : at_most(spread, 19'd16);
+    wire good = layers_4 == 3'd6 ? at_most(spread, 19'd144) : layers_4 == 3'd5 ? at_most(spread, 19'd100) : at_most(spread, 19'd64);
+    wire fair = layers_4 == 3'd6 ? at_most(spread, 19'd576) : layers_4 == 3'd5 ? at_most(spread, 19'd400) : at_most(spread, 19'd256);
+
     // Clamp the key, bend and time offset by their top bits, which takes LUT4 logic where
-    // comparisons would take carry chains, and grade the spread
+    // comparisons would take carry chains
     wire signed [12:0] key_raw = sum_a[29:17];
     wire signed [14:0] bend_raw = sum_b[29:15];
-    wire signed [7:0]  offset_raw = mean[22:15];
+    wire signed [7:0]  offset_raw = mean_high;
     reg [7:0] key_field;
     reg [5:0] bend_field;
     reg [3:0] time_offset;
@@ -216,17 +248,17 @@ module segment_fit (
             time_offset = 4'd15;
         else
             time_offset = offset_raw[3:0];
-        if (scaled_square <= limit_best)
+        if (best)
             quality = 2'd3;
-        else if (scaled_square <= limit_good)
+        else if (good)
             quality = 2'd2;
-        else if (scaled_square <= limit_fair)
+        else if (fair)
             quality = 2'd1;
         else
             quality = 2'd0;
         word = {key_field, pattern_4, bend_field, layers_4[1:0] + 2'd1, time_offset, quality};
     end
 
-    wire unused_fit = &{1'b0, sum_a[16:0], sum_b[14:0], mean[14:0], layers_4[2], key_4};
+    wire unused_fit = &{1'b0, sum_a[16:0], sum_b[14:0], time_scaled[14:0], key_4};
 
 endmodule

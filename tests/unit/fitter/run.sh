@@ -184,7 +184,7 @@ plant() {
     fi
 }
 
-plant quality_threshold segment_fit.v "s/if (scaled_square <= limit_best)/if (scaled_square < limit_best)/" default ""
+plant quality_threshold segment_fit.v "s/at_most = less | equal;/at_most = less;/" default ""
 plant bin_order hit_choice.v "s/rank = bin_found\[0\] ? 3'd0 : bin_found\[1\] ? 3'd1 : bin_found\[2\] ? 3'd2/rank = bin_found[0] ? 3'd0 : bin_found[2] ? 3'd2 : bin_found[1] ? 3'd1/" default ""
 plant reset_clear fitter_history.v "s/position_history\[j\] <= {36\*9{1'b0}};/position_history[j] <= position_history[j];/" reset "+reset_at=480"
 
