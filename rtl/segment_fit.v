@@ -15,7 +15,7 @@ module segment_fit (
 
     `include "fit_tables.vh"
 
-    genvar t;
+    genvar t, b;
 
     // Tabulate each layer's weights by the layer mask. The mask is the rematch's, two ticks ahead
     // of the chosen hits, so that the block RAM read and a register fit in before the multipliers.
@@ -89,12 +89,29 @@ module segment_fit (
             reg  [1:0]  select_held;
             reg  [2:0]  fraction_held;
             reg  [23:0] starts_held;
-            wire [8:0]  position = {starts_held[6 * select_held +: 6], fraction_held};
+            wire [8:0]  position;
             always @(posedge clock) begin
                 select_held <= select[t];
                 fraction_held <= chosen[12 * t +: 3];
                 starts_held <= starts[24 * t +: 24];
             end
+
+            // Pick the start with two LUT4 and a PFUMX per bit, which synthesis otherwise builds
+            // as two LUT4 levels in front of the multiplier
+            assign position[2:0] = fraction_held;
+            for (b = 0; b < 6; b = b + 1) begin : start_bit
+`ifdef SYNTHESIS
+                wire low_pair, high_pair;
+                LUT4 #(.INIT(16'hCACA)) low (.A(starts_held[b]), .B(starts_held[6 + b]), .C(select_held[0]), .D(1'b0),
+                                             .Z(low_pair));
+                LUT4 #(.INIT(16'hCACA)) high (.A(starts_held[12 + b]), .B(starts_held[18 + b]), .C(select_held[0]),
+                                              .D(1'b0), .Z(high_pair));
+                PFUMX pick (.ALUT(high_pair), .BLUT(low_pair), .C0(select_held[1]), .Z(position[3 + b]));
+`else
+                assign position[3 + b] = starts_held[6 * select_held + b];
+`endif
+            end
+
             fit_product #(.A_WIDTH(18), .B_WIDTH(9), .SIGNED(1), .REGISTER_B(0)) times_a (
                 .clock(clock), .a(weight_a[t]), .b(position), .product(product_a[t]));
             fit_product #(.A_WIDTH(18), .B_WIDTH(9), .SIGNED(1), .REGISTER_B(0)) times_b (
