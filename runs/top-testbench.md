@@ -187,6 +187,103 @@ receiver in the working tree on commit a2c1151 had aligned after 40.1 and 44.1 o
 at 56 orbits until the receivers align reliably, because a longer one would triple the suite time and
 still fail the clean run.
 
+## Clock restarts after a relock only
+
+A loss of lock of a crossing-fed PLL held `edge_clock_sync` in reset, so the CLKDIVF and the ODDR71B
+gearboxes stayed in reset from the loss of lock until the relock, about 5.3 us after the clock returned.
+The word clock stopped with them, and neither the framer's missing-edge detector nor its lock
+synchronizer could act. The outputs sent a dead line, and the first flagged word came only after the
+restart, 9.9 us after the fault. A left or right link reset held the same sequencer, because with the
+shared edge clock the link restart also stopped the output serializers, for 68 crossings.
+
+The sequencer now waits until every PLL has locked and then runs the same stop, divider reset and
+restart sequence as at power-up. A loss of lock clears `ready` at once, which holds the word logic and
+the output framer in reset, but leaves `gearbox_reset` low, so the edge and word clocks run on the PLL
+outputs and the framer sends flagged idle. The divider reset rises at step 30 of the sequence, so the
+word clock stops for 18.3 crossings (456 ns in the pin test) after the relock. A link reset resets the
+word logic of both sides together and no longer reaches the sequencer. The proposed copy of
+`clock_generation.v` did this for the shared clock only and still restarted the clocks at once on a
+loss of lock. With separate clocks it kept the link reset in the sequencer, which would stop the output
+serializers on a right link reset there too, so the link resets are now out of the sequencer in both
+arrangements.
+
+The behaviour while unlocked rests on the PLL model's holdover, in which the outputs keep their last
+frequency for 10 us after the reference stops and keep running through a phase jump. No Lattice
+document available to the project states it, and a stop longer than the holdover still leaves the
+outputs dead until the relock. The primitive models are unchanged.
+
+The pin test now checks that a link request leaves the word clocks running and restarts no divider,
+and that through a 40-crossing stop and a 10 ns jump the word clocks run while unlocked, no divider is
+reset before the relock and each divider is restarted exactly once after it. A link request planted
+into the sequencer and a divider reset planted at the loss of lock are each caught on 4 of 4 seeds.
+
+The pairs of the committed tree align only when the frames arrive late (next section), so the four
+scenarios were run with `+arrival_offset=3` and a 48-orbit warm-up on the tree before the change
+(ef53329) and after it (8873296).
+
+```
+fault to flag: crossing clock stopped at line 150 for 40 crossings: 33.78 ns (1.354 crossings) from the first missing clock edge to the first flagged bit
+fault to flag: crossing clock jumped 10000 ps at line 150: 46.25 ns (1.854 crossings) from the first missing clock edge to the first flagged bit
+frames: 15426 received, 4964 exact, 920 training (40 more near faults unchecked), 16 flagged as required, 9484 flagged where allowed, 0 dead where allowed, 1 unmatched, 0 pair frames dropped
+```
+
+| Scenario, arrival offset 3 | Before, ef53329 | After, 8873296 |
+|---|---|---|
+| relock, first flagged bit | 9851.36 ns (394.8 crossings), one frame cut short | 33.78 ns (1.354 crossings), pass |
+| phase_jump, first flagged bit | 9861.36 ns (395.2 crossings) | 46.25 ns (1.854 crossings), pass |
+| reset_left, reset_right | 16 frames due flagged and 17 near them all zeros | all 16 flagged, none all zeros, pass |
+| latency after the relock | 21.593 to 21.595 ns | 21.593 to 21.595 ns |
+| latency after a link reset | 21.303 to 21.305 ns | 21.303 to 21.305 ns |
+
+The same five scenarios were also run at arrival offset 0 on a copy of commit 201f312, whose receivers
+have one eye scanner per pair, with the new clock generation and this testbench. Every pair aligned
+after 42.1 orbits, and clean, relock, phase_jump, reset_left and reset_right all pass, with the same
+33.78 and 46.26 ns to the first flagged bit.
+
+The power-up latency is 16 crossings and 21.301 to 21.304 ns in every run, and each epoch stays within
+0.3 ns of it. The clock stop is caught by the missing-edge detector. The phase jump is caught by the
+loss of lock, which reaches the pins through the framer's content register and the serializer, so it
+leaves only 3.6 ns of the two crossings. The "fault to dead line" of 8.83 ns that these runs print is
+the first empty frame after the fault, not a dead line.
+
+## Alignment of the committed receivers
+
+The receivers of commit 8eb1429 were reported to align in 38 orbits in their unit testbench. On the
+top level of commit 8873296 with a 200-orbit warm-up they do so only when the frames arrive late.
+
+| Run, 200-orbit warm-up | Every pair aligned |
+|---|---|
+| arrival_offset (3 crossings), arrival_offset_5 | 38.1 orbits, both pass |
+| clean, seed 1 | pair 29 unaligned after 200 orbits |
+| clean, seeds 2 and 3 | pair 13 unaligned after 200 orbits |
+| drift | pairs 0 to 3, 6 and 12 unaligned after 200 orbits |
+
+The warm-up is now 48 orbits, 9.9 orbits (26 %) above the 38.1 orbits measured. Every scenario at
+arrival offset 0 fails on the alignment check whatever the warm-up, which is a receiver fault.
+
+The suite ran on commit 225bd1c in 1159 s, and the same model then ran every scenario with
+`+arrival_offset=3` added.
+
+| Scenario | Suite, arrival offset 0 | Arrival offset 3 |
+|---|---|---|
+| arrival_offset, arrival_offset_5 | pass | |
+| clean, idle_gaps, bit_errors, slipped_pair, stuck_low, stuck_high, drift | pairs unaligned, listed misses | pass |
+| reset_left, reset_right, reset_processing, reset_output, relock, phase_jump, commands | pairs unaligned, listed misses | pass |
+| reset_ethernet | not run | not run |
+| planted_bug | fails, but on the alignment | fails on the planted bit |
+
+```
+== results (verilator)
+PASS     arrival_offset (183 s)
+           alignment: every pair after 38.1 orbits of the 48-orbit warm-up
+15 scenarios failed or could not run and are listed misses (see the README's known issues)
+5 passed, 0 failed
+```
+
+At arrival offset 3 the link faults reach the first flagged bit after 46.25 ns on the left side (pairs
+3 and 7) and 46.86 ns on the right (pairs 20, 22, 25 and 31). `tests/tb/known_misses.txt` lists the
+14 failing scenarios with the alignment as their reason, and `reset_ethernet` as before.
+
 ## Four-state run
 
 The Ethernet files of commit ef59c48 declare their names before use, and the four-state run builds and
@@ -235,7 +332,9 @@ With eight jobs the 17 scenarios run in three rounds, the last holding the plant
 - The gate-level run: no netlist was given, and Yosys has only a black box for `MULT18X18D`.
 - Commits df8306e to 646ed6f: the top level did not build between the fitter interface change and its
   wiring in the top level.
-- A full suite on the shared-scanner receivers with a warm-up they complete, since the clean and drift
-  runs did not align within 160 orbits.
-- The full suite with the link reset no longer restarting the shared edge clock, which was tried on six
-  scenarios only, all of them failing on the alignment first.
+- Any scenario at arrival offset 0 with the committed receivers aligned, which they never are there.
+  The clock fault and link reset scenarios ran at offset 0 only on the copy of commit 201f312.
+- The stand-in suite and the four-state run after the warm-up changed to 48 orbits.
+- A clock stop longer than the PLL holdover, and phase jumps of other sizes than 10 ns. A later edge
+  by 10.6 to 12.5 ns that the missing-edge detector misses would reach the pins through the loss of
+  lock later than two crossings.
