@@ -5,8 +5,9 @@ module candidate_merge (
     input  wire [4*48-1:0] list_score,
     input  wire [4*48-1:0] list_key,
     output wire [2:0]    merged_pair,
-    output reg  [15:0]   merged_score,
-    output reg  [15:0]   merged_key
+    output reg  [15:0]   merged_key,
+    output reg  [11:0]   merged_pattern,
+    output reg  [5:0]    merged_layers
 );
 
     // The lists arrive two places per tick, places 2p and 2p + 1 in the tick
@@ -17,7 +18,8 @@ module candidate_merge (
     // compares the places just selected, and the last merge chooses and
     // selects in the third tick, so merged places 2p and 2p + 1 come two ticks
     // after pair[p]. An entry takes place q when exactly q minus its own index
-    // entries of the other list beat it.
+    // entries of the other list beat it. An empty place carries a zero score
+    // and key, so it leaves as zero fields.
 
     localparam PLACES = 6;
 
@@ -33,9 +35,9 @@ module candidate_merge (
             left_takes = 1'b0;
             if (index <= place) begin
                 left_takes = 1'b1;
-                if (place > index && won[win_bit(index, place - index - 1)])
+                if (place > index && won[win_bit(index, place > index ? place - index - 1 : 0)])
                     left_takes = 1'b0;
-                if (place - index < PLACES && !won[win_bit(index, place - index)])
+                if (place - index < PLACES && !won[win_bit(index, place - index < PLACES ? place - index : 0)])
                     left_takes = 1'b0;
             end
         end
@@ -46,9 +48,9 @@ module candidate_merge (
             right_takes = 1'b0;
             if (index <= place) begin
                 right_takes = 1'b1;
-                if (place > index && !won[win_bit(place - index - 1, index)])
+                if (place > index && !won[win_bit(place > index ? place - index - 1 : 0, index)])
                     right_takes = 1'b0;
-                if (place - index < PLACES && won[win_bit(place - index, index)])
+                if (place - index < PLACES && won[win_bit(place - index < PLACES ? place - index : 0, index)])
                     right_takes = 1'b0;
             end
         end
@@ -114,21 +116,38 @@ module candidate_merge (
                     end
     end
 
-    // hold the merged halves and compare their new places
-    // A place selected in this tick is compared before it is held.
-    reg [2*48-1:0]        held_score;
-    reg [2*48-1:0]        held_key;
-    reg [PLACES*PLACES-1:0] second_wins;
-    reg [7:0]             left_place, right_place;
-    integer step, left, right, held_half;
+    // form the output fields of the places just selected
+    // Place 2h + s of the current pair is slot s of half h.
+    reg [4*6-1:0] current_pattern;
+    reg [4*3-1:0] current_layers;
+    integer formed;
 
-    always @(posedge clock)
+    always @*
+        for (formed = 0; formed < 4; formed = formed + 1)
+            if (current_score[32*(formed/2) + 8*(formed%2) + 6 +: 2] != 2'd0) begin
+                current_pattern[6*formed +: 6] = ~current_score[32*(formed/2) + 8*(formed%2) +: 6];
+                current_layers[3*formed +: 3] = {1'b0, current_score[32*(formed/2) + 8*(formed%2) + 6 +: 2]} + 3'd3;
+            end else begin
+                current_pattern[6*formed +: 6] = 6'd0;
+                current_layers[3*formed +: 3] = 3'd0;
+            end
+
+    // compare the new places with each other and with the held ones
+    reg [2*48-1:0]          held_score;
+    reg [2*48-1:0]          held_key;
+    reg [2*36-1:0]          held_pattern;
+    reg [2*18-1:0]          held_layers;
+    reg [PLACES*PLACES-1:0] second_wins;
+    reg [PLACES*PLACES-1:0] next_wins;
+    reg [7:0]               left_place, right_place;
+    integer step, left, right;
+
+    always @* begin
+        next_wins = second_wins;
+        left_place = 8'd0;
+        right_place = 8'd0;
         for (step = 0; step < 3; step = step + 1)
-            if (first_pair[step]) begin
-                for (held_half = 0; held_half < 2; held_half = held_half + 1) begin
-                    held_score[48*held_half + 16*step +: 16] <= current_score[32*held_half +: 16];
-                    held_key[48*held_half + 16*step +: 16] <= current_key[32*held_half +: 16];
-                end
+            if (first_pair[step])
                 for (left = 0; left < PLACES; left = left + 1)
                     for (right = 0; left + right < PLACES; right = right + 1)
                         if ((left/2 > right/2 ? left/2 : right/2) == step) begin
@@ -136,9 +155,24 @@ module candidate_merge (
                                                            : held_score[8*left +: 8];
                             right_place = (right/2 == step) ? current_score[32 + 8*(right%2) +: 8]
                                                              : held_score[48 + 8*right +: 8];
-                            second_wins[win_bit(left, right)] <= left_place >= right_place;
+                            next_wins[win_bit(left, right)] = left_place >= right_place;
                         end
-            end
+    end
+
+    // hold the merged halves
+    integer held_step, held_half;
+
+    always @(posedge clock) begin
+        second_wins <= next_wins;
+        for (held_step = 0; held_step < 3; held_step = held_step + 1)
+            if (first_pair[held_step])
+                for (held_half = 0; held_half < 2; held_half = held_half + 1) begin
+                    held_score[48*held_half + 16*held_step +: 16] <= current_score[32*held_half +: 16];
+                    held_key[48*held_half + 16*held_step +: 16] <= current_key[32*held_half +: 16];
+                    held_pattern[36*held_half + 12*held_step +: 12] <= current_pattern[12*held_half +: 12];
+                    held_layers[18*held_half + 6*held_step +: 6] <= current_layers[6*held_half +: 6];
+                end
+    end
 
     // merge the halves
     reg [2:0]             second_pair;
@@ -150,15 +184,18 @@ module candidate_merge (
 
     always @* begin
         second_choice = choose(second_wins, second_pair);
-        merged_score = 16'd0;
         merged_key = 16'd0;
+        merged_pattern = 12'd0;
+        merged_layers = 6'd0;
         for (merged_slot = 0; merged_slot < 2; merged_slot = merged_slot + 1)
             for (merged_source = 0; merged_source < 2*PLACES; merged_source = merged_source + 1)
                 if (second_choice[2*PLACES*merged_slot + merged_source]) begin
-                    merged_score[8*merged_slot +: 8] = merged_score[8*merged_slot +: 8]
-                                                       | held_score[8*merged_source +: 8];
                     merged_key[8*merged_slot +: 8] = merged_key[8*merged_slot +: 8]
                                                      | held_key[8*merged_source +: 8];
+                    merged_pattern[6*merged_slot +: 6] = merged_pattern[6*merged_slot +: 6]
+                                                         | held_pattern[6*merged_source +: 6];
+                    merged_layers[3*merged_slot +: 3] = merged_layers[3*merged_slot +: 3]
+                                                        | held_layers[3*merged_source +: 3];
                 end
     end
 

@@ -1,7 +1,8 @@
 // Ranking of the zone candidates of neighbouring engines
 module candidate_rank #(
     parameter ZONES = 16,
-    parameter FIRST_ENGINE = 0
+    parameter FIRST_ENGINE = 0,
+    parameter INDEX_BITS = 6
 ) (
     input  wire               clock,
     input  wire               compare,
@@ -20,10 +21,27 @@ module candidate_rank #(
     // while the full count is added up, and the other pairs follow one per
     // tick.
 
+    // compare two scores bit by bit from the lowest
+    // Written as logic so that it maps to LUTs, which take fewer sites than a
+    // carry chain with its feed cells.
+    function at_least(input [7:0] first, input [7:0] second);
+        integer bit_index;
+        begin
+            at_least = 1'b1;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                at_least = (first[bit_index] & ~second[bit_index])
+                           | (~(first[bit_index] ^ second[bit_index]) & at_least);
+        end
+    endfunction
+
     // compare every pair of zones
     // Bit (i, j), i < j, is set when zone i holds against zone j, which
-    // includes a tie because zone i has the lower key. The valid flag leads
-    // the score, so a zone that was not kept never beats a kept one.
+    // includes a tie because zone i has the lower key. A zone that was not
+    // kept arrives with a zero score and never beats a kept one. The score
+    // bits above the pattern index are set in every kept zone, so they are
+    // left out of the compare.
+    localparam [7:0] COMPARED = {2'b11, 6'b111111 >> (6 - INDEX_BITS)};
+    wire [ZONES*8-1:0] compared_score = zone_score & {ZONES{COMPARED}};
     localparam PAIRS = ZONES*(ZONES - 1)/2;
     localparam OTHERS = ZONES - 1;
     localparam TRIPLES = (OTHERS + 2)/3;
@@ -42,8 +60,7 @@ module candidate_rank #(
     always @(posedge clock) begin
         for (lower = 0; lower < ZONES; lower = lower + 1)
             for (upper = lower + 1; upper < ZONES; upper = upper + 1)
-                holds[pair_bit(lower, upper)] <= {zone_valid[lower], zone_score[8*lower +: 8]}
-                                                 >= {zone_valid[upper], zone_score[8*upper +: 8]};
+                holds[pair_bit(lower, upper)] <= at_least(compared_score[8*lower +: 8], compared_score[8*upper +: 8]);
         compared_valid <= zone_valid;
         phase <= {phase[3:1], compare};
     end
@@ -88,8 +105,16 @@ module candidate_rank #(
     reg [ZONES*TRIPLES-1:0] carries;
     reg [ZONES*8-1:0]       ranked_score;
     reg [ZONES*8-1:0]       ranked_key;
-    reg [3:0]               engine;
     integer copied;
+
+    // number a zone by its engine and its place in the engine
+    function [5:0] zone_base(input integer position);
+        integer base;
+        begin
+            base = 4*FIRST_ENGINE + position;
+            zone_base = base[5:0];
+        end
+    endfunction
 
     always @(posedge clock) begin
         if (phase[1])
@@ -99,8 +124,7 @@ module candidate_rank #(
                 carries[TRIPLES*copied +: TRIPLES] <= carry_bit[TRIPLES*copied +: TRIPLES]
                                                       | {TRIPLES{!compared_valid[copied]}};
                 ranked_score[8*copied +: 8] <= zone_score[8*copied +: 8];
-                engine = FIRST_ENGINE + copied/4;
-                ranked_key[8*copied +: 8] <= {engine, copied[1:0], zone_member[2*copied +: 2]};
+                ranked_key[8*copied +: 8] <= {zone_base(copied), zone_member[2*copied +: 2]};
             end
     end
 

@@ -21,6 +21,12 @@ module engine_array #(
     output reg  [5:0]       overflow
 );
 
+    // take the pattern index width from the bank
+    /* verilator lint_off UNUSEDPARAM */
+`include "pattern_bank.vh"
+    /* verilator lint_on UNUSEDPARAM */
+    localparam INDEX_BITS = (PATTERN_COUNT > 32) ? 6 : (PATTERN_COUNT > 16) ? 5 : 4;
+
     localparam ENGINES = 14;
     localparam REACH = 14;
     localparam SIDE = REACH - 5;
@@ -140,6 +146,7 @@ module engine_array #(
     wire [ENGINES*4*8-1:0] zone_score;
     wire [ENGINES*4*2-1:0] zone_member;
     wire [ENGINES*4-1:0]   zone_valid;
+    wire [ENGINES*3-1:0]   kept_count;
 
     genvar engine;
     generate
@@ -169,7 +176,8 @@ module engine_array #(
                 .remaining_to_right(remaining_to_right[4*(engine + 1) +: 4]),
                 .zone_score(zone_score[32*engine +: 32]),
                 .zone_member(zone_member[8*engine +: 8]),
-                .zone_valid(zone_valid[4*engine +: 4])
+                .zone_valid(zone_valid[4*engine +: 4]),
+                .kept_count(kept_count[3*engine +: 3])
             );
         end
     endgenerate
@@ -189,7 +197,8 @@ module engine_array #(
 
             candidate_rank #(
                 .ZONES(4*COUNT),
-                .FIRST_ENGINE(FIRST)
+                .FIRST_ENGINE(FIRST),
+                .INDEX_BITS(INDEX_BITS)
             ) ranking (
                 .clock(clock),
                 .compare(strobe_at[PLAIN_STAGES + ZONES]),
@@ -204,8 +213,9 @@ module engine_array #(
 
     // merge the four group lists
     wire [2:0]  best_pair;
-    wire [15:0] best_score;
     wire [15:0] best_key;
+    wire [11:0] best_pattern;
+    wire [5:0]  best_layers;
 
     candidate_merge final_merge (
         .clock(clock),
@@ -213,45 +223,39 @@ module engine_array #(
         .list_score(group_score),
         .list_key(group_key),
         .merged_pair(best_pair),
-        .merged_score(best_score),
-        .merged_key(best_key)
+        .merged_key(best_key),
+        .merged_pattern(best_pattern),
+        .merged_layers(best_layers)
     );
 
     // count the kept candidates beyond the six best
-    // The zone flags hold for three ticks, and the registered sum tree is
-    // ready in the tick before the first pair.
-    reg [7*4-1:0] count_pairs;
-    reg [4*5-1:0] count_quads;
-    reg [2*6-1:0] count_halves;
-    reg [6:0]     count_total;
-    reg [5:0]     count_over;
-
-    function [2:0] kept_in(input [3:0] flags);
-        begin
-            kept_in = {2'b0, flags[0]} + {2'b0, flags[1]} + {2'b0, flags[2]} + {2'b0, flags[3]};
-        end
-    endfunction
+    // Each engine registers its own count of kept zones, and the sum tree
+    // takes the six off its last quad, so the overflow is the clamped sum of
+    // the halves in the tick before the first pair.
+    reg [7*4-1:0]   count_pairs;
+    reg [4*5-1:0]   count_quads;
+    reg [2*7-1:0]   count_halves;
+    reg [5:0]       count_over;
+    wire [6:0]      count_total = count_halves[0 +: 7] + count_halves[7 +: 7];
 
     integer pair_index, quad_index;
     always @(posedge clock) begin
         for (pair_index = 0; pair_index < 7; pair_index = pair_index + 1)
-            count_pairs[4*pair_index +: 4] <= {1'b0, kept_in(zone_valid[4*(2*pair_index) +: 4])}
-                                              + {1'b0, kept_in(zone_valid[4*(2*pair_index + 1) +: 4])};
+            count_pairs[4*pair_index +: 4] <= {1'b0, kept_count[3*(2*pair_index) +: 3]}
+                                              + {1'b0, kept_count[3*(2*pair_index + 1) +: 3]};
         for (quad_index = 0; quad_index < 3; quad_index = quad_index + 1)
             count_quads[5*quad_index +: 5] <= {1'b0, count_pairs[4*(2*quad_index) +: 4]}
                                               + {1'b0, count_pairs[4*(2*quad_index + 1) +: 4]};
-        count_quads[5*3 +: 5] <= {1'b0, count_pairs[4*6 +: 4]};
-        count_halves[0 +: 6] <= {1'b0, count_quads[0 +: 5]} + {1'b0, count_quads[5 +: 5]};
-        count_halves[6 +: 6] <= {1'b0, count_quads[10 +: 5]} + {1'b0, count_quads[15 +: 5]};
-        count_total <= {1'b0, count_halves[0 +: 6]} + {1'b0, count_halves[6 +: 6]};
-        count_over <= (count_total >= 7'd7) ? count_total[5:0] - 6'd6 : 6'd0;
+        count_quads[5*3 +: 5] <= {1'b0, count_pairs[4*6 +: 4]} - 5'd6;
+        count_halves[0 +: 7] <= {2'b0, count_quads[0 +: 5]} + {2'b0, count_quads[5 +: 5]};
+        count_halves[7 +: 7] <= {2'b0, count_quads[10 +: 5]} + {{2{count_quads[19]}}, count_quads[15 +: 5]};
+        count_over <= count_total[6] ? 6'd0 : count_total[5:0];
     end
 
     // stream the six best two places per tick
     // The overflow count is shown only in the first pair tick, so a sum taken
-    // every tick counts each dropped candidate once.
-    integer slot;
-
+    // every tick counts each dropped candidate once. Empty places and ticks
+    // without a pair arrive as zero fields.
     always @(posedge clock)
         if (reset) begin
             candidate_pair <= 3'd0;
@@ -266,18 +270,10 @@ module engine_array #(
             overflow <= best_pair[0] ? count_over : 6'd0;
             if (best_pair[0])
                 candidate_crossing <= crossing_delay[12*(DEPTH-1) +: 12];
-            for (slot = 0; slot < 2; slot = slot + 1)
-                if (best_pair != 3'd0 && |best_score[8*slot + 6 +: 2]) begin
-                    candidate_valid[slot] <= 1'b1;
-                    candidate_key[8*slot +: 8] <= best_key[8*slot +: 8];
-                    candidate_pattern[6*slot +: 6] <= ~best_score[8*slot +: 6];
-                    candidate_layers[3*slot +: 3] <= {1'b0, best_score[8*slot + 6 +: 2]} + 3'd3;
-                end else begin
-                    candidate_valid[slot] <= 1'b0;
-                    candidate_key[8*slot +: 8] <= 8'd0;
-                    candidate_pattern[6*slot +: 6] <= 6'd0;
-                    candidate_layers[3*slot +: 3] <= 3'd0;
-                end
+            candidate_valid <= {best_layers[5], best_layers[2]};
+            candidate_key <= best_key;
+            candidate_pattern <= best_pattern;
+            candidate_layers <= best_layers;
         end
 
 endmodule

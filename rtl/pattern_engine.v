@@ -29,7 +29,8 @@ module pattern_engine #(
     output wire [3:0]           remaining_to_right,
     output reg  [4*8-1:0]       zone_score,
     output reg  [4*2-1:0]       zone_member,
-    output wire [3:0]           zone_valid
+    output wire [3:0]           zone_valid,
+    output reg  [2:0]           kept_count
 );
 
 `include "pattern_bank.vh"
@@ -188,11 +189,23 @@ module pattern_engine #(
     always @(posedge clock)
         previous <= best[8*2 +: 4*8];
 
+    // compare two scores bit by bit from the lowest
+    // Written as logic so that it maps to LUTs. A >= on the carry chain costs
+    // about four more sites per compare for the chain's feed cells.
+    function at_least(input [7:0] first, input [7:0] second);
+        integer bit_index;
+        begin
+            at_least = 1'b1;
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                at_least = (first[bit_index] & ~second[bit_index])
+                           | (~(first[bit_index] ^ second[bit_index]) & at_least);
+        end
+    endfunction
+
     // store the raw candidates of the crossing
     // Score is {level, ~pattern}, so a higher score wins and level 0 is no match.
     // Bit 4k + d - 1 of holds is set when key k holds against key k + d, which
-    // is when key k + d does not beat it. Comparisons are written as >= because
-    // that form maps onto a bare carry chain.
+    // is when key k + d does not beat it.
     reg [KEYS*8-1:0] score;
     reg [KEYS*4-1:0] holds;
 
@@ -214,7 +227,7 @@ module pattern_engine #(
         for (unit = 0; unit < UNITS; unit = unit + 1) begin : within
             for (distance = 1; distance <= 4; distance = distance + 1) begin : distances
                 if (unit + distance < UNITS) begin : pair
-                    wire holding = best[8*unit +: 8] >= best[8*(unit + distance) +: 8];
+                    wire holding = at_least(best[8*unit +: 8], best[8*(unit + distance) +: 8]);
                     for (tick = 0; tick < 3; tick = tick + 1) begin : ticks
                         if (6*tick + unit < KEYS) begin : own
                             always @(posedge clock)
@@ -231,7 +244,7 @@ module pattern_engine #(
     generate
         for (left = 0; left < 4; left = left + 1) begin : across
             for (unit = 0; unit + left < 4; unit = unit + 1) begin : partners
-                wire holding = previous[8*(3 - left) +: 8] >= best[8*unit +: 8];
+                wire holding = at_least(previous[8*(3 - left) +: 8], best[8*unit +: 8]);
                 for (tick = 1; tick < 3; tick = tick + 1) begin : ticks
                     always @(posedge clock)
                         if (phase[RAW + tick])
@@ -246,9 +259,9 @@ module pattern_engine #(
         if (phase[RAW])
             raw_to_left <= best[16 +: 16];
         if (phase[RAW + 2]) begin
-            holds[4*14 + 3] <= best[8*2 +: 8] >= raw_from_right[0 +: 8];
-            holds[4*15 + 2] <= best[8*3 +: 8] >= raw_from_right[0 +: 8];
-            holds[4*15 + 3] <= best[8*3 +: 8] >= raw_from_right[8 +: 8];
+            holds[4*14 + 3] <= at_least(best[8*2 +: 8], raw_from_right[0 +: 8]);
+            holds[4*15 + 2] <= at_least(best[8*3 +: 8], raw_from_right[0 +: 8]);
+            holds[4*15 + 3] <= at_least(best[8*3 +: 8], raw_from_right[8 +: 8]);
         end
     end
 
@@ -345,6 +358,7 @@ module pattern_engine #(
     reg [4*4-1:0] best_member;
     reg [4*8-1:0] gathered_score;
     reg [4*2-1:0] gathered_member;
+    reg [3:0]     zone_kept;
     integer zone, member, rival;
 
     always @* begin
@@ -362,18 +376,31 @@ module pattern_engine #(
                     gathered_member[2*zone +: 2] = gathered_member[2*zone +: 2] | member[1:0];
                 end
             end
+        for (zone = 0; zone < 4; zone = zone + 1)
+            zone_kept[zone] = |kept[4*zone +: 4];
     end
 
+    // Clear the score of a zone without a kept key, so the ranking needs no
+    // valid bit beside the score and a cleared zone never beats a kept one.
+    integer cleared;
     always @(posedge clock)
-        if (phase[RAW + 3]) begin
-            zone_score <= gathered_score;
-            zone_member <= gathered_member;
-        end
+        if (phase[RAW + 3])
+            for (cleared = 0; cleared < 4; cleared = cleared + 1) begin
+                if (zone_kept[cleared])
+                    zone_score[8*cleared +: 8] <= gathered_score[8*cleared +: 8];
+                else
+                    zone_score[8*cleared +: 8] <= 8'd0;
+                zone_member[2*cleared +: 2] <= gathered_member[2*cleared +: 2];
+            end
 
     generate
         for (key = 0; key < 4; key = key + 1) begin : zones
             assign zone_valid[key] = |kept_last[4*key +: 4];
         end
     endgenerate
+
+    // count the kept zones for the overflow sum
+    always @(posedge clock)
+        kept_count <= {2'b0, zone_valid[0]} + {2'b0, zone_valid[1]} + {2'b0, zone_valid[2]} + {2'b0, zone_valid[3]};
 
 endmodule

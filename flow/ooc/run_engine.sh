@@ -2,7 +2,7 @@
 # Engine out-of-context place and route
 set -eu
 
-# Take the top module and the target in MHz, and SEEDS, SYNTH_OPTIONS, BANK and RUN from the environment
+# Take the top module and the target in MHz, and SEEDS, PARALLEL, SYNTH_OPTIONS, BANK and RUN from the environment
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${ENGINE_RTL:-$root/rtl}
 top=${1:-engine_array}
@@ -27,8 +27,9 @@ yosys -q -l "$out/yosys.log" -p "
 "
 grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD|PDPW16KD|TRELLIS_DPR16X4|PFUMX|L6MUX21" "$out/utilization.txt"
 
-# Place and route the seeds side by side, at most three at a time
-seeds=${SEEDS:-"1 2 3"}
+# Place and route the seeds side by side, at most PARALLEL at a time
+seeds=${SEEDS:-"1 2"}
+parallel=${PARALLEL:-2}
 echo "== place and route at $frequency MHz, seeds $seeds"
 running=0
 for seed in $seeds; do
@@ -37,7 +38,7 @@ for seed in $seeds; do
         --report "$out/report_$seed.json" --log "$out/nextpnr_$seed.log" -q \
         > /dev/null 2>&1 &
     running=$((running + 1))
-    if [ "$running" -ge 3 ]; then
+    if [ "$running" -ge "$parallel" ]; then
         wait
         running=0
     fi

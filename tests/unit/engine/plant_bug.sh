@@ -40,10 +40,10 @@ plant left_ghosts pattern_engine.v 's/assign kept\[key\] = remaining\[key\] \& ~
 plant merge_tie candidate_merge.v 's/compare\[win_bit(left, right)\] = left_score\[8\*left +: 8\] >= right_score\[8\*right +: 8\];/compare[win_bit(left, right)] = left_score[8*left +: 8] > right_score[8*right +: 8];/'
 
 # Let the higher zone win ties in the group ranking
-plant rank_tie candidate_rank.v 's/^\( *\)>= {zone_valid\[upper\]/\1> {zone_valid[upper]/'
+plant rank_tie candidate_rank.v 's/<= at_least(compared_score\[8\*lower +: 8\], compared_score\[8\*upper +: 8\]);/<= !at_least(compared_score[8*upper +: 8], compared_score[8*lower +: 8]);/'
 
 # Rank the zones that were not kept as if they were
-plant rank_valid candidate_rank.v 's/{zone_valid\[lower\], zone_score/{1\x27b1, zone_score/; s/{zone_valid\[upper\], zone_score/{1\x27b1, zone_score/'
+plant rank_valid pattern_engine.v 's/if (zone_kept\[cleared\])/if (1\x27b1)/'
 
 # Gather blocked keys into the zones
 plant zone_blocked pattern_engine.v 's/best_member\[4\*zone + member\] = remaining\[4\*zone + member\];/best_member[4*zone + member] = valid[4*zone + member];/'
