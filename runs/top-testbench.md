@@ -281,7 +281,9 @@ PASS     arrival_offset (183 s)
 ```
 
 At arrival offset 3 the link faults reach the first flagged bit after 46.25 ns on the left side (pairs
-3 and 7) and 46.86 ns on the right (pairs 20, 22, 25 and 31). `tests/tb/known_misses.txt` lists the
+3 and 7) and 46.86 ns on the right (pairs 20, 22, 25 and 31). On the same commit the stand-in suite
+passes 23 of 23 with `reset_ethernet` listed, and the four-state run passes on the real top level
+(1008 output changes, no unknown output or control group) and fails with the planted unknown control net. `tests/tb/known_misses.txt` lists the
 14 failing scenarios with the alignment as their reason, and `reset_ethernet` as before.
 
 ## Four-state run
@@ -334,7 +336,6 @@ With eight jobs the 17 scenarios run in three rounds, the last holding the plant
   wiring in the top level.
 - Any scenario at arrival offset 0 with the committed receivers aligned, which they never are there.
   The clock fault and link reset scenarios ran at offset 0 only on the copy of commit 201f312.
-- The stand-in suite and the four-state run after the warm-up changed to 48 orbits.
 - A clock stop longer than the PLL holdover, and phase jumps of other sizes than 10 ns. A later edge
   by 10.6 to 12.5 ns that the missing-edge detector misses would reach the pins through the loss of
   lock later than two crossings.
