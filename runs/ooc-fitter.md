@@ -4,24 +4,24 @@ The fitter array (`segment_fitters`) takes the engine array's candidates as they
 a tick on `candidate_pair[2:0]`, and runs places 2p and 2p+1 in lanes 0 and 1. Each lane rematches
 every pattern on the OR of bins N-2 to N+2, chooses one hit per layer, fits it and hands its word to
 the best-two selection. The segment strobe of crossing N follows its `candidate_pair[2]` tick by
-exactly 11 ticks for every `ENGINE_LATENCY` from 12 to 20. The history keeps the maps, hit positions
-and failed flags in flip-flops and loads one crossing's window into registers at a fixed tick before
-the lanes use it, so the lanes never wait for a map strobe.
+exactly 13 ticks for every `ENGINE_LATENCY` from 12 to 20.
 
 | Tick after the pair tick | Step in the lane |
 |---|---|
 | 0 | key registered, one copy per layer and one for the pipeline |
 | 1 | map slice shifted by key bits 7:2 |
-| 2 | last slice shift, layers counted per pattern, first level of the lowest-pattern search |
-| 3 | best pattern and layer count, hit offsets from the key |
-| 4 | window tables, every offset compared with its window, weight tables addressed by the layer mask |
-| 5 | lowest slot of the first bin, in the order N, N-1, N+1, N-2, N+2 |
-| 6 | hit data read from the lane RAM, positions and times formed into the multipliers and square tables |
-| 7 | products, time sum into its multipliers |
-| 8 | products added in pairs |
-| 9 | sums complete, spread limits formed |
-| 10 | fields clamped, best two selected from the six words |
-| 11 | `segment_strobe` |
+| 2 | last slice shift, layers present per pattern registered |
+| 3 | layers counted per pattern, first level of the lowest-pattern search |
+| 4 | best pattern and layer count |
+| 5 | window tables read, absolute window start, place mask and layer mask registered |
+| 6 | every stored hit compared with its window, weight tables addressed by the layer mask |
+| 7 | lowest slot of the first bin with a match |
+| 8 | hit data read from the lane RAM, start selection and calibrated times registered |
+| 9 | positions completed into the multipliers, time sum registered |
+| 10 | products added in pairs, time sum scaled and squared |
+| 11 | sums, spread and mean complete |
+| 12 | fields clamped and graded, best two selected from the six words |
+| 13 | `segment_strobe` |
 
 ## Running the flow
 
@@ -35,126 +35,121 @@ The script synthesizes `segment_fitters` with `synth_ecp5` at the default `ENGIN
 places and routes it on seeds 1 and 2 side by side with `nice -n 5 nextpnr-ecp5 --85k --package
 CABGA381 --speed 8 --out-of-context --placer static --freq 160`, and prints the maximum frequency of
 every seed and the placed utilisation. Set `SEEDS` or `FREQUENCY` to change the defaults. The products
-land in `build/fitter/ooc/`. The target is 160 MHz, a third above the 120.237 MHz processing clock.
+land in `build/fitter2/ooc/`. The target is 160 MHz, a third above the 120.237 MHz processing clock.
 
 ## Results
 
-The unit does not meet 160 MHz, and at 112.6 MHz it does not meet the 120.237 MHz processing clock
-either. Both seeds are limited by the window comparison in tick 4, where the pattern register copy and
-the window table sit with the rematch while the thirty comparators of the layer sit across the lane:
+The unit reaches 152.46 and 150.83 MHz against the 160 MHz target, so it meets the 120.237 MHz
+processing clock but not the margin of a third. It takes 13,730 TRELLIS_COMB, within the 14,000
+allowed. The two seeds are limited by different paths of the same kind, a few LUT4 levels whose
+routes take three quarters of the tick:
 
 | Seed | Maximum frequency | Limiting path |
 |---|---|---|
-| 1 | 116.35 MHz | layer 3 pattern copy, window table, 3.06 ns of route, offset comparison, match register |
-| 2 | 112.60 MHz | the same path in lane 1, 3.51 ns of route |
+| 1 | 152.46 MHz | hit matches through the priority selection to the slot register, 5.07 ns of route |
+| 2 | 150.83 MHz | hit data read and calibrated time into the address of the square table in block RAM |
 
 ```
-Info:   clk-to-q  0.40  0.40 Source lane[0].fit.rematch.place[3].pattern_copy.key_TRELLIS_FF_Q_1.Q
-Info:    routing  3.06  4.74 Net lane[0].fit.low[15] (21,36) -> (87,36)
-Info:    routing  1.41  6.46 Net lane[0].fit.low[18] (87,36) -> (77,40)
-Info:      setup  0.00  8.60 Source lane[0].fit.choice[3].pick.match_TRELLIS_FF_Q_14.M
-Info: 2.20 ns logic, 6.40 ns routing
-ERROR: Max frequency for clock 'clock': 116.35 MHz (FAIL at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source lane[1].fit.choice[2].pick.match_TRELLIS_FF_Q_7.Q
+Info:    routing  1.35  6.56 Net lane[1].fit.choice[2].pick.pair_1_..._L6MUX21_SD_Z[0] (78,59) -> (71,44)
+Info: 1.49 ns logic, 5.07 ns routing
+ERROR: Max frequency for clock 'clock': 152.46 MHz (FAIL at 160.00 MHz)
+Info:    routing  1.55  6.43 Net lane[1].fit.fit.time_bin[4][5] (57,41) -> (58,22)
+Info:      setup  0.20  6.63 Source lane[1].fit.fit.squares[4].scaled_squares.0.0.ADA9
+ERROR: Max frequency for clock 'clock': 150.83 MHz (FAIL at 160.00 MHz)
 ```
 
-Two ways out are open. A register on the window tables costs one tick (F = 12). Keeping the lane
-within a smaller region, so that the tables and the comparators of a layer sit together, keeps F at
-11 but has not been tried.
-
-| Resource | Before (six-wide bus) | After | Device |
+| Resource | Before | After | Device |
 |---|---|---|---|
-| Latency F, `candidate_pair[2]` tick to `segment_strobe` | about 24 | 11 | |
-| LUT4, CCU2C in synthesis | 11,096, 2,605 | 9,844, 3,339 | |
-| TRELLIS_COMB placed (LUT4 sites, two per CCU2C, RAM) | 18,950 | 20,608 | 83,640 |
-| TRELLIS_FF | 20,402 | 18,396 | 83,640 |
+| Latency F, `candidate_pair[2]` tick to `segment_strobe` | 11 | 13 | |
+| TRELLIS_COMB placed (LUT4 sites, two per CCU2C, RAM) | 20,608 | 13,730 | 83,640 |
+| TRELLIS_FF | 18,396 | 16,693 | 83,640 |
 | TRELLIS_DPR16X4 | 108 | 108 | |
-| MULT18X18D | 40 | 28 | 156 |
-| DP16KD | 0 | 24 | 208 |
+| MULT18X18D | 28 | 28 | 156 |
+| DP16KD | 24 | 24 | 208 |
+| Maximum frequency, seeds 1 and 2 | 116.35, 112.60 MHz | 152.46, 150.83 MHz | |
 
-The area target of 10,000 TRELLIS_COMB is not met. The table gives each module's share in a
-hierarchical synthesis (`synth_ecp5 -noflatten`, LUT4 plus two per CCU2C, 17,335 in all), so you can
-see where the LUT sites go.
+## Where the area went
 
-| Module | Instances | LUT4 + 2 CCU2C |
-|---|---|---|
-| `hit_choice` | 12 | 9,432 |
-| `window_slice` | 12 | 3,288 |
-| `segment_fit` | 2 | 2,126 |
-| `pattern_rematch`, `pattern_levels`, `lowest_flag` | 2, 64, 6 | 1,388 |
-| `segment_fitters`, `fitter_lane`, `fitter_history` | 1, 2, 1 | 1,101 |
+Each carry chain costs nextpnr two more CCU2C, a feed-in at its head and a feed-out at its tail,
+whatever its length, so a short adder takes four TRELLIS_COMB on top of its own cells. The previous
+hit choice spent 720 chains on offsets and window comparisons, some 2,900 sites in feed cells alone.
+The comparison now forms each window's absolute start once per layer and lane, and tests every stored
+hit against it with eight AND terms in the carry logic of one chain (`INJECT1` set, so a half passes
+the carry only where its LUT4 is true). Six terms check that the hit's pair index less the start's
+pair index is 0 or 1 without forming the difference, two check the hit's low bits against a place
+mask, and the hit's valid flag enters as the carry. Three hits share one chain, separated by a half
+whose LUT4 is zero, which hands out the previous result on its sum and loads the next valid flag.
+A hit costs ten TRELLIS_COMB against about thirty before.
 
-The hit choice holds more than half. Every lane compares each of the thirty stored hits of a layer
-with its window, in two carry chains: the offset from the key while the rematch runs, then the
-offset against the window. The first chain is what lets the comparison follow the pattern in one
-tick, and it costs about 2,500 sites over the single subtraction from the window start that the
-design used before. A design near 10,000 sites needs the hit choice in block RAM, indexed by
-half-strip, and not a comparison per stored hit.
+The low two bits of every hit now travel in the hit data RAM instead of through the priority
+selection, which had spent 80 LUT4 per layer and lane on them. After the read they select one of
+four widened window starts, low - 1 to low + 2, together with the start's own low bits and the sign
+of `cal_pos`. Small sums and every clamp moved into bit logic, and the spread is formed once as
+n S2 - S1^2 and graded against constants, which replaced six 19-bit chains per lane.
 
-## How the latency came down
+## Timing
 
-The lanes start on each pair as it arrives. The history keeps the maps, positions and failed flags in
-flip-flops shifted at the map strobe and copies the window of one crossing into registers at a fixed
-tick after the strobe, so the lanes read them without waiting for a strobe. The hit data sit in
-small RAMs in each lane, written a fixed number of crossings late so that bin N+2 is in place at the
-first read and bin N-2 is still there at the last, for every `ENGINE_LATENCY` from 12 to 20.
+The registered window tables removed the route from the tables to the comparators, but then the
+slices of the six layers, which sit far apart, fed every pattern's layer count and the first search
+level in the same tick (9.19 ns on seed 1). The layers present are now registered ahead of the
+counts, which costs the thirteenth tick. The hit data read, the start selection and the route into
+the DSP column came next (8.65 ns). The start selection and the low position bits are now
+registered next to the RAM, and the multipliers of the positions and of the time sum take that
+operand unregistered, so the route into the DSP column and the multiplier share the following
+tick. nextpnr charges an unregistered MULT18X18D input 2.63 ns of setup. The last step built the
+start selection from LUT4 and PFUMX cells by hand, because synthesis had put two LUT4 levels and a
+long route between the selection register and the multiplier.
 
-The slice shift was cut from two registered stages of two shifts to three shifts and one, and the
-layer counts moved into the second tick with seven LUT4 per pattern. The lowest-pattern search keeps
-its first level beside the counts. Each hit's offset from the key is formed while the rematch runs,
-so the window comparison follows the pattern directly. The weights are read from block RAM by the
-rematch's layer mask two ticks before the chosen hits arrive, and n times each squared time comes from
-a block RAM table addressed by the layer count and the time, in place of its multiplier. The position
-8(h - k) + cal_pos is assembled from the window start, the window start less one and the place, so no
-adder sits between the RAM read and the multipliers. The best-two order is decided from the layer
-count, pattern and key as soon as the rematch has them, and the last tick only selects two of the six
-words.
+The remaining paths are short in logic. A standalone run of one hit choice places its priority
+selection in 4.55 ns, against 6.56 ns inside the unit, so the loss is in the spread of a lane
+across the die. The next steps would be to register the per-bin results of the selection, which
+would cost a fourteenth tick, or to keep each lane inside a region, which has not been tried. The
+square table could be addressed from the registered time instead, with its output going straight
+into the pair adder, which has not been tried either.
 
 ## Run history
 
 Each row is one synthesis placed and routed on seeds 1 and 2 (maximum frequency after routing).
 
-| Version | TRELLIS_COMB | Seed 1 | Seed 2 | Limiting path |
-|---|---|---|---|---|
-| streamed pairs, 11 ticks | 22,229 | 102.76 | 106.24 | lowest-pattern search, best pattern and the window tables in one tick |
-| block RAM weights and squares | 21,575 | 107.90 | 107.79 | the same |
-| LUT4 buffers on the pattern, eight-bit offsets | 20,607 | 99.88 | not read | pattern register through the buffers, 3.79 ns of route to one layer's window table |
-| kept pattern copy per layer, slice selects fixed | 20,608 | 116.35 | 112.60 | pattern copy, window table and a long route into the layer's offset comparison |
-
-In the first two rows Yosys had folded each window table into a ROM, merged the pattern register
-into its read port and put the register behind the table (`lane[0].fit.choice[3].pick.width` in the
-path below), which moved the table into the tick of the lowest-pattern search:
-
-```
-Info:      logic  0.13  5.70 Source lane[0].fit.rematch.pattern_TRELLIS_FF_Q_2_DI_PFUMX_Z_BLUT_LUT4_Z.OFX
-Info:    routing  2.55  8.25 Net lane[0].fit.rematch.found_four_LUT4_C_Z_PFUMX_BLUT_Z[4] (17,65) -> (52,52)
-Info:      setup  0.00  9.73 Source lane[0].fit.choice[3].pick.width_TRELLIS_FF_Q_1.DI
-Info: Max frequency for clock 'clock': 102.76 MHz (FAIL at 160.00 MHz)
-```
-
-A keep attribute on the register did not stop it. LUT4 buffers between the register and the tables
-did, but then the single register drove the tables of all six layers, which sit far apart. Each layer
-now reads its own kept copy of the pattern register.
-
-Those first three versions also had a wiring fault in the slice shifters: the LUT4 and PFUMX
-instances took their selects as bits of a part-select (`key[7:6][0]`), which Yosys did not resolve to
-the intended key bits. The RTL simulation takes the behavioural branch and passed, so the fault showed
-only when a synthesized slice was simulated against the RTL. Their area and timing figures are
-therefore of slightly wrong netlists. The selects are now passed as single bits.
+| Version | F | TRELLIS_COMB | Seed 1 | Seed 2 | Limiting path |
+|---|---|---|---|---|---|
+| previous round | 11 | 20,608 | 116.35 | 112.60 | window table route to the comparators |
+| registered window start, one chain per hit | 12 | 15,691 | 108.84 | 121.09 | slices to layer counts and first search level |
+| layers present registered, three hits a chain | 13 | 14,680 | 146.95 | 132.49 | priority selection (seed 1), time sum into its multiplier (seed 2) |
+| low bits in the RAM, start selected after the read | 13 | 14,162 | 115.63 | 129.97 | RAM read, start selection, route into the multiplier |
+| spread graded by constants, positions registered in the fabric | 13 | 13,793 | 138.62 | 141.94 | RAM read and start selection into the position register |
+| start selection registered, position completed into the multiplier | 13 | 13,691 | 145.33 | 148.68 | start selection through two LUT4 levels into the multiplier |
+| start selection as two LUT4 and a PFUMX per bit | 13 | 13,730 | 152.46 | 150.83 | priority selection (seed 1), hit data read into the square table address (seed 2) |
 
 ## Not checked
 
 Only the default bank at `ENGINE_LATENCY` 14 was placed and routed. The unit testbench covers engine
 latencies 12, 13, 14, 15, 16 and 20 and the grown bank at 16; latencies 17 to 19 were not simulated.
 Hold is not reported separately. The unit is timed without its neighbours, so the paths from the
-engine array's candidate registers into the fourteen key copies and from the hit map unit into the
-history are left to the full-device runs.
+engine array's candidate registers into the key copies and from the hit map unit into the history
+are left to the full-device runs.
+
+The AND terms rely on the CCU2C behaviour with `INJECT1` set as the Yosys cell model gives it (the
+carry passes only where the LUT4 is true). nextpnr's own feed-in uses the same setting, but only
+with a LUT4 that is always true, and the behaviour has not been checked on a device. The term
+equations were checked exhaustively against h - s in [0, w) for every start from -16 to 238, width
+1 to 3 and half-strip 0 to 223 by a script kept outside the repository. The unit run checks the
+synthesized hit choice against its behavioural model, with a planted wrong term that it catches.
+
+nextpnr times a MULT18X18D with one registered and one unregistered input as if neither were
+registered, so the weights into the position multipliers and the scale into the mean multiplier are
+timed more pessimistically than the device needs. The 2.63 ns setup of an unregistered input is
+nextpnr's figure and has not been compared with the vendor's timing.
+
+Nextpnr also sees a path along each three-hit chain through the separating halves, although their
+LUT4 is zero and the carry cannot pass. Such a path spans up to 26 halves and, when it is reported,
+overstates the delay.
 
 The weights are read by the layer mask of the rematch, while the positions come from the hit choice.
 The two agree whenever the rematch map and the stored hits come from the same frames, which the hit
 map unit guarantees and the testbench models, but no check in the fitter enforces it.
 
-The netlist simulation (`tests/unit/fitter/run_netlist.sh`) runs the synthesized netlist of the final
+The netlist simulation (`tests/unit/fitter/run_netlist.sh`) ran the synthesized netlist of the final
 version against the model and passed all 477 crossings. It uses a block RAM and a multiplier model
-written for the settings the fitter uses, and neither model has been compared with the device. The
-unit run also checks one synthesized slice shifter against its behavioural model, which is the check
-that exposed the select fault.
+written for the settings the fitter uses, and neither model has been compared with the device.
