@@ -256,21 +256,27 @@ module clock_generation #(
         .CDIVX   (clk_word_left)
     );
 
-    // Reset the left word logic, on a request of either side when the clock is shared
+    // Reset the left word logic on its own request
     reset_synchronizer left_word_reset (
         .clk   (clk_word_left),
-        .hold  (!ready_left || left_reset_request || (SHARED_EDGE_CLOCK != 0 && right_reset_request)),
+        .hold  (!ready_left || left_reset_request),
         .reset (rst_word_left)
     );
 
     generate
         if (SHARED_EDGE_CLOCK != 0) begin : shared_right
-            // Share the left clocks, sequence and word reset on the right side
+            // Share the left clocks and sequence on the right side
             assign eclk_right          = eclk_left;
             assign clk_word_right      = clk_word_left;
             assign locked_right        = locked_left;
             assign gearbox_reset_right = gearbox_reset_left;
-            assign rst_word_right      = rst_word_left;
+
+            // Reset the right word logic on its own request in the shared clock
+            reset_synchronizer right_word_reset (
+                .clk   (clk_word_left),
+                .hold  (!ready_left || right_reset_request),
+                .reset (rst_word_right)
+            );
         end else begin : own_right
             // Multiply the crossing clock for the right side as on the left
             wire right_pll_clkop;

@@ -7,7 +7,11 @@ module edge_clock_sync (
     output reg  ready = 1'b0
 );
 
+    // The lock release is asserted at once and released on this clock, so it
+    // can clear the count asynchronously and gate the reset register as well.
+    /* verilator lint_off SYNCASYNCNET */
     wire waiting;
+    /* verilator lint_on SYNCASYNCNET */
     reg [5:0] step = 6'd0;
 
     // Wait on this clock until every PLL has locked

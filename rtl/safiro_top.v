@@ -33,7 +33,7 @@ module safiro_top #(
     wire clk_eth_rx = rgmii_rxc;
     wire locked_left, locked_right, locked_proc, locked_eth;
     wire gearbox_reset, gearbox_reset_unused;
-    wire rst_word, rst_word_unused, rst_proc, rst_crossing, rst_eth, rst_eth_rx;
+    wire rst_word, rst_word_right, rst_proc, rst_crossing, rst_eth, rst_eth_rx;
     wire [3:0] domain_reset;
 
     clock_generation #(
@@ -62,7 +62,7 @@ module safiro_top #(
         .gearbox_reset_left       (gearbox_reset),
         .gearbox_reset_right      (gearbox_reset_unused),
         .rst_word_left            (rst_word),
-        .rst_word_right           (rst_word_unused),
+        .rst_word_right           (rst_word_right),
         .rst_proc                 (rst_proc),
         .rst_crossing             (rst_crossing),
         .rst_eth                  (rst_eth),
@@ -70,11 +70,14 @@ module safiro_top #(
     );
 
     // Hold the output word logic in reset on request
+    // rst_word is the left side's word reset. Both side resets are high only
+    // while the clocks are not ready, so a reset of one link leaves the outputs
+    // running, and that side's force flags them.
     wire rst_output;
 
     reset_synchronizer output_reset (
         .clk   (clk_word),
-        .hold  (rst_word || domain_reset[3]),
+        .hold  ((rst_word && rst_word_right) || domain_reset[3]),
         .reset (rst_output)
     );
 
@@ -202,7 +205,7 @@ module safiro_top #(
         .SETTLE_WORDS    (SETTLE_WORDS)
     ) right_receivers (
         .clock           (clk_word),
-        .reset           (rst_word),
+        .reset           (rst_word_right),
         .word            (line_word[223:112]),
         .restart         (restart),
         .slip            (slip[31:16]),
@@ -281,7 +284,7 @@ module safiro_top #(
 
     side_check right_check (
         .clock            (clk_word),
-        .reset            (rst_word),
+        .reset            (rst_word_right),
         .pair_word        (pair_word[223:112]),
         .pair_index       (pair_index[31:16]),
         .pair_parity      (parities(pair_crossing[383:192])),
@@ -324,7 +327,7 @@ module safiro_top #(
         .left_verdict_crossing  (left_verdict_crossing),
         .left_verdict_pass      (left_verdict_pass),
         .right_clock            (clk_word),
-        .right_reset            (rst_word),
+        .right_reset            (rst_word_right),
         .right_word             (pair_word[223:112]),
         .right_index            (pair_index[31:16]),
         .right_slot             (slots(pair_crossing[383:192])),

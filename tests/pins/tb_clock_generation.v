@@ -164,18 +164,14 @@ module tb_clock_generation;
                 0: begin
                     if (rst_word_left !== 1'b1)
                         fail("left request did not reset the left side");
-                    if (SHARED_EDGE_CLOCK == 0 && rst_word_right !== 1'b0)
+                    if (rst_word_right !== 1'b0)
                         fail("left request reset the right side");
-                    if (SHARED_EDGE_CLOCK != 0 && rst_word_right !== 1'b1)
-                        fail("left request did not reset the right side of the shared clock");
                 end
                 1: begin
                     if (rst_word_right !== 1'b1)
                         fail("right request did not reset the right side");
-                    if (SHARED_EDGE_CLOCK == 0 && rst_word_left !== 1'b0)
+                    if (rst_word_left !== 1'b0)
                         fail("right request reset the left side");
-                    if (SHARED_EDGE_CLOCK != 0 && rst_word_left !== 1'b1)
-                        fail("right request did not reset the left side of the shared clock");
                 end
                 2: begin
                     if (rst_proc !== 1'b1 || rst_crossing !== 1'b1)
