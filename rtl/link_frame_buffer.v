@@ -167,12 +167,17 @@ module link_frame_buffer #(
     // with the upper bits of the crossing as its tag. The tag read back must equal
     // the crossing asked for, so a frame without a passing result, or one numbered
     // otherwise than the counter, faults its side.
-    reg  [1:0]  verdict_good;
     reg  [11:0] checked_crossing;
+    wire [1:0]  verdict_good;
     wire [1:0]  verdict_write = {right_verdict_write, left_verdict_write};
     wire [23:0] verdict_crossing = {right_verdict_crossing, left_verdict_crossing};
     wire [1:0]  verdict_pass = {right_verdict_pass, left_verdict_pass};
 
+    // Compare the result at the end of tick 2, two ticks after the read
+    // The result is written a word clock (1.5 ticks) after the latest pair's entry,
+    // so it is in place half a tick before the compare whenever the entry was in
+    // place at the read. Compared at the read, a side whose latest pair realigns
+    // one word later would take the result of crossing n - 16 and fail every frame.
     genvar v;
     generate
         for (v = 0; v < 2; v = v + 1) begin : side
@@ -181,15 +186,16 @@ module link_frame_buffer #(
             wire [11:0] number = verdict_crossing[12*v +: 12];
             reg  [8:0]  results [0:15];
 
+            // Store a failed result as the complement of a passing one
+            // A read torn by the write then never gives the passing word unless that
+            // word was stored before, so a failed frame is never read as good.
             always @(posedge write_clock)
                 if (!write_reset && verdict_write[v])
-                    results[number[3:0]] <= {verdict_pass[v], number[11:4]};
+                    results[number[3:0]] <= verdict_pass[v] ? {1'b1, number[11:4]} : {1'b0, ~number[11:4]};
 
-            wire [8:0] result = results[read_crossing[3:0]];
+            wire [8:0] result = results[checked_crossing[3:0]];
 
-            always @(posedge clock)
-                if (tick == 2'd0)
-                    verdict_good[v] <= result == {1'b1, frame_to_read[11:4]};
+            assign verdict_good[v] = result == {1'b1, checked_crossing[11:4]};
         end
     endgenerate
 
@@ -218,6 +224,18 @@ module link_frame_buffer #(
     wire [16:0] check_right_next = {1'b0, check_failures_right} + 17'd1;
     wire [16:0] window_left_next = {1'b0, window_failures_left} + 17'd1;
     wire [16:0] window_right_next = {1'b0, window_failures_right} + 17'd1;
+
+    // Note each failure with the fault flags and count it a clock later
+    // The counter enables would otherwise follow the verdict compare in the same tick.
+    reg [3:0] failing;
+
+    always @(posedge clock)
+        if (reset || tick != 2'd2 || !counter_valid || training)
+            failing <= 4'd0;
+        else
+            failing <= {aligned_right && !window_right, aligned_left && !window_left,
+                        aligned_right && window_right && !verdict_good[1],
+                        aligned_left && window_left && !verdict_good[0]};
 
     // Blank the frames with the register's own set and reset
     // The blanking condition is kept apart from the tick enable, so it maps to the
@@ -257,16 +275,16 @@ module link_frame_buffer #(
                 end else begin
                     frame_fault_left  <= !aligned_left || !window_left || !verdict_good[0];
                     frame_fault_right <= !aligned_right || !window_right || !verdict_good[1];
-                    if (aligned_left && window_left && !verdict_good[0] && !check_left_next[16])
-                        check_failures_left <= check_left_next[15:0];
-                    if (aligned_right && window_right && !verdict_good[1] && !check_right_next[16])
-                        check_failures_right <= check_right_next[15:0];
-                    if (aligned_left && !window_left && !window_left_next[16])
-                        window_failures_left <= window_left_next[15:0];
-                    if (aligned_right && !window_right && !window_right_next[16])
-                        window_failures_right <= window_right_next[15:0];
                 end
             end
+            if (failing[0] && !check_left_next[16])
+                check_failures_left <= check_left_next[15:0];
+            if (failing[1] && !check_right_next[16])
+                check_failures_right <= check_right_next[15:0];
+            if (failing[2] && !window_left_next[16])
+                window_failures_left <= window_left_next[15:0];
+            if (failing[3] && !window_right_next[16])
+                window_failures_right <= window_right_next[15:0];
             if (tick == 2'd2) begin : margins
                 integer k;
                 for (k = 0; k < 32; k = k + 1)

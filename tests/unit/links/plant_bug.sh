@@ -4,7 +4,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=$root/build/links/planted
+work=${LINKS_PLANTED:-$root/build/links/planted}
 caught=0
 missed=0
 
@@ -36,6 +36,7 @@ plant() {
 
 plant polynomial side_check_terms.vh 's/8'"'"'h2F : 8'"'"'h00/8'"'"'h2E : 8'"'"'h00/'
 plant slot_and side_check.v 's/assign fail_now = fail_even || fail_odd;/assign fail_now = fail_even \&\& fail_odd;/'
+plant verdict_at_read link_frame_buffer.v 's/wire \[8:0\] result = results\[checked_crossing\[3:0\]\];/reg [8:0] result; always @(posedge clock) if (tick == 2'"'"'d0) result <= results[read_crossing[3:0]];/'
 plant eye_end link_receiver.v 's/{best_end, 1'"'"'b1} - best_length;/{best_end, 1'"'"'b1};/'
 
 echo "$caught passed, $missed failed"

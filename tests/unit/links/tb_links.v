@@ -91,10 +91,18 @@ module tb_links;
     end
 
     // Run both sides and the output on one edge clock and one word clock
-    initial begin
+    real eclk_pending = 0.0;
+
+    initial begin : edge_clock
+        real step;
         #0.001;
         #(eclk_phase);
-        forever #(ECLK_PERIOD / 2.0) eclk = !eclk;
+        forever begin
+            step = eclk_pending;
+            eclk_pending = 0.0;
+            #(ECLK_PERIOD / 2.0 + step);
+            eclk = !eclk;
+        end
     end
 
     reg gearbox_reset_left = 1'b1;
@@ -534,10 +542,97 @@ module tb_links;
             strobes_unfaulted = strobes_unfaulted + 1;
     end
 
+    // ------------------------------------------------------------------
+    // Buffer write, read and compare times
+
+    real entry_written [0:31][0:4095];
+    real verdict_written [0:1][0:4095];
+    real frame_read [0:4095];
+    real frame_compared [0:4095];
+
+    initial begin
+        for (init_index = 0; init_index < 4096; init_index = init_index + 1) begin : clear_times
+            integer k;
+            for (k = 0; k < 32; k = k + 1)
+                entry_written[k][init_index] = -1.0e9;
+            verdict_written[0][init_index] = -1.0e9;
+            verdict_written[1][init_index] = -1.0e9;
+            frame_read[init_index] = -1.0e9;
+            frame_compared[init_index] = -1.0e9;
+        end
+    end
+
+    always @(posedge clk_word) begin : write_times
+        integer k;
+        for (k = 0; k < 32; k = k + 1)
+            if (pair_valid[k] && pair_index[k] && !(k < 16 ? rst_word_left : rst_word_right))
+                entry_written[k][pair_crossing[12*k +: 12]] = $realtime;
+        if (left_verdict_write && !rst_word_left)
+            verdict_written[0][left_verdict_crossing] = $realtime;
+        if (right_verdict_write && !rst_word_right)
+            verdict_written[1][right_verdict_crossing] = $realtime;
+    end
+
+    // Note the read at the end of tick 0 and the fault flags at the end of tick 2
+    always @(posedge proc_clock)
+        if (!rst_proc && tick == 2'd0)
+            frame_read[crossing] = $realtime;
+
+    always @(posedge proc_clock)
+        if (!rst_proc && tick == 2'd2)
+            frame_compared[crossing] = $realtime;
+
+    // Give how long before its read the side's latest entry was written
+    // An entry older than ten crossings belongs to an earlier orbit and counts as missing.
+    function real side_lead(input integer side, input integer number);
+        integer k;
+        real latest;
+        begin
+            latest = -1.0e9;
+            for (k = 16 * side; k < 16 * side + 16; k = k + 1)
+                if (entry_written[k][number] < frame_read[number] - 10.0 * CROSSING)
+                    latest = 1.0e9;
+                else if (entry_written[k][number] > latest)
+                    latest = entry_written[k][number];
+            side_lead = frame_read[number] - latest;
+        end
+    endfunction
+
+    // Give how long before the fault flags the side's verdict was written
+    function real verdict_lead(input integer side, input integer number);
+        begin
+            if (verdict_written[side][number] < frame_read[number] - 10.0 * CROSSING)
+                verdict_lead = -1.0e9;
+            else
+                verdict_lead = frame_compared[number] - verdict_written[side][number];
+        end
+    endfunction
+
+    reg     watching_leads = 1'b0;
+    real    lead_least [0:1];
+    real    lead_most [0:1];
+    real    verdict_least;
+    real    last_lead [0:1];
+    real    last_verdict [0:1];
+    integer readable_faults [0:1];
+    integer unwritten_good [0:1];
+
+    initial
+        for (init_index = 0; init_index < 2; init_index = init_index + 1) begin
+            lead_least[init_index] = 1.0e9;
+            lead_most[init_index] = -1.0e9;
+            readable_faults[init_index] = 0;
+            unwritten_good[init_index] = 0;
+        end
+
+    initial verdict_least = 1.0e9;
+
     always @(posedge proc_clock) begin : frame_checker
         integer side;
         reg [223:0] got;
         reg fault;
+        real lead;
+        real verdict;
         if (frame_valid && !rst_proc) begin
             if (tick !== 2'd0) begin
                 failed = failed + 1;
@@ -546,6 +641,28 @@ module tb_links;
             for (side = 0; side < 2; side = side + 1) begin
                 got = side ? frame_right : frame_left;
                 fault = side ? frame_fault_right : frame_fault_left;
+
+                // Follow the leads of entry and verdict on data frames
+                if (watching_leads && frame_crossing < ORBIT - TRAINING) begin
+                    lead = side_lead(side, frame_crossing);
+                    verdict = verdict_lead(side, frame_crossing);
+                    last_lead[side] = lead;
+                    last_verdict[side] = verdict;
+                    if (lead > -1.0e8 && lead < lead_least[side])
+                        lead_least[side] = lead;
+                    if (lead > lead_most[side])
+                        lead_most[side] = lead;
+                    if (lead >= 0.0 && verdict > -1.0e8 && verdict < verdict_least)
+                        verdict_least = verdict;
+                    if (!fault && lead < 0.0) begin
+                        unwritten_good[side] = unwritten_good[side] + 1;
+                        $display("[%0.1f ns] frame marked good before its entries were written, side %0d crossing %0d",
+                                 $realtime, side, frame_crossing);
+                    end
+                    if (fault && !expect_fault[side][frame_crossing] && lead >= 1.0)
+                        readable_faults[side] = readable_faults[side] + 1;
+                end
+
                 if (frame_crossing >= ORBIT - TRAINING) begin
                     if (checking[side] && got == EMPTY_SIDE && !fault)
                         training_frames = training_frames + 1;
@@ -569,7 +686,8 @@ module tb_links;
                         $display("[%0.1f ns] wrong frame, side %0d crossing %0d", $realtime, side, frame_crossing);
                     end else begin
                         frames_good[side] = frames_good[side] + 1;
-                        measure_latency(sent_cc[frame_crossing]);
+                        if (!watching_leads)
+                            measure_latency(sent_cc[frame_crossing]);
                     end
                 end
             end
@@ -734,6 +852,72 @@ module tb_links;
         end
     endtask
 
+    // Move the front end and the edge clock by the same amount
+    // The receivers see the same bits at the same taps and stay locked, while every
+    // buffer entry and verdict moves against the processing clock's read. Steps of
+    // 0.1 ns keep the few bits between the two moves well inside the eye.
+    task shift_front_end(input real amount);
+        real step;
+        real remaining;
+        begin
+            remaining = amount;
+            while (remaining > 0.0005 || remaining < -0.0005) begin
+                step = remaining > 0.1 ? 0.1 : remaining < -0.1 ? -0.1 : remaining;
+                fe_start = fe_start + step;
+                eclk_phase = eclk_phase + step;
+                eclk_pending = eclk_pending + step;
+                remaining = remaining - step;
+                @(posedge clk_word);
+            end
+        end
+    endtask
+
+    // Measure each pair's lead on the next data frame and find the latest pair
+    real pair_lead [0:31];
+
+    task measure_leads(output integer latest_pair);
+        integer number;
+        integer k;
+        begin
+            @(posedge proc_clock);
+            while (!(frame_valid === 1'b1 && frame_crossing < ORBIT - TRAINING && frame_crossing > 2))
+                @(posedge proc_clock);
+            number = frame_crossing;
+            latest_pair = 0;
+            for (k = 0; k < 32; k = k + 1) begin
+                pair_lead[k] = frame_read[number] - entry_written[k][number];
+                if (pair_lead[k] < pair_lead[latest_pair])
+                    latest_pair = k;
+            end
+        end
+    endtask
+
+    // Flip one bit on a pair of each side in the same data frame and wait for its strobe
+    task error_on_both_sides(input integer left_pair, input integer right_pair, output integer number);
+        integer cc;
+        integer waited;
+        begin
+            number = (fe_first + fe_cc_now + 3) % ORBIT;
+            while (number >= ORBIT - TRAINING - 2 || number < 4) begin
+                wait_crossings(1);
+                number = (fe_first + fe_cc_now + 3) % ORBIT;
+            end
+            cc = fe_cc_now + 3;
+            number = (fe_first + cc) % ORBIT;
+            error_bit[left_pair] = mix(19, left_pair, cc) % 14;
+            error_bit[right_pair] = mix(19, right_pair, cc) % 14;
+            expect_fault[0][number] = 1'b1;
+            expect_fault[1][number] = 1'b1;
+            error_cc[left_pair] = cc;
+            error_cc[right_pair] = cc;
+            waited = 0;
+            while ((expect_fault[0][number] || expect_fault[1][number]) && waited < 20) begin
+                wait_crossings(1);
+                waited = waited + 1;
+            end
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // Sequence
 
@@ -750,6 +934,14 @@ module tb_links;
     real    worst_error;
     reg     ok;
     reg     all_good;
+    integer latest;
+    integer number;
+    integer step;
+    integer missed_before;
+    integer expected_before;
+    integer wrong_before;
+    real    first_lead;
+    real    start_lead;
 
     initial begin
         $display("links testbench: orbit %0d, training %0d, seed %0d", ORBIT, TRAINING, seed);
@@ -833,6 +1025,106 @@ module tb_links;
         check(faults_missed[0] == 0 && faults_missed[1] == 0 && faults_expected[0] == 16 && faults_expected[1] == 16,
               "each bit error fails exactly its own frame");
         check(faults_unexpected[0] == 0 && faults_unexpected[1] == 0, "no other frame fails after a bit error");
+
+        // Bring the latest pair to margin 1, 2.1 ticks before the read
+        watching_leads = 1'b1;
+        measure_leads(latest);
+        start_lead = pair_lead[latest];
+        $display("[%0.1f ns] latest pair %0d written %0.2f ns before the read", $realtime, latest, start_lead);
+        shift_front_end(start_lead - 2.1 * PROC_PERIOD);
+        wait_crossings(4);
+        measure_leads(latest);
+        all_good = 1'b1;
+        for (k = 0; k < 32; k = k + 1)
+            if (arrival_margin[2*k +: 2] == 2'd0)
+                all_good = 1'b0;
+        $display("[%0.1f ns] latest pair %0d written %0.2f ns before the read, margin code %0d", $realtime, latest,
+                 pair_lead[latest], arrival_margin[2*latest +: 2]);
+        check(arrival_margin[2*latest +: 2] == 2'd1 && all_good, "the latest pair shows margin 1 at 2.1 ticks");
+        failures_before = faults_unexpected[0] + faults_unexpected[1];
+        wait_crossings(ORBIT / 4);
+        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at margin 1");
+
+        // Delay the latest pair by a word and resync, so its word completes one word clock later
+        checking[0] = 1'b0;
+        checking[1] = 1'b0;
+        slip_delay[latest] = slip_delay[latest] + 7.0 * UI;
+        send_command(4'd3, 1'b0);
+        wait (queued == 0);
+        bcr_edge = last_command_edge;
+        wait (pair_aligned !== 32'hFFFFFFFF || edge_index > bcr_edge + 8);
+        wait_aligned(0, 31, 3 * ORBIT, taken);
+        if (pair_aligned !== 32'hFFFFFFFF)
+            dump_receivers;
+        check(pair_aligned === 32'hFFFFFFFF, "every pair realigns after the delayed pair's resync");
+        wait_crossings(12);
+        measure_leads(k);
+        $display("[%0.1f ns] delayed pair %0d now written %0.2f ns before the read, margin code %0d", $realtime,
+                 latest, pair_lead[latest], arrival_margin[2*latest +: 2]);
+        check(pair_lead[latest] > 0.0 && pair_lead[latest] < 2.0 * PROC_PERIOD,
+              "the delayed pair's entry lands less than two ticks before the read");
+        failures_before = faults_unexpected[0] + faults_unexpected[1];
+        checking[0] = 1'b1;
+        checking[1] = 1'b1;
+        wait_crossings(ORBIT / 2);
+        check(faults_unexpected[0] + faults_unexpected[1] == failures_before,
+              "frames pass after the latest pair rejoins one word later");
+
+        // Sweep the latest entry from four ticks to none before the read with check errors
+        measure_leads(latest);
+        shift_front_end(pair_lead[latest] - 4.0 * PROC_PERIOD);
+        wait_crossings(2);
+        missed_before = faults_missed[0] + faults_missed[1];
+        expected_before = faults_expected[0] + faults_expected[1];
+        wrong_before = frames_wrong[0] + frames_wrong[1];
+        for (k = 0; k < 2; k = k + 1) begin
+            lead_least[k] = 1.0e9;
+            lead_most[k] = -1.0e9;
+            readable_faults[k] = 0;
+            unwritten_good[k] = 0;
+        end
+        verdict_least = 1.0e9;
+        first_lead = 0.0;
+        for (step = 0; step * 0.5 < 4.0 * PROC_PERIOD; step = step + 1) begin
+            if (step > 0)
+                shift_front_end(0.5);
+            error_on_both_sides(step % 16, 16 + (5 * step) % 16, number);
+            if (step == 0)
+                first_lead = last_lead[0] < last_lead[1] ? last_lead[0] : last_lead[1];
+            $display("[%0.1f ns] sweep step %0d, crossing %0d: left %0.2f ns, right %0.2f ns before the read, verdicts %0.2f and %0.2f ns before the flags",
+                     $realtime, step, number, last_lead[0], last_lead[1], last_verdict[0], last_verdict[1]);
+        end
+        wait_crossings(4);
+        $display("[%0.1f ns] sweep leads: left %0.2f to %0.2f ns, right %0.2f to %0.2f ns, verdict at least %0.2f ns",
+                 $realtime, lead_least[0], lead_most[0], lead_least[1], lead_most[1], verdict_least);
+        check(first_lead >= 4.0 * PROC_PERIOD - 0.01 && (lead_least[0] < 0.5 || lead_least[1] < 0.5),
+              "the sweep runs from four ticks to under 0.5 ns");
+        check(faults_missed[0] + faults_missed[1] == missed_before &&
+              faults_expected[0] + faults_expected[1] == expected_before + 2 * step &&
+              frames_wrong[0] + frames_wrong[1] == wrong_before && unwritten_good[0] + unwritten_good[1] == 0,
+              "no failed frame is marked good anywhere in the sweep");
+        check(readable_faults[0] + readable_faults[1] == 0,
+              "every clean frame written 1 ns or more before its read passes");
+        check(verdict_least >= 4.0, "every verdict is in place 4 ns before the fault flags");
+
+        // Return the latest pair to its first lead
+        measure_leads(latest);
+        shift_front_end(pair_lead[latest] - start_lead);
+        watching_leads = 1'b0;
+        wait_crossings(8);
+        failures_before = faults_unexpected[0] + faults_unexpected[1];
+        wait_crossings(ORBIT / 4);
+        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at the first offset again");
+        worst_error = 0.0;
+        for (k = 0; k < 32; k = k + 1) begin
+            delay = eye_error(k, pair_tap[7*k +: 7]);
+            if (delay < 0.0)
+                delay = -delay;
+            if (delay > worst_error)
+                worst_error = delay;
+        end
+        $display("[%0.1f ns] worst sampling point error after the front-end moves: %0.3f ns", $realtime, worst_error);
+        check(worst_error < 0.3, "every tap stays centred through the front-end moves");
 
         if (!short_run) begin
             // Slip one pair by a bit in the middle of the data crossings
@@ -1011,7 +1303,10 @@ module tb_links;
                     delay = -delay;
                 if (delay > worst_error)
                     worst_error = delay;
+                if (delay >= 0.3)
+                    $display("    pair %0d tap %0d off the eye centre by %0.3f ns", k, pair_tap[7*k +: 7], delay);
             end
+            $display("[%0.1f ns] worst sampling point error after the phase jump: %0.3f ns", $realtime, worst_error);
             check(worst_error < 0.3, "every tap is centred again after the phase jump");
             wait_crossings(12);
             failures_before = faults_unexpected[0] + faults_unexpected[1];

@@ -52,7 +52,7 @@ module tb_output_phase;
     wire word_clock;
 
     edge_clock_sync sequencer (
-        .clk(crossing_clock), .hold(hold), .stop(stop), .gearbox_reset(gearbox_reset), .ready(ready));
+        .clk(crossing_clock), .locked(!hold), .stop(stop), .gearbox_reset(gearbox_reset), .ready(ready));
 
     ECLKSYNCB edge_sync (.ECLKI(eclk_pll), .STOP(stop), .ECLKO(eclk));
 
@@ -156,6 +156,11 @@ module tb_output_phase;
                 if (restart == 0)
                     eclk_shift = 1'b1;
                 #(500.0 + 37.0 * restart);
+                hold = 1'b0;
+
+                // Start the counts at the edge clock restart, since the word clock runs through the loss of lock
+                wait (stop);
+                wait (!stop);
                 first_seen = 1'b0;
                 for (k = 0; k < 4; k = k + 1) begin
                     worst_hold[k] = 100.0;
@@ -163,7 +168,6 @@ module tb_output_phase;
                     samples[k] = 0;
                     wrong_number[k] = 0;
                 end
-                hold = 1'b0;
                 wait (ready);
                 wait (first_seen);
                 word_phase = first_word_edge - CROSSING / 2.0 - CROSSING * $floor((first_word_edge - CROSSING / 2.0) / CROSSING);

@@ -8,6 +8,76 @@ A register in front of the receivers stands for the IDDR71B outputs, and one reg
 `force_idle` stands for the ODDR71B inputs, so each side's unregistered fault path is timed as one word
 clock. The status outputs are folded into spare ports, so nothing that the top level reads is removed.
 
+## Verdict compared at tick 2
+
+The side check writes each verdict into the buffer one word clock (12.475 ns) after the latest pair's
+entry. The buffer compared it at the read, at the end of tick 0, so a verdict was in place only
+L - 12.475 ns before that edge, where L is how long before the read the latest entry was written. At
+margin 1 (L from 16.6 to 33.3 ns) that is 4.2 to 20.8 ns. When a realignment moves the latest pair's
+word one word clock later, its entry is still read in time, but the compare finds the verdict of the
+crossing 16 earlier, and every frame of the side fails until the link offset is changed. The new
+testbench case shows it on the committed buffer:
+
+```
+[96370.0 ns] latest pair 10 written 17.46 ns before the read, margin code 1
+[98365.8 ns] delayed pair 10 now written 4.99 ns before the read, margin code 0
+[100752.5 ns] FAIL: frames pass after the latest pair rejoins one word later
+```
+
+The verdict memory is now read at `checked_crossing`, which is registered in tick 1, and compared
+straight into `frame_fault_left` and `frame_fault_right` at the end of tick 2. A verdict is then in
+place L + 4.16 ns before the compare, so it is never later than its entry. A failed verdict is stored
+as the complement of the passing word of its crossing, so a read torn by the write cannot return the
+passing word. The frame outputs keep their timing: the frame, its crossing and both fault flags are
+registered at the end of tick 2 and presented with `frame_valid` in tick 0, where the hit maps use the
+fault flags. Only the four status counters of the buffer move, by one clock, because their enables
+behind the compare missed 160 MHz:
+
+```
+Info:      setup  0.00  6.55 Source buffer.window_failures_left_TRELLIS_FF_Q.CE
+ERROR: Max frequency for clock      'clock': 152.56 MHz (FAIL at 160.00 MHz)
+```
+
+The new cases run in both forms of `tb_links`. The first sets the latest pair to margin 1 (17.46 ns),
+delays its line by 7 UI and resyncs. The second moves the edge clock and every line together in
+0.1 ns steps, which keeps the receivers locked while the writes move against the read, and sweeps the
+left side's latest entry from 33.26 to 0.26 ns before the read in 67 steps of 0.5 ns, with one check
+error on each side per step. The right side's latest entry is written one word clock earlier and
+covers 12.74 to 45.74 ns. The least verdict lead before the fault flags in the sweep is 4.42 ns.
+`plant_bug.sh` keeps the committed compare as the planted bug `verdict_at_read`.
+
+| Check (seed 1) | Committed buffer | Compare at tick 2 |
+|---|---|---|
+| latest pair at margin 1, frames pass | pass | pass |
+| frames pass after the latest pair realigns one word later | fail | pass |
+| no failed frame marked good in the sweep (134 errors) | pass | pass |
+| clean frames written 1 ns or more before the read pass | fail | pass |
+| `tb_links` short form | 25 passed, 2 failed | 28 passed, 0 failed |
+| `tb_links` full form | 62 passed, 3 failed | 64 passed, 1 failed |
+
+| Version | Seed | Logic cells | FF | Block RAM | Word clock (MHz, 107) | Processing (MHz, 160) |
+|---|---|---|---|---|---|---|
+| before, from the table below | 1 / 2 | 7,935 | 6,765 | 32 | 119.5 / 117.4 | 171.2 / 166.4 |
+| compare at tick 2, counters behind it | 1 / 2 | 7,947 | 6,763 | 32 | 117.6 / 118.1 | 161.0 / 152.6 fail |
+| counters a clock later | 1 / 2 | 7,970 | 6,767 | 32 | 121.6 / 120.8 | 177.5 / 162.0 |
+| final, failed verdicts stored as the complement | 1 / 2 | 8,010 | 6,767 | 32 | 113.4 / 119.9 | 160.7 / 173.2 |
+
+On the final netlist seed 1 meets the processing clock by 0.7 MHz, on the training compare that
+blanks the frame registers, and seed 2 on the tag compare behind a block RAM.
+
+The full form fails one older check. After the half-bit phase jump every pair rejoins within one orbit
+without a new scan, because the jump left its sampling point 0.65 to 0.77 ns from the eye centre and
+still clean, so the taps are not centred again (worst 0.772 ns against 0.3 ns). It fails the same
+way with the committed buffer. Before the new cases the jump came at another point of the drift,
+every pair lost its lock and was scanned again, and the check passed.
+
+Torn reads are not modelled in simulation, so the complement encoding is argued and not tested.
+nextpnr does not time the write of the LUT RAM through its asynchronous read, so the verdict's path
+from the word clock to the fault flags has no bound. The path from the RAM output to the flag alone
+takes 4.45 ns on seed 2 with the counters a clock later, more than the 4.16 ns left when L is 0, so
+for L below a few nanoseconds the compare can race the write and a passing frame can fault. The
+placed run on the board's pins was not repeated.
+
 ## Shared scanner, one word clock
 
 The receivers used about 15,200 of the 17,000 logic cells, most of it in a DELAYF eye scan per pair. Each
@@ -210,5 +280,6 @@ Out of context there are no I/O cells, so the IDDR71B-to-fabric and fabric-to-OD
 left side's route across the die are only in the placed run. nextpnr does not check hold on these
 paths, and the cross-domain paths (word clock to processing clock, and the block RAMs' two clocks) are
 reported but not constrained. The placed run was made on seed 1 only, and on the netlist before the
-last change to the receivers' progress rule. `tests/unit/links/plant_bug.sh` caught all three planted
-bugs (check polynomial, slot failures joined by AND, eye centre taken at the end of the eye).
+last change to the receivers' progress rule. `tests/unit/links/plant_bug.sh` caught all four planted
+bugs (check polynomial, slot failures joined by AND, verdict compared at the read, eye centre taken at
+the end of the eye).
