@@ -9,14 +9,14 @@ module fit_weight_rom #(
 
     // Hold the table in block RAM, read a tick after its index
     (* rom_style = "block" *)
-    reg [35:0] weights [0:63];
+    reg [35:0] weight_table [0:63];
     integer entry;
 
     initial
         for (entry = 0; entry < 64; entry = entry + 1)
-            weights[entry] = CONTENTS[36 * entry +: 36];
+            weight_table[entry] = CONTENTS[36 * entry +: 36];
 
     always @(posedge clock)
-        weight <= weights[index];
+        weight <= weight_table[index];
 
 endmodule

@@ -128,7 +128,7 @@ module pattern_rematch (
             // in one LUT4 instead of a comparison chain.
             always @* begin
                 for (o = 0; o < 4; o = o + 1)
-                    inside[o] = PLACE_TABLE[16 * o + {start[1:0], table_width}];
+                    inside[o] = PLACE_TABLE[16 * o + {28'd0, start[1:0], table_width}];
             end
 
             always @(posedge clock) begin

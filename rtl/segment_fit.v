@@ -128,10 +128,12 @@ module segment_fit (
             reg [14:0] scaled_squares [0:255];
             reg [14:0] square_read;
             reg [14:0] square_held;
-            integer entry;
+            integer entry, product;
             initial
-                for (entry = 0; entry < 256; entry = entry + 1)
-                    scaled_squares[entry] = ((entry >> 6) == 3 ? 6 : (entry >> 6) == 2 ? 5 : 4) * (entry % 64) * (entry % 64);
+                for (entry = 0; entry < 256; entry = entry + 1) begin
+                    product = ((entry >> 6) == 3 ? 6 : (entry >> 6) == 2 ? 5 : 4) * (entry % 64) * (entry % 64);
+                    scaled_squares[entry] = product[14:0];
+                end
             always @(posedge clock) begin
                 square_read <= scaled_squares[{count_code, time_bin[t]}];
                 square_held <= square_read;

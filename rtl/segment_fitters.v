@@ -164,7 +164,17 @@ module segment_fitters #(
     reg  [5:0] empty;
     reg  [5:0] first_place, second_place;
 
-    integer x, y, losses;
+    integer x, y, z, v;
+    reg [2:0] losses [0:5];
+
+    // Count the places that beat each place
+    always @* begin
+        for (z = 0; z < 6; z = z + 1) begin
+            losses[z] = 3'd0;
+            for (v = 0; v < 6; v = v + 1)
+                losses[z] = losses[z] + {2'd0, !beats[6 * z + v]};
+        end
+    end
 
     always @(posedge clock) begin
         if (pair_delay[ORDER_TICK + 1][2])
@@ -180,11 +190,8 @@ module segment_fitters #(
             end
         if (pair_delay[ORDER_TICK + 3][2])
             for (x = 0; x < 6; x = x + 1) begin
-                losses = 0;
-                for (y = 0; y < 6; y = y + 1)
-                    losses = losses + (beats[6 * x + y] ? 0 : 1);
-                first_place[x] <= !empty[x] && losses == 0;
-                second_place[x] <= !empty[x] && losses == 1;
+                first_place[x] <= !empty[x] && losses[x] == 3'd0;
+                second_place[x] <= !empty[x] && losses[x] == 3'd1;
             end
     end
 
