@@ -25,8 +25,8 @@ module pattern_engine #(
     output wire [3:0]           recent_to_right,
     input  wire [3:0]           remaining_from_left,
     input  wire [3:0]           remaining_from_right,
-    output wire [3:0]           remaining_to_left,
-    output wire [3:0]           remaining_to_right,
+    output reg  [3:0]           remaining_to_left,
+    output reg  [3:0]           remaining_to_right,
     output reg  [4*8-1:0]       zone_score,
     output reg  [4*2-1:0]       zone_member,
     output wire [3:0]           zone_valid,
@@ -303,8 +303,17 @@ module pattern_engine #(
     wire [KEYS+7:0] remaining_wide = {remaining_from_right, remaining, remaining_from_left};
     wire [KEYS-1:0] kept;
 
-    assign remaining_to_left = remaining[3:0];
-    assign remaining_to_right = remaining[15:12];
+    // Register the edge flags for the neighbours in the tick before the
+    // cancellation, so their kept keys start from a register instead of a
+    // route through this engine's score logic. Keys 12 to 15 are scored in
+    // that tick and come straight from the units.
+    integer edge_key;
+    always @(posedge clock)
+        if (phase[RAW + 2]) begin
+            remaining_to_left <= remaining[3:0];
+            for (edge_key = 0; edge_key < 4; edge_key = edge_key + 1)
+                remaining_to_right[edge_key] <= |best[8*edge_key + 6 +: 2] & ~blocked[12 + edge_key];
+        end
 
     generate
         for (key = 0; key < KEYS; key = key + 1) begin : cancel
