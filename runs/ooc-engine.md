@@ -5,12 +5,13 @@ the repeat loop, the group ranking in `candidate_rank` and the final merge in `c
 synthesized alone with Yosys `synth_ecp5` and placed and routed alone with `nextpnr-ecp5 --85k --package
 CABGA381 --speed 8 --out-of-context --placer static --freq 160`, a third above the 120 MHz processing
 clock. Single engines were run the same way for quick iterations. You repeat a run with
-`flow/ooc/run_engine.sh <top> <MHz>` and the variables `SEEDS`, `SYNTH_OPTIONS`, `BANK`, `RUN` and
-`ENGINE_RTL` (another RTL directory). Its products land in `build/engine/ooc/<run>/`, and nextpnr runs
-under `nice -n 5`. Unless a row says otherwise, the bank is the default one (32 patterns) and at most
-three seeds ran at a time. The rows down to array_release_widelut had `FANOUT_STAGES` at 2 and the
-21-tick pipeline, and the rows from array_group on have `FANOUT_STAGES` at 1 and the streamed interface
-with its first pair 14 ticks after `map_strobe`.
+`flow/ooc/run_engine.sh <top> <MHz>` and the variables `SEEDS`, `PARALLEL` (seeds placed at a time),
+`SYNTH_OPTIONS`, `BANK`, `RUN`, `ENGINE_RTL` (another RTL directory) and `BUILD`. Its products land in
+`build/engine/ooc/<run>/`, and nextpnr runs under `nice -n 5`. Unless a row says otherwise, the bank is
+the default one (32 patterns), and at most three seeds ran at a time, two from array_logic on. The rows
+down to array_release_widelut had `FANOUT_STAGES` at 2 and the 21-tick pipeline, and the rows from
+array_group on have `FANOUT_STAGES` at 1 and the streamed interface with its first pair 14 ticks after
+`map_strobe`.
 
 ## Results
 
@@ -47,6 +48,8 @@ Yosys. No block RAM or multiplier is used. The limiting path is the one nextpnr 
 | array_rank_grown | array, grown bank | -nowidelut | 36,978 | 3,417 | 47,350 | 17,865 | 152.7 | group selection from the pair flags to the list registers |
 | array_flags | array | -nowidelut | 33,723 | 3,417 | 44,095 | 16,269 | 148.1, 154.3 | kept flags of engine 10 to the first adders of the overflow count, six LUT levels (seed 1), final merge choice to the candidate outputs (seed 2) |
 | array_flags_grown | array, grown bank | -nowidelut | 36,929 | 3,417 | 47,301 | 17,641 | 159.5 | final merge choice to the candidate outputs |
+| array_logic | array | -nowidelut | 38,973 | 348 | 40,135 | 16,348 | 152.8, 166.0 | remaining flags of engine 2 through the kept keys of engine 1 to the clear of a zone score (seed 1), final merge choice through the selection to the compare of the half merges (seed 2) |
+| array_edges | array | -nowidelut | 39,001 | 348 | 40,163 | 16,460 | 162.5, 158.3 | final merge choice through the selection to the compare of the half merges (seed 1), full count of a group ranking to its place flags (seed 2) |
 
 The synthesis options were compared on the RTL of array_copies. The default mapping and `-abc9` gave the
 same netlist, 31,636 LUT4, 818 PFUMX and 36 L6MUX21, and `-nowidelut` with or without `-abc9` gave 31,675
@@ -161,6 +164,83 @@ Info: Max frequency for clock 'clock': 154.27 MHz (FAIL at 160.00 MHz)
 | Fmax per seed, default bank (MHz) | 177.2, 188.6, 185.9 | 148.1, 154.3 |
 | Fmax, grown bank (MHz) | 182.6, 185.3, 177.9 | 159.5 |
 
+## The smaller array
+
+array_edges keeps the 16-tick pipeline and the streamed interface, so `LATENCY` stays at 14 and the
+last pair still leaves 16 ticks after `map_strobe`. It takes 40,163 COMB on the default bank where
+array_flags took 44,095. Four changes make up the difference, and the last two remove the paths that
+limited array_flags.
+
+Yosys maps every `>=` onto CCU2C cells, and nextpnr adds about four COMB sites of feed cells to each
+chain, so an 8-bit compare costs 12 sites. Written as a ripple of AND and XOR terms, the same compare
+maps to 9 to 11 LUT4. The 27 neighbour compares of each engine and the 120 compares of each group
+ranking are now written that way. The final merge keeps its carry chains, because its compares follow
+a selection in the same tick. Synthesized alone, an engine went from 2,377 to 2,270 COMB and a group
+ranking of 16 zones from 2,510 to 2,218.
+
+An engine now clears the score of a zone without a kept key as it registers the zone, so the ranking
+compares the score alone instead of the score behind a valid flag, and a cleared zone never beats a
+kept one. The score bits between the pattern index and the level are set in every kept zone, so the
+ranking leaves them out (`INDEX_BITS`, taken from the bank). With the default bank it compares seven
+bits, which took another 600 COMB off the array.
+
+The two half merges now hold the output fields of each place (key, pattern and layers), formed in the
+tick that selects the place, so the last tick of the final merge only chooses and selects. An empty
+place reaches that tick as zero fields, and the output registers take the fields without the terms
+that decided whether a place was valid. Each engine also registers the number of its kept zones, and
+the array adds the 14 counts in a registered tree whose last quad carries the minus six. The overflow
+count therefore needs no route from the kept flags of two engines to a shared adder, and its last
+stage is one add and a clamp.
+
+The first placement of these changes (array_logic) failed on seed 1 on a path that the cleared scores
+had added. It ran from the scores of one engine through its remaining flags into the kept keys of the
+next engine and ended at the clear of a zone score, with five LUT levels and two routes between
+engines:
+
+```
+Info:   clk-to-q  0.40  0.40 Source engines[2].matcher.score_TRELLIS_FF_Q_4.Q
+Info:    routing  1.35  1.74 Net engines[2].matcher.score[14] (33,19) -> (33,23)
+Info:    routing  1.07  2.99 Net remaining_to_left[9] (33,23) -> (34,27)
+...
+Info:      setup  0.29  6.55 Source engines[1].matcher.zone_score_TRELLIS_FF_Q_23.LSR
+Info: 1.58 ns logic, 4.96 ns routing
+```
+
+An engine now registers the remaining flags of its first and last four keys for its neighbours in
+the tick before the cancellation (array_edges). Keys 0 to 3 are scored two ticks earlier, and keys 12
+to 15 come straight from the units in that tick, so the neighbour's kept keys start from a register.
+The first seed of array_edges meets 160 MHz at 162.5 MHz, limited by the first tick of the final
+merge, from its registered choice through the selection of the new places to the compare of the
+half merges. The second seed misses it at 158.3 MHz, by 0.07 ns, on the full count of the group
+ranking, whose sums of three and carries are added on a short carry chain and compared with the
+places 2 to 5 in one tick:
+
+```
+Info:   clk-to-q  0.40  0.40 Source groups[2].ranking.carries_TRELLIS_FF_Q_38.Q
+...
+Info:      setup  0.00  6.32 Source groups[2].ranking.flags_TRELLIS_FF_Q_13.DI
+Info: 1.76 ns logic, 4.55 ns routing
+```
+
+The per-level ORs and one priority encoder were counted against the pick tree on paper and not built.
+A unit needs about 44 LUT4 for the best level over its 32 patterns, 32 for the patterns at that level
+and about 40 for the encoder, which is no less than the 119 of the tree.
+
+| Figure | array_flags | array_edges |
+|---|---|---|
+| Ticks from `map_strobe` to the first and the last pair | 14, 16 | 14, 16 |
+| LUT4 and CCU2C, default bank | 33,723 and 3,417 | 39,001 and 348 |
+| COMB, default bank | 44,095 | 40,163 |
+| COMB, grown bank | 47,301 | 44,277 (packed, not placed) |
+| FF, default bank | 16,269 | 16,460 |
+| Fmax per seed, default bank (MHz) | 148.1, 154.3 | 162.5, 158.3 |
+| Fmax, grown bank (MHz) | 159.5 | not placed |
+
+The synthesis options were compared again on the RTL before the compares were rewritten. The
+default mapping gave 43,459 COMB and `-nowidelut` 43,165, so the runs keep `-nowidelut`. With
+`-noccu2`, which maps every adder and compare to LUT4, the same RTL took 40,264 COMB. The rewritten
+compares take most of that gain without changing the options of the whole design.
+
 ## What changed between runs
 
 The first engine chose each key's best pattern in one flat function of the 64 pattern levels, which mapped
@@ -209,15 +289,25 @@ Every array run before array_choice missed 160 MHz, and the table keeps them. Th
 was stopped before routing to fix a loop variable shared between always blocks, so it has no figures.
 array_group was stopped in placement when its merge was replaced.
 
-The committed 16-tick array misses 160 MHz on both default-bank seeds (148.1 and 154.3 MHz) and on the
-grown bank (159.5 MHz), and no seed of it has met the target. The overflow count and the final merge's
-last tick were not reworked or placed again. The array also misses the area target of 36,000 COMB by
-about 8,100 on the default bank. The 14 engines alone take about 33,800 COMB, of which the window ORs,
-layer counts and pick trees of the 84 units take about 23,000 and the neighbour comparisons about 4,500,
-so the target cannot be met without a cheaper unit.
+The 16-tick array of array_flags missed 160 MHz on both default-bank seeds (148.1 and 154.3 MHz) and on
+the grown bank (159.5 MHz). array_logic met 160 MHz on seed 2 (166.0 MHz) and missed it on seed 1 (152.8
+MHz). array_edges, the committed RTL, meets it on seed 1 (162.5 MHz) and misses it on seed 2 (158.3
+MHz), so only one seed of the committed array meets the target. The group ranking's full count was not
+reworked and no third seed was placed. The grown bank was placed with neither array_logic nor
+array_edges, because the two seeds of the committed RTL took both place and route slots until the end of
+the session. Synthesized and packed, the grown bank of array_edges takes 44,277 COMB and 17,832 FF.
+
+array_edges misses the area target of 36,000 COMB by about 4,200 on the default bank, and the nearer
+target of 38,000 by about 2,200. The 14 engines take about 31,800 COMB of it, and their window ORs, layer counts and pick trees cannot shrink much
+further, because a layer count needs four LUT4 for each of the 32 patterns of a unit and the pick
+about 3.7 more. The first placement of the rewritten compares, before the ranking's `INDEX_BITS` and a
+rewrite of the merge for lint, was stopped in placement to place the final RTL instead, so it has no
+figures. Yosys reports five latches for the loop indices of the merge's compare block. They drive
+nothing and no latch cell reaches the netlist. Giving the indices initial values removed the warnings
+but changed the mapping by 12 LUT4, so the placed RTL was kept.
 
 The nextpnr logs of these runs report no hold figures, so hold was not checked. The array was placed
 without a floorplan and without the units around it, so the routes between engines, groups and the
 final merge depend on where the placer put them, and the trip of the hit maps from both sides of the
 device is modelled only by its register stages. The machine carried other place and route jobs during
-the last runs, which changes only their run time.
+the last runs, at a load of up to 38 on 15 cores, which changes only their run time.
