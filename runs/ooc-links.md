@@ -60,10 +60,10 @@ covers 12.74 to 45.74 ns. The least verdict lead before the fault flags in the s
 | before, from the table below | 1 / 2 | 7,935 | 6,765 | 32 | 119.5 / 117.4 | 171.2 / 166.4 |
 | compare at tick 2, counters behind it | 1 / 2 | 7,947 | 6,763 | 32 | 117.6 / 118.1 | 161.0 / 152.6 fail |
 | counters a clock later | 1 / 2 | 7,970 | 6,767 | 32 | 121.6 / 120.8 | 177.5 / 162.0 |
-| final, failed verdicts stored as the complement | 1 / 2 | 8,010 | 6,767 | 32 | 113.4 / 119.9 | 160.7 / 173.2 |
+| final, failed verdicts stored as the complement | 1 / 2 / 3 | 8,010 | 6,767 | 32 | 113.4 / 119.9 / 119.1 | 160.7 / 173.2 / 166.0 |
 
 On the final netlist seed 1 meets the processing clock by 0.7 MHz, on the training compare that
-blanks the frame registers, and seed 2 on the tag compare behind a block RAM.
+blanks the frame registers, and seed 2 is limited by the tag compare behind a block RAM.
 
 The full form fails one older check. After the half-bit phase jump every pair rejoins within one orbit
 without a new scan, because the jump left its sampling point 0.65 to 0.77 ns from the eye centre and
