@@ -421,19 +421,19 @@ start of the latest tick at which the output buffer accepts a segment to its fir
      - 16
    * - Rematch, hit choice, fit and best two
      - 9
-     - 12
+     - 13
    * - Output buffer, framer and ODDR71B
      - 9
      - 6
    * - Total
      - 48
-     - 46
+     - 47
 
 The output buffer accepts the segments of crossing ``N`` up to tick 0 of crossing ``N + READ_DELAY + 1``
 of the processing counter, and the word clock reads them at least 8 ns after that tick ends. A segment
 that comes later, or more than ten crossings earlier, is dropped, and the frame then faults and is sent
 as flagged idle, so a late pipeline is seen and never shifts the latency. ``READ_DELAY`` is 11, which
-leaves the pipeline two ticks of slack. The output word clock opens word 0 at a fixed phase of the
+leaves the pipeline one tick of slack. The output word clock opens word 0 at a fixed phase of the
 crossing clock (21.4 ns after its edge at the pad in the primitive models), so the pins see 16 crossings
 plus a fixed fraction that depends on the front end's phase. The top-level testbench measures 16
 crossings and 21.1 to 21.8 ns, and the same figure after every reset and relock.

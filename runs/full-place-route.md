@@ -71,3 +71,33 @@ picture `full_placement.png` shades every logic tile by its used LUTs.
 The run was made on the netlist of an earlier commit, with the host interface held idle, so the Ethernet
 block, the register server and every later timing fix are not in it. Only seed 1 was run. The crossings
 between PLLs are listed by nextpnr as maximum delays and were not checked against the crossing table.
+
+
+# Whole-design placement after the area work
+
+The units were rebuilt for area and latency, and the whole design was synthesized and packed again with
+`flow/full/synth.sh` and `flow/full/pack.sh`. Two netlists were then given to nextpnr-ecp5 with
+`flow/full/pnr.sh` (committed pin file, `--placer static`, the floorplan of `flow/full/floorplan.py`).
+
+| Commit | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| 63ad5f7 (before) | 92,457 (110%) | 62,576 (74%) | 54 | 40 |
+| 26c0897 | 83,361 (99%) | 65,765 (78%) | 146 | 28 |
+| ef53329 | 79,621 (95%) | 63,883 (76%) | 146 | 28 |
+
+Neither netlist could be placed. On 26c0897 (seeds 1 and 2) and on ef53329 (seeds 1 to 4) the static
+placer's spreading converged, but its strict legalisation of all 95,584 cells did not return within 40
+minutes on any seed, and the runs were stopped. The heap placer, tried once on ef53329 seed 1, gave up:
+
+```
+ERROR: Unable to find legal placement for cell 'fitters.lane[1].fit.rematch.find_six.group_low_TRELLIS_FF_Q_10'
+of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+At 95% of the LUT4 sites the slices left free do not match the control sets (clock, clock enable and
+local reset) of the flip-flops still to be placed, so the design must come down further before any
+clock can be measured. Since ef53329 the fitter array has dropped from about 15,700 to 13,730
+TRELLIS_COMB and the engine array from 44,095 to 40,135 out of context, so the next netlist should pack
+to about 88%. The earlier run on an 85% netlist placed in 25 minutes.
+
+No clock, hold or crossing figure exists for these netlists, and no placement picture was drawn.
