@@ -324,8 +324,8 @@ and ``WB[M][l]`` (zero for layers outside ``M``), shared by the model and the RT
    * - Time quality field
      - 3 if ``V <= n^2``, 2 if ``V <= 4n^2``, 1 if ``V <= 16n^2``, otherwise 0
 
-No multiplier waits for another. The products ``WA u``, ``WB u`` and ``g^2`` are formed side by side,
-and ``S1 K_n`` and ``S1^2`` follow the adders.
+No multiplier waits for another. The products ``WA u`` and ``WB u`` are formed side by side, ``n g^2``
+is read from a table, and the mean ``S1 K_n`` and the spread follow the adders.
 
 Best two
 ~~~~~~~~
