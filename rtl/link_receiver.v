@@ -43,7 +43,11 @@ module link_receiver #(
 
     localparam [11:0] WINDOW_FIRST  = ORBIT_LENGTH - TRAINING_LENGTH;
     localparam [11:0] LAST_CROSSING = ORBIT_LENGTH - 1;
-    localparam [11:0] DWELL_FIRST   = WINDOW_FIRST + 2;
+    // Open the dwell four crossings into the window
+    // The side's count is taken from the first pair that sees its marker, and the clean
+    // test looks three words back. Opening two crossings in failed every scan point of a
+    // pair whose window begins two words after the count, while four crossings allow five.
+    localparam [11:0] DWELL_FIRST   = WINDOW_FIRST + 4;
     localparam [11:0] DWELL_LAST    = ORBIT_LENGTH - 4;
     localparam [11:0] ACCEPT_FIRST  = ORBIT_LENGTH - 3;
     localparam [11:0] ACCEPT_LAST   = 12'd1;
