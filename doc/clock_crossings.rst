@@ -49,7 +49,7 @@ Links and timing pair
    * - ``clk_word``
      - ``clk_proc``
      - side check verdicts (``link_frame_buffer``, ``side[v].results``, 16 by 9 bits of LUT RAM per side,
-       read asynchronously into ``verdict_good`` at tick 0)
+       read asynchronously at the checked crossing and compared at the end of tick 2)
      - none. The stored bits 11 to 4 of the crossing and the pass bit are compared with the crossing read.
      - written one word clock after the latest pair's entry, so at least half a tick before the read at
        margin 1
@@ -96,7 +96,7 @@ Links and timing pair
    * - ``clk_crossing_pll``
      - ``clk_word``
      - ``gearbox_reset`` from the edge clock sequencer into ``output_phase`` (asynchronous reset)
-     - none. Released while the edge clock is stopped.
+     - none. Raised two crossings before the edge clock stops and released while it is stopped.
      - released eight crossings before the edge clock restarts
      - 12.4
 
@@ -195,7 +195,8 @@ clock. The hold inputs of the synchronizers are driven from other clocks or from
      - asynchronous
      - ``ready`` of the edge clock sequencer into the word clock reset, and ``stop`` and ``gearbox_reset``
        to the ECLKSYNCB, CLKDIVF and gearboxes
-     - ``reset_synchronizer`` for ``ready``. The others act while the edge clock is stopped.
+     - ``reset_synchronizer`` for ``ready``. ``gearbox_reset`` rises while the clocks run and is released
+       while the edge clock is stopped. A loss of lock clears ``ready`` at once and leaves the clocks running.
      - ``gearbox_reset`` is released eight crossings before the edge clock restarts
      - 24.9
    * - PLL ``LOCK`` outputs (no clock)

@@ -346,9 +346,10 @@ after the last pair's entry.
 
 The processing clock presents frame ``n`` at tick 0 of crossing ``n + READ_DELAY`` with ``frame_valid``
 and ``frame_crossing = n``. ``READ_DELAY`` is 1. The read of frame ``n`` happens at the end of tick 0 of
-crossing ``n + READ_DELAY - 1``. At that edge the block RAMs take the read address and the side's verdict
-is compared. The data arrive in tick 1, each pair's tag is compared into a flip-flop beside its RAM, and
-the frame and its faults are registered at the end of tick 2. Ticks 1 and 2 probe the entries of the
+crossing ``n + READ_DELAY - 1``. At that edge the block RAMs take the read address. The data arrive in
+tick 1, each pair's tag is compared into a flip-flop beside its RAM, and the side's verdict is compared
+at the end of tick 2, when the frame and its faults are registered. The buffer's failure counters count
+one clock later. Ticks 1 and 2 probe the entries of the
 two following crossings for the arrival margin.
 
 ``frame_fault_left`` and ``frame_fault_right`` are each the OR of a missing or failing verdict, a tag
@@ -370,9 +371,10 @@ crossing counter is not valid.
      - the pair's entry is written less than two ticks before it is read
 
 You must set the link offset so that the latest link shows margin 1. The verdict follows the latest
-pair's entry by one word clock (1.5 ticks), so at margin 0 the side's verdict can be read before it is
-written, and every frame of the side then faults as a failed check. At margin 1 the verdict is still at
-least half a tick early. The offset moves the read by whole crossings (three ticks) while margin 1 spans
+pair's entry by one word clock (1.5 ticks) but is compared two ticks after the entry is read, so it is in
+place 4.16 ns plus the entry's lead before the compare. A side whose latest pair realigns one word later
+therefore still passes. A failed verdict is stored as the complement of the passing word of its crossing,
+so a read that meets its write cannot show a pass. The offset moves the read by whole crossings (three ticks) while margin 1 spans
 two ticks, so at some phases no offset gives margin 1. Margin 2 then reads correctly, with the entry
 written four to five ticks before the read. A link that arrives up to 14 crossings early still reads
 correctly.
