@@ -98,8 +98,8 @@ cannot move it. When some pairs are neither centred nor locked, the scanner take
 and scans them in lock step on one common tap. It loads the delay to ``DELAY_START`` and tests 32 points
 from there in steps of ``SCAN_STEP`` taps (taps 0 to 124 with the defaults, about 100 ps apart). Each
 point settles for ``SETTLE_WORDS`` words and then dwells for ``DWELL_WORDS`` words inside the training
-window, from its third crossing to its fourth last. A dwell that the window ends is started again in the
-next window. Each member keeps one clean-or-not bit per point.
+window, from its fifth crossing to its fourth last, so a pair may lead or lag the side's crossing count by
+up to five words. A dwell that the window ends is started again in the next window. Each member keeps one clean-or-not bit per point.
 
 After the last point the members' records pass along a chain through one run-length tracker, one member
 after the other. A member whose widest run of clean points holds at least ``MINIMUM_EYE`` / ``SCAN_STEP``

@@ -62,8 +62,8 @@ frames, and idle stretches are always whole orbits so the crossing numbers never
 
 The link receivers centre their delay tap with a scan of 128 taps inside the training windows, with
 one eye scanner shared by the 16 pairs of a side. With the 16-crossing window of the short cases the
-board's 32 pairs aligned after 38.1 orbits of 256 crossings, and the default warm-up of 48 orbits
-leaves 9.9 orbits (26 %) of margin. The testbench reads the board's ``pair_aligned`` net and fails a
+board's 32 pairs aligned after 38.1 orbits of 256 crossings at arrival offsets 3 and 5 and after 39.1
+orbits at offset 0, and the default warm-up of 48 orbits leaves 8.9 orbits (23 %) of margin. The testbench reads the board's ``pair_aligned`` net and fails a
 run in which any pair is still unaligned when the first vector frame reaches the pins, so a slower
 receiver shows up as that failure. ``TB_WARMUP`` must follow the receivers when they change. The run
 script prints the slowest alignment of its scenarios.
