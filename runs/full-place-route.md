@@ -84,6 +84,7 @@ The units were rebuilt for area and latency, and the whole design was synthesize
 | 63ad5f7 (before) | 92,457 (110%) | 62,576 (74%) | 54 | 40 |
 | 26c0897 | 83,361 (99%) | 65,765 (78%) | 146 | 28 |
 | ef53329 | 79,621 (95%) | 63,883 (76%) | 146 | 28 |
+| ba2ebc9 | 71,942 (86%) | 64,773 (77%) | 146 | 28 |
 
 Neither netlist could be placed. On 26c0897 (seeds 1 and 2) and on ef53329 (seeds 1 to 4) the static
 placer's spreading converged, but its strict legalisation of all 95,584 cells did not return within 40
@@ -96,8 +97,12 @@ of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
 
 At 95% of the LUT4 sites the slices left free do not match the control sets (clock, clock enable and
 local reset) of the flip-flops still to be placed, so the design must come down further before any
-clock can be measured. Since ef53329 the fitter array has dropped from about 15,700 to 13,730
-TRELLIS_COMB and the engine array from 44,095 to 40,135 out of context, so the next netlist should pack
-to about 88%. The earlier run on an 85% netlist placed in 25 minutes.
+clock can be measured. 
+The netlist of ba2ebc9, with the smaller engine and fitter arrays, packs to 71,942 TRELLIS_COMB (86%)
+and 64,773 flip-flops (77%). Seeds 1 and 2 converged in the static placer's spreading after about 25
+minutes but stayed in the strict legalisation of 98,149 cells for another 40 minutes, and the runs were
+stopped to free the machine. The first run's netlist, at 85% of the LUT4 sites, had 113 fewer block RAMs
+and about 20,000 fewer flip-flops and placed in about 25 minutes in all, so the flip-flops and their
+control sets, not the LUT4 count alone, now appear to set the limit.
 
 No clock, hold or crossing figure exists for these netlists, and no placement picture was drawn.

@@ -339,3 +339,24 @@ With eight jobs the 17 scenarios run in three rounds, the last holding the plant
 - A clock stop longer than the PLL holdover, and phase jumps of other sizes than 10 ns. A later edge
   by 10.6 to 12.5 ns that the missing-edge detector misses would reach the pins through the loss of
   lock later than two crossings.
+
+## Suite run on the rebuilt design
+
+`make test` from a clean clone with an empty HOME passed on commit b9e0f74 in 1,385 s (23 minutes, with
+two whole-design placements running beside it). Every top-level scenario but two passes on the real top
+level: `reset_processing` fails on one frame and `reset_ethernet` cannot run.
+
+| Check (commit b9e0f74) | Result |
+|---|---|
+| Every pair aligned | 39.1 orbits at arrival offset 0, 38.1 at offsets 3 and 5, of the 48-orbit warm-up |
+| Latency, power-up | 16 crossings and 21.299 to 21.305 ns |
+| Latency after link, processing and output resets | 16 crossings and 21.300 to 21.305 ns |
+| Latency after a relock (clock stop, 10 ns phase jump) | 16 crossings and 21.593 to 21.595 ns |
+| Left link fault (bit error, stuck pair) to first flagged bit | 46.25 ns |
+| Right link fault (bit error, slip, stuck pair) | 46.86 ns |
+| Crossing clock stopped for 40 crossings | 33.78 ns |
+| 10 ns phase jump | 46.25 ns |
+| `reset_processing` | one frame (crossing 2 of line 274) carries `8e4c94c` where the model expects no segment, also at arrival offset 3 |
+
+The stale segment after a processing reset comes from the processing path, since every pair is aligned,
+and its cause was not found. It passed on commit 225bd1c, before the latest engine and fitter changes.
