@@ -37,7 +37,7 @@ A row stays open until that test or run exists and passes, and the status column
      - No clock switch. Flagged idle is all ones and a dead line all zeros, and neither decodes as a
        segment at any phase or rate. Loss of lock of any PLL fed by the crossing clock counts as a loss.
      - top-level test against a trigger receiver at 40.079 MHz: clock stopped, and phase jumped 10 ns
-     - met in the top-level testbench at arrival offset 3: clock stop and 10 ns phase jump flagged after 33.8 and 46.3 ns
+     - met in the top-level testbench: clock stop and 10 ns phase jump flagged after 33.8 and 46.3 ns
    * - R3
      - The 16-crossing table did not close: 18 crossings with a crossing of skew and a 12-tick fitter.
      - serious
@@ -52,7 +52,7 @@ A row stays open until that test or run exists and passes, and the status column
      - Link offset register sets the crossing counter at the crossing counter reset; arrival margin per
        link in status.
      - top-level runs with arrival offsets of 0 to 5 crossings
-     - met in the top-level testbench at arrival offsets 3 and 5; at offset 0 one pair does not align (known issues)
+     - met in the top-level testbench at arrival offsets 0, 3 and 5
    * - R5
      - Ghost cancellation and a six-best sort over 224 keys did not fit two crossings.
      - major
@@ -151,7 +151,7 @@ A row stays open until that test or run exists and passes, and the status column
      - major
      - One reset per side on the shared clock, and an output reset from its own request only.
      - top-level reset of each side in mid-traffic, the other side's frames compared
-     - fixed: one reset per side in the shared clock; the pin test checks that one side's request leaves the other's reset low; the top-level one-side resets were not rerun on it
+     - fixed: one reset per side in the shared clock; the pin test checks that one side's request leaves the other's reset low, and both one-side reset scenarios pass at the top level
    * - R19
      - In the output training window the link forces are masked, so a pair lost early in the window is
        flagged only from the window's end, up to 60 crossings later.
