@@ -40,7 +40,7 @@ Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator 5 and Icarus Verilog 1
 ## Status
 
 The suite's results below come from `make test` on commit `b9e0f74` (23 minutes from a clean clone with an
-empty HOME, every check passing or a listed miss). The other figures come from the run records named in each row, each of which
+empty HOME, every check passing or a listed miss), and the suite passed again on `885d3ef` in 25 minutes. The other figures come from the run records named in each row, each of which
 names its own inputs. A row says met only where the run was done in full.
 
 | Target | State | Figure and run |
@@ -163,3 +163,5 @@ Weaknesses found by tests, reviews and reasoning
 29. The eye scan dwells from the fifth crossing of the training window, so a side whose pairs spread by
     more than about five words (60 ns) fails to scan in the same silent way as before, and a pair whose
     scans keep failing is rescanned forever with no status field that says so.
+30. The suite takes 23 to 25 minutes from a clean clone, above its aim of twenty. Most of it is the
+    top-level model's build and its 17 scenarios of 60 to 90 seconds each, run eight at a time.
