@@ -19,10 +19,9 @@ Every signal that changes clock is listed below, so that you can check the full 
 against it. A crossing that is not listed here is an error. ``flow/full/crossing_report.py`` compares the
 routed cross-domain delays of the committed seed with the bounds in ``flow/full/crossings.tsv``, one bound
 per pair of clock edges, and fails on a pair that is not in that table or is over its bound. The last
-column gives that routed bound. It reads none where the pair has no row, because the path lies inside a
-block RAM or a distributed RAM, or because its source is not a clock. Where it reads "no row" for an
-ordinary synchronizer input, the pair is missing from that table, and the crossing report will fail on it
-once the router reports the path.
+column gives that routed bound. It reads none where the path lies inside a block RAM or a distributed RAM,
+which the router does not report. nextpnr reports a path from a source without a clock, such as a PLL
+lock output, as coming from ``<async>``, and the table bounds that source as it bounds a clock.
 
 
 Links and timing pair
@@ -146,7 +145,7 @@ their inputs from clocks that may be stopped or out of lock.
        is the left's with the shared edge clock) into ``output_framer``
      - two flip-flops per bit (``level_crossing``)
      - 3 word clocks (37.4 ns), then the next frame boundary
-     - none, no source clock
+     - 12.4, as the ``<async>`` source
    * - ``clk_crossing`` (both edges)
      - ``clk_word`` (both edges)
      - ``rise_toggle ^ fall_toggle`` in ``crossing_edge_monitor``
@@ -162,7 +161,7 @@ their inputs from clocks that may be stopped or out of lock.
      - one flip-flop per Ethernet clock edge, settled until the opposite edge (4 ns), then a run of six
        equal samples (20 ns)
      - loss declared 32.1 to 35.8 ns after the last level change in simulation
-     - none, no row for these pairs
+     - 8.0 into the rising edge and 4.0 into the falling edge, from either edge
 
 The detector's rising-edge decision sets the word registers through their synchronous set. Its
 falling-edge decision sets a force register of its own, which reaches the serializer inputs through their
@@ -206,7 +205,7 @@ clock. The hold inputs of the synchronizers are driven from other clocks or from
        link and processing locks into the edge clock sequencer
      - ``reset_synchronizer``
      - released on the third destination edge after lock
-     - none, no source clock
+     - as the ``<async>`` source, where the router times the path
 
 
 Status read by the register bus
@@ -308,7 +307,7 @@ their last change.
      - ``read_gray`` of ``packet_fifo`` (12 bits)
      - Gray code, two flip-flops per bit, converted and registered once more
      - 4 receive cycles (32 ns). The full flag is raised four bytes early to cover the lag.
-     - none, no row for this pair
+     - 8.0
    * - ``clk_eth_rx``
      - ``clk_eth``
      - ``packet_fifo`` memory (2048 by 9 bits, one DP16KD)
@@ -326,7 +325,7 @@ their last change.
      - ``rst_eth``, ``rst_eth_rx`` into the receive FIFO
      - ``reset_synchronizer``, asserted at once, released on the third destination edge
      - both sides of the FIFO are held while either domain is in reset
-     - 8.0 from ``clk_eth``, no row from ``clk_eth_rx``
+     - 8.0 from each
    * - ``clk_eth``
      - ``clk_proc``
      - ``request_tag`` of ``register_bus`` (2 bits)
@@ -364,7 +363,7 @@ their last change.
        ``register_bus``
      - two flip-flops per bit
      - 3 ``clk_eth`` cycles. Each bit is read as a level on its own.
-     - none, no source clock
+     - 8.0, as the ``<async>`` source
 
 The register bus target follows the request tag without acting while the processing domain is in reset,
 and answers that nothing was executed. A request that was sent before or during a reset therefore never

@@ -27,10 +27,15 @@ if "Routing complete" not in text:
     sys.exit("crossing report: FAIL, %s has no finished routing" % log)
 routed = text[text.rindex("Routing complete"):]
 delays = {}
-for match in re.finditer(r"Max delay (\S+) (\S+) +-> (\S+) ?(\S*) *: ([0-9.]+) ns", routed):
-    source = "%s %s" % (match.group(1), clean(match.group(2)))
-    destination = clean(match.group(3)) if not match.group(4) else "%s %s" % (match.group(3), clean(match.group(4)))
-    delays[(source, destination)] = float(match.group(5))
+endpoint = r"(<async>|(?:posedge|negedge) +\S+?)"
+for line in routed.splitlines():
+    if "Max delay" not in line:
+        continue
+    match = re.search(r"Max delay +%s +-> +%s *: +([0-9.]+) ns" % (endpoint, endpoint), line)
+    if not match:
+        sys.exit("crossing report: FAIL, unparsed line: %s" % line.strip())
+    source, destination = (" ".join(clean(word) for word in side.split()) for side in match.group(1, 2))
+    delays[(source, destination)] = float(match.group(3))
 if not delays:
     sys.exit("crossing report: FAIL, no cross-domain delays after routing in %s" % log)
 

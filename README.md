@@ -67,7 +67,7 @@ inputs. A row says met only where the run was done in full.
 ## Known issues
 
 Each item gives the reason and the run or test that shows it. Failing tests stay in the suite as listed
-misses (`tests/tb/known_misses.txt`, `tests/unit/known_misses.txt`, `flow/full/known_misses.txt`), and the
+misses (`tests/tb/known_misses.txt`, `tests/unit/known_misses.txt`), and the
 suite reports them by name.
 
 Targets not met
