@@ -87,8 +87,10 @@ module output_framer #(
     reg         force_word;
 
     // Keep a word 0 forced into its word 1, so the force is released only before word 0
-    wire        force_next = slow_force || edge_held || left_force_word || (force_right && !training) ||
-                             (force_word && content_first);
+    // The left force register carries the training mask of the word before, so it is
+    // masked again with this word's flag to keep it out of the first word of the window.
+    wire        force_next = slow_force || edge_held || (left_force_word && !training) ||
+                             (force_right && !training) || (force_word && content_first);
     wire        force_set = edge_gap || (edge_gap_fall && content_first);
 
     // Set the word from the gap through the synchronous set of its registers
