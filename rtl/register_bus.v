@@ -128,6 +128,7 @@ module register_bus #(
     // selected word is picked in the next cycle.
     reg [8:0]  select;
     reg        local_known_registered;
+    reg        local_writable_registered;
     reg [31:0] local_data_registered;
     reg        local_registered;
     reg        set_domain_reset;
@@ -167,8 +168,9 @@ module register_bus #(
         select[6] <= address == 32'h0501;
         select[7] <= address == 32'h0502;
         select[8] <= address == 32'h0503;
-        local_data_registered  <= picked;
-        local_known_registered <= |select;
+        local_data_registered     <= picked;
+        local_known_registered    <= |select;
+        local_writable_registered <= select[4] || select[5] || select[6];
     end
 
     always @(posedge clk_eth)
@@ -207,7 +209,8 @@ module register_bus #(
                     if (local_registered) begin
                         state           <= IDLE;
                         response_valid  <= 1'b1;
-                        response_status <= local_known_registered ? STATUS_OK : STATUS_REJECT;
+                        response_status <= (write ? local_writable_registered : local_known_registered)
+                                           ? STATUS_OK : STATUS_REJECT;
                         response_data   <= write ? 32'd0 : local_data_registered;
                         if (set_domain_reset)
                             domain_reset <= data[3:0];
