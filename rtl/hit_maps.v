@@ -59,7 +59,6 @@ module hit_maps #(
     // Switch the calibration copy at the first crossing of a training window
     reg  was_training;
     wire window_opens = last && frame_training && !was_training;
-    wire copy_next = window_opens ? copy_select : copy_in_use;
 
     always @(posedge clock)
         if (reset)
@@ -82,14 +81,15 @@ module hit_maps #(
 
     // Take one host write at a time and check it in the next cycle
     // Every table has a port of its own for writes, so a write never waits for
-    // the lookups.
+    // the lookups. A write is refused to the copy in use and to the selected copy
+    // alike, because the selected copy goes into use at the next window.
     reg        write_pending;
     reg [11:0] write_address;
     reg [7:0]  write_data;
     wire       write_copy = write_address[11];
     wire [2:0] write_layer = write_address[10:8];
     wire [7:0] write_half_strip = write_address[7:0];
-    wire       write_refused = write_copy == copy_in_use || write_copy == copy_next ||
+    wire       write_refused = write_copy == copy_in_use || write_copy == copy_select ||
                                write_layer > 3'd5 || write_half_strip > 8'd223;
 
     assign calibration_ready = !write_pending && !reset;
@@ -113,8 +113,8 @@ module hit_maps #(
 
     // Strobe the write into the layer's tables a cycle after its check
     // The 36 tables are spread over the device, so each layer's strobe leaves a
-    // register instead of the refusal logic. A write to the copy that the next
-    // window selects is refused, so the delay never lets a write reach the copy in use.
+    // register instead of the refusal logic. The selected copy refuses writes from
+    // the select on, so the delay never lets a write reach the copy in use.
     reg [5:0] layer_write;
     integer   w;
 
