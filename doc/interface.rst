@@ -78,8 +78,10 @@ Register map
 Registers are 32 bits wide at word addresses. The host reaches them through the register protocol. The
 protocol has no reject status, so an access that a register refuses (a value out of range, a write to a
 read-only or unknown address, a read of the calibration tables) is answered with the timeout status and
-changes nothing. A field marked RW keeps its value through every reset but power-up unless the table says
-otherwise. Unused bits read 0, and writes to read-only fields are ignored.
+changes nothing. Only ``domain_reset``, ``link_offset``, ``level0_latency``, ``calibration_select``,
+``readout_address``, ``readout_port`` and the calibration cells accept writes, and every other register is
+read-only. A writable field keeps its value through every reset but power-up unless the table says
+otherwise. Unused bits read 0, and a write to a writable register ignores them.
 
 .. list-table::
    :header-rows: 1
