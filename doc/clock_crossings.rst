@@ -187,8 +187,8 @@ clock. The hold inputs of the synchronizers are driven from other clocks or from
      - Routed bound (ns)
    * - ``clk_eth``
      - asynchronous
-     - ``domain_reset[3:0]`` of the register bus into the holds of the word clock, processing and output
-       resets. A request for either link side resets the word logic of both sides.
+     - ``domain_reset[3:0]`` of the register bus into the holds of the left and right word clock
+       resets, the processing reset and the output reset
      - ``reset_synchronizer``
      - released on the third destination edge after the request falls
      - 8.0

@@ -60,7 +60,8 @@ Ports
      - out
      - LVCMOS33
      - top
-     - PHY reset, active low
+     - PHY reset, active low. Held low from the end of configuration until three Ethernet clock cycles
+       after the local PLL locks, about 5 us after the oscillator starts at the PLL model's lock time
    * - ``osc_125``
      - in
      - LVCMOS33
@@ -70,6 +71,10 @@ Ports
 The RGMII timing assumes that the PHY adds its internal delay on the receive clock and not on the transmit
 clock, which the board forwards 90 degrees late. That is an assumption about the board and is marked so in
 the external timing budget.
+
+The board answers at MAC address 02:53:43:43:00:01 and IPv4 address 192.168.10.2, both fixed in the image.
+It replies to ARP requests for that address and finds the readout host by ARP, so the readout host must be
+on the same network.
 
 
 Register map
@@ -158,8 +163,10 @@ otherwise. Unused bits read 0, and writes to read-only fields are ignored.
      - processing
      - ``[0]`` aligned, ``[7:1]`` DELAYF tap at the centre of the pair's last eye scan, ``[11:8]`` slips
        (wrapping above 15), ``[13:12]`` arrival margin: 0, 1 when the entry is written at least two ticks
-       before its read, 2 when at least four, ``[31:16]`` training words in error. The fields are taken whole in the word clock, one
-       pair at a time, so a read is consistent but can be up to about 3 us old.
+       before its read, 2 when at least four, ``[31:16]`` training words in error. The margin is live and does
+       not show the link's arrival from the crossing before the training window to the window's end,
+       because no entries are written in the window. The other fields are taken whole in the word clock,
+       one pair at a time, so they are consistent but can be up to about 3 us old.
      - 0
      - none
    * - ``0x0280``, ``0x0281``
@@ -189,10 +196,11 @@ otherwise. Unused bits read 0, and writes to read-only fields are ignored.
    * - ``0x0401``
      - ``calibration_status``
      - processing
-     - ``[0]`` copy in use, ``[31:16]`` orbit number at which it took effect (low bits)
+     - ``[0]`` copy in use, ``[31:16]`` orbit number (low bits) whose training window made the
+       last switch
      - 0
      - none
-   * - ``0x1000 + 0x800c + 0x100l + h``
+   * - ``0x1000 + 0x800 × c + 0x100 × l + h``
      - ``calibration[c][l][h]``
      - processing
      - ``[3:0]`` ``cal_pos``, ``[7:4]`` ``cal_time``, both two's complement, copy ``c``, layer ``l``,

@@ -94,9 +94,9 @@ between.
 
 The link reset clears the pair states and the scanner, and ``restart`` clears the pair states. Both keep
 every pair's tap, target and centring, because the DELAYF keeps its tap too. A reset side therefore
-realigns at the next window without a scan. Their power-up values come from the configuration. Note that
-the two sides share one word clock reset, so a link reset requested for either side resets the word logic
-of both, and the output framer sends flagged idle meanwhile.
+realigns at the next window without a scan. Their power-up values come from the configuration. Each side
+has its own word clock reset, so a link reset requested for one side leaves the other side running, and
+the reset side's force flags the outputs meanwhile.
 
 
 Eye scanner

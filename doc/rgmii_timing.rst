@@ -141,3 +141,11 @@ difference (see the clock crossings document). A frame is stored whole before th
 it. The reader takes one byte every cycle and pauses for three cycles after each frame, while at least
 20 bytes of preamble and gap separate two frames on the wire, so a receive clock a few hundred ppm fast
 never fills the FIFO.
+
+
+PHY reset
+---------
+
+The budget assumes that the PHY needs a reset pulse on ``phy_reset_n`` of at least 1 us (*assumed*).
+The board gives about 5 us, the local PLL's lock time in the primitive models (interface document,
+Ports), so about 4 us are left.

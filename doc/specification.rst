@@ -137,6 +137,9 @@ so a receiver finds both the bit slip and the word that opens a crossing from tw
 every rotation of the marker differs from every rotation of the pattern in at least 6 bits. The crossing
 after the marker is crossing 0 of the link.
 
+The pairs of a side must arrive within three words (37 ns) of each other, the skew that the side check
+accepts. With a wider spread the side's frames fail their check, although its pairs can align.
+
 Every receiver uses the window to centre its DELAYF tap in the eye, to slip its IDDR71B to the word
 boundary, to choose the word that opens a crossing and to learn the link's crossing number. The 16 pairs
 of a side share one eye scanner, which steps a common tap through 32 scan points, about five per window,
@@ -388,7 +391,8 @@ The flagged-idle force acts on the serializer inputs a word at a time and is rel
 boundary. It can therefore start between the two words of a frame, and you must read a frame whose word
 1 is all ones as flagged idle, whatever word 0 holds. A segment is thus never assembled from real bits
 and forced ones. During the training window the outputs send the training pattern and the marker of the
-input links, so the trigger's receivers align the same way.
+input links, so the trigger's receivers align the same way. While the crossing clock is lost, the window
+is flagged idle too.
 
 
 Latency
@@ -398,9 +402,10 @@ The latency is 16 crossings (399.2 ns), counted from the first bit of frame ``N`
 link at the programmed offset to the first bit of output frame ``N`` at the output pins. It is fixed by
 construction. Each pair writes its words into a latency buffer at the crossing number that it carries,
 and the processing clock reads every buffer at its own crossing counter. The link offset register sets
-the value that the crossing counter takes at the crossing counter reset, so you set it once for the
-installation, at the smallest value for which the latest link shows an arrival margin of at least 1 in
-its status. The offset moves the read point by a crossing (three ticks) while margin 1 spans two ticks, so
+the value that the crossing counter takes at the crossing counter reset. A larger offset reads every
+crossing earlier and shortens the latency. You set it once for the installation, at the largest value
+for which the latest link shows an arrival margin of at least 1 in its status, read outside the training
+window. The offset moves the read point by a crossing (three ticks) while margin 1 spans two ticks, so
 at some phases the latest link shows margin 2. The output buffer is
 written at the segment's crossing number and read by the word clock at its crossing counter minus a
 constant, which pads the pipeline to exactly 16 crossings. No unit between the two buffers can stall.
@@ -503,8 +508,9 @@ The calibration tables are double-buffered. You write the inactive copy through 
 then write the index of the copy to use. The unpacker switches to the new copy at the first crossing of
 the next training window. The hit maps then hold no collision hits, and every segment is built from hits
 of bins ``N-2`` to ``N+2``, which all lie on one side of the window, so a fit never mixes old and new
-values. The copy in use and the orbit number at which it took effect are kept in status registers and in
-the header of every event, so the model applies the change at the same crossing.
+values. The copy in use and the orbit whose training window made the switch are kept in a status
+register, and the copy in use in the header of every event, so the model applies the change at the same
+crossing.
 
 
 Level-0 buffer and readout
@@ -547,13 +553,14 @@ An event is 208 bytes. Multi-byte fields are big-endian.
    * - 10 to 11
      - selected crossing ``N``
    * - 12 to 15
-     - orbit number (orbits since power-up)
+     - orbit number of crossing ``N`` (orbits since power-up)
    * - 16 to 79, 80 to 143, 144 to 207
      - crossing records of ``N-1``, ``N`` and ``N+1``
 
 A crossing record holds ``S_left`` (28 bytes), ``S_right`` (28 bytes), segment 0 and segment 1 packed into
 7 bytes, and a status byte (bit 0 left frame failed, bit 1 right frame failed, bit 2 output flagged,
-bit 3 training crossing).
+bit 3 training crossing). The record of a training crossing holds empty slots (``0xFF0``) and a check of
+0, with status bit 3 set.
 
 Event FIFO
 ~~~~~~~~~~
@@ -575,7 +582,8 @@ Readout
 Events leave in UDP datagrams to the readout address and port that the host sets in registers. A
 datagram starts with the 8-byte header that the register protocol document gives (epoch, event count,
 flags and a 32-bit datagram number) and carries up to seven events. It is sent when seven events wait or
-when the oldest has waited 100 us. Datagrams are numbered and never resent.
+when the oldest has waited 100 us. Datagrams are numbered and never resent. While the readout address is
+0, events are dropped and use no datagram number.
 
 At 200 kHz of accepts the events carry 200,000 x 208 x 8 = 333 Mb/s. A full datagram takes 1530 bytes on
 the wire (preamble 8, MAC header 14, IP 20, UDP 8, datagram header 8, events 1456, frame check 4, gap 12),

@@ -165,16 +165,17 @@ Weaknesses found by tests, reviews and reasoning
     assumed.
 27. The RGMII receive timing is not verified: the clock insertion delay at the IDDRX1F is unknown and may
     need DELAYG cells, and transmit hold at the pins has no margin against RGMII 2.0. MDIO is not built, the
-    board's MAC and IPv4 addresses exist only as parameters, outgoing UDP checksums are 0, and the readout
-    host must be on the board's subnet. The Ethernet clock keeps less than 4% of margin out of context on
-    two of four seeds.
+    board's MAC and IPv4 addresses are fixed in the image, outgoing UDP checksums are 0, and the readout
+    host must be on the board's network, because the board finds it by ARP. The Ethernet clock keeps less
+    than 4% of margin out of context on two of four seeds.
 28. The ring buffer assumes consecutive frame crossing numbers, and an idle that the output word clock
     forces directly is not recorded in the event status.
 29. The top-level testbench reads internal net names of the top level, and its warm-up of 48 orbits is fixed
     (39.1 orbits measured plus 23%), not ended by the board's own alignment.
-30. The eye scan dwells from the fifth crossing of the training window, so a side whose pairs spread by more
-    than about five words (60 ns) fails to scan in the same silent way as before, and a pair whose scans
-    keep failing is rescanned forever with no status field that says so.
+30. The pairs of a side must lie within three words (37 ns) of each other (specification, section Training
+    and alignment). With a wider spread the side's frames fail their check while its pairs align, beyond
+    about five words the eye scan fails too, and no status field names the spread as the cause. A pair whose
+    scans keep failing is rescanned forever with no status field that says so.
 31. The suite took 29 minutes from a clean clone on commit 99ed4ae with three place-and-route runs beside
     it, and 23 to 25 minutes on a quiet machine on earlier commits, above its aim of twenty. Most of it is the
     top-level model's build and its scenarios, and the engine unit testbench (544 s at the default size under load).
