@@ -211,8 +211,8 @@ module clock_generation #(
         .reset (rst_eth_rx)
     );
 
-    // Start the left edge clock and word clock after every lock
-    // A link reset never restarts an edge clock. The shared one also drives the
+    // Start the left edge clock and word clock, and park them after every lock
+    // A link reset never stops an edge clock. The shared one also drives the
     // output serializers, which must keep sending flagged idle through it.
     wire stop_left;
     wire ready_left;
@@ -220,6 +220,7 @@ module clock_generation #(
 
     edge_clock_sync left_sync (
         .clk           (clk_crossing_pll),
+        .word_clock    (clk_word_left),
         .locked        (locked_left && locked_proc),
         .stop          (stop_left),
         .gearbox_reset (gearbox_reset_left),
@@ -325,6 +326,7 @@ module clock_generation #(
 
             edge_clock_sync right_sync (
                 .clk           (clk_crossing_pll),
+                .word_clock    (clk_word_right),
                 .locked        (locked_right && locked_proc),
                 .stop          (stop_right),
                 .gearbox_reset (gearbox_reset_right),

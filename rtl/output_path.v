@@ -3,7 +3,9 @@ module output_path #(
     parameter ORBIT_LENGTH    = 3564,
     parameter TRAINING_LENGTH = 64,
     parameter READ_DELAY      = 13,
-    parameter RECOVERY_WORDS  = 64
+    parameter RECOVERY_WORDS  = 64,
+    parameter LAUNCH_TICK     = 1,
+    parameter FIRST_WORD      = 1
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -36,7 +38,10 @@ module output_path #(
     wire [11:0] word_crossing;
     wire        word_crossing_valid;
 
-    output_phase phase (
+    output_phase #(
+        .LAUNCH_TICK (LAUNCH_TICK),
+        .FIRST_WORD  (FIRST_WORD)
+    ) phase (
         .clock               (clock),
         .reset               (reset),
         .tick                (tick),

@@ -457,6 +457,10 @@ module safiro_top #(
     );
 
     // Frame and serialize the output at exactly 16 crossings
+    // Take word 0 on the first word clock edge after the divider reset
+    // With the word phase that the park leaves, this edge samples the crossing
+    // number 7.9 to 10.8 ns after its launch at tick 1 over every edge clock phase
+    // of the primitive models, and the frames stay inside the 16th crossing.
     wire [27:0] serial_word;
     wire        word_flagged;
     wire        output_window_fault;
@@ -465,7 +469,9 @@ module safiro_top #(
     output_path #(
         .ORBIT_LENGTH    (ORBIT_LENGTH),
         .TRAINING_LENGTH (TRAINING_LENGTH),
-        .READ_DELAY      (OUTPUT_DELAY)
+        .READ_DELAY      (OUTPUT_DELAY),
+        .LAUNCH_TICK     (1),
+        .FIRST_WORD      (0)
     ) outputs (
         .clock            (clk_proc),
         .reset            (rst_proc),
