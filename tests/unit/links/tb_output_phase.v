@@ -52,7 +52,7 @@ module tb_output_phase;
     wire word_clock;
 
     edge_clock_sync sequencer (
-        .clk(crossing_clock), .locked(!hold), .stop(stop), .gearbox_reset(gearbox_reset), .ready(ready));
+        .clk(crossing_clock), .word_clock(word_clock), .locked(!hold), .stop(stop), .gearbox_reset(gearbox_reset), .ready(ready));
 
     ECLKSYNCB edge_sync (.ECLKI(eclk_pll), .STOP(stop), .ECLKO(eclk));
 
@@ -158,9 +158,9 @@ module tb_output_phase;
                 #(500.0 + 37.0 * restart);
                 hold = 1'b0;
 
-                // Start the counts at the edge clock restart, since the word clock runs through the loss of lock
-                wait (stop);
-                wait (!stop);
+                // Start the counts when the sequence ends, since the word clock runs through the loss of lock
+                // and is parked once after every lock.
+                wait (ready);
                 first_seen = 1'b0;
                 for (k = 0; k < 4; k = k + 1) begin
                     worst_hold[k] = 100.0;
@@ -168,7 +168,6 @@ module tb_output_phase;
                     samples[k] = 0;
                     wrong_number[k] = 0;
                 end
-                wait (ready);
                 wait (first_seen);
                 word_phase = first_word_edge - CROSSING / 2.0 - CROSSING * $floor((first_word_edge - CROSSING / 2.0) / CROSSING);
                 #(CROSSING * 40);
@@ -192,7 +191,7 @@ module tb_output_phase;
                 if (wrong_number[k] != 0 || samples[k] < 10)
                     any_good = 1'b0;
             check(any_good, "every choice carries the counter value of its launch");
-            $display("    default (tick 1, second word) margin: %0.2f ns", worst_hold[1] < worst_setup[1] ? worst_hold[1] : worst_setup[1]);
+            $display("    board setting (tick 1, first word 0) margin: %0.2f ns", worst_hold[0] < worst_setup[0] ? worst_hold[0] : worst_setup[0]);
         end
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
