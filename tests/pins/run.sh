@@ -97,6 +97,21 @@ else
     run_planted clock_generation_unlock_reset "a word clock stopped while unlocked"
 fi
 
+# Plant a relock without the park; the word phase must be seen to move
+echo "== planted fault: no park after a relock"
+sed -e 's/else if (park_sync \&\& word_odd)/else if (1'"'"'b0)/' \
+    "$root/rtl/edge_clock_sync.v" > "$build/edge_clock_sync_no_park.v"
+if cmp -s "$root/rtl/edge_clock_sync.v" "$build/edge_clock_sync_no_park.v"; then
+    echo "FAIL the planted fault did not apply"
+    failed=$((failed + 1))
+elif ! build_bench clock_generation_no_park 1 "$root/rtl/clock_generation.v" \
+        "$build/edge_clock_sync_no_park.v"; then
+    echo "FAIL build, see $build/clock_generation_no_park.build.log"
+    failed=$((failed + 1))
+else
+    run_planted clock_generation_no_park "word clock phase moved after phase jump"
+fi
+
 if [ "$failed" -eq 0 ]; then
     echo "PASS pins tests"
 else

@@ -87,6 +87,24 @@ module tb_clock_generation;
     always @(posedge gearbox_reset_left) gearbox_pulses_left = gearbox_pulses_left + 1;
     always @(posedge gearbox_reset_right) gearbox_pulses_right = gearbox_pulses_right + 1;
 
+    // Count edge clock stops, seen as a gap of more than three periods
+    integer edge_stops_left = 0;
+    integer edge_stops_right = 0;
+    real    last_edge_left = 0.0;
+    real    last_edge_right = 0.0;
+
+    always @(posedge eclk_left) begin
+        if (last_edge_left > 0.0 && $realtime - last_edge_left > 3.0 * EDGE_PERIOD)
+            edge_stops_left = edge_stops_left + 1;
+        last_edge_left = $realtime;
+    end
+
+    always @(posedge eclk_right) begin
+        if (last_edge_right > 0.0 && $realtime - last_edge_right > 3.0 * EDGE_PERIOD)
+            edge_stops_right = edge_stops_right + 1;
+        last_edge_right = $realtime;
+    end
+
     always #(ETHERNET_PERIOD / 2.0) osc_125 = !osc_125;
     always #(ETHERNET_PERIOD / 2.0 * 1.0001) clk_eth_rx = !clk_eth_rx;
 
@@ -200,9 +218,10 @@ module tb_clock_generation;
 
     // Check the clocks through a loss of lock that the PLL holdover covers
     // The word clocks and gearboxes must run on while unlocked, with the word
-    // logic in reset, and each divider must be restarted exactly once after the relock.
+    // logic in reset. After the relock each edge clock must be parked exactly once,
+    // and no divider or gearbox may be reset.
     task check_lock_loss(input [8*24-1:0] event_name);
-        integer left_before, right_before, left_pulses, right_pulses;
+        integer left_before, right_before, left_pulses, right_pulses, left_stops, right_stops;
         begin
             wait (locked_left === 1'b0 || locked_proc === 1'b0);
             #100;
@@ -210,6 +229,8 @@ module tb_clock_generation;
             right_before = word_edges_right;
             left_pulses = gearbox_pulses_left;
             right_pulses = gearbox_pulses_right;
+            left_stops = edge_stops_left;
+            right_stops = edge_stops_right;
             if (rst_word_left !== 1'b1 || rst_word_right !== 1'b1)
                 fail("the word logic left reset while unlocked");
             #500;
@@ -224,8 +245,12 @@ module tb_clock_generation;
             if (gearbox_pulses_left != left_pulses || gearbox_pulses_right != right_pulses)
                 fail({"a gearbox was reset before the relock after ", event_name});
             wait_running(5000.0);
-            if (gearbox_pulses_left != left_pulses + 1 || gearbox_pulses_right != right_pulses + 1)
-                fail({"the dividers were not restarted once after the relock after ", event_name});
+            $display("%0d and %0d edge clock stops after the relock after %0s",
+                     edge_stops_left - left_stops, edge_stops_right - right_stops, event_name);
+            if (gearbox_pulses_left != left_pulses || gearbox_pulses_right != right_pulses)
+                fail({"a divider or gearbox was reset at the relock after ", event_name});
+            if (edge_stops_left != left_stops + 1 || edge_stops_right != right_stops + 1)
+                fail({"an edge clock was not parked exactly once after ", event_name});
             check_phases(event_name);
         end
     endtask
