@@ -173,7 +173,7 @@ if [ "$icarus" = 1 ]; then
     exit 0
 fi
 
-# Check the output word phase after every restart, and that a planted power-up fault fails
+# Check the output word phase after every restart, and that a word slip planted in the park fails
 word_phase_passed=0
 word_phase_failed=0
 word_phase_lines=()
@@ -189,7 +189,7 @@ if [ "$mode" = verilator ]; then
         word_phase_failed=1
         word_phase_lines+=("FAIL     word_phase: build failed")
     else
-        for variant in normal flip_power_up; do
+        for variant in normal flip_in_park; do
             log=$build/$mode/logs/word_phase_$variant.log
             timeout 300 vvp -n "$build/$mode/tb_word_phase.vvp" "+$variant" > "$log" 2>&1
             tally=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
@@ -200,9 +200,9 @@ if [ "$mode" = verilator ]; then
             elif [ "$variant" = normal ] && [ "${tally#* passed, }" = "0 failed" ]; then
                 word_phase_passed=$((word_phase_passed + 1))
                 word_phase_lines+=("PASS     word_phase: $tally")
-            elif [ "$variant" = flip_power_up ] && [ "${tally#* passed, }" != "0 failed" ]; then
+            elif [ "$variant" = flip_in_park ] && [ "${tally#* passed, }" != "0 failed" ]; then
                 word_phase_passed=$((word_phase_passed + 1))
-                word_phase_lines+=("PASS     word_phase_flip_power_up: failed as it must ($tally)")
+                word_phase_lines+=("PASS     word_phase_flip_in_park: failed as it must ($tally)")
             else
                 word_phase_failed=$((word_phase_failed + 1))
                 word_phase_lines+=("FAIL     word_phase_$variant: $tally")

@@ -96,7 +96,9 @@ module tb_word_phase;
 
     wire word_zero;
 
-    output_phase phase (
+    output_phase #(
+        .FIRST_WORD (0)
+    ) phase (
         .clock               (clk_proc),
         .reset               (rst_proc),
         .tick                (2'd0),
@@ -124,12 +126,14 @@ module tb_word_phase;
         .pad           (pad)
     );
 
-    // Emulate a word counter that powers up away from its reset value
+    // Emulate a word counter that slips a word while the edge clock is parked after the clock stop
     initial
-        if ($test$plusargs("flip_power_up")) begin
+        if ($test$plusargs("flip_in_park")) begin
+            wait (stop_crossings > 0);
+            wait (clocks.left_sync.parked === 1'b1);
             #1;
             phase.word_zero = !phase.word_zero;
-            $display("[%0.1f ns] planted: word_zero powers up at %b", $realtime, phase.word_zero);
+            $display("[%0.1f ns] planted: word_zero set to %b while parked", $realtime, phase.word_zero);
         end
 
     // Time the start of word 0 at the pad against the crossing clock pin
