@@ -68,7 +68,7 @@ else
     run_planted clock_generation_planted "phase moved after relock"
 fi
 
-# Plant a link request that restarts the shared edge clock; the dividers must be seen to restart
+# Plant a link request that restarts the shared edge clock; the edge clock must be seen to stop
 echo "== planted fault: link request restarts the edge clock"
 sed -e 's/\.locked        (locked_left && locked_proc),/.locked        (locked_left \&\& locked_proc \&\& !left_reset_request \&\& !right_reset_request),/' \
     "$root/rtl/clock_generation.v" > "$build/clock_generation_link_restart.v"
@@ -79,7 +79,7 @@ elif ! build_bench clock_generation_link_restart 1 "$build/clock_generation_link
     echo "FAIL build, see $build/clock_generation_link_restart.build.log"
     failed=$((failed + 1))
 else
-    run_planted clock_generation_link_restart "a reset request restarted a divider or gearbox"
+    run_planted clock_generation_link_restart "a reset request stopped an edge clock"
 fi
 
 # Plant a gearbox reset at the loss of lock; the word clock must be seen to stop while unlocked

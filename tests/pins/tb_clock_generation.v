@@ -166,11 +166,12 @@ module tb_clock_generation;
     // A link request resets the word logic only, with both sides together when
     // the edge clock is shared, and the word clocks and gearboxes run through it.
     task check_request(input integer which);
-        integer left_before, right_before, pulses_before;
+        integer left_before, right_before, pulses_before, stops_before;
         begin
             left_before = word_edges_left;
             right_before = word_edges_right;
             pulses_before = gearbox_pulses_left + gearbox_pulses_right;
+            stops_before = edge_stops_left + edge_stops_right;
             case (which)
                 0: left_reset_request = 1'b1;
                 1: right_reset_request = 1'b1;
@@ -213,6 +214,8 @@ module tb_clock_generation;
             wait_running(5000.0);
             if (gearbox_pulses_left + gearbox_pulses_right != pulses_before)
                 fail("a reset request restarted a divider or gearbox");
+            if (edge_stops_left + edge_stops_right != stops_before)
+                fail("a reset request stopped an edge clock");
         end
     endtask
 
