@@ -12,8 +12,9 @@ receive clock (``rgmii_rxc``).
 their phase is fixed only after place and route and is not known to the timer. Every crossing between them
 is therefore synchronized or protected by a tag that logic checks. The transfers between
 ``clk_crossing_pll`` and ``clk_proc`` are ordinary timed paths. The Ethernet clocks are unrelated to
-every other clock and to each other. The edge clock meets ``clk_word`` only inside the gearboxes, and
-nextpnr does not check their skew across the edge-clock bridge.
+every other clock and to each other. The edge clock meets ``clk_word`` inside the gearboxes, and
+nextpnr does not check their skew across the edge-clock bridge. It also meets ``clk_word`` and
+``clk_crossing_pll`` at the ECLKSYNCB, whose stop input both drive (section Edge clock start and park).
 
 Every signal that changes clock is listed below, so that you can check the full design's crossing report
 against it. A crossing that is not listed here is an error. ``flow/full/crossing_report.py`` compares the
@@ -91,14 +92,15 @@ Links and timing pair
      - ``clk_word``
      - ``launched_crossing[11:0]``, ``launched_valid`` in ``output_phase``
      - none, quasi-static. Launched at tick ``LAUNCH_TICK`` and sampled only on word 0 edges.
-     - stable for one crossing, with 9.6 to 12.6 ns on each side of the sampling edge at the default
-       ``LAUNCH_TICK`` and ``FIRST_WORD`` in simulation
+     - stable for one crossing. At the top level's ``LAUNCH_TICK`` and ``FIRST_WORD`` the sampling edge
+       comes 7.9 to 10.8 ns after the launch and 14.1 to 17.1 ns before the next, over every edge clock
+       phase in simulation.
      - 8.3
    * - ``clk_crossing_pll``
      - ``clk_word``
      - ``gearbox_reset`` from the edge clock sequencer into ``output_phase`` (asynchronous reset)
-     - none. Raised two crossings before the edge clock stops and released while it is stopped.
-     - released eight crossings before the edge clock restarts
+     - none. High from configuration and released once, while the first start holds the edge clock.
+     - released eight crossings before the first restart, and never raised again
      - 12.4
 
 
@@ -131,7 +133,7 @@ their inputs from clocks that may be stopped or out of lock.
      - none, quasi-static. Data and tag are written on one edge, at the end of the strobe tick. A read whose
        tag differs from its crossing raises the window fault.
      - a strobe of crossing ``N`` is accepted up to tick 0 of crossing ``N + READ_DELAY + 1``, and the word
-       clock reads it at least 8 ns after that tick ends. A later strobe, and one more than ten crossings
+       clock reads it 7.9 to 10.8 ns after that tick ends in simulation. A later strobe, and one more than ten crossings
        before that tick, is dropped.
      - none, distributed RAM
    * - ``clk_proc``
@@ -194,11 +196,12 @@ clock. The hold inputs of the synchronizers are driven from other clocks or from
      - 8.0
    * - ``clk_crossing_pll``
      - asynchronous
-     - ``ready`` of the edge clock sequencer into the word clock reset, and ``stop`` and ``gearbox_reset``
-       to the ECLKSYNCB, CLKDIVF and gearboxes
-     - ``reset_synchronizer`` for ``ready``. ``gearbox_reset`` rises while the clocks run and is released
-       while the edge clock is stopped. A loss of lock clears ``ready`` at once and leaves the clocks running.
-     - ``gearbox_reset`` is released eight crossings before the edge clock restarts
+     - ``ready`` of the edge clock sequencer into the word clock reset, and ``gearbox_reset`` to the
+       CLKDIVF and gearboxes
+     - ``reset_synchronizer`` for ``ready``. ``gearbox_reset`` is high from configuration and falls once,
+       while the first start holds the edge clock. A loss of lock clears ``ready`` at once and leaves the
+       clocks running.
+     - ``gearbox_reset`` is released eight crossings before the first restart
      - 24.9
    * - PLL ``LOCK`` outputs (no clock)
      - every domain
@@ -207,6 +210,90 @@ clock. The hold inputs of the synchronizers are driven from other clocks or from
      - ``reset_synchronizer``
      - released on the third destination edge after lock
      - none, no source clock
+
+
+Edge clock start and park
+-------------------------
+
+The edge clock sequencer (``edge_clock_sync``) counts steps of ``clk_crossing_pll``, one crossing each,
+from the release of every lock. It stops the edge clock twice after configuration and once after every
+later lock, always through the ECLKSYNCB, which gates whole edge clock periods. The CLKDIVF, the
+gearboxes and every word clock register therefore see the same edges and stay in step from the one
+divider reset onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Steps
+     - Action
+     - When
+   * - 32 to 47
+     - ``hold`` stops the edge clock, launched from ``clk_crossing_pll``
+     - first start after configuration
+   * - 40
+     - ``gearbox_reset`` falls while the clock is held
+     - first start after configuration
+   * - 48
+     - ``hold`` falls and the edge clock restarts
+     - first start after configuration
+   * - 50 to 55
+     - ``park_request`` is high. The word clock takes it through two flip-flops and sets ``parked`` on the
+       falling edge of the next odd word, which stops the edge clock.
+     - every lock
+   * - 56 to 59
+     - ``resume`` clears ``parked`` asynchronously, and the edge clock restarts at the crossing clock edge
+     - every lock
+   * - 63
+     - ``ready`` rises, and the word logic leaves reset three word clocks later
+     - every lock
+
+While the edge clock is parked the serializers hold their last bit. The framer forces flagged idle from
+the first start and from every loss of lock until ``ready``, so that bit is a one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 22 20 10
+
+   * - Source clock
+     - Destination clock
+     - Signals
+     - Synchronizer
+     - Bound on delay
+     - Routed bound (ns)
+   * - ``clk_crossing_pll``
+     - ``clk_word``
+     - ``park_request`` into ``park_meta`` and ``park_sync`` of ``edge_clock_sync``
+     - two flip-flops
+     - 3 word clocks, then up to one more to the falling edge of an odd word
+     - none, no row for this pair
+   * - ``clk_word`` (falling edge)
+     - edge clock (ECLKSYNCB ``STOP``)
+     - ``parked``, ORed with ``hold``
+     - inside the ECLKSYNCB
+     - the clock stops at the second falling edge clock edge after ``STOP`` rises in the primitive
+       models
+     - none, not timed
+   * - ``clk_crossing_pll``
+     - edge clock (ECLKSYNCB ``STOP``)
+     - ``hold`` at the first start, and the fall of ``parked`` at ``resume``
+     - inside the ECLKSYNCB
+     - the clock restarts with the rising edge after the second falling edge that follows the fall, in
+       the primitive models
+     - none, not timed
+   * - ``clk_crossing_pll``
+     - ``clk_word``
+     - ``resume`` into the asynchronous clear of ``parked``
+     - none. Raised while the word clock is stopped, and released four crossings after the restart,
+       when ``park_sync`` has been low for at least five word clocks, so the release never meets a set.
+     - rises while the word clock is stopped
+     - none, no row for this pair
+
+The two ``STOP`` paths decide the word phase against the crossing, because the stop fixes the divider
+state and the restart fixes the edge on which the divider resumes. No constraint bounds either path
+against the edge clock. A path that ends within the PLL phase error of a falling edge clock edge can
+therefore move the stop or the restart by one edge clock period (3.56 ns) from one lock to the next, and
+the latency with it. Check both delays in the routed design.
 
 
 Status read by the register bus

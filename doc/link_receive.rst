@@ -618,20 +618,25 @@ pulses at tick 2 of the decoding crossing.
 Output word phase
 -----------------
 
-The edge clock sequencer restarts the shared edge clock at a crossing clock edge after it has released
-the CLKDIVF, so the first word clock edge after every restart has the same phase against the crossing.
-It restarts only after every crossing-fed PLL has locked again, and a link reset does not restart it.
-``output_phase`` numbers the words from that edge. With ``FIRST_WORD`` = 1 the second edge is word 0. It
-launches the processing crossing counter into a register at tick ``LAUNCH_TICK`` (1 or 2), which holds it
-for one crossing, and the word clock samples it only on word 0 edges into ``word_crossing``.
+The edge clock sequencer parks the shared edge clock after the first start and after every later lock.
+It stops the clock from the word clock, so the CLKDIVF always stops at the same state, and restarts it at
+a crossing clock edge, so the first word clock edge after every park has the same phase against the
+crossing (Clock Crossings, section Edge clock start and park). A link reset does not stop it.
+``output_phase`` numbers the words from the one CLKDIVF reset after configuration and keeps counting
+through every park. With ``FIRST_WORD`` = 0, which the top level sets, the first edge after that reset is
+word 0, and with 1 (the module default) the second. It launches the processing crossing counter into a
+register at tick ``LAUNCH_TICK`` (1 or 2), which holds it for one crossing, and the word clock samples it
+only on word 0 edges into ``word_crossing``.
 
 The launch register changes ``LAUNCH_TICK`` ticks after a crossing clock edge, so a word 0 edge at
 ``phi`` after the crossing clock edge sees a hold margin of ``phi - LAUNCH_TICK * 8.317 ns`` (modulo T)
 and a setup margin of T minus that. The two word choices are a word clock apart and the two launch ticks
 a tick apart, which gives four sampling margins spread over the crossing, so at least one choice keeps
 more than 8 ns on both sides for any phase. The testbench sweeps the edge clock over a whole period with
-the CLKDIVF and ECLKSYNCB models and finds the default (tick 1, second word) between 9.6 and 12.6 ns on
-both sides. Choose the parameters from the routed phase of ``clk_word`` against ``clk_crossing_pll``.
+the CLKDIVF and ECLKSYNCB models and finds the top level's setting (tick 1, first word) between 7.9 and
+10.8 ns on both sides on commit 1be658e. The output buffer's read of a late segment has the same margin,
+and the setting that keeps more at every phase (tick 2, second word) would move the frames into the 17th
+crossing. Choose the parameters from the routed phase of ``clk_word`` against ``clk_crossing_pll``.
 
 .. list-table::
    :header-rows: 1
@@ -724,8 +729,8 @@ end's phase, two left pairs moved by 0.6 of a bit three orbits apart, a resync, 
 and of the processing domain in mid-traffic with a counter reset right after it, and command errors. After
 the jump and the moves every pair must be within 0.3 ns of its eye centre. The first moved pair must rejoin
 within a scan and four orbits of its loss, and the second within two scans and four orbits, where a scan
-takes 7 orbits with a 64-crossing window. ``tb_output_phase`` checks the output word phase after
-restarts at six edge clock phases.
+takes 7 orbits with a 64-crossing window. ``tb_output_phase`` checks the output word phase after a
+power-up and two relocks at each of six edge clock phases.
 
 .. list-table::
    :header-rows: 1

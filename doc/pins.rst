@@ -543,7 +543,9 @@ PLL feeds back from an output at the crossing frequency with a feedback divider 
 feedback divider the loop can settle on any of its counts, and the 40 MHz copy and the word clocks would
 then come up at a different phase against the crossing after a relock, which changes the latency.
 ``tests/pins/run.sh`` checks that the phases stay put after side resets and a relock, and it plants a
-feedback divider of 3 to show that the check fails.
+feedback divider of 3 to show that the check fails. It also checks that each relock parks every edge
+clock exactly once and resets no divider or gearbox, and it plants a sequencer that never parks, whose
+word clock phase must then move at a 10 ns phase jump of the crossing clock.
 
 The crossing clock reaches the left link PLL directly: the routed net runs from the pad of A4 through
 the PLL's reference input mux to its CLKI, with no fabric wire. The processing and right link PLLs take

@@ -81,6 +81,7 @@ other figures come from these documents:
    * - CLKDIVF
      - With DIV "3.5", CDIVX is high for 4h and low for 3h, so its rising edges fall alternately on
        rising and falling CLKI edges. After RST falls, CDIVX rises on the first rising CLKI edge (A).
+       Without RST the count holds while CLKI is stopped and resumes from there (A).
        A rising edge of ALIGNWD, taken by two rising CLKI edges, stretches one CDIVX period by one CLKI
        period (A). DIV "2.0" gives 2h high and 2h low.
      - not applicable
@@ -173,7 +174,9 @@ D within 50 ps of an ECLK edge resolves to a random bit, which is what makes the
 loopback testbench show its edges. RST clears Q at once and restores the starting window.
 
 ODDR71B captures D0 to D6 on the SCLK rising edge and shifts them out on the ECLK edges after it. If
-SCLK stops while ECLK runs, it repeats the last word. RST drives Q low.
+SCLK stops while ECLK runs, it repeats the last word. If ECLK stops, Q holds its last bit and the
+shifting resumes where it stopped when ECLK returns (A). RST drives Q low. IDDR71B likewise holds its
+samples and its word window while ECLK is stopped.
 
 A control input that changes in the same time step as the clock edge that samples it is taken as
 changing after that edge, as a register output in hardware would. This holds for ALIGNWD, RST and STOP
@@ -364,7 +367,9 @@ PLLWAKESYNC and ENCLKOP to ENCLKOS3 have no effect, and outputs with an odd divi
 cycle. DEL_MODE values other than "USER_DEFINED" start at tap 0, because their characterised start value
 is unknown, and a DEL_VALUE given as a string is not accepted. IDDR71B and ODDR71B do not reproduce the
 word errors that the hardware shows when ECLK, CLKDIVF and the gearboxes leave reset out of step, so a
-missing STOP and RST sequence is not caught. The hardware may also present the words after RST with its
+missing STOP and RST sequence is not caught. They also keep step with the CLKDIVF through every stop of
+ECLK and every jump of its phase, so they cannot show a divider or gearbox that slips at a park of the
+edge clock or at a PLL relock. The design assumes that the device keeps step in the same way. The hardware may also present the words after RST with its
 lanes rotated rather than with Q0 earliest, which ``+iddr_random_start`` only approximates.
 
 The multiplier has no cascade through ALU54B and no C-port arithmetic, and the shift outputs are an

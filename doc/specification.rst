@@ -82,6 +82,34 @@ The processing domain divides each crossing into three ticks, numbered 0 to 2. T
 of a crossing. The crossing counter runs from 0 to 3563 (one orbit). Tests shorten the orbit through the
 ``ORBIT_LENGTH`` and ``TRAINING_LENGTH`` parameters of the top level, whose defaults are 3564 and 64.
 
+Edge clock start
+~~~~~~~~~~~~~~~~
+
+The CLKDIVF, the gearboxes and the output word count are held in reset from configuration. Once every
+crossing-fed PLL has locked, the edge clock sequencer stops the edge clock through the ECLKSYNCB, releases
+the reset and restarts the clock at a crossing clock edge. That reset is never raised again, because an
+ODDR71B in reset drives its pin low and no setting makes it drive high. From configuration to this first
+start the output lines are therefore low, which reads as no segment.
+
+After the first start and after every later lock the sequencer parks the edge clock. The stop is launched
+from the word clock on the falling edge of an odd word, so the divider, the gearboxes and the word count
+stop at the same state every time, and the clock resumes at a crossing clock edge. The word phase against
+the crossing, and with it the latency, is the same after power-up and after every relock. The framer
+sends flagged idle from the loss of lock until the sequence ends, and a parked serializer holds its last
+bit, so the lines stay at all ones through the park. A link reset never stops the edge clock. The steps
+and the crossings they create are listed in the Clock Crossings document, section Edge clock start and
+park.
+
+The design rests on these assumptions about the device, which no Lattice document available to the
+project states:
+
+- the CLKDIVF and the gearboxes keep step through an ECLKSYNCB stop, and through a loss of lock while the
+  PLL output keeps running,
+- an ODDR71B holds its last bit while its edge clock is stopped,
+- a PLL output that regains its lock has no pulse so short that part of the edge clock tree misses it.
+
+The primitive models behave the same way, so no simulation can show a breach of these assumptions.
+
 
 Input links
 -----------
@@ -437,13 +465,15 @@ start of the latest tick at which the output buffer accepts a segment to its fir
      - 47
 
 The output buffer accepts the segments of crossing ``N`` up to tick 0 of crossing ``N + READ_DELAY + 1``
-of the processing counter, and the word clock reads them at least 8 ns after that tick ends. A segment
+of the processing counter, and the word clock reads them 7.9 to 10.8 ns after that tick ends, over every
+edge clock phase in the primitive models (output phase testbench on commit 1be658e). A segment
 that comes later, or more than ten crossings earlier, is dropped, and the frame then faults and is sent
 as flagged idle, so a late pipeline is seen and never shifts the latency. ``READ_DELAY`` is 11, which
 leaves the pipeline one tick of slack. The output word clock opens word 0 at a fixed phase of the
-crossing clock (21.4 ns after its edge at the pad in the primitive models), so the pins see 16 crossings
-plus a fixed fraction that depends on the front end's phase. The top-level testbench measures 16
-crossings and 21.1 to 21.8 ns, and the same figure after every reset and relock.
+crossing clock (19.65 ns after its edge at the pad in the word phase bench on commit 1be658e), so the pins
+see 16 crossings plus a fixed fraction that depends on the front end's phase. On that commit the
+top-level testbench measures 16 crossings and 19.52 ns after power-up and after every reset, and
+19.81 ns after a relock, which moves by the new PLL phase offset drawn at the lock.
 
 
 Flagged idle

@@ -137,28 +137,28 @@ must fail.
 Word phase
 ----------
 
-The edge clock and the output word clock are started at power-up and restarted after every relock of
-the crossing-fed PLLs, each time by the same stop, divider reset and restart sequence. A link reset
-only resets the word logic of both sides and leaves the clocks and gearboxes running, so the outputs
-send flagged idle through it. While a PLL is unlocked the clocks run on the PLL outputs, and the output
-framer sends flagged idle because the word logic is held in reset and the missing-edge detector fires.
-The restart after the relock stops the serializers for about 18 crossings, which the checks accept as
-a dead line of a clock fault.
+The edge clock and the output word clock are started once at power-up, and they are parked after that
+start and after every relock of the crossing-fed PLLs, each time by a stop from the word clock and a
+restart at a crossing clock edge. A link reset only resets the word logic of both sides and leaves the
+clocks and gearboxes running, so the outputs send flagged idle through it. While a PLL is unlocked the
+clocks run on the PLL outputs, and the output framer sends flagged idle because the word logic is held in
+reset and the missing-edge detector fires. While the edge clock is parked the serializers hold a one, so
+the lines stay at flagged idle.
 
 The word phase bench (``tests/tb/tb_word_phase.v``) builds the clock generation, the output word
 numbering and one output lane from the primitive models, sends ones in word 0 and zeros in word 1, and
 times the start of word 0 at the pad against the crossing clock pin. It applies a left link reset, a
 right link reset, a processing reset, a 40-crossing clock stop and a 10 ns phase jump in turn, and
 after each of them the start of word 0 must lie within 1 ns of its power-up time. The run script
-repeats the bench with ``+flip_power_up``, which sets the word numbering one word away from its reset
-value at power-up. Only the relocks restart the numbering, so that run fails after the clock stop and
-the phase jump, and it must fail.
+repeats the bench with ``+flip_in_park``, which moves the word numbering by one word while the edge clock
+is parked after the clock stop, as a count that lost step with the divider would. That run fails after
+the clock stop and the phase jump, and it must fail.
 
 Note that the word phase moves by up to 0.3 ns at a relock, because the PLL model draws a new phase
 offset at each lock. The behaviour while unlocked rests on the PLL model's holdover, in which the
 outputs keep their last frequency for 10 µs after the reference stops and keep running through a
-phase jump of the reference. That is a model assumption, and a clock stop longer than the holdover
-stops the word clock and leaves the outputs dead until the relock.
+phase jump of the reference. That is a model assumption. A clock stop longer than the holdover stops
+the edge and word clocks at the PLL, and the serializers then hold a one until the relock.
 
 
 Counter convention
