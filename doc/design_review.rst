@@ -37,7 +37,8 @@ A row stays open until that test or run exists and passes, and the status column
      - No clock switch. Flagged idle is all ones and a dead line all zeros, and neither decodes as a
        segment at any phase or rate. Loss of lock of any PLL fed by the crossing clock counts as a loss.
      - top-level test against a trigger receiver at 40.079 MHz: clock stopped, and phase jumped 10 ns
-     - met in the top-level testbench: clock stop and 10 ns phase jump flagged after 33.8 and 46.3 ns
+     - met in the top-level testbench on commit 1be658e: clock stop and 10 ns phase jump flagged after
+       44.5 and 32.0 ns
    * - R3
      - The 16-crossing table did not close: 18 crossings with a crossing of skew and a 12-tick fitter.
      - serious
@@ -45,7 +46,7 @@ A row stays open until that test or run exists and passes, and the status column
        latency table rebuilt in ticks.
      - specification latency table; top-level latency assertion at 0 and 1 crossing of skew after
        power-up, reset and relock; out-of-context timing of each unit
-     - met in simulation: 47 of 48 ticks, 16 crossings and 21.1 to 21.8 ns measured after power-up, every reset and relock
+     - met in simulation: 47 of 48 ticks, 16 crossings and 19.52 to 19.81 ns measured after power-up, every reset and relock on commit 1be658e
    * - R4
      - A build-constant read point faults every frame when the arrival offset is 3 crossings.
      - serious
