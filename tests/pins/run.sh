@@ -68,7 +68,7 @@ else
     run_planted clock_generation_planted "phase moved after relock"
 fi
 
-# Plant a link request that restarts the shared edge clock; the dividers must be seen to restart
+# Plant a link request that restarts the shared edge clock; the edge clock must be seen to stop
 echo "== planted fault: link request restarts the edge clock"
 sed -e 's/\.locked        (locked_left && locked_proc),/.locked        (locked_left \&\& locked_proc \&\& !left_reset_request \&\& !right_reset_request),/' \
     "$root/rtl/clock_generation.v" > "$build/clock_generation_link_restart.v"
@@ -79,7 +79,7 @@ elif ! build_bench clock_generation_link_restart 1 "$build/clock_generation_link
     echo "FAIL build, see $build/clock_generation_link_restart.build.log"
     failed=$((failed + 1))
 else
-    run_planted clock_generation_link_restart "a reset request restarted a divider or gearbox"
+    run_planted clock_generation_link_restart "a reset request stopped an edge clock"
 fi
 
 # Plant a gearbox reset at the loss of lock; the word clock must be seen to stop while unlocked
@@ -95,6 +95,21 @@ elif ! build_bench clock_generation_unlock_reset 1 "$root/rtl/clock_generation.v
     failed=$((failed + 1))
 else
     run_planted clock_generation_unlock_reset "a word clock stopped while unlocked"
+fi
+
+# Plant a relock without the park; the word phase must be seen to move
+echo "== planted fault: no park after a relock"
+sed -e 's/else if (park_sync \&\& word_odd)/else if (1'"'"'b0)/' \
+    "$root/rtl/edge_clock_sync.v" > "$build/edge_clock_sync_no_park.v"
+if cmp -s "$root/rtl/edge_clock_sync.v" "$build/edge_clock_sync_no_park.v"; then
+    echo "FAIL the planted fault did not apply"
+    failed=$((failed + 1))
+elif ! build_bench clock_generation_no_park 1 "$root/rtl/clock_generation.v" \
+        "$build/edge_clock_sync_no_park.v"; then
+    echo "FAIL build, see $build/clock_generation_no_park.build.log"
+    failed=$((failed + 1))
+else
+    run_planted clock_generation_no_park "word clock phase moved after phase jump"
 fi
 
 if [ "$failed" -eq 0 ]; then
