@@ -50,9 +50,9 @@ inputs. A row says met only where the run was done in full.
 |---|---|---|
 | Segment-finding efficiency of at least 95% on tracks with four or more hit layers | met in the model | 99.69% of 10,035 tracks, grown bank 99.56%, every miss listed (model efficiency run) |
 | RTL matches the model frame for frame | met in simulation | every data frame of the 17 runnable top-level scenarios matches the model, the processing reset included, and four scenarios at a test orbit of 300 (top-level testbench run); the unit testbenches match the model |
-| Latency of exactly 16 crossings | met in simulation | 16 crossings and 21.30 ns on every compared frame, the fraction fixed by the output word phase; 47 of the 48 ticks of the specification's table (top-level testbench run; specification, section Latency) |
-| Latency identical after every reset and relock | met in simulation | within 0.01 ns of power-up after link, processing and output resets and 0.29 ns later after a relock, inside the primitive models' lock tolerance (top-level testbench run) |
-| Flagged idle within two crossings | partly met | clock stop and 10 ns phase jump 33.78 ns, right link faults 34.38 ns, left link faults 46.25 ns at the testbench's phases; by derivation the right side check takes 27.6 to 41.5 ns and the left 40.1 to 54.0 ns over all word positions and taps (top-level testbench run; link unit testbench; specification, section Flagged idle) |
+| Latency of exactly 16 crossings | met in simulation | 16 crossings and 19.52 ns on every compared frame of commit 1be658e, the fraction fixed by the output word phase; 47 of the 48 ticks of the specification's table (top-level testbench run; specification, section Latency) |
+| Latency identical after every reset and relock | met in simulation | within 0.01 ns of power-up after link, processing and output resets and 0.29 ns later after a relock, inside the primitive models' lock tolerance, on commit 1be658e (top-level testbench run) |
+| Flagged idle within two crossings | partly met | clock stop 44.47 ns, 10 ns phase jump 31.99 ns, right link faults 32.60 ns, left link faults 44.47 ns at the testbench's phases on commit 1be658e, and flagged idle held through every relock; by derivation the right side check takes 27.6 to 41.5 ns and the left 40.1 to 54.0 ns over all word positions and taps (top-level testbench run; link unit testbench; specification, section Flagged idle) |
 | The whole design fits the device | met in placement | 70,123 TRELLIS_COMB (83%), 42,273 flip-flops (50%), 191 DP16KD (91%), 28 MULT18X18D on commit 7792e79, and all four seeds place in 30 to 35 minutes (whole-design placement record); commit 99ed4ae, with the engine array's local view copies, packs to 72,704 TRELLIS_COMB (86%) and 42,850 flip-flops (51%) and has not been placed |
 | Every clock met, hold too, on four seeds | not met | no routed run of the current design: routing had not finished when the session's runs ended; the placement estimates are 42 to 53 MHz for the processing clock, 44 to 64 MHz for the word clock and 67 to 71 MHz for the Ethernet clock (whole-design placement record) |
 | Every port has its pin and I/O standard | met | the pin check against the device database and the I/O skeleton run, which routes and packs with every clock met on four seeds |
@@ -114,19 +114,24 @@ Tests that fail or cannot run
 Weaknesses found by tests, reviews and reasoning
 
 10. A crossing-clock stop or phase jump is flagged through the loss of lock of the crossing-fed PLLs, which
-    relies on the PLL model's holdover (outputs keep running for 10 us after the reference stops). After
-    every relock the serializers stop for 18.3 crossings while the gearboxes restart, a dead line the
-    trigger reads as no segment. A lock lost again between steps 30 and 40 of the restart keeps the word
-    clock stopped until the next relock. The 10 ns jump is flagged after 33.78 ns, 16.1 ns inside two
-    crossings.
+    relies on the PLL model's holdover. After every lock the edge clock is parked from the word clock for a
+    few crossings and restarted at a crossing clock edge, with the serializers holding a one, so the outputs
+    stay at flagged idle through the relock. This assumes that the CLKDIVF and the gearboxes keep step
+    through a stop and a loss of lock, and that an ODDR71B holds its last bit while stopped; no Lattice
+    document available states either, and the models share the assumptions (specification, section Edge
+    clock start). A lock lost during the first start, before step 40, keeps the word clock stopped until
+    the next lock. The clock stop is flagged after 44.47 ns, 5.4 ns inside two crossings, and the 10 ns
+    jump after 31.99 ns (top-level testbench on commit 1be658e).
 11. In the output training window the link forces are masked, so a pair lost early in the window is flagged
     only after the window, up to 60 crossings later. Rescans queue behind a side's one eye scanner, so a
     second pair lost while a scan runs rejoins after up to about 16 orbits (15.3 in the link testbench).
 12. The frame buffer's verdict memories are written and read asynchronously in two clocks with no routed
     bound; the read path alone takes 4.45 ns against 4.16 ns left at a lead of 0, and a verdict that fails
     for a whole orbit can match the passing word of the orbit before. Torn reads are argued, not simulated.
-13. The output buffer's LUT RAM is written in the processing clock and read by the word clock at least 8 ns
-    later, a bound that the router does not time.
+13. The output buffer's LUT RAM is written in the processing clock and read by the word clock 7.9 to
+    10.8 ns later over every edge clock phase of the primitive models (output phase testbench on commit
+    1be658e), a bound that the router does not time. The same margin holds the crossing number that the
+    word clock samples.
 14. The fitter's weights are read by the rematch's layer mask while the positions come from the hit store.
     They agree only when the maps and hits come from the same frames, and nothing checks it.
 15. The carry chains that compare every stored hit with its window use CCU2C cells with `INJECT1`, whose
@@ -192,3 +197,25 @@ Weaknesses found by tests, reviews and reasoning
     next and that strobes come exactly three ticks apart, and the engine array samples the look-back map one
     tick after the strobe and queues at most five crossings (specification, section Hit maps). The fitter's
     late-time table relies on late times of -7 to 23, which every time code and signed calibration gives.
+37. From configuration to the first edge clock start the output lines are low, because the ODDR71B is held
+    in reset and cannot drive high there, so a trigger receiver reads no segment, not flagged idle, until
+    then.
+38. The word phase rests on the delays from the park flag and from the resume pulse to the ECLKSYNCB's
+    STOP input against the edge clock edges, which no constraint times. A route within the PLL phase error
+    of a falling edge could move the latency by 3.56 ns from one lock to the next.
+39. A loss that starts between the two words of a frame leaves word 0 with data and word 1 forced to ones.
+    The specification has the receiver read such a frame as flagged idle; the trigger must follow that
+    rule, since the frame mixes real bits and forced ones.
+40. Every board has the same MAC and IPv4 address, so two boards cannot share a network. The PHY
+    management pins are listed in the port table, but `mdc` is tied low and `mdio` is not driven. A readout
+    host that never answers ARP makes the closed datagram stores wait, so events back up instead of being
+    dropped. The PHY's reset width of 1 us is assumed, and `phy_reset_n` is not driven during
+    configuration.
+41. The arrival margin in `link_status` does not show the link from the crossing before the training
+    window to the window's end: it reads 0 there, and at the full orbit it reads 2 in the window's last 16
+    crossings, whose buffer entries match those written 64 crossings earlier (an Icarus run of the link
+    frame buffer, not committed).
+42. A calibration write is refused or accepted once, at its check cycle; a select that changed in the two
+    clocks between the check and the table write would not cancel an accepted write. The register bus
+    cannot do that, because the next access starts only after the answer has crossed to the Ethernet clock
+    and back, but no test covers it.
