@@ -457,6 +457,68 @@
         check(reply.present && reply.status == STATUS_OK && reply.data == {16'd2, 16'd1}, $sformatf("readout_counts %h shows two datagrams and one truncated event", reply.data));
     endtask
 
+    // Write every read-only register and read it back
+    task automatic test_read_only_writes();
+        reply_t    reply;
+        reg [31:0] read_before;
+        reg [31:0] read_after;
+        reg [7:0]  status;
+        reg [31:0] settings_before [0:5];
+        reg [15:0] addresses[$];
+        string     names[$];
+        integer    refused;
+        $display("== writes to read-only registers");
+        addresses = {16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0102, 16'h0103, 16'h0104};
+        names = {"board_id", "build", "epoch", "clock_status", "crossing_status", "command_errors", "accept_count"};
+        for (int p = 0; p < 32; p++) begin
+            addresses.push_back(16'h0200 + 16'd4 * p);
+            names.push_back($sformatf("link_status[%0d]", p));
+        end
+        addresses = {addresses, 16'h0280, 16'h0281, 16'h0300};
+        names = {names, "side_errors (left)", "side_errors (right)", "candidate_overflow"};
+        for (int l = 0; l < 6; l++) begin
+            addresses.push_back(16'h0301 + l);
+            names.push_back($sformatf("invalid_hits[%0d]", l));
+        end
+        addresses = {addresses, 16'h0401, 16'h0502, 16'h0503};
+        names = {names, "calibration_status", "readout_counts", "receive_errors"};
+
+        // Note the settings that a stray write could reach
+        access(0, 0, 16'h0500, 0, reply);
+        settings_before[0] = reply.data;
+        access(0, 0, 16'h0501, 0, reply);
+        settings_before[1] = reply.data;
+        settings_before[2] = {20'd0, link_offset};
+        settings_before[3] = {23'd0, level0_latency};
+        settings_before[4] = {31'd0, calibration_select};
+        settings_before[5] = {28'd0, domain_reset};
+
+        // Read, write the complement, read again
+        refused = 0;
+        foreach (addresses[i]) begin
+            access(0, 0, addresses[i], 0, reply);
+            read_before = reply.data;
+            access(0, 1, addresses[i], ~read_before, reply);
+            status = reply.present ? reply.status : 8'hFF;
+            access(0, 0, addresses[i], 0, reply);
+            read_after = reply.data;
+            if (status == STATUS_TIMEOUT && read_after == read_before)
+                refused++;
+            check(status == STATUS_TIMEOUT && read_after == read_before,
+                  $sformatf("write to read-only %0s (0x%04h) answered status %0d, value %h before and %h after; a write to a read-only address must be answered with the timeout status (%0d) and change nothing",
+                            names[i], addresses[i], status, read_before, read_after, STATUS_TIMEOUT));
+        end
+        $display("%0d of %0d read-only registers refused the write and kept their value", refused, addresses.size());
+
+        access(0, 0, 16'h0500, 0, reply);
+        read_after = reply.data;
+        access(0, 0, 16'h0501, 0, reply);
+        check(read_after == settings_before[0] && reply.data == settings_before[1]
+              && {20'd0, link_offset} == settings_before[2] && {23'd0, level0_latency} == settings_before[3]
+              && {31'd0, calibration_select} == settings_before[4] && {28'd0, domain_reset} == settings_before[5],
+              "the writes to read-only registers left every setting as it was");
+    endtask
+
     initial begin
         power_up();
         test_arp();
@@ -471,6 +533,7 @@
         test_table();
         test_aged_entry_in_use();
         test_readout();
+        test_read_only_writes();
         check(stray_frames == 0 && board_frame_errors == 0 && board_gap_errors == 0,
               "every board frame is well formed and expected");
         $display("%0d passed, %0d failed", passed, failed);
