@@ -63,7 +63,7 @@ class Stream:
         self.frames_written = 0
 
     def write(self, copy, layer, half_strip, data):
-        refused = copy == self.copy or layer > 5 or half_strip > 223
+        refused = copy == self.copy or copy == self.select or layer > 5 or half_strip > 223
         self.out.write("W %d %d %d %02x %d\n" % (copy, layer, half_strip, data, refused))
         if not refused:
             self.tables[copy][layer][half_strip] = data
@@ -210,6 +210,24 @@ def main():
     stream.run_to(90, fault_left=True, fault_right=False)
     stream.run_to(100, fault_left=False, fault_right=True)
     stream.run_to(140)
+
+    # select copy 1 and write both copies up to the window, which must be refused
+    stream.hot = [90, 91, 92]
+    stream.select = 1
+    stream.frame()
+    stream.write(1, 2, 91, 0x96)
+    stream.write(0, 2, 91, 0x69)
+    stream.barrier()
+    stream.run_to(ORBIT - TRAINING - 2)
+    stream.write(1, 3, 90, 0xA5)
+    stream.barrier()
+
+    # once copy 1 is in use, only copy 0 takes writes
+    stream.run_to(30)
+    stream.write(1, 2, 92, 0x5A)
+    stream.write(0, 2, 92, 0x3C)
+    stream.barrier()
+    stream.run_to(60)
     print("wrote %d frames to %s" % (stream.frames_written, arguments.output))
     return 0
 

@@ -170,7 +170,10 @@ module tb_hit_maps #(
         if (calibration_done) begin
             check(write_busy, "write done without a write");
             check(calibration_refused == write_refused[writes_done],
-                  $sformatf("write %0d to %h refused %0d", writes_done, write_address[writes_done], calibration_refused));
+                  $sformatf("write %0d to copy %0d layer %0d half-strip %0d refused %0d, expected %0d with copy %0d in use and copy %0d selected; a write to the copy in use, to the copy selected for the next window or outside the table is refused",
+                            writes_done, write_address[writes_done][11], write_address[writes_done][10:8],
+                            write_address[writes_done][7:0], calibration_refused, write_refused[writes_done], copy_in_use,
+                            copy_select));
             writes_done = writes_done + 1;
             write_busy <= 1'b0;
         end else if (!write_busy && !writer_hold && writes_done < writes_queued && calibration_ready) begin
