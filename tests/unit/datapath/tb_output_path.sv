@@ -10,13 +10,15 @@ module tb_output_path;
     localparam integer WORD = 7 * HALF_ECLK;
     localparam integer CROSSING = 2 * WORD;
     localparam integer TICK = CROSSING / 3;
-    localparam integer FRAMES = 1200;
+    localparam integer FRAMES = 1320;
     localparam integer SETTLE = 4 * WORD;
 
     localparam integer NORMAL = 0;
     localparam integer FORCED = 1;
     localparam integer WORD_ONE = 2;
     localparam integer ANY = 3;
+    localparam integer WINDOW = 4;
+    localparam integer AFTER_WINDOW = 5;
 
     integer passed = 0;
     integer failed = 0;
@@ -223,14 +225,11 @@ module tb_output_path;
     reg        previous_first = 1'b0;
     integer    frames_checked = 0;
     integer    first_checked = 64;
-    integer    kind_count [0:3];
+    integer    kind_count [0:5];
 
-    initial begin
-        kind_count[0] = 0;
-        kind_count[1] = 0;
-        kind_count[2] = 0;
-        kind_count[3] = 0;
-    end
+    initial
+        for (int k = 0; k < 6; k++)
+            kind_count[k] = 0;
 
     // Expect a frame normal when its on-time write precedes its read with no reset between
     // The buffer reads frame F on the word 0 edge at the start of crossing F + DELAY + 2.
@@ -277,6 +276,15 @@ module tb_output_path;
                         check(captured0[frame] == file_word0[frame] && captured1[frame] == file_word1[frame],
                               $sformatf("frame %0d words %h %h expected %h %h", frame, captured0[frame],
                                         captured1[frame], file_word0[frame], file_word1[frame]));
+                    else if (expected_kind == WINDOW)
+                        check(captured0[frame] == file_word0[frame] && captured1[frame] == file_word1[frame],
+                              $sformatf("frame %0d of the training window under a held side force has words %h %h, expected the training words %h %h, because the window carries the pattern and marker whatever the forces",
+                                        frame, captured0[frame], captured1[frame], file_word0[frame], file_word1[frame]));
+                    else if (expected_kind == AFTER_WINDOW)
+                        check(captured1[frame] == {28{1'b1}} &&
+                              (captured0[frame] == {28{1'b1}} || captured0[frame] == file_word0[frame]),
+                              $sformatf("frame %0d after the training window under a held side force has words %h %h, expected flagged idle in word 1",
+                                        frame, captured0[frame], captured1[frame]));
                     else if (expected_kind == WORD_ONE)
                         check(captured0[frame] == file_word0[frame] && captured1[frame] == {28{1'b1}},
                               $sformatf("frame %0d words %h %h expected %h and idle", frame, captured0[frame],
@@ -318,6 +326,27 @@ module tb_output_path;
             frame = frame + 1;
         end
     end
+
+    // Hold a side force over whole frames and expect training in the windows it spans
+    // The force may start in word 1 of the frame after a window, which reads as flagged idle.
+    task mark_held_force(input integer first, input integer last);
+        integer frame;
+        reg in_window;
+        begin
+            mark_frames(at(first), at(last), FORCED);
+            in_window = 1'b0;
+            for (frame = 0; frame < FRAMES; frame = frame + 1) begin
+                if (kind[frame] == FORCED && frame % ORBIT >= ORBIT - TRAINING) begin
+                    kind[frame] = WINDOW;
+                    in_window = 1'b1;
+                end else begin
+                    if (kind[frame] == FORCED && in_window)
+                        kind[frame] = AFTER_WINDOW;
+                    in_window = 1'b0;
+                end
+            end
+        end
+    endtask
 
     // Scenario times, in crossings of the processing counter
     function automatic longint at(input integer count);
@@ -449,15 +478,32 @@ module tb_output_path;
         wait_crossing(910);
         lag = 11;
 
+        // Hold the left force over two training windows and the right force over a third
+        mark_held_force(950, 1110);
+        wait_crossing(950);
+        $display("[%0t ps] left side force held over the windows of frames %0d and %0d", $time,
+                 ORBIT * 7 + ORBIT - TRAINING, ORBIT * 8 + ORBIT - TRAINING);
+        force_left <= 1'b1;
+        wait_crossing(1110);
+        force_left <= 1'b0;
+        mark_held_force(1195, 1225);
+        wait_crossing(1195);
+        $display("[%0t ps] right side force held over the window of frame %0d", $time, ORBIT * 9 + ORBIT - TRAINING);
+        force_right <= 1'b1;
+        wait_crossing(1225);
+        force_right <= 1'b0;
+
         wait_crossing(FRAMES - 60);
         writing = 1'b0;
         wait_crossing(FRAMES + DELAY + 6);
         check(frames_checked > 900, $sformatf("%0d frames checked", frames_checked));
         check(pin_frames > 900, $sformatf("%0d frames read at the pins", pin_frames));
         $display("%0d frames checked, %0d read at the pins", frames_checked, pin_frames);
-        $display("%0d normal, %0d idle, %0d idle in word 1 only, %0d not checked", kind_count[NORMAL],
-                 kind_count[FORCED], kind_count[WORD_ONE], kind_count[ANY]);
-        check(kind_count[FORCED] > 100 && kind_count[WORD_ONE] == 1, "every scenario reached the outputs");
+        $display("%0d normal, %0d idle, %0d idle in word 1 only, %0d training under a held force, %0d after such a window, %0d not checked",
+                 kind_count[NORMAL], kind_count[FORCED], kind_count[WORD_ONE], kind_count[WINDOW], kind_count[AFTER_WINDOW],
+                 kind_count[ANY]);
+        check(kind_count[FORCED] > 100 && kind_count[WORD_ONE] == 1 && kind_count[WINDOW] == 3 * TRAINING &&
+              kind_count[AFTER_WINDOW] == 3, "every scenario reached the outputs");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
