@@ -104,11 +104,14 @@ Each output frame is matched to the input frame with the same crossing number wh
      - Must be
    * - flagged by the model, or within two crossings of a frame that a link fault corrupts, outside the
        training window
-     - flagged idle (or a dead line during a clock fault)
+     - flagged idle
    * - not near a fault
      - bit for bit the expected segments, or the training pattern and marker in the training window
    * - near a fault, during the warm-up, or before the board recovers
-     - the expected segments, flagged idle, or a dead line during a clock fault
+     - the expected segments or flagged idle
+
+A frame whose word 0 is all ones and whose word 1 is not fails wherever it comes, because the idle force
+is released only at a frame boundary.
 
 Every vector line that lies outside the fault windows must be compared once, so a run in which the
 receiver never locks fails. For bit errors the run script lets the model compute the expected segments
@@ -126,6 +129,14 @@ missing crossing clock edge, to the first bit of the first all-ones word at the 
 when this is longer than two crossings. For clock faults it also reports the time to the first all-zeros
 word.
 
+While the board is out of step after a clock fault the trigger receiver is often out of lock and
+delivers no frames, so the output pins are also watched directly. Flagged idle is all ones and the
+training pattern and marker hold at most four zeros in a row, so any run of zeros longer than 4.5 bit
+times on a pair fails the run when it starts between two crossings after the fault and the rejoin. The
+rejoin is the first data frame of the unbroken run of exactly compared frames that leads to the first
+frame with a segment after the fault. A dead line, or a force that ends inside a frame, shows up as
+such a run, and the run reports the pin interval that it checked and every run that it found.
+
 A change of any output pin to an unknown value after ``xcheck_after_ns`` (20 us) fails the run. In the
 four-state run on the real top level the control nets listed in ``tests/tb/tb_hooks.vh`` (resets,
 locks, tick and counter, strobes, flags, handshakes) are also checked once per crossing from that time
@@ -142,8 +153,8 @@ the crossing-fed PLLs, each time by the same stop, divider reset and restart seq
 only resets the word logic of both sides and leaves the clocks and gearboxes running, so the outputs
 send flagged idle through it. While a PLL is unlocked the clocks run on the PLL outputs, and the output
 framer sends flagged idle because the word logic is held in reset and the missing-edge detector fires.
-The restart after the relock stops the serializers for about 18 crossings, which the checks accept as
-a dead line of a clock fault.
+The restart after the relock must not leave the serializers silent, because the pin check fails on any
+dead line before the rejoin.
 
 The word phase bench (``tests/tb/tb_word_phase.v``) builds the clock generation, the output word
 numbering and one output lane from the primitive models, sends ones in word 0 and zeros in word 1, and
@@ -224,9 +235,9 @@ vector lines of the case from 0. All use the ``ci_short`` vectors.
    * - ``reset_left``, ``reset_right``, ``reset_processing``, ``reset_output``, ``reset_ethernet``
      - ``+reset=domain,line,crossings``
      - a domain reset in mid-traffic, with frames and accepts in the first cycle after it
-   * - ``relock``
+   * - ``relock``, ``relock_short``
      - ``+clock_stop=line,crossings``
-     - the crossing clock stopped for 40 crossings and restarted
+     - the crossing clock stopped for 40 and for 3 crossings and restarted
    * - ``phase_jump``
      - ``+clock_jump=line,ps``
      - the crossing clock moved by 10 ns
@@ -239,7 +250,8 @@ vector lines of the case from 0. All use the ``ci_short`` vectors.
 
 The stand-in runs add the scenarios of ``tests/tb/standin_scenarios.txt``, in which the stand-in drops
 its flags, sends one crossing late, flags too slowly, ignores a clock loss, reports its pairs aligned
-four orbits late or sends 1.2 ns later after a relock. Each of them must fail. The
+four orbits late, sends 1.2 ns later after a relock, goes silent for 18 crossings after a relock or
+releases a forced frame after word 0. Each of them must fail. The
 four-state run on the stand-in is repeated with an unknown output bit, which must fail too.
 
 

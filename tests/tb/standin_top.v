@@ -193,6 +193,7 @@ module standin_top #(
     reg     locked = 1'b0;
     reg     clock_lost = 1'b0;
     reg     relocked = 1'b0;
+    integer relock_edge = 0;
 
     always @(posedge crossing_clk) begin : follow
         real gap;
@@ -206,8 +207,10 @@ module standin_top #(
         last_edge = $realtime;
         edge_count = edge_count + 1;
         if (stable >= LOCK_EDGES && !locked) begin
-            if (clock_lost)
+            if (clock_lost) begin
                 relocked = 1'b1;
+                relock_edge = edge_count;
+            end
             locked = 1'b1;
             clock_lost = 1'b0;
         end else if (stable == 0 && locked) begin
@@ -436,9 +439,14 @@ module standin_top #(
                 for (j = 0; j < 14; j = j + 1) begin
                     if (j == 7 && (frame_force || (clock_lost && bug != "noflag")))
                         force_word = 1'b1;
+
+                    // Release a forced frame after word 0, or stay silent after a relock, on request
+                    if (j == 7 && bug == "wordrelease")
+                        force_word = 1'b0;
                     #(start + j * bit_period - $realtime);
                     for (p = 0; p < 4; p = p + 1)
-                        trig_out[p] = force_word ? 1'b1 : word[p][13 - j];
+                        trig_out[p] = bug == "deadrelock" && relocked && edge_count < relock_edge + 18 ? 1'b0
+                                    : force_word ? 1'b1 : word[p][13 - j];
                     if (bug == "unknown" && $realtime > 30000.0 && $realtime < 30002.0)
                         trig_out[1] = 1'bx;
                 end

@@ -234,9 +234,12 @@ module tb_top;
     reg [11:0]  frame_number  [0:MAX_FRAMES-1];
     reg         must_flag     [0:MAX_FRAMES-1];
     reg         may_flag      [0:MAX_FRAMES-1];
-    reg         may_dead      [0:MAX_FRAMES-1];
     reg         compared      [0:MAX_FRAMES-1];
     reg         observed      [0:MAX_FRAMES-1];
+    reg         exact_any     [0:MAX_FRAMES-1];
+    reg         exact_data    [0:MAX_FRAMES-1];
+    reg         carries_segment [0:MAX_FRAMES-1];
+    real        out_at        [0:MAX_FRAMES-1];
     real        arrival       [0:MAX_FRAMES-1];
     integer     gaps_made = 0;
     integer     check_end = 0;
@@ -256,9 +259,11 @@ module tb_top;
                 fail("frame schedule lost the crossing numbering");
             must_flag[frame_total] = 1'b0;
             may_flag[frame_total] = 1'b0;
-            may_dead[frame_total] = 1'b0;
             compared[frame_total] = 1'b0;
             observed[frame_total] = 1'b0;
+            exact_any[frame_total] = 1'b0;
+            exact_data[frame_total] = 1'b0;
+            carries_segment[frame_total] = 1'b0;
             frame_total = frame_total + 1;
         end
     endtask
@@ -737,10 +742,10 @@ module tb_top;
     // Checker
 
     integer frames_received = 0;
+    reg     framing_stale = 1'b0;
     integer frames_exact = 0;
     integer frames_flagged_required = 0;
     integer frames_flagged_allowed = 0;
-    integer frames_dead_allowed = 0;
     integer frames_training = 0;
     integer frames_training_skipped = 0;
     integer frames_unmatched = 0;
@@ -826,7 +831,6 @@ module tb_top;
         reg [27:0] want0;
         reg [27:0] want1;
         reg flagged;
-        reg dead;
         reg training;
         reg want_training;
         reg exact;
@@ -842,7 +846,6 @@ module tb_top;
                 seg1[27 - 7 * k -: 7] = bits[14 * k +: 7];
             end
             flagged = seg1 == FLAGGED;
-            dead = seg0 == 28'd0 && seg1 == 28'd0;
             training = 1'b1;
             for (k = 0; k < 4; k = k + 1)
                 if (bits[14 * k +: 14] != (number == ORBIT_LENGTH - 1 ? MARKER : PATTERN))
@@ -872,15 +875,26 @@ module tb_top;
                 frames_unmatched = frames_unmatched + 1;
             end else begin
                 observed[q] = 1'b1;
+                out_at[q] = out_time;
                 latency = out_time - arrival[q];
                 residual = latency - 16.0 * crossing_at(q);
                 want_training = frame_is_training(q);
                 want0 = frame_line[q] < 0 ? 28'd0 : q < first_clean ? fault_seg0[frame_line[q]] : line_seg0[frame_line[q]];
                 want1 = frame_line[q] < 0 ? 28'd0 : q < first_clean ? fault_seg1[frame_line[q]] : line_seg1[frame_line[q]];
                 exact = want_training ? training : !training && seg0 === want0 && seg1 === want1;
+                exact_any[q] = exact;
+                exact_data[q] = exact && !want_training;
+                carries_segment[q] = want0 != 28'd0 || want1 != 28'd0;
+
+                // Flag a frame whose word 0 is forced and whose word 1 is not
+                if (seg0 == FLAGGED && seg1 != FLAGGED && !framing_stale) begin
+                    mismatches = mismatches + 1;
+                    fail($sformatf("frame %0d (crossing %0d) has a forced word 0 and word 1 %07h, but the idle force is released only at a frame boundary",
+                                   q, number, seg1));
+                end
 
                 if (must_flag[q]) begin
-                    if (flagged || (dead && may_dead[q]))
+                    if (flagged)
                         frames_flagged_required = frames_flagged_required + 1;
                     else begin
                         mismatches = mismatches + 1;
@@ -915,11 +929,8 @@ module tb_top;
                 end else if (may_flag[q] && want_training) begin
                     // Read training words near a fault only for alignment, as the trigger does
                     frames_training_skipped = frames_training_skipped + 1;
-                end else if (may_flag[q] && (flagged || (dead && may_dead[q]))) begin
-                    if (flagged)
-                        frames_flagged_allowed = frames_flagged_allowed + 1;
-                    else
-                        frames_dead_allowed = frames_dead_allowed + 1;
+                end else if (may_flag[q] && flagged) begin
+                    frames_flagged_allowed = frames_flagged_allowed + 1;
                 end else begin
                     mismatches = mismatches + 1;
                     if (want_training)
@@ -978,6 +989,106 @@ module tb_top;
             end
         end
     end
+
+    // ------------------------------------------------------------------
+    // Zero runs at the output pins
+    // Flagged idle is all ones, and the longest run of zeros in the training
+    // pattern and marker is four bits. Between a clock fault and the rejoin the
+    // trigger receiver may be out of lock and see no frames, so every longer run
+    // of zeros on a pair is kept here and judged once the rejoin is known.
+
+    localparam integer MAX_RUNS = 65536;
+    localparam real    IDLE_ZEROS = 4.5 * UI;
+
+    real    zero_watch_from = 1.0e15;
+    real    zero_since [0:3];
+    real    run_start  [0:MAX_RUNS-1];
+    real    run_end    [0:MAX_RUNS-1];
+    integer run_pair   [0:MAX_RUNS-1];
+    integer runs_kept = 0;
+    integer runs_lost = 0;
+
+    task keep_zero_run(input integer p, input real first, input real last);
+        begin
+            if (first >= zero_watch_from && last - first > IDLE_ZEROS) begin
+                if (runs_kept < MAX_RUNS) begin
+                    run_start[runs_kept] = first;
+                    run_end[runs_kept] = last;
+                    run_pair[runs_kept] = p;
+                    runs_kept = runs_kept + 1;
+                end else begin
+                    runs_lost = runs_lost + 1;
+                end
+            end
+        end
+    endtask
+
+    generate
+        for (gp = 0; gp < 4; gp = gp + 1) begin : zero_watch
+            initial zero_since[gp] = -1.0;
+
+            always @(trig_line[gp])
+                if (trig_line[gp] === 1'b0) begin
+                    if (zero_since[gp] < 0.0)
+                        zero_since[gp] = $realtime;
+                end else if (zero_since[gp] >= 0.0) begin
+                    keep_zero_run(gp, zero_since[gp], $realtime);
+                    zero_since[gp] = -1.0;
+                end
+        end
+    endgenerate
+
+    // Hold every zero run between a clock fault and the rejoin against flagged idle
+    // The rejoin is the first data frame of the unbroken run of exactly compared
+    // frames that leads to the first frame with a segment after the fault, so a
+    // dead frame that happens to match an empty one does not end the check.
+    task check_zero_runs(input integer k);
+        integer q;
+        integer first_segment;
+        integer rejoin;
+        integer bad;
+        integer r;
+        integer p;
+        real watch_start;
+        real rejoin_time;
+        begin
+            first_segment = -1;
+            for (q = fault_frame_of[k] + 1; q < check_end && first_segment < 0; q = q + 1)
+                if (observed[q] && exact_data[q] && carries_segment[q])
+                    first_segment = q;
+            for (p = 0; p < 4; p = p + 1)
+                if (zero_since[p] >= 0.0)
+                    keep_zero_run(p, zero_since[p], $realtime);
+            watch_start = fault_time[k] + 2.0 * CROSSING;
+            if (first_segment < 0) begin
+                fail($sformatf("%0s: no frame with a segment was compared after the fault, so the rejoin is unknown and the idle between cannot be checked",
+                               fault_name[k]));
+            end else if (runs_lost > 0) begin
+                fail($sformatf("%0s: %0d zero runs at the pins were not kept, so the idle up to the rejoin cannot be checked",
+                               fault_name[k], runs_lost));
+            end else begin
+                rejoin = first_segment;
+                while (rejoin - 1 > fault_frame_of[k] && observed[rejoin - 1] && exact_any[rejoin - 1])
+                    rejoin = rejoin - 1;
+                while (!exact_data[rejoin])
+                    rejoin = rejoin + 1;
+                rejoin_time = out_at[rejoin];
+                bad = 0;
+                for (r = 0; r < runs_kept; r = r + 1)
+                    if (run_start[r] >= watch_start && run_start[r] < rejoin_time) begin
+                        bad = bad + 1;
+                        if (bad <= 8)
+                            $display("zero run on pair %0d from %0.1f to %0.1f ns (%0.1f bits)", run_pair[r], run_start[r],
+                                     run_end[r], (run_end[r] - run_start[r]) / UI);
+                    end
+                $display("idle to rejoin: %0s: pins checked from %0.1f to %0.1f ns (rejoin at frame %0d, crossing %0d), %0d zero runs longer than four bits",
+                         fault_name[k], watch_start, rejoin_time, rejoin, frame_number[rejoin], bad);
+                if (bad > 0)
+                    fail($sformatf("%0s: %0d runs of zeros at the pins between two crossings after the fault and the rejoin; the outputs must send flagged idle (all ones) or the training pattern and marker until the links rejoin, never a dead line or a forced word released early",
+                                   fault_name[k], bad));
+            end
+        end
+    endtask
 
     // Check for unknown levels on the output pins after reset
     integer unknown_events = 0;
@@ -1057,14 +1168,12 @@ module tb_top;
         end
     endfunction
 
-    task mark(input integer first, input integer last, input reg must, input reg dead);
+    task mark(input integer first, input integer last, input reg must);
         integer q;
         begin
             for (q = first; q <= last; q = q + 1)
                 if (q >= 0 && q < frame_total) begin
                     may_flag[q] = 1'b1;
-                    if (dead)
-                        may_dead[q] = 1'b1;
                     // Never require a flag in the training window, where the outputs send training
                     if (must && !frame_is_training(q))
                         must_flag[q] = 1'b1;
@@ -1096,7 +1205,7 @@ module tb_top;
             for (q = first; q <= last + 1 && q < frame_total; q = q + 1)
                 if (sent_word(p, q) != nominal_word(p, q)) begin
                     if (q < window)
-                        mark(q - 2, q + 2, 1'b1, 1'b0);
+                        mark(q - 2, q + 2, 1'b1);
                     changed = changed + 1;
                     if (first_changed < 0)
                         first_changed = q;
@@ -1261,7 +1370,7 @@ module tb_top;
                     error_pair[k] = a;
                     error_frame[k] = line_frame[b];
                     error_bit[k] = c;
-                    mark(line_frame[b] - 17, line_frame[b] + flag_hold, 1'b0, 1'b0);
+                    mark(line_frame[b] - 17, line_frame[b] + flag_hold, 1'b0);
                     mark_link_fault(a, line_frame[b], line_frame[b], $sformatf("bit error on pair %0d, line %0d, bit %0d", a, b, c));
                 end
             end
@@ -1270,7 +1379,7 @@ module tb_top;
                 slip_pair = a;
                 slip_frame = line_frame[b];
                 window = first_training_after(slip_frame);
-                mark(slip_frame - 17, window + recovery, 1'b0, 1'b0);
+                mark(slip_frame - 17, window + recovery, 1'b0);
                 mark_link_fault(a, slip_frame, window, $sformatf("pair %0d slipped from line %0d", a, b));
             end
 
@@ -1279,7 +1388,7 @@ module tb_top;
                 stuck_value = b;
                 stuck_frame = line_frame[c];
                 stuck_length = d;
-                mark(stuck_frame - 17, stuck_frame + d + recovery, 1'b0, 1'b0);
+                mark(stuck_frame - 17, stuck_frame + d + recovery, 1'b0);
                 mark_link_fault(a, stuck_frame, stuck_frame + d - 1,
                                 $sformatf("pair %0d stuck at %0d from line %0d for %0d crossings", a, b, c, d));
             end
@@ -1290,8 +1399,8 @@ module tb_top;
                 stop_length = b;
                 last = q + b + $rtoi(pll_lock_ns / CROSSING);
                 window = first_training_after(q - 13);
-                mark(q - 17, last + recovery, 1'b0, 1'b1);
-                mark(q - 13, (window < q + b - 16 ? window : q + b - 16) - 1, 1'b1, 1'b1);
+                mark(q - 17, last + recovery, 1'b0);
+                mark(q - 13, (window < q + b - 16 ? window : q + b - 16) - 1, 1'b1);
                 add_fault_time(-1.0, $sformatf("crossing clock stopped at line %0d for %0d crossings", a, b));
                 fault_frame_of[fault_count - 1] = q;
                 fault_side_of[fault_count - 1] = -1;
@@ -1303,8 +1412,8 @@ module tb_top;
                 jump_size = b / 1000.0;
                 last = q + $rtoi(pll_lock_ns / CROSSING);
                 window = first_training_after(q - 13);
-                mark(q - 17, last + recovery, 1'b0, 1'b1);
-                mark(q - 13, (window < last ? window : last) - 1, 1'b1, 1'b1);
+                mark(q - 17, last + recovery, 1'b0);
+                mark(q - 13, (window < last ? window : last) - 1, 1'b1);
                 add_fault_time(-1.0, $sformatf("crossing clock jumped %0d ps at line %0d", b, a));
                 fault_frame_of[fault_count - 1] = q;
                 fault_side_of[fault_count - 1] = -2;
@@ -1331,11 +1440,11 @@ module tb_top;
                                       "needs an RGMII host model that the testbench does not have"};
                 end
                 q = reset_frame;
-                mark(q - 17, q + b + recovery, 1'b0, 1'b0);
+                mark(q - 17, q + b + recovery, 1'b0);
                 if (reset_domain == "left" || reset_domain == "right")
-                    mark(q + 4, q + b - 1, 1'b1, 1'b0);
+                    mark(q + 4, q + b - 1, 1'b1);
                 else if (reset_domain == "processing" || reset_domain == "output")
-                    mark(q - 12, q + b - 17, 1'b1, 1'b0);
+                    mark(q - 12, q + b - 17, 1'b1);
                 if (reset_domain == "processing") begin
                     burst_first = frame_edge(q + b) - 8;
                     burst_last = frame_edge(q + b) + 8;
@@ -1349,7 +1458,7 @@ module tb_top;
                     command_edge[k] = frame_edge(line_frame[b]);
                     command_bad[k] = c != 0;
                     if (a == 3 && c == 0)
-                        mark(line_frame[b] - 17, line_frame[b] + recovery, 1'b0, 1'b0);
+                        mark(line_frame[b] - 17, line_frame[b] + recovery, 1'b0);
                 end
             end
 
@@ -1426,6 +1535,22 @@ module tb_top;
             epoch_frames = 0;
         end
     endtask
+
+    // Skip the word check from a phase jump until the receiver locks again
+    // The jump moves the outputs against the trigger's clock, so until then a
+    // received frame can straddle two of the board's frames.
+    initial begin : phase_jump_framing
+        wait (sources_ready);
+        if (jump_edge >= 0) begin
+            wait (edges_made > jump_edge + 1);
+            #(ttc_edge[jump_edge] - $realtime);
+            framing_stale = 1'b1;
+            wait (rx_aligned != 4'b1111);
+            wait (rx_aligned == 4'b1111);
+            framing_stale = 1'b0;
+            $display("[%0.1f ns] trigger receiver locked again after the phase jump", $realtime);
+        end
+    end
 
     // Mark the end of clock faults for the latency epochs
     initial begin : clock_events
@@ -1511,6 +1636,8 @@ module tb_top;
                 fault_time[k] = ttc_edge[frame_edge(fault_frame_of[k])];
             else
                 fault_time[k] = base_edge[frame_edge(fault_frame_of[k])];
+            if (fault_side_of[k] < 0 && fault_time[k] + 2.0 * CROSSING < zero_watch_from)
+                zero_watch_from = fault_time[k] + 2.0 * CROSSING;
         end
 
         progress_step = 8 * ORBIT_LENGTH;
@@ -1585,11 +1712,13 @@ module tb_top;
                              fault_dead[k] - fault_time[k], (fault_dead[k] - fault_time[k]) / CROSSING);
                 if (fault_flag[k] < 0.0 || fault_flag[k] - fault_time[k] > 2.0 * CROSSING)
                     fail($sformatf("%0s: outputs not flagged within two crossings", fault_name[k]));
+                if (fault_side_of[k] < 0)
+                    check_zero_runs(k);
             end
 
-            $display("frames: %0d received, %0d exact, %0d training (%0d more near faults unchecked), %0d flagged as required, %0d flagged where allowed, %0d dead where allowed, %0d unmatched, %0d pair frames dropped",
+            $display("frames: %0d received, %0d exact, %0d training (%0d more near faults unchecked), %0d flagged as required, %0d flagged where allowed, %0d unmatched, %0d pair frames dropped",
                      frames_received, frames_exact, frames_training, frames_training_skipped, frames_flagged_required, frames_flagged_allowed,
-                     frames_dead_allowed, frames_unmatched, pair_frames_dropped);
+                     frames_unmatched, pair_frames_dropped);
             $display("mismatches %0d, latency errors %0d, unknown output bits %0d, trigger alignments %0d, losses %0d, accepts sent %0d",
                      mismatches, latency_errors, rx_unknown[31:0] + rx_unknown[63:32] + rx_unknown[95:64] + rx_unknown[127:96],
                      rx_alignments[31:0], rx_losses[31:0], accepts_sent);
