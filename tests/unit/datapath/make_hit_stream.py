@@ -68,6 +68,14 @@ class Stream:
         if not refused:
             self.tables[copy][layer][half_strip] = data
 
+    def write_selecting(self, select, copy, layer, half_strip, data):
+        # change the select in the clock that offers the write
+        self.select = select
+        refused = copy == self.copy or copy == self.select or layer > 5 or half_strip > 223
+        self.out.write("V %d %d %d %d %02x %d\n" % (select, copy, layer, half_strip, data, refused))
+        if not refused:
+            self.tables[copy][layer][half_strip] = data
+
     def reset(self):
         # drop the frame in flight and clear the pipeline, keep the tables and the copy
         self.out.write("R\n")
@@ -228,6 +236,13 @@ def main():
     stream.write(0, 2, 92, 0x3C)
     stream.barrier()
     stream.run_to(60)
+
+    # select copy 0 in the clock of a write to it, which must be refused too
+    stream.write_selecting(0, 0, 4, 120, 0x77)
+    stream.write(1, 4, 120, 0x11)
+    stream.barrier()
+    stream.hot = [118, 119, 120, 121]
+    stream.run_to(40)
     print("wrote %d frames to %s" % (stream.frames_written, arguments.output))
     return 0
 

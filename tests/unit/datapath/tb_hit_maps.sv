@@ -159,6 +159,7 @@ module tb_hit_maps #(
     reg [11:0] write_address [0:WRITES-1];
     reg [7:0]  write_data [0:WRITES-1];
     reg        write_refused [0:WRITES-1];
+    integer    write_select [0:WRITES-1];
     integer    writes_queued = 0;
     integer    writes_done = 0;
     reg        write_busy = 1'b0;
@@ -181,6 +182,8 @@ module tb_hit_maps #(
             calibration_address <= write_address[writes_done];
             calibration_data    <= write_data[writes_done];
             write_busy          <= 1'b1;
+            if (write_select[writes_done] >= 0)
+                copy_select <= write_select[writes_done][0];
         end
     end
 
@@ -230,11 +233,16 @@ module tb_hit_maps #(
                 break;
             if (kind == "#") begin
                 status = $fgets(kind, stream);
-            end else if (kind == "W") begin
+            end else if (kind == "W" || kind == "V") begin
+                // A V line changes the copy select in the clock that offers its write
+                select_value = -1;
+                if (kind == "V")
+                    status = $fscanf(stream, "%d", select_value);
                 status = $fscanf(stream, "%d %d %d %h %d", copy_field, layer_field, half_strip_field, data_value, refused_field);
                 write_address[writes_queued] = {copy_field[0], layer_field[2:0], half_strip_field[7:0]};
                 write_data[writes_queued]    = data_value;
                 write_refused[writes_queued] = refused_field[0];
+                write_select[writes_queued]  = select_value;
                 writes_queued = writes_queued + 1;
             end else if (kind == "B") begin
                 while (writes_done < writes_queued)
@@ -273,6 +281,7 @@ module tb_hit_maps #(
                 write_address[writes_queued] = {copy_field[0], layer_field[2:0], half_strip_field[7:0]};
                 write_data[writes_queued]    = data_value;
                 write_refused[writes_queued] = refused_field[0];
+                write_select[writes_queued]  = -1;
                 check(kind == "W", "a write follows the reset");
                 check(!calibration_ready, "no write taken in reset");
 
