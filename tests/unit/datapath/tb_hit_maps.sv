@@ -162,6 +162,7 @@ module tb_hit_maps #(
     integer    write_select [0:WRITES-1];
     integer    writes_queued = 0;
     integer    writes_done = 0;
+    integer    writes_refused = 0;
     reg        write_busy = 1'b0;
     reg        writer_hold = 1'b0;
 
@@ -175,6 +176,8 @@ module tb_hit_maps #(
                             writes_done, write_address[writes_done][11], write_address[writes_done][10:8],
                             write_address[writes_done][7:0], calibration_refused, write_refused[writes_done], copy_in_use,
                             copy_select));
+            if (write_refused[writes_done])
+                writes_refused = writes_refused + 1;
             writes_done = writes_done + 1;
             write_busy <= 1'b0;
         end else if (!write_busy && !writer_hold && writes_done < writes_queued && calibration_ready) begin
@@ -341,7 +344,8 @@ module tb_hit_maps #(
         repeat (12) @(posedge clock);
         check(frames_checked == frames_sent, $sformatf("%0d of %0d frames seen", frames_checked, frames_sent));
         check(writes_done == writes_queued, $sformatf("%0d of %0d writes done", writes_done, writes_queued));
-        $display("%0d frames, %0d writes", frames_sent, writes_queued);
+        $display("%0d frames, %0d writes, %0d of them to be refused (copy in use, copy selected for the next window or outside the table)",
+                 frames_sent, writes_queued, writes_refused);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
