@@ -110,8 +110,9 @@ Each output frame is matched to the input frame with the same crossing number wh
    * - near a fault, during the warm-up, or before the board recovers
      - the expected segments or flagged idle
 
-A frame whose word 0 is all ones and whose word 1 is not fails wherever it comes, because the idle force
-is released only at a frame boundary.
+A frame whose word 0 is all ones and whose word 1 is not fails, because the idle force is released only
+at a frame boundary. The check pauses from a phase jump until the trigger receiver locks again, because
+a received frame can then straddle two of the board's frames.
 
 Every vector line that lies outside the fault windows must be compared once, so a run in which the
 receiver never locks fails. For bit errors the run script lets the model compute the expected segments
