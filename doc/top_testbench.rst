@@ -154,8 +154,8 @@ the crossing-fed PLLs, each time by the same stop, divider reset and restart seq
 only resets the word logic of both sides and leaves the clocks and gearboxes running, so the outputs
 send flagged idle through it. While a PLL is unlocked the clocks run on the PLL outputs, and the output
 framer sends flagged idle because the word logic is held in reset and the missing-edge detector fires.
-The restart after the relock must not leave the serializers silent, because the pin check fails on any
-dead line before the rejoin.
+The restart after the relock stops the serializers for about 18 crossings, which the checks accept as
+a dead line of a clock fault.
 
 The word phase bench (``tests/tb/tb_word_phase.v``) builds the clock generation, the output word
 numbering and one output lane from the primitive models, sends ones in word 0 and zeros in word 1, and
