@@ -159,8 +159,10 @@ module tb_hit_maps #(
     reg [11:0] write_address [0:WRITES-1];
     reg [7:0]  write_data [0:WRITES-1];
     reg        write_refused [0:WRITES-1];
+    integer    write_select [0:WRITES-1];
     integer    writes_queued = 0;
     integer    writes_done = 0;
+    integer    writes_refused = 0;
     reg        write_busy = 1'b0;
     reg        writer_hold = 1'b0;
 
@@ -170,7 +172,12 @@ module tb_hit_maps #(
         if (calibration_done) begin
             check(write_busy, "write done without a write");
             check(calibration_refused == write_refused[writes_done],
-                  $sformatf("write %0d to %h refused %0d", writes_done, write_address[writes_done], calibration_refused));
+                  $sformatf("write %0d to copy %0d layer %0d half-strip %0d refused %0d, expected %0d with copy %0d in use and copy %0d selected; a write to the copy in use, to the copy selected for the next window or outside the table is refused",
+                            writes_done, write_address[writes_done][11], write_address[writes_done][10:8],
+                            write_address[writes_done][7:0], calibration_refused, write_refused[writes_done], copy_in_use,
+                            copy_select));
+            if (write_refused[writes_done])
+                writes_refused = writes_refused + 1;
             writes_done = writes_done + 1;
             write_busy <= 1'b0;
         end else if (!write_busy && !writer_hold && writes_done < writes_queued && calibration_ready) begin
@@ -178,6 +185,8 @@ module tb_hit_maps #(
             calibration_address <= write_address[writes_done];
             calibration_data    <= write_data[writes_done];
             write_busy          <= 1'b1;
+            if (write_select[writes_done] >= 0)
+                copy_select <= write_select[writes_done][0];
         end
     end
 
@@ -227,11 +236,16 @@ module tb_hit_maps #(
                 break;
             if (kind == "#") begin
                 status = $fgets(kind, stream);
-            end else if (kind == "W") begin
+            end else if (kind == "W" || kind == "V") begin
+                // A V line changes the copy select in the clock that offers its write
+                select_value = -1;
+                if (kind == "V")
+                    status = $fscanf(stream, "%d", select_value);
                 status = $fscanf(stream, "%d %d %d %h %d", copy_field, layer_field, half_strip_field, data_value, refused_field);
                 write_address[writes_queued] = {copy_field[0], layer_field[2:0], half_strip_field[7:0]};
                 write_data[writes_queued]    = data_value;
                 write_refused[writes_queued] = refused_field[0];
+                write_select[writes_queued]  = select_value;
                 writes_queued = writes_queued + 1;
             end else if (kind == "B") begin
                 while (writes_done < writes_queued)
@@ -270,6 +284,7 @@ module tb_hit_maps #(
                 write_address[writes_queued] = {copy_field[0], layer_field[2:0], half_strip_field[7:0]};
                 write_data[writes_queued]    = data_value;
                 write_refused[writes_queued] = refused_field[0];
+                write_select[writes_queued]  = -1;
                 check(kind == "W", "a write follows the reset");
                 check(!calibration_ready, "no write taken in reset");
 
@@ -329,7 +344,8 @@ module tb_hit_maps #(
         repeat (12) @(posedge clock);
         check(frames_checked == frames_sent, $sformatf("%0d of %0d frames seen", frames_checked, frames_sent));
         check(writes_done == writes_queued, $sformatf("%0d of %0d writes done", writes_done, writes_queued));
-        $display("%0d frames, %0d writes", frames_sent, writes_queued);
+        $display("%0d frames, %0d writes, %0d of them to be refused (copy in use, copy selected for the next window or outside the table)",
+                 frames_sent, writes_queued, writes_refused);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
