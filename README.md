@@ -219,3 +219,10 @@ Weaknesses found by tests, reviews and reasoning
     clocks between the check and the table write would not cancel an accepted write. The register bus
     cannot do that, because the next access starts only after the answer has crossed to the Ethernet clock
     and back, but no test covers it.
+43. The top-level testbench checks the pins for runs of zeros only between a clock fault and the rejoin;
+    link faults rely on the frame checks through its receiver. Its forced-word check pauses from a phase
+    jump until the receiver locks again, and the rejoin is taken at the first exact data frame of the run
+    that leads to the first segment, so a dead stretch just before it would shorten the checked interval.
+44. The refusal of a write to the selected calibration copy is tested in the hit map unit, where it is
+    made, not end to end through the register bus; the host interface testbench's calibration stand-in
+    still refuses only the copy in use.
