@@ -192,7 +192,8 @@ clock. The hold inputs of the synchronizers are driven from other clocks or from
        resets, the processing reset and the output reset
      - ``reset_synchronizer``
      - released on the third destination edge after the request falls
-     - 8.0
+     - 12.4 into ``clk_word``, 24.9 into ``clk_crossing_pll`` and 8.3 into ``clk_proc``, where nextpnr
+       times the asynchronous set against the synchronizer's clock
    * - ``clk_crossing_pll``
      - asynchronous
      - ``ready`` of the edge clock sequencer into the word clock reset, and ``gearbox_reset`` to the
@@ -265,28 +266,28 @@ the first start and from every loss of lock until ``ready``, so that bit is a on
      - ``park_request`` into ``park_meta`` and ``park_sync`` of ``edge_clock_sync``
      - two flip-flops
      - 3 word clocks, then up to one more to the falling edge of an odd word
-     - none, no row for this pair
+     - 12.4
    * - ``clk_word`` (falling edge)
      - edge clock (ECLKSYNCB ``STOP``)
      - ``parked``, ORed with ``hold``
      - inside the ECLKSYNCB
      - the clock stops at the second falling edge clock edge after ``STOP`` rises in the primitive
        models
-     - none, not timed
+     - 6.2, as ``clk_word`` (falling edge) to ``<async>``
    * - ``clk_crossing_pll``
      - edge clock (ECLKSYNCB ``STOP``)
      - ``hold`` at the first start, and the fall of ``parked`` at ``resume``
      - inside the ECLKSYNCB
      - the clock restarts with the rising edge after the second falling edge that follows the fall, in
        the primitive models
-     - none, not timed
+     - 24.9, as ``clk_crossing_pll`` to ``<async>``
    * - ``clk_crossing_pll``
      - ``clk_word``
      - ``resume`` into the asynchronous clear of ``parked``
      - none. Raised while the word clock is stopped, and released four crossings after the restart,
        when ``park_sync`` has been low for at least five word clocks, so the release never meets a set.
      - rises while the word clock is stopped
-     - none, no row for this pair
+     - 12.4, into the falling edge
 
 The two ``STOP`` paths decide the word phase against the crossing, because the stop fixes the divider
 state and the restart fixes the edge on which the divider resumes. No constraint bounds either path

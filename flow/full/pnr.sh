@@ -4,6 +4,11 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build}/full
 seeds=${SEEDS:-"1 2 3 4"}
+placer=${PLACER:-heap}
+router=${ROUTER:-router2}
+threads=${THREADS:-3}
+route_option=""
+[ "${ROUTE:-1}" = 0 ] && route_option=--no-route
 test -s "$build/safiro_top.json" || { echo "pnr: no netlist, run synthesis first"; exit 1; }
 
 # Start one nextpnr per seed, side by side
@@ -12,7 +17,8 @@ for seed in $seeds; do
     rm -f "$build/pnr_seed$seed.status"
     (
         status=0
-        nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed "$seed" --placer static \
+        nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed "$seed" --placer "$placer" \
+            --router "$router" --threads "$threads" $route_option \
             --json "$build/safiro_top.json" --lpf "$root/constraints/safiro.lpf" \
             --pre-place "$root/flow/full/floorplan.py" \
             --textcfg "$build/safiro_top_seed$seed.config" \

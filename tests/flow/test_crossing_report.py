@@ -27,7 +27,7 @@ def test_crossing_over_its_bound_fails(tmp_path):
 
 
 def test_unlisted_crossing_fails(tmp_path):
-    result = run(tmp_path, ["Info: Max delay posedge $glbnet$clk_eth -> posedge $glbnet$clk_word: 1.00 ns"])
+    result = run(tmp_path, ["Info: Max delay posedge $glbnet$clk_proc -> posedge $glbnet$rgmii_rxc$TRELLIS_IO_IN: 1.00 ns"])
     assert result.returncode == 1
     assert "not in the crossing table" in result.stdout
 

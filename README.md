@@ -20,7 +20,7 @@ pins in `doc/pins.rst` and the fixes made to the plan in `doc/design_review.rst`
 | `make skeleton` | places and routes the I/O skeleton on the committed pin file |
 | `make tb`, `make tb-icarus`, `make tb-gate` | the top-level testbench, its four-state run and its netlist run (synthesized at the test orbit) |
 | `make tb-coverage`, `make tb-orbit300` | the testbench's line coverage against 90%, and four scenarios at a test orbit of 300 crossings |
-| `make pnr`, `make dp16kd-check` | place and route of the whole design on four seeds with the timing and crossing checks, and the block RAM model against synthesized memories |
+| `make pnr`, `make dp16kd-check` | place and route of the whole design on four seeds with the timing and crossing checks (heap placer and router2 by default; `PLACER`, `ROUTER`, `THREADS`, `SEEDS`, and `ROUTE=0` to place only), and the block RAM model against synthesized memories |
 
 CI runs `.ci/run`, which installs pytest and calls `make test`. The tools it expects on the machine are
 Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator 5 and Icarus Verilog 13. Build products go to
