@@ -174,3 +174,62 @@ estimates were 61.89 MHz for `clk_proc` and 59.85 MHz for `clk_word` on seed 1, 
 some of the legaliser's moves but not the bulk of the spread.
 
 The picture `full_placement.png` shades every logic tile of seed 3 by its placed LUTs.
+
+
+# Whole-design routing attempt at 88% of the LUT4 sites
+
+## Runs
+
+The netlists of caf8b86 (73,277 TRELLIS_COMB, 87.6%; 42,850 flip-flops) and 7fc859a, which adds the
+edge clock park and the register and framer mends (73,363 TRELLIS_COMB, 87.7%; 42,858 flip-flops; 191
+DP16KD, 91.8%; 28 MULT18X18D), were given to nextpnr-ecp5 0.11.1 with the committed pin file and
+floorplan. The engine array's local view copies took the LUT4 count from 83% to 88% since the last
+placed netlist (7792e79).
+
+| Run | Placer | Router | Placement | Routing |
+|---|---|---|---|---|
+| caf8b86 seed 3 | static | router1 | strict legalisation of 77,950 cells had not returned after 40 minutes | stopped |
+| caf8b86 seed 3 | static | router2 | as above | stopped |
+| caf8b86 seed 1 | heap | router1 | placed in about 28 minutes | 320,613 of 335,999 arcs left after 12 minutes, half of each batch ripping up at 30 to 90 s a batch; stopped |
+| caf8b86 seed 2 | heap | router2, 4 threads | placed | overused wires 136,218, 101,587, 85,199, 79,462, 79,165, 83,412, 88,870, 96,447 after iterations 1 to 8 (about 38 minutes); stopped |
+| caf8b86 seed 3 | heap | router2, 4 threads, congestion maps | placed | overused wires 132,394 and 96,712 after iterations 1 and 2; stopped for the runs of 7fc859a |
+| 7fc859a seed 1 | heap | none (`--no-route`) | placed in 22 minutes | not run |
+| 7fc859a seed 1 | heap | router2, 4 threads | placed | overused wires 133,663, 99,365, 82,310, 75,715, 75,475, 78,179 after iterations 1 to 6 |
+
+The static placer, which placed every seed of 7792e79 at 83%, no longer returns from its strict
+legalisation at 88%, while the heap placer places in under half an hour. `make pnr` now runs the heap
+placer and router2 by default, and `ROUTE=0` gives a placement alone, so that a picture and the placement
+estimates exist when routing fails.
+
+Placement estimates:
+
+| Clock | Target (MHz) | caf8b86 seed 1 | caf8b86 seed 2 | 7fc859a seed 1 |
+|---|---|---|---|---|
+| `clk_proc` | 120.24 | 52.97 | 54.34 | 55.64 |
+| `clk_word` | 80.16 | 61.81 | 62.56 | 71.61 |
+| `clk_eth` | 125 | 72.78 | 86.88 | 84.60 |
+| `rgmii_rxc` | 125 | 135.65 | 109.87 | 123.30 |
+| `clk_crossing_pll` | 40.08 | 153.16 | 147.56 | 180.60 |
+
+## Why it does not route
+
+Neither router converges. router1 makes almost no progress after its first 15,000 arcs, and router2's
+overuse stops falling after its fourth or fifth iteration and then rises. The congestion map that router2
+wrote after its second iteration on caf8b86 seed 3 spreads over the whole die rather than a few
+hot spots: summed over blocks of 12 by 12 tiles, the blocks carry 300 to 4,400 overused wire uses each,
+most of them over 2,000, and no block stands out. The overused wires are mostly the short H02 and V02 segments (18,771 and 6,587 uses over
+capacity, against 4,305 and 9,103 for the six-tile V06 and H06), and the nets with the most overuse are
+the engine array's load strobe (929), the processing reset (917) and the first hit map layer's unpacker
+shift (832). With 88% of the LUT4 sites and 92% of the block RAMs in use there is no room left to
+spread the logic, so the design must shrink before it can route. The engine array takes about 37,500
+TRELLIS_COMB against its estimate of 23,100 and the fitter array about 13,800 against 9,000. The
+high-fanout nets could also leave the local wires for the spare primary clock lines (7 of 16 used),
+which nextpnr does not do on its own for data nets.
+
+No routed clock, hold or crossing figure exists. The crossing check was run on the placement of
+7fc859a seed 1 as if it were routed, to find pairs missing from the crossing table. It found four (the
+park request and resume into the word clock, the park flag into the edge clock stop, and the domain reset
+requests into the word and crossing reset synchronizers), which are now listed; every pair was then
+within its bound on the placement estimates.
+
+The picture `full_placement.png` shades every logic tile of 7fc859a seed 1 by its placed LUTs.
