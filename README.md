@@ -53,8 +53,8 @@ inputs. A row says met only where the run was done in full.
 | Latency of exactly 16 crossings | met in simulation | 16 crossings and 19.52 ns on every compared frame of commit 1be658e, the fraction fixed by the output word phase; 47 of the 48 ticks of the specification's table (top-level testbench run; specification, section Latency) |
 | Latency identical after every reset and relock | met in simulation | within 0.01 ns of power-up after link, processing and output resets and 0.29 ns later after a relock, inside the primitive models' lock tolerance, on commit 1be658e (top-level testbench run) |
 | Flagged idle within two crossings | partly met | clock stop 44.47 ns, 10 ns phase jump 31.99 ns, right link faults 32.60 ns, left link faults 44.47 ns at the testbench's phases on commit 1be658e, and flagged idle held through every relock; by derivation the right side check takes 27.6 to 41.5 ns and the left 40.1 to 54.0 ns over all word positions and taps (top-level testbench run; link unit testbench; specification, section Flagged idle) |
-| The whole design fits the device | met in placement | 70,123 TRELLIS_COMB (83%), 42,273 flip-flops (50%), 191 DP16KD (91%), 28 MULT18X18D on commit 7792e79, and all four seeds place in 30 to 35 minutes (whole-design placement record); commit 99ed4ae, with the engine array's local view copies, packs to 72,704 TRELLIS_COMB (86%) and 42,850 flip-flops (51%) and has not been placed |
-| Every clock met, hold too, on four seeds | not met | no routed run of the current design: routing had not finished when the session's runs ended; the placement estimates are 42 to 53 MHz for the processing clock, 44 to 64 MHz for the word clock and 67 to 71 MHz for the Ethernet clock (whole-design placement record) |
+| The whole design fits the device | met in placement | 73,363 TRELLIS_COMB (87.7%), 42,858 flip-flops (51%), 191 DP16KD (92%), 28 MULT18X18D on commit 7fc859a, placed by the heap placer in 22 minutes; the static placer no longer legalises at this size (whole-design routing attempt record) |
+| Every clock met, hold too, on four seeds | not met | the design does not route: router2's overuse stops falling at about 75,000 wires and router1 makes no headway, at 88% of the LUT4 sites; the placement estimates of 7fc859a are 55.6 MHz for the processing clock, 71.6 MHz for the word clock and 84.6 MHz for the Ethernet clock (whole-design routing attempt record) |
 | Every port has its pin and I/O standard | met | the pin check against the device database and the I/O skeleton run, which routes and packs with every clock met on four seeds |
 | Register protocol model-checked | met | both Murphi models pass and seven bad variants fail (register protocol model run); the ten counterexample cases replay and pass in the host interface testbench |
 | Planted bugs caught by the checks | met | 3 of 3 caught (planted-bug table) |
@@ -62,7 +62,7 @@ inputs. A row says met only where the run was done in full.
 | Four-state run shows no unknown control output after reset | met on the real top level | no output pin and none of 16 groups of control nets unknown from 20 to 60 us, and a planted unknown net fails (top-level testbench run, on an earlier commit); outside CI |
 | Line coverage of 90% | not met by the top-level testbench alone | 81.14% of the RTL's procedural lines (constant functions left out), 97.19% with the Ethernet and level-0 unit testbenches merged, on the RTL of eed5931 (coverage record, `make tb-coverage`) |
 | Netlist smoke test of the whole design | met at the test orbit | clean passes and planted_bug fails as it must on the netlist of 6bc0ecc synthesized at orbit 256 (coverage record, `make tb-gate`); outside CI |
-| Crossing report with routed delays, full-length Verilator runs | not run | the crossing check (`flow/full/crossing_report.py`) and the four-seed flow (`make pnr`) exist and fail on bad input, but no routed run of the current design exists |
+| Crossing report with routed delays, full-length Verilator runs | not run | the crossing check (`flow/full/crossing_report.py`) and the four-seed flow (`make pnr`) exist and fail on bad input, but no routed run exists; on the placement estimates of 7fc859a every listed pair is within its bound |
 
 ## Known issues
 
@@ -72,16 +72,16 @@ suite reports them by name.
 
 Targets not met
 
-1. No routed run of the current design exists. The flip-flops were cut from 64,885 to 42,273, and every
-   seed of commit 7792e79 now places (83% of the LUT4 sites, 50% of the flip-flops, 91% of the block
-   RAMs), but router1 still had 214,012 of its 322,117 arcs to route after 72 minutes on the best seed,
-   and the session's runs ended before it finished. The first run's netlist, at 85% of the LUT4
-   sites, needed 2 hours 20 minutes to route (whole-design placement record).
-2. No clock meets its target in placement. The estimates are 42 to 53 MHz for the processing clock
-   (target 120.24), 44 to 64 MHz for the word clock (80.16) and 67 to 71 MHz for the Ethernet clock (125)
-   over four seeds. Every unit meets 160 MHz or close to it alone, so the loss is placement spread: the
-   legaliser adds 38 to 47% of wirelength, the block RAMs used by the fitter's window map sit in fixed rows
-   across the die, and the engine array takes 37,186 LUT4 sites against an estimate of 23,100.
+1. The design does not route. At 88% of the LUT4 sites (commit 7fc859a, after the engine array's local
+   view copies) router2's overused wires fall from 133,663 to about 75,000 in four iterations and then
+   rise again, router1 leaves 320,613 of 335,999 arcs after 12 minutes, and the congestion lies over the
+   whole die in the short H02 and V02 wires. The design must shrink before it can route: the engine
+   array takes about 37,500 TRELLIS_COMB against an estimate of 23,100 and the fitter array 13,800
+   against 9,000 (whole-design routing attempt record).
+2. No clock meets its target in placement. The estimates of 7fc859a are 55.6 MHz for the processing clock
+   (target 120.24), 71.6 MHz for the word clock (80.16) and 84.6 MHz for the Ethernet clock (125), and
+   52.97 to 54.34, 61.81 to 62.56 and 72.78 to 86.88 MHz on two seeds of caf8b86. Every unit meets 160 MHz
+   or close to it alone, so the loss is placement spread over a full die.
 3. Out of context the engine array reaches 164.6 and 154.9 MHz on two seeds (160.6 on a third) against
    the 160 MHz margin target, limited by the first pick-tree stage inside one engine where the placer
    spreads the engine over about 30 columns, and 149.6 MHz with the grown bank; the fitter array reaches 161.4 and 151.9 MHz, limited by the
