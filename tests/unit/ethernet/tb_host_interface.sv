@@ -154,6 +154,7 @@ module tb_host_interface;
     );
 
     // Processing registers with a calibration table that takes two cycles
+    // The table refuses the copy in use and the selected copy, as the hit maps do.
     wire        calibration_write;
     wire [11:0] calibration_address;
     wire [7:0]  calibration_data;
@@ -171,8 +172,9 @@ module tb_host_interface;
         calibration_done <= calibration_pending;
         calibration_pending <= calibration_write;
         if (calibration_write) begin
-            calibration_refused <= calibration_address[11] == copy_in_use;
-            if (calibration_address[11] != copy_in_use)
+            calibration_refused <= calibration_address[11] == copy_in_use ||
+                                   calibration_address[11] == calibration_select;
+            if (calibration_address[11] != copy_in_use && calibration_address[11] != calibration_select)
                 calibration_table[calibration_address] <= calibration_data;
         end
         if (proc_write && !rst_proc)

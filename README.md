@@ -224,5 +224,5 @@ Weaknesses found by tests, reviews and reasoning
     jump until the receiver locks again, and the rejoin is taken at the first exact data frame of the run
     that leads to the first segment, so a dead stretch just before it would shorten the checked interval.
 44. The refusal of a write to the selected calibration copy is tested in the hit map unit, where it is
-    made, not end to end through the register bus; the host interface testbench's calibration stand-in
-    still refuses only the copy in use.
+    made, not end to end through the register bus; the host interface testbench refuses both copies in a
+    stand-in of its own.
