@@ -54,63 +54,46 @@ for shared in 0 1; do
     done
 done
 
+# Plant a fault in one source, build the bench on it and expect the message on some seed
+plant() {
+    local name=$1 shared=$2 target=$3 expression=$4 message=$5
+    local planted="$build/$name.v" generation=$root/rtl/clock_generation.v sequencer=$root/rtl/edge_clock_sync.v
+    sed -e "$expression" "$root/rtl/$target" > "$planted"
+    [ "$target" = clock_generation.v ] && generation=$planted || sequencer=$planted
+    if cmp -s "$root/rtl/$target" "$planted"; then
+        echo "FAIL the planted fault did not apply"
+        failed=$((failed + 1))
+    elif ! build_bench "$name" "$shared" "$generation" "$sequencer"; then
+        echo "FAIL build, see $build/$name.build.log"
+        failed=$((failed + 1))
+    else
+        run_planted "$name" "$message"
+    fi
+}
+
 # Plant a feedback divider of 3 in the processing PLL; a relock must then move a phase
 echo "== planted fault: processing PLL feedback divider 3"
-sed -e '/Derive the processing clock/,/processing_pll (/{s/\.CLKFB_DIV    (1)/.CLKFB_DIV    (3)/;s/\.FEEDBK_PATH  ("INT_OS")/.FEEDBK_PATH  ("INT_OP")/}' \
-    "$root/rtl/clock_generation.v" > "$build/clock_generation_planted.v"
-if cmp -s "$root/rtl/clock_generation.v" "$build/clock_generation_planted.v"; then
-    echo "FAIL the planted fault did not apply"
-    failed=$((failed + 1))
-elif ! build_bench clock_generation_planted 0 "$build/clock_generation_planted.v"; then
-    echo "FAIL build, see $build/clock_generation_planted.build.log"
-    failed=$((failed + 1))
-else
-    run_planted clock_generation_planted "phase moved after relock"
-fi
+plant clock_generation_planted 0 clock_generation.v \
+    '/Derive the processing clock/,/processing_pll (/{s/\.CLKFB_DIV    (1)/.CLKFB_DIV    (3)/;s/\.FEEDBK_PATH  ("INT_OS")/.FEEDBK_PATH  ("INT_OP")/}' \
+    "phase moved after relock"
 
 # Plant a link request that restarts the shared edge clock; the edge clock must be seen to stop
 echo "== planted fault: link request restarts the edge clock"
-sed -e 's/\.locked        (locked_left && locked_proc),/.locked        (locked_left \&\& locked_proc \&\& !left_reset_request \&\& !right_reset_request),/' \
-    "$root/rtl/clock_generation.v" > "$build/clock_generation_link_restart.v"
-if cmp -s "$root/rtl/clock_generation.v" "$build/clock_generation_link_restart.v"; then
-    echo "FAIL the planted fault did not apply"
-    failed=$((failed + 1))
-elif ! build_bench clock_generation_link_restart 1 "$build/clock_generation_link_restart.v"; then
-    echo "FAIL build, see $build/clock_generation_link_restart.build.log"
-    failed=$((failed + 1))
-else
-    run_planted clock_generation_link_restart "a reset request stopped an edge clock"
-fi
+plant clock_generation_link_restart 1 clock_generation.v \
+    's/\.locked        (locked_left && locked_proc),/.locked        (locked_left \&\& locked_proc \&\& !left_reset_request \&\& !right_reset_request),/' \
+    "a reset request stopped an edge clock"
 
 # Plant a gearbox reset at the loss of lock; the word clock must be seen to stop while unlocked
 echo "== planted fault: gearbox reset at the loss of lock"
-sed -e "s/if (!waiting)/if (waiting) gearbox_reset <= 1'b1; else/" \
-    "$root/rtl/edge_clock_sync.v" > "$build/edge_clock_sync_unlock_reset.v"
-if cmp -s "$root/rtl/edge_clock_sync.v" "$build/edge_clock_sync_unlock_reset.v"; then
-    echo "FAIL the planted fault did not apply"
-    failed=$((failed + 1))
-elif ! build_bench clock_generation_unlock_reset 1 "$root/rtl/clock_generation.v" \
-        "$build/edge_clock_sync_unlock_reset.v"; then
-    echo "FAIL build, see $build/clock_generation_unlock_reset.build.log"
-    failed=$((failed + 1))
-else
-    run_planted clock_generation_unlock_reset "a word clock stopped while unlocked"
-fi
+plant clock_generation_unlock_reset 1 edge_clock_sync.v \
+    "s/if (!waiting)/if (waiting) gearbox_reset <= 1'b1; else/" \
+    "a word clock stopped while unlocked"
 
 # Plant a relock without the park; the word phase must be seen to move
 echo "== planted fault: no park after a relock"
-sed -e 's/else if (park_sync \&\& word_odd)/else if (1'"'"'b0)/' \
-    "$root/rtl/edge_clock_sync.v" > "$build/edge_clock_sync_no_park.v"
-if cmp -s "$root/rtl/edge_clock_sync.v" "$build/edge_clock_sync_no_park.v"; then
-    echo "FAIL the planted fault did not apply"
-    failed=$((failed + 1))
-elif ! build_bench clock_generation_no_park 1 "$root/rtl/clock_generation.v" \
-        "$build/edge_clock_sync_no_park.v"; then
-    echo "FAIL build, see $build/clock_generation_no_park.build.log"
-    failed=$((failed + 1))
-else
-    run_planted clock_generation_no_park "word clock phase moved after phase jump"
-fi
+plant clock_generation_no_park 1 edge_clock_sync.v \
+    "s/else if (park_sync \&\& word_odd)/else if (1'b0)/" \
+    "word clock phase moved after phase jump"
 
 if [ "$failed" -eq 0 ]; then
     echo "PASS pins tests"
