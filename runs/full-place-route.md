@@ -194,7 +194,7 @@ placed netlist (7792e79).
 | caf8b86 seed 2 | heap | router2, 4 threads | placed | overused wires 136,218, 101,587, 85,199, 79,462, 79,165, 83,412, 88,870, 96,447 after iterations 1 to 8 (about 38 minutes); stopped |
 | caf8b86 seed 3 | heap | router2, 4 threads, congestion maps | placed | overused wires 132,394 and 96,712 after iterations 1 and 2; stopped for the runs of 7fc859a |
 | 7fc859a seed 1 | heap | none (`--no-route`) | placed in 22 minutes | not run |
-| 7fc859a seed 1 | heap | router2, 4 threads | placed | overused wires 133,663, 99,365, 82,310, 75,715, 75,475, 78,179 after iterations 1 to 6 |
+| 7fc859a seed 1 | heap | router2, 4 threads | placed | overused wires 133,663, 99,365, 82,310, 75,715, 75,475, 78,179, 82,356, 88,128 after iterations 1 to 8; stopped |
 
 The static placer, which placed every seed of 7792e79 at 83%, no longer returns from its strict
 legalisation at 88%, while the heap placer places in under half an hour. `make pnr` now runs the heap
