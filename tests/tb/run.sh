@@ -46,7 +46,8 @@ tb_sources="$here/tb_top.v $here/serial_receiver.v"
 # Compile the model at -O2, which runs a scenario about a quarter faster than the default -Os
 verilator_flags="--binary --timing -j $jobs -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD
  -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-COMBDLY --top-module tb_top
- -GORBIT_LENGTH=$orbit -GTRAINING_LENGTH=$training -I$here -I$root/rtl -I$root/rtl/generated -I$primitives"
+ -GORBIT_LENGTH=$orbit -GTRAINING_LENGTH=$training -I$here -I$root/tests/unit/ethernet -I$root/rtl -I$root/rtl/generated
+ -I$primitives"
 
 # Pick the board model and the warm-up that its links need
 # The shared-scanner receivers aligned every pair after 38.1 orbits of the short
@@ -111,12 +112,14 @@ case $mode in
         fi
         rtl_sources=$(ls "$root"/rtl/*.v)
         dut_sources="$(ls "$primitives"/*.v | grep -v '/tb_') $(ls "$root"/tests/pins/models/*.v 2>/dev/null)"
-        defines=${TB_PROBES:+-DTB_PROBES}
+        # Add the RGMII host model, which only the Verilator builds compile
+        defines="-DTB_HOST ${TB_PROBES:+-DTB_PROBES}"
         warmup=${TB_WARMUP:-48}
         ;;
 esac
 recovery=${TB_RECOVERY:-8}
 if [ "$icarus" = 1 ]; then
+    defines=${defines/-DTB_HOST/}
     [ "$mode" = verilator ] && defines="$defines -DTB_FOUR_STATE"
     [ "$mode" = verilator ] && mode=icarus || mode=icarus-$mode
 fi

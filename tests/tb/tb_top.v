@@ -77,7 +77,7 @@ module tb_top;
     endfunction
 
     // Compute the side check over the crossing number and the hit bits
-    function [7:0] frame_crc(input [11:0] number, input [215:0] hits);
+    function [7:0] side_check(input [11:0] number, input [215:0] hits);
         integer k;
         reg [7:0] crc;
         reg feedback;
@@ -91,7 +91,7 @@ module tb_top;
                 feedback = crc[7] ^ hits[k];
                 crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h2F : 8'h00);
             end
-            frame_crc = crc;
+            side_check = crc;
         end
     endfunction
 
@@ -159,8 +159,8 @@ module tb_top;
                     line_right[line_count] = count == 3 ? right : 224'd0;
                     if (count < 3 && number < WINDOW_FIRST)
                         fail($sformatf("frames line %0d: training mark outside the window", line_count));
-                    if (count == 3 && (frame_crc(number, left[223:8]) != left[7:0] ||
-                                       frame_crc(number, right[223:8]) != right[7:0]))
+                    if (count == 3 && (side_check(number, left[223:8]) != left[7:0] ||
+                                       side_check(number, right[223:8]) != right[7:0]))
                         fail($sformatf("frames line %0d: check bits do not match crossing %0d", line_count, number));
                     if (line_count > 0 && number != wrap(line_number[line_count - 1] + 1))
                         fail($sformatf("frames line %0d: crossing %0d does not follow %0d",
@@ -175,7 +175,7 @@ module tb_top;
                 read_expected(expected_path, 1'b1);
 
             for (number = 0; number < ORBIT_LENGTH; number = number + 1)
-                empty_crc[number] = frame_crc(number[11:0], EMPTY_HITS);
+                empty_crc[number] = side_check(number[11:0], EMPTY_HITS);
         end
     endtask
 
@@ -429,16 +429,10 @@ module tb_top;
         end
     end
 
-    // Run the oscillator and the PHY receive clock a little off nominal
+    // Run the oscillator a little off nominal
     reg osc_clock = 1'b0;
-    reg phy_clock = 1'b0;
 
     always #(4.0 * (1.0 + 30.0e-6)) osc_clock = !osc_clock;
-
-    initial begin
-        #1.3;
-        forever #(4.0 * (1.0 - 20.0e-6)) phy_clock = !phy_clock;
-    end
 
     // ------------------------------------------------------------------
     // Front end
@@ -567,6 +561,20 @@ module tb_top;
         end
     endfunction
 
+    // Send the accepts that a scenario places itself
+    integer planned_edge [0:7];
+    integer planned_count = 0;
+
+    function reg planned_accept(input integer s);
+        integer k;
+        begin
+            planned_accept = 1'b0;
+            for (k = 0; k < planned_count; k = k + 1)
+                if (planned_edge[k] == s)
+                    planned_accept = 1'b1;
+        end
+    endfunction
+
     initial begin : timing_pair
         integer s;
         real quarter;
@@ -576,7 +584,8 @@ module tb_top;
             wait (edges_made > s + 1);
             quarter = (ttc_edge[s + 1] - ttc_edge[s]) / 4.0;
             #(ttc_edge[s] - quarter - $realtime);
-            timing_pad = (s >= burst_first && s <= burst_last) || mix(101, s, 0) % 1000 < accept_permille;
+            timing_pad = (s >= burst_first && s <= burst_last) || mix(101, s, 0) % 1000 < accept_permille ||
+                         planned_accept(s);
             if (timing_pad)
                 accepts_sent = accepts_sent + 1;
             #(2.0 * quarter);
@@ -587,13 +596,45 @@ module tb_top;
     // ------------------------------------------------------------------
     // Board
 
+    localparam [31:0] BUILD = 32'h0000BEEF;
+
     wire [3:0] trig_out;
+    wire       rgmii_rxc;
+    wire       rgmii_rx_ctl;
+    wire [3:0] rgmii_rxd;
     wire       rgmii_txc;
     wire       rgmii_tx_ctl;
     wire [3:0] rgmii_txd;
     wire       mdc;
     wire       mdio;
     wire       phy_reset_n;
+
+`ifdef TB_HOST
+    // Board addresses and ports from the interface document
+    localparam [47:0] BOARD_MAC     = 48'h025343430001;
+    localparam [31:0] BOARD_ADDRESS = 32'hC0A80A02;
+    localparam [15:0] REGISTER_PORT = 16'd50624;
+    localparam [15:0] READOUT_PORT  = 16'd50625;
+
+`include "host_model.svh"
+`include "protocol_model.svh"
+
+    // Delay RXC by 2 ns against the data, as the PHY's receive delay does
+    assign #2 rgmii_rxc = phy_clock;
+    assign rgmii_rx_ctl = phy_rx_ctl;
+    assign rgmii_rxd = phy_rxd;
+`else
+    reg phy_clock = 1'b0;
+
+    initial begin
+        #1.3;
+        forever #(4.0 * (1.0 - 20.0e-6)) phy_clock = !phy_clock;
+    end
+
+    assign rgmii_rxc = phy_clock;
+    assign rgmii_rx_ctl = 1'b0;
+    assign rgmii_rxd = 4'd0;
+`endif
 
 `ifdef TB_STANDIN
     standin_top #(
@@ -605,7 +646,8 @@ module tb_top;
 `else
     safiro_top #(
         .ORBIT_LENGTH    (ORBIT_LENGTH),
-        .TRAINING_LENGTH (TRAINING_LENGTH)
+        .TRAINING_LENGTH (TRAINING_LENGTH),
+        .BUILD           (BUILD)
     ) dut (
 `endif
         .link_in      (link_pad),
@@ -613,9 +655,9 @@ module tb_top;
         .timing_in    (timing_pad),
         .trig_out     (trig_out),
         .osc_125      (osc_clock),
-        .rgmii_rxc    (phy_clock),
-        .rgmii_rx_ctl (1'b0),
-        .rgmii_rxd    (4'd0),
+        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
         .rgmii_txc    (rgmii_txc),
         .rgmii_tx_ctl (rgmii_tx_ctl),
         .rgmii_txd    (rgmii_txd),
@@ -1436,8 +1478,7 @@ module tb_top;
                 end
                 if (reset_domain == "ethernet") begin
                     not_run = 1;
-                    not_run_reason = {"no register requests an Ethernet reset alone, and a register access after it ",
-                                      "needs an RGMII host model that the testbench does not have"};
+                    not_run_reason = "no register bit requests an Ethernet reset alone, and the top level has no net to force in its place";
                 end
                 q = reset_frame;
                 mark(q - 17, q + b + recovery, 1'b0);
@@ -1624,6 +1665,17 @@ module tb_top;
         build_schedule;
         place_phases;
         read_faults;
+        if ($test$plusargs("host")) begin
+`ifdef TB_HOST
+            plan_host;
+`elsif TB_STANDIN
+            not_run = 1;
+            not_run_reason = "the stand-in top level has no Ethernet port";
+`else
+            not_run = 1;
+            not_run_reason = "this build of the testbench has no RGMII host model";
+`endif
+        end
 
         // Fix every edge, arrival and fault time before the sources start
         make_edges(frame_total + FIRST_EDGE + arrival_offset + 64);
@@ -1680,6 +1732,9 @@ module tb_top;
     task finish_run;
         begin
             next_epoch("end");
+`ifdef TB_HOST
+            finish_host;
+`endif
             missing = 0;
             unobserved = 0;
             for (q = 0; q < check_end; q = q + 1) begin
@@ -1737,5 +1792,9 @@ module tb_top;
             $finish;
         end
     endtask
+
+`ifdef TB_HOST
+`include "host_sequence.svh"
+`endif
 
 endmodule
