@@ -90,6 +90,19 @@ frames from the marker and loses the lock after two wrong training words. The fo
 collected on the receiver clock, and a frame whose word 1 is all ones on every pair is read as flagged
 idle.
 
+Host and PHY
+~~~~~~~~~~~~
+
+The Verilator builds include the host and PHY model of the Ethernet unit testbench
+(``tests/unit/ethernet/host_model.svh`` and ``protocol_model.svh``) on the board's RGMII pins. The PHY
+drives RXD and RX_CTL on both edges of its own receive clock, which runs 400 ppm fast, and RXC reaches
+the board 2 ns after the data, as the PHY's receive delay would place it. On the transmit side the model
+samples TXD and TX_CTL on both edges of the board's TXC, checks the preamble, frame check sequence and gap
+of every frame, and sorts the frames into ARP frames, register replies and readout datagrams. The host
+is client 0 of the protocol model (192.168.10.32, UDP port 40000), and the readout host is 192.168.10.20
+at MAC 02:cc:00:00:00:03 and UDP port 50700. The model sends nothing outside the host scenario. The
+Icarus and netlist runs leave it out and hold RX_CTL low.
+
 
 Checks
 ------
@@ -185,10 +198,9 @@ script passes ``TB_COUNTER_LEAD=-3`` and ``TB_LINK_OFFSET=0`` unless you set the
 link buffers a lead of -3 shows margin 2 on every pair and -2 shows margin 0 on pair 0, so no lead gives
 margin 1 exactly. The figure moves with the latency buffers, so check it with ``TB_PROBES=1``, which
 prints the margins every orbit. Each step of the lead moves the output frames by one crossing against
-the pins. An
-arrival offset is compensated by moving the counter reset, which is what writing the link offset
-register would do, because the testbench does not write registers yet. ``+no_offset_compensation``
-turns this off.
+the pins. An arrival offset is compensated by moving the counter reset, which is what writing the link
+offset register would do. ``+no_offset_compensation`` turns this off. The host scenario writes the link
+offset register only with the value that the counter resets already assume.
 
 
 Domain resets
@@ -245,15 +257,82 @@ vector lines of the case from 0. All use the ``ci_short`` vectors.
    * - ``commands``
      - ``+command0=1,200,1 +command1=3,300,0``
      - a corrupted counter reset and a resync
+   * - ``host``
+     - ``+host +accept_permille=0 +tail=1280``
+     - registers, readout and events over the RGMII pins (next section)
    * - ``planted_bug``
      - ``+plant=pair,line,bit``
      - one output bit inverted at the pins, which must fail
+
+Host scenario
+~~~~~~~~~~~~~
+
+The host scenario sends no random accepts. It places seven accepts itself, each 150 crossings less the
+counter lead after the frame that its event must select, at vector lines 20, 21, 100, 255, 256, 300 and
+350. Two pairs of accepts therefore come on consecutive crossings, and two events have a training
+crossing among their records. The tail of 1280 crossings leaves time for the datagram and the reads after
+it. The host starts 20 us into the run, once ``phy_reset_n`` is high, and takes the steps below with one
+request outstanding. Every check prints the values it saw and the rule it applies, and any failed check
+fails the run, as does a sequence that has not ended when the run ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected
+   * - ARP request for 192.168.10.2
+     - a reply from 02:53:43:43:00:01
+   * - open, then status word 0
+     - ok with session ``{epoch, 1}`` and the token echoed, then the epoch, version 1 and one table entry
+   * - read ``board_id`` and ``build``
+     - ``0x53434331`` and the ``BUILD`` parameter that the testbench gives the top level (``0x0000BEEF``)
+   * - read ``clock_status`` twice
+     - ``0x1F`` at the second read
+   * - read ``level0_latency``, write 150, read, write 401, read
+     - 100, ok, 150, timeout, 150
+   * - write ``link_offset`` with the testbench's link offset and bits 31:12 set, then read
+     - ok, then the link offset with bits 31:12 at 0
+   * - write the complement of ``board_id``, then read
+     - timeout, then ``0x53434331``
+   * - write ``readout_port`` and ``readout_address``, then read both
+     - ok, an ARP request from the board for the readout host, which the host answers, and both values
+   * - read ``crossing_status``
+     - a crossing inside the orbit
+   * - read ``link_status`` of pairs 0, 15, 16 and 31 once the vectors begin
+     - bit 0 set
+   * - receive the readout datagram
+     - the checks below, within 40 us of the seventh accept
+   * - read ``accept_count``, ``readout_counts``, ``receive_errors`` and ``crossing_status``
+     - 7, one datagram and no truncated event, 0, and orbits on both sides of the events' orbits
+
+The datagram must come from port 50625 to the readout host's MAC, address and port, with a valid IPv4
+header checksum and a UDP length of 16 bytes plus 208 per event. Its header must carry the epoch of the
+open reply, seven events, flags 0 and number 0. Each event ``k`` must carry the marker, flags 0, a
+latency of 150 and event number ``k``. Its ``M`` must equal the crossing counter at the crossing clock
+edge that sampled its bit A, which by the counter convention is the crossing number of the frame that
+pair 0 starts on that edge plus the counter lead, and ``N`` must equal ``M - 150`` in the orbit. Its
+orbit number must step from event 0's by the number of orbit starts between the two selected frames.
+Each of its three records must hold the two side frames that the front end sent for that crossing, the
+model's segments for it and a status of 0, or empty slots, a check of 0 and status bit 3 for a training
+crossing. The records are placed by the event's own ``N``, so a wrong ``M`` fails only the ``M`` check.
+
+``+host_corrupt=a,b,c`` inverts up to three bytes of the datagram before the checks. On commit 88ca90c
+a run with ``+host_corrupt=49,53,71`` (the datagram number, the latency of event 0 and a byte of its
+first record) failed the header, event and record checks, as it must.
+
+On the current design every event's ``M`` is one more than expected and its ``N`` follows it, while every
+other check passes, so the scenario is a listed miss in ``tests/tb/known_misses.txt``. The scenario took
+40 s on commit 88ca90c, 5 s more than the clean scenario on the same build, most of it for the tail.
+
+Stand-in runs
+~~~~~~~~~~~~~
 
 The stand-in runs add the scenarios of ``tests/tb/standin_scenarios.txt``, in which the stand-in drops
 its flags, sends one crossing late, flags too slowly, ignores a clock loss, reports its pairs aligned
 four orbits late, sends 1.2 ns later after a relock, goes silent for 18 crossings after a relock or
 releases a forced frame after word 0. Each of them must fail. The
-four-state run on the stand-in is repeated with an unknown output bit, which must fail too.
+four-state run on the stand-in is repeated with an unknown output bit, which must fail too. The stand-in
+has no Ethernet port, so the host scenario is not run on it and is listed as a miss.
 
 
 Stand-in top level
