@@ -258,7 +258,7 @@ vector lines of the case from 0. All use the ``ci_short`` vectors.
      - ``+command0=1,200,1 +command1=3,300,0``
      - a corrupted counter reset and a resync
    * - ``host``
-     - ``+host +accept_permille=0 +tail=1280``
+     - ``+host +accept_permille=0 +tail=1536``
      - registers, readout and events over the RGMII pins (next section)
    * - ``planted_bug``
      - ``+plant=pair,line,bit``
@@ -270,8 +270,8 @@ Host scenario
 The host scenario sends no random accepts. It places seven accepts itself, each 150 crossings less the
 counter lead after the frame that its event must select, at vector lines 20, 21, 100, 255, 256, 300 and
 350. Two pairs of accepts therefore come on consecutive crossings, and two events have a training
-crossing among their records. The tail of 1280 crossings leaves time for the datagram and the reads after
-it. The host starts 20 us into the run, once ``phy_reset_n`` is high, and takes the steps below with one
+crossing among their records. The tail of 1536 crossings leaves time for the datagram and the reads after
+it, and the sequence ends 12.5 us before the run. The host starts 20 us into the run, once ``phy_reset_n`` is high, and takes the steps below with one
 request outstanding. Every check prints the values it saw and the rule it applies, and any failed check
 fails the run, as does a sequence that has not ended when the run ends.
 
@@ -321,8 +321,8 @@ a run with ``+host_corrupt=49,53,71`` (the datagram number, the latency of event
 first record) failed the header, event and record checks, as it must.
 
 On the current design every event's ``M`` is one more than expected and its ``N`` follows it, while every
-other check passes, so the scenario is a listed miss in ``tests/tb/known_misses.txt``. The scenario took
-40 s on commit 88ca90c, 5 s more than the clean scenario on the same build, most of it for the tail.
+other check passes, so the scenario is a listed miss in ``tests/tb/known_misses.txt``. On the build of
+commit 58b65d7 the scenario took 35 s and the clean scenario 32 s, and most of the difference is the tail.
 
 Stand-in runs
 ~~~~~~~~~~~~~
