@@ -271,9 +271,10 @@ The host scenario sends no random accepts. It places seven accepts itself, each 
 counter lead after the frame that its event must select, at vector lines 20, 21, 100, 255, 256, 300 and
 350. Two pairs of accepts therefore come on consecutive crossings, and two events have a training
 crossing among their records. The tail of 1536 crossings leaves time for the datagram and the reads after
-it, and the sequence ends 12.5 us before the run. The host starts 20 us into the run, once ``phy_reset_n`` is high, and takes the steps below with one
-request outstanding. Every check prints the values it saw and the rule it applies, and any failed check
-fails the run, as does a sequence that has not ended when the run ends.
+it, and the sequence ends 12.5 us before the run. The host starts 20 us into the run, once
+``phy_reset_n`` is high, and takes the steps below with one request outstanding. Every check prints the
+values it saw and the rule it applies, and any failed check fails the run, as does a sequence that has
+not ended when the run ends.
 
 .. list-table::
    :header-rows: 1
