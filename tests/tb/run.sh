@@ -326,13 +326,16 @@ report_finished
 # Read the scenarios that are listed as known misses for this board model
 # A coverage run builds the same model as a plain Verilator run, so it shares its misses.
 declare -A misses=()
+declare -A miss_errors=()
 miss_key=$mode
 [ "$mode" = coverage ] && miss_key=verilator
 if [ -f "$here/known_misses.txt" ]; then
-    while IFS='|' read -r miss_mode miss_name miss_reason; do
+    while IFS='|' read -r miss_mode miss_name miss_reason miss_error; do
         miss_mode=$(echo "$miss_mode" | xargs)
         case $miss_mode in ''|'#'*) continue ;; esac
-        [ "$miss_mode" = "$miss_key" ] && misses[$(echo "$miss_name" | xargs)]=$(echo "$miss_reason" | xargs)
+        [ "$miss_mode" = "$miss_key" ] || continue
+        misses[$(echo "$miss_name" | xargs)]=$(echo "$miss_reason" | xargs)
+        miss_errors[$(echo "$miss_name" | xargs)]=$(echo "${miss_error:-}" | xargs)
     done < "$here/known_misses.txt"
 fi
 
@@ -370,6 +373,12 @@ for index in "${!names[@]}"; do
     elif [ "${expects[$index]}" = pass ] && [ "$outcome" = pass ]; then
         passed=$((passed + 1))
         line="PASS     $name"
+    elif [ -n "${misses[$name]:-}" ] && [ -n "${miss_errors[$name]:-}" ] && { [ "$outcome" != fail ] ||
+            ! grep -E '^\[[0-9.]+ ns\] ERROR: ' "$log" | grep -q -F -- "${miss_errors[$name]}" ||
+            grep -E '^\[[0-9.]+ ns\] ERROR: ' "$log" | grep -v -q -F -- "${miss_errors[$name]}"; }; then
+        # Hold a listed miss that names its error to that error alone
+        failed=$((failed + 1))
+        line="FAIL     $name: $result, not the listed miss alone (only errors with '${miss_errors[$name]}' are listed), see $log"
     elif [ -n "${misses[$name]:-}" ]; then
         listed=$((listed + 1))
         line="MISS     $name: $result, expected ${expects[$index]}; listed miss: ${misses[$name]}"
