@@ -46,7 +46,8 @@ tb_sources="$here/tb_top.v $here/serial_receiver.v"
 # Compile the model at -O2, which runs a scenario about a quarter faster than the default -Os
 verilator_flags="--binary --timing -j $jobs -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SYMRSVDWORD
  -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-COMBDLY --top-module tb_top
- -GORBIT_LENGTH=$orbit -GTRAINING_LENGTH=$training -I$here -I$root/rtl -I$root/rtl/generated -I$primitives"
+ -GORBIT_LENGTH=$orbit -GTRAINING_LENGTH=$training -I$here -I$root/tests/unit/ethernet -I$root/rtl -I$root/rtl/generated
+ -I$primitives"
 
 # Pick the board model and the warm-up that its links need
 # The shared-scanner receivers aligned every pair after 38.1 orbits of the short
@@ -111,12 +112,14 @@ case $mode in
         fi
         rtl_sources=$(ls "$root"/rtl/*.v)
         dut_sources="$(ls "$primitives"/*.v | grep -v '/tb_') $(ls "$root"/tests/pins/models/*.v 2>/dev/null)"
-        defines=${TB_PROBES:+-DTB_PROBES}
+        # Add the RGMII host model, which only the Verilator builds compile
+        defines="-DTB_HOST ${TB_PROBES:+-DTB_PROBES}"
         warmup=${TB_WARMUP:-48}
         ;;
 esac
 recovery=${TB_RECOVERY:-8}
 if [ "$icarus" = 1 ]; then
+    defines=${defines/-DTB_HOST/}
     [ "$mode" = verilator ] && defines="$defines -DTB_FOUR_STATE"
     [ "$mode" = verilator ] && mode=icarus || mode=icarus-$mode
 fi
@@ -323,13 +326,16 @@ report_finished
 # Read the scenarios that are listed as known misses for this board model
 # A coverage run builds the same model as a plain Verilator run, so it shares its misses.
 declare -A misses=()
+declare -A miss_errors=()
 miss_key=$mode
 [ "$mode" = coverage ] && miss_key=verilator
 if [ -f "$here/known_misses.txt" ]; then
-    while IFS='|' read -r miss_mode miss_name miss_reason; do
+    while IFS='|' read -r miss_mode miss_name miss_reason miss_error; do
         miss_mode=$(echo "$miss_mode" | xargs)
         case $miss_mode in ''|'#'*) continue ;; esac
-        [ "$miss_mode" = "$miss_key" ] && misses[$(echo "$miss_name" | xargs)]=$(echo "$miss_reason" | xargs)
+        [ "$miss_mode" = "$miss_key" ] || continue
+        misses[$(echo "$miss_name" | xargs)]=$(echo "$miss_reason" | xargs)
+        miss_errors[$(echo "$miss_name" | xargs)]=$(echo "${miss_error:-}" | xargs)
     done < "$here/known_misses.txt"
 fi
 
@@ -367,6 +373,12 @@ for index in "${!names[@]}"; do
     elif [ "${expects[$index]}" = pass ] && [ "$outcome" = pass ]; then
         passed=$((passed + 1))
         line="PASS     $name"
+    elif [ -n "${misses[$name]:-}" ] && [ -n "${miss_errors[$name]:-}" ] && { [ "$outcome" != fail ] ||
+            ! grep -E '^\[[0-9.]+ ns\] ERROR: ' "$log" | grep -q -F -- "${miss_errors[$name]}" ||
+            grep -E '^\[[0-9.]+ ns\] ERROR: ' "$log" | grep -v -q -F -- "${miss_errors[$name]}"; }; then
+        # Hold a listed miss that names its error to that error alone
+        failed=$((failed + 1))
+        line="FAIL     $name: $result, not the listed miss alone (only errors with '${miss_errors[$name]}' are listed), see $log"
     elif [ -n "${misses[$name]:-}" ]; then
         listed=$((listed + 1))
         line="MISS     $name: $result, expected ${expects[$index]}; listed miss: ${misses[$name]}"
