@@ -319,14 +319,11 @@ crossing. The records are placed by the event's own ``N``, so a wrong ``M`` fail
 
 ``+host_corrupt=a,b,c`` inverts up to three bytes of the datagram before the checks. A run with
 ``TB_PLUSARGS=+host_corrupt=49,53,71`` (the datagram number, the latency of event 0 and a byte of its
-first record) fails the header, event and record checks, and the run script reports the scenario as
-failed rather than as the listed miss.
+first record) fails the header, event and record checks.
 
-On the current design every event's ``M`` is one more than expected and its ``N`` follows it, while every
-other check passes, so the scenario is a listed miss in ``tests/tb/known_misses.txt``. The entry names the
-text of its error lines (``accept crossing M``), and the run script fails the scenario when any other
-error line appears, so the other checks still count. On the build of
-commit 58b65d7 the scenario took 35 s and the clean scenario 32 s, and most of the difference is the tail.
+On the build of commit 58b65d7 the scenario took 35 s and the clean scenario 32 s, and most of the
+difference is the tail.
+
 
 Stand-in runs
 ~~~~~~~~~~~~~

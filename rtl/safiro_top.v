@@ -89,6 +89,7 @@ module safiro_top #(
     wire        counter_valid;
     wire        accept;
     wire [11:0] accept_crossing;
+    wire        accept_orbit_before;
     wire        counter_reset, event_counter_reset, resync;
     wire [15:0] rejected_words, reserved_commands;
     wire [11:0] link_offset;
@@ -118,6 +119,7 @@ module safiro_top #(
         .counter_valid       (counter_valid),
         .accept              (accept),
         .accept_crossing     (accept_crossing),
+        .accept_orbit_before (accept_orbit_before),
         .counter_reset       (counter_reset),
         .event_counter_reset (event_counter_reset),
         .resync              (resync),
@@ -540,7 +542,7 @@ module safiro_top #(
         .accept_crossing     (accept_crossing),
         .event_counter_reset (event_counter_reset),
         .level0_latency      (level0_latency),
-        .orbit               (orbit),
+        .orbit               (orbit - {31'd0, accept_orbit_before}),
         .truncated_events    (truncated_events),
         .dropped_events      (dropped_events),
         .fifo_records        (fifo_records),

@@ -60,7 +60,7 @@ inputs. A row says met only where the run was done in full.
 | Planted bugs caught by the checks | met | 3 of 3 caught (planted-bug table) |
 | Readout at 200 kHz of accepts | met at unit level | the level-0 unit sustains 200 kHz with a peak of 10 events waiting; 55 in the worst burst the assumed trigger rules allow (level-0 run) |
 | Four-state run shows no unknown control output after reset | met on the real top level | no output pin and none of 16 groups of control nets unknown from 20 to 60 us, and a planted unknown net fails (top-level testbench run, on an earlier commit); outside CI |
-| Line coverage of 90% | not met by the top-level testbench alone | 81.14% of the RTL's procedural lines (constant functions left out), 97.19% with the Ethernet and level-0 unit testbenches merged, on the RTL of eed5931 (coverage record, `make tb-coverage`) |
+| Line coverage of 90% | met | the top-level testbench covers 95.78% of the RTL's procedural lines (constant functions left out) with its host scenario, 97.45% with the Ethernet and level-0 unit testbenches merged, on commit 88ca90c (`make tb-coverage`); the host side: `ethernet_receive` 86.0%, `processing_registers` 75.4%, `register_bus` 92.6% |
 | Netlist smoke test of the whole design | met at the test orbit | clean passes and planted_bug fails as it must on the netlist of 6bc0ecc synthesized at orbit 256 (coverage record, `make tb-gate`); outside CI |
 | Crossing report with routed delays, full-length Verilator runs | not run | the crossing check (`flow/full/crossing_report.py`) and the four-seed flow (`make pnr`) exist and fail on bad input, but no routed run exists; on the placement estimates of 7fc859a every listed pair is within its bound |
 
@@ -98,9 +98,10 @@ Targets not met
 Tests that fail or cannot run
 
 6. The Ethernet reset scenario cannot run, because no register bit requests an Ethernet reset alone and
-   the testbench has no RGMII host model. For the same reason the top-level testbench covers only 81% of
-   the RTL's procedural lines (the host side is least covered: `ethernet_receive` 40%,
-   `processing_registers` 46%, `register_bus` 49%), and Verilator counts no continuous assignment.
+   the top level has no net to force in its place. The host scenario reads one datagram of seven events
+   and never reaches the datagram timeout, truncation, retries, a second client or an Ethernet reset. No
+   scenario sends an accept on the last crossing of an orbit, whose event takes the orbit before the
+   counter's wrap. Verilator counts no continuous assignment in the coverage.
 7. The netlist smoke test runs at the test orbit of 256, not at 3564, without timing, and the I/O and
    clock primitives use the project's own models in both the RTL and the netlist run. Its Verilator build
    takes about 45 minutes and 4.3 GB, so it stays outside CI. Verilator reports 18 combinational-loop
@@ -226,3 +227,6 @@ Weaknesses found by tests, reviews and reasoning
 44. The refusal of a write to the selected calibration copy is tested in the hit map unit, where it is
     made, not end to end through the register bus; the host interface testbench refuses both copies in a
     stand-in of its own.
+45. The crossing counter loads the link offset in the second crossing after the last bit of the reset
+    command. The top-level testbench document says so, while the specification's "exactly one crossing
+    after" reads as one crossing earlier.
