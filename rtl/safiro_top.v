@@ -89,7 +89,6 @@ module safiro_top #(
     wire        counter_valid;
     wire        accept;
     wire [11:0] accept_crossing;
-    wire        accept_orbit_before;
     wire        counter_reset, event_counter_reset, resync;
     wire [15:0] rejected_words, reserved_commands;
     wire [11:0] link_offset;
@@ -119,7 +118,6 @@ module safiro_top #(
         .counter_valid       (counter_valid),
         .accept              (accept),
         .accept_crossing     (accept_crossing),
-        .accept_orbit_before (accept_orbit_before),
         .counter_reset       (counter_reset),
         .event_counter_reset (event_counter_reset),
         .resync              (resync),
@@ -133,6 +131,13 @@ module safiro_top #(
     always @(posedge clk_proc)
         if (counter_valid && tick == 2'd2 && crossing == ORBIT_LENGTH - 1)
             orbit <= orbit + 32'd1;
+
+    // Keep the orbit of the crossing before, whose accepts are decoded in this one
+    reg [31:0] accept_orbit = 32'd0;
+
+    always @(posedge clk_proc)
+        if (tick == 2'd2)
+            accept_orbit <= orbit;
 
     // Carry the resync command to the word clock
     wire restart;
@@ -542,7 +547,7 @@ module safiro_top #(
         .accept_crossing     (accept_crossing),
         .event_counter_reset (event_counter_reset),
         .level0_latency      (level0_latency),
-        .orbit               (orbit - {31'd0, accept_orbit_before}),
+        .orbit               (accept_orbit),
         .truncated_events    (truncated_events),
         .dropped_events      (dropped_events),
         .fifo_records        (fifo_records),

@@ -19,7 +19,6 @@ module timing_receiver #(
 
     output reg         accept,
     output reg  [11:0] accept_crossing,
-    output reg         accept_orbit_before,
     output reg         counter_reset,
     output reg         event_counter_reset,
     output reg         resync,
@@ -76,10 +75,8 @@ module timing_receiver #(
 
     // Keep the crossing that the last step left, whose bit A is decoded in this one
     // The bits are sampled at tick 0 of the crossing after their own, so an accept
-    // belongs to the counter value before the step, and to the orbit before it when
-    // that step wrapped.
+    // belongs to the counter value before the step.
     reg [11:0] previous_crossing;
-    reg        previous_orbit;
 
     wire [6:0] code_word = {code, bit_command};
     wire [3:0] command = code_word[6:3];
@@ -95,9 +92,7 @@ module timing_receiver #(
             counter_valid       <= 1'b0;
             accept              <= 1'b0;
             accept_crossing     <= 12'd0;
-            accept_orbit_before <= 1'b0;
             previous_crossing   <= 12'd0;
-            previous_orbit      <= 1'b0;
             counter_reset       <= 1'b0;
             event_counter_reset <= 1'b0;
             resync              <= 1'b0;
@@ -125,7 +120,6 @@ module timing_receiver #(
             if (tick == 2'd2) begin
                 reset_pending     <= 1'b0;
                 previous_crossing <= crossing;
-                previous_orbit    <= counter_valid && crossing == LAST_CROSSING;
                 if (reset_pending) begin
                     crossing      <= link_offset;
                     counter_valid <= 1'b1;
@@ -137,9 +131,8 @@ module timing_receiver #(
             // Decode both bits once per crossing
             if (tick == 2'd1) begin
                 if (bit_accept) begin
-                    accept              <= 1'b1;
-                    accept_crossing     <= previous_crossing;
-                    accept_orbit_before <= previous_orbit;
+                    accept          <= 1'b1;
+                    accept_crossing <= previous_crossing;
                 end
                 if (!collecting) begin
                     collecting <= bit_command;
