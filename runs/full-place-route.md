@@ -233,3 +233,20 @@ requests into the word and crossing reset synchronizers), which are now listed; 
 within its bound on the placement estimates.
 
 The picture `full_placement.png` shades every logic tile of 7fc859a seed 1 by its placed LUTs.
+
+## Experiment: half the engines
+
+To see whether density alone stops the routers, the netlist of fc09ca8 was synthesized once more with
+the engine array cut from 14 engines to 7 (a local change, not committed, that leaves half the keys
+unsearched). It packs to 52,953 TRELLIS_COMB (63%) and 36,061 flip-flops (43%), so the engines take
+about 20,400 TRELLIS_COMB.
+
+| Run | Placer | Router | Result |
+|---|---|---|---|
+| seed 1 | heap | router2, 4 threads | overused wires 85,821, 53,324, 34,314, 23,634, 17,947, 14,297, 11,921, 10,290, 9,132, 8,524, 7,822, 7,716 after iterations 1 to 12, then rising to 11,282 at iteration 20; stopped |
+| seed 2 | heap | router1 | 240,872 arcs left after 52,000 routed, with more than half of each batch ripping up; stopped |
+
+Placement estimates of seed 1: `clk_proc` 49.89 MHz, `clk_word` 64.33 MHz, `clk_eth` 100.88 MHz. So
+even at 63% neither router finishes, and the processing clock's estimate is no better than at 88%. The
+limit is not the LUT4 count alone: the nets that cross the die between the block RAM rows (92% of the
+DP16KD in use either way) and the units that read them set both the routing demand and the clock.
