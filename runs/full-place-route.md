@@ -248,5 +248,6 @@ about 20,400 TRELLIS_COMB.
 
 Placement estimates of seed 1: `clk_proc` 49.89 MHz, `clk_word` 64.33 MHz, `clk_eth` 100.88 MHz. So
 even at 63% neither router finishes, and the processing clock's estimate is no better than at 88%. The
-limit is not the LUT4 count alone: the nets that cross the die between the block RAM rows (92% of the
-DP16KD in use either way) and the units that read them set both the routing demand and the clock.
+limit is therefore not the LUT4 count alone. nextpnr names no path before routing, so the paths that
+hold the processing clock near 50 MHz are not known; the block RAMs, 92% in use either way and spread
+over every RAM row, and the units that read them across the die are the first suspects.
