@@ -41,9 +41,9 @@ Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator 5 and Icarus Verilog 1
 
 ## Status
 
-The suite's results below come from `.ci/run` on commit `99ed4ae` (a clean clone, run with an empty
-environment and HOME, every check passing or a listed miss, 29 minutes with three place-and-route runs
-beside it; 38 minutes on `c1ac052` with five). The other figures come from the run records named in each row, each of which names its own
+The suite's results below come from `.ci/run` on commit `3dbd37b` (a clean clone, run with an empty
+environment and HOME, every check passing or a listed miss, 11 minutes with two to three place-and-route
+runs beside it; 13.5 minutes on b671616). The other figures come from the run records named in each row, each of which names its own
 inputs. A row says met only where the run was done in full.
 
 | Target | State | Figure and run |
@@ -182,51 +182,48 @@ Weaknesses found by tests, reviews and reasoning
     and alignment). With a wider spread the side's frames fail their check while its pairs align, beyond
     about five words the eye scan fails too, and no status field names the spread as the cause. A pair whose
     scans keep failing is rescanned forever with no status field that says so.
-31. The suite took 29 minutes from a clean clone on commit 99ed4ae with three place-and-route runs beside
-    it, and 23 to 25 minutes on a quiet machine on earlier commits, above its aim of twenty. Most of it is the
-    top-level model's build and its scenarios, and the engine unit testbench (544 s at the default size under load).
-32. The hit maps' bins are set through their local set inputs, one net a bin (1,344 nets), which costs the
+31. The hit maps' bins are set through their local set inputs, one net a bin (1,344 nets), which costs the
     legaliser moves because a logic tile shares one local reset, and a processing reset must last at least
     three clocks to shift the bins empty, which the three-stage reset synchronizer gives exactly.
-33. Every crossing counter load that jumps, as after a processing reset, faults one frame on each side and
+32. Every crossing counter load that jumps, as after a processing reset, faults one frame on each side and
     adds one window failure to each side's count.
-34. The link status registers are refreshed one pair at a time, so a read can be up to about 3 us old.
-35. The eye probe after a lost lock passes pairs up to about 0.38 ns off centre, never sees a pair that
+33. The link status registers are refreshed one pair at a time, so a read can be up to about 3 us old.
+34. The eye probe after a lost lock passes pairs up to about 0.38 ns off centre, never sees a pair that
     keeps its lock, and may send well-centred pairs to a rescan on a real eye narrower than the testbench's;
     in the short test orbit a probe failure would cost a 32-orbit scan, which no scenario reached.
-36. The fitter assumes that the hit maps hold their maps, hits and failed flag from one map strobe to the
+35. The fitter assumes that the hit maps hold their maps, hits and failed flag from one map strobe to the
     next and that strobes come exactly three ticks apart, and the engine array samples the look-back map one
     tick after the strobe and queues at most five crossings (specification, section Hit maps). The fitter's
     late-time table relies on late times of -7 to 23, which every time code and signed calibration gives.
-37. From configuration to the first edge clock start the output lines are low, because the ODDR71B is held
+36. From configuration to the first edge clock start the output lines are low, because the ODDR71B is held
     in reset and cannot drive high there, so a trigger receiver reads no segment, not flagged idle, until
     then.
-38. The word phase rests on the delays from the park flag and from the resume pulse to the ECLKSYNCB's
+37. The word phase rests on the delays from the park flag and from the resume pulse to the ECLKSYNCB's
     STOP input against the edge clock edges, which no constraint times. A route within the PLL phase error
     of a falling edge could move the latency by 3.56 ns from one lock to the next.
-39. A loss that starts between the two words of a frame leaves word 0 with data and word 1 forced to ones.
+38. A loss that starts between the two words of a frame leaves word 0 with data and word 1 forced to ones.
     The specification has the receiver read such a frame as flagged idle; the trigger must follow that
     rule, since the frame mixes real bits and forced ones.
-40. Every board has the same MAC and IPv4 address, so two boards cannot share a network. The PHY
+39. Every board has the same MAC and IPv4 address, so two boards cannot share a network. The PHY
     management pins are listed in the port table, but `mdc` is tied low and `mdio` is not driven. A readout
     host that never answers ARP makes the closed datagram stores wait, so events back up instead of being
     dropped. The PHY's reset width of 1 us is assumed, and `phy_reset_n` is not driven during
     configuration.
-41. The arrival margin in `link_status` does not show the link from the crossing before the training
+40. The arrival margin in `link_status` does not show the link from the crossing before the training
     window to the window's end: it reads 0 there, and at the full orbit it reads 2 in the window's last 16
     crossings, whose buffer entries match those written 64 crossings earlier (an Icarus run of the link
     frame buffer, not committed).
-42. A calibration write is refused or accepted once, at its check cycle; a select that changed in the two
+41. A calibration write is refused or accepted once, at its check cycle; a select that changed in the two
     clocks between the check and the table write would not cancel an accepted write. The register bus
     cannot do that, because the next access starts only after the answer has crossed to the Ethernet clock
     and back, but no test covers it.
-43. The top-level testbench checks the pins for runs of zeros only between a clock fault and the rejoin;
+42. The top-level testbench checks the pins for runs of zeros only between a clock fault and the rejoin;
     link faults rely on the frame checks through its receiver. Its forced-word check pauses from a phase
     jump until the receiver locks again, and the rejoin is taken at the first exact data frame of the run
     that leads to the first segment, so a dead stretch just before it would shorten the checked interval.
-44. The refusal of a write to the selected calibration copy is tested in the hit map unit, where it is
+43. The refusal of a write to the selected calibration copy is tested in the hit map unit, where it is
     made, not end to end through the register bus; the host interface testbench refuses both copies in a
     stand-in of its own.
-45. The crossing counter loads the link offset in the second crossing after the last bit of the reset
+44. The crossing counter loads the link offset in the second crossing after the last bit of the reset
     command. The top-level testbench document says so, while the specification's "exactly one crossing
     after" reads as one crossing earlier.
