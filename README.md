@@ -75,13 +75,15 @@ Targets not met
 1. The design does not route. At 88% of the LUT4 sites (commit 7fc859a, after the engine array's local
    view copies) router2's overused wires fall from 133,663 to about 75,000 in four iterations and then
    rise again, router1 leaves 320,613 of 335,999 arcs after 12 minutes, and the congestion lies over the
-   whole die in the short H02 and V02 wires. The design must shrink before it can route: the engine
-   array takes about 37,500 TRELLIS_COMB against an estimate of 23,100 and the fitter array 13,800
-   against 9,000 (whole-design routing attempt record).
+   whole die in the short H02 and V02 wires. Shrinking helps but is not enough alone: with half the
+   engines (an experiment at 63% of the LUT4 sites) router2 came down to 7,716 overused wires and then
+   rose again. The engine array takes about 37,500 TRELLIS_COMB against an estimate of 23,100 and the
+   fitter array 13,800 against 9,000 (whole-design routing attempt record).
 2. No clock meets its target in placement. The estimates of 7fc859a are 55.6 MHz for the processing clock
    (target 120.24), 71.6 MHz for the word clock (80.16) and 84.6 MHz for the Ethernet clock (125), and
    52.97 to 54.34, 61.81 to 62.56 and 72.78 to 86.88 MHz on two seeds of caf8b86. Every unit meets 160 MHz
-   or close to it alone, so the loss is placement spread over a full die.
+   or close to it alone, and the processing clock's estimate stays at 49.9 MHz with half the engines, so
+   the loss lies in the paths between units across the die, which nextpnr does not name before routing.
 3. Out of context the engine array reaches 164.6 and 154.9 MHz on two seeds (160.6 on a third) against
    the 160 MHz margin target, limited by the first pick-tree stage inside one engine where the placer
    spreads the engine over about 30 columns, and 149.6 MHz with the grown bank; the fitter array reaches 161.4 and 151.9 MHz, limited by the
