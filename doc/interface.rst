@@ -55,7 +55,8 @@ Ports
      - out, in/out
      - LVCMOS33
      - top
-     - PHY management
+     - PHY management, not used by this image: ``mdc`` is held low and ``mdio`` is left at high
+       impedance, so the PHY runs on its strapped settings
    * - ``phy_reset_n``
      - out
      - LVCMOS33

@@ -207,7 +207,7 @@ Weaknesses found by tests, reviews and reasoning
     The specification has the receiver read such a frame as flagged idle; the trigger must follow that
     rule, since the frame mixes real bits and forced ones.
 39. Every board has the same MAC and IPv4 address, so two boards cannot share a network. The PHY
-    management pins are listed in the port table, but `mdc` is tied low and `mdio` is not driven. A readout
+    management pins are not used (`mdc` low, `mdio` at high impedance). A readout
     host that never answers ARP makes the closed datagram stores wait, so events back up instead of being
     dropped. The PHY's reset width of 1 us is assumed, and `phy_reset_n` is not driven during
     configuration.
