@@ -251,3 +251,21 @@ even at 63% neither router finishes, and the processing clock's estimate is no b
 limit is therefore not the LUT4 count alone. nextpnr names no path before routing, so the paths that
 hold the processing clock near 50 MHz are not known; the block RAMs, 92% in use either way and spread
 over every RAM row, and the units that read them across the die are the first suspects.
+
+## Placement without timing weights
+
+The netlist of 3dbd37b (72,909 TRELLIS_COMB, 87%) was placed by the heap placer with `--no-tmdriv`, to
+see whether the timing weights, which pull critical nets short and leave others long, cause the
+congestion.
+
+| Run | Router | Result |
+|---|---|---|
+| seed 1 | router2, 4 threads | overused wires 137,258, 98,839, 82,171, 78,266, 80,999, 85,913 after iterations 1 to 6; stopped |
+| seed 3 | router2, 4 threads, alternative weights | overused wires 86,624 after iteration 1, then falling slowly to 71,737 at iteration 12; stopped by the landing |
+| seed 2 | router1 | 283,712 of about 336,000 arcs left after 9 minutes with few rip-ups, then 229,707 after 32 minutes and 231,009 after 41, with half of each batch ripping up; stopped by the landing |
+| seed 4 | router1 | 292,168 arcs left after 7 minutes, already ripping up two thirds of each batch; stopped by the landing |
+
+router1 makes headway for longer on a wirelength-only placement, but stalls at about two thirds of
+its arcs as before. The placement estimates of seed 2 fall to 37.46 MHz for `clk_proc`, 42.86 MHz for
+`clk_word` and 66.89 MHz for `clk_eth`. A placement run with `--detailed-timing-report` gave no path
+either, since nextpnr fills its critical paths only after routing.
