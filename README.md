@@ -77,8 +77,9 @@ Targets not met
    rise again, router1 leaves 320,613 of 335,999 arcs after 12 minutes, and the congestion lies over the
    whole die in the short H02 and V02 wires. Shrinking helps but is not enough alone: with half the
    engines (an experiment at 63% of the LUT4 sites) router2 came down to 7,716 overused wires and then
-   rose again. The engine array takes about 37,500 TRELLIS_COMB against an estimate of 23,100 and the
-   fitter array 13,800 against 9,000 (whole-design routing attempt record).
+   rose again, and a placement without timing weights gets router1 only to about a third of its arcs
+   before it stalls. The engine array takes about 37,500 TRELLIS_COMB against an estimate of 23,100 and
+   the fitter array 13,800 against 9,000 (whole-design routing attempt record).
 2. No clock meets its target in placement. The estimates of 7fc859a are 55.6 MHz for the processing clock
    (target 120.24), 71.6 MHz for the word clock (80.16) and 84.6 MHz for the Ethernet clock (125), and
    52.97 to 54.34, 61.81 to 62.56 and 72.78 to 86.88 MHz on two seeds of caf8b86. Every unit meets 160 MHz
