@@ -265,7 +265,7 @@ congestion.
 | seed 2 | router1 | 283,712 of about 336,000 arcs left after 9 minutes with few rip-ups, then 229,707 after 32 minutes and 231,009 after 41, with half of each batch ripping up; stopped by the landing |
 | seed 4 | router1 | 292,168 arcs left after 7 minutes, already ripping up two thirds of each batch; stopped by the landing |
 
-router1 makes headway for longer on a wirelength-only placement, but stalls at about two thirds of
-its arcs as before. The placement estimates of seed 2 fall to 37.46 MHz for `clk_proc`, 42.86 MHz for
+router1 makes headway for longer on a wirelength-only placement, but stalls with about two thirds of
+its arcs left, as before. The placement estimates of seed 2 fall to 37.46 MHz for `clk_proc`, 42.86 MHz for
 `clk_word` and 66.89 MHz for `clk_eth`. A placement run with `--detailed-timing-report` gave no path
 either, since nextpnr fills its critical paths only after routing.
