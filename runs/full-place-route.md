@@ -236,7 +236,7 @@ The picture `full_placement.png` shades every logic tile of 7fc859a seed 1 by it
 
 ## Experiment: half the engines
 
-To see whether density alone stops the routers, the netlist of fc09ca8 was synthesized once more with
+To see whether density alone stops the routers, the netlist of a01d9f8 was synthesized once more with
 the engine array cut from 14 engines to 7 (a local change, not committed, that leaves half the keys
 unsearched). It packs to 52,953 TRELLIS_COMB (63%) and 36,061 flip-flops (43%), so the engines take
 about 20,400 TRELLIS_COMB.
