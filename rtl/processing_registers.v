@@ -49,7 +49,6 @@ module processing_registers #(
     wire       invalid_page = address >= 16'h0301 && address <= 16'h0306;
     wire       calibration_page = address[15:12] == 4'h1 && address[10:8] <= 3'd5
                                   && address[7:0] <= 8'd223;
-    wire       writable = address == 16'h0100 || address == 16'h0101 || address == 16'h0400;
 
     // Pick the wide status words a cycle ahead of the answer
     // The address is held for the whole access, so the registered words are
@@ -128,7 +127,7 @@ module processing_registers #(
                     waiting             <= 1'b1;
                 end else begin
                     acknowledge <= 1'b1;
-                    reject      <= !writable;
+                    reject      <= 1'b0;
                     case (address)
                         16'h0100: link_offset <= write_data[11:0];
                         16'h0101:
@@ -137,7 +136,7 @@ module processing_registers #(
                             else
                                 reject <= 1'b1;
                         16'h0400: calibration_select <= write_data[0];
-                        default: ;
+                        default: reject <= 1'b1;
                     endcase
                 end
             end
