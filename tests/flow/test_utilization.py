@@ -6,11 +6,15 @@ import sys
 SCRIPT = pathlib.Path(__file__).resolve().parents[2] / "flow" / "full" / "utilization.py"
 
 
+def check(log):
+    return subprocess.run([sys.executable, str(SCRIPT), str(log)], capture_output=True, text=True)
+
+
 def run(tmp_path, lines):
     log = tmp_path / "pack.log"
     log.write_text("\n".join(["Info: Packing design...", "Info: Device utilisation:"] + lines +
                              ["Info: ", "Info: Program finished normally."]) + "\n")
-    return subprocess.run([sys.executable, str(SCRIPT), str(log)], capture_output=True, text=True)
+    return check(log)
 
 
 def test_design_within_the_device_passes(tmp_path):
@@ -29,7 +33,7 @@ def test_over_full_design_fails(tmp_path):
 def test_missing_report_fails(tmp_path):
     log = tmp_path / "pack.log"
     log.write_text("Info: Packing design...\n")
-    result = subprocess.run([sys.executable, str(SCRIPT), str(log)], capture_output=True, text=True)
+    result = check(log)
     assert result.returncode == 1
     assert "no utilization report" in result.stderr
 
