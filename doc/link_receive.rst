@@ -558,12 +558,14 @@ coincide) and numbers the ticks from it, so tick 0 starts at every crossing cloc
 the first edge is seen (at most a crossing and two ticks) ``tick`` reads 3, which is no tick, so no unit
 acts on a guessed phase. Both IDDRX1F samples are taken at the end of tick 0 and decoded at tick 1.
 
-An accept gives a one-tick pulse at tick 2 with ``accept_crossing`` set to the counter. A command word
-whose parity fails is counted in ``rejected_words``, and codes other than 1 to 3 in
-``reserved_commands``. The crossing counter reset loads ``link_offset`` into the counter at the tick 0
-that follows the crossing in which the command's last bit is decoded, so the counter shows the offset in
-the processing crossing that begins two crossing clock edges after the pin crossing of the last bit.
-``counter_valid`` rises there. ``counter_reset``, ``event_counter_reset`` and ``resync`` are one-tick
+The bits of a pin crossing are decoded in the processing crossing after it, and the counter runs one
+crossing behind the pins: in every processing crossing it holds the number of the pin crossing whose
+bits are decoded there. The crossing counter reset loads ``link_offset`` at the tick 0 after the
+crossing in which the command's last bit is decoded. The pin crossing after the last bit is therefore
+numbered ``link_offset``, and ``counter_valid`` rises when the counter shows it. An accept gives a
+one-tick pulse at tick 2 with ``accept_crossing`` set to the counter, the number of the pin crossing
+whose bit A carried it. A command word whose parity fails is counted in ``rejected_words``, and codes
+other than 1 to 3 in ``reserved_commands``. ``counter_reset``, ``event_counter_reset`` and ``resync`` are one-tick
 pulses at tick 2 of the decoding crossing.
 
 .. list-table::

@@ -555,7 +555,8 @@ words and a status byte (64 bits, written when the output of that crossing is kn
 crossing number modulo 512 as the address.
 
 An accept carried by bit A of crossing ``M`` selects crossing ``N = M - L``, where ``L`` is the level-0
-latency register (20 to 400). The bit is decoded in crossing ``M + 1``, and the event builder reads
+latency register (20 to 400). The bit is decoded one crossing clock period later, while the crossing
+counter holds ``M``, because the counter runs one crossing behind the pins, and the event builder reads
 crossings ``N-1``, ``N`` and ``N+1`` in the three ticks of that crossing, so accepts on consecutive
 crossings are all taken. The lower limit of ``L`` leaves time for the segments of ``N+1`` to be written,
 and the upper one keeps crossing ``N-1`` (402 crossings old at most) clear of the write pointer, which

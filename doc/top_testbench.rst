@@ -309,9 +309,11 @@ not ended when the run ends.
 The datagram must come from port 50625 to the readout host's MAC, address and port, with a valid IPv4
 header checksum and a UDP length of 16 bytes plus 208 per event. Its header must carry the epoch of the
 open reply, seven events, flags 0 and number 0. Each event ``k`` must carry the marker, flags 0, a
-latency of 150 and event number ``k``. Its ``M`` must equal the crossing counter at the crossing clock
-edge that sampled its bit A, which by the counter convention is the crossing number of the frame that
-pair 0 starts on that edge plus the counter lead, and ``N`` must equal ``M - 150`` in the orbit. Its
+latency of 150 and event number ``k``. Its ``M`` must equal the number of the pin crossing whose bit A
+carried the accept, counted from the crossing after the last bit of the counter reset, which takes the
+link offset (specification, Timing pair). By the counter convention that is the crossing number of the
+frame that pair 0 starts on the edge that samples bit A, plus the counter lead, plus one. ``N`` must
+equal ``M - 150`` in the orbit, and each accept is placed so that ``N`` is its target line's crossing. Its
 orbit number must step from event 0's by the number of orbit starts between the two selected frames.
 Each of its three records must hold the two side frames that the front end sent for that crossing, the
 model's segments for it and a status of 0, or empty slots, a check of 0 and status bit 3 for a training

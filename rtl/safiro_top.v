@@ -132,13 +132,6 @@ module safiro_top #(
         if (counter_valid && tick == 2'd2 && crossing == ORBIT_LENGTH - 1)
             orbit <= orbit + 32'd1;
 
-    // Keep the orbit of the crossing before, whose accepts are decoded in this one
-    reg [31:0] accept_orbit = 32'd0;
-
-    always @(posedge clk_proc)
-        if (tick == 2'd2)
-            accept_orbit <= orbit;
-
     // Carry the resync command to the word clock
     wire restart;
 
@@ -547,7 +540,7 @@ module safiro_top #(
         .accept_crossing     (accept_crossing),
         .event_counter_reset (event_counter_reset),
         .level0_latency      (level0_latency),
-        .orbit               (accept_orbit),
+        .orbit               (orbit),
         .truncated_events    (truncated_events),
         .dropped_events      (dropped_events),
         .fifo_records        (fifo_records),

@@ -73,11 +73,6 @@ module timing_receiver #(
     reg [5:0]  code;
     reg        reset_pending;
 
-    // Keep the crossing that the last step left, whose bit A is decoded in this one
-    // The bits are sampled at tick 0 of the crossing after their own, so an accept
-    // belongs to the counter value before the step.
-    reg [11:0] previous_crossing;
-
     wire [6:0] code_word = {code, bit_command};
     wire [3:0] command = code_word[6:3];
     wire       parity_good = code_word[2] == (command[3] ^ command[2] ^ command[1]) &&
@@ -92,7 +87,6 @@ module timing_receiver #(
             counter_valid       <= 1'b0;
             accept              <= 1'b0;
             accept_crossing     <= 12'd0;
-            previous_crossing   <= 12'd0;
             counter_reset       <= 1'b0;
             event_counter_reset <= 1'b0;
             resync              <= 1'b0;
@@ -118,8 +112,7 @@ module timing_receiver #(
 
             // Step the counter at tick 0, or load the offset after a reset command
             if (tick == 2'd2) begin
-                reset_pending     <= 1'b0;
-                previous_crossing <= crossing;
+                reset_pending <= 1'b0;
                 if (reset_pending) begin
                     crossing      <= link_offset;
                     counter_valid <= 1'b1;
@@ -129,10 +122,12 @@ module timing_receiver #(
             end
 
             // Decode both bits once per crossing
+            // The bits of a crossing at the pins are decoded in the next one, and the
+            // counter runs one crossing behind the pins, so it holds their crossing here.
             if (tick == 2'd1) begin
                 if (bit_accept) begin
                     accept          <= 1'b1;
-                    accept_crossing <= previous_crossing;
+                    accept_crossing <= crossing;
                 end
                 if (!collecting) begin
                     collecting <= bit_command;

@@ -42,7 +42,7 @@
                 fail($sformatf("host scenario needs more than %0d vector lines, the case has %0d",
                                host_target[HOST_EVENTS - 1] + 1, line_count));
             for (k = 0; k < HOST_EVENTS; k = k + 1)
-                planned_edge[k] = frame_edge(line_frame[host_target[k]]) + HOST_LATENCY - counter_lead;
+                planned_edge[k] = frame_edge(line_frame[host_target[k]]) + HOST_LATENCY - counter_lead - (BCR_LOAD - 8);
             planned_count = HOST_EVENTS;
             $display("host: %0d accepts planned, level-0 latency %0d, targets at lines %0d to %0d",
                      HOST_EVENTS, HOST_LATENCY, host_target[0], host_target[HOST_EVENTS - 1]);
@@ -169,7 +169,7 @@
                        && read32(frame, base + 4) == k,
                        $sformatf("event %0d marker %02h, flags %02h, latency %0d, event number %0d; an event starts with 0xE5, is neither truncated nor from calibration copy 1, records the level-0 latency in force (%0d) and is numbered from 0 since power-up (specification, Event format)",
                                  k, frame[base], flags, read16(frame, base + 2), read32(frame, base + 4), HOST_LATENCY));
-            expected_m = wrap(edge_number(planned_edge[k]) + counter_lead);
+            expected_m = pin_crossing(planned_edge[k]);
             expected_n = wrap(expected_m - HOST_LATENCY);
             m = read16(frame, base + 8);
             n = read16(frame, base + 10);

@@ -543,6 +543,17 @@ module tb_top;
         end
     endfunction
 
+    // Crossing number of edge s at the timing pins
+    // The counter reset's last bit goes out on the edge before the one whose front-end
+    // number is link_offset - counter_lead, and the crossing after that bit takes the
+    // link offset (specification, Timing pair), so every edge is numbered one higher
+    // at the timing pins than the front end numbers its frame plus the lead.
+    function integer pin_crossing(input integer s);
+        begin
+            pin_crossing = wrap(edge_number(s) + counter_lead + BCR_LOAD - 8);
+        end
+    endfunction
+
     function command_bit(input integer s);
         integer k;
         reg [7:0] word;

@@ -103,8 +103,7 @@ Tests that fail or cannot run
 6. The Ethernet reset scenario cannot run, because no register bit requests an Ethernet reset alone and
    the top level has no net to force in its place. The host scenario reads one datagram of seven events
    and never reaches the datagram timeout, truncation, retries, a second client or an Ethernet reset. No
-   scenario sends an accept on the last crossing of an orbit, whose event takes the orbit before the
-   counter's wrap. Verilator counts no continuous assignment in the coverage.
+   scenario sends an accept on the last crossing of an orbit. Verilator counts no continuous assignment in the coverage.
 7. The netlist smoke test runs at the test orbit of 256, not at 3564, without timing, and the I/O and
    clock primitives use the project's own models in both the RTL and the netlist run. Its Verilator build
    takes about 45 minutes and 4.3 GB, so it stays outside CI. Verilator reports 18 combinational-loop
@@ -227,6 +226,3 @@ Weaknesses found by tests, reviews and reasoning
 43. The refusal of a write to the selected calibration copy is tested in the hit map unit, where it is
     made, not end to end through the register bus; the host interface testbench refuses both copies in a
     stand-in of its own.
-44. The crossing counter loads the link offset in the second crossing after the last bit of the reset
-    command. The top-level testbench document says so, while the specification's "exactly one crossing
-    after" reads as one crossing earlier.
