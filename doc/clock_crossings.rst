@@ -44,20 +44,29 @@ Links and timing pair
        per crossing)
      - none. Written and read through the two ports of the block RAM, with bits 5 and 4 of the crossing
        stored as a tag that every read compares.
-     - written at least two ticks before the read while the latest link shows an arrival margin of 1
+     - written at least one tick (8.3 ns) before the read while the latest link shows an arrival margin of
+       1 or more
      - none, inside the block RAM
    * - ``clk_word``
      - ``clk_proc``
      - side check verdicts (``link_frame_buffer``, ``side[v].results``, 16 by 9 bits of LUT RAM per side,
        read asynchronously at the checked crossing and compared at the end of tick 2)
      - none. The stored bits 11 to 4 of the crossing and the pass bit are compared with the crossing read.
-     - written one word clock after the latest pair's entry, so at least half a tick before the read at
-       margin 1
+     - written one word clock after the latest pair's entry and compared two ticks after the read, so at
+       least one and a half ticks before the compare at margin 1
      - none, distributed RAM
    * - ``clk_word``
      - ``clk_proc``
      - ``pair_aligned[31:0]`` into ``aligned_meta`` and ``aligned_sync`` of ``link_frame_buffer``
      - two flip-flops per bit
+     - 3 ``clk_proc`` cycles (25 ns) after the change
+     - 8.3
+   * - ``clk_word``
+     - ``clk_proc``
+     - the pairs' early first-bit flags (``link_receiver``, ``pair[p].early``) into ``early_meta`` and
+       ``early_sync`` of ``link_frame_buffer``
+     - two flip-flops per bit. A flag changes only when its pair slips or is centred again, while the pair
+       is not aligned.
      - 3 ``clk_proc`` cycles (25 ns) after the change
      - 8.3
    * - ``clk_word``

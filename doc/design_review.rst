@@ -52,8 +52,9 @@ A row stays open until that test or run exists and passes, and the status column
      - serious
      - Link offset register sets the crossing counter at the crossing counter reset; arrival margin per
        link in status.
-     - top-level runs with arrival offsets of 0 to 5 crossings
-     - met in the top-level testbench at arrival offsets 0, 3 and 5
+     - top-level runs with arrival offsets of 0 to 5 crossings, and the link offset procedure at several
+       front-end phases
+     - met in the top-level testbench at arrival offsets 0, 3 and 5, and by the procedure at six phases
    * - R5
      - Ghost cancellation and a six-best sort over 224 keys did not fit two crossings.
      - major

@@ -165,8 +165,9 @@ otherwise. Unused bits read 0, and a write to a writable register ignores them.
      - ``link_status[p]``
      - processing
      - ``[0]`` aligned, ``[7:1]`` DELAYF tap at the centre of the pair's last eye scan, ``[11:8]`` slips
-       (wrapping above 15), ``[13:12]`` arrival margin: 0, 1 when the entry is written at least two ticks
-       before its read, 2 when at least four, ``[31:16]`` training words in error. The margin is live and does
+       (wrapping above 15), ``[13:12]`` arrival margin: 2 when the entry is written at least two ticks
+       before its read, 1 when at least one tick before and the pair's first bit comes early enough
+       within its word for a latency of 16 crossings, 0 otherwise, ``[31:16]`` training words in error. The margin is live and does
        not show the link's arrival from the crossing before the training window to the window's end,
        because no entries are written in the window. The other fields are taken whole in the word clock,
        one pair at a time, so they are consistent but can be up to about 3 us old.

@@ -376,8 +376,8 @@ and ``frame_crossing = n``. ``READ_DELAY`` is 1. The read of frame ``n`` happens
 crossing ``n + READ_DELAY - 1``. At that edge the block RAMs take the read address. The data arrive in
 tick 1, each pair's tag is compared into a flip-flop beside its RAM, and the side's verdict is compared
 at the end of tick 2, when the frame and its faults are registered. The buffer's failure counters count
-one clock later. Ticks 1 and 2 probe the entries of the
-two following crossings for the arrival margin.
+one clock later. Ticks 1 and 2 read the entry of the crossing after frame ``n`` again, two ticks and one
+tick before its own read, for the arrival margin.
 
 ``frame_fault_left`` and ``frame_fault_right`` are each the OR of a missing or failing verdict, a tag
 fault on any pair of the side, and any pair of the side not aligned. Training crossings are presented as
@@ -397,25 +397,43 @@ hits under the new number. Such a reload counts one window failure on each side.
    * - ``arrival_margin``
      - Meaning
    * - 2
-     - the pair wrote frame ``n + 2`` before the end of tick 2 of the crossing that reads frame ``n``, at
-       least four ticks early
+     - the pair wrote frame ``n + 1`` before the end of tick 1 of the crossing that reads frame ``n``, at
+       least two ticks before its read
    * - 1
-     - the pair wrote frame ``n + 1`` before the end of tick 1, at least two ticks early
+     - the pair wrote frame ``n + 1`` before the end of tick 2, at least one tick before its read, and
+       its first bit comes early within its word
    * - 0
-     - the pair's entry is written less than two ticks before it is read
+     - neither
 
-You must set the link offset so that the latest link shows margin 1. The verdict follows the latest
-pair's entry by one word clock (1.5 ticks) but is compared two ticks after the entry is read, so it is in
-place 4.16 ns plus the entry's lead before the compare. A side whose latest pair realigns one word later
-therefore still passes. A failed verdict is stored as the complement of the passing word of its crossing,
-so a read that meets its write cannot show a pass. The offset moves the read by whole crossings (three ticks) while margin 1 spans
-two ticks, so at some phases no offset gives margin 1. Margin 2 then reads correctly, with the entry
-written four to five ticks before the read. A link that arrives up to 14 crossings early still reads
-correctly.
+Margin 1 or more means a latency of 16 crossings or more at the pins, so the largest link offset at which
+the latest link shows it gives 16 crossings plus less than one (specification, section Latency). Writes
+come on word clock edges, so an entry's time before its read moves by whole words (1.5 ticks) while the
+front end's phase moves continuously. An entry written two ticks or more before its read gives 16
+crossings or more at any first-bit position. One written between one and two ticks before gives 15.6 to
+16.1 crossings, by where the frame's first bit reached the pin within its word, and one written less
+than a tick before gives less than 16. The first bit's place comes from the pin-to-word time in the table
+below, ``(14.5 + w) UI + d``: a larger word window ``w`` or DELAYF delay ``d`` means an earlier first
+bit for the same write.
+
+Each receiver follows its pair's word window from the gearbox reset, after which the IDDR71B starts at
+window 5 in the primitive models, through every ALIGNWD pulse, each of which moves the window back by two
+bits modulo 7. Only the gearbox reset, at the first start after configuration, sets the window again, so
+the count holds through link resets, resyncs and relocks. The pair's early flag is ``285 w + 4 t >= 1565``,
+in quarter taps of 25 ps, with ``t`` the centre tap: one bit time is 285 quarter taps, and the threshold
+stands for ``w`` UI plus ``d`` of 9.78 ns. Its value is where the top-level testbench's procedure
+scenarios measure a latency of 16 crossings (``tests/tb/scenarios.txt``). The flag crosses into the
+processing clock through two flip-flops and changes only when the pair slips or is centred again.
+
+The verdict follows the latest pair's entry by one word clock (1.5 ticks) but is compared two ticks after
+the entry is read, so at margin 1 it is in place at least one and a half ticks before the compare. A side
+whose latest pair realigns one word later therefore still passes. A failed verdict is stored as the
+complement of the passing word of its crossing, so a read that meets its write cannot show a pass. A link
+that arrives up to 14 crossings early still reads correctly.
 
 The table below follows frame ``N`` from its first bit at the pins, where ``w`` (0 to 6) is the word
 position that alignment chose, ``d`` the DELAYF delay and ``t_in`` the input buffer and routing delay.
-With the latest link at margin 1, its entry is written between two and four ticks before the read.
+At the link offset that the procedure sets, the latest link's entry is written one to five ticks before
+the read.
 
 .. list-table::
    :header-rows: 1
@@ -426,12 +444,12 @@ With the latest link at margin 1, its entry is written between two and four tick
      - ``(14.5 + w) UI + d + t_in``, 25.8 to 36.5 ns plus ``d + t_in``
    * - write into the block RAM
      - one word clock, 12.5 ns
-   * - wait for the read at the end of tick 0, at margin 1
-     - two to four ticks, 16.6 to 33.3 ns
+   * - wait for the read at the end of tick 0, at the procedure's offset
+     - one to five ticks, by the front end's phase
    * - read, tag compare, strobe
      - two ticks, 16.6 ns
    * - pins to ``frame_valid``
-     - 71.6 to 98.9 ns plus ``d + t_in`` (8.6 to 11.9 ticks)
+     - 9 to 12 ticks (74.9 to 99.8 ns), by the front end's phase (specification, section Latency)
 
 The word position and the phase of the write against the ticks are fixed once the board is built and the
 link offset is set, so the latency is the same after every relock.

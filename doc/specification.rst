@@ -426,17 +426,28 @@ is flagged idle too.
 Latency
 -------
 
-The latency is 16 crossings (399.2 ns), counted from the first bit of frame ``N`` at the input pin of a
-link at the programmed offset to the first bit of output frame ``N`` at the output pins. It is fixed by
-construction. Each pair writes its words into a latency buffer at the crossing number that it carries,
-and the processing clock reads every buffer at its own crossing counter. The link offset register sets
-the value that the crossing counter takes at the crossing counter reset. A larger offset reads every
-crossing earlier and shortens the latency. You set it once for the installation, at the largest value
-for which the latest link shows an arrival margin of at least 1 in its status, read outside the training
-window. The offset moves the read point by a crossing (three ticks) while margin 1 spans two ticks, so
-at some phases the latest link shows margin 2. The output buffer is
-written at the segment's crossing number and read by the word clock at its crossing counter minus a
-constant, which pads the pipeline to exactly 16 crossings. No unit between the two buffers can stall.
+The latency is 16 crossings (399.2 ns) plus less than one, counted from the first bit of frame ``N`` at
+the input pin of the latest link, at the programmed offset, to the first bit of output frame ``N`` at the
+output pins. The whole crossings are fixed by construction, and the fraction is the phase of the front
+end against the output frames. Each pair writes its words into a latency buffer at the crossing number
+that it carries, and the processing clock reads every buffer at its own crossing counter. The link
+offset register sets the value that the crossing counter takes at the crossing counter reset. A larger
+offset reads every crossing earlier and shortens the latency by one crossing. You set it once for the
+installation, at the largest value for which the latest link shows an arrival margin of at least 1 in
+its status, read outside the training window. Margin 1 or more means 16 crossings or more, so that
+offset gives 16 crossings plus less than one at every phase of the front end.
+
+The writes come on word clock edges, so an entry's time before its read moves by whole words while the
+front end's phase moves continuously. At one of the two write edges of a crossing the latency spans 15.6
+to 16.1 crossings, by where the frame's first bit reached the pin within its word. There the margin takes
+the first bit's place from the gearbox's word window and the DELAYF tap (link receive document, section
+Latency buffers), so margin 1 begins at 16 crossings to within the centring of the tap. The boundary
+rests on the delays of the primitive models. The input and output delays of the pads and the routing
+move it by their difference from the models, which no run here measures.
+
+The output buffer is written at the segment's crossing number and read by the word clock at its crossing
+counter minus a constant, which pads the pipeline to 16 crossings. No unit between the two buffers can
+stall.
 
 The table gives the budget in ticks (8.317 ns) and what the units take now. The input figure follows
 from the line time, the IDDR71B latency in the primitive models and the read at tick 0. The engine figure
@@ -452,7 +463,7 @@ start of the latest tick at which the output buffer accepts a segment to its fir
      - Design (ticks)
    * - Frame on the line, IDDR71B, buffer write, read at tick 0 and frame check
      - 9
-     - 9, with the link offset set for a margin of 1
+     - 9 to 12 at the procedure's link offset, by the front end's phase
    * - Unpacking, calibration and hit maps
      - 3
      - 3
@@ -467,7 +478,7 @@ start of the latest tick at which the output buffer accepts a segment to its fir
      - 6
    * - Total
      - 48
-     - 47
+     - 47 to 50
 
 The output buffer accepts the segments of crossing ``N`` up to tick 0 of crossing ``N + READ_DELAY + 1``
 of the processing counter, and the word clock reads them 7.9 to 10.8 ns after that tick ends, over every
@@ -476,9 +487,10 @@ that comes later, or more than ten crossings earlier, is dropped, and the frame 
 as flagged idle, so a late pipeline is seen and never shifts the latency. ``READ_DELAY`` is 11, which
 leaves the pipeline one tick of slack. The output word clock opens word 0 at a fixed phase of the
 crossing clock (19.65 ns after its edge at the pad in the word phase bench on commit 1be658e), so the pins
-see 16 crossings plus a fixed fraction that depends on the front end's phase. On that commit the
-top-level testbench measures 16 crossings and 19.52 ns after power-up and after every reset, and
-19.81 ns after a relock, which moves by the new PLL phase offset drawn at the lock.
+see 16 crossings plus a fraction that the front end's phase fixes. On that commit the top-level
+testbench, with the latest pair starting its frames on the crossing clock edge, measures 16 crossings
+and 19.52 ns after power-up and after every reset, and 19.81 ns after a relock, which moves by the new
+PLL phase offset drawn at the lock.
 
 
 Flagged idle

@@ -53,9 +53,9 @@ Front end
 ~~~~~~~~~
 
 Each of the 32 pairs sends 14 bits per crossing, word 0 first and most significant bit first, at
-561.1 Mb/s with 20 ps of random jitter. Pair 0 starts each frame on the crossing clock edge. Every other
-pair has its own static phase up to ``phase_spread_ps`` earlier (8 ns by default), so pair 0 is the
-latest link and the reference for latency. Frames carry the vector lines of ``frames.txt`` in order, and
+561.1 Mb/s with 20 ps of random jitter. Pair 0 starts each frame ``latest_phase_ps`` after the crossing
+clock edge (0 by default). Every other pair has its own static phase up to ``phase_spread_ps`` earlier
+(8 ns by default), so pair 0 is the latest link and the reference for latency. Frames carry the vector lines of ``frames.txt`` in order, and
 the front end sends the training pattern and marker itself whenever its crossing number lies in the
 training window. Before the first vector line it sends ``warmup_orbits`` orbits of training and empty
 frames, and idle stretches are always whole orbits so the crossing numbers never jump.
@@ -190,15 +190,14 @@ Counter convention
 ------------------
 
 The testbench sends the crossing counter reset so that the counter reads ``N + counter_lead`` at the
-crossing clock edge on which the first bit of frame ``N`` reaches the pin of the latest link, with the
-built-in link offset ``link_offset``. The link offset must put the latest link at arrival margin 1. On
-the first integrated top level a lead of -3 did so (pair 0 at margin 1, the others at 1 or 2), a lead of
--2 left every pair at margin 0 and a lead of 0 faulted every frame in its latency buffer, so the run
-script passes ``TB_COUNTER_LEAD=-3`` and ``TB_LINK_OFFSET=0`` unless you set them. On the current
-link buffers a lead of -3 shows margin 2 on every pair and -2 shows margin 0 on pair 0, so no lead gives
-margin 1 exactly. The figure moves with the latency buffers, so check it with ``TB_PROBES=1``, which
-prints the margins every orbit. Each step of the lead moves the output frames by one crossing against
-the pins. An arrival offset is compensated by moving the counter reset, which is what writing the link
+crossing clock edge on which frame ``N`` starts at the latest link's phase, with the built-in link
+offset ``link_offset``. The counter runs one crossing behind the timing pins, so the pin crossing of
+that edge is numbered ``N + counter_lead + 1``. The lead must be the one that the link offset procedure
+gives (specification, section Latency). With pair 0 on the crossing clock edge that is -3: pair 0 shows
+margin 2 there and margin 0 at -2, so the run script passes ``TB_COUNTER_LEAD=-3`` and
+``TB_LINK_OFFSET=0`` unless you set them. ``TB_PROBES=1`` prints pair 0's margin, word window, tap and
+early flag every orbit. Each step of the lead moves the output frames by one crossing against the
+pins. An arrival offset is compensated by moving the counter reset, which is what writing the link
 offset register would do. ``+no_offset_compensation`` turns this off. The host scenario writes the link
 offset register only with the value that the counter resets already assume.
 
@@ -260,9 +259,32 @@ vector lines of the case from 0. All use the ``ci_short`` vectors.
    * - ``host``
      - ``+host +accept_permille=0 +tail=1536``
      - registers, readout and events over the RGMII pins (next section)
+   * - ``procedure_0`` to ``procedure_24``
+     - ``+offset_procedure=-2 +latest_phase_ps=phase``
+     - the link offset procedure with pair 0 at 0, 10, 18, 19.3, 19.8 and 24 ns after the crossing clock
+       edge, then every frame at 16 crossings plus less than one (next section)
    * - ``planted_bug``
      - ``+plant=pair,line,bit``
      - one output bit inverted at the pins, which must fail
+
+Link offset procedure
+~~~~~~~~~~~~~~~~~~~~~
+
+``+offset_procedure=lead`` runs the specification's procedure for the link offset during a warm-up made
+17 orbits longer. Once every pair is aligned, it sets the counter lead in mid-orbit to the given value
+and then to each of the four below it, which is what writing the link offset register and waiting for
+the next counter reset does. Two orbits after each step it reads the board's ``arrival_margin`` net at
+16 crossings outside the training window and takes the smallest margin over the 32 pairs. The first lead
+whose smallest margin is 1 or more is kept, and the vectors run there, so every compared frame must show
+a latency of 16 crossings plus less than one, the testbench's own latency check. The run fails when no
+lead gives margin 1 or when the procedure ends less than two orbits before the vectors begin.
+
+The phases put pair 0 in each of the places that matter, at the default spread of the other pairs. At
+0 ns pair 0 shows margin 2 at the procedure's lead and at 10 ns margin 2 again. From about 16.3 to 28.8 ns
+its entry is written between one and two ticks before its read, where its early flag decides: at 18 and
+19.3 ns the procedure must take the lead that gives 16.06 and 16.01 crossings, and at 19.8 ns, where the
+same lead would give 15.99, the one below it, 16.99. At 24 ns it takes 16.82 crossings. The boundary is
+at 19.52 ns, where the lead of -3 gives 16.000 crossings.
 
 Host scenario
 ~~~~~~~~~~~~~

@@ -11,6 +11,7 @@ module link_frame_buffer #(
     input  wire [95:0]   left_slot,
     input  wire [15:0]   left_valid,
     input  wire [15:0]   left_aligned,
+    input  wire [15:0]   left_early,
     input  wire          left_verdict_write,
     input  wire [11:0]   left_verdict_crossing,
     input  wire          left_verdict_pass,
@@ -22,6 +23,7 @@ module link_frame_buffer #(
     input  wire [95:0]   right_slot,
     input  wire [15:0]   right_valid,
     input  wire [15:0]   right_aligned,
+    input  wire [15:0]   right_early,
     input  wire          right_verdict_write,
     input  wire [11:0]   right_verdict_crossing,
     input  wire          right_verdict_pass,
@@ -80,15 +82,15 @@ module link_frame_buffer #(
     wire [31:0]  all_aligned = {right_aligned, left_aligned};
 
     // Choose the read crossing for this tick
-    // Tick 0 reads the frame of the next strobe, ticks 1 and 2 probe the two
-    // crossings after it for the arrival margin.
+    // Tick 0 reads the frame of the next strobe, and ticks 1 and 2 probe the
+    // crossing after it, two ticks and one tick before its own read, for the
+    // arrival margin.
     reg  [5:0]  read_crossing;
     wire [11:0] frame_to_read = crossing_plus(crossing, 1 - READ_DELAY);
     wire [5:0]  frame_after = slot_of(crossing_plus(crossing, 2 - READ_DELAY));
-    wire [5:0]  frame_after_next = slot_of(crossing_plus(crossing, 3 - READ_DELAY));
 
     always @(posedge clock)
-        read_crossing <= tick == 2'd1 ? frame_after_next : frame_after;
+        read_crossing <= frame_after;
 
     // Follow each read address to its data
     // The block RAM takes the address at the end of the tick that shows it, which
@@ -113,8 +115,8 @@ module link_frame_buffer #(
 
     wire [447:0] entry;
     reg  [31:0]  present;
-    reg  [31:0]  early_one;
-    reg  [31:0]  early_two;
+    reg  [31:0]  two_ticks;
+    reg  [31:0]  one_tick;
 
     // Write each pair at its own crossing number and read it at the counter's
     genvar p;
@@ -156,20 +158,25 @@ module link_frame_buffer #(
             always @(posedge clock) begin
                 present[p] <= read_data[15:14] == asked_tag;
                 if (tick == 2'd0)
-                    early_one[p] <= present[p];
+                    two_ticks[p] <= present[p];
                 if (tick == 2'd1)
-                    early_two[p] <= present[p];
+                    one_tick[p] <= present[p];
             end
         end
     endgenerate
 
-    // Bring the alignment flags over
+    // Bring the alignment flags and the early first bits over
+    // The early flags change only when a pair slips or is centred again.
     (* async_reg = "true" *) reg [31:0] aligned_meta;
     (* async_reg = "true" *) reg [31:0] aligned_sync;
+    (* async_reg = "true" *) reg [31:0] early_meta;
+    (* async_reg = "true" *) reg [31:0] early_sync;
 
     always @(posedge clock) begin
         aligned_meta <= all_aligned;
         aligned_sync <= aligned_meta;
+        early_meta   <= {right_early, left_early};
+        early_sync   <= early_meta;
     end
 
     // Keep each side's check result at its crossing
@@ -296,10 +303,14 @@ module link_frame_buffer #(
                 window_failures_left <= window_left_next[15:0];
             if (failing[3] && !window_right_next[16])
                 window_failures_right <= window_right_next[15:0];
+            // Grade each pair's arrival against the 16-crossing latency
+            // An entry written two ticks before its read gives 16 crossings or more at
+            // any first-bit position, and one written one tick before gives it when the
+            // first bit came early within its word.
             if (tick == 2'd2) begin : margins
                 integer k;
                 for (k = 0; k < 32; k = k + 1)
-                    arrival_margin[2*k +: 2] <= early_two[k] ? 2'd2 : early_one[k] ? 2'd1 : 2'd0;
+                    arrival_margin[2*k +: 2] <= two_ticks[k] ? 2'd2 : one_tick[k] && early_sync[k] ? 2'd1 : 2'd0;
             end
         end
     end

@@ -10,10 +10,19 @@ module link_receiver #(
     parameter HUNT_STEP       = 32,
     parameter MINIMUM_EYE     = 8,
     parameter PROBE_TAPS      = 16,
-    parameter LOSS_CROSSINGS  = 4
+    parameter LOSS_CROSSINGS  = 4,
+    // Word window of the IDDR71B after its reset and the bits that one ALIGNWD pulse
+    // moves it, as the primitive models have them
+    parameter WINDOW_START    = 5,
+    parameter SLIP_BITS       = 2,
+    // One bit time in quarter DELAYF taps, and the word window and tap, in quarter
+    // taps, from which a pair's first bit comes early enough for 16 crossings
+    parameter UI_QUARTER_TAPS = 285,
+    parameter EARLY_QUARTER_TAPS = 1565
 ) (
     input  wire                clock,
     input  wire                reset,
+    input  wire                gearbox_reset,
 
     input  wire [7*PAIRS-1:0]  word,
     input  wire                restart,
@@ -32,7 +41,8 @@ module link_receiver #(
     output wire [PAIRS-1:0]    aligned,
     output wire [7*PAIRS-1:0]  tap,
     output wire [4*PAIRS-1:0]  slips,
-    output wire [16*PAIRS-1:0] errors
+    output wire [16*PAIRS-1:0] errors,
+    output wire [PAIRS-1:0]    early_start
 );
 
     localparam [13:0] PATTERN = 14'b11101010100100;
@@ -307,6 +317,20 @@ module link_receiver #(
                     slip_count <= slip_tries;
             end
 
+            // Follow the gearbox's word window through every slip
+            // Only the gearbox reset, at the first start after configuration, returns
+            // the window to its start, so the count runs through link resets and relocks.
+            // The reset is already high at configuration and no word clock edge comes
+            // while it is, so the power-up value equals the reset value.
+            reg [2:0] word_window = WINDOW_START[2:0];
+
+            always @(posedge clock or posedge gearbox_reset)
+                if (gearbox_reset)
+                    word_window <= WINDOW_START[2:0];
+                else if (slip_pulse)
+                    word_window <= word_window >= SLIP_BITS[2:0] ? word_window - SLIP_BITS[2:0]
+                                                                 : word_window + 3'd7 - SLIP_BITS[2:0];
+
             // Count bad training words and crossings while locked
             always @(posedge clock) begin
                 crossing_bad <= checking && !index_now && word_wrong;
@@ -428,6 +452,15 @@ module link_receiver #(
                 move   <= move_request && selected;
             end
 
+            // Tell whether the frame's first bit reaches the pin early within its word
+            // The pin-to-word time is (14.5 + window) bit times plus the tap delay, so a
+            // larger window or tap means an earlier first bit for the same write.
+            reg        early;
+            wire [11:0] first_bit = UI_QUARTER_TAPS[8:0] * word_window + {3'd0, target, 2'd0};
+
+            always @(posedge clock)
+                early <= first_bit >= EARLY_QUARTER_TAPS[11:0];
+
             assign locked_pair[p]  = locked;
             assign marked_pair[p]  = marker_end && (state == MARK || (locked && last_now));
             assign centred_pair[p] = centred;
@@ -448,6 +481,7 @@ module link_receiver #(
             assign tap[7*p +: 7]          = target;
             assign slips[4*p +: 4]        = slip_count;
             assign errors[16*p +: 16]     = error_count;
+            assign early_start[p]         = early;
         end
     endgenerate
 

@@ -151,6 +151,7 @@ module safiro_top #(
     wire [32*12-1:0] pair_crossing;
     wire [31:0]      pair_valid;
     wire [31:0]      pair_aligned;
+    wire [31:0]      pair_early;
     wire [32*7-1:0]  pair_tap;
     wire [32*4-1:0]  pair_slips;
     wire [32*16-1:0] pair_errors;
@@ -181,6 +182,7 @@ module safiro_top #(
     ) left_receivers (
         .clock           (clk_word),
         .reset           (rst_word),
+        .gearbox_reset   (gearbox_reset),
         .word            (line_word[111:0]),
         .restart         (restart),
         .slip            (slip[15:0]),
@@ -195,7 +197,8 @@ module safiro_top #(
         .aligned         (pair_aligned[15:0]),
         .tap             (pair_tap[111:0]),
         .slips           (pair_slips[63:0]),
-        .errors          (pair_errors[255:0])
+        .errors          (pair_errors[255:0]),
+        .early_start     (pair_early[15:0])
     );
 
     link_receiver #(
@@ -206,6 +209,7 @@ module safiro_top #(
     ) right_receivers (
         .clock           (clk_word),
         .reset           (rst_word_right),
+        .gearbox_reset   (gearbox_reset),
         .word            (line_word[223:112]),
         .restart         (restart),
         .slip            (slip[31:16]),
@@ -220,7 +224,8 @@ module safiro_top #(
         .aligned         (pair_aligned[31:16]),
         .tap             (pair_tap[223:112]),
         .slips           (pair_slips[127:64]),
-        .errors          (pair_errors[511:256])
+        .errors          (pair_errors[511:256]),
+        .early_start     (pair_early[31:16])
     );
 
     // Pick the parity, word phase and buffer slot of each pair's crossing number
@@ -323,6 +328,7 @@ module safiro_top #(
         .left_slot              (slots(pair_crossing[191:0])),
         .left_valid             (pair_valid[15:0]),
         .left_aligned           (pair_aligned[15:0]),
+        .left_early             (pair_early[15:0]),
         .left_verdict_write     (left_verdict_write),
         .left_verdict_crossing  (left_verdict_crossing),
         .left_verdict_pass      (left_verdict_pass),
@@ -333,6 +339,7 @@ module safiro_top #(
         .right_slot             (slots(pair_crossing[383:192])),
         .right_valid            (pair_valid[31:16]),
         .right_aligned          (pair_aligned[31:16]),
+        .right_early            (pair_early[31:16]),
         .right_verdict_write    (right_verdict_write),
         .right_verdict_crossing (right_verdict_crossing),
         .right_verdict_pass     (right_verdict_pass),

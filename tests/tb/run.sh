@@ -14,7 +14,7 @@ training=${TB_TRAINING:-16}
 mode=verilator
 icarus=0
 only=""
-# Put the latest link at arrival margin 1, where the link offset must put it
+# Run at the counter lead that the link offset procedure gives with pair 0 on the crossing clock edge
 # The stand-in reads each frame two crossings after it starts, so it needs no lead.
 lead=-3
 for argument in "$@"; do

@@ -17,6 +17,8 @@
 `define TB_RESET_PROCESSING dut.domain_reset[2]
 `define TB_RESET_OUTPUT     dut.domain_reset[3]
 `define TB_ALIGNED          dut.pair_aligned
+`define TB_MARGINS          dut.arrival_margin
+`define TB_CROSSING         dut.crossing
 `endif
 
 // Control nets of the real top level that must be known after reset

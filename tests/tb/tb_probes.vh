@@ -12,6 +12,10 @@ initial forever begin
              $realtime, dut.crossing, dut.tick, dut.arrival_margin, dut.check_failures_left, dut.check_failures_right,
              dut.window_failures_left, dut.window_failures_right, dut.rst_proc, dut.rst_word,
              dut.locked_left, dut.locked_right, dut.locked_proc);
+    $display("[%0.1f ns] probe: pair 0 margin %0d, word window %0d, tap %0d, tracked window %0d, early %b, probes %b%b",
+             $realtime, dut.arrival_margin[1:0], dut.link[0].input_cell.deserializer.window_offset,
+             dut.link[0].input_cell.input_delay.tap, dut.left_receivers.pair[0].word_window,
+             dut.left_receivers.pair[0].early, dut.frame_buffer.two_ticks[0], dut.frame_buffer.one_tick[0]);
     $fflush;
 end
 

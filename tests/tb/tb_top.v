@@ -37,6 +37,7 @@ module tb_top;
     integer recovery_orbits = 3;
     integer flag_hold = 24;
     integer phase_spread_ps = 8000;
+    integer latest_phase_ps = 0;
     integer arrival_offset = 0;
     reg     offset_compensated = 1'b1;
     integer link_offset = 0;
@@ -690,6 +691,75 @@ module tb_top;
     real    alignment_orbits = -1.0;
     reg     alignment_checked = 1'b0;
 
+    // ------------------------------------------------------------------
+    // Link offset procedure
+    // The specification has the installation set the link offset at the largest value
+    // for which the latest link shows an arrival margin of at least 1, read outside the
+    // training window. Moving the counter reset by one crossing is what a step of the
+    // link offset register does, so the procedure steps the counter lead from the
+    // largest down and keeps the first lead whose smallest margin over the pairs is 1
+    // or more. The vectors then run at that lead, and every compared frame must come
+    // out 16 crossings plus less than one after its first bit at the latest pair.
+
+    localparam integer PROCEDURE_LEADS = 5;
+
+    reg     procedure_on = 1'b0;
+    integer procedure_first = 0;
+    integer procedure_choice = 0;
+    reg     procedure_done = 1'b0;
+    integer procedure_skipped = 0;
+
+`ifdef TB_MARGINS
+    initial begin : offset_procedure
+        integer lead;
+        integer sample;
+        integer k;
+        integer least;
+        integer margin;
+        wait (sources_ready);
+        if (procedure_on) begin
+            wait (aligned_time >= 0.0);
+            for (lead = procedure_first; lead > procedure_first - PROCEDURE_LEADS && !procedure_done; lead = lead - 1) begin
+                // Change the lead in mid-orbit, away from the counter reset near the wrap
+                while (`TB_CROSSING != ORBIT_LENGTH / 2)
+                    #(CROSSING / 3.0);
+                counter_lead = lead;
+                #(2.0 * ORBIT_LENGTH * CROSSING);
+                least = 3;
+                for (sample = 0; sample < 16; sample = sample + 1) begin
+                    while (`TB_CROSSING < 8 || `TB_CROSSING >= WINDOW_FIRST - 8)
+                        #(CROSSING / 3.0);
+                    for (k = 0; k < 32; k = k + 1) begin
+                        margin = `TB_MARGINS >> (2 * k) & 3;
+                        if (margin < least)
+                            least = margin;
+                    end
+                    #(5.0 * CROSSING);
+                end
+                $display("[%0.1f ns] offset procedure: counter lead %0d, smallest arrival margin %0d", $realtime, lead, least);
+                if (least >= 1) begin
+                    procedure_choice = lead;
+                    procedure_done = 1'b1;
+                end
+            end
+            if (!procedure_done)
+                fail($sformatf("offset procedure: no counter lead from %0d to %0d gives margin 1 on every pair",
+                               procedure_first, procedure_first - PROCEDURE_LEADS + 1));
+            else
+                $display("[%0.1f ns] offset procedure: runs at counter lead %0d, %0d warm-up frames left unchecked while it ran",
+                         $realtime, procedure_choice, procedure_skipped);
+            if (aligned_time >= 0.0 && $realtime > arrival[warmup_orbits * ORBIT_LENGTH] - 2.0 * ORBIT_LENGTH * CROSSING)
+                fail("offset procedure: it ended less than two orbits before the vectors began");
+        end
+    end
+`else
+    initial begin : offset_procedure_missing
+        wait (sources_ready);
+        if (procedure_on)
+            fail("offset procedure: this build reads no arrival margin");
+    end
+`endif
+
 `ifdef TB_ALIGNED
     // Poll once a crossing, because Verilator need not wake a process on a net deep in the design
     initial begin : alignment_watch
@@ -924,6 +994,9 @@ module tb_top;
                          out_time - arrival[q], (out_time - arrival[q]) / crossing_at(q), training ? "" : ", not training");
 `endif
             if (q >= check_end) begin
+            end else if (procedure_on && !procedure_done) begin
+                // Each step of the procedure moves the counter, which the warm-up frames follow
+                procedure_skipped = procedure_skipped + 1;
             end else if (q < 0) begin
                 frames_unmatched = frames_unmatched + 1;
             end else begin
@@ -1346,6 +1419,12 @@ module tb_top;
                 expected_path = "";
             found = $value$plusargs("seed=%d", seed);
             found = $value$plusargs("warmup_orbits=%d", warmup_orbits);
+            // Run the link offset procedure over five leads from the one given, up to
+            // three orbits each, inside a warm-up made that much longer
+            if ($value$plusargs("offset_procedure=%d", procedure_first)) begin
+                procedure_on = 1'b1;
+                warmup_orbits = warmup_orbits + 3 * PROCEDURE_LEADS + 2;
+            end
             found = $value$plusargs("tail=%d", tail_crossings);
             found = $value$plusargs("passes=%d", passes);
             found = $value$plusargs("pass_gap_orbits=%d", pass_gap_orbits);
@@ -1354,6 +1433,7 @@ module tb_top;
             found = $value$plusargs("recovery_orbits=%d", recovery_orbits);
             found = $value$plusargs("flag_hold=%d", flag_hold);
             found = $value$plusargs("phase_spread_ps=%d", phase_spread_ps);
+            found = $value$plusargs("latest_phase_ps=%d", latest_phase_ps);
             found = $value$plusargs("arrival_offset=%d", arrival_offset);
             if ($test$plusargs("no_offset_compensation"))
                 offset_compensated = 1'b0;
@@ -1526,9 +1606,9 @@ module tb_top;
     task place_phases;
         integer p;
         begin
-            pair_phase[0] = 0.0;
+            pair_phase[0] = latest_phase_ps / 1000.0;
             for (p = 1; p < 32; p = p + 1)
-                pair_phase[p] = -((mix(7, p, 0) % (phase_spread_ps + 1)) / 1000.0);
+                pair_phase[p] = latest_phase_ps / 1000.0 - ((mix(7, p, 0) % (phase_spread_ps + 1)) / 1000.0);
             receiver_phase = (mix(8, 0, 0) % 24000) / 1000.0;
         end
     endtask

@@ -14,6 +14,10 @@ module tb_links;
     localparam real    DRIFT = 0.2;
     localparam real    DRIFT_PERIOD = 150000.0;
     localparam real    PAD_ALLOWANCE = 4.0;
+    // One bit time in quarter taps, and the word window and tap in quarter taps from
+    // which a pair's first bit counts as early
+    localparam integer UI_QUARTER_TAPS = 285;
+    localparam integer EARLY_QUARTER_TAPS = 1565;
     // Orbits of a full eye scan, 32 points of 11 crossings in the dwell zone of each window
     localparam integer SCAN_ORBITS = TRAINING - 8 >= 22 ? (32 * 11 + TRAINING - 9) / (TRAINING - 8) : 32;
     localparam [13:0]  PATTERN = 14'b11101010100100;
@@ -276,6 +280,19 @@ module tb_links;
     integer     accepts_sent = 0;
     integer     accept_edges [0:1023];
     reg         accepts_on = 1'b0;
+    integer     accept_numbers [0:1023];
+    integer     number_edge = -1;
+    integer     number_value = 0;
+
+    // Number the pin crossings from the last crossing counter reset
+    // The crossing after the command's last bit takes the link offset (specification,
+    // Timing pair).
+    task number_from(input integer last_bit_edge, input integer offset);
+        begin
+            number_edge = last_bit_edge + 1;
+            number_value = offset;
+        end
+    endtask
 
     task send_command(input [3:0] code, input corrupt);
         reg [7:0] bits;
@@ -305,6 +322,9 @@ module tb_links;
         accept_bit = accepts_on && mix(18, edge_index, 0) % 7 == 0;
         if (accept_bit) begin
             accept_edges[accepts_sent % 1024] = edge_index + 2;
+            // Bit A goes out before the next rising edge, so it belongs to that crossing
+            accept_numbers[accepts_sent % 1024] = number_edge < 0 ? -1 :
+                                                  (number_value + edge_index + 1 - number_edge + 16 * ORBIT) % ORBIT;
             accepts_sent = accepts_sent + 1;
         end
         timing_pad = accept_bit;
@@ -347,6 +367,7 @@ module tb_links;
     wire [383:0] pair_crossing;
     wire [31:0]  pair_valid;
     wire [31:0]  pair_aligned;
+    wire [31:0]  pair_early;
     wire [223:0] pair_tap;
     wire [223:0] line_word;
     wire [31:0]  slip;
@@ -370,18 +391,18 @@ module tb_links;
     endgenerate
 
     link_receiver #(.ORBIT_LENGTH(ORBIT), .TRAINING_LENGTH(TRAINING)) left_receivers (
-        .clock(clk_word), .reset(rst_word_left), .word(line_word[111:0]), .restart(restart_word),
+        .clock(clk_word), .reset(rst_word_left), .gearbox_reset(gearbox_reset_left), .word(line_word[111:0]), .restart(restart_word),
         .slip(slip[15:0]), .delay_load_n(load_n[15:0]), .delay_move(move[15:0]),
         .delay_direction(direction[15:0]), .data_word(pair_word[111:0]), .data_index(pair_index[15:0]),
         .data_crossing(pair_crossing[191:0]), .data_valid(pair_valid[15:0]), .in_training(),
-        .aligned(pair_aligned[15:0]), .tap(pair_tap[111:0]), .slips(), .errors());
+        .aligned(pair_aligned[15:0]), .tap(pair_tap[111:0]), .slips(), .errors(), .early_start(pair_early[15:0]));
 
     link_receiver #(.ORBIT_LENGTH(ORBIT), .TRAINING_LENGTH(TRAINING)) right_receivers (
-        .clock(clk_word), .reset(rst_word_right), .word(line_word[223:112]), .restart(restart_word),
+        .clock(clk_word), .reset(rst_word_right), .gearbox_reset(gearbox_reset_right), .word(line_word[223:112]), .restart(restart_word),
         .slip(slip[31:16]), .delay_load_n(load_n[31:16]), .delay_move(move[31:16]),
         .delay_direction(direction[31:16]), .data_word(pair_word[223:112]), .data_index(pair_index[31:16]),
         .data_crossing(pair_crossing[383:192]), .data_valid(pair_valid[31:16]), .in_training(),
-        .aligned(pair_aligned[31:16]), .tap(pair_tap[223:112]), .slips(), .errors());
+        .aligned(pair_aligned[31:16]), .tap(pair_tap[223:112]), .slips(), .errors(), .early_start(pair_early[31:16]));
 
     function [15:0] parities;
         input [191:0] numbers;
@@ -475,12 +496,12 @@ module tb_links;
     link_frame_buffer #(.ORBIT_LENGTH(ORBIT), .TRAINING_LENGTH(TRAINING)) buffer (
         .left_clock(clk_word), .left_reset(rst_word_left),
         .left_word(pair_word[111:0]), .left_index(pair_index[15:0]), .left_slot(slots(pair_crossing[191:0])),
-        .left_valid(pair_valid[15:0]), .left_aligned(pair_aligned[15:0]),
+        .left_valid(pair_valid[15:0]), .left_aligned(pair_aligned[15:0]), .left_early(pair_early[15:0]),
         .left_verdict_write(left_verdict_write), .left_verdict_crossing(left_verdict_crossing),
         .left_verdict_pass(left_verdict_pass),
         .right_clock(clk_word), .right_reset(rst_word_right),
         .right_word(pair_word[223:112]), .right_index(pair_index[31:16]), .right_slot(slots(pair_crossing[383:192])),
-        .right_valid(pair_valid[31:16]), .right_aligned(pair_aligned[31:16]),
+        .right_valid(pair_valid[31:16]), .right_aligned(pair_aligned[31:16]), .right_early(pair_early[31:16]),
         .right_verdict_write(right_verdict_write), .right_verdict_crossing(right_verdict_crossing),
         .right_verdict_pass(right_verdict_pass),
         .clock(proc_clock), .reset(rst_proc), .tick(tick), .crossing(crossing),
@@ -725,10 +746,22 @@ module tb_links;
     integer tick_wrong = 0;
     integer tick_checks = 0;
 
+    integer numbers_checked = 0;
+    integer numbers_wrong = 0;
+
     always @(negedge proc_clock) begin
         if (accept && !rst_proc) begin
             if (accept_edges[accepts_seen % 1024] != edge_index)
                 accepts_wrong = accepts_wrong + 1;
+            if (counter_valid && accept_numbers[accepts_seen % 1024] >= 0) begin
+                numbers_checked = numbers_checked + 1;
+                if (accept_crossing != accept_numbers[accepts_seen % 1024]) begin
+                    numbers_wrong = numbers_wrong + 1;
+                    if (numbers_wrong <= 3)
+                        $display("[%0.1f ns] accept of pin crossing %0d reported as crossing %0d", $realtime,
+                                 accept_numbers[accepts_seen % 1024], accept_crossing);
+                end
+            end
             accepts_seen = accepts_seen + 1;
         end
     end
@@ -930,6 +963,107 @@ module tb_links;
         end
     endtask
 
+    // Collect each pair's tracked word window and its gearbox model's window
+    wire [95:0]   tracked_windows;
+    wire [1023:0] model_windows;
+
+    generate
+        for (gp = 0; gp < 32; gp = gp + 1) begin : window
+            if (gp < 16) begin : left_pair
+                assign tracked_windows[3*gp +: 3] = left_receivers.pair[gp].word_window;
+            end else begin : right_pair
+                assign tracked_windows[3*gp +: 3] = right_receivers.pair[gp - 16].word_window;
+            end
+            assign model_windows[32*gp +: 32] = link[gp].input_cell.deserializer.window_offset;
+        end
+    endgenerate
+
+    function early_rule(input integer word_window, input integer tap_value);
+        early_rule = UI_QUARTER_TAPS * word_window + 4 * tap_value >= EARLY_QUARTER_TAPS;
+    endfunction
+
+    // Compare each pair's word window with its gearbox and its early flag with the rule
+    task check_windows(input string moment);
+        integer k;
+        integer windows_wrong;
+        integer flags_wrong;
+        integer early_pairs;
+        begin
+            windows_wrong = 0;
+            flags_wrong = 0;
+            early_pairs = 0;
+            $write("[%0.1f ns] word windows %0s, pairs 0 to 31:", $realtime, moment);
+            for (k = 0; k < 32; k = k + 1)
+                $write(" %0d", tracked_windows[3*k +: 3]);
+            $write("\n");
+            for (k = 0; k < 32; k = k + 1) begin
+                if (tracked_windows[3*k +: 3] !== model_windows[32*k +: 32]) begin
+                    windows_wrong = windows_wrong + 1;
+                    $display("    pair %0d tracks word window %0d while its gearbox is at %0d", k,
+                             tracked_windows[3*k +: 3], model_windows[32*k +: 32]);
+                end
+                if (pair_early[k] !== early_rule(tracked_windows[3*k +: 3], pair_tap[7*k +: 7])) begin
+                    flags_wrong = flags_wrong + 1;
+                    $display("    pair %0d at word window %0d and tap %0d has early flag %b", k,
+                             tracked_windows[3*k +: 3], pair_tap[7*k +: 7], pair_early[k]);
+                end
+                if (pair_early[k] === 1'b1)
+                    early_pairs = early_pairs + 1;
+            end
+            $display("[%0.1f ns] %0d of 32 pairs have their early flag set", $realtime, early_pairs);
+            check(windows_wrong == 0, {"every tracked word window equals its gearbox model ", moment});
+            check(flags_wrong == 0, {"every early flag follows its word window and tap ", moment});
+        end
+    endtask
+
+    // Give the margin code that a pair's lead and early flag call for
+    function [1:0] margin_rule(input real lead, input early);
+        margin_rule = lead > 2.0 * PROC_PERIOD ? 2'd2 : lead > PROC_PERIOD && early ? 2'd1 : 2'd0;
+    endfunction
+
+    // Compare every pair's margin code with its lead on the last measured frame
+    // A lead within 20 ps of one or two ticks puts the write and the probe on the same
+    // edge, where the simulator's event order decides, so such a pair is left out.
+    integer margins_wrong;
+    integer margins_left_out;
+
+    task grade_margins;
+        integer k;
+        real from_one;
+        real from_two;
+        begin
+            margins_wrong = 0;
+            margins_left_out = 0;
+            for (k = 0; k < 32; k = k + 1) begin
+                from_one = pair_lead[k] - PROC_PERIOD;
+                from_two = pair_lead[k] - 2.0 * PROC_PERIOD;
+                if ((from_one > -0.02 && from_one < 0.02) || (from_two > -0.02 && from_two < 0.02)) begin
+                    margins_left_out = margins_left_out + 1;
+                end else if (arrival_margin[2*k +: 2] !== margin_rule(pair_lead[k], pair_early[k])) begin
+                    margins_wrong = margins_wrong + 1;
+                    $display("    pair %0d written %0.2f ns before the read with early flag %b has margin code %0d, not %0d",
+                             k, pair_lead[k], pair_early[k], arrival_margin[2*k +: 2],
+                             margin_rule(pair_lead[k], pair_early[k]));
+                end
+            end
+        end
+    endtask
+
+    // Move the front end until a pair's entry is written a given number of ticks before its read
+    task lead_to(input integer pair, input real ticks);
+        integer other;
+        begin
+            measure_leads(other);
+            shift_front_end(pair_lead[pair] - ticks * PROC_PERIOD);
+            wait_crossings(4);
+            measure_leads(other);
+            grade_margins;
+            $display("[%0.1f ns] pair %0d written %0.2f ns (%0.2f ticks) before the read, word window %0d, tap %0d, early flag %b, margin code %0d",
+                     $realtime, pair, pair_lead[pair], pair_lead[pair] / PROC_PERIOD, tracked_windows[3*pair +: 3],
+                     pair_tap[7*pair +: 7], pair_early[pair], arrival_margin[2*pair +: 2]);
+        end
+    endtask
+
     // Flip one bit on a pair of each side in the same data frame and wait for its strobe
     task error_on_both_sides(input integer left_pair, input integer right_pair, output integer number);
         integer cc;
@@ -989,6 +1123,13 @@ module tb_links;
     integer second_loss;
     integer first_rejoin;
     integer second_rejoin;
+    reg     first_early;
+    integer first_window;
+    integer first_tap;
+    integer move_bits;
+    integer sweep_margins_wrong;
+    integer sweep_margins_left_out;
+    integer sweep_codes [0:2];
 
     initial begin
         $display("links testbench: orbit %0d, training %0d, seed %0d", ORBIT, TRAINING, seed);
@@ -1010,6 +1151,7 @@ module tb_links;
         end
         $display("[%0.1f ns] worst sampling point error after centring: %0.3f ns", $realtime, worst_error);
         check(worst_error < 0.3, "every tap settles within 0.3 ns of the eye centre");
+        check_windows("after alignment");
 
         // Set the crossing counter so each frame is read two to three crossings after it ends
         accepts_on = 1'b1;
@@ -1018,6 +1160,7 @@ module tb_links;
         bcr_edge = last_command_edge;
         expected_offset = (fe_first + fe_cc_now + ORBIT - 1) % ORBIT;
         link_offset = expected_offset[11:0];
+        number_from(bcr_edge, link_offset);
         while (edge_index < bcr_edge + 2) begin
             @(posedge crossing_clock);
             #0.2;
@@ -1040,15 +1183,18 @@ module tb_links;
         check(training_frames > 0, "training crossings read as empty frames");
         check((^{left_failures, right_failures, left_force, right_force, left_force_held}) !== 1'bx,
               "side check outputs carry no unknown bit after alignment");
+        measure_leads(latest);
+        grade_margins;
         $write("[%0.1f ns] arrival margin code per pair, 0 to 31:", $realtime);
         for (k = 0; k < 32; k = k + 1)
             $write(" %0d", arrival_margin[2*k +: 2]);
         $write("\n");
         all_good = 1'b1;
         for (k = 0; k < 32; k = k + 1)
-            if (arrival_margin[2*k +: 2] == 2'd0)
+            if (arrival_margin[2*k +: 2] !== 2'd2)
                 all_good = 1'b0;
-        check(all_good, "every link arrives at least two ticks early at this offset");
+        check(all_good && pair_lead[latest] > 2.0 * PROC_PERIOD, "every link arrives at least two ticks early at this offset");
+        check(margins_wrong == 0, "every margin code follows its pair's lead and early flag at this offset");
 
         // Single bit errors on every pair
         for (k = 0; k < 2; k = k + 1) begin
@@ -1108,24 +1254,84 @@ module tb_links;
               "each bit error fails exactly its own frame");
         check(faults_unexpected[0] == 0 && faults_unexpected[1] == 0, "no other frame fails after a bit error");
 
-        // Bring the latest pair to margin 1, 2.1 ticks before the read
+        // Grade the latest pair at 2.5, 1.5 and 0.4 ticks before the read
+        // The pairs one word later are written 1.5 ticks earlier, so half a tick would put
+        // them on the two-tick probe itself. The last step uses 0.4 tick for that reason.
         watching_leads = 1'b1;
         measure_leads(latest);
         start_lead = pair_lead[latest];
         $display("[%0.1f ns] latest pair %0d written %0.2f ns before the read", $realtime, latest, start_lead);
-        shift_front_end(start_lead - 2.1 * PROC_PERIOD);
-        wait_crossings(4);
-        measure_leads(latest);
-        all_good = 1'b1;
-        for (k = 0; k < 32; k = k + 1)
-            if (arrival_margin[2*k +: 2] == 2'd0)
-                all_good = 1'b0;
-        $display("[%0.1f ns] latest pair %0d written %0.2f ns before the read, margin code %0d", $realtime, latest,
-                 pair_lead[latest], arrival_margin[2*latest +: 2]);
-        check(arrival_margin[2*latest +: 2] == 2'd1 && all_good, "the latest pair shows margin 1 at 2.1 ticks");
+        lead_to(latest, 2.5);
+        check(arrival_margin[2*latest +: 2] === 2'd2 && margins_wrong == 0,
+              "the latest pair shows margin 2 at 2.5 ticks");
         failures_before = faults_unexpected[0] + faults_unexpected[1];
         wait_crossings(ORBIT / 4);
-        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at margin 1");
+        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at 2.5 ticks");
+
+        lead_to(latest, 1.5);
+        first_early = pair_early[latest];
+        if (first_early === 1'b1)
+            check(arrival_margin[2*latest +: 2] === 2'd1 && margins_wrong == 0,
+                  "the latest pair shows margin 1 at 1.5 ticks with its early flag set");
+        else
+            check(arrival_margin[2*latest +: 2] === 2'd0 && margins_wrong == 0,
+                  "the latest pair shows margin 0 at 1.5 ticks with its early flag clear");
+        failures_before = faults_unexpected[0] + faults_unexpected[1];
+        wait_crossings(ORBIT / 4);
+        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at 1.5 ticks");
+
+        lead_to(latest, 0.4);
+        check(arrival_margin[2*latest +: 2] === 2'd0 && margins_wrong == 0,
+              "the latest pair shows margin 0 at 0.4 tick");
+        failures_before = faults_unexpected[0] + faults_unexpected[1];
+        wait_crossings(ORBIT / 4);
+        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at 0.4 tick");
+
+        // Move the latest pair by whole bits into a word window of the other early class
+        // The tap stays where it is and only the window moves, by one per bit. Window 6 is
+        // early at every tap and window 2 at none. Reaching 6 wraps the window, so the
+        // pair's entry is then written one word clock later.
+        lead_to(latest, 2.5);
+        first_window = tracked_windows[3*latest +: 3];
+        first_tap = pair_tap[7*latest +: 7];
+        move_bits = first_early === 1'b1 ? first_window - 2 : first_window + 1;
+        quiet_output(ok);
+        while ((fe_first + fe_cc_now) % ORBIT != 40)
+            wait_crossings(1);
+        checking[latest / 16] = 1'b0;
+        slip_delay[latest] = slip_delay[latest] + move_bits * UI;
+        $display("[%0.1f ns] pair %0d moved by %0d bits from word window %0d", $realtime, latest, move_bits, first_window);
+        taken = 0;
+        while (pair_aligned[latest] && taken < 2 * ORBIT) begin
+            wait_crossings(1);
+            taken = taken + 1;
+        end
+        wait_aligned(16 * (latest / 16), 16 * (latest / 16) + 15, 3 * ORBIT, taken);
+        if (pair_aligned !== 32'hFFFFFFFF)
+            dump_receivers;
+        check(pair_aligned === 32'hFFFFFFFF, "the latest pair realigns after a move of whole bits");
+        wait_crossings(12);
+        check_windows("after the latest pair's move");
+
+        lead_to(latest, 1.5);
+        if (first_early === 1'b1)
+            check(pair_early[latest] === 1'b0 && arrival_margin[2*latest +: 2] === 2'd0 && margins_wrong == 0,
+                  "the moved pair shows margin 0 at 1.5 ticks with its early flag clear");
+        else
+            check(pair_early[latest] === 1'b1 && arrival_margin[2*latest +: 2] === 2'd1 && margins_wrong == 0,
+                  "the moved pair shows margin 1 at 1.5 ticks with its early flag set");
+        $display("[%0.1f ns] margin at 1.5 ticks graded with early flag %b (word window %0d, tap %0d) and %b (word window %0d, tap %0d)",
+                 $realtime, first_early, first_window, first_tap, pair_early[latest], tracked_windows[3*latest +: 3],
+                 pair_tap[7*latest +: 7]);
+        failures_before = faults_unexpected[0] + faults_unexpected[1];
+        checking[latest / 16] = 1'b1;
+        wait_crossings(ORBIT / 4);
+        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass with the moved pair at 1.5 ticks");
+
+        // Bring the latest pair to 2.1 ticks, so the word of delay below lands it at 0.6 tick
+        lead_to(latest, 2.1);
+        check(arrival_margin[2*latest +: 2] === 2'd2 && margins_wrong == 0,
+              "the latest pair shows margin 2 at 2.1 ticks");
 
         // Delay the latest pair by a word and resync, so its word completes one word clock later
         checking[0] = 1'b0;
@@ -1145,12 +1351,23 @@ module tb_links;
                  latest, pair_lead[latest], arrival_margin[2*latest +: 2]);
         check(pair_lead[latest] > 0.0 && pair_lead[latest] < 2.0 * PROC_PERIOD,
               "the delayed pair's entry lands less than two ticks before the read");
+        // Grade the pair before its own writes have filled its 16 slots again
+        grade_margins;
+        check(arrival_margin[2*latest +: 2] === margin_rule(pair_lead[latest], pair_early[latest]) && margins_wrong == 0,
+              "the delayed pair's margin code follows its lead and early flag 12 crossings after it rejoins");
+        check_windows("after the delayed pair's resync");
         failures_before = faults_unexpected[0] + faults_unexpected[1];
         checking[0] = 1'b1;
         checking[1] = 1'b1;
         wait_crossings(ORBIT / 2);
         check(faults_unexpected[0] + faults_unexpected[1] == failures_before,
               "frames pass after the latest pair rejoins one word later");
+        measure_leads(k);
+        grade_margins;
+        $display("[%0.1f ns] delayed pair %0d written %0.2f ns before the read, margin code %0d", $realtime,
+                 latest, pair_lead[latest], arrival_margin[2*latest +: 2]);
+        check(arrival_margin[2*latest +: 2] === margin_rule(pair_lead[latest], pair_early[latest]) && margins_wrong == 0,
+              "the delayed pair's margin code follows its lead and early flag half an orbit after it rejoins");
 
         // Sweep the latest entry from four ticks to none before the read with check errors
         measure_leads(latest);
@@ -1167,10 +1384,20 @@ module tb_links;
         end
         verdict_least = 1.0e9;
         first_lead = 0.0;
+        sweep_margins_wrong = 0;
+        sweep_margins_left_out = 0;
+        for (k = 0; k < 3; k = k + 1)
+            sweep_codes[k] = 0;
         for (step = 0; step * 0.5 < 4.0 * PROC_PERIOD; step = step + 1) begin
             if (step > 0)
                 shift_front_end(0.5);
             error_on_both_sides(step % 16, 16 + (5 * step) % 16, number);
+            measure_leads(k);
+            grade_margins;
+            sweep_margins_wrong = sweep_margins_wrong + margins_wrong;
+            sweep_margins_left_out = sweep_margins_left_out + margins_left_out;
+            if (arrival_margin[2*latest +: 2] < 2'd3)
+                sweep_codes[arrival_margin[2*latest +: 2]] = sweep_codes[arrival_margin[2*latest +: 2]] + 1;
             if (step == 0)
                 first_lead = last_lead[0] < last_lead[1] ? last_lead[0] : last_lead[1];
             $display("[%0.1f ns] sweep step %0d, crossing %0d: left %0.2f ns, right %0.2f ns before the read, verdicts %0.2f and %0.2f ns before the flags",
@@ -1188,6 +1415,10 @@ module tb_links;
         check(readable_faults[0] + readable_faults[1] == 0,
               "every clean frame written 1 ns or more before its read passes");
         check(verdict_least >= 4.0, "every verdict is in place 4 ns before the fault flags");
+        $display("[%0.1f ns] sweep margin codes of pair %0d: 2 at %0d steps, 1 at %0d, 0 at %0d; %0d pair grades on a probe edge left out",
+                 $realtime, latest, sweep_codes[2], sweep_codes[1], sweep_codes[0], sweep_margins_left_out);
+        check(sweep_margins_wrong == 0 && sweep_codes[2] > 0 && sweep_codes[0] > 0,
+              "every margin code follows its pair's lead and early flag through the sweep");
 
         // Return the latest pair to its first lead
         measure_leads(latest);
@@ -1233,6 +1464,7 @@ module tb_links;
             checking[1] = 1'b1;
             wait_crossings(ORBIT / 2);
             check(faults_unexpected[1] == failures_before && frames_wrong[1] == 0, "frames intact after the slip");
+            check_windows("after the slipped pair realigns");
 
             // Stick pairs at 0 and at 1 with quiet and with busy data
             for (k = 0; k < 4; k = k + 1) begin : stuck_cases
@@ -1268,6 +1500,10 @@ module tb_links;
                 wait_crossings(ORBIT / 4);
                 check(faults_unexpected[side] == failures_before && frames_wrong[side] == 0,
                       "frames intact after the stuck pair returns");
+                check_windows(k == 0 ? "after the pair stuck at 0 with quiet data returns" :
+                              k == 1 ? "after the pair stuck at 1 with quiet data returns" :
+                              k == 2 ? "after the pair stuck at 0 with busy data returns" :
+                                       "after the pair stuck at 1 with busy data returns");
             end
             busy = 1'b1;
 
@@ -1289,6 +1525,7 @@ module tb_links;
             checking[1] = 1'b1;
             wait_crossings(ORBIT / 2);
             check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames intact after the resync");
+            check_windows("after the resync");
 
             // Reset the right link side alone in mid-traffic
             checking[1] = 1'b0;
@@ -1312,6 +1549,7 @@ module tb_links;
             checking[1] = 1'b1;
             wait_crossings(ORBIT / 4);
             check(faults_unexpected[1] == failures_before, "right frames intact after its reset");
+            check_windows("after the right link and gearbox reset");
 
             // Reset the processing domain alone and reload the counter at once
             checking[0] = 1'b0;
@@ -1330,6 +1568,7 @@ module tb_links;
             bcr_edge = last_command_edge;
             expected_offset = (fe_first + fe_cc_now + ORBIT - 1) % ORBIT;
             link_offset = expected_offset[11:0];
+            number_from(bcr_edge, link_offset);
             while (edge_index < bcr_edge + 2) begin
                 @(posedge crossing_clock);
                 #0.2;
@@ -1349,6 +1588,7 @@ module tb_links;
             wait_crossings(ORBIT / 4);
             check(faults_unexpected[0] + faults_unexpected[1] == failures_before,
                   "frames intact after the processing reset");
+            check_windows("after the processing reset");
 
             // Run the counter five crossings late, then load the right offset
             // The first frame after the jump is read at the slot that the late count
@@ -1360,6 +1600,7 @@ module tb_links;
             bcr_edge = last_command_edge;
             expected_offset = (fe_first + fe_cc_now + ORBIT - 1) % ORBIT;
             link_offset = (expected_offset + ORBIT - 5) % ORBIT;
+            number_from(bcr_edge, link_offset);
             while (edge_index < bcr_edge + 2) begin
                 @(posedge crossing_clock);
                 #0.2;
@@ -1373,6 +1614,7 @@ module tb_links;
             bcr_edge = last_command_edge;
             expected_offset = (fe_first + fe_cc_now + ORBIT - 1) % ORBIT;
             link_offset = expected_offset[11:0];
+            number_from(bcr_edge, link_offset);
             while (edge_index < bcr_edge + 2) begin
                 @(posedge crossing_clock);
                 #0.2;
@@ -1437,6 +1679,7 @@ module tb_links;
             wait_crossings(ORBIT / 2);
             check(faults_unexpected[0] + faults_unexpected[1] == failures_before,
                   "frames intact after the phase jump");
+            check_windows("after the phase jump");
 
             // Move two left pairs by 0.6 of a bit three orbits apart, so the second waits for the scanner
             quiet_output(ok);
@@ -1491,10 +1734,14 @@ module tb_links;
             checking[0] = 1'b1;
             wait_crossings(ORBIT / 2);
             check(faults_unexpected[0] == failures_before, "left frames intact after the moved pairs rejoin");
+            check_windows("after the moved pairs rejoin");
 
         end
 
         check(accepts_seen > 10 && accepts_wrong == 0, "accepts arrive one crossing after their bit");
+        $display("[%0.1f ns] %0d accept crossing numbers checked, %0d wrong", $realtime, numbers_checked, numbers_wrong);
+        check(numbers_checked > 10 && numbers_wrong == 0,
+              "each accept carries the number of the crossing whose bit A carried it, counted from the counter reset");
         check(tick_checks > 100 && tick_wrong == 0, "tick 0 starts at every crossing clock edge");
         check(frames_wrong[0] == 0 && frames_wrong[1] == 0, "no wrong frame in the whole run");
         $display("frames good: left %0d, right %0d; training frames %0d; side check failures left %0d right %0d",
