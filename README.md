@@ -49,8 +49,8 @@ inputs. A row says met only where the run was done in full.
 | Target | State | Figure and run |
 |---|---|---|
 | Segment-finding efficiency of at least 95% on tracks with four or more hit layers | met in the model | 99.69% of 10,035 tracks, grown bank 99.56%, every miss listed (model efficiency run) |
-| RTL matches the model frame for frame | met in simulation | every data frame of the 17 runnable top-level scenarios matches the model, the processing reset included, and four scenarios at a test orbit of 300 (top-level testbench run); the unit testbenches match the model |
-| Latency of exactly 16 crossings | met in simulation | 16 crossings and 19.52 ns on every compared frame of commit 1be658e, the fraction fixed by the output word phase; 47 of the 48 ticks of the specification's table (top-level testbench run; specification, section Latency) |
+| RTL matches the model frame for frame | met in simulation | every data frame of the 23 runnable top-level scenarios matches the model, the processing reset included, and four scenarios at a test orbit of 300 (top-level testbench run); the unit testbenches match the model |
+| Latency of 16 crossings | met in simulation | 16 crossings plus less than one on every compared frame at the link offset that the specification's procedure sets, at 34 phases of the latest pair over a whole crossing: 16.0008 to 16.9988 crossings, with the boundary between 19.50 and 19.55 ns after the crossing clock edge, on commit aa1257f (top-level testbench record, link offset procedure; six of the phases are CI scenarios); 16 crossings and 19.52 ns at the testbench's default phase; the stages take 47 of the 48 ticks at the earliest arrival (top-level testbench run; specification, section Latency). The boundary rests on the primitive models' delays (known issue 44) |
 | Latency identical after every reset and relock | met in simulation | within 0.01 ns of power-up after link, processing and output resets and 0.29 ns later after a relock, inside the primitive models' lock tolerance, on commit 1be658e (top-level testbench run) |
 | Flagged idle within two crossings | partly met | clock stop 44.47 ns, 10 ns phase jump 31.99 ns, right link faults 32.60 ns, left link faults 44.47 ns at the testbench's phases on commit 1be658e, and flagged idle held through every relock; by derivation the right side check takes 27.6 to 41.5 ns and the left 40.1 to 54.0 ns over all word positions and taps (top-level testbench run; link unit testbench; specification, section Flagged idle) |
 | The whole design fits the device | met in placement | 73,363 TRELLIS_COMB (87.7%), 42,858 flip-flops (51%), 191 DP16KD (92%), 28 MULT18X18D on commit 7fc859a, placed by the heap placer in 22 minutes; the static placer no longer legalises at this size (whole-design routing attempt record) |
@@ -110,9 +110,12 @@ Tests that fail or cannot run
    warnings on the netlist (bit loops inside vectors of the fitter lanes and the engine merge).
 8. The grown-bank and calibrated cases have not been run at the top level. The test orbit of 300, whose
    wrap remainders match the real orbit, runs four scenarios outside CI and no unit testbench.
-9. In the link testbench the first of two moved pairs rejoins 11.3 orbits after its loss against the
-   testbench's 11 (one scan and four orbits), since the counter-reload step runs before it (listed miss);
-   the second, queued behind the shared scanner, takes 15.3 orbits.
+9. In the link testbench the first of two moved pairs rejoined 11.3 orbits after its loss against the
+   testbench's 11 (one scan and four orbits), since the counter-reload step ran before it (listed miss).
+   With the margin steps added ahead of it the loss comes later and it rejoins after 9.3 orbits, the
+   second, queued behind the shared scanner, after 14.3; the rescan waits for training windows, so the
+   figure moves with the loss time and the check stays listed. The check that a pair's margin follows its
+   entry 12 crossings after it rejoins fails (listed miss, known issue 40).
 
 Weaknesses found by tests, reviews and reasoning
 
@@ -214,7 +217,10 @@ Weaknesses found by tests, reviews and reasoning
 40. The arrival margin in `link_status` does not show the link from the crossing before the training
     window to the window's end: it reads 0 there, and at the full orbit it reads 2 in the window's last 16
     crossings, whose buffer entries match those written 64 crossings earlier (an Icarus run of the link
-    frame buffer, not committed).
+    frame buffer, not committed). For the same reason, up to 16 crossings after a pair rejoins, a slot
+    that it has not rewritten yet holds an entry written a multiple of 64 crossings earlier whose two tag
+    bits match, so the margin shows 2 for a pair written 0.6 tick before its read (link unit testbench,
+    listed miss). The frame itself still faults then, on its side check verdict, whose tag is eight bits.
 41. A calibration write is refused or accepted once, at its check cycle; a select that changed in the two
     clocks between the check and the table write would not cancel an accepted write. The register bus
     cannot do that, because the next access starts only after the answer has crossed to the Ethernet clock
@@ -226,3 +232,12 @@ Weaknesses found by tests, reviews and reasoning
 43. The refusal of a write to the selected calibration copy is tested in the hit map unit, where it is
     made, not end to end through the register bus; the host interface testbench refuses both copies in a
     stand-in of its own.
+44. The arrival margin places the latest pair's first bit within its word from the IDDR71B's word window,
+    followed from the gearbox reset (window 5) through every ALIGNWD pulse (two bits), and from the
+    DELAYF tap at 25 ps, as the primitive models have them; no Lattice document available states the
+    window after reset or the slip. Its threshold (`285 w + 4 t >= 1565` quarter taps) is where the
+    top-level testbench measures 16 crossings, with the models' delays. A gearbox that starts or slips
+    otherwise, or pads and routing that add input or output delay, move the boundary, and the procedure
+    then gives 15 or 17 crossings at the phases in between; no run here measures those delays. The tap's
+    centring and the PLL phase offset drawn at a relock (up to 0.3 ns in the models) do the same within
+    that distance of the boundary, and the procedure reads the `arrival_margin` net, not the register.

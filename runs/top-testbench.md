@@ -386,3 +386,36 @@ The case `tests/cases/orbit300_short` (orbit 300, training window 16, written by
 which the output buffer's reuse limit and the latency buffers' tags wrap on. `make tb-orbit300` ran
 clean, idle_gaps, reset_output and reset_processing on it at commit 7792e79: all four pass, 16 crossings
 and 21.302 to 21.305 ns, with every pair aligned after 37.1 orbits. This run is outside CI.
+
+## Link offset procedure over a crossing of front-end phases
+
+The top-level testbench ran the specification's link offset procedure (`+offset_procedure=-2`) with the
+latest pair at 34 phases from 0 to 24.5 ns after the crossing clock edge (`+latest_phase_ps`), the other
+pairs up to 8 ns earlier, on the model that `TB_PROBES=1 tests/tb/run.sh` builds, on commit aa1257f. Six
+of the phases are the CI scenarios `procedure_0` to `procedure_24`; the others were started by hand with
+the same settings as `tests/tb/run.sh` (`+counter_lead=-3 +link_offset=0 +warmup_orbits=48`). Every run
+passed, so every compared frame came out 16 crossings plus less than one after its first bit at pair 0.
+
+| Pair 0 phase (ns) | Smallest margin at each lead | Lead kept | Latency (crossings) | Pair 0 word window, tap |
+|---|---|---|---|---|
+| 0.00 | -2: 0, -3: 2 | -3 | 16.7824 | 2, 32 |
+| 2.00 | -2: 0, -3: 2 | -3 | 16.7022 | 0, 94 |
+| 4.00 | -2: 0, -3: 2 | -3 | 16.6220 | 6, 86 |
+| 6.00 to 16.00 (11 phases, 1 ns apart) | -2: 0, -3: 2 | -3 | 16.5419 to 16.1410 | 5, 78 to 0, 34 |
+| 16.50 | -2: 0, -3: 1 | -3 | 16.1210 | 6, 86 |
+| 17.00 | -2: 0, -3: 1 | -3 | 16.1010 | 6, 66 |
+| 18.00 | -2: 0, -3: 1 | -3 | 16.0609 | 5, 94 |
+| 19.30 | -2: 0, -3: 1 | -3 | 16.0088 | 5, 44 |
+| 19.50 | -2: 0, -3: 1 | -3 | 16.0008 | 5, 36 |
+| 19.55 | -2: 0, -3: 0, -4: 2 | -4 | 16.9988 | 5, 34 |
+| 19.80 | -2: 0, -3: 0, -4: 2 | -4 | 16.9888 | 4, 94 |
+| 20.00 to 24.50 (7 phases) | -2: 0, -3: 0, -4: 2 | -4 | 16.9807 to 16.8004 | 4, 88 to 2, 50 |
+
+The rows not shown (1, 3, 5, 19.40, 19.45, 19.60 and 19.70 ns) follow the same pattern. Below 16.3 ns
+pair 0's entry is written two ticks or more before its read, and from there to 28.8 ns between one and
+two ticks, where its early flag decides. The boundary lies between 19.50 and 19.55 ns, where the lead of
+-3 gives 16.000 crossings: at window 5 the flag needs tap 35 or more.
+
+The same testbench on the RTL of 27a96bb, before the new grading, kept lead -4 at 18 and 19.3 ns, where
+lead -3 showed margin 0, and those two scenarios failed with 17.0609 and 17.0088 crossings on every
+frame. There the host scenario also failed 7 of its 60 checks, every event's `M` and `N` one low.
