@@ -357,7 +357,9 @@ its flags, sends one crossing late, flags too slowly, ignores a clock loss, repo
 four orbits late, sends 1.2 ns later after a relock, goes silent for 18 crossings after a relock or
 releases a forced frame after word 0. Each of them must fail. The
 four-state run on the stand-in is repeated with an unknown output bit, which must fail too. The stand-in
-has no Ethernet port, so the host scenario is not run on it and is listed as a miss.
+has no Ethernet port, so the host scenario is not run on it and is listed as a miss. It has no latency
+buffers either, so the procedure scenarios, which read the arrival margin, are not run on it and are
+listed in the same way.
 
 
 Stand-in top level

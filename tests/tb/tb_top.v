@@ -752,12 +752,6 @@ module tb_top;
                 fail("offset procedure: it ended less than two orbits before the vectors began");
         end
     end
-`else
-    initial begin : offset_procedure_missing
-        wait (sources_ready);
-        if (procedure_on)
-            fail("offset procedure: this build reads no arrival margin");
-    end
 `endif
 
 `ifdef TB_ALIGNED
@@ -1767,6 +1761,12 @@ module tb_top;
             not_run_reason = "this build of the testbench has no RGMII host model";
 `endif
         end
+`ifndef TB_MARGINS
+        if (procedure_on) begin
+            not_run = 1;
+            not_run_reason = "this build of the testbench reads no arrival margin";
+        end
+`endif
 
         // Fix every edge, arrival and fault time before the sources start
         make_edges(frame_total + FIRST_EDGE + arrival_offset + 64);

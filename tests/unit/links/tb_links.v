@@ -1049,6 +1049,16 @@ module tb_links;
         end
     endtask
 
+    // Check that no unexpected frame fault comes for a quarter orbit
+    task hold_frames(input string name);
+        integer faults_before;
+        begin
+            faults_before = faults_unexpected[0] + faults_unexpected[1];
+            wait_crossings(ORBIT / 4);
+            check(faults_unexpected[0] + faults_unexpected[1] == faults_before, name);
+        end
+    endtask
+
     // Move the front end until a pair's entry is written a given number of ticks before its read
     task lead_to(input integer pair, input real ticks);
         integer other;
@@ -1264,9 +1274,7 @@ module tb_links;
         lead_to(latest, 2.5);
         check(arrival_margin[2*latest +: 2] === 2'd2 && margins_wrong == 0,
               "the latest pair shows margin 2 at 2.5 ticks");
-        failures_before = faults_unexpected[0] + faults_unexpected[1];
-        wait_crossings(ORBIT / 4);
-        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at 2.5 ticks");
+        hold_frames("frames pass at 2.5 ticks");
 
         lead_to(latest, 1.5);
         first_early = pair_early[latest];
@@ -1276,16 +1284,12 @@ module tb_links;
         else
             check(arrival_margin[2*latest +: 2] === 2'd0 && margins_wrong == 0,
                   "the latest pair shows margin 0 at 1.5 ticks with its early flag clear");
-        failures_before = faults_unexpected[0] + faults_unexpected[1];
-        wait_crossings(ORBIT / 4);
-        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at 1.5 ticks");
+        hold_frames("frames pass at 1.5 ticks");
 
         lead_to(latest, 0.4);
         check(arrival_margin[2*latest +: 2] === 2'd0 && margins_wrong == 0,
               "the latest pair shows margin 0 at 0.4 tick");
-        failures_before = faults_unexpected[0] + faults_unexpected[1];
-        wait_crossings(ORBIT / 4);
-        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at 0.4 tick");
+        hold_frames("frames pass at 0.4 tick");
 
         // Move the latest pair by whole bits into a word window of the other early class
         // The tap stays where it is and only the window moves, by one per bit. Window 6 is
@@ -1425,9 +1429,7 @@ module tb_links;
         shift_front_end(pair_lead[latest] - start_lead);
         watching_leads = 1'b0;
         wait_crossings(8);
-        failures_before = faults_unexpected[0] + faults_unexpected[1];
-        wait_crossings(ORBIT / 4);
-        check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames pass at the first offset again");
+        hold_frames("frames pass at the first offset again");
         worst_error = 0.0;
         for (k = 0; k < 32; k = k + 1) begin
             delay = eye_error(k, pair_tap[7*k +: 7]);
