@@ -83,6 +83,44 @@ module link_receiver #(
     localparam [LOSS_BITS-1:0] LOSS_LAST = LOSS_END[LOSS_BITS-1:0];
     localparam [POINT_BITS:0] EYE_LIMIT = EYE_POINTS[POINT_BITS:0];
 
+    // Give the smallest centre tap at which a word window's first bit is early
+    // The rule is UI_QUARTER_TAPS * w + 4 * tap >= EARLY_QUARTER_TAPS. Each window's tap
+    // is a constant, so the rule costs a compare and no multiplier; 128 means never.
+    function integer window_tap;
+        input integer window;
+        integer need;
+        begin
+            need = EARLY_QUARTER_TAPS - UI_QUARTER_TAPS * window;
+            if (need <= 0)
+                window_tap = 0;
+            else if ((need + 3) / 4 > 128)
+                window_tap = 128;
+            else
+                window_tap = (need + 3) / 4;
+        end
+    endfunction
+
+    localparam integer EARLY_TAP_0 = window_tap(0);
+    localparam integer EARLY_TAP_1 = window_tap(1);
+    localparam integer EARLY_TAP_2 = window_tap(2);
+    localparam integer EARLY_TAP_3 = window_tap(3);
+    localparam integer EARLY_TAP_4 = window_tap(4);
+    localparam integer EARLY_TAP_5 = window_tap(5);
+    localparam integer EARLY_TAP_6 = window_tap(6);
+
+    function [7:0] early_tap;
+        input [2:0] window;
+        case (window)
+            3'd0:    early_tap = EARLY_TAP_0[7:0];
+            3'd1:    early_tap = EARLY_TAP_1[7:0];
+            3'd2:    early_tap = EARLY_TAP_2[7:0];
+            3'd3:    early_tap = EARLY_TAP_3[7:0];
+            3'd4:    early_tap = EARLY_TAP_4[7:0];
+            3'd5:    early_tap = EARLY_TAP_5[7:0];
+            default: early_tap = EARLY_TAP_6[7:0];
+        endcase
+    endfunction
+
     // Tell training from a dead line or quiet data by its short runs
     // No window of the pattern holds four equal bits in a row, while a stuck pair
     // and every word of an empty frame do. A word without such a run that equals
@@ -455,11 +493,10 @@ module link_receiver #(
             // Tell whether the frame's first bit reaches the pin early within its word
             // The pin-to-word time is (14.5 + window) bit times plus the tap delay, so a
             // larger window or tap means an earlier first bit for the same write.
-            reg        early;
-            wire [11:0] first_bit = UI_QUARTER_TAPS[8:0] * word_window + {3'd0, target, 2'd0};
+            reg early;
 
             always @(posedge clock)
-                early <= first_bit >= EARLY_QUARTER_TAPS[11:0];
+                early <= {1'b0, target} >= early_tap(word_window);
 
             assign locked_pair[p]  = locked;
             assign marked_pair[p]  = marker_end && (state == MARK || (locked && last_now));
