@@ -53,8 +53,8 @@ inputs. A row says met only where the run was done in full.
 | Latency of 16 crossings | met in simulation | 16 crossings plus less than one on every compared frame at the link offset that the specification's procedure sets, at 34 phases of the latest pair over a whole crossing: 16.0008 to 16.9988 crossings, with the boundary between 19.50 and 19.55 ns after the crossing clock edge, on commit aa1257f (top-level testbench record, link offset procedure; six of the phases are CI scenarios); 16 crossings and 19.52 ns at the testbench's default phase; the stages take 47 of the 48 ticks at the earliest arrival (top-level testbench run; specification, section Latency). The boundary rests on the primitive models' delays (known issue 44) |
 | Latency identical after every reset and relock | met in simulation | within 0.01 ns of power-up after link, processing and output resets and 0.29 ns later after a relock, inside the primitive models' lock tolerance, on commit 1be658e (top-level testbench run) |
 | Flagged idle within two crossings | partly met | clock stop 44.47 ns, 10 ns phase jump 31.99 ns, right link faults 32.60 ns, left link faults 44.47 ns at the testbench's phases on commit 1be658e, and flagged idle held through every relock; by derivation the right side check takes 27.6 to 41.5 ns and the left 40.1 to 54.0 ns over all word positions and taps (top-level testbench run; link unit testbench; specification, section Flagged idle) |
-| The whole design fits the device | met in placement | 73,363 TRELLIS_COMB (87.7%), 42,858 flip-flops (51%), 191 DP16KD (92%), 28 MULT18X18D on commit 7fc859a, placed by the heap placer in 22 minutes; the static placer no longer legalises at this size (whole-design routing attempt record) |
-| Every clock met, hold too, on four seeds | not met | the design does not route: router2's overuse stops falling at about 75,000 wires and router1 makes no headway, at 88% of the LUT4 sites; the placement estimates of 7fc859a are 55.6 MHz for the processing clock, 71.6 MHz for the word clock and 84.6 MHz for the Ethernet clock (whole-design routing attempt record) |
+| The whole design fits the device | met in placement | 73,900 TRELLIS_COMB (88.4%), 43,050 flip-flops (51%), 191 DP16KD (92%), 28 MULT18X18D on commit 5c457ea, placed by the heap placer in 33 and 34 minutes on two seeds; the static placer no longer legalises at this size (whole-design place and route record) |
+| Every clock met, hold too, on four seeds | not met | the design does not route: on 5c457ea router2's overuse stops falling at 97,803 and 109,067 wires on two seeds, at 88% of the LUT4 sites; the placement estimates are 54.48 and 53.21 MHz for the processing clock, 64.26 and 66.86 MHz for the word clock, 77.54 and 73.28 MHz for the Ethernet clock and 117.74 and 121.45 MHz for the RGMII receive clock (whole-design place and route record) |
 | Every port has its pin and I/O standard | met | the pin check against the device database and the I/O skeleton run, which routes and packs with every clock met on four seeds |
 | Register protocol model-checked | met | both Murphi models pass and seven bad variants fail (register protocol model run); the ten counterexample cases replay and pass in the host interface testbench |
 | Planted bugs caught by the checks | met | 3 of 3 caught (planted-bug table) |
@@ -62,7 +62,7 @@ inputs. A row says met only where the run was done in full.
 | Four-state run shows no unknown control output after reset | met on the real top level | no output pin and none of 16 groups of control nets unknown from 20 to 60 us, and a planted unknown net fails (top-level testbench run, on an earlier commit); outside CI |
 | Line coverage of 90% | met | the top-level testbench covers 95.78% of the RTL's procedural lines (constant functions left out) with its host scenario, 97.45% with the Ethernet and level-0 unit testbenches merged, on commit 88ca90c (`make tb-coverage`); the host side: `ethernet_receive` 86.0%, `processing_registers` 75.4%, `register_bus` 92.6% |
 | Netlist smoke test of the whole design | met at the test orbit | clean passes and planted_bug fails as it must on the netlist of 6bc0ecc synthesized at orbit 256 (coverage record, `make tb-gate`); outside CI |
-| Crossing report with routed delays, full-length Verilator runs | not run | the crossing check (`flow/full/crossing_report.py`) and the four-seed flow (`make pnr`) exist and fail on bad input, but no routed run exists; on the placement estimates of 7fc859a every listed pair is within its bound |
+| Crossing report with routed delays, full-length Verilator runs | not run | the crossing check (`flow/full/crossing_report.py`) and the four-seed flow (`make pnr`) exist and fail on bad input, but no routed run exists, so neither ran on 5c457ea; on the placement estimates of 7fc859a every listed pair was within its bound |
 
 ## Known issues
 
@@ -72,19 +72,22 @@ suite reports them by name.
 
 Targets not met
 
-1. The design does not route. At 88% of the LUT4 sites (commit 7fc859a, after the engine array's local
-   view copies) router2's overused wires fall from 133,663 to about 75,000 in four iterations and then
-   rise again, router1 leaves 320,613 of 335,999 arcs after 12 minutes, and the congestion lies over the
-   whole die in the short H02 and V02 wires. Shrinking helps but is not enough alone: with half the
-   engines (an experiment at 63% of the LUT4 sites) router2 came down to 7,716 overused wires and then
-   rose again, and a placement without timing weights gets router1 only to about a third of its arcs
-   before it stalls. The engine array takes about 37,500 TRELLIS_COMB against an estimate of 23,100 and
-   the fitter array 13,800 against 9,000 (whole-design routing attempt record).
-2. No clock meets its target in placement. The estimates of 7fc859a are 55.6 MHz for the processing clock
-   (target 120.24), 71.6 MHz for the word clock (80.16) and 84.6 MHz for the Ethernet clock (125), and
-   52.97 to 54.34, 61.81 to 62.56 and 72.78 to 86.88 MHz on two seeds of caf8b86. Every unit meets 160 MHz
-   or close to it alone, and the processing clock's estimate stays at 49.9 MHz with half the engines, so
-   the loss lies in the paths between units across the die, which nextpnr does not name before routing.
+1. The design does not route. On the final netlist (commit 5c457ea, 88.4% of the LUT4 sites) router2's
+   overused wires fall to 97,803 and 109,067 on two seeds in four iterations and then rise again, as on
+   every netlist since 7fc859a (about 75,000 there); router1 stalled with most of its arcs left on earlier
+   netlists. The congestion lies over the whole die in the short H02 and V02 wires. The placer spreads single engines
+   and a fitter lane over the whole die: nets inside one engine run up to 160 tiles, and 1,805 nets of the
+   engine array and 1,638 of the fitters span 40 tiles or more (long-net report of 5c457ea). Four
+   floorplans that hold each engine and lane in a block of its own found no legal placement with the heap
+   placer (`flow/full/floorplan_blocks.py`, outside the build). Shrinking alone is not enough either: with
+   half the engines (63% of the LUT4 sites) router2 came down to 7,716 overused wires and then rose. The
+   engine array takes about 37,500 TRELLIS_COMB against an estimate of 23,100 and the fitter array 13,800
+   against 9,000 (whole-design place and route record).
+2. No clock meets its target in placement. The estimates of 5c457ea on two seeds are 54.48 and 53.21 MHz
+   for the processing clock (target 120.24), 64.26 and 66.86 MHz for the word clock (80.16), 77.54 and
+   73.28 MHz for the Ethernet clock (125), and 117.74 and 121.45 MHz for the RGMII receive clock (125).
+   Every unit meets 160 MHz or close to it alone. nextpnr names no path before routing, and the long-net
+   report points to the spread of single units over the die as the loss.
 3. Out of context the engine array reaches 164.6 and 154.9 MHz on two seeds (160.6 on a third) against
    the 160 MHz margin target, limited by the first pick-tree stage inside one engine where the placer
    spreads the engine over about 30 columns, and 149.6 MHz with the grown bank; the fitter array reaches 161.4 and 151.9 MHz, limited by the

@@ -269,3 +269,78 @@ router1 makes headway for longer on a wirelength-only placement, but stalls with
 its arcs left, as before. The placement estimates of seed 2 fall to 37.46 MHz for `clk_proc`, 42.86 MHz for
 `clk_word` and 66.89 MHz for `clk_eth`. A placement run with `--detailed-timing-report` gave no path
 either, since nextpnr fills its critical paths only after routing.
+
+
+# Place and route after the arrival margin and accept numbering mends
+
+## Runs
+
+The netlists below were synthesized by `flow/full/synth.sh` and placed and routed by nextpnr-ecp5
+0.11.1 with the committed pin file, the heap placer, router2 on three threads and the floorplan of the
+time, two seeds side by side (the command of `flow/full/pnr.sh` under a time limit).
+
+| Netlist | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| aa1257f | 73,752 (88.2%) | 43,050 | 191 | 60 |
+| 5c457ea | 73,900 (88.4%) | 43,050 | 191 | 28 |
+
+aa1257f wrote the early first-bit rule as a product, which Yosys mapped to one multiplier per pair;
+5c457ea takes it from a constant per word window, so its runs replace those of aa1257f.
+
+| Run | Placement | Estimates: `clk_proc`, `clk_word`, `clk_eth`, `rgmii_rxc` (MHz) | router2 overused wires by iteration |
+|---|---|---|---|
+| aa1257f seed 1 | 26 minutes (HeAP 915 s, annealing 630 s) | 54.19, 68.08, 90.07, 163.08 | 138,049, 104,464, 91,187, 87,196, 88,157; stopped |
+| aa1257f seed 2 | about 26 minutes | 51.03, 63.78, 81.96, 148.24 | 136,191, 101,835, 86,731, 81,795, 82,565, 86,874; stopped |
+| 5c457ea seed 1 | 34 minutes (HeAP 1,433 s, annealing 612 s) | 54.48, 64.26, 77.54, 117.74 | 143,154, 112,578, 100,149, 97,803, 100,367; stopped |
+| 5c457ea seed 2 | 33 minutes (HeAP 1,399 s, annealing 580 s) | 53.21, 66.86, 73.28, 121.45 | 148,432, 119,680, 109,625, 109,067, 114,487; stopped |
+
+The targets are 120.24, 80.16, 125 and 125 MHz. The routers behave as on the earlier netlists: router2's
+overuse falls for four or five iterations and then rises again, so neither netlist routes, and no routed
+clock, hold or crossing figure exists for them. The sign-off of `flow/full/pnr.sh` (crossing report and
+timing summary of the routed seeds) therefore has nothing to read and was not run.
+
+## Long nets of the placement
+
+nextpnr names no path before routing, so `flow/full/long_nets.py` was run as a pre-route script on the
+placement of 5c457ea seed 1 (the same placement as the run above, `LONG_NETS_STOP=1`). It lists each
+net's span from its driver to its farthest user and counts, for each pair of top-level units, the nets
+that span 40 tiles or more (the die's logic is 123 by 85 tiles).
+
+| Driver unit | User unit | Nets of 40 tiles or more | Longest (tiles) | Nets |
+|---|---|---|---|---|
+| engines | engines | 1,805 | 160 | 53,700 |
+| fitters | fitters | 1,638 | 118 | 23,093 |
+| level0 | level0 | 708 | 104 | 5,098 |
+| host | host | 372 | 81 | 9,177 |
+| frame_buffer | maps | 219 | 124 | 271 |
+| frame_buffer | frame_buffer | 198 | 127 | 1,901 |
+| frame_buffer | level0 | 161 | 106 | 192 |
+| maps | fitters | 117 | 117 | 2,101 |
+
+The longest nets lie inside single engines: the view registers of engine 10 reach pattern hits of the
+same engine 146 to 160 tiles away, and the unit scores of engines 1 and 3 their score registers 120 to
+141 tiles away. Of the 400 longest nets other than the constant nets, engines 1, 2 and 3 drive 118 and
+fitter lane 1 drives 57. The placer thus spreads single engines and one fitter lane over the whole die,
+which explains both the processing clock's estimate of about 54 MHz, against 150 to 180 MHz for the
+engine array alone, and part of the congestion, since each of those nets crosses the die on short wires.
+
+## Engine and fitter blocks
+
+To keep each engine and each fitter lane together, four floorplans were tried on the netlist of 5c457ea,
+each on seeds 1 and 2, with the committed floorplan's two regions kept. None placed.
+
+| Try | Blocks | Result on both seeds |
+|---|---|---|
+| 1 | every cell of an engine in one of seven blocks of 22 to 26 columns in each of two bands (rows 2 to 35 and 34 to 70) over the whole width, overlapping by 4 columns; every cell of a fitter lane in rows 71 to 93 | no legal placement for a LUT of engine 7 (seed 1) and of engine 6 (seed 2), whose blocks lay under the region of the right side check and the output path, after 114 million attempts |
+| 2 | engines left of column 104, blocks of 21 to 30 columns overlapping by 8, bands of rows 2 to 40 and 30 to 72; fitter lanes in rows 62 to 93 | the same for LUTs of engine 0 |
+| 3 | blocks that do not overlap: 14 or 15 columns each left of column 104, bands of rows 2 to 35 and 36 to 69; fitter lanes in rows 71 to 93, split at column 64 | the same for the view shift's LUT of engine 9, whose output feeds flip-flops of engine 9 and of engine 8 |
+| 4 | as 3, but only the flip-flops held (15,137 of them), so that no LUT is bound to two blocks and no multiplier to a block without a multiplier site | the same for a LUT of engine 2 in front of a wide multiplexer |
+
+Each failure came from the heap placer's strict legalisation, before its first iteration. nextpnr's
+issue "Region constraints are hard to use on a large design" describes that step as sampling sites around
+the cell's current place, so a cell that the analytic solution left outside its block, or one packed with
+a flip-flop held in a block, is not brought into it. Try 1 also bound the
+lanes' multipliers to rows without multiplier sites, which try 4 removed. The block floorplan is kept in
+`flow/full/floorplan_blocks.py`, outside the build and CI, and the build uses the committed floorplan.
+With the units still spread, the processing clock's placement estimate stays near 54 MHz and the design
+does not route.
