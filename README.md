@@ -41,10 +41,10 @@ Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator 5 and Icarus Verilog 1
 
 ## Status
 
-The suite's results below come from `.ci/run` on commit `31a3841` (a clean clone, run with an empty
-environment and HOME, every check passing or a listed miss, 13 minutes on a quiet machine; 11 minutes
-on 3dbd37b with two to three place-and-route runs beside it). The other figures come from the run records named in each row, each of which names its own
-inputs. A row says met only where the run was done in full.
+The suite's results below come from `.ci/run` on commit `6edb26b` (a clean clone, run with an empty
+environment and HOME, every check passing or a listed miss, 15 minutes on a quiet machine). The other
+figures come from the run records named in each row, each of which names its own inputs. A row says met
+only where the run was done in full.
 
 | Target | State | Figure and run |
 |---|---|---|
