@@ -419,3 +419,8 @@ two ticks, where its early flag decides. The boundary lies between 19.50 and 19.
 The same testbench on the RTL of 27a96bb, before the new grading, kept lead -4 at 18 and 19.3 ns, where
 lead -3 showed margin 0, and those two scenarios failed with 17.0609 and 17.0088 crossings on every
 frame. There the host scenario also failed 7 of its 60 checks, every event's `M` and `N` one low.
+
+At the test orbit of 300 (`tests/cases/orbit300_short`, the build of `make tb-orbit300`, commit 170c5d1,
+outside CI), `procedure_0`, `procedure_18`, `procedure_19_3` and `procedure_19_8` pass too: 16 crossings
+and 19.520, 1.520, 0.220 and 24.670 ns, so the procedure keeps the same leads there. No run used the full
+orbit of 3564 crossings.
