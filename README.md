@@ -60,7 +60,7 @@ only where the run was done in full.
 | Planted bugs caught by the checks | met | 3 of 3 caught (planted-bug table) |
 | Readout at 200 kHz of accepts | met at unit level | the level-0 unit sustains 200 kHz with a peak of 10 events waiting; 55 in the worst burst the assumed trigger rules allow (level-0 run) |
 | Four-state run shows no unknown control output after reset | met on the real top level | no output pin and none of 16 groups of control nets unknown from 20 to 60 us, and a planted unknown net fails (top-level testbench run, on an earlier commit); outside CI |
-| Line coverage of 90% | met | the top-level testbench covers 95.78% of the RTL's procedural lines (constant functions left out) with its host scenario, 97.45% with the Ethernet and level-0 unit testbenches merged, on commit 88ca90c (`make tb-coverage`); the host side: `ethernet_receive` 86.0%, `processing_registers` 75.4%, `register_bus` 92.6% |
+| Line coverage of 90% | met | the top-level testbench covers 95.74% of the RTL's procedural lines (3,058 of 3,194, constant functions left out), 97.40% with the Ethernet and level-0 unit testbenches merged, on commit f045af0 with the waiver of the link receiver's new constant function (`make tb-coverage`, coverage record); the host side: `ethernet_receive` 86.0%, `processing_registers` 75.4%, `register_bus` 92.6% |
 | Netlist smoke test of the whole design | met at the test orbit | clean passes and planted_bug fails as it must on the netlist of 6bc0ecc synthesized at orbit 256 (coverage record, `make tb-gate`); outside CI |
 | Crossing report with routed delays, full-length Verilator runs | not run | the crossing check (`flow/full/crossing_report.py`) and the four-seed flow (`make pnr`) exist and fail on bad input, but no routed run exists, so neither ran on 5c457ea; on the placement estimates of 7fc859a every listed pair was within its bound |
 

@@ -114,6 +114,15 @@ keeps these cases, and an empty data file added to the 18 real ones gives
 coverage: FAIL, build/empty.dat is empty or does not begin with '# SystemC::Coverage-3'
 ```
 
+### Run on f045af0
+
+`make tb-coverage` on commit f045af0 (the RTL of 5c457ea, with the six procedure scenarios) and the waiver below took 373 s.
+The top-level testbench covers 3,058 of 3,194 lines (95.74%), 92.98% before the waivers, and 97.40% with
+the Ethernet and level-0 unit testbenches merged. The new constant function `window_tap` of
+`link_receiver.v` is waived like the others; before its waiver the figure was 95.47%. On 88ca90c it was
+95.78% and 97.45%. `link_receiver.v` is at 93.7%, `processing_registers.v` 75.4%, `ethernet_receive.v`
+86.0% and `register_bus.v` 92.6%.
+
 ## Netlist smoke test
 
 The smoke test runs the `clean` scenario of the top-level testbench on the synthesized netlist in
