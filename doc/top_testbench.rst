@@ -100,7 +100,7 @@ the board 2 ns after the data, as the PHY's receive delay would place it. On the
 samples TXD and TX_CTL on both edges of the board's TXC, checks the preamble, frame check sequence and gap
 of every frame, and sorts the frames into ARP frames, register replies and readout datagrams. The host
 is client 0 of the protocol model (192.168.10.32, UDP port 40000), and the readout host is 192.168.10.20
-at MAC 02:cc:00:00:00:03 and UDP port 50700. The model sends nothing outside the host scenario. The
+at MAC 02:cc:00:00:00:03 and UDP port 50700. The model sends nothing outside the host scenarios. The
 Icarus and netlist runs leave it out and hold RX_CTL low.
 
 
@@ -259,6 +259,9 @@ vector lines of the case from 0. All use the ``ci_short`` vectors.
    * - ``host``
      - ``+host +accept_permille=0 +tail=1536``
      - registers, readout and events over the RGMII pins (next section)
+   * - ``host_errors``
+     - ``host``'s plusargs with ``+error0=3,150,5 +error1=20,180,8 +error2=9,200,13``
+     - the same with two left and one right bit errors, which the side error counts must show
    * - ``procedure_0`` to ``procedure_24``
      - ``+offset_procedure=-2 +latest_phase_ps=phase``
      - the link offset procedure with pair 0 at 0, 10, 18, 19.3, 19.8 and 24 ns after the crossing clock
@@ -292,7 +295,9 @@ Host scenario
 The host scenario sends no random accepts. It places seven accepts itself, each 150 crossings less the
 counter lead after the frame that its event must select, at vector lines 20, 21, 100, 255, 256, 300 and
 350. Two pairs of accepts therefore come on consecutive crossings, and two events have a training
-crossing among their records. The tail of 1536 crossings leaves time for the datagram and the reads after
+crossing among their records. ``host_errors`` runs the same steps with single bit errors on pairs 3 and 9
+of the left side and pair 20 of the right side at vector lines 150, 200 and 180, away from every event's
+records, so only the side error counts differ. The tail of 1536 crossings leaves time for the datagram and the reads after
 it, and the sequence ends 12.5 us before the run. The host starts 20 us into the run, once
 ``phy_reset_n`` is high, and takes the steps below with one request outstanding. Every check prints the
 values it saw and the rule it applies, and any failed check fails the run, as does a sequence that has
@@ -325,8 +330,13 @@ not ended when the run ends.
      - bit 0 set
    * - receive the readout datagram
      - the checks below, within 40 us of the seventh accept
-   * - read ``accept_count``, ``readout_counts``, ``receive_errors`` and ``crossing_status``
-     - 7, one datagram and no truncated event, 0, and orbits on both sides of the events' orbits
+   * - read ``accept_count``, ``readout_counts`` and ``receive_errors``
+     - 7, one datagram and no truncated event, and 0
+   * - read ``side_errors`` (``0x0280`` and ``0x0281``)
+     - for each side, the number of planted bit errors in its data frames as frames failing the check, and
+       no window fault: 0 on both sides in ``host``, 2 on the left and 1 on the right in ``host_errors``
+   * - read ``crossing_status``
+     - orbits on both sides of the events' orbits
 
 The datagram must come from port 50625 to the readout host's MAC, address and port, with a valid IPv4
 header checksum and a UDP length of 16 bytes plus 208 per event. Its header must carry the epoch of the
@@ -357,7 +367,7 @@ its flags, sends one crossing late, flags too slowly, ignores a clock loss, repo
 four orbits late, sends 1.2 ns later after a relock, goes silent for 18 crossings after a relock or
 releases a forced frame after word 0. Each of them must fail. The
 four-state run on the stand-in is repeated with an unknown output bit, which must fail too. The stand-in
-has no Ethernet port, so the host scenario is not run on it and is listed as a miss. It has no latency
+has no Ethernet port, so the two host scenarios are not run on it and are listed as misses. It has no latency
 buffers either, so the procedure scenarios, which read the arrival margin, are not run on it and are
 listed in the same way.
 

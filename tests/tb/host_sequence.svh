@@ -217,6 +217,7 @@
         string     text;
         integer    corrupt [0:2];
         integer    corrupt_count;
+        integer    want_checks [0:1];
         wait (sources_ready);
         if (host_enabled) begin
             wait (phy_reset_n === 1'b1);
@@ -373,6 +374,28 @@
             host_check(host_ok(reply) && reply.data == 32'd0,
                        $sformatf("receive_errors reads %08h; no frame had a bad frame check or found the receive FIFO full (interface, Register map)",
                                  reply.data));
+
+            // Read the side error counts
+            // A frame fails its check only when its data do, so each planted bit error of a data frame
+            // counts once on its side, and no frame of these runs reads outside its window.
+            want_checks[0] = 0;
+            want_checks[1] = 0;
+            for (int k = 0; k < 4; k++)
+                if (error_pair[k] >= 0 && !frame_is_training(error_frame[k])
+                    && frame_end(error_frame[k], error_pair[k] / 16) + 4.0 * CROSSING < $realtime)
+                    want_checks[error_pair[k] / 16]++;
+            host_access(0, 16'h0280, 0, reply);
+            value = reply.data;
+            found = host_ok(reply);
+            host_access(0, 16'h0281, 0, reply);
+            found = found && host_ok(reply);
+            host_check(found && value[31:16] == 16'd0 && reply.data[31:16] == 16'd0,
+                       $sformatf("side_errors reads %08h and %08h, window faults %0d and %0d; no frame of the run reads outside its latency buffer window (interface, Register map)",
+                                 value, reply.data, value[31:16], reply.data[31:16]));
+            host_check(found && value[15:0] == 16'(want_checks[0]) && reply.data[15:0] == 16'(want_checks[1]),
+                       $sformatf("side_errors reads %08h and %08h, frames failing the check %0d and %0d; with %0d and %0d planted bit errors in data frames it counts %0d and %0d (interface, Register map; specification, Input links)",
+                                 value, reply.data, value[15:0], reply.data[15:0], want_checks[0], want_checks[1],
+                                 want_checks[0], want_checks[1]));
             host_access(0, 16'h0102, 0, reply);
             orbit_after = reply.data[31:16];
             host_check(host_ok(reply) && orbit_first >= orbit_before && orbit_last <= orbit_after,

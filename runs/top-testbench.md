@@ -424,3 +424,36 @@ At the test orbit of 300 (`tests/cases/orbit300_short`, the build of `make tb-or
 outside CI), `procedure_0`, `procedure_18`, `procedure_19_3` and `procedure_19_8` pass too: 16 crossings
 and 19.520, 1.520, 0.220 and 24.670 ns, so the procedure keeps the same leads there. No run used the full
 orbit of 3564 crossings.
+
+## Side error counts
+
+The host scenarios now read `side_errors` (`0x0280` and `0x0281`) after the datagram, and the link unit
+testbench reads the frame buffer's four counts at three points. Runs on the RTL of e30bb2a with the
+testbench of the commit that adds these checks, Verilator build of `tests/tb/run.sh --only
+host,host_errors` and Icarus run of `tb_links` (seed 1, full length):
+
+| Run | Left, right: frames failing the check | Left, right: window faults | Expected by the specification |
+|---|---|---|---|
+| host | 1, 1 | 0, 0 | 0, 0 and 0, 0 |
+| host_errors (bit errors on pairs 3 and 9 left, 20 right) | 3, 2 | 0, 0 | 2, 1 and 0, 0 |
+| tb_links, two orbits of clean frames after the counter reset | 0, 0 | 1, 1 | 0, 0 and 1, 1 (the counter reset's load) |
+| tb_links, after 16 bit errors per side | 16, 16 | 1, 1 | 16, 16 and 1, 1 |
+| tb_links, sweep of the latest entry from four ticks to none | 67 counted for 67 failed frames on each side, none of them window faults | | every failed frame once |
+
+The extra count of 1 on each side in both host scenarios was traced with the testbench's board probes
+(`TB_PROBES=1`, a probe copy not committed): in the host scenario the last thirteen left pairs lock on the
+marker of the training window that ends at 249.9 us, and their lock rises at the word clock edge that
+takes crossing 0's word 1. The side check's even slot for crossing 0 then holds only the three pairs
+locked before, breaks when crossing 2's terms arrive and writes no verdict, and the frame buffer counts
+the missing verdict of that good frame as a frame failing the check. Both host scenarios fail on this
+one check alone and are listed misses that allow only that error line, with its exact counts.
+
+Each check was run once on a copy of the RTL with `aligned_right && !window_right` in the frame buffer's
+failure flags changed to `aligned_right || !window_right`:
+
+- host: `side_errors` reads 00000001 and 28820001, 10,370 window faults on the right, and the run
+  fails outside its listed miss; host_errors reads 00000003 and 28820002 and fails the same way.
+- tb_links: window faults 1 and 273 after the clean orbits, 1 and 1,117 after the bit errors, and 747
+  counted for 67 failed frames on the right in the sweep; all three new checks fail.
+- `tests/unit/links/plant_bug.sh` with `LINKS_PLANTS=window_count` reports the planted bug caught by the
+  same three checks.
