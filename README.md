@@ -41,15 +41,15 @@ Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator 5 and Icarus Verilog 1
 
 ## Status
 
-The suite's results below come from `.ci/run` on commit `6edb26b` (a clean clone, run with an empty
-environment and HOME, every check passing or a listed miss, 15 minutes on a quiet machine). The other
+The suite's results below come from `.ci/run` on commit `00ca6b3` (a clean clone, run with an empty
+environment and HOME, every check passing or a listed miss, 17 minutes on a quiet machine). The other
 figures come from the run records named in each row, each of which names its own inputs. A row says met
 only where the run was done in full.
 
 | Target | State | Figure and run |
 |---|---|---|
 | Segment-finding efficiency of at least 95% on tracks with four or more hit layers | met in the model | 99.69% of 10,035 tracks, grown bank 99.56%, every miss listed (model efficiency run) |
-| RTL matches the model frame for frame | met in simulation | every data frame of the 23 runnable top-level scenarios matches the model, the processing reset included, and four scenarios at a test orbit of 300 (top-level testbench run); the unit testbenches match the model |
+| RTL matches the model frame for frame | met in simulation | every data frame of the 25 runnable top-level scenarios matches the model, the processing reset included (the two host scenarios fail only their side error count check, known issue 45), and four scenarios at a test orbit of 300 (top-level testbench run); the unit testbenches match the model |
 | Latency of 16 crossings | met in simulation | 16 crossings plus less than one on every compared frame at the link offset that the specification's procedure sets, at 34 phases of the latest pair over a whole crossing: 16.0008 to 16.9988 crossings, with the boundary between 19.50 and 19.55 ns after the crossing clock edge, on commit aa1257f (top-level testbench record, link offset procedure; six of the phases are CI scenarios); 16 crossings and 19.52 ns at the testbench's default phase; the stages take 47 of the 48 ticks at the earliest arrival (top-level testbench run; specification, section Latency). The boundary rests on the primitive models' delays (known issue 44) |
 | Latency identical after every reset and relock | met in simulation | within 0.01 ns of power-up after link, processing and output resets and 0.29 ns later after a relock, inside the primitive models' lock tolerance, on commit 1be658e (top-level testbench run) |
 | Flagged idle within two crossings | partly met | clock stop 44.47 ns, 10 ns phase jump 31.99 ns, right link faults 32.60 ns, left link faults 44.47 ns at the testbench's phases on commit 1be658e, and flagged idle held through every relock; by derivation the right side check takes 27.6 to 41.5 ns and the left 40.1 to 54.0 ns over all word positions and taps (top-level testbench run; link unit testbench; specification, section Flagged idle) |

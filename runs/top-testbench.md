@@ -428,9 +428,9 @@ orbit of 3564 crossings.
 ## Side error counts
 
 The host scenarios now read `side_errors` (`0x0280` and `0x0281`) after the datagram, and the link unit
-testbench reads the frame buffer's four counts at three points. Runs on the RTL of e30bb2a with the
-testbench of the commit that adds these checks, Verilator build of `tests/tb/run.sh --only
-host,host_errors` and Icarus run of `tb_links` (seed 1, full length):
+testbench reads the frame buffer's four counts at three points. Figures from `.ci/run` on commit
+00ca6b3 (RTL unchanged since e30bb2a; Verilator build of the top level, Icarus run of `tb_links` at
+seed 1, full length), the same as the runs of `tests/tb/run.sh --only host,host_errors` made before it:
 
 | Run | Left, right: frames failing the check | Left, right: window faults | Expected by the specification |
 |---|---|---|---|
