@@ -294,14 +294,14 @@ Host scenario
 
 The host scenario sends no random accepts. It places seven accepts itself, each 150 crossings less the
 counter lead after the frame that its event must select, at vector lines 20, 21, 100, 255, 256, 300 and
-350. Two pairs of accepts therefore come on consecutive crossings, and two events have a training
-crossing among their records. ``host_errors`` runs the same steps with single bit errors on pairs 3 and 9
-of the left side and pair 20 of the right side at vector lines 150, 200 and 180, away from every event's
-records, so only the side error counts differ. The tail of 1536 crossings leaves time for the datagram and the reads after
-it, and the sequence ends 12.5 us before the run. The host starts 20 us into the run, once
+350. Two pairs of accepts therefore come on consecutive crossings, and two events have a training crossing
+among their records. ``host_errors`` runs the same steps with single bit errors on pairs 3 and 9 of the
+left side and pair 20 of the right side at vector lines 150, 200 and 180, away from every event's records,
+so only the side error counts differ. The tail of 1536 crossings leaves time for the datagram and the reads
+after it, and the sequence ends 12.5 us before the run. The host starts 20 us into the run, once
 ``phy_reset_n`` is high, and takes the steps below with one request outstanding. Every check prints the
-values it saw and the rule it applies, and any failed check fails the run, as does a sequence that has
-not ended when the run ends.
+values it saw and the rule it applies, and any failed check fails the run, as does a sequence that has not
+ended when the run ends.
 
 .. list-table::
    :header-rows: 1
@@ -367,9 +367,9 @@ its flags, sends one crossing late, flags too slowly, ignores a clock loss, repo
 four orbits late, sends 1.2 ns later after a relock, goes silent for 18 crossings after a relock or
 releases a forced frame after word 0. Each of them must fail. The
 four-state run on the stand-in is repeated with an unknown output bit, which must fail too. The stand-in
-has no Ethernet port, so the two host scenarios are not run on it and are listed as misses. It has no latency
-buffers either, so the procedure scenarios, which read the arrival margin, are not run on it and are
-listed in the same way.
+has no Ethernet port, so the two host scenarios are not run on it and are listed as misses. It has no
+latency buffers either, so the procedure scenarios, which read the arrival margin, are not run on it and
+are listed in the same way.
 
 
 Stand-in top level

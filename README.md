@@ -103,11 +103,11 @@ Targets not met
 
 Tests that fail or cannot run
 
-6. The Ethernet reset scenario cannot run, because no register bit requests an Ethernet reset alone and
-   the top level has no net to force in its place. The two host scenarios fail their check of the side
-   error counts (known issue 45). The host scenario reads one datagram of seven events
-   and never reaches the datagram timeout, truncation, retries, a second client or an Ethernet reset. No
-   scenario sends an accept on the last crossing of an orbit. Verilator counts no continuous assignment in the coverage.
+6. The Ethernet reset scenario cannot run, because no register bit requests an Ethernet reset alone and the
+   top level has no net to force in its place. The two host scenarios fail their check of the side error
+   counts (known issue 45). The host scenario reads one datagram of seven events and never reaches the
+   datagram timeout, truncation, retries, a second client or an Ethernet reset. No scenario sends an accept
+   on the last crossing of an orbit. Verilator counts no continuous assignment in the coverage.
 7. The netlist smoke test runs at the test orbit of 256, not at 3564, without timing, and the I/O and
    clock primitives use the project's own models in both the RTL and the netlist run. Its Verilator build
    takes about 45 minutes and 4.3 GB, so it stays outside CI. Verilator reports 18 combinational-loop
@@ -245,11 +245,13 @@ Weaknesses found by tests, reviews and reasoning
     then gives 15 or 17 crossings at the phases in between; no run here measures those delays. The tap's
     centring and the PLL phase offset drawn at a relock (up to 0.3 ns in the models) do the same within
     that distance of the boundary, and the procedure reads the `arrival_margin` net, not the register.
-45. The side check of the first crossing after the training window in which a side's last pairs lock
-    lacks those pairs' words: a pair that locks on the window's marker raises its lock at the word clock
-    edge that takes that crossing's word 1, so neither word enters the check. The slot breaks and writes no verdict, so the frame, whose
-    data are good, is faulted, and the frame buffer counts the missing verdict as a frame failing the
-    check: `side_errors` reads 1 on each side after a clean power-up, and each side's count gains one at
-    every such rejoin. The side check's comment that a broken slot reads as a window fault holds for the
-    fault flag, not for the counts. The two host scenarios read 1 and 1 above the planted bit errors and
-    are listed misses (top-level testbench); the window fault counts read 0 there as they must.
+45. The side check of the first crossing after the training window in which a side's last pairs lock lacks
+    those pairs' words: a pair that locks on the window's marker raises its lock at the word clock edge
+    that takes that crossing's word 1, so neither word enters the check. The slot breaks and writes no
+    verdict, so the frame, whose data are good, is faulted, and the frame buffer counts the missing verdict
+    as a frame failing the check: `side_errors` reads 1 on each side after a clean power-up, and by the
+    same cause each side's count gains one at every such rejoin (reasoned from the trace, not run). The
+    side check's comment says that a broken slot's crossing reads as a window fault; the frame is faulted,
+    but through its missing verdict, and counted with the frames failing the check. The two host scenarios
+    read 1 and 1 above the planted bit errors and are listed misses (top-level testbench); the window fault
+    counts read 0 there as they must.
