@@ -1074,6 +1074,20 @@ module tb_links;
         end
     endtask
 
+    // Read the frame buffer's counts of one side (0 left, 1 right)
+    function integer side_counted(input integer side);
+        side_counted = side ? check_failures_right + window_failures_right : check_failures_left + window_failures_left;
+    endfunction
+
+    function integer side_windows(input integer side);
+        side_windows = side ? window_failures_right : window_failures_left;
+    endfunction
+
+    task show_side_counts;
+        $display("[%0.1f ns] side error counts: check %0d and %0d, window %0d and %0d, left and right",
+                 $realtime, check_failures_left, check_failures_right, window_failures_left, window_failures_right);
+    endtask
+
     // Flip one bit on a pair of each side in the same data frame and wait for its strobe
     task error_on_both_sides(input integer left_pair, input integer right_pair, output integer number);
         integer cc;
@@ -1141,9 +1155,7 @@ module tb_links;
     integer side_faults_before [0:1];
     integer side_counts_before [0:1];
     integer side_windows_before [0:1];
-    integer side_faults_swept [0:1];
-    integer side_counts_swept [0:1];
-    integer side_windows_swept [0:1];
+    integer swept_faults;
     integer sweep_margins_left_out;
     integer sweep_codes [0:2];
 
@@ -1199,8 +1211,7 @@ module tb_links;
         check(training_frames > 0, "training crossings read as empty frames");
         check((^{left_failures, right_failures, left_force, right_force, left_force_held}) !== 1'bx,
               "side check outputs carry no unknown bit after alignment");
-        $display("[%0.1f ns] side error counts: check %0d and %0d, window %0d and %0d, left and right",
-                 $realtime, check_failures_left, check_failures_right, window_failures_left, window_failures_right);
+        show_side_counts;
         // The counter reset loaded the offset in place of the next count, so the first frame after it
         // read its entry at the old count: one window failure on each side (specification, Resets).
         check(check_failures_left === 16'd0 && check_failures_right === 16'd0
@@ -1276,8 +1287,7 @@ module tb_links;
         check(faults_missed[0] == 0 && faults_missed[1] == 0 && faults_expected[0] == 16 && faults_expected[1] == 16,
               "each bit error fails exactly its own frame");
         check(faults_unexpected[0] == 0 && faults_unexpected[1] == 0, "no other frame fails after a bit error");
-        $display("[%0.1f ns] side error counts: check %0d and %0d, window %0d and %0d, left and right",
-                 $realtime, check_failures_left, check_failures_right, window_failures_left, window_failures_right);
+        show_side_counts;
         check(check_failures_left === 16'd16 && check_failures_right === 16'd16
               && window_failures_left === 16'd1 && window_failures_right === 16'd1,
               "each side counts its 16 bit errors as frames failing the check and no further window fault");
@@ -1400,9 +1410,8 @@ module tb_links;
         wrong_before = frames_wrong[0] + frames_wrong[1];
         for (k = 0; k < 2; k = k + 1) begin
             side_faults_before[k] = faults_expected[k] + faults_unexpected[k];
-            side_counts_before[k] = k ? check_failures_right + window_failures_right
-                                      : check_failures_left + window_failures_left;
-            side_windows_before[k] = k ? window_failures_right : window_failures_left;
+            side_counts_before[k] = side_counted(k);
+            side_windows_before[k] = side_windows(k);
             lead_least[k] = 1.0e9;
             lead_most[k] = -1.0e9;
             readable_faults[k] = 0;
@@ -1442,17 +1451,16 @@ module tb_links;
               "every clean frame written 1 ns or more before its read passes");
         check(verdict_least >= 4.0, "every verdict is in place 4 ns before the fault flags");
         // Every failed data frame of an aligned side counts once, as a check failure or a window fault
+        all_good = 1'b1;
         for (k = 0; k < 2; k = k + 1) begin
-            side_faults_swept[k] = faults_expected[k] + faults_unexpected[k] - side_faults_before[k];
-            side_counts_swept[k] = (k ? check_failures_right + window_failures_right
-                                      : check_failures_left + window_failures_left) - side_counts_before[k];
-            side_windows_swept[k] = (k ? window_failures_right : window_failures_left) - side_windows_before[k];
+            swept_faults = faults_expected[k] + faults_unexpected[k] - side_faults_before[k];
+            $display("[%0.1f ns] sweep side errors, side %0d: %0d counted (%0d window faults) for %0d failed frames",
+                     $realtime, k, side_counted(k) - side_counts_before[k], side_windows(k) - side_windows_before[k],
+                     swept_faults);
+            if (side_counted(k) - side_counts_before[k] != swept_faults)
+                all_good = 1'b0;
         end
-        $display("[%0.1f ns] sweep side errors: left %0d counted (%0d window faults) for %0d failed frames, right %0d counted (%0d window faults) for %0d failed frames",
-                 $realtime, side_counts_swept[0], side_windows_swept[0], side_faults_swept[0],
-                 side_counts_swept[1], side_windows_swept[1], side_faults_swept[1]);
-        check(side_counts_swept[0] == side_faults_swept[0] && side_counts_swept[1] == side_faults_swept[1],
-              "each side counts every failed frame of the sweep once, as a check failure or a window fault");
+        check(all_good, "each side counts every failed frame of the sweep once, as a check failure or a window fault");
         $display("[%0.1f ns] sweep margin codes of pair %0d: 2 at %0d steps, 1 at %0d, 0 at %0d; %0d pair grades on a probe edge left out",
                  $realtime, latest, sweep_codes[2], sweep_codes[1], sweep_codes[0], sweep_margins_left_out);
         check(sweep_margins_wrong == 0 && sweep_codes[2] > 0 && sweep_codes[0] > 0,
