@@ -10,6 +10,7 @@ module link_frame_buffer #(
     input  wire [15:0]   left_index,
     input  wire [95:0]   left_slot,
     input  wire [15:0]   left_valid,
+    input  wire [15:0]   left_locking,
     input  wire [15:0]   left_aligned,
     input  wire [15:0]   left_early,
     input  wire          left_verdict_write,
@@ -22,6 +23,7 @@ module link_frame_buffer #(
     input  wire [15:0]   right_index,
     input  wire [95:0]   right_slot,
     input  wire [15:0]   right_valid,
+    input  wire [15:0]   right_locking,
     input  wire [15:0]   right_aligned,
     input  wire [15:0]   right_early,
     input  wire          right_verdict_write,
@@ -79,6 +81,7 @@ module link_frame_buffer #(
     wire [31:0]  all_index = {right_index, left_index};
     wire [191:0] all_slot = {right_slot, left_slot};
     wire [31:0]  all_valid = {right_valid, left_valid};
+    wire [31:0]  all_locking = {right_locking, left_locking};
     wire [31:0]  all_aligned = {right_aligned, left_aligned};
 
     // Choose the read crossing for this tick
@@ -115,6 +118,7 @@ module link_frame_buffer #(
 
     wire [447:0] entry;
     reg  [31:0]  present;
+    reg  [31:0]  lock_entry;
     reg  [31:0]  two_ticks;
     reg  [31:0]  one_tick;
 
@@ -135,17 +139,21 @@ module link_frame_buffer #(
             wire [6:0]  word_in = all_word[7*p +: 7];
             wire [5:0]  crossing_in = all_slot[6*p +: 6];
             reg  [6:0]  first_word;
-            reg  [15:0] read_data;
-            reg  [15:0] read_out;
-            (* ram_style = "block" *) reg [15:0] entries [0:15];
+            reg  [16:0] read_data;
+            reg  [16:0] read_out;
+            (* ram_style = "block" *) reg [16:0] entries [0:15];
 
             always @(posedge write_clock)
                 if (!write_reset && all_valid[p] && !all_index[p])
                     first_word <= word_in;
 
+            // Mark the entry of the crossing in which the pair locks
+            // Its word 0 came before the lock, so the frame fails for the alignment alone.
+            // Without the entry the frame would read as a window fault, or with a stale
+            // entry of the same tag as a frame failing the check.
             always @(posedge write_clock)
-                if (!write_reset && all_valid[p] && all_index[p])
-                    entries[crossing_in[3:0]] <= {crossing_in[5:4], first_word, word_in};
+                if (!write_reset && (all_valid[p] || all_locking[p]) && all_index[p])
+                    entries[crossing_in[3:0]] <= {crossing_in[5:4], all_locking[p], first_word, word_in};
 
             always @(posedge clock) begin
                 read_data <= entries[read_crossing[3:0]];
@@ -156,7 +164,8 @@ module link_frame_buffer #(
             assign entry[14*p +: 14] = read_out[13:0];
 
             always @(posedge clock) begin
-                present[p] <= read_data[15:14] == asked_tag;
+                present[p]    <= read_data[16:15] == asked_tag;
+                lock_entry[p] <= read_data[14];
                 if (tick == 2'd0)
                     two_ticks[p] <= present[p];
                 if (tick == 2'd1)
@@ -236,6 +245,10 @@ module link_frame_buffer #(
     wire same_slot = frame_slot == checked_crossing[5:0];
     wire window_left = &present[15:0] && same_slot;
     wire window_right = &present[31:16] && same_slot;
+    wire locking_left = |(present[15:0] & lock_entry[15:0]);
+    wire locking_right = |(present[31:16] & lock_entry[31:16]);
+    wire whole_left = aligned_left && !locking_left;
+    wire whole_right = aligned_right && !locking_right;
 
     // Saturate the failure counts on the carries of their adders
     wire [16:0] check_left_next = {1'b0, check_failures_left} + 17'd1;
@@ -251,9 +264,9 @@ module link_frame_buffer #(
         if (reset || tick != 2'd2 || !counter_valid || training)
             failing <= 4'd0;
         else
-            failing <= {aligned_right && !window_right, aligned_left && !window_left,
-                        aligned_right && window_right && !verdict_good[1],
-                        aligned_left && window_left && !verdict_good[0]};
+            failing <= {whole_right && !window_right, whole_left && !window_left,
+                        whole_right && window_right && !verdict_good[1],
+                        whole_left && window_left && !verdict_good[0]};
 
     // Blank the frames with the register's own set and reset
     // The blanking condition is kept apart from the tick enable, so it maps to the
@@ -291,8 +304,8 @@ module link_frame_buffer #(
                     frame_fault_left  <= !aligned_left;
                     frame_fault_right <= !aligned_right;
                 end else begin
-                    frame_fault_left  <= !aligned_left || !window_left || !verdict_good[0];
-                    frame_fault_right <= !aligned_right || !window_right || !verdict_good[1];
+                    frame_fault_left  <= !whole_left || !window_left || !verdict_good[0];
+                    frame_fault_right <= !whole_right || !window_right || !verdict_good[1];
                 end
             end
             if (failing[0] && !check_left_next[16])

@@ -36,6 +36,7 @@ module link_receiver #(
     output wire [PAIRS-1:0]    data_index,
     output wire [12*PAIRS-1:0] data_crossing,
     output wire [PAIRS-1:0]    data_valid,
+    output wire [PAIRS-1:0]    data_locking,
     output wire [PAIRS-1:0]    in_training,
 
     output wire [PAIRS-1:0]    aligned,
@@ -513,6 +514,7 @@ module link_receiver #(
             assign data_index[p]          = index;
             assign data_crossing[12*p +: 12] = crossing;
             assign data_valid[p]          = locked && !training;
+            assign data_locking[p]        = locking;
             assign in_training[p]         = training;
             assign aligned[p]             = locked;
             assign tap[7*p +: 7]          = target;

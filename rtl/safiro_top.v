@@ -150,6 +150,7 @@ module safiro_top #(
     wire [31:0]      pair_index;
     wire [32*12-1:0] pair_crossing;
     wire [31:0]      pair_valid;
+    wire [31:0]      pair_locking;
     wire [31:0]      pair_aligned;
     wire [31:0]      pair_early;
     wire [32*7-1:0]  pair_tap;
@@ -193,6 +194,7 @@ module safiro_top #(
         .data_index      (pair_index[15:0]),
         .data_crossing   (pair_crossing[191:0]),
         .data_valid      (pair_valid[15:0]),
+        .data_locking    (pair_locking[15:0]),
         .in_training     (),
         .aligned         (pair_aligned[15:0]),
         .tap             (pair_tap[111:0]),
@@ -220,6 +222,7 @@ module safiro_top #(
         .data_index      (pair_index[31:16]),
         .data_crossing   (pair_crossing[383:192]),
         .data_valid      (pair_valid[31:16]),
+        .data_locking    (pair_locking[31:16]),
         .in_training     (),
         .aligned         (pair_aligned[31:16]),
         .tap             (pair_tap[223:112]),
@@ -327,6 +330,7 @@ module safiro_top #(
         .left_index             (pair_index[15:0]),
         .left_slot              (slots(pair_crossing[191:0])),
         .left_valid             (pair_valid[15:0]),
+        .left_locking           (pair_locking[15:0]),
         .left_aligned           (pair_aligned[15:0]),
         .left_early             (pair_early[15:0]),
         .left_verdict_write     (left_verdict_write),
@@ -338,6 +342,7 @@ module safiro_top #(
         .right_index            (pair_index[31:16]),
         .right_slot             (slots(pair_crossing[383:192])),
         .right_valid            (pair_valid[31:16]),
+        .right_locking          (pair_locking[31:16]),
         .right_aligned          (pair_aligned[31:16]),
         .right_early            (pair_early[31:16]),
         .right_verdict_write    (right_verdict_write),

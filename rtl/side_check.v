@@ -202,8 +202,8 @@ module side_check #(
     // Hand each complete slot's result to the latency buffer with its crossing
     // The result leaves a register one word clock after the last pair's word 1,
     // so it reaches the buffer a word clock after that pair's own entry and stays
-    // off the fault path. A broken slot writes nothing, so its crossing reads as a
-    // window fault. Two slots that close together give the even one.
+    // off the fault path. A broken slot writes nothing, so the buffer faults its
+    // frame for the missing verdict. Two slots that close together give the even one.
     always @(posedge clock) begin
         verdict_write    <= !reset && (complete_even || complete_odd);
         verdict_crossing <= complete_even ? (live_even[0] ? lead_crossing : crossing_even)

@@ -366,6 +366,7 @@ module tb_links;
     wire [31:0]  pair_index;
     wire [383:0] pair_crossing;
     wire [31:0]  pair_valid;
+    wire [31:0]  pair_locking;
     wire [31:0]  pair_aligned;
     wire [31:0]  pair_early;
     wire [223:0] pair_tap;
@@ -394,14 +395,14 @@ module tb_links;
         .clock(clk_word), .reset(rst_word_left), .gearbox_reset(gearbox_reset_left), .word(line_word[111:0]), .restart(restart_word),
         .slip(slip[15:0]), .delay_load_n(load_n[15:0]), .delay_move(move[15:0]),
         .delay_direction(direction[15:0]), .data_word(pair_word[111:0]), .data_index(pair_index[15:0]),
-        .data_crossing(pair_crossing[191:0]), .data_valid(pair_valid[15:0]), .in_training(),
+        .data_crossing(pair_crossing[191:0]), .data_valid(pair_valid[15:0]), .data_locking(pair_locking[15:0]), .in_training(),
         .aligned(pair_aligned[15:0]), .tap(pair_tap[111:0]), .slips(), .errors(), .early_start(pair_early[15:0]));
 
     link_receiver #(.ORBIT_LENGTH(ORBIT), .TRAINING_LENGTH(TRAINING)) right_receivers (
         .clock(clk_word), .reset(rst_word_right), .gearbox_reset(gearbox_reset_right), .word(line_word[223:112]), .restart(restart_word),
         .slip(slip[31:16]), .delay_load_n(load_n[31:16]), .delay_move(move[31:16]),
         .delay_direction(direction[31:16]), .data_word(pair_word[223:112]), .data_index(pair_index[31:16]),
-        .data_crossing(pair_crossing[383:192]), .data_valid(pair_valid[31:16]), .in_training(),
+        .data_crossing(pair_crossing[383:192]), .data_valid(pair_valid[31:16]), .data_locking(pair_locking[31:16]), .in_training(),
         .aligned(pair_aligned[31:16]), .tap(pair_tap[223:112]), .slips(), .errors(), .early_start(pair_early[31:16]));
 
     function [15:0] parities;
@@ -496,12 +497,12 @@ module tb_links;
     link_frame_buffer #(.ORBIT_LENGTH(ORBIT), .TRAINING_LENGTH(TRAINING)) buffer (
         .left_clock(clk_word), .left_reset(rst_word_left),
         .left_word(pair_word[111:0]), .left_index(pair_index[15:0]), .left_slot(slots(pair_crossing[191:0])),
-        .left_valid(pair_valid[15:0]), .left_aligned(pair_aligned[15:0]), .left_early(pair_early[15:0]),
+        .left_valid(pair_valid[15:0]), .left_locking(pair_locking[15:0]), .left_aligned(pair_aligned[15:0]), .left_early(pair_early[15:0]),
         .left_verdict_write(left_verdict_write), .left_verdict_crossing(left_verdict_crossing),
         .left_verdict_pass(left_verdict_pass),
         .right_clock(clk_word), .right_reset(rst_word_right),
         .right_word(pair_word[223:112]), .right_index(pair_index[31:16]), .right_slot(slots(pair_crossing[383:192])),
-        .right_valid(pair_valid[31:16]), .right_aligned(pair_aligned[31:16]), .right_early(pair_early[31:16]),
+        .right_valid(pair_valid[31:16]), .right_locking(pair_locking[31:16]), .right_aligned(pair_aligned[31:16]), .right_early(pair_early[31:16]),
         .right_verdict_write(right_verdict_write), .right_verdict_crossing(right_verdict_crossing),
         .right_verdict_pass(right_verdict_pass),
         .clock(proc_clock), .reset(rst_proc), .tick(tick), .crossing(crossing),
