@@ -40,8 +40,8 @@ Links and timing pair
      - Routed bound (ns)
    * - ``clk_word``
      - ``clk_proc``
-     - latency buffer entries (``link_frame_buffer``, ``pair[p].entries``, one DP16KD per pair, 16 bits
-       per crossing)
+     - latency buffer entries (``link_frame_buffer``, ``pair[p].entries``, one DP16KD per pair, 17 bits
+       per crossing with the lock bit)
      - none. Written and read through the two ports of the block RAM, with bits 5 and 4 of the crossing
        stored as a tag that every read compares.
      - written at least one tick (8.3 ns) before the read while the latest link shows an arrival margin of

@@ -176,9 +176,9 @@ otherwise. Unused bits read 0, and a write to a writable register ignores them.
    * - ``0x0280``, ``0x0281``
      - ``side_errors``
      - processing
-     - ``[15:0]`` frames failing the check, ``[31:16]`` window faults, left and right; a frame of an aligned
-       side read inside its window counts as failing the check when its verdict fails or is missing, so a
-       side's first frame after its last pairs lock counts there too, although its data are good
+     - ``[15:0]`` frames failing the check, ``[31:16]`` window faults, left and right. Only frames whose
+       pairs were all aligned through the frame are counted, and such a frame read inside its window counts
+       as failing the check when its verdict fails or is missing
      - 0
      - none
    * - ``0x0300``

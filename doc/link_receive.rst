@@ -262,6 +262,10 @@ Ports
      - out
      - 16 each
      - the pair is aligned and its word lies outside the training window, and the word lies inside it
+   * - ``data_locking``
+     - out
+     - 16
+     - the pair's word 1 of the crossing in which it locks
    * - ``aligned``, ``tap``, ``slips``, ``errors``
      - out
      - 16, 112, 64, 256
@@ -371,6 +375,11 @@ Every pair writes its two words, with bits 5 and 4 of its crossing number as a t
 each side go into a 16-entry LUT RAM at their crossing number, tagged with bits 11 to 4, one word clock
 after the last pair's entry.
 
+A pair that locks takes its word 0 of crossing 0 before its lock, so it writes that crossing's entry with
+``data_locking`` and a lock bit set, and the side check writes no verdict for it. The lock entry is what
+tells the buffer that the frame came before the pair was aligned, because ``aligned`` has risen by the
+time the frame is read.
+
 The processing clock presents frame ``n`` at tick 0 of crossing ``n + READ_DELAY`` with ``frame_valid``
 and ``frame_crossing = n``. ``READ_DELAY`` is 1. The read of frame ``n`` happens at the end of tick 0 of
 crossing ``n + READ_DELAY - 1``. At that edge the block RAMs take the read address. The data arrive in
@@ -380,9 +389,10 @@ one clock later. Ticks 1 and 2 read the entry of the crossing after frame ``n`` 
 tick before its own read, for the arrival margin.
 
 ``frame_fault_left`` and ``frame_fault_right`` are each the OR of a missing or failing verdict, a tag
-fault on any pair of the side, and any pair of the side not aligned. Training crossings are presented as
-empty frames (every slot ``0xFF0``, check 0) whose only fault is the alignment. Frames fault while the
-crossing counter is not valid.
+fault on any pair of the side, and any pair of the side not aligned, either now or through the frame (a
+lock entry read with a matching tag). Training crossings are presented as empty frames (every slot
+``0xFF0``, check 0) whose only fault is the alignment. Frames fault while the crossing counter is not
+valid. A frame that faults for the alignment is counted in neither failure count.
 
 The read address of frame ``n`` is formed from the count of the crossing before it. When the crossing
 counter reset loads a value other than the next count, as it does after a processing reset, the first
@@ -469,7 +479,7 @@ link offset is set, so the latency is the same after every relock.
      - in
      - 112
      - ``data_word`` of each pair of the side
-   * - ``left_index``, ``left_valid``, ``left_aligned`` (and right)
+   * - ``left_index``, ``left_valid``, ``left_locking``, ``left_aligned`` (and right)
      - in
      - 16
      - per pair
@@ -508,11 +518,12 @@ link offset is set, so the latency is the same after every relock.
    * - ``check_failures_left``, ``check_failures_right``
      - out
      - 16
-     - saturating counts of aligned frames with all tags right whose verdict is missing or failing
+     - saturating counts of frames aligned through the frame, with all tags right, whose verdict is
+       missing or failing
    * - ``window_failures_left``, ``window_failures_right``
      - out
      - 16
-     - saturating counts of aligned frames with a tag fault
+     - saturating counts of frames aligned through the frame with a tag fault
 
 
 Failing-frame path

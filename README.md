@@ -49,7 +49,7 @@ only where the run was done in full.
 | Target | State | Figure and run |
 |---|---|---|
 | Segment-finding efficiency of at least 95% on tracks with four or more hit layers | met in the model | 99.69% of 10,035 tracks, grown bank 99.56%, every miss listed (model efficiency run) |
-| RTL matches the model frame for frame | met in simulation | every data frame of the 25 runnable top-level scenarios matches the model, the processing reset included (the two host scenarios fail only their side error count check, known issue 45), and four scenarios at a test orbit of 300 (top-level testbench run); the unit testbenches match the model |
+| RTL matches the model frame for frame | met in simulation | every data frame of the 25 runnable top-level scenarios matches the model, the processing reset included, and four scenarios at a test orbit of 300 (top-level testbench run); the unit testbenches match the model |
 | Latency of 16 crossings | met in simulation | 16 crossings plus less than one on every compared frame at the link offset that the specification's procedure sets, at 34 phases of the latest pair over a whole crossing: 16.0008 to 16.9988 crossings, with the boundary between 19.50 and 19.55 ns after the crossing clock edge, on commit aa1257f (top-level testbench record, link offset procedure; six of the phases are CI scenarios); 16 crossings and 19.52 ns at the testbench's default phase; the stages take 47 of the 48 ticks at the earliest arrival (top-level testbench run; specification, section Latency). The boundary rests on the primitive models' delays (known issue 44) |
 | Latency identical after every reset and relock | met in simulation | within 0.01 ns of power-up after link, processing and output resets and 0.29 ns later after a relock, inside the primitive models' lock tolerance, on commit 1be658e (top-level testbench run) |
 | Flagged idle within two crossings | partly met | clock stop 44.47 ns, 10 ns phase jump 31.99 ns, right link faults 32.60 ns, left link faults 44.47 ns at the testbench's phases on commit 1be658e, and flagged idle held through every relock; by derivation the right side check takes 27.6 to 41.5 ns and the left 40.1 to 54.0 ns over all word positions and taps (top-level testbench run; link unit testbench; specification, section Flagged idle) |
@@ -104,8 +104,7 @@ Targets not met
 Tests that fail or cannot run
 
 6. The Ethernet reset scenario cannot run, because no register bit requests an Ethernet reset alone and the
-   top level has no net to force in its place. The two host scenarios fail their check of the side error
-   counts (known issue 45). The host scenario reads one datagram of seven events and never reaches the
+   top level has no net to force in its place. The host scenario reads one datagram of seven events and never reaches the
    datagram timeout, truncation, retries, a second client or an Ethernet reset. No scenario sends an accept
    on the last crossing of an orbit. Verilator counts no continuous assignment in the coverage.
 7. The netlist smoke test runs at the test orbit of 256, not at 3564, without timing, and the I/O and
@@ -245,13 +244,3 @@ Weaknesses found by tests, reviews and reasoning
     then gives 15 or 17 crossings at the phases in between; no run here measures those delays. The tap's
     centring and the PLL phase offset drawn at a relock (up to 0.3 ns in the models) do the same within
     that distance of the boundary, and the procedure reads the `arrival_margin` net, not the register.
-45. The side check of the first crossing after the training window in which a side's last pairs lock lacks
-    those pairs' words: a pair that locks on the window's marker raises its lock at the word clock edge
-    that takes that crossing's word 1, so neither word enters the check. The slot breaks and writes no
-    verdict, so the frame, whose data are good, is faulted, and the frame buffer counts the missing verdict
-    as a frame failing the check: `side_errors` reads 1 on each side after a clean power-up, and by the
-    same cause each side's count gains one at every such rejoin (reasoned from the trace, not run). The
-    side check's comment says that a broken slot's crossing reads as a window fault; the frame is faulted,
-    but through its missing verdict, and counted with the frames failing the check. The two host scenarios
-    read 1 and 1 above the planted bit errors and are listed misses (top-level testbench); the window fault
-    counts read 0 there as they must.
