@@ -206,8 +206,9 @@ Domain resets
 -------------
 
 A domain reset is forced on the bit of the top level's ``domain_reset`` net
-that the ``domain_reset`` register will drive. The nets are named in ``tests/tb/tb_hooks.vh``, and a
-domain without a net there is reported as not run. After the release the net is forced to 0 for 1 ns
+that the ``domain_reset`` register drives. The nets are named in ``tests/tb/tb_hooks.vh``, and a
+domain without a net there is reported as not run. The ``host_rejoin`` scenario writes the register over
+the RGMII pins instead (Link rejoin scenario). After the release the net is forced to 0 for 1 ns
 first, because Verilator keeps a released net at its forced level until its driver changes.
 
 
@@ -262,6 +263,10 @@ vector lines of the case from 0. All use the ``ci_short`` vectors.
    * - ``host_errors``
      - ``host``'s plusargs with ``+error0=3,150,5 +error1=20,180,8 +error2=9,200,13``
      - the same with two left and one right bit errors, which the side error counts must show
+   * - ``host_rejoin``
+     - ``+host_rejoin +accept_permille=0 +passes=3 +pass_gap_orbits=1 +tail=1536``
+     - a left and a right link reset written over the RGMII pins in mid-traffic, which must leave the side
+       error counts unchanged (next section)
    * - ``procedure_0`` to ``procedure_24``
      - ``+offset_procedure=-2 +latest_phase_ps=phase``
      - the link offset procedure with pair 0 at 0, 10, 18, 19.3, 19.8 and 24 ns after the crossing clock
@@ -359,6 +364,47 @@ On the build of commit 58b65d7 the scenario took 35 s and the clean scenario 32 
 difference is the tail.
 
 
+Link rejoin scenario
+~~~~~~~~~~~~~~~~~~~~
+
+``host_rejoin`` resets each link side through the ``domain_reset`` register and reads ``side_errors``
+before and after each rejoin. It opens a session as the host scenario does, sends no accepts and runs the
+vectors three times with an idle orbit between the passes. The left side is reset from vector line 200 of
+the first pass and the right side from line 200 of the second, so both resets meet frames with segments.
+
+A register access takes about 2 us from request to reply, so the crossings at which the reset begins and
+ends are known only as the replies arrive. The host therefore marks the frames as it goes. Every frame from
+17 crossings before the first write may be flagged, and the mark is kept 20 crossings ahead of the front
+end until the side has rejoined. The frames from 4 crossings after the reply to the first write to the end
+of the 40-crossing wait must be flagged. The rejoin is the first of eight data frames in a row that are
+compared exactly after the release, and it must come within 8 orbits. After the mark ends every frame is
+compared as usual, and the latency after each reset must match the power-up latency. The run prints the
+number of training windows that each side took. Note that the scenario does not require the rejoin at the
+first window after the release, which the specification asks for (section Resets).
+
+A frame that fails only because a pair of its side is not aligned counts in neither field of
+``side_errors``, and a link reset loads no crossing counter, so no count may change (specification,
+sections Input links and Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected
+   * - ARP request and open
+     - as in the host scenario
+   * - read ``side_errors`` (``0x0280`` and ``0x0281``) once the first data frame has left the board
+     - 0 on both sides
+   * - write 1 to ``domain_reset``, wait 40 crossings, write 0
+     - ok to both writes, then the left side rejoins
+   * - read ``side_errors``
+     - both values unchanged
+   * - write 2 to ``domain_reset``, wait 40 crossings, write 0
+     - ok to both writes, then the right side rejoins
+   * - read ``side_errors``
+     - both values unchanged
+
+
 Stand-in runs
 ~~~~~~~~~~~~~
 
@@ -367,7 +413,7 @@ its flags, sends one crossing late, flags too slowly, ignores a clock loss, repo
 four orbits late, sends 1.2 ns later after a relock, goes silent for 18 crossings after a relock or
 releases a forced frame after word 0. Each of them must fail. The
 four-state run on the stand-in is repeated with an unknown output bit, which must fail too. The stand-in
-has no Ethernet port, so the two host scenarios are not run on it and are listed as misses. It has no
+has no Ethernet port, so the three host scenarios are not run on it and are listed as misses. It has no
 latency buffers either, so the procedure scenarios, which read the arrival margin, are not run on it and
 are listed in the same way.
 

@@ -118,7 +118,7 @@ module link_frame_buffer #(
 
     wire [447:0] entry;
     reg  [31:0]  present;
-    reg  [31:0]  lock_entry;
+    wire [31:0]  lock_entry;
     reg  [31:0]  two_ticks;
     reg  [31:0]  one_tick;
 
@@ -149,11 +149,13 @@ module link_frame_buffer #(
 
             // Mark the entry of the crossing in which the pair locks
             // Its word 0 came before the lock, so the frame fails for the alignment alone.
-            // Without the entry the frame would read as a window fault, or with a stale
-            // entry of the same tag as a frame failing the check.
+            // The entry carries the tag of the crossing 32 away, so it faults the frame
+            // as a missing entry does, and its lock bit keeps it out of the counts. A stale
+            // entry of the same tag would otherwise pass for the crossing.
             always @(posedge write_clock)
                 if (!write_reset && (all_valid[p] || all_locking[p]) && all_index[p])
-                    entries[crossing_in[3:0]] <= {crossing_in[5:4], all_locking[p], first_word, word_in};
+                    entries[crossing_in[3:0]] <= {crossing_in[5] ^ all_locking[p], crossing_in[4], all_locking[p],
+                                                  first_word, word_in};
 
             always @(posedge clock) begin
                 read_data <= entries[read_crossing[3:0]];
@@ -163,9 +165,11 @@ module link_frame_buffer #(
             // Compare the stored tag with the crossing that was asked for
             assign entry[14*p +: 14] = read_out[13:0];
 
+            // Tell a lock entry of the frame from its registered copy, off the RAM's output
+            assign lock_entry[p] = read_out[14] && read_out[16:15] == (frame_slot[5:4] ^ 2'b10);
+
             always @(posedge clock) begin
                 present[p]    <= read_data[16:15] == asked_tag;
-                lock_entry[p] <= read_data[14];
                 if (tick == 2'd0)
                     two_ticks[p] <= present[p];
                 if (tick == 2'd1)
@@ -245,10 +249,6 @@ module link_frame_buffer #(
     wire same_slot = frame_slot == checked_crossing[5:0];
     wire window_left = &present[15:0] && same_slot;
     wire window_right = &present[31:16] && same_slot;
-    wire locking_left = |(present[15:0] & lock_entry[15:0]);
-    wire locking_right = |(present[31:16] & lock_entry[31:16]);
-    wire whole_left = aligned_left && !locking_left;
-    wire whole_right = aligned_right && !locking_right;
 
     // Saturate the failure counts on the carries of their adders
     wire [16:0] check_left_next = {1'b0, check_failures_left} + 17'd1;
@@ -258,15 +258,20 @@ module link_frame_buffer #(
 
     // Note each failure with the fault flags and count it a clock later
     // The counter enables would otherwise follow the verdict compare in the same tick.
+    // A frame with a lock entry on its side is left out there.
     reg [3:0] failing;
+    reg [1:0] locking;
+
+    always @(posedge clock)
+        locking <= {|lock_entry[31:16], |lock_entry[15:0]};
 
     always @(posedge clock)
         if (reset || tick != 2'd2 || !counter_valid || training)
             failing <= 4'd0;
         else
-            failing <= {whole_right && !window_right, whole_left && !window_left,
-                        whole_right && window_right && !verdict_good[1],
-                        whole_left && window_left && !verdict_good[0]};
+            failing <= {aligned_right && !window_right, aligned_left && !window_left,
+                        aligned_right && window_right && !verdict_good[1],
+                        aligned_left && window_left && !verdict_good[0]};
 
     // Blank the frames with the register's own set and reset
     // The blanking condition is kept apart from the tick enable, so it maps to the
@@ -304,17 +309,17 @@ module link_frame_buffer #(
                     frame_fault_left  <= !aligned_left;
                     frame_fault_right <= !aligned_right;
                 end else begin
-                    frame_fault_left  <= !whole_left || !window_left || !verdict_good[0];
-                    frame_fault_right <= !whole_right || !window_right || !verdict_good[1];
+                    frame_fault_left  <= !aligned_left || !window_left || !verdict_good[0];
+                    frame_fault_right <= !aligned_right || !window_right || !verdict_good[1];
                 end
             end
-            if (failing[0] && !check_left_next[16])
+            if (failing[0] && !locking[0] && !check_left_next[16])
                 check_failures_left <= check_left_next[15:0];
-            if (failing[1] && !check_right_next[16])
+            if (failing[1] && !locking[1] && !check_right_next[16])
                 check_failures_right <= check_right_next[15:0];
-            if (failing[2] && !window_left_next[16])
+            if (failing[2] && !locking[0] && !window_left_next[16])
                 window_failures_left <= window_left_next[15:0];
-            if (failing[3] && !window_right_next[16])
+            if (failing[3] && !locking[1] && !window_right_next[16])
                 window_failures_right <= window_right_next[15:0];
             // Grade each pair's arrival against the 16-crossing latency
             // An entry written two ticks before its read gives 16 crossings or more at

@@ -9,6 +9,7 @@
     localparam integer EVENT_BYTES         = 208;
 
     reg     host_enabled = 1'b0;
+    reg     rejoin_enabled = 1'b0;
     reg     host_done = 1'b0;
     integer host_passed = 0;
     integer host_failed = 0;
@@ -202,6 +203,34 @@
         end
     endtask
 
+    // Wait for the PHY, resolve the board's address and open a session
+    task automatic host_open(output reg [15:0] epoch_now);
+        reply_t reply;
+        frame_t frame;
+        bit     found;
+        wait (phy_reset_n === 1'b1);
+        $display("[%0.1f ns] host: PHY released from reset", $realtime);
+        if ($realtime < 20000.0)
+            #(20000.0 - $realtime);
+
+        // Resolve the board's address
+        arp_frames = {};
+        send_frame(arp_frame(48'hFFFFFFFFFFFF, client_mac[0], client_ip[0], 16'd1, 48'd0, BOARD_ADDRESS));
+        next_arp(frame, found, 10000);
+        host_check(found && read48(frame, 0) == client_mac[0] && read16(frame, 12) == 16'h0806
+                   && read16(frame, 20) == 16'd2 && read48(frame, 22) == BOARD_MAC
+                   && read32(frame, 28) == BOARD_ADDRESS && read32(frame, 38) == client_ip[0],
+                   "ARP request for 192.168.10.2 answered with MAC 02:53:43:43:00:01; the board answers ARP for its own address (interface, Ports)");
+
+        // Open a session
+        open_session(0, reply);
+        epoch_now = reply.epoch;
+        host_check(host_ok(reply) && reply.opcode == OPCODE_OPEN && reply.session == {reply.epoch, 16'd1}
+                   && reply.data == client_token[0],
+                   $sformatf("open answered status %0d, session %08h, token %0d, epoch %04h; the first open after power-up is ok with session {epoch, 1} and echoes the token (register protocol, Sessions, tokens and epochs)",
+                             reply.status, reply.session, reply.data, reply.epoch));
+    endtask
+
     initial begin : host_sequence
         reply_t    reply;
         frame_t    frame;
@@ -219,28 +248,8 @@
         integer    corrupt_count;
         integer    want_checks [0:1];
         wait (sources_ready);
-        if (host_enabled) begin
-            wait (phy_reset_n === 1'b1);
-            $display("[%0.1f ns] host: PHY released from reset", $realtime);
-            if ($realtime < 20000.0)
-                #(20000.0 - $realtime);
-
-            // Resolve the board's address
-            arp_frames = {};
-            send_frame(arp_frame(48'hFFFFFFFFFFFF, client_mac[0], client_ip[0], 16'd1, 48'd0, BOARD_ADDRESS));
-            next_arp(frame, found, 10000);
-            host_check(found && read48(frame, 0) == client_mac[0] && read16(frame, 12) == 16'h0806
-                       && read16(frame, 20) == 16'd2 && read48(frame, 22) == BOARD_MAC
-                       && read32(frame, 28) == BOARD_ADDRESS && read32(frame, 38) == client_ip[0],
-                       "ARP request for 192.168.10.2 answered with MAC 02:53:43:43:00:01; the board answers ARP for its own address (interface, Ports)");
-
-            // Open a session
-            open_session(0, reply);
-            epoch_now = reply.epoch;
-            host_check(host_ok(reply) && reply.opcode == OPCODE_OPEN && reply.session == {reply.epoch, 16'd1}
-                       && reply.data == client_token[0],
-                       $sformatf("open answered status %0d, session %08h, token %0d, epoch %04h; the first open after power-up is ok with session {epoch, 1} and echoes the token (register protocol, Sessions, tokens and epochs)",
-                                 reply.status, reply.session, reply.data, reply.epoch));
+        if (host_enabled && !rejoin_enabled) begin
+            host_open(epoch_now);
 
             send_request(0, OPCODE_STATUS, 16'd0, 32'd0);
             next_reply(0, reply);
@@ -405,6 +414,186 @@
                        && readout_frames.size() == 0,
                        $sformatf("board frames: %0d stray, %0d with a bad preamble or check, %0d after a short gap, %0d malformed replies, %0d further datagrams; every frame is well formed and expected",
                                  stray_frames, board_frame_errors, board_gap_errors, malformed_replies, readout_frames.size()));
+            $display("[%0.1f ns] host: sequence ended, %0d checks passed, %0d failed", $realtime, host_passed, host_failed);
+            host_done = 1'b1;
+        end
+    end
+
+    // Link rejoin scenario
+
+    localparam integer REJOIN_LINE   = 200;
+    localparam integer REJOIN_HOLD   = 40;
+    localparam integer REJOIN_RUN    = 8;
+    localparam integer REJOIN_ORBITS = 8;
+
+    reg outage_open = 1'b0;
+
+    task plan_rejoin;
+        begin
+            host_enabled = 1'b1;
+            rejoin_enabled = 1'b1;
+            if (passes < 3 || line_count <= REJOIN_LINE)
+                fail($sformatf("rejoin scenario needs three passes of more than %0d vector lines, it has %0d of %0d",
+                               REJOIN_LINE, passes, line_count));
+            $display("host: left link reset from line %0d of pass 0, right link reset from line %0d of pass 1, each held %0d crossings between the writes",
+                     REJOIN_LINE, REJOIN_LINE, REJOIN_HOLD);
+        end
+    endtask
+
+    // Keep marking the frames a little ahead of the front end while a side is out
+    // The write and its reply take about 2 us, so the reset begins and ends at a
+    // time that is known only when the reply arrives.
+    initial begin : outage_watch
+        integer now;
+        wait (sources_ready);
+        if (rejoin_enabled)
+            forever begin
+                if (outage_open) begin
+                    now = frame_sent_now();
+                    mark(now, now + 20, 1'b0);
+                end
+                #(CROSSING);
+            end
+    end
+
+    // Wait until the checker has received frame q, for at most 40 crossings after its due time
+    task automatic wait_observed(input integer q);
+        real limit;
+        limit = arrival[q] + 56.0 * CROSSING;
+        while (!observed[q] && $realtime < limit)
+            #(CROSSING);
+    endtask
+
+    task automatic read_side_errors(output reg [31:0] left, output reg [31:0] right, output bit ok);
+        reply_t reply;
+        host_access(0, 16'h0280, 0, reply);
+        left = reply.data;
+        ok = host_ok(reply);
+        host_access(0, 16'h0281, 0, reply);
+        right = reply.data;
+        ok = ok && host_ok(reply);
+        $display("[%0.1f ns] host: side_errors reads %08h and %08h", $realtime, left, right);
+    endtask
+
+    // Hold one side in reset through domain_reset from a planned frame on, then wait for its rejoin
+    task automatic reset_side(input integer side, input integer start);
+        reply_t reply;
+        string  name;
+        integer first;
+        integer held;
+        integer released;
+        integer rejoin;
+        integer windows;
+        integer run;
+        integer q;
+        name = side ? "right" : "left";
+        if (arrival[start] > $realtime)
+            #(arrival[start] - $realtime);
+
+        // Allow flagged frames from here on
+        first = frame_sent_now();
+        mark(first - 17, first + 20, 1'b0);
+        outage_open = 1'b1;
+
+        // Hold the side, then release it
+        $display("[%0.1f ns] host: %0s link reset requested at frame %0d", $realtime, name, first);
+        host_access(1, 16'h0004, side ? 32'd2 : 32'd1, reply);
+        host_check(host_ok(reply),
+                   $sformatf("write of %0d to domain_reset answered status %0d; writing 1 to bit %0d holds the %0s link side in reset (interface, Register map)",
+                             side ? 2 : 1, reply.status, side, name));
+        held = frame_sent_now();
+        mark(held + 4, held + REJOIN_HOLD - 1, 1'b1);
+        #(REJOIN_HOLD * CROSSING);
+        host_access(1, 16'h0004, 32'd0, reply);
+        host_check(host_ok(reply),
+                   $sformatf("write of 0 to domain_reset answered status %0d; writing 0 releases the %0s link side (interface, Register map)",
+                             reply.status, name));
+        released = frame_sent_now();
+        next_epoch({name, " link reset"});
+        $display("[%0.1f ns] host: %0s side held from frame %0d at the latest, released by frame %0d", $realtime, name,
+                 held, released);
+
+        // Take the rejoin at the first run of exactly compared data frames after the release
+        // The outputs stay flagged until every pair of the side is aligned again, and the
+        // side may need more than one training window, so the frames stay marked until then.
+        run = 0;
+        q = released;
+        while (run < REJOIN_RUN && q < released + REJOIN_ORBITS * ORBIT_LENGTH && q < check_end) begin
+            wait_observed(q);
+            if (!frame_is_training(q))
+                run = observed[q] && exact_data[q] ? run + 1 : 0;
+            q = q + 1;
+        end
+        outage_open = 1'b0;
+        rejoin = q - 1;
+        for (int k = 0; k < REJOIN_RUN - 1; k++) begin
+            rejoin = rejoin - 1;
+            while (frame_is_training(rejoin))
+                rejoin = rejoin - 1;
+        end
+        windows = 0;
+        for (int k = released + 1; k <= rejoin; k++)
+            if (frame_is_training(k) && !frame_is_training(k - 1))
+                windows++;
+        $display("[%0.1f ns] host: %0s side flagged frames allowed from frame %0d to %0d", $realtime, name, first - 17,
+                 frame_sent_now() + 20);
+        host_check(run == REJOIN_RUN,
+                   $sformatf("%0s side %0s; a reset side realigns at a training window without help from the host, and its frames then carry data again (specification, Resets)",
+                             name, run == REJOIN_RUN ? $sformatf("rejoined at frame %0d (crossing %0d), %0d training windows after its release, the first of %0d data frames in a row compared exactly",
+                                                                 rejoin, frame_number[rejoin], windows, REJOIN_RUN)
+                                                     : $sformatf("not back within %0d orbits of its release", REJOIN_ORBITS)));
+    endtask
+
+    // Check both counts against the values they must keep
+    task automatic check_side_errors(input reg [31:0] left, input reg [31:0] right, input bit ok,
+                                     input reg [31:0] left_want, input reg [31:0] right_want, input string when,
+                                     input string rule);
+        host_check(ok && left == left_want,
+                   $sformatf("side_errors of the left side (0x0280) reads %08h %0s, expected %08h; %0s (interface, Register map; specification, Input links and Resets)",
+                             left, when, left_want, rule));
+        host_check(ok && right == right_want,
+                   $sformatf("side_errors of the right side (0x0281) reads %08h %0s, expected %08h; %0s (interface, Register map; specification, Input links and Resets)",
+                             right, when, right_want, rule));
+    endtask
+
+    initial begin : rejoin_sequence
+        reg [15:0] epoch_now;
+        reg [31:0] left;
+        reg [31:0] right;
+        reg [31:0] left_before;
+        reg [31:0] right_before;
+        integer    first_data;
+        bit        ok;
+        wait (sources_ready);
+        if (rejoin_enabled) begin
+            host_open(epoch_now);
+
+            // Read the counts once the first data frame of the vectors has left the board
+            wait (alignment_checked);
+            first_data = pass_start[0];
+            while (frame_is_training(first_data))
+                first_data = first_data + 1;
+            wait_observed(first_data);
+            read_side_errors(left, right, ok);
+            check_side_errors(left, right, ok, 32'd0, 32'd0, "after power-up",
+                              "no bit error is planted, and the first frame after the training window in which a side's last pairs lock fails only because those pairs are not yet aligned, which neither count takes");
+
+            // Reset the left side in mid-traffic
+            left_before = left;
+            right_before = right;
+            reset_side(0, pass_start[0] + REJOIN_LINE);
+            read_side_errors(left, right, ok);
+            check_side_errors(left, right, ok, left_before, right_before, "after the left link reset and rejoin",
+                              "both counts are unchanged, because the frames of a side that fail only because its pairs are not aligned count in neither field and a link reset loads no crossing counter");
+
+            // Reset the right side in the next pass
+            left_before = left;
+            right_before = right;
+            reset_side(1, pass_start[1] + REJOIN_LINE);
+            read_side_errors(left, right, ok);
+            check_side_errors(left, right, ok, left_before, right_before, "after the right link reset and rejoin",
+                              "both counts are unchanged, because the frames of a side that fail only because its pairs are not aligned count in neither field and a link reset loads no crossing counter");
+
             $display("[%0.1f ns] host: sequence ended, %0d checks passed, %0d failed", $realtime, host_passed, host_failed);
             host_done = 1'b1;
         end

@@ -1752,7 +1752,10 @@ module tb_top;
         read_faults;
         if ($test$plusargs("host")) begin
 `ifdef TB_HOST
-            plan_host;
+            if ($test$plusargs("host_rejoin"))
+                plan_rejoin;
+            else
+                plan_host;
 `elsif TB_STANDIN
             not_run = 1;
             not_run_reason = "the stand-in top level has no Ethernet port";
