@@ -256,14 +256,20 @@ module link_frame_buffer #(
     wire [16:0] window_left_next = {1'b0, window_failures_left} + 17'd1;
     wire [16:0] window_right_next = {1'b0, window_failures_right} + 17'd1;
 
-    // Note each failure with the fault flags and count it a clock later
+    // Note each failure with the fault flags and count it two clocks later
     // The counter enables would otherwise follow the verdict compare in the same tick.
-    // A frame with a lock entry on its side is left out there.
-    reg [3:0] failing;
-    reg [1:0] locking;
+    // A frame with a lock entry on its side is left out there, after a register per
+    // pair and one per side, because the lock entries lie beside RAMs over the die.
+    reg [3:0]  failing;
+    reg [3:0]  counted;
+    reg [31:0] lock_seen;
+    reg [1:0]  locking;
 
-    always @(posedge clock)
-        locking <= {|lock_entry[31:16], |lock_entry[15:0]};
+    always @(posedge clock) begin
+        lock_seen <= lock_entry;
+        locking   <= {|lock_seen[31:16], |lock_seen[15:0]};
+        counted   <= failing;
+    end
 
     always @(posedge clock)
         if (reset || tick != 2'd2 || !counter_valid || training)
@@ -313,13 +319,13 @@ module link_frame_buffer #(
                     frame_fault_right <= !aligned_right || !window_right || !verdict_good[1];
                 end
             end
-            if (failing[0] && !locking[0] && !check_left_next[16])
+            if (counted[0] && !locking[0] && !check_left_next[16])
                 check_failures_left <= check_left_next[15:0];
-            if (failing[1] && !locking[1] && !check_right_next[16])
+            if (counted[1] && !locking[1] && !check_right_next[16])
                 check_failures_right <= check_right_next[15:0];
-            if (failing[2] && !locking[0] && !window_left_next[16])
+            if (counted[2] && !locking[0] && !window_left_next[16])
                 window_failures_left <= window_left_next[15:0];
-            if (failing[3] && !locking[1] && !window_right_next[16])
+            if (counted[3] && !locking[1] && !window_right_next[16])
                 window_failures_right <= window_right_next[15:0];
             // Grade each pair's arrival against the 16-crossing latency
             // An entry written two ticks before its read gives 16 crossings or more at

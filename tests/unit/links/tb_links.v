@@ -1084,6 +1084,11 @@ module tb_links;
         side_windows = side ? window_failures_right : window_failures_left;
     endfunction
 
+    // Pack a side's counts as side_errors shows them
+    function [31:0] side_errors(input integer side);
+        side_errors = side ? {window_failures_right, check_failures_right} : {window_failures_left, check_failures_left};
+    endfunction
+
     task show_side_counts;
         $display("[%0.1f ns] side error counts: check %0d and %0d, window %0d and %0d, left and right",
                  $realtime, check_failures_left, check_failures_right, window_failures_left, window_failures_right);
@@ -1156,6 +1161,7 @@ module tb_links;
     integer side_faults_before [0:1];
     integer side_counts_before [0:1];
     integer side_windows_before [0:1];
+    reg [31:0] side_errors_before [0:1];
     integer swept_faults;
     integer sweep_margins_left_out;
     integer sweep_codes [0:2];
@@ -1575,6 +1581,9 @@ module tb_links;
             // Reset the right link side alone in mid-traffic
             checking[1] = 1'b0;
             failures_before = faults_unexpected[0];
+            show_side_counts;
+            side_errors_before[0] = side_errors(0);
+            side_errors_before[1] = side_errors(1);
             @(posedge clk_word);
             gearbox_reset_right <= 1'b1;
             rst_word_right <= 1'b1;
@@ -1595,6 +1604,44 @@ module tb_links;
             wait_crossings(ORBIT / 4);
             check(faults_unexpected[1] == failures_before, "right frames intact after its reset");
             check_windows("after the right link and gearbox reset");
+            show_side_counts;
+            // The first frame after the window arrives before the pairs are aligned (link receive,
+            // Receiver). It fails for the alignment alone and enters neither count.
+            check(side_errors(1) === side_errors_before[1],
+                  "right side counts no window fault and no frame failing the check for its rejoin after its link reset");
+            check(side_errors(0) === side_errors_before[0],
+                  "left side counts no window fault and no frame failing the check through the right link reset");
+
+            // Reset the left link side alone in mid-traffic
+            checking[0] = 1'b0;
+            failures_before = faults_unexpected[1];
+            side_errors_before[0] = side_errors(0);
+            side_errors_before[1] = side_errors(1);
+            @(posedge clk_word);
+            gearbox_reset_left <= 1'b1;
+            rst_word_left <= 1'b1;
+            wait_crossings(4);
+            gearbox_reset_left <= 1'b0;
+            wait_crossings(2);
+            @(posedge clk_word);
+            rst_word_left <= 1'b0;
+            check(pair_aligned[15:0] === 16'h0000 && pair_aligned[31:16] === 16'hFFFF,
+                  "left link reset drops the left receivers only");
+            wait_aligned(0, 15, 3 * ORBIT, taken);
+            check(pair_aligned === 32'hFFFFFFFF && taken < 2 * ORBIT,
+                  "left side realigns at the next window after its reset");
+            check(faults_unexpected[1] == failures_before, "right frames stay intact through the left reset");
+            wait_crossings(12);
+            failures_before = faults_unexpected[0];
+            checking[0] = 1'b1;
+            wait_crossings(ORBIT / 4);
+            check(faults_unexpected[0] == failures_before, "left frames intact after its reset");
+            check_windows("after the left link and gearbox reset");
+            show_side_counts;
+            check(side_errors(0) === side_errors_before[0],
+                  "left side counts no window fault and no frame failing the check for its rejoin after its link reset");
+            check(side_errors(1) === side_errors_before[1],
+                  "right side counts no window fault and no frame failing the check through the left link reset");
 
             // Reset the processing domain alone and reload the counter at once
             checking[0] = 1'b0;
