@@ -375,24 +375,27 @@ Every pair writes its two words, with bits 5 and 4 of its crossing number as a t
 each side go into a 16-entry LUT RAM at their crossing number, tagged with bits 11 to 4, one word clock
 after the last pair's entry.
 
-A pair that locks takes its word 0 of crossing 0 before its lock, so it writes that crossing's entry with
-``data_locking`` and a lock bit set, and the side check writes no verdict for it. The lock entry is what
-tells the buffer that the frame came before the pair was aligned, because ``aligned`` has risen by the
-time the frame is read.
+A pair that locks takes its word 0 of crossing 0 before its lock, and the side check writes no verdict for
+that crossing. With ``data_locking`` the pair writes the crossing's entry all the same, with a lock bit set
+and the tag of the crossing 32 away, so the frame reads a tag fault. The lock bit is what tells the buffer
+that the frame came before the pair was aligned, because ``aligned`` has risen by the time the frame is
+read.
 
 The processing clock presents frame ``n`` at tick 0 of crossing ``n + READ_DELAY`` with ``frame_valid``
 and ``frame_crossing = n``. ``READ_DELAY`` is 1. The read of frame ``n`` happens at the end of tick 0 of
 crossing ``n + READ_DELAY - 1``. At that edge the block RAMs take the read address. The data arrive in
 tick 1, each pair's tag is compared into a flip-flop beside its RAM, and the side's verdict is compared
 at the end of tick 2, when the frame and its faults are registered. The buffer's failure counters count
-one clock later. Ticks 1 and 2 read the entry of the crossing after frame ``n`` again, two ticks and one
+two clocks later. Ticks 1 and 2 read the entry of the crossing after frame ``n`` again, two ticks and one
 tick before its own read, for the arrival margin.
 
 ``frame_fault_left`` and ``frame_fault_right`` are each the OR of a missing or failing verdict, a tag
-fault on any pair of the side, and any pair of the side not aligned, either now or through the frame (a
-lock entry read with a matching tag). Training crossings are presented as empty frames (every slot
-``0xFF0``, check 0) whose only fault is the alignment. Frames fault while the crossing counter is not
-valid. A frame that faults for the alignment is counted in neither failure count.
+fault on any pair of the side, and any pair of the side not aligned. Training crossings are presented as
+empty frames (every slot ``0xFF0``, check 0) whose only fault is the alignment. Frames fault while the
+crossing counter is not valid. A frame that faults for the alignment, or that holds a lock entry of its
+crossing on any pair of the side, is counted in neither failure count. The lock entry is found at tick 2
+from the RAM's registered output and passes a register beside each RAM and one per side before it leaves
+the count out, off the fault path.
 
 The read address of frame ``n`` is formed from the count of the crossing before it. When the crossing
 counter reset loads a value other than the next count, as it does after a processing reset, the first
@@ -794,6 +797,6 @@ less 4 ns that it allows for ``t_in`` and ``t_out``. The 4 ns are an assumed fig
 ``tests/unit/links/plant_bug.sh`` runs the short form of the testbenches on copies of the RTL with one
 planted bug each (a wrong check polynomial, the two slot failures joined by AND, the verdict compared at
 the read, the odd slot's syndrome left out of its failure, the right window fault counted on every aligned
-frame, and the eye centre taken at the end of the eye)
+frame, the lock entries left in the counts, and the eye centre taken at the end of the eye)
 and fails unless every one is caught by a check that is not a listed miss. The run takes several minutes,
 mostly in the bit-level front end.

@@ -64,7 +64,10 @@ plant fast_odd_slot side_check.v 's/wire       fail_odd  = (complete_odd \&\& su
 # and must fail on the reload check
 plant reload_slot link_frame_buffer.v 's/wire same_slot = frame_slot == checked_crossing\[5:0\];/wire same_slot = 1'"'"'b1;/' \
     "" "no frame passes with another crossing's data when the counter jumps"
-plant window_count link_frame_buffer.v 's/failing <= {whole_right \&\& !window_right,/failing <= {whole_right || !window_right,/'
+plant window_count link_frame_buffer.v 's/failing <= {aligned_right \&\& !window_right,/failing <= {aligned_right || !window_right,/'
+# The rejoin after a link reset comes after the short run's end too
+plant lock_count link_frame_buffer.v 's/locking   <= {|lock_seen\[31:16\], |lock_seen\[15:0\]};/locking   <= 2'"'"'b00;/' \
+    "" "right side counts no window fault and no frame failing the check for its rejoin after its link reset"
 plant eye_end link_receiver.v 's/{best_end, 1'"'"'b1} - best_length;/{best_end, 1'"'"'b1};/'
 
 echo "$caught passed, $missed failed"

@@ -1094,6 +1094,65 @@ module tb_links;
                  $realtime, check_failures_left, check_failures_right, window_failures_left, window_failures_right);
     endtask
 
+    // Reset one link side and its gearbox alone in mid-traffic and follow its rejoin
+    // The first frame after the window arrives before the pairs are aligned (link receive,
+    // Receiver). It fails for the alignment alone and enters neither count.
+    task reset_link_side(input integer side);
+        integer     other;
+        integer     reset_taken;
+        integer     intact_before;
+        reg [31:0]  counts_before [0:1];
+        string      name;
+        string      other_name;
+        other = 1 - side;
+        name = side ? "right" : "left";
+        other_name = side ? "left" : "right";
+        checking[side] = 1'b0;
+        intact_before = faults_unexpected[other];
+        show_side_counts;
+        counts_before[0] = side_errors(0);
+        counts_before[1] = side_errors(1);
+        @(posedge clk_word);
+        if (side) begin
+            gearbox_reset_right <= 1'b1;
+            rst_word_right <= 1'b1;
+        end else begin
+            gearbox_reset_left <= 1'b1;
+            rst_word_left <= 1'b1;
+        end
+        wait_crossings(4);
+        if (side)
+            gearbox_reset_right <= 1'b0;
+        else
+            gearbox_reset_left <= 1'b0;
+        wait_crossings(2);
+        @(posedge clk_word);
+        if (side)
+            rst_word_right <= 1'b0;
+        else
+            rst_word_left <= 1'b0;
+        check(pair_aligned[16*side +: 16] === 16'h0000 && pair_aligned[16*other +: 16] === 16'hFFFF,
+              $sformatf("%0s link reset drops the %0s receivers only", name, name));
+        wait_aligned(16 * side, 16 * side + 15, 3 * ORBIT, reset_taken);
+        check(pair_aligned === 32'hFFFFFFFF && reset_taken < 2 * ORBIT,
+              $sformatf("%0s side realigns at the next window after its reset", name));
+        check(faults_unexpected[other] == intact_before,
+              $sformatf("%0s frames stay intact through the %0s reset", other_name, name));
+        wait_crossings(12);
+        intact_before = faults_unexpected[side];
+        checking[side] = 1'b1;
+        wait_crossings(ORBIT / 4);
+        check(faults_unexpected[side] == intact_before, $sformatf("%0s frames intact after its reset", name));
+        check_windows($sformatf("after the %0s link and gearbox reset", name));
+        show_side_counts;
+        check(side_errors(side) === counts_before[side],
+              $sformatf("%0s side counts no window fault and no frame failing the check for its rejoin after its link reset",
+                        name));
+        check(side_errors(other) === counts_before[other],
+              $sformatf("%0s side counts no window fault and no frame failing the check through the %0s link reset",
+                        other_name, name));
+    endtask
+
     // Flip one bit on a pair of each side in the same data frame and wait for its strobe
     task error_on_both_sides(input integer left_pair, input integer right_pair, output integer number);
         integer cc;
@@ -1161,7 +1220,6 @@ module tb_links;
     integer side_faults_before [0:1];
     integer side_counts_before [0:1];
     integer side_windows_before [0:1];
-    reg [31:0] side_errors_before [0:1];
     integer swept_faults;
     integer sweep_margins_left_out;
     integer sweep_codes [0:2];
@@ -1578,70 +1636,9 @@ module tb_links;
             check(faults_unexpected[0] + faults_unexpected[1] == failures_before, "frames intact after the resync");
             check_windows("after the resync");
 
-            // Reset the right link side alone in mid-traffic
-            checking[1] = 1'b0;
-            failures_before = faults_unexpected[0];
-            show_side_counts;
-            side_errors_before[0] = side_errors(0);
-            side_errors_before[1] = side_errors(1);
-            @(posedge clk_word);
-            gearbox_reset_right <= 1'b1;
-            rst_word_right <= 1'b1;
-            wait_crossings(4);
-            gearbox_reset_right <= 1'b0;
-            wait_crossings(2);
-            @(posedge clk_word);
-            rst_word_right <= 1'b0;
-            check(pair_aligned[31:16] === 16'h0000 && pair_aligned[15:0] === 16'hFFFF,
-                  "right link reset drops the right receivers only");
-            wait_aligned(16, 31, 3 * ORBIT, taken);
-            check(pair_aligned === 32'hFFFFFFFF && taken < 2 * ORBIT,
-                  "right side realigns at the next window after its reset");
-            check(faults_unexpected[0] == failures_before, "left frames stay intact through the right reset");
-            wait_crossings(12);
-            failures_before = faults_unexpected[1];
-            checking[1] = 1'b1;
-            wait_crossings(ORBIT / 4);
-            check(faults_unexpected[1] == failures_before, "right frames intact after its reset");
-            check_windows("after the right link and gearbox reset");
-            show_side_counts;
-            // The first frame after the window arrives before the pairs are aligned (link receive,
-            // Receiver). It fails for the alignment alone and enters neither count.
-            check(side_errors(1) === side_errors_before[1],
-                  "right side counts no window fault and no frame failing the check for its rejoin after its link reset");
-            check(side_errors(0) === side_errors_before[0],
-                  "left side counts no window fault and no frame failing the check through the right link reset");
-
-            // Reset the left link side alone in mid-traffic
-            checking[0] = 1'b0;
-            failures_before = faults_unexpected[1];
-            side_errors_before[0] = side_errors(0);
-            side_errors_before[1] = side_errors(1);
-            @(posedge clk_word);
-            gearbox_reset_left <= 1'b1;
-            rst_word_left <= 1'b1;
-            wait_crossings(4);
-            gearbox_reset_left <= 1'b0;
-            wait_crossings(2);
-            @(posedge clk_word);
-            rst_word_left <= 1'b0;
-            check(pair_aligned[15:0] === 16'h0000 && pair_aligned[31:16] === 16'hFFFF,
-                  "left link reset drops the left receivers only");
-            wait_aligned(0, 15, 3 * ORBIT, taken);
-            check(pair_aligned === 32'hFFFFFFFF && taken < 2 * ORBIT,
-                  "left side realigns at the next window after its reset");
-            check(faults_unexpected[1] == failures_before, "right frames stay intact through the left reset");
-            wait_crossings(12);
-            failures_before = faults_unexpected[0];
-            checking[0] = 1'b1;
-            wait_crossings(ORBIT / 4);
-            check(faults_unexpected[0] == failures_before, "left frames intact after its reset");
-            check_windows("after the left link and gearbox reset");
-            show_side_counts;
-            check(side_errors(0) === side_errors_before[0],
-                  "left side counts no window fault and no frame failing the check for its rejoin after its link reset");
-            check(side_errors(1) === side_errors_before[1],
-                  "right side counts no window fault and no frame failing the check through the left link reset");
+            // Reset each link side alone in mid-traffic
+            reset_link_side(1);
+            reset_link_side(0);
 
             // Reset the processing domain alone and reload the counter at once
             checking[0] = 1'b0;

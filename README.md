@@ -244,3 +244,10 @@ Weaknesses found by tests, reviews and reasoning
     then gives 15 or 17 crossings at the phases in between; no run here measures those delays. The tap's
     centring and the PLL phase offset drawn at a relock (up to 0.3 ns in the models) do the same within
     that distance of the boundary, and the procedure reads the `arrival_margin` net, not the register.
+45. After a link reset written to `domain_reset`, each side rejoined at the second training window after
+    its release, not at the next one as the specification asks (section Resets): at the first window
+    left pairs 0 and 15 and right pairs 17, 19 and 31 did not lock (`host_rejoin`, test orbit of 256
+    crossings with a 16-crossing window, on the RTL before and after the lock entry). The forced
+    `reset_left` and `reset_right` scenarios behave the same and pass inside their allowance of 8 orbits,
+    and `host_rejoin` prints the window count without requiring the first. The cause has not been traced,
+    and the full orbit with its 64-crossing window has not been run.

@@ -382,3 +382,22 @@ reported but not constrained. The placed run was made on seed 1 only, and on the
 last change to the receivers' progress rule. `tests/unit/links/plant_bug.sh` caught all four planted
 bugs (check polynomial, slot failures joined by AND, verdict compared at the read, eye centre taken at
 the end of the eye).
+
+# Lock entry of the side error counts
+
+The frame buffer now tells the frame of the crossing in which a pair locks from a missing one, so that it
+enters neither side error count. `flow/links/run_ooc.sh` was run on three forms of that change and on the
+RTL before it (f2d633c), on seeds 1 to 5 where given. The word clock met 107 MHz in every run.
+
+| Version | Processing clock (MHz, 160) by seed | Worst processing path |
+|---|---|---|
+| before (f2d633c) | 165.62 / 165.62 / 166.78 / 168.41 / 171.44 | RAM output to the tag compare |
+| lock bit ORed into the fault (a990c42) | 164.37 / 157.04 fail / 171.61 | lock flags through a 16-input OR into the frame fault |
+| lock and usable flags beside the RAM (not committed) | 150.69 / 149.57 / 149.01, all fail | RAM output through two LUTs into the usable flag |
+| lock entry under another tag, lock OR at tick 2 (a78d91a) | 164.53 / 158.20 fail / 156.76 fail / 174.03 / 158.86 fail | seed 5: frame slot over the die through the lock OR (5.04 ns of routing) |
+| the same with a register per pair and per side (9a2f043) | 167.93 / 174.00 / 158.81 fail / 165.95 / 162.36 | seed 3: the verdict compare into the frame fault, as before the change |
+
+The lock entry keeps the fault path as it was, because it carries the tag of the crossing 32 away and so
+faults its frame as a missing entry does. Only the counts need the lock bit, and they can wait: the
+failures are now counted two clocks after the compare. The seed-3 miss of 9a2f043 is on a path that the
+change did not touch, by 1.19 MHz.

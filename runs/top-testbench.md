@@ -457,3 +457,41 @@ failure flags changed to `aligned_right || !window_right`:
   counted for 67 failed frames on the right in the sweep; all three new checks fail.
 - `tests/unit/links/plant_bug.sh` with `LINKS_PLANTS=window_count` reports the planted bug caught by the
   same three checks.
+
+## Side error counts after the lock entry
+
+A pair that locks on a training window's marker took crossing 0's word 0 before its lock, so it wrote no
+latency buffer entry for crossing 0 and the side check no verdict. The frame buffer judged that frame by
+the alignment flags at its check, which had already risen, and counted it as a window fault, or, where a
+stale entry with the same two tag bits was left (power-up, or a rejoin at the short orbit), as a frame
+failing the check. The receiver now gives `data_locking` with that word 1, and the pair writes a lock
+entry that carries the tag of the crossing 32 away and a lock bit. The frame faults on the tag, and the
+lock bit keeps it out of both counts (commits a990c42, a78d91a and 9a2f043; the last two changed only the
+logic's timing, see the link path's out-of-context record).
+
+A new scenario, `host_rejoin`, resets each link side through `domain_reset` in mid-traffic and reads
+`side_errors` after power-up and after each rejoin (Verilator, test orbit 256):
+
+| Read (left, right) | RTL of f2d633c | RTL of 9a2f043 |
+|---|---|---|
+| host: after the datagram | 00000001, 00000001 | 00000000, 00000000 |
+| host_errors: after the datagram (2 and 1 planted) | 00000003, 00000002 | 00000002, 00000001 |
+| host_rejoin: after power-up | 00000001, 00000001 | 00000000, 00000000 |
+| host_rejoin: after the left reset and rejoin | 00010001, 00000001 | 00000000, 00000000 |
+| host_rejoin: after the right reset and rejoin | 00010001, 00010001 | 00000000, 00000000 |
+
+`tb_links` (Icarus, seed 1, full length) now resets each link side alone and checks that neither side's
+two counts change. On f2d633c the window faults went from 5 and 5 to 5 and 6 through the right reset and
+to 6 and 6 through the left, so both new count checks failed (127 passed, 5 failed). On 9a2f043 the counts
+stay at 248 and 285 frames failing the check and 1 and 1 window faults through both resets (129 passed,
+3 failed, the three listed misses); the window fault of each side is the counter reset's load. The mend
+also removes four window faults and one frame failing the check per side that the earlier slip, stuck
+pair and resync rejoins added, which the testbench does not check one by one.
+
+`tests/tb/run.sh --only clean,bit_errors,reset_left,reset_right,reset_processing,relock,host,host_errors,host_rejoin`
+passed on 9a2f043 (11 passed, 0 failed, 198 s). `plant_bug.sh` gains `lock_count`, which clears the lock
+exclusion, and it fails the right side's rejoin check; `window_count` follows the failure flags' line.
+
+In `host_rejoin` both sides rejoined at the second training window after their release (at the first,
+left pairs 0 and 15 and right pairs 17, 19 and 31 did not lock), on the RTL before and after the mend.
+The scenario prints the window count and does not require the first window. The cause has not been traced.
