@@ -60,7 +60,8 @@ for seed in seeds:
         cells.append("%.1f %s" % (fmax, verdict))
         if verdict != "PASS" or fmax < target:
             met = False
-    held = str(hold[-1]) if hold else "0"
+    # Name no hold figure for a run that did not route, since nextpnr checks hold only after routing
+    held = str(hold[-1]) if hold else "0" if routed else "not checked"
     print("| %s | exit %s | %s | %s | %s |" % (seed, status, "yes" if routed else "no", held, " | ".join(cells)))
     print("  utilization: " + ", ".join("%s %s" % item for item in usage.items()), file=sys.stderr)
     if met:

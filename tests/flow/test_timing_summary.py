@@ -68,7 +68,9 @@ def test_missing_clock_fails(tmp_path):
 def test_unrouted_or_missing_log_fails(tmp_path):
     write_seed(tmp_path, 1, routed=False)
     write_seed(tmp_path, 2)
-    assert run(tmp_path, [1, 2]).returncode == 1
+    result = run(tmp_path, [1, 2])
+    assert result.returncode == 1
+    assert "| 1 | exit 0 | no | not checked |" in result.stdout
     assert run(tmp_path, [1, 5]).returncode == 1
 
 

@@ -41,20 +41,20 @@ Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator 5 and Icarus Verilog 1
 
 ## Status
 
-The suite's results below come from `.ci/run` on commit `00ca6b3` (a clean clone, run with an empty
-environment and HOME, every check passing or a listed miss, 17 minutes on a quiet machine). The other
+The suite's results below come from `.ci/run` on commit `f60d518` (a clean clone, run with an empty
+environment and HOME, every check passing or a listed miss, 17 minutes beside a place and route run). The other
 figures come from the run records named in each row, each of which names its own inputs. A row says met
 only where the run was done in full.
 
 | Target | State | Figure and run |
 |---|---|---|
 | Segment-finding efficiency of at least 95% on tracks with four or more hit layers | met in the model | 99.69% of 10,035 tracks, grown bank 99.56%, every miss listed (model efficiency run) |
-| RTL matches the model frame for frame | met in simulation | every data frame of the 25 runnable top-level scenarios matches the model, the processing reset included, and four scenarios at a test orbit of 300 (top-level testbench run); the unit testbenches match the model |
+| RTL matches the model frame for frame | met in simulation | every data frame of the 26 runnable top-level scenarios matches the model, the processing reset included, and four scenarios at a test orbit of 300 (top-level testbench run); the unit testbenches match the model |
 | Latency of 16 crossings | met in simulation | 16 crossings plus less than one on every compared frame at the link offset that the specification's procedure sets, at 34 phases of the latest pair over a whole crossing: 16.0008 to 16.9988 crossings, with the boundary between 19.50 and 19.55 ns after the crossing clock edge, on commit aa1257f (top-level testbench record, link offset procedure; six of the phases are CI scenarios); 16 crossings and 19.52 ns at the testbench's default phase; the stages take 47 of the 48 ticks at the earliest arrival (top-level testbench run; specification, section Latency). The boundary rests on the primitive models' delays (known issue 44) |
 | Latency identical after every reset and relock | met in simulation | within 0.01 ns of power-up after link, processing and output resets and 0.29 ns later after a relock, inside the primitive models' lock tolerance, on commit 1be658e (top-level testbench run) |
 | Flagged idle within two crossings | partly met | clock stop 44.47 ns, 10 ns phase jump 31.99 ns, right link faults 32.60 ns, left link faults 44.47 ns at the testbench's phases on commit 1be658e, and flagged idle held through every relock; by derivation the right side check takes 27.6 to 41.5 ns and the left 40.1 to 54.0 ns over all word positions and taps (top-level testbench run; link unit testbench; specification, section Flagged idle) |
-| The whole design fits the device | met in placement | 73,900 TRELLIS_COMB (88.4%), 43,050 flip-flops (51%), 191 DP16KD (92%), 28 MULT18X18D on commit 5c457ea, placed by the heap placer in 33 and 34 minutes on two seeds; the static placer no longer legalises at this size (whole-design place and route record) |
-| Every clock met, hold too, on four seeds | not met | the design does not route: on 5c457ea router2's overuse stops falling at 97,803 and 109,067 wires on two seeds, at 88% of the LUT4 sites; the placement estimates are 54.48 and 53.21 MHz for the processing clock, 64.26 and 66.86 MHz for the word clock, 77.54 and 73.28 MHz for the Ethernet clock and 117.74 and 121.45 MHz for the RGMII receive clock (whole-design place and route record) |
+| The whole design fits the device | met in placement | 73,792 TRELLIS_COMB (88%), 43,184 flip-flops (51%), 191 DP16KD (91%), 28 MULT18X18D on commit 9a2f043, placed by the heap placer in 31 to 35 minutes on four seeds; the static placer no longer legalises at this size (whole-design place and route record) |
+| Every clock met, hold too, on four seeds | not met | the design does not route: on 9a2f043 router2's overuse stops falling at 96,282, 73,186, 80,709 and 88,642 wires on the four seeds, at 88% of the LUT4 sites; the placement estimates are 48.39 to 55.87 MHz for the processing clock, 54.68 to 61.96 MHz for the word clock, 85.33 to 94.81 MHz for the Ethernet clock and 118.29 to 158.28 MHz for the RGMII receive clock, and the sign-off's crossing report and timing summary fail for want of a routed seed (whole-design place and route record) |
 | Every port has its pin and I/O standard | met | the pin check against the device database and the I/O skeleton run, which routes and packs with every clock met on four seeds |
 | Register protocol model-checked | met | both Murphi models pass and seven bad variants fail (register protocol model run); the ten counterexample cases replay and pass in the host interface testbench |
 | Planted bugs caught by the checks | met | 3 of 3 caught (planted-bug table) |
@@ -62,7 +62,7 @@ only where the run was done in full.
 | Four-state run shows no unknown control output after reset | met on the real top level | no output pin and none of 16 groups of control nets unknown from 20 to 60 us, and a planted unknown net fails (top-level testbench run, on an earlier commit); outside CI |
 | Line coverage of 90% | met | the top-level testbench covers 95.74% of the RTL's procedural lines (3,058 of 3,194, constant functions left out), 97.40% with the Ethernet and level-0 unit testbenches merged, on commit f045af0 with the waiver of the link receiver's new constant function (`make tb-coverage`, coverage record); the host side: `ethernet_receive` 86.0%, `processing_registers` 75.4%, `register_bus` 92.6% |
 | Netlist smoke test of the whole design | met at the test orbit | clean passes and planted_bug fails as it must on the netlist of 6bc0ecc synthesized at orbit 256 (coverage record, `make tb-gate`); outside CI |
-| Crossing report with routed delays, full-length Verilator runs | not run | the crossing check (`flow/full/crossing_report.py`) and the four-seed flow (`make pnr`) exist and fail on bad input, but no routed run exists, so neither ran on 5c457ea; on the placement estimates of 7fc859a every listed pair was within its bound |
+| Crossing report with routed delays, full-length Verilator runs | not run | the crossing check (`flow/full/crossing_report.py`) and the four-seed flow (`make pnr`) exist and fail on bad input, but no routed run exists, so both failed on 9a2f043 with nothing routed to read; on the placement estimates of 7fc859a every listed pair was within its bound |
 
 ## Known issues
 
@@ -72,27 +72,28 @@ suite reports them by name.
 
 Targets not met
 
-1. The design does not route. On the final netlist (commit 5c457ea, 88.4% of the LUT4 sites) router2's
-   overused wires fall to 97,803 and 109,067 on two seeds in four iterations and then rise again, as on
-   every netlist since 7fc859a (about 75,000 there); router1 stalled with most of its arcs left on earlier
-   netlists. The congestion lies over the whole die in the short H02 and V02 wires. The placer spreads single engines
-   and a fitter lane over the whole die: nets inside one engine run up to 160 tiles, and 1,805 nets of the
-   engine array and 1,638 of the fitters span 40 tiles or more (long-net report of 5c457ea). Four
-   floorplans that hold each engine and lane in a block of its own found no legal placement with the heap
-   placer (`flow/full/floorplan_blocks.py`, outside the build). Shrinking alone is not enough either: with
-   half the engines (63% of the LUT4 sites) router2 came down to 7,716 overused wires and then rose. The
-   engine array takes about 37,500 TRELLIS_COMB against an estimate of 23,100 and the fitter array 13,800
-   against 9,000 (whole-design place and route record).
-2. No clock meets its target in placement. The estimates of 5c457ea on two seeds are 54.48 and 53.21 MHz
-   for the processing clock (target 120.24), 64.26 and 66.86 MHz for the word clock (80.16), 77.54 and
-   73.28 MHz for the Ethernet clock (125), and 117.74 and 121.45 MHz for the RGMII receive clock (125).
-   Every unit meets 160 MHz or close to it alone. nextpnr names no path before routing, and the long-net
-   report points to the spread of single units over the die as the loss.
+1. The design does not route. On the final netlist (commit 9a2f043, 88% of the LUT4 sites) router2's
+   overused wires fall to between 73,186 and 96,282 on four seeds in four or five iterations and then rise
+   again, as on every netlist since 7fc859a (about 75,000 there); router1 stalled with most of its arcs left
+   on earlier netlists. The congestion lies over the whole die in the short H02 and V02 wires. The placer
+   spreads single engines and a fitter lane over the whole die: nets inside one engine run up to 160 tiles,
+   and 1,805 nets of the engine array and 1,638 of the fitters span 40 tiles or more (long-net report of
+   5c457ea). Four floorplans that hold each engine and lane in a block of its own found no legal placement
+   with the heap placer (`flow/full/floorplan_blocks.py`, outside the build and CI, run on commit 5c457ea).
+   Shrinking alone is not enough either: with half the engines (63% of the LUT4 sites) router2 came down to
+   7,716 overused wires and then rose. The engine array takes about 37,500 TRELLIS_COMB against an estimate
+   of 23,100 and the fitter array 13,800 against 9,000 (whole-design place and route record).
+2. No clock meets its target in placement. The estimates of 9a2f043 on four seeds are 48.39 to 55.87 MHz for
+   the processing clock (target 120.24), 54.68 to 61.96 MHz for the word clock (80.16), 85.33 to 94.81 MHz
+   for the Ethernet clock (125), and 118.29 to 158.28 MHz for the RGMII receive clock (125, met on three
+   seeds). Every unit meets 160 MHz or close to it alone. nextpnr names no path before routing, and the
+   long-net report points to the spread of single units over the die as the loss.
 3. Out of context the engine array reaches 164.6 and 154.9 MHz on two seeds (160.6 on a third) against
    the 160 MHz margin target, limited by the first pick-tree stage inside one engine where the placer
    spreads the engine over about 30 columns, and 149.6 MHz with the grown bank; the fitter array reaches 161.4 and 151.9 MHz, limited by the
    start selection into an unregistered multiplier input; the hit maps fail 160 MHz on two seeds of four
-   (140.2 and 153.4 MHz) on the route from a calibration block RAM to its output register.
+   (140.2 and 153.4 MHz) on the route from a calibration block RAM to its output register; the link path
+   misses on one seed of five (158.81 MHz on commit 9a2f043, the verdict compare into the frame fault).
 4. The left side check's failing-frame path takes 40.1 to 54.0 ns by derivation (52.13 to 52.27 ns at the
    link testbench's word position 6), above two crossings for large word positions and DELAYF taps, because
    its force must leave a register midway to cross the die (link unit testbench, two listed misses). The

@@ -344,3 +344,51 @@ lanes' multipliers to rows without multiplier sites, which try 4 removed. The bl
 `flow/full/floorplan_blocks.py`, outside the build and CI, and the build uses the committed floorplan.
 With the units still spread, the processing clock's placement estimate stays near 54 MHz and the design
 does not route.
+
+
+# Place and route after the lock entry of the side error counts
+
+## Runs
+
+The lock entry of the frame buffer changed the RTL, so the whole design was synthesized, placed and routed
+again with `make pnr` (`flow/full/synth.sh`, then `flow/full/pnr.sh`: heap placer, router2 on three
+threads, four seeds side by side, the committed pin file and floorplan). A copy of seed 1 with
+`--no-route` gave the placement picture. The first run, on a990c42, was stopped in routing when the frame
+buffer changed again, and its figures are kept for comparison.
+
+| Netlist | LUT4 after synthesis | TRELLIS_COMB | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| a990c42 | 62,298 | 73,292 (87%) | 43,082 | 191 | 28 |
+| 9a2f043 | 62,798 | 73,792 (88%) | 43,184 (51%) | 191 (91%) | 28 |
+
+| Run | HeAP time | Estimates: `clk_proc`, `clk_word`, `clk_eth`, `rgmii_rxc` (MHz) | router2 overused wires by iteration |
+|---|---|---|---|
+| a990c42 seed 1 | 1,314 s | 53.93, 58.41, 74.46, 139.16 | 134,918, 101,220, 84,369, 79,060, 79,485; stopped |
+| a990c42 seed 2 | 871 s | 53.19, 70.03, 81.62, 120.05 | 132,929, 98,846, 80,201, 73,134, 72,735, 74,929, 80,305; stopped |
+| a990c42 seed 3 | 1,069 s | 54.43, 65.93, 83.31, 133.51 | 132,767, 99,051, 81,847, 75,238, 74,016; stopped |
+| a990c42 seed 4 | 1,329 s | 58.01, 68.39, 85.56, 149.05 | 135,596, 100,675, 83,384, 77,192, 77,760; stopped |
+| 9a2f043 seed 1 | 1,465 s | 54.43, 60.02, 89.73, 118.29 | 141,659, 109,924, 98,121, 96,282, 98,981; stopped |
+| 9a2f043 seed 2 | 1,158 s | 52.11, 61.96, 85.33, 158.28 | 133,442, 98,981, 81,131, 74,556, 73,186, 75,447, 80,294; stopped |
+| 9a2f043 seed 3 | 1,286 s | 55.87, 60.57, 94.81, 142.59 | 135,732, 101,515, 86,189, 80,709, 81,477, 84,545; stopped |
+| 9a2f043 seed 4 | 1,073 s | 48.39, 54.68, 85.74, 134.63 | 139,634, 106,012, 92,166, 88,642, 89,752, 94,904; stopped |
+
+The targets are 120.24, 80.16, 125 and 125 MHz. The 9a2f043 runs placed in 31 to 35 minutes beside the CI
+run, and each seed was stopped after its overuse had risen for one or two iterations, 20 to 24 minutes
+into routing. The routers behave as on every netlist since 7fc859a, so the design still does not route,
+and the 500 LUT4 between the two netlists, of which the 32 lock compares and their ORs should take about
+70 (the rest was not traced), move neither the estimates nor the overuse outside the spread of the seeds.
+
+## Sign-off
+
+`flow/full/pnr.sh` ran its checks on the stopped seeds, and both failed, as they must without a routed
+seed (the table line as the corrected summary prints it for the same logs):
+
+```
+crossing report: FAIL, .../pnr_seed1.log has no finished routing
+| 1 | exit 143 | no | not checked | 54.4 FAIL | 60.0 FAIL | 89.7 FAIL | 118.3 FAIL | 173.5 PASS | 1739.1 PASS |
+pnr: FAIL, seeds meeting every clock with hold: none
+```
+
+The timing summary printed 0 hold violations for a seed that had not routed; it now prints "not checked"
+there, and its test asserts it. No routed clock, hold or crossing figure exists for 9a2f043. The picture
+`full_placement.png` shades every logic tile of 9a2f043 seed 1 by its placed LUTs.
