@@ -754,19 +754,19 @@ primitive models in ``tests/primitives``, because Verilator does not delay every
 model's intra-assignment delay when the bits are shorter than the delay.
 
 ``tb_links`` drives all 32 pairs at 561 Mb/s on one word clock from a front end with a random phase per
-pair, up to 5 ns of skew, 60 ps of jitter and a drift of 0.2 ns over 150 us, with an orbit of 192 crossings
-and a 64-crossing window. Its frames follow the check rule of the specification, computed bit by bit. It
-checks alignment from power-up, the centring error, the crossing counter reset, accepts, ticks, every frame
-against the sent one, the side error counts (one window fault per side for the counter reset's load, none
-else on clean frames, 16 frames failing the check per side after the bit errors, every failed frame of
-the sweep of the latest entry from four ticks to none before its read counted once, and no new count on
-either side through a reset of one link side and its rejoin), single bit errors on
-both sides with the fault-to-output time, a slipped pair, pairs stuck at 0 and at 1 with quiet and with
-busy data, a jump of half a bit in the front end's phase, two left pairs moved by 0.6 of a bit three orbits
-apart, a resync, a reset of each link side alone and of the processing domain in mid-traffic, the last with a
-counter reset right after it, and command errors. After the jump and the moves every pair must be within 0.3 ns of
-its eye centre. The first moved pair must rejoin within a scan and four orbits of its loss, and the second
-within two scans and four orbits, where a scan takes 7 orbits with a 64-crossing window.
+pair, up to 5 ns of skew, 60 ps of jitter and a drift of 0.2 ns over 150 us, with an orbit of 192
+crossings and a 64-crossing window. Its frames follow the check rule of the specification, computed bit by
+bit. It checks alignment from power-up, the centring error, the crossing counter reset, accepts, ticks,
+every frame against the sent one, the side error counts (one window fault per side for the counter reset's
+load, none else on clean frames, 16 frames failing the check per side after the bit errors, every failed
+frame of the sweep of the latest entry from four ticks to none before its read counted once, and no new
+count on either side through a reset of one link side and its rejoin), single bit errors on both sides
+with the fault-to-output time, a slipped pair, pairs stuck at 0 and at 1 with quiet and with busy data, a
+jump of half a bit in the front end's phase, two left pairs moved by 0.6 of a bit three orbits apart, a
+resync, a reset of each link side alone and of the processing domain in mid-traffic, the last with a
+counter reset right after it, and command errors. After the jump and the moves every pair must be within
+0.3 ns of its eye centre. The first moved pair must rejoin within a scan and four orbits of its loss, and
+the second within two scans and four orbits, where a scan takes 7 orbits with a 64-crossing window.
 ``tb_output_phase`` checks the output word phase after a power-up and two relocks at each of six edge clock
 phases.
 
