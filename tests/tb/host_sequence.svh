@@ -237,6 +237,7 @@
         bit        found;
         reg [15:0] epoch_now;
         reg [31:0] value;
+        reg [31:0] right_value;
         integer    orbit_before;
         integer    orbit_after;
         integer    orbit_first;
@@ -393,17 +394,13 @@
                 if (error_pair[k] >= 0 && !frame_is_training(error_frame[k])
                     && frame_end(error_frame[k], error_pair[k] / 16) + 4.0 * CROSSING < $realtime)
                     want_checks[error_pair[k] / 16]++;
-            host_access(0, 16'h0280, 0, reply);
-            value = reply.data;
-            found = host_ok(reply);
-            host_access(0, 16'h0281, 0, reply);
-            found = found && host_ok(reply);
-            host_check(found && value[31:16] == 16'd0 && reply.data[31:16] == 16'd0,
+            read_side_errors(value, right_value, found);
+            host_check(found && value[31:16] == 16'd0 && right_value[31:16] == 16'd0,
                        $sformatf("side_errors reads %08h and %08h, window faults %0d and %0d; no frame of the run reads outside its latency buffer window (interface, Register map)",
-                                 value, reply.data, value[31:16], reply.data[31:16]));
-            host_check(found && value[15:0] == 16'(want_checks[0]) && reply.data[15:0] == 16'(want_checks[1]),
+                                 value, right_value, value[31:16], right_value[31:16]));
+            host_check(found && value[15:0] == 16'(want_checks[0]) && right_value[15:0] == 16'(want_checks[1]),
                        $sformatf("side_errors reads %08h and %08h, frames failing the check %0d and %0d; with %0d and %0d planted bit errors in data frames it counts %0d and %0d (interface, Register map; specification, Input links)",
-                                 value, reply.data, value[15:0], reply.data[15:0], want_checks[0], want_checks[1],
+                                 value, right_value, value[15:0], right_value[15:0], want_checks[0], want_checks[1],
                                  want_checks[0], want_checks[1]));
             host_access(0, 16'h0102, 0, reply);
             orbit_after = reply.data[31:16];
